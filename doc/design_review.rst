@@ -1,0 +1,119 @@
+==========================
+SOPT tracker design review
+==========================
+
+The plan was reviewed twice by reading, and each finding below was fixed in the specification or kept for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Update 2 used an innovation measured before update 1. With P = I, R = 1,
+       h1 = e0 + e4, h2 = e1 + e4, y1 = 1 and y2 = 0 it gave (0.333, 0, 0.333) for x[0], x[1],
+       x[4] against (0.375, -0.125, 0.25) from the joint update.
+     - high
+     - y2 is corrected by (h2^T k1) y1 before update 2.
+     - model test of the stale-innovation case, ``workload`` against the model
+   * - Every measurement saw the common phase plus its own offset, so their difference was never
+       observed. Its variance saturated after about 35,000 blocks, and the gain then changed sign.
+     - high
+     - Subcarrier 0's offset is the phase reference, held at zero with its row of P and its Q.
+       Entries saturate and s is floored.
+     - model run of 100,000 blocks, ``large_q_small_r``
+   * - Update 1 took about 58 cycles at one cycle per multiply and 66 at two, against 60, and
+       its end was not defined.
+     - high
+     - s is gathered with u, one Newton step from a larger seed table, write-pass reads meet k1,
+       and the specification has a stage table with start and end events.
+     - ``update_engine`` unit bench and its 60-cycle assertion
+   * - The centre did not fit. With groups under their lanes, 55.6 um were left between groups 1
+       and 2 for 66.5 um of covariance SRAM and about 9,150 um2 of logic.
+     - high
+     - Groups 0 and 1 are packed west and 2 and 3 east, leaving a centre of about 220 um.
+     - floorplan check in CI
+   * - The core clock trunk of about 591 um gave 400 to 460 ps of insertion against 380, and was
+       planned on M7, which is vertical.
+     - high
+     - Trunk on M6 at double width with SLVT buffers about every 150 um, local tree at most
+       110 ps with one gate level.
+     - skew and insertion script
+   * - Gated flops missed reset (packer counts left X on ``coef_valid``), and the first update
+       ran on whatever the covariance SRAM held at power-up.
+     - high
+     - Each domain's reset is ORed into every gate enable, and P0 is written into bank A at
+       initialization.
+     - ``resets``, ``reset_min`` from a random start, four-state reset simulation
+   * - Toggle handshakes lost configuration across a reset of one side, a short core reset
+       between two ``apb_clk`` edges raised no error, and a write between the two updates of a
+       subcarrier could not be modelled.
+     - high
+     - Four-phase channel with agreeing reset values, ``core_ready`` in the APB domain for
+       PSLVERR and the resend, staged copies applied at pass start or initialization, and a
+       minimum core reset of 32 core and 3 ``apb_clk`` cycles.
+     - ``resets``, ``reset_min``, the mid-block APB write run
+   * - One subcarrier that never became ready (stopped lane clock, lost symbol, early start)
+       stalled every later subcarrier.
+     - medium
+     - Deadline and skip per subcarrier, short blocks dropped, the latest complete block taken,
+       and the FIFO read side waits for its write side reset.
+     - ``stopped_lane``, the short-block and skewed-start runs
+   * - In ``shift``, ``scan_en`` set by case analysis left the enable timed in no mode and hid
+       shift hold behind the clock gates.
+     - medium
+     - ``shift`` holds only ``test_mode``, and ``scan_en`` is free with a 4 ns budget.
+     - sign-off timing in ``shift``, scan shift simulation
+   * - One symbol per subcarrier in eight cycles allowed a block every 4,096 cycles, faster than
+       a 4,224-cycle pass, so subcarrier 15's half was overwritten before its read.
+     - medium
+     - At least 4,096 ns (4,302 core cycles) between two block starts of one subcarrier.
+     - ``workload``, ``worst_pattern``
+   * - A 264-cycle check on every coefficient interval failed from subcarrier 15 of one pass to
+       subcarrier 0 of the next (about 928 cycles).
+     - medium
+     - The check applies only within a pass.
+     - ``workload``
+   * - A 15 um channel less the 2 um row halo on each side left 11 um rows, which get no taps.
+     - medium
+     - Channels of at least 18 um.
+     - early sign-off run's tap check
+   * - A read from the centre to a far group lost its word when a local write won the port, so
+       the lanes got 127 words.
+     - medium
+     - A read sequencer per group repeats the read, and each word is tagged valid.
+     - ``workload``, with a collision on every streamed subcarrier, against the model
+   * - The locked ceiling of 168,000 cells is twice the planned size and above the 110,000
+       cells that the machine signs off.
+     - low
+     - Kept. The value only bounds the size check, and synthesis settings alone move the count
+       by half.
+     - cell count of the first synthesis in the runs table
+   * - Two corrections per subcarrier were missing from the loop, and P += Q assumed an identity
+       transition without saying so.
+     - low
+     - Both corrections are in the loop table, hidden behind update 2, and the specification
+       states that every term is a random walk.
+     - ``workload``, model floating-point comparison
+   * - Programmed X0 and P0 could not reach the engine before it initialized after a core reset.
+     - high
+     - The engine initializes only when ``run`` rises, after the resend of every register with
+       ``CTRL`` last, so the programmed values are active.
+     - ``resets``, ``reset_min``
+   * - The innovation variance left out R.
+     - high
+     - s = max(h^T P h, 0) + R in both updates.
+     - model floating-point comparison, ``large_q_small_r``
+   * - A stopped lane 0 started no pass.
+     - medium
+     - A pass starts when any subcarrier has a ready block, and deadlines of 256 + 264 s cycles
+       count from pass start.
+     - ``stopped_lane`` with lane 0 stopped, the skewed-start run
+   * - With phase-only measurements theta2 and theta3 were unobservable, and their variance grew
+       to saturation.
+     - high
+     - Measurement 2 alternates by s mod 3 between differential phase and the two
+       cross-polarization correlations.
+     - model run of 100,000 blocks, model floating-point comparison

@@ -1,0 +1,245 @@
+===============================
+SOPT tracker integration notes
+===============================
+
+``sopt_tracker`` is one flat hard block in ASAP7, a 6:1 strip whose long north edge faces the
+equalizer and whose long south edge faces the rotator bank. The lanes enter on the north edge
+under their sources, the coefficient port leaves at the middle of the south edge, and the slow
+ports (APB, clocks, resets, test and scan) enter on the west edge. The east edge has no pins.
+Ports, registers and transfer rules are in the SOPT tracker interface, and the arithmetic in the
+SOPT tracker specification.
+
+We hand over GDS, LEF, Liberty, the netlist, SPEF and the SDC of both modes, with a per-lane
+report of data and clock spread and window slack at SS and FF from extracted parasitics.
+
+Pins
+====
+
+``W`` is the die width. The first estimate gives a die of about 620 x 103 um, and the outline is
+fixed at RTL freeze. Positions are measured from the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Position
+   * - north
+     - ``lane_clk{k}``, ``lane{k}_sym[31:0]``, ``lane{k}_sc[1:0]``, ``lane{k}_valid``,
+       ``lane{k}_start``, k = 0 to 3
+     - 4 x 37
+     - group ``k`` centred at x = (2k+1)W/8, lane 0 westmost, ``lane_clk{k}`` in the middle of
+       its group
+   * - south
+     - ``coef_data[95:0]``, ``coef_index[3:0]``, ``coef_valid``
+     - 101
+     - centred at x = W/2
+   * - west
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - 81
+     - west edge, with the APB slave behind them
+   * - west
+     - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 22
+     - west edge, ``core_clk`` at its middle
+   * - east
+     - none
+     - 0
+     -
+
+At a die width of 620 um the lane groups are centred at about 78, 233, 388 and 543 um. Each lane
+receiver sits directly under its group, with its 36 capture flops in one row and one input buffer
+per pin at equal distance.
+
+Equalizer lanes
+===============
+
+The lanes are SDR and centre-aligned. At the pins, the 36 data pins of lane ``k`` are stable from
+300 ps before to 300 ps after each rising edge of ``lane_clk{k}``, source skew included. We meet
+this window at SS and FF with at most 40 ps per lane for the spread of pin-to-capture delay over
+the 36 bits plus the spread of capture clock arrival.
+
+The equalizer keeps these rules on every lane. The right column gives what the block does when a
+rule is broken, and where it shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - If broken
+   * - at most four valid symbols in any eight lane clock cycles
+     - the lane FIFO can fill, and symbols are lost (``OVERFLOW_COUNT[k]``)
+   * - at most one symbol of one subcarrier in any eight lane clock cycles
+     - the lane FIFO can fill, and symbols are lost (``OVERFLOW_COUNT[k]``)
+   * - at least 4,096 ns (4,302 core cycles) between two block starts of one subcarrier
+     - blocks arrive faster than passes, so ready blocks are replaced before they are taken, or
+       new blocks are dropped (``DROP_COUNT[k]``)
+   * - the block starts of the sixteen subcarriers within 200 ns of each other
+     - late subcarriers miss their deadlines and are skipped (``SKIP_COUNT``)
+   * - a block opens with ``start`` and carries 512 symbols of its subcarrier
+     - a block cut short by the next start is dropped (``DROP_COUNT[k]``)
+   * - data inside the window
+     - wrong data is captured, and nothing counts it
+
+A lane whose clock stops costs only its own four subcarriers, which are skipped at their
+deadlines. The other lanes go on.
+
+Clocks
+======
+
+All clocks are asynchronous to each other. The lane clocks come from the same PLL as ``core_clk``
+but with unknown phase. Every lane clock must run while ``core_rst_n`` is low, because the lane
+write side is reset through a synchronizer on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+   * - ``core_clk``
+     - west pin, chip PLL
+     - 952 ps
+     - 30 ps, 10 ps
+   * - ``lane_clk0`` to ``lane_clk3``
+     - north pins, forwarded with each lane
+     - 952 ps, unknown phase
+     - 30 ps, 10 ps
+   * - ``apb_clk``
+     - west pin, management domain
+     - 10 ns
+     - 300 ps, 10 ps
+   * - shift clock
+     - ``core_clk`` pin
+     - 10 ns
+     - 30 ps, 10 ps
+
+Inside the block the ``core_clk`` tree meets at most 60 ps of skew and 380 ps of insertion. The
+lane trees are local to each receiver and the APB tree to the west end.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each is synchronized by two flops in
+every domain that it resets, and every flop is then reset synchronously. Both may be asserted at
+any time and released in either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Resets
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles and 3 ``apb_clk`` cycles (300 ns), with every lane clock running
+     - the core domain, and the write side of each lane through a synchronizer in its lane domain
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - the APB domain
+
+The 32 core cycles cover the synchronizers of the core and of each lane (at most 3 cycles to
+assert), the deepest pipeline that is cleared while reset is held (the lanes' 8 stages, the read
+mux's 6 and the engine pipeline), and a margin of two cycles for lane clocks of unknown phase.
+The 3 ``apb_clk`` cycles let the APB side see ``core_ready`` fall through its synchronizer, so a
+core reset always ends a configuration transfer in flight.
+
+``core_rst_n`` alone:
+
+- Every core and lane flop is reset, the FIFOs are emptied, the blocks in the buffers are
+  forgotten and the counters and statistics return to 0.
+- Coefficient writes stop and ``coef_valid`` stays low.
+- The APB side sees ``core_ready`` fall, ends a transfer to the core with ``apb_pslverr`` and
+  keeps its register file.
+- When ``core_ready`` rises, the APB side sends every configuration register again with ``CTRL``
+  last. If ``run`` was set, the engine then initializes from the programmed ``X0`` and ``P0`` and
+  resumes without software.
+
+``apb_rst_n`` alone:
+
+- The APB register file returns to its defaults, which are sent to the core once the APB side
+  sees ``core_ready``.
+- ``run`` is then 0, so the engine completes the pass in progress and stops. Blocks that arrive
+  meanwhile are buffered and replaced.
+- Software must program the block again and set ``run``, which initializes the engine again.
+
+Bring-up
+--------
+
+1. Hold both resets for their minimum times with every clock running, then release them.
+2. Read ``STATUS`` until bit 0 is 1. The read waits while the defaults are sent to the core.
+3. Write ``R``, ``Q``, ``X0`` and ``P0``.
+4. Write ``CTRL`` with ``run`` = 1, last. The engine initializes, and passes start as soon as
+   blocks are ready.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``lane_clk0`` to ``lane_clk3``, ``apb_clk``
+   * - ``shift``
+     - 1
+     - free, 4 ns input budget
+     - ``core_clk`` at 100 MHz for every flop
+
+In ``shift`` a clock mux in front of each lane tree and of the APB tree selects ``core_clk``, so
+one scan clock reaches every flop, and the lane and APB clock pins are unused. ``scan_en`` is left
+free so that both the shift and the capture paths are timed at 10 ns. Every clock gate is an ICG
+whose test enable is ``scan_en``, so the gates pass the clock while shifting.
+
+- Every flop is a scan flop.
+- There are 8 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after global
+  placement.
+- A lockup latch is placed wherever a chain passes from one clock tree to another.
+- No chain ends on the first stage of a synchronizer.
+- ``scan_out`` is ANDed with ``test_mode``, so it is constant 0 in ``func``.
+
+Power
+=====
+
+The supplies are ``VDD`` and ``VSS``. The chip feeds them at bump positions on M9, 50 um apart per
+rail. M8 and M9 carry a power mesh, and signals route on M1 to M7 only. Inside the block, M1 and
+M2 carry the rails, M5 straps and sparse M6 straps cross the logic and reach the SRAM supply pins
+on M4, and sparse M7 straps join them to the mesh.
+
+The static IR drop is at most 2% per rail. For IR we take 0.6 mW per buffer SRAM and 2.5 mW per
+covariance SRAM. Both SRAMs have a typical-only timing and power view, so every figure that rests
+on them is an estimate.
+
+Neighbours
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Neighbour
+     - Expected of the neighbour
+   * - lanes, north
+     - equalizer
+     - drives every pin, clocks included, with the strength of ``BUFx4_ASAP7_75t_R``, keeps the
+       window and the lane rules, and keeps the lane clocks running during ``core_rst_n``
+   * - coefficient port, south
+     - rotator bank
+     - 4 fF per pin, captures on ``core_clk`` within 340 ps of output delay with 0 ps of hold,
+       and accepts a write in any cycle because the port has no flow control
+   * - APB, west
+     - management domain
+     - drives the inputs with ``BUFx4_ASAP7_75t_R``, loads each output with 10 fF, allows 4 ns of
+       input and output delay, and waits on ``apb_pready``
+   * - clocks, resets, test and scan, west
+     - chip
+     - drives every input with ``BUFx4_ASAP7_75t_R``, loads each ``scan_out`` with 4 fF, and holds
+       ``test_mode`` and ``scan_en`` at 0 in functional operation

@@ -1,0 +1,464 @@
+=====================================
+SOPT tracker specification
+=====================================
+
+The SOPT tracker follows the polarization state and the phase of one wavelength of a 400G
+digital-subcarrier receiver. Sixteen 4 GBd DP-16QAM subcarriers leave the equalizer, which
+forwards every 32nd symbol of each one to this block over four forwarded-clock lanes. We buffer
+512-symbol blocks of every subcarrier in SRAM, measure each subcarrier against the current state
+in four measurement lanes, apply two sequential scalar Kalman updates per subcarrier, and send
+each subcarrier's 2x2 complex correction to the rotator bank.
+
+The block is one flat level, ``sopt_tracker``, in ASAP7 at 1.05 GHz (952 ps). It holds 16
+``fakeram_256x128`` buffer SRAMs and 2 ``fakeram7_64x256`` covariance SRAMs. Ports and registers
+are in the interface description, and pins, clocks and the rules that the equalizer keeps are in
+the integration notes.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Copies
+     - Function
+   * - ``lane_rx``
+     - 4
+     - capture row of 36 flops on the lane clock, 4-entry asynchronous FIFO with Gray pointers,
+       lane reset synchronizer
+   * - ``buf_writer``
+     - 4
+     - packs four symbols per word for the lane's four subcarriers, block and half tracking
+   * - ``buf_read_mux``
+     - 1
+     - port arbitration (a write wins), one read sequencer per group with retry, registered
+       16:1 x 128-bit read mux along the strip
+   * - ``block_sequencer``
+     - 1
+     - pass start, subcarrier order, deadlines and skips, the start of each loop step
+   * - ``meas_lane``
+     - ``MEAS_LANES`` (4)
+     - derotation, 16QAM slicer, error and Jacobian products, per-lane sums
+   * - ``meas_accum``
+     - 1
+     - sum over lanes, innovation and Jacobian rows of both measurements
+   * - ``update_engine``
+     - 1
+     - 20-term state, covariance passes over two SRAMs, gains, state update
+   * - ``recip``
+     - 1
+     - seed table and one Newton iteration
+   * - ``coef_writer``
+     - 1
+     - state to 2x2 complex correction, for the lanes and for the south port
+   * - ``apb_regs``
+     - 1
+     - APB3 slave, register file, request side of the configuration channel
+   * - ``cfg_core``
+     - 1
+     - core side of the configuration channel, staged and active configuration, statistics
+   * - wrappers
+     -
+     - ``buf_sram``, ``cov_sram``, ``clock_gate``, ``clock_mux``, ``sync_2ff``
+
+``MEAS_LANES`` is a parameter of ``sopt_tracker`` (1 to 4). A block pass takes
+16 x (512/``MEAS_LANES`` + 136) cycles, so only 4 meets the block time. With fewer lanes each
+measurement lane takes several slots of the buffer word in turn.
+
+Numbers and formats
+===================
+
+All values are two's complement unless marked unsigned. ``>>`` is an arithmetic shift right,
+which rounds toward minus infinity. ``satN(v)`` clamps ``v`` to the range of an N-bit signed
+number, ``usatN(v)`` to ``[0, 2^N - 1]``. Sums are formed exactly and then shifted and
+saturated once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Unit
+   * - symbol component (I or Q of one polarization)
+     - 8
+     - input unit, 16QAM levels nominally at -48, -16, 16 and 48
+   * - state term ``x[i]``
+     - 18
+     - binary angle, 2^18 per turn (2 pi / 2^18 rad), wraps
+   * - Jacobian entry ``h``
+     - 18
+     - Q3.14 (16384 is 1.0), saturated
+   * - innovation ``y``
+     - 18
+     - state LSB, saturated
+   * - covariance entry ``P``, ``Q``, ``R``, ``P0``
+     - 18
+     - 16 state LSB squared, saturated; ``R`` is unsigned, ``Q`` and ``P0`` are unsigned and
+       apply to the diagonal
+   * - gain ``k``
+     - 18
+     - Q3.14, saturated
+   * - correction entry
+     - 12
+     - Q1.10 (1024 is 1.0), saturated
+   * - sine and cosine
+     - 17
+     - Q1.14
+
+State order: ``x[0]`` to ``x[2]`` are the rotation angles theta1 to theta3, ``x[3]`` is the
+common phase phi, and ``x[4 + s]`` is the phase offset psi of subcarrier ``s``. Subcarrier 0's
+offset ``x[4]`` is the phase reference: its value, its row and column of P and its ``Q`` stay
+zero. The active set of subcarrier ``s`` is ``A(s) = {0, 1, 2, 3, 4 + s}``.
+
+Symbol and word formats
+-----------------------
+
+A lane symbol is ``{XI, XQ, YI, YQ}``, with ``XI`` in bits 31:24 and ``YQ`` in bits 7:0. A
+buffer word holds four symbols of one subcarrier. Symbol ``n`` of a block (0 to 511) is in word
+``n >> 2``, bits ``32(n & 3) + 31`` to ``32(n & 3)``. Words 0 to 127 of a buffer SRAM are half 0,
+words 128 to 255 half 1, so the address is ``{half, n[8:2]}``. Slot ``j`` of each word goes to
+measurement lane ``j``.
+
+Correction
+==========
+
+The correction of subcarrier ``s`` is ``M = exp(j Phi) R3 R2 R1`` with ``Phi = x[3] + x[4 + s]``
+(modulo 2^18), ``R1 = diag(exp(-j theta1), exp(j theta1))``,
+``R2 = [[cos theta2, -j sin theta2], [-j sin theta2, cos theta2]]`` and
+``R3 = [[cos theta3, -sin theta3], [sin theta3, cos theta3]]``. The lanes derotate with
+``z = M r``, where ``r = (rx, ry)`` is the received dual-polarization symbol.
+
+Sine and cosine
+---------------
+
+For an 18-bit angle ``a``, ``i = a[17:8]`` and ``f = a[7:0]``. The table value is
+``T(i) = q(i[7:0])`` in quadrant 0, ``q(256 - i[7:0])`` in quadrant 1, ``-q(i[7:0])`` in
+quadrant 2 and ``-q(256 - i[7:0])`` in quadrant 3 (quadrant ``i[9:8]``), with
+``q(k) = round(16384 sin(2 pi k / 1024))`` for ``k`` = 0 to 256, rounded half away from zero.
+``S(i) = T(i)`` and ``C(i) = T(i + 256)`` (``i + 256`` modulo 1024). Then::
+
+    g     = (f * 51472) >> 8
+    sin_a = S(i) + ((C(i) * g) >> 23)
+    cos_a = C(i) - ((S(i) * g) >> 23)
+
+Matrix
+------
+
+With ``p(a, b) = (a * b) >> 14`` and ``c1, s1`` the cosine and sine of ``x[0]`` (likewise
+``c2, s2`` of ``x[1]``, ``c3, s3`` of ``x[2]``, ``cp, sp`` of ``Phi``), complex values written
+``(real, imaginary)``::
+
+    ss = p(s2, s1)    sc = p(s2, c1)    cc = p(c2, c1)    cs = p(c2, s1)
+    V00 = (cc, -cs)   V01 = (ss, -sc)   V10 = (-ss, -sc)  V11 = (cc, cs)
+    U0k = (p(c3, V0k.r) - p(s3, V1k.r), p(c3, V0k.i) - p(s3, V1k.i))      k = 0, 1
+    U1k = (p(s3, V0k.r) + p(c3, V1k.r), p(s3, V0k.i) + p(c3, V1k.i))
+    Mik = (p(cp, Uik.r) - p(sp, Uik.i), p(cp, Uik.i) + p(sp, Uik.r))
+    field = sat12(Mik.part >> 4)
+
+``U`` depends only on ``x[0..2]``. The coefficient word and the lanes' correction both use the
+packing ``{M11.i, M11.r, M10.i, M10.r, M01.i, M01.r, M00.i, M00.r}``, with ``M00.r`` in bits
+11:0 and ``M11.i`` in bits 95:84.
+
+Measurement
+===========
+
+Each lane computes, for each symbol ``r`` of its slot::
+
+    zx = sat12((Re/Im of M00 rx + M01 ry) >> 8)       (exact sum of four 12 x 8 products)
+    zy = sat12((Re/Im of M10 rx + M11 ry) >> 8)
+
+so ``z`` is in quarter input units. The slicer maps each real component ``v`` of ``zx`` and
+``zy`` to ``d = 3`` for ``v >= 128``, 1 for ``0 <= v < 128``, -1 for ``-128 <= v < 0`` and -3 for
+``v < -128``. With ``dx = slice(zx)`` and ``dy = slice(zy)``::
+
+    Ax = conj(dx) zx    Bx = conj(dx) zy    Ay = conj(dy) zy    By = conj(dy) zx
+
+Each lane sums the eight parts ``AXR, AXI, BXR, BXI, AYR, AYI, BYR, BYI`` over its 128 symbols in
+22 bits (no overflow is possible: ``|part| <= 12288``). ``meas_accum`` adds the four lanes into
+24-bit totals, also exact.
+
+Each subcarrier gives two scalar measurements. Each is a statistic ``g`` that is zero at the true
+state, with ``y = -g`` and ``h`` the first-order change of ``g`` with each state term, taken with
+the rotation applied on the left (exact at theta2 = theta3 = 0). Measurement 1 is the common phase
+error of both polarizations. Measurement 2 alternates by ``s mod 3`` between the differential
+phase error and the two cross-polarization correlations, so that every common term is observed
+by every block and each offset by its own subcarrier.
+
+.. list-table:: Statistics and Jacobian sums (before scaling)
+   :header-rows: 1
+
+   * - Measurement
+     - ``g``
+     - ``h[theta1]``
+     - ``h[theta2]``
+     - ``h[theta3]``
+     - ``h[phi]`` and ``h[psi_s]``
+   * - 1
+     - ``AXI + AYI``
+     - ``AYR - AXR``
+     - ``-(BXR + BYR)``
+     - ``BYI - BXI``
+     - ``AXR + AYR``
+   * - 2, ``s mod 3 = 0``
+     - ``AYI - AXI``
+     - ``AYR + AXR``
+     - ``BXR - BYR``
+     - ``BXI + BYI``
+     - ``AYR - AXR``
+   * - 2, ``s mod 3 = 1``
+     - ``BXI + BYI``
+     - ``BXR - BYR``
+     - ``-(AXR + AYR)``
+     - ``AXI - AYI``
+     - ``BXR + BYR``
+   * - 2, ``s mod 3 = 2``
+     - ``BXR - BYR``
+     - ``-(BXI + BYI)``
+     - ``AXI - AYI``
+     - ``AXR + AYR``
+     - ``BYI - BXI``
+
+Scaling: each Jacobian entry is ``h = sat18(sum >> 4)``, and ``y = sat18((-g * 20861) >> 17)``
+(the factor is 1 / (2 pi) in Q17, which turns a phase in radians times ``h`` into state LSB).
+For ``s = 0`` the ``psi`` entry of both rows is forced to zero. The rows are indexed over
+``A(s)`` in the order theta1, theta2, theta3, phi, psi_s.
+
+Kalman update
+=============
+
+Each subcarrier runs update 1 with ``(h1, y1)`` and then update 2 with ``(h2, y2)``. ``P`` is
+symmetric and stored as its upper triangle. Entry ``(i, j)``, ``i <= j``, has the row-major index
+``n`` over ``(0,0), (0,1) ... (0,19), (1,1) ... (19,19)``, and is held in word ``n div 10``, bits
+``18(n mod 10) + 17`` to ``18(n mod 10)``, of a covariance SRAM. The 21 words occupy addresses 0
+to 20. The two banks A and B alternate: update 1 reads the bank that holds ``P`` and writes
+``P'`` into the other, and update 2 reads ``P'`` there and writes ``P''`` back.
+
+Predict step: in the first update of each block pass, each diagonal entry is read as
+``usat17(P[i][i] + Q[i])`` (``Q[4] = 0``) before any other use, so the written result includes it.
+Every term is a random walk, so the transition is the identity.
+
+One update, for all ``i`` in 0 to 19 and ``j`` in ``A(s)``::
+
+    u[i]  = sat18((sum over j of P[i][j] * h[j]) >> 14)
+    q     = (sum over j of h[j] * u[j]) >> 14
+    s_var = usat24(max(q, 0) + max(R, 1))
+    r, n  = recip(s_var)
+    k[i]  = sat18((u[i] * r) >> (n + 2))
+    x[i]  = (x[i] + ((k[i] * y) >> 14)) mod 2^18
+    P'[i][j] = sat18(P[i][j] - ((k[i] * u[j]) >> 14))      for every i <= j of the triangle
+    P'[i][i] = max(P'[i][i], 0)
+
+``u[4]`` and ``k[4]`` are zero because row 4 of ``P`` stays zero. ``s_var`` includes ``R``: the
+floor of ``h^T P h`` at zero guards against a sum made negative by rounding.
+
+Update 2 corrects its innovation first, because the lanes measured both rows at the state before
+update 1::
+
+    c  = sat18((sum over j of h2[j] * k1[j]) >> 14)
+    y2 = sat18(y2 - ((c * y1) >> 14))
+
+Reciprocal
+----------
+
+``recip(s)`` for ``1 <= s < 2^24``: ``n`` is the bit length of ``s`` (``2^(n-1) <= s < 2^n``).
+The mantissa is ``m = s << (18 - n)`` for ``n <= 18``, else ``s >> (n - 18)``, so
+``2^17 <= m < 2^18``. The seed is ``r0 = T[(m >> 10) & 127]`` with
+``T[i] = round(2^34 / (2^17 + 1024 i + 512))``. One Newton step gives::
+
+    t  = m * r0
+    c  = 2^35 - t
+    r  = usat18((r0 * (c >> 17)) >> 17)
+
+so that ``1 / s`` is about ``r * 2^-(16 + n)``.
+
+Statistics
+----------
+
+Over each block pass the engine keeps the sum of ``|y1| + |y2|`` (``y2`` after its correction,
+32-bit unsigned, saturated), the largest ``|y|`` (18-bit) and the largest update length in cycles.
+At the end of a pass they are copied to the readable registers.
+
+Per-subcarrier loop
+===================
+
+Subcarriers are processed in order 0 to 15 within a pass, each on the state left by the previous
+one. The steps of one subcarrier follow each other without overlap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Notes
+   * - lanes' correction for ``s``
+     - hidden
+     - computed from the state after the previous update 2, or at pass start
+   * - stream 128 words
+     - 128 + latency + retries
+     - a write to the SRAM under read wins its port, and the group sequencer repeats the read
+   * - lane drain and lane sum
+     - about 9
+     - derotate, slice and error, products, sums
+   * - update 1
+     - at most 60
+     - from its first covariance read to its last write, ``x'`` and ``u2``, ``s2`` registered
+   * - update 2
+     - at most 60
+     - from the first read of its write pass to its last write and ``x''`` registered
+   * - port correction for ``s``
+     - hidden
+     - computed from ``x''`` while the next subcarrier streams
+
+The stage tables of both updates, with cycle numbers, are in the update engine section below.
+An assertion in ``update_engine`` fires on any update over 60 cycles. The budget per subcarrier
+is 264 cycles (16 x 264 = 4,224 against 4,250).
+
+Blocks and rates
+================
+
+Lane ``k`` carries subcarriers ``4k`` to ``4k + 3``, chosen by its 2-bit index. The equalizer
+keeps these rules on every lane:
+
+- at most four valid symbols in any eight lane clock cycles;
+- at most one symbol of one subcarrier in any eight lane clock cycles;
+- at least 4,096 ns (4,302 core cycles) between two block starts of one subcarrier;
+- the block starts of all sixteen subcarriers lie within 200 ns of each other.
+
+A block of subcarrier ``s`` starts at a symbol with ``start`` set and is complete with its 512th
+symbol. A symbol with ``start`` clear that arrives while no block is open is ignored. A start
+marker that arrives before the 512th symbol cuts the open block short: that block is dropped and
+counted, and a new block starts in the same half. A completed block becomes the subcarrier's
+ready block, replacing an older ready block that was not taken, and the writer moves to the other
+half. If that half is locked by a read in progress when the next start marker arrives, the new
+block is dropped and counted.
+
+Block pass
+----------
+
+A pass starts when the engine is idle, initialized and running, and at least one subcarrier has a
+ready block. The pass start is cycle 0 of the deadlines. Subcarrier ``s`` has the deadline
+``256 + 264 s`` cycles. When the sequencer turns to ``s``, it takes the ready block if there is
+one. If there is none, it waits for one until the deadline, and then skips ``s``: no update and
+no coefficient write, and the skip is counted. A taken block locks its half until its last word
+has been read. A stopped lane therefore costs at most the deadline of each of its four
+subcarriers, and cannot stall the other lanes. Configuration that takes effect at a block
+boundary is applied at pass start.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+   * - ``core_clk``
+     - west pin, chip PLL
+     - 952 ps
+     - 30 ps, 10 ps
+   * - ``lane_clk0`` to ``lane_clk3``
+     - north pins, forwarded with each lane
+     - 952 ps, unknown phase
+     - 30 ps, 10 ps
+   * - ``apb_clk``
+     - west pin, management domain
+     - 10 ns
+     - 300 ps, 10 ps
+   * - shift
+     - ``core_clk`` pin at 100 MHz
+     - 10 ns
+     - 30 ps, 10 ps
+
+All clocks are asynchronous to each other. Every flop is reset synchronously from a two-stage
+synchronizer in its own domain: ``core_rst_n`` feeds the core domain and, through one
+synchronizer per lane, the write side of each ``lane_rx``; ``apb_rst_n`` feeds the APB domain.
+Each domain's reset is ORed into every clock gate enable of that domain.
+
+Minimum reset lengths
+---------------------
+
+``core_rst_n`` must stay low for at least 32 ``core_clk`` cycles and at least 3 ``apb_clk``
+cycles (300 ns), with every lane clock running. ``apb_rst_n`` must stay low for at least 4
+``apb_clk`` cycles. The 32 core cycles cover the 2-stage synchronizers of the core and of each
+lane (at most 3 cycles to assert), the deepest pipeline that must be cleared while reset is held
+(the lanes' 8 stages, the read mux's 6 and the engine's pipeline, each cleared in one cycle once
+reset reaches it), and a margin of two for lane clocks of unknown phase. The 3 ``apb_clk`` cycles
+let the APB side see ``core_ready`` fall through its 2-stage synchronizer, so that a core reset
+always ends every transfer in flight on the configuration channel.
+
+Reset of one domain alone
+-------------------------
+
+- ``core_rst_n`` alone: every core and lane flop is reset, the FIFOs are emptied, blocks in the
+  buffers are forgotten, coefficient writes stop and ``coef_valid`` is low. The APB side sees
+  ``core_ready`` fall, ends an access to a core register with ``PSLVERR``, and holds its register
+  file. When ``core_ready`` rises it sends every configuration register again, the control
+  register last. The engine waits for ``run`` before it initializes, so it starts from the
+  programmed initial state.
+- ``apb_rst_n`` alone: the APB register file returns to its defaults and is sent to the core
+  again once the APB side sees ``core_ready``. ``run`` is then 0, so the engine finishes the pass
+  in progress and stops. Blocks that arrive meanwhile are buffered and replaced. Software must
+  program the block again and set ``run``.
+
+While a domain is in reset its port accepts no transfer: ``apb_pready`` is low while the APB
+domain is in reset, the lane FIFOs accept no symbol while their write side is in reset, and the
+coefficient port is idle.
+
+Configuration channel
+---------------------
+
+Every APB access to a register that lives in the core domain crosses on one four-phase request
+and acknowledge channel. The APB side puts the address, the write flag and the write data into
+holding registers, then raises ``req``. The core side, after its 2-stage synchronizer, performs
+the access once and holds the read data while it raises ``ack``. The APB side, after its
+synchronizer, completes the APB transfer with the read data and lowers ``req``, and the core
+lowers ``ack``. Both ``req`` and ``ack`` reset to 0. After a core reset the core side accepts a
+request only after it has seen ``req`` low. The APB side lowers ``req`` and ends the transfer with
+``PSLVERR`` whenever its synchronized ``core_ready`` is low.
+
+The core side holds two copies of the configuration. A write updates the staged copy at once.
+The staged ``R`` and ``Q`` become active at the next pass start. The staged initial state and
+``P0`` become active when the engine initializes. The engine initializes when ``run`` goes from 0
+to 1 in the staged copy: it loads ``x = X0``, writes ``P0`` (diagonal, row 4 zero) into bank A
+and then accepts passes. While ``run`` is 0 no pass starts.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - FIFO write and read pointers (Gray)
+     - two-stage synchronizer in each direction
+   * - FIFO words
+     - qualified by the synchronized write pointer
+   * - lane write side reset done, to core
+     - two-stage synchronizer
+   * - FIFO overflow, to core
+     - toggle, two-stage synchronizer
+   * - ``req`` to core, ``ack`` and ``core_ready`` to APB
+     - two-stage synchronizer
+   * - request address and data, acknowledge read data
+     - qualified by ``req`` and ``ack``
+   * - ``core_rst_n`` and ``apb_rst_n``
+     - reset synchronizer in every domain
+
+Modes
+-----
+
+- ``func``: ``test_mode`` = 0 and ``scan_en`` = 0.
+- ``shift``: ``test_mode`` = 1, and ``scan_en`` free with a 4 ns input budget, so that the shift
+  and the capture paths are both timed at 10 ns. A ``clock_mux`` in front of each lane tree and
+  the APB tree selects ``core_clk`` when ``test_mode`` is 1.
+
+Every flop is a scan flop. Clock gates (``clock_gate``, an ICG whose test enable is ``scan_en``)
+are used per subcarrier packer, per measurement lane, per update engine stage and per register
+group. There are 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location
+after global placement. In the RTL each ``scan_out`` bit is ``scan_in`` of the same chain ANDed
+with ``test_mode``. The stitched flops go between the two, so ``scan_out`` stays constant in
+``func``.
