@@ -1,0 +1,292 @@
+import concurrent.futures
+import multiprocessing
+import time
+
+import numpy as np
+import pytest
+
+import cases
+import fixed
+import tracker
+
+LOW = np.int64(-(1 << 17))
+HIGH = np.int64((1 << 17) - 1)
+ZERO = np.int64(0)
+I, J = np.meshgrid(np.arange(fixed.STATES), np.arange(fixed.STATES), indexing="ij")
+LOWER_INDEX = np.minimum(I, J).ravel()
+UPPER_INDEX = np.maximum(I, J).ravel()
+DIAGONAL = fixed.STATES + 1
+COLUMNS = [np.array(fixed.active_set(s)) for s in range(tracker.SUBCARRIERS)]
+LONG_BLOCKS = 100_000
+WORKERS = 4
+
+
+# COVARIANCE KERNEL
+
+def covariance_update(P, h, columns, R):
+    """One update of the flat 400-entry P in place; same arithmetic as fixed.update."""
+    matrix = P.reshape(fixed.STATES, fixed.STATES)
+    u = matrix.take(columns, axis=1).dot(h)
+    u >>= 14
+    np.minimum(u, HIGH, out=u)
+    np.maximum(u, LOW, out=u)
+    q = int(u.take(columns).dot(h)) >> 14
+    s_var = min(max(q, 0) + max(R, 1), (1 << 24) - 1)
+    r, n = fixed.recip(s_var)
+    k = u * r
+    k >>= n + 2
+    np.minimum(k, HIGH, out=k)
+    np.maximum(k, LOW, out=k)
+    change = k.take(LOWER_INDEX)
+    change *= u.take(UPPER_INDEX)
+    change >>= 14
+    P -= change
+    np.minimum(P, HIGH, out=P)
+    np.maximum(P, LOW, out=P)
+    diagonal = P[::DIAGONAL]
+    np.maximum(diagonal, ZERO, out=diagonal)
+    return u, k, q
+
+
+def predict(P, Q):
+    diagonal = P[::DIAGONAL]
+    diagonal += Q
+    np.minimum(diagonal, np.int64((1 << 17) - 1), out=diagonal)
+    np.maximum(diagonal, ZERO, out=diagonal)
+
+
+def measurement_matrices():
+    """Linear maps from the eight lane totals to the Jacobian rows, probed from fixed.measurements."""
+    matrices = np.zeros((3, 2, 5, 8), dtype=np.int64)
+    for residue in range(3):
+        for part in range(8):
+            totals = [0] * 8
+            totals[part] = 16
+            h1, h2, _, _ = fixed.measurements(totals, 3 + residue)
+            matrices[residue, 0, :, part] = h1
+            matrices[residue, 1, :, part] = h2
+    return matrices
+
+
+def synthetic_rows(rng, blocks):
+    """Jacobian rows of nominal blocks: A parts near 327,680 (both polarizations in lock)."""
+    totals = rng.normal(0.0, 20000.0, size=(blocks, tracker.SUBCARRIERS, 8))
+    totals[:, :, 0] += 327680.0 + rng.normal(0.0, 4000.0, size=(blocks, tracker.SUBCARRIERS))
+    totals[:, :, 4] += 327680.0 + rng.normal(0.0, 4000.0, size=(blocks, tracker.SUBCARRIERS))
+    totals = np.rint(totals).astype(np.int64)
+    matrices = measurement_matrices()
+    rows = np.empty((blocks, tracker.SUBCARRIERS, 2, 5), dtype=np.int64)
+    for s in range(tracker.SUBCARRIERS):
+        rows[:, s] = np.einsum("mej,bj->bme", matrices[s % 3], totals[:, s]) >> 4
+    np.clip(rows, int(LOW), int(HIGH), out=rows)
+    rows[:, 0, :, 4] = 0
+    return rows
+
+
+def long_run(settings):
+    name, R, Q, P0, blocks, seed = settings
+    rng = np.random.default_rng(seed)
+    Q_array = np.array(Q, dtype=np.int64)
+    Q_array[4] = 0
+    P = np.array(fixed.initial_cov(P0), dtype=np.int64).ravel()
+    peak = P.copy()
+    trough = P.copy()
+    u_peak = 0
+    k_peak = 0
+    q_low = 0
+    chunk = 1000
+    start = time.time()
+    for first_block in range(0, blocks, chunk):
+        rows = synthetic_rows(rng, min(chunk, blocks - first_block))
+        u_buffer = np.zeros((len(rows), 2 * tracker.SUBCARRIERS, fixed.STATES), dtype=np.int64)
+        k_buffer = np.zeros_like(u_buffer)
+        for block in range(len(rows)):
+            predict(P, Q_array)
+            np.maximum(peak, P, out=peak)
+            for s in range(tracker.SUBCARRIERS):
+                for row in range(2):
+                    u, k, q = covariance_update(P, rows[block, s, row], COLUMNS[s], R)
+                    u_buffer[block, 2 * s + row] = u
+                    k_buffer[block, 2 * s + row] = k
+                    q_low = min(q_low, q)
+                    np.maximum(peak, P, out=peak)
+                    np.minimum(trough, P, out=trough)
+        u_peak = max(u_peak, int(np.abs(u_buffer).max()))
+        k_peak = max(k_peak, int(np.abs(k_buffer).max()))
+    return {
+        "name": name,
+        "seconds": time.time() - start,
+        "peak": peak.reshape(fixed.STATES, fixed.STATES),
+        "trough": trough.reshape(fixed.STATES, fixed.STATES),
+        "u_peak": u_peak,
+        "k_peak": k_peak,
+        "q_low": q_low,
+        "final": P.reshape(fixed.STATES, fixed.STATES).copy(),
+    }
+
+
+def workload_settings():
+    config = cases.tracking_config(cases.NOISE, cases.DRIFT)
+    return config.R, config.Q, config.P0
+
+
+def test_kernel_matches_fixed():
+    rng = np.random.default_rng(7)
+    P_list = fixed.initial_cov([5000] * fixed.STATES)
+    P = np.array(P_list, dtype=np.int64).ravel()
+    Q = [int(value) for value in rng.integers(0, 3000, size=fixed.STATES)]
+    rows = synthetic_rows(rng, 20)
+    R = 900
+    for block in range(len(rows)):
+        predict(P, np.array([0 if i == 4 else Q[i] for i in range(fixed.STATES)], dtype=np.int64))
+        first = True
+        for s in range(tracker.SUBCARRIERS):
+            for row in range(2):
+                h = [int(value) for value in rows[block, s, row]]
+                result = fixed.update(P_list, [0] * fixed.STATES, h, 0, s, R, Q, first)
+                first = False
+                u, k, q = covariance_update(P, rows[block, s, row], COLUMNS[s], R)
+                P_list = result["P"]
+                assert u.tolist() == result["u"]
+                assert k.tolist() == result["k"]
+                assert q == result["q"]
+                assert P.reshape(fixed.STATES, fixed.STATES).tolist() == P_list
+
+
+def test_synthetic_rows_follow_measurements():
+    rng = np.random.default_rng(8)
+    totals = [int(value) for value in rng.integers(-300000, 300000, size=8)]
+    matrices = measurement_matrices()
+    for s in range(tracker.SUBCARRIERS):
+        h1, h2, _, _ = fixed.measurements(totals, s)
+        rows = (matrices[s % 3] @ np.array(totals, dtype=np.int64)) >> 4
+        if s == 0:
+            rows[:, 4] = 0
+        assert rows[0].tolist() == h1
+        assert rows[1].tolist() == h2
+
+
+def long_settings():
+    R, Q, P0 = workload_settings()
+    flat = [4096] * fixed.STATES
+    return [
+        ("reset defaults", 64, [16] * fixed.STATES, flat, LONG_BLOCKS, 1),
+        ("workload", R, Q, P0, LONG_BLOCKS, 2),
+        ("low noise, slow drift", 256, [16] * fixed.STATES, flat, LONG_BLOCKS, 3),
+        ("high noise, fast drift", 20000, [4096] * fixed.STATES, flat, LONG_BLOCKS, 4),
+    ]
+
+
+@pytest.fixture(scope="module")
+def long_results():
+    context = multiprocessing.get_context("fork")
+    with concurrent.futures.ProcessPoolExecutor(max_workers=WORKERS, mp_context=context) as pool:
+        results = list(pool.map(long_run, long_settings()))
+    return {result["name"]: result for result in results}
+
+
+@pytest.mark.long
+@pytest.mark.parametrize("name", [settings[0] for settings in long_settings()])
+def test_covariance_bounded_long_run(long_results, name):
+    result = long_results[name]
+    peak = result["peak"]
+    trough = result["trough"]
+    diagonal_low = min(trough[i][i] for i in range(fixed.STATES) if i != 4)
+    print("%s: %d blocks in %.0f s, P in [%d, %d], diagonal at least %d, |u| at most %d, |k| at most %d, "
+          "q at least %d" % (name, LONG_BLOCKS, result["seconds"], trough.min(), peak.max(), diagonal_low,
+                             result["u_peak"], result["k_peak"], result["q_low"]))
+    assert peak.max() < HIGH and trough.min() > LOW, "a covariance entry saturated"
+    assert result["u_peak"] < HIGH and result["k_peak"] < HIGH, "u or k saturated"
+    assert diagonal_low > 0, "a diagonal entry reached the floor"
+    assert result["q_low"] >= 0, "h^T P h was negative"
+    assert not np.any(peak[4]) and not np.any(trough[4]), "the reference row is not zero"
+
+
+# BLOCK-LEVEL MODEL
+
+def test_workload_settings_track():
+    channel = tracker.Channel(11, 6, cases.NOISE, cases.DRIFT, cases.start_state(0.7))
+    lanes = tracker.nominal_lanes(channel.symbols, 6, cases.NOMINAL_OFFSETS_PS)
+    config = cases.tracking_config(cases.NOISE, cases.DRIFT)
+    config.run = 1
+    report = {}
+    model, writes = tracker.run_model(config, lanes, channel, report)
+    start = tracker.tracking_error(config.X0, channel.truth_lsb(0))
+    errors = report["errors"]
+    print("tracking error (rad): start %.4f, passes %s" % (start, " ".join("%.4f" % e for e in errors)))
+    assert len(writes) == 96
+    assert errors[-1] < 0.5 * start
+    assert errors[-1] < 0.02
+    assert errors[-1] < errors[0]
+
+
+def test_lane_rules_nominal_and_burst():
+    channel = tracker.Channel(12, 2, cases.NOISE, cases.DRIFT, cases.start_state(0.0))
+    assert tracker.check_lane_rules(tracker.nominal_lanes(channel.symbols, 2, cases.NOMINAL_OFFSETS_PS)) == []
+    assert tracker.check_lane_rules(tracker.burst_lanes(channel.symbols, 2, [0, 3, 5, 7])) == []
+
+
+def test_lane_rules_catch_bad_streams():
+    channel = tracker.Channel(13, 2, cases.NOISE, cases.DRIFT, cases.start_state(0.0))
+    lanes = tracker.burst_lanes(channel.symbols, 2, [0, 0, 0, 0])
+    crowded = list(lanes[1])
+    crowded[4] = crowded[8] & ~(1 << 35)
+    crowded[8] = 0
+    lanes[1] = crowded
+    violations = tracker.check_lane_rules(lanes)
+    assert any("five valid" in text for text in violations)
+    assert any("twice within eight" in text for text in violations)
+
+    lanes = tracker.nominal_lanes(channel.symbols, 2, [0, 0, 0, 250000])
+    assert any("spread" in text for text in tracker.check_lane_rules(lanes))
+
+
+def test_short_block_is_dropped():
+    channel = tracker.Channel(14, 3, cases.NOISE, cases.DRIFT, cases.start_state(0.0))
+    lanes = tracker.nominal_lanes(channel.symbols, 3, cases.NOMINAL_OFFSETS_PS, early_starts=[(6, 1020)])
+    blocks, starts, drops = tracker.parse_lanes(lanes)
+    assert drops == [0, 1, 0, 0]
+    assert [len(found) for found in blocks] == [3] * 6 + [2] + [3] * 9
+    assert blocks[6][1].position == 1020
+    passes = tracker.robust_schedule(blocks, starts)
+    assert passes[1][6] is None
+    assert passes[2][6] == 1
+
+
+def test_stopped_lane_skips():
+    channel = tracker.Channel(15, 3, cases.NOISE, cases.DRIFT, cases.start_state(0.0))
+    lanes = tracker.truncate_lane(tracker.nominal_lanes(channel.symbols, 3, cases.NOMINAL_OFFSETS_PS), 2, 1)
+    blocks, starts, drops = tracker.parse_lanes(lanes)
+    passes = tracker.robust_schedule(blocks, starts)
+    assert len(passes) == 3
+    assert passes[0] == [0] * 16
+    for entries in passes[1:]:
+        assert entries[8:12] == [None] * 4
+        assert all(entries[s] is not None for s in range(16) if not 8 <= s < 12)
+
+
+def test_registers():
+    config = tracker.Config()
+    config.write(tracker.ADDRESS_Q + 16, 0x3FFFF)
+    config.write(tracker.ADDRESS_P0 + 16, 0x3FFFF)
+    config.write(tracker.ADDRESS_X0 + 8, 0xFFFFFFFF)
+    assert config.read(tracker.ADDRESS_Q + 16) == 0
+    assert config.read(tracker.ADDRESS_P0 + 16) == 0
+    assert config.read(tracker.ADDRESS_X0 + 8) == 0x3FFFF
+    assert config.read(tracker.ADDRESS_R) == 64
+    assert config.read(tracker.ADDRESS_ID) == 0x534F5054
+    model = tracker.Tracker(config)
+    addresses = [address for address, _ in model.registers()]
+    assert tracker.ADDRESS_UPDATE_MAX_CYCLES not in addresses
+    assert len(addresses) == len(set(addresses))
+
+
+def test_cases_are_current(tmp_path):
+    cases.main(tmp_path)
+    for folder in sorted(tmp_path.iterdir()):
+        for generated in sorted(folder.iterdir()):
+            kept = cases.CASES / folder.name / generated.name
+            assert kept.exists(), kept
+            assert kept.read_bytes() == generated.read_bytes(), kept
+        generated_names = sorted(path.name for path in folder.iterdir())
+        assert sorted(path.name for path in (cases.CASES / folder.name).iterdir()) == generated_names

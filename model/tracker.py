@@ -1,0 +1,468 @@
+import math
+import random
+
+import fixed
+
+SUBCARRIERS = 16
+LANES = 4
+BLOCK_SYMBOLS = 512
+LANE_PERIOD_PS = 952
+SYMBOL_PERIOD_PS = 8000
+BLOCK_PERIOD_CYCLES = 4302
+LEVELS = (-48, -16, 16, 48)
+
+# REGISTER MAP
+
+ID_VALUE = 0x534F5054
+ADDRESS_ID = 0x000
+ADDRESS_CTRL = 0x004
+ADDRESS_STATUS = 0x008
+ADDRESS_R = 0x00C
+ADDRESS_Q = 0x040
+ADDRESS_X0 = 0x0C0
+ADDRESS_P0 = 0x140
+ADDRESS_ENGINE_STATUS = 0x200
+ADDRESS_PASS_COUNT = 0x204
+ADDRESS_COEF_COUNT = 0x208
+ADDRESS_SKIP_COUNT = 0x20C
+ADDRESS_DROP_COUNT = 0x210
+ADDRESS_OVERFLOW_COUNT = 0x220
+ADDRESS_INNOV_ABS_SUM = 0x230
+ADDRESS_INNOV_ABS_MAX = 0x234
+ADDRESS_UPDATE_MAX_CYCLES = 0x238
+ADDRESS_STATE = 0x280
+
+FIELD_MASK = 0x3FFFF
+WORD_MASK = 0xFFFFFFFF
+
+
+class Config:
+    def __init__(self):
+        self.run = 0
+        self.R = 64
+        self.Q = [16] * fixed.STATES
+        self.X0 = [0] * fixed.STATES
+        self.P0 = [4096] * fixed.STATES
+        self.Q[4] = 0
+        self.P0[4] = 0
+
+    def write(self, address, data):
+        field = data & FIELD_MASK
+        if address == ADDRESS_CTRL:
+            self.run = data & 1
+        elif address == ADDRESS_R:
+            self.R = field
+        elif ADDRESS_Q <= address < ADDRESS_Q + 80:
+            index = (address - ADDRESS_Q) // 4
+            if index != 4:
+                self.Q[index] = field
+        elif ADDRESS_X0 <= address < ADDRESS_X0 + 80:
+            self.X0[(address - ADDRESS_X0) // 4] = field
+        elif ADDRESS_P0 <= address < ADDRESS_P0 + 80:
+            index = (address - ADDRESS_P0) // 4
+            if index != 4:
+                self.P0[index] = field
+        else:
+            raise ValueError("not a configuration register: 0x%03X" % address)
+
+    def read(self, address):
+        if address == ADDRESS_ID:
+            return ID_VALUE
+        if address == ADDRESS_CTRL:
+            return self.run
+        if address == ADDRESS_STATUS:
+            return 1
+        if address == ADDRESS_R:
+            return self.R
+        for base, values in ((ADDRESS_Q, self.Q), (ADDRESS_X0, self.X0), (ADDRESS_P0, self.P0)):
+            if base <= address < base + 80:
+                return values[(address - base) // 4]
+        raise ValueError("not a configuration register: 0x%03X" % address)
+
+    def addresses(self):
+        listed = [ADDRESS_ID, ADDRESS_CTRL, ADDRESS_STATUS, ADDRESS_R]
+        for base in (ADDRESS_Q, ADDRESS_X0, ADDRESS_P0):
+            listed += [base + 4 * i for i in range(fixed.STATES)]
+        return listed
+
+
+# BLOCK-LEVEL MODEL
+
+class Tracker:
+    def __init__(self, config):
+        self.config = config
+        self.initialized = False
+        self.x = [0] * fixed.STATES
+        self.P = fixed.initial_cov([0] * fixed.STATES)
+        self.pass_count = 0
+        self.coef_count = 0
+        self.skip_count = 0
+        self.drop_count = [0] * LANES
+        self.overflow_count = [0] * LANES
+        self.innov_abs_sum = 0
+        self.innov_abs_max = 0
+        self.trace = None
+
+    def initialize(self):
+        self.x = [value & fixed.ANGLE_MASK for value in self.config.X0]
+        self.x[4] = 0
+        self.P = fixed.initial_cov(self.config.P0)
+        self.initialized = True
+
+    def run_pass(self, blocks):
+        """blocks[s] holds the 512 symbols taken for subcarrier s, or None for a skip."""
+        assert self.initialized and self.config.run
+        R = self.config.R
+        Q = list(self.config.Q)
+        writes = []
+        abs_sum = 0
+        abs_max = 0
+        first = True
+        for s in range(SUBCARRIERS):
+            if blocks[s] is None:
+                self.skip_count += 1
+                continue
+            lane_fields = fixed.correction(self.x, s)
+            totals = fixed.lane_sums(blocks[s], lane_fields)
+            h1, h2, y1, y2 = fixed.measurements(totals, s)
+            self.P, self.x, y2_corrected, stats = fixed.subcarrier(
+                self.P, self.x, h1, h2, y1, y2, s, R, Q, first)
+            first = False
+            if self.trace is not None:
+                self.trace.append((self.pass_count, s, stats))
+            abs_sum = min(abs_sum + stats["abs_sum"], WORD_MASK)
+            abs_max = max(abs_max, stats["abs_max"])
+            writes.append((s, fixed.pack_coef(fixed.correction(self.x, s))))
+        self.pass_count = (self.pass_count + 1) & WORD_MASK
+        self.coef_count = (self.coef_count + len(writes)) & WORD_MASK
+        self.innov_abs_sum = abs_sum
+        self.innov_abs_max = abs_max
+        return writes
+
+    def read(self, address):
+        if address == ADDRESS_ENGINE_STATUS:
+            return int(self.initialized)
+        if address == ADDRESS_PASS_COUNT:
+            return self.pass_count
+        if address == ADDRESS_COEF_COUNT:
+            return self.coef_count
+        if address == ADDRESS_SKIP_COUNT:
+            return self.skip_count
+        if ADDRESS_DROP_COUNT <= address < ADDRESS_DROP_COUNT + 16:
+            return self.drop_count[(address - ADDRESS_DROP_COUNT) // 4]
+        if ADDRESS_OVERFLOW_COUNT <= address < ADDRESS_OVERFLOW_COUNT + 16:
+            return self.overflow_count[(address - ADDRESS_OVERFLOW_COUNT) // 4]
+        if address == ADDRESS_INNOV_ABS_SUM:
+            return self.innov_abs_sum
+        if address == ADDRESS_INNOV_ABS_MAX:
+            return self.innov_abs_max
+        if ADDRESS_STATE <= address < ADDRESS_STATE + 80:
+            return self.x[(address - ADDRESS_STATE) // 4]
+        return self.config.read(address)
+
+    def registers(self):
+        listed = self.config.addresses()
+        listed += [ADDRESS_ENGINE_STATUS, ADDRESS_PASS_COUNT, ADDRESS_COEF_COUNT, ADDRESS_SKIP_COUNT]
+        listed += [ADDRESS_DROP_COUNT + 4 * k for k in range(LANES)]
+        listed += [ADDRESS_OVERFLOW_COUNT + 4 * k for k in range(LANES)]
+        listed += [ADDRESS_INNOV_ABS_SUM, ADDRESS_INNOV_ABS_MAX]
+        listed += [ADDRESS_STATE + 4 * i for i in range(fixed.STATES)]
+        return [(address, self.read(address)) for address in listed]
+
+
+# CHANNEL
+
+def float_correction(angles, s):
+    """Correction matrix of a state given in radians, as a 2x2 list of complex values."""
+    theta1, theta2, theta3, phi = angles[:4]
+    phase = phi + angles[4 + s]
+    r1 = [[complex(math.cos(theta1), -math.sin(theta1)), 0], [0, complex(math.cos(theta1), math.sin(theta1))]]
+    r2 = [[math.cos(theta2), -1j * math.sin(theta2)], [-1j * math.sin(theta2), math.cos(theta2)]]
+    r3 = [[math.cos(theta3), -math.sin(theta3)], [math.sin(theta3), math.cos(theta3)]]
+    rotation = complex(math.cos(phase), math.sin(phase))
+    m21 = matrix_product(r2, r1)
+    m321 = matrix_product(r3, m21)
+    return [[rotation * m321[i][k] for k in range(2)] for i in range(2)]
+
+
+def matrix_product(a, b):
+    return [[a[i][0] * b[0][k] + a[i][1] * b[1][k] for k in range(2)] for i in range(2)]
+
+
+def clip8(value):
+    return max(-128, min(127, int(round(value))))
+
+
+def pack_symbol(xi, xq, yi, yq):
+    return ((xi & 255) << 24) | ((xq & 255) << 16) | ((yi & 255) << 8) | (yq & 255)
+
+
+class Channel:
+    """Random 16QAM symbols through a drifting polarization and phase state.
+
+    drift gives the standard deviation per block, in radians, of theta1..3, phi and every psi.
+    """
+
+    def __init__(self, seed, blocks, noise, drift, start):
+        self.blocks = blocks
+        self.count = blocks * BLOCK_SYMBOLS
+        rng = random.Random(seed)
+        state = list(start)
+        state[4] = 0.0
+        step = [value / math.sqrt(BLOCK_SYMBOLS) for value in drift]
+
+        self.truth = []
+        self.symbols = [[0] * self.count for _ in range(SUBCARRIERS)]
+        for n in range(self.count):
+            self.truth.append(list(state))
+            for s in range(SUBCARRIERS):
+                matrix = float_correction(state, s)
+                d = [complex(rng.choice(LEVELS), rng.choice(LEVELS)) for _ in range(2)]
+                r = [matrix[0][i].conjugate() * d[0] + matrix[1][i].conjugate() * d[1] for i in range(2)]
+                values = [r[0].real, r[0].imag, r[1].real, r[1].imag]
+                values = [clip8(value + rng.gauss(0.0, noise)) for value in values]
+                self.symbols[s][n] = pack_symbol(*values)
+            for i in range(fixed.STATES):
+                term = min(i, 4)
+                if i != 4:
+                    state[i] += rng.gauss(0.0, step[term])
+
+    def truth_lsb(self, n):
+        return [value * 2**18 / (2 * math.pi) for value in self.truth[n]]
+
+
+def tracking_error(x, truth_lsb):
+    """RMS over the active terms of the wrapped state error, in radians."""
+    total = 0.0
+    terms = [i for i in range(fixed.STATES) if i != 4]
+    for i in terms:
+        error = (x[i] - truth_lsb[i]) % 2**18
+        if error >= 2**17:
+            error -= 2**18
+        total += (error * 2 * math.pi / 2**18) ** 2
+    return math.sqrt(total / len(terms))
+
+
+# LANE STREAMS
+
+def lane_line(start, sc, sym):
+    return (start << 35) | (1 << 34) | (sc << 32) | sym
+
+
+def nominal_lanes(symbols, blocks, offsets_ps, early_starts=()):
+    """Symbol n of subcarrier s at n x 8 ns + 2 ns x (s mod 4) + the lane offset.
+
+    early_starts lists (s, n): a start marker on symbol n of subcarrier s, clearing the
+    marker that would have been at the next block boundary.
+    """
+    moved = {}
+    for s, n in early_starts:
+        moved.setdefault(s, []).append(n)
+    lanes = []
+    count = blocks * BLOCK_SYMBOLS
+    for k in range(LANES):
+        events = {}
+        for local in range(4):
+            s = 4 * k + local
+            markers = set(range(0, count, BLOCK_SYMBOLS))
+            for n in moved.get(s, []):
+                markers.discard(n + (-n) % BLOCK_SYMBOLS)
+                markers.add(n)
+            for n in range(count):
+                time_ps = n * SYMBOL_PERIOD_PS + 2000 * local + offsets_ps[k]
+                cycle = time_ps // LANE_PERIOD_PS
+                assert cycle not in events
+                events[cycle] = lane_line(int(n in markers), local, symbols[s][n])
+        lanes.append([events.get(cycle, 0) for cycle in range(max(events) + 1)])
+    return lanes
+
+
+def burst_lanes(symbols, blocks, offsets_cycles):
+    """Four symbols in four consecutive cycles, four idle, block starts 4,302 cycles apart."""
+    lanes = []
+    for k in range(LANES):
+        events = {}
+        for block in range(blocks):
+            for j in range(BLOCK_SYMBOLS):
+                for local in range(4):
+                    s = 4 * k + local
+                    cycle = offsets_cycles[k] + block * BLOCK_PERIOD_CYCLES + 8 * j + local
+                    events[cycle] = lane_line(int(j == 0), local, symbols[s][block * BLOCK_SYMBOLS + j])
+        lanes.append([events.get(cycle, 0) for cycle in range(max(events) + 1)])
+    return lanes
+
+
+def truncate_lane(lanes, k, blocks):
+    """Lane k ends with the last symbol of its block number blocks - 1."""
+    lines = lanes[k]
+    completed = 0
+    counts = [0] * 4
+    for cycle, line in enumerate(lines):
+        if (line >> 34) & 1:
+            local = (line >> 32) & 3
+            counts[local] += 1
+            if counts[local] == blocks * BLOCK_SYMBOLS:
+                completed += 1
+                if completed == 4:
+                    lanes[k] = lines[:cycle + 1]
+                    return lanes
+    raise ValueError("lane has fewer blocks")
+
+
+def check_lane_rules(lanes):
+    """Violations of the equalizer's rules; lane and core periods are taken as equal."""
+    violations = []
+    starts = [[] for _ in range(SUBCARRIERS)]
+    for k, lines in enumerate(lanes):
+        valid_cycles = [cycle for cycle, line in enumerate(lines) if (line >> 34) & 1]
+        for index in range(len(valid_cycles) - 4):
+            if valid_cycles[index + 4] - valid_cycles[index] < 8:
+                violations.append("lane %d: five valid within eight cycles at %d" % (k, valid_cycles[index]))
+        last = [None] * 4
+        for cycle in valid_cycles:
+            line = lines[cycle]
+            local = (line >> 32) & 3
+            if last[local] is not None and cycle - last[local] < 8:
+                violations.append("lane %d: subcarrier %d twice within eight cycles at %d" % (k, 4 * k + local, cycle))
+            last[local] = cycle
+            if (line >> 35) & 1:
+                starts[4 * k + local].append((cycle, cycle * LANE_PERIOD_PS / 1000))
+    for s in range(SUBCARRIERS):
+        for previous, current in zip(starts[s], starts[s][1:]):
+            if current[0] - previous[0] < BLOCK_PERIOD_CYCLES:
+                violations.append("subcarrier %d: block starts %d cycles apart" % (s, current[0] - previous[0]))
+    for block in range(min(len(times) for times in starts)):
+        times = [starts[s][block][1] for s in range(SUBCARRIERS)]
+        if max(times) - min(times) > 200:
+            violations.append("block %d: starts spread over %.1f ns" % (block, max(times) - min(times)))
+    return violations
+
+
+# BUFFER WRITER
+
+class Block:
+    def __init__(self, s, index, start, half, position):
+        self.s = s
+        self.position = position
+        self.index = index
+        self.start = start
+        self.half = half
+        self.complete = None
+        self.symbols = []
+
+
+def parse_lanes(lanes):
+    """Completed blocks per subcarrier and dropped blocks per lane, as the writers see them."""
+    blocks = [[] for _ in range(SUBCARRIERS)]
+    starts = [[] for _ in range(SUBCARRIERS)]
+    drops = [0] * LANES
+    for k, lines in enumerate(lanes):
+        open_block = [None] * 4
+        half = [0] * 4
+        seen = [0] * 4
+        for cycle, line in enumerate(lines):
+            if not (line >> 34) & 1:
+                continue
+            local = (line >> 32) & 3
+            s = 4 * k + local
+            seen[local] += 1
+            if (line >> 35) & 1:
+                if open_block[local] is not None:
+                    drops[k] += 1
+                open_block[local] = Block(s, len(blocks[s]), cycle, half[local], seen[local] - 1)
+                starts[s].append((cycle, half[local]))
+            block = open_block[local]
+            if block is None:
+                continue
+            block.symbols.append(line & WORD_MASK)
+            if len(block.symbols) == BLOCK_SYMBOLS:
+                block.complete = cycle
+                blocks[s].append(block)
+                half[local] ^= 1
+                open_block[local] = None
+    return blocks, starts, drops
+
+
+# BLOCK SEQUENCER
+
+def schedule(blocks, step, latency):
+    """Blocks taken per pass, with a fixed subcarrier step and a fixed ready latency.
+
+    Returns the passes as lists of 16 block indices (None for a skip) and the takes as
+    (s, index, cycle) for the half-lock check.
+    """
+    taken = [-1] * SUBCARRIERS
+    idle = 0
+    passes = []
+    takes = []
+    while True:
+        pending = [block.complete + latency for s in range(SUBCARRIERS)
+                   for block in blocks[s] if block.index > taken[s]]
+        if not pending:
+            return passes, takes
+        start = max(idle, min(pending))
+        now = start
+        entries = []
+        for s in range(SUBCARRIERS):
+            deadline = start + 256 + 264 * s
+            waiting = [(block.complete + latency, block.index) for block in blocks[s] if block.index > taken[s]]
+            ready = [index for when, index in waiting if when <= now]
+            if ready:
+                chosen = max(ready)
+                when = now
+            else:
+                later = [(when, index) for when, index in waiting if when <= deadline]
+                if not later:
+                    entries.append(None)
+                    now = max(now, deadline)
+                    continue
+                when, chosen = min(later)
+            entries.append(chosen)
+            taken[s] = chosen
+            takes.append((s, chosen, when))
+            now = when + step
+        passes.append(entries)
+        idle = now
+
+
+def robust_schedule(blocks, starts, steps=(180, 200, 232, 250, 264), latencies=(4, 12, 24, 40), lock=160):
+    """The schedule, required to be the same for every step length and latency given."""
+    reference = None
+    for step in steps:
+        for latency in latencies:
+            passes, takes = schedule(blocks, step, latency)
+            for s, index, when in takes:
+                half = blocks[s][index].half
+                for start, start_half in starts[s]:
+                    if start_half == half and when <= start + latency <= when + lock:
+                        raise ValueError("subcarrier %d: a block starts in a half under read" % s)
+            if reference is None:
+                reference = passes
+            elif passes != reference:
+                raise ValueError("the blocks taken depend on the step length or latency")
+    return reference
+
+
+def run_model(config, lanes, channel=None, report=None):
+    """Runs the block-level model over lane streams; returns the tracker and its coefficient writes."""
+    blocks, starts, drops = parse_lanes(lanes)
+    passes = robust_schedule(blocks, starts)
+    tracker = Tracker(config)
+    tracker.initialize()
+    tracker.drop_count = drops
+    if report is not None:
+        tracker.trace = []
+        report["trace"] = tracker.trace
+    writes = []
+    errors = []
+    for entries in passes:
+        taken = [None if index is None else blocks[s][index].symbols for s, index in enumerate(entries)]
+        writes += tracker.run_pass(taken)
+        if channel is not None:
+            used = [blocks[s][index] for s, index in enumerate(entries) if index is not None]
+            middle = min(used[-1].position + BLOCK_SYMBOLS // 2, channel.count - 1)
+            errors.append(tracking_error(tracker.x, channel.truth_lsb(middle)))
+    if report is not None:
+        report["passes"] = passes
+        report["errors"] = errors
+    return tracker, writes
