@@ -1,0 +1,316 @@
+// Block pass control: pass start, subcarrier order, deadlines, skips and loop steps.
+module block_sequencer #(
+  parameter int LANE_DRAIN = 8
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        run,
+  input  logic [15:0] ready,
+  input  logic [15:0] ready_half,
+  output logic [15:0] take,
+  output logic [15:0] unlock,
+  output logic        stream_start,
+  output logic [3:0]  stream_sc,
+  output logic        stream_half,
+  input  logic        stream_done,
+  output logic        lane_clear,
+  output logic        accum_start,
+  input  logic        accum_done,
+  output logic        init_start,
+  input  logic        init_done,
+  output logic        upd_start,
+  output logic [3:0]  upd_sc,
+  output logic        upd_first,
+  input  logic        x2_valid,
+  input  logic        upd_done,
+  output logic        coef_req,
+  output logic [3:0]  coef_req_sc,
+  output logic        coef_req_port,
+  input  logic        coef_done,
+  output logic        pass_start,
+  output logic        pass_end,
+  output logic        skip,
+  output logic        engine_ready,
+  output logic        pass_active
+);
+
+  localparam logic [12:0] FIRST_DEADLINE = 13'd256;
+  localparam logic [12:0] DEADLINE_STEP = 13'd264;
+  localparam logic [3:0] DRAIN_LAST = 4'(LANE_DRAIN - 1);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    INIT,
+    TURN,
+    STREAM,
+    DRAIN,
+    ACCUM,
+    UPDATE,
+    FINISH
+  } state_t;
+
+  state_t      state;
+  logic [3:0]  sc;
+  logic [12:0] pass_cycle;
+  logic [12:0] deadline;
+  logic        first_update;
+  logic        run_previous;
+  logic        init_pending;
+  logic [3:0]  drain_count;
+  logic        accum_seen;
+  logic        x2_seen;
+  logic        done_seen;
+
+  // Coefficient requests
+  logic       coef_busy;
+  logic       coef_busy_port;
+  logic [3:0] coef_busy_sc;
+  logic       lane_valid;
+  logic [3:0] lane_sc;
+  logic       port_pending;
+  logic [3:0] port_sc;
+
+  // CURRENT SUBCARRIER DECISIONS
+  logic block_ready;
+  logic lane_needed;
+  logic [3:0] lane_target;
+  logic lane_missing;
+  logic lane_ok;
+  logic turn_take;
+  logic turn_skip;
+  logic deadline_passed;
+  logic update_finished;
+  logic coef_free;
+  logic issue_lane;
+  logic issue_port;
+
+  assign block_ready = ready[sc];
+  assign deadline_passed = pass_cycle >= deadline;
+
+  // Lanes' correction wanted: the current subcarrier, or the next one once x'' is out
+  assign lane_needed = (state == TURN) || ((state == UPDATE) && (x2_seen || x2_valid) && (sc != 4'd15));
+  assign lane_target = (state == TURN) ? sc : sc + 4'd1;
+  assign lane_missing = lane_needed && !(lane_valid && (lane_sc == lane_target));
+  assign issue_lane = lane_missing && !coef_busy;
+  assign issue_port = !lane_missing && port_pending && !coef_busy;
+  assign coef_free = !coef_busy && !port_pending;
+
+  assign lane_ok = lane_valid && (lane_sc == sc) && !(coef_busy && !coef_busy_port);
+  assign turn_take = (state == TURN) && block_ready && lane_ok;
+  assign turn_skip = (state == TURN) && !block_ready && deadline_passed;
+  assign update_finished = (x2_seen || x2_valid) && (done_seen || upd_done);
+
+  always_comb begin
+    take = '0;
+    take[sc] = turn_take;
+  end
+
+  assign pass_active = (state != IDLE) && (state != INIT);
+  assign stream_sc = sc;
+  assign upd_sc = sc;
+
+  // PASS AND LOOP STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      sc <= '0;
+      pass_cycle <= '0;
+      deadline <= FIRST_DEADLINE;
+      first_update <= 1'b0;
+      run_previous <= 1'b0;
+      init_pending <= 1'b0;
+      engine_ready <= 1'b0;
+      drain_count <= '0;
+      accum_seen <= 1'b0;
+      x2_seen <= 1'b0;
+      done_seen <= 1'b0;
+      init_start <= 1'b0;
+      pass_start <= 1'b0;
+      pass_end <= 1'b0;
+      skip <= 1'b0;
+      stream_start <= 1'b0;
+      stream_half <= 1'b0;
+      lane_clear <= 1'b0;
+      accum_start <= 1'b0;
+      upd_start <= 1'b0;
+      upd_first <= 1'b0;
+      unlock <= '0;
+    end else begin
+      init_start <= 1'b0;
+      pass_start <= 1'b0;
+      pass_end <= 1'b0;
+      skip <= 1'b0;
+      stream_start <= 1'b0;
+      lane_clear <= 1'b0;
+      accum_start <= 1'b0;
+      upd_start <= 1'b0;
+      unlock <= '0;
+
+      run_previous <= run;
+      if (run && !run_previous) begin
+        init_pending <= 1'b1;
+      end
+
+      if (pass_cycle != 13'h1fff) begin
+        pass_cycle <= pass_cycle + 13'd1;
+      end
+
+      case (state)
+        // A rising run is seen here as init_pending one cycle later, so a pass waits for run_previous
+        IDLE: begin
+          if (init_pending) begin
+            init_pending <= 1'b0;
+            init_start <= 1'b1;
+            engine_ready <= 1'b0;
+            state <= INIT;
+          end else if (engine_ready && run && run_previous && (ready != '0)) begin
+            pass_start <= 1'b1;
+            pass_cycle <= '0;
+            deadline <= FIRST_DEADLINE;
+            sc <= '0;
+            first_update <= 1'b1;
+            state <= TURN;
+          end
+        end
+
+        INIT: begin
+          if (init_done) begin
+            engine_ready <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        TURN: begin
+          if (turn_take) begin
+            stream_start <= 1'b1;
+            stream_half <= ready_half[sc];
+            lane_clear <= 1'b1;
+            state <= STREAM;
+          end else if (turn_skip) begin
+            skip <= 1'b1;
+            deadline <= deadline + DEADLINE_STEP;
+            if (sc == 4'd15) begin
+              state <= FINISH;
+            end else begin
+              sc <= sc + 4'd1;
+            end
+          end
+        end
+
+        STREAM: begin
+          if (stream_done) begin
+            unlock[sc] <= 1'b1;
+            drain_count <= 4'd1;
+            state <= DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          drain_count <= drain_count + 4'd1;
+          if (drain_count == DRAIN_LAST) begin
+            accum_start <= 1'b1;
+            accum_seen <= 1'b0;
+            state <= ACCUM;
+          end
+        end
+
+        ACCUM: begin
+          if ((accum_seen || accum_done) && coef_free) begin
+            upd_start <= 1'b1;
+            upd_first <= first_update;
+            first_update <= 1'b0;
+            x2_seen <= 1'b0;
+            done_seen <= 1'b0;
+            state <= UPDATE;
+          end else if (accum_done) begin
+            accum_seen <= 1'b1;
+          end
+        end
+
+        UPDATE: begin
+          if (x2_valid) begin
+            x2_seen <= 1'b1;
+          end
+          if (upd_done) begin
+            done_seen <= 1'b1;
+          end
+          if (update_finished) begin
+            deadline <= deadline + DEADLINE_STEP;
+            if (sc == 4'd15) begin
+              state <= FINISH;
+            end else begin
+              sc <= sc + 4'd1;
+              state <= TURN;
+            end
+          end
+        end
+
+        FINISH: begin
+          if (coef_free) begin
+            pass_end <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // COEFFICIENT REQUESTS
+  // The lanes go first because their correction gates the next stream. The port request
+  // for s waits behind it, and the next update waits for both, so x'' of s is still the
+  // state when it is served.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_req <= 1'b0;
+      coef_req_sc <= '0;
+      coef_req_port <= 1'b0;
+      coef_busy <= 1'b0;
+      coef_busy_port <= 1'b0;
+      coef_busy_sc <= '0;
+      lane_valid <= 1'b0;
+      lane_sc <= '0;
+      port_pending <= 1'b0;
+      port_sc <= '0;
+    end else begin
+      coef_req <= 1'b0;
+
+      if (issue_lane) begin
+        coef_req <= 1'b1;
+        coef_req_sc <= lane_target;
+        coef_req_port <= 1'b0;
+        coef_busy <= 1'b1;
+        coef_busy_port <= 1'b0;
+        coef_busy_sc <= lane_target;
+      end else if (issue_port) begin
+        coef_req <= 1'b1;
+        coef_req_sc <= port_sc;
+        coef_req_port <= 1'b1;
+        coef_busy <= 1'b1;
+        coef_busy_port <= 1'b1;
+        coef_busy_sc <= port_sc;
+        port_pending <= 1'b0;
+      end else if (coef_done) begin
+        coef_busy <= 1'b0;
+        if (!coef_busy_port) begin
+          lane_valid <= 1'b1;
+          lane_sc <= coef_busy_sc;
+        end
+      end
+
+      if ((state == UPDATE) && x2_valid) begin
+        lane_valid <= 1'b0;
+        port_pending <= 1'b1;
+        port_sc <= sc;
+      end
+
+      if (init_start) begin
+        lane_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
