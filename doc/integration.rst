@@ -135,7 +135,7 @@ any time and released in either order.
      - Minimum low time
      - Resets
    * - ``core_rst_n``
-     - 32 ``core_clk`` cycles and 3 ``apb_clk`` cycles (300 ns), with every lane clock running
+     - 32 ``core_clk`` cycles and 3 ``apb_clk`` cycles (30 ns), with every lane clock running
      - the core domain, and the write side of each lane through a synchronizer in its lane domain
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles

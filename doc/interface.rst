@@ -400,7 +400,7 @@ reset by ``core_rst_n`` only.
      - RW
      - config
      - 17:0
-     - 64
+     - 256
      - measurement noise, unsigned
    * - 0x040 + 4i
      - ``Q[i]``, i = 0 to 19
@@ -526,7 +526,7 @@ for every flop, lane and APB flops included, and ``scan_en`` free.
   the rising edge of ``core_clk``. With ``scan_en`` = 0 the flops capture their functional data.
 - ``scan_out`` is the last flop of its chain ANDed with ``test_mode``, so it is constant 0 in
   ``func``.
-- Functional traffic is not defined while ``test_mode`` is 1.
+- With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional mode, with every lane receiver and the APB side clocked from ``core_clk``.
 
 Chain lengths are set when the chains are stitched by location after global placement.
 

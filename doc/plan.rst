@@ -381,7 +381,7 @@ Minimum reset lengths
 ---------------------
 
 ``core_rst_n`` must stay low for at least 32 ``core_clk`` cycles and at least 3 ``apb_clk``
-cycles (300 ns), with every lane clock running. ``apb_rst_n`` must stay low for at least 4
+cycles (30 ns), with every lane clock running. ``apb_rst_n`` must stay low for at least 4
 ``apb_clk`` cycles. The 32 core cycles cover the 2-stage synchronizers of the core and of each
 lane (at most 3 cycles to assert), the deepest pipeline that must be cleared while reset is held
 (the lanes' 8 stages, the read mux's 6 and the engine's pipeline, each cleared in one cycle once

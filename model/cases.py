@@ -156,11 +156,11 @@ def main(root=CASES):
          "starts are 4,302 cycles apart. All lanes start at cycle 16."],
         channel)
 
-    print("channel seed 3 (large Q, R = 1)")
+    print("channel seed 3 (large Q, R = 0)")
     channel = tracker.Channel(3, blocks, NOISE, DRIFT, start_state(0.3))
     lanes = tracker.nominal_lanes(channel.symbols, blocks, NOMINAL_OFFSETS_PS)
     config = tracking_config(NOISE, DRIFT)
-    config.R = 1
+    config.R = 0
     for i in range(fixed.STATES):
         if i != 4:
             config.Q[i] = SATURATED if i < 4 else 20000
@@ -168,7 +168,7 @@ def main(root=CASES):
     extra = [(tracker.ADDRESS_Q + 16, 0x3FFFF), (tracker.ADDRESS_P0 + 16, 0x3FFFF)]
     model, report = write_case(
         root, "large_q_small_r", config, lanes, extra,
-        ["Channel seed 3, four blocks at the nominal rate, R = 1, Q = 131071 on theta and phi "
+        ["Channel seed 3, four blocks at the nominal rate, R = 0 (taken as 1), Q = 131071 on theta and phi "
          "and 20000 on every psi, X0 near the true start state. Q[4] and P0[4] are written "
          "with all ones and read back 0.",
          "The filter does not track with these settings. The case exercises the saturation of "

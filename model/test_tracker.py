@@ -170,7 +170,7 @@ def long_settings():
     R, Q, P0 = workload_settings()
     flat = [4096] * fixed.STATES
     return [
-        ("reset defaults", 64, [16] * fixed.STATES, flat, LONG_BLOCKS, 1),
+        ("reset defaults", 256, [16] * fixed.STATES, flat, LONG_BLOCKS, 1),
         ("workload", R, Q, P0, LONG_BLOCKS, 2),
         ("low noise, slow drift", 256, [16] * fixed.STATES, flat, LONG_BLOCKS, 3),
         ("high noise, fast drift", 20000, [4096] * fixed.STATES, flat, LONG_BLOCKS, 4),
@@ -273,7 +273,7 @@ def test_registers():
     assert config.read(tracker.ADDRESS_Q + 16) == 0
     assert config.read(tracker.ADDRESS_P0 + 16) == 0
     assert config.read(tracker.ADDRESS_X0 + 8) == 0x3FFFF
-    assert config.read(tracker.ADDRESS_R) == 64
+    assert config.read(tracker.ADDRESS_R) == 256
     assert config.read(tracker.ADDRESS_ID) == 0x534F5054
     model = tracker.Tracker(config)
     addresses = [address for address, _ in model.registers()]

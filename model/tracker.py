@@ -39,7 +39,7 @@ WORD_MASK = 0xFFFFFFFF
 class Config:
     def __init__(self):
         self.run = 0
-        self.R = 64
+        self.R = 256
         self.Q = [16] * fixed.STATES
         self.X0 = [0] * fixed.STATES
         self.P0 = [4096] * fixed.STATES

@@ -320,7 +320,7 @@ module apb_regs (
   always_ff @(posedge control_clock) begin
     if (rst) begin
       run <= 1'b0;
-      r_value <= 18'd64;
+      r_value <= 18'd256;
     end else begin
       if (ctrl_hit) begin
         run <= pwdata[0];

@@ -207,7 +207,7 @@ module cfg_core (
   always_ff @(posedge control_clock) begin
     if (rst) begin
       run <= 1'b0;
-      staged_r <= 18'd64;
+      staged_r <= 18'd256;
     end else begin
       if (write_ctrl) begin
         run <= access_wdata[0];
@@ -274,7 +274,7 @@ module cfg_core (
 
   always_ff @(posedge noise_clock) begin
     if (rst) begin
-      active_r <= 18'd64;
+      active_r <= 18'd256;
     end else begin
       active_r <= staged_r;
     end

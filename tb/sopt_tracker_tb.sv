@@ -37,6 +37,7 @@ module sopt_tracker_tb;
   localparam logic [11:0] ADDR_OVERFLOW_COUNT = 12'h220;
   localparam logic [11:0] ADDR_UPDATE_MAX_CYCLES = 12'h238;
   localparam logic [31:0] ID_VALUE = 32'h534F5054;
+  localparam logic [31:0] R_DEFAULT = 32'd256;
 
   // DUT PINS
   logic core_clk = 1'b0;
@@ -66,6 +67,9 @@ module sopt_tracker_tb;
   real period = 0.952;
   real half_period = 0.476;
   real apb_phase = 0.0;
+  real bus_period = APB_PERIOD;
+  real bus_drive = APB_PERIOD / 10.0;
+  realtime bus_edge_time = 0.0;
   real watchdog_ns = 0.0;
   logic clocks_ready = 1'b0;
 
@@ -178,14 +182,20 @@ module sopt_tracker_tb;
     end
   end
 
+  // held low in test mode
   initial begin
     wait (clocks_ready);
     #(apb_phase);
     forever begin
-      apb_clk = ~apb_clk;
+      if (!test_mode) apb_clk = ~apb_clk;
       #(APB_PERIOD / 2.0);
     end
   end
+
+  // APB side clock
+  wire bus_clk = test_mode ? core_clk : apb_clk;
+
+  always @(posedge bus_clk) bus_edge_time = $realtime;
 
   // LANES
   for (genvar k = 0; k < 4; k++) begin : lane
@@ -196,18 +206,21 @@ module sopt_tracker_tb;
     logic start = 1'b0;
     logic [39:0] word = '0;
 
-    // a stopped clock is held low
+    // a stopped clock is held low, as in test mode
     initial begin
       wait (clocks_ready);
       #(lane_phase[k]);
       forever begin
-        if (lane_clock_on[k] || clk) clk = ~clk;
+        if ((lane_clock_on[k] && !test_mode) || clk) clk = ~clk;
         #(half_period);
       end
     end
 
+    // lane side clock
+    wire drive_clk = test_mode ? core_clk : clk;
+
     // pins change half a period away from the capture edge
-    always @(negedge clk) begin
+    always @(negedge drive_clk) begin
       if (lane_play[k] && lane_ptr[k] < lane_end[k]) begin
         word = lane_lines[k][lane_ptr[k]];
         if (lane_hold_start[k] && word[35]) begin
@@ -229,7 +242,7 @@ module sopt_tracker_tb;
       sym = word[31:0];
     end
 
-    always @(posedge clk) begin
+    always @(posedge drive_clk) begin
       if (valid) observe_symbol(4 * k + int'(sc), start);
     end
   end
@@ -259,7 +272,7 @@ module sopt_tracker_tb;
     end else if (core_reset_seen && coef_valid) begin
       coef_write(coef_index, coef_data);
     end
-    if (core_reset_seen && scan_out != 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
+    if (core_reset_seen && !test_mode && scan_out != 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
   end
 
   always @(negedge core_clk) scan_in = 8'($urandom);
@@ -307,7 +320,7 @@ module sopt_tracker_tb;
   endfunction
 
   // APB DOMAIN MONITOR
-  always @(posedge apb_clk) begin
+  always @(posedge bus_clk) begin
     if (!apb_rst_n) apb_reset_edges = apb_reset_edges + 1;
     else apb_reset_edges = 0;
     if (apb_reset_edges >= RESET_SETTLE_EDGES && apb_pready) fail("apb_pready is high while apb_rst_n is asserted");
@@ -441,40 +454,48 @@ module sopt_tracker_tb;
   endfunction
 
   // APB MASTER
+  // Pins change bus_drive after a rising bus_clk edge, the drive point.
   task automatic apb_align();
-    @(posedge apb_clk);
-    #1;
+    @(posedge bus_clk);
+    #(bus_drive);
   endtask
 
-  // Starts and ends 1 ns after a rising apb_clk edge; samples 1 ns before the edge.
+  function automatic logic at_drive_point();
+    real offset;
+    offset = $realtime - bus_edge_time - bus_drive;
+    return offset > -0.0005 && offset < 0.0005;
+  endfunction
+
+  // Starts and ends at a drive point; samples bus_drive before the edge.
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic slverr, output logic aborted);
     int waited;
     rdata = '0;
     slverr = 1'b0;
     aborted = 1'b0;
+    if (!at_drive_point()) apb_align();
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? wdata : 32'($urandom);
-    #(APB_PERIOD);
+    apb_align();
     apb_penable = 1'b1;
     waited = 0;
     forever begin
-      #(APB_PERIOD - 2.0);
+      #(bus_period - 2.0 * bus_drive);
       if (!apb_rst_n) begin
         aborted = 1'b1;
-        #2.0;
+        apb_align();
         break;
       end
       if (apb_pready) begin
         rdata = apb_prdata;
         slverr = apb_pslverr;
-        #2.0;
+        apb_align();
         break;
       end
-      #2.0;
+      apb_align();
       waited++;
       if (waited > APB_TIMEOUT_CYCLES) fail($sformatf("APB access to %h gets no PREADY", address));
     end
@@ -534,7 +555,7 @@ module sopt_tracker_tb;
   endfunction
 
   function automatic logic [31:0] config_default(input logic [11:0] address);
-    if (address == ADDR_R) return 32'd64;
+    if (address == ADDR_R) return R_DEFAULT;
     if (address >= ADDR_Q && address < ADDR_Q + 80) return 32'd16 & config_mask(address);
     if (address >= ADDR_P0 && address < ADDR_P0 + 80) return 32'd4096 & config_mask(address);
     return 32'h0;
@@ -557,7 +578,7 @@ module sopt_tracker_tb;
 
   task automatic check_config_defaults(input string what);
     apb_expect(ADDR_CTRL, 32'h0, what);
-    apb_expect(ADDR_R, 32'd64, what);
+    apb_expect(ADDR_R, R_DEFAULT, what);
     apb_expect(ADDR_Q, 32'd16, what);
     apb_expect(ADDR_Q + 16, 32'd0, what);
     apb_expect(ADDR_X0 + 12, 32'd0, what);
@@ -620,7 +641,7 @@ module sopt_tracker_tb;
   // From an APB drive point to an APB drive point.
   task automatic apb_reset_pulse(input int cycles);
     apb_rst_n = 1'b0;
-    #(cycles * APB_PERIOD);
+    #(cycles * bus_period);
     apb_rst_n = 1'b1;
   endtask
 
@@ -687,8 +708,8 @@ module sopt_tracker_tb;
         core_rst_n = 1'b1;
       end
       begin
-        repeat (minimum ? APB_RESET_MIN_CYCLES : 10) @(posedge apb_clk);
-        #1;
+        repeat (minimum ? APB_RESET_MIN_CYCLES : 10) @(posedge bus_clk);
+        #(bus_drive);
         apb_rst_n = 1'b1;
       end
     join
@@ -766,8 +787,8 @@ module sopt_tracker_tb;
       forbid_coef_after_reset();
       begin
         wait (!core_rst_n);
-        repeat (5) @(posedge apb_clk);
-        #1;
+        repeat (5) @(posedge bus_clk);
+        #(bus_drive);
         apb_expect_error(1'b0, ADDR_COEF_COUNT, '0, "core register read in core reset");
         apb_expect(ADDR_R, config_programmed(ADDR_R), "configuration read in core reset");
         apb_expect_error(1'b1, ADDR_R, config_programmed(ADDR_R), "configuration write in core reset");
@@ -798,7 +819,7 @@ module sopt_tracker_tb;
     apb_reset_pulse(cycles);
 
     // access in the first APB cycle after the reset
-    apb_expect(ADDR_R, 32'd64, "R read in the first cycle after APB reset");
+    apb_expect(ADDR_R, R_DEFAULT, "R read in the first cycle after APB reset");
     check_config_defaults("after APB reset");
     apb_expect(ADDR_STATUS, 32'h1, "STATUS after APB reset");
 
@@ -868,11 +889,11 @@ module sopt_tracker_tb;
     fork
       apb_transfer(1'b0, ADDR_PASS_COUNT, '0, rdata, slverr, aborted);
       begin
-        #(offset * APB_PERIOD);
+        #(offset * bus_period);
         apb_reset_pulse(APB_RESET_MIN_CYCLES);
       end
     join
-    apb_expect(ADDR_R, 32'd64, "R after the minimum APB reset");
+    apb_expect(ADDR_R, R_DEFAULT, "R after the minimum APB reset");
     apb_expect(ADDR_CTRL, 32'h0, "CTRL after the minimum APB reset");
     wait_engine(32'h2, 32'h0, "the end of the pass in progress");
     if (coef_writes % 16 != 0) fail($sformatf("the pass in progress stopped after %0d writes", coef_writes % 16));
@@ -947,7 +968,7 @@ module sopt_tracker_tb;
       fork
         apb_transfer(1'b1, ADDR_R, value, rdata, slverr, aborted);
         begin
-          #(offset * APB_PERIOD + real'($urandom_range(0, 9)));
+          #(offset * bus_period + real'($urandom_range(0, 9)) * bus_drive);
           core_reset_pulse(core_reset_min_ns());
         end
         forbid_coef_after_reset();
@@ -1119,6 +1140,11 @@ module sopt_tracker_tb;
     void'($value$plusargs("period_ns=%f", period));
     void'($urandom(seed));
     half_period = period / 2.0;
+
+    // test mode clocks
+    test_mode = test_name == "scan_clock";
+    if (test_mode) bus_period = period;
+    bus_drive = bus_period / 10.0;
     apb_phase = real'($urandom_range(1, 99)) / 10.0;
     for (int k = 0; k < 4; k++) permutation[k] = k;
     for (int k = 3; k > 0; k--) begin
@@ -1146,6 +1172,7 @@ module sopt_tracker_tb;
     case (test_name)
       "workload": run_traffic(1'b1);
       "traffic": run_traffic(1'b0);
+      "scan_clock": run_traffic(1'b0);
       "skew": begin
         run_traffic(1'b0);
         release_between_starts();
