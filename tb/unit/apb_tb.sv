@@ -1,3 +1,4 @@
+/* verilator lint_off INITIALDLY */
 module apb_tb;
 
   localparam int CORE_PERIOD = 952;
@@ -132,9 +133,9 @@ module apb_tb;
   function automatic int config_index(input logic [11:0] addr);
     if (addr == 12'h004) return 0;
     if (addr == 12'h00C) return 1;
-    if ((addr >= 12'h040) && (addr < 12'h090) && (addr[1:0] == 2'b00)) return 2 + int'((addr - 12'h040) >> 2);
-    if ((addr >= 12'h0C0) && (addr < 12'h110) && (addr[1:0] == 2'b00)) return 22 + int'((addr - 12'h0C0) >> 2);
-    if ((addr >= 12'h140) && (addr < 12'h190) && (addr[1:0] == 2'b00)) return 42 + int'((addr - 12'h140) >> 2);
+    if ((addr >= 12'h040) && (addr < 12'h090) && (addr[1:0] == 2'b00)) return 2 + (int'(addr) - 'h040) / 4;
+    if ((addr >= 12'h0C0) && (addr < 12'h110) && (addr[1:0] == 2'b00)) return 22 + (int'(addr) - 'h0C0) / 4;
+    if ((addr >= 12'h140) && (addr < 12'h190) && (addr[1:0] == 2'b00)) return 42 + (int'(addr) - 'h140) / 4;
     return -1;
   endfunction
 
@@ -148,7 +149,7 @@ module apb_tb;
 
   task automatic model_defaults();
     model[0] = 18'd0;
-    model[1] = 18'd64;
+    model[1] = 18'd256;
     for (int i = 0; i < 20; i++) begin
       model[2 + i] = (i == 4) ? 18'd0 : 18'd16;
       model[22 + i] = 18'd0;
@@ -413,7 +414,7 @@ module apb_tb;
     check_model_reads("after writes");
 
     // Staged values become active at pass start and at initialization
-    if ((cfg_r != 18'd64) || (cfg_q[18 * 3 +: 18] != 18'd16) || (cfg_x0[18 * 2 +: 18] != 18'd0)) begin
+    if ((cfg_r != 18'd256) || (cfg_q[18 * 3 +: 18] != 18'd16) || (cfg_x0[18 * 2 +: 18] != 18'd0)) begin
       fail("staged values active before pass start");
     end
     core_pulse(PASS_START);
@@ -638,7 +639,7 @@ module apb_tb;
     apb_rst_n <= 1'b1;
     core_rst_n <= 1'b1;
     model_defaults();
-    expect_read(12'h00C, 32'd64, 1'b0);
+    expect_read(12'h00C, 32'd256, 1'b0);
     wait_synced("both resets");
     check_core_matches("both resets");
 

@@ -1,3 +1,4 @@
+/* verilator lint_off INITIALDLY */
 module sequencer_tb;
 
   localparam int PERIOD = 952;
