@@ -415,7 +415,7 @@ reset by ``core_rst_n`` only.
      - config
      - 17:0
      - 0
-     - initial ``x[i]``. ``X0[4]`` reads 0 and ignores writes.
+     - initial ``x[i]``. ``X0[4]`` is stored and read back, but the engine always loads ``x[4]`` as 0.
    * - 0x140 + 4i
      - ``P0[i]``, i = 0 to 19
      - RW

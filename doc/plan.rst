@@ -258,6 +258,18 @@ update 1::
     c  = sat18((sum over j of h2[j] * k1[j]) >> 14)
     y2 = sat18(y2 - ((c * y1) >> 14))
 
+Range of the noise settings
+---------------------------
+
+The 18-bit covariance at 16 LSB squared per unit sets a floor on ``R`` and ``Q``. With ``R`` = 64
+and ``Q`` = 16 the steady-state entries shrink to a few LSB, ``P`` stops being positive definite
+within two blocks, and the entries then saturate. The model's 100,000-block runs stay bounded at
+``R`` = 256 with ``Q`` = 16 (the reset values), at the workload's ``R`` = 2333, and at ``R`` = 20000
+with ``Q`` = 4096. ``u`` saturates when ``P0`` exceeds about 26,000 on the phase terms, because
+``h`` is about 2.5 there. Software must keep ``R`` at 256 or more, ``Q`` at 16 or more on every
+term but ``Q[4]``, and ``P0`` at 26,000 or less. Smaller values are accepted, and the filter then
+loses precision.
+
 Reciprocal
 ----------
 
@@ -310,7 +322,7 @@ one. The steps of one subcarrier follow each other without overlap:
      - hidden
      - computed from ``x''`` while the next subcarrier streams
 
-The stage tables of both updates, with cycle numbers, are in the update engine section below.
+The stage tables of both updates, with cycle numbers, are in the update engine section.
 An assertion in ``update_engine`` fires on any update over 60 cycles. The budget per subcarrier
 is 264 cycles (16 x 264 = 4,224 against 4,250).
 
@@ -422,7 +434,7 @@ request only after it has seen ``req`` low. The APB side lowers ``req`` and ends
 The core side holds two copies of the configuration. A write updates the staged copy at once.
 The staged ``R`` and ``Q`` become active at the next pass start. The staged initial state and
 ``P0`` become active when the engine initializes. The engine initializes when ``run`` goes from 0
-to 1 in the staged copy: it loads ``x = X0``, writes ``P0`` (diagonal, row 4 zero) into bank A
+to 1 in the staged copy: it loads ``x = X0`` (with ``x[4] = 0``), writes ``usat17(P0)`` (diagonal, row 4 zero) into bank A
 and then accepts passes. While ``run`` is 0 no pass starts.
 
 Crossings
@@ -462,3 +474,73 @@ group. There are 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitc
 after global placement. In the RTL each ``scan_out`` bit is ``scan_in`` of the same chain ANDed
 with ``test_mode``. The stitched flops go between the two, so ``scan_out`` stays constant in
 ``func``.
+
+Update engine
+=============
+
+The engine has 22 multipliers: 20 shared lanes of 18 x 19 bits, which take the gather products,
+the write-pass products ``k[i] u[j]`` and the short vector products in turn, and two inside
+``recip``. Every operand and product is registered. A first version with the planned 46
+multipliers came to 69,500 cells in trial synthesis, against about 50,000 for this one, at the
+same update lengths.
+
+Update 1 starts with its first covariance read (step 0) and ends when ``x'`` is registered, the
+last word of ``P'`` is written and ``s2`` is registered. Update 2 starts with the first read of
+its write pass and ends when ``x''`` is registered and the last word of ``P''`` is written.
+``upd_start`` is step -1.
+
+.. list-table:: Update 1 (steps 0 to 58, 59 cycles)
+   :header-rows: 1
+
+   * - Step
+     - Work
+   * - 0 to 20
+     - read bank A, words 0 to 20
+   * - 1 to 21
+     - words arrive, predict on the diagonal in the first update of a pass, psi row and the
+       common 4 x 4 block captured, gather operands loaded
+   * - 2 to 13
+     - gather products and common sums
+   * - 21 to 23
+     - psi products, ``u1`` registered
+   * - 24 to 25
+     - ``h1^T u1`` products, ``s1`` registered
+   * - 26 to 28
+     - reciprocal
+   * - 29 to 31
+     - ``u1 r`` products, ``k1`` registered
+   * - 31 to 51
+     - read bank A again for the write pass
+   * - 32 to 34
+     - ``k1 y1`` and ``h2^T k1`` products, ``x'`` registered (33), ``c`` registered (34)
+   * - 33 to 54
+     - ``k1[i] u1[j]`` products, ``P'`` computed and captured for the ``u2`` gather
+   * - 35 to 55
+     - write ``P'`` into bank B
+   * - 35 to 48
+     - ``u2`` gather, corrected ``y2`` registered, statistics
+   * - 54 to 58
+     - psi products, ``u2`` and ``s2`` registered
+
+.. list-table:: Update 2 (steps 64 to 88, 25 cycles)
+   :header-rows: 1
+
+   * - Step
+     - Work
+   * - 59 to 63
+     - reciprocal, ``u2 r`` products, ``k2`` registered (outside both updates)
+   * - 64 to 84
+     - read bank B for the write pass
+   * - 65 to 66
+     - ``k2 y2`` products, ``x''`` registered (66), ``x2_valid`` (67)
+   * - 66 to 87
+     - ``k2[i] u2[j]`` products, ``P''`` computed
+   * - 68 to 88
+     - write ``P''`` into bank A
+   * - 89
+     - ``upd_done``
+
+From ``upd_start`` to ``upd_done`` takes 91 cycles. In the whole block a subcarrier takes about
+236 cycles: 141 from the start of its stream to the lanes' final sums, 4 in ``meas_accum``, 91
+in the engine and 3 in the sequencer. The lanes' correction of the next subcarrier takes 14
+cycles from ``x2_valid`` and is hidden behind the last 22 cycles of update 2.

@@ -45,24 +45,22 @@ module update_engine #(
   localparam int PSI_LOAD_1 = 21;
   localparam int U_SUM_1 = 23;
   localparam int S_SUM_1 = 25;
-  localparam int U_LOAD_1 = 28;
-  localparam int K_PRODUCT_1 = 29;
-  localparam int K_SHIFT_1 = 30;
-  localparam int WRITE_READ_1 = 30;
-  localparam int C_LOAD = 31;
-  localparam int X_ADD_1 = 32;
-  localparam int C_SUM = 33;
-  localparam int Y_LOAD = 44;
-  localparam int Y_SATURATE = 46;
-  localparam int STATISTICS = 47;
-  localparam int PSI_LOAD_2 = 53;
-  localparam int U_SUM_2 = 55;
-  localparam int S_SUM_2 = 57;
-  localparam int U_LOAD_2 = 60;
-  localparam int K_PRODUCT_2 = 61;
-  localparam int K_SHIFT_2 = 62;
-  localparam int WRITE_READ_2 = 62;
-  localparam int X_ADD_2 = 64;
+  localparam int R_LOAD_1 = 29;
+  localparam int K_SHIFT_1 = 31;
+  localparam int WRITE_READ_1 = 31;
+  localparam int C_LOAD = 32;
+  localparam int X_ADD_1 = 33;
+  localparam int C_SUM = 34;
+  localparam int Y_LOAD = 45;
+  localparam int Y_SATURATE = 47;
+  localparam int STATISTICS = 48;
+  localparam int PSI_LOAD_2 = 54;
+  localparam int U_SUM_2 = 56;
+  localparam int S_SUM_2 = 58;
+  localparam int R_LOAD_2 = 62;
+  localparam int K_SHIFT_2 = 64;
+  localparam int WRITE_READ_2 = 64;
+  localparam int X_ADD_2 = 66;
 
   localparam logic [1:0] KIND_GATHER = 2'd0;
   localparam logic [1:0] KIND_WRITE_1 = 2'd1;
@@ -199,9 +197,6 @@ module update_engine #(
     return value;
   endfunction
 
-  // Datapath registers (entries, operands, products, sums, u, k, x', s, c and y2) carry no
-  // reset, because every update writes them before it reads them.
-
   // Datapath registers (operands, products, sums, entries, u, k, x', s, c and y2) carry no
   // reset, because every update writes them before it reads them.
 
@@ -214,7 +209,7 @@ module update_engine #(
   always_comb begin
     for (int i = 0; i < STATES; i++) begin
       q_term[i] = (i == 4) ? 18'd0 : cfg_q[18 * i +: 18];
-      x0_term[i] = cfg_x0[18 * i +: 18];
+      x0_term[i] = (i == 4) ? 18'd0 : cfg_x0[18 * i +: 18];
       p0_term[i] = cfg_p0[18 * i +: 18];
       state_x[18 * i +: 18] = x_state[i];
     end
@@ -264,7 +259,6 @@ module update_engine #(
   logic phase_psi_load;
   logic phase_u_sum;
   logic phase_s_sum;
-  logic phase_u_load;
   logic phase_k_shift;
   logic phase_c_load;
   logic phase_x_add_1;
@@ -280,7 +274,6 @@ module update_engine #(
       phase_psi_load <= 1'b0;
       phase_u_sum <= 1'b0;
       phase_s_sum <= 1'b0;
-      phase_u_load <= 1'b0;
       phase_k_shift <= 1'b0;
       phase_c_load <= 1'b0;
       phase_x_add_1 <= 1'b0;
@@ -294,7 +287,6 @@ module update_engine #(
       phase_psi_load <= running_next && (at_step(step_next, PSI_LOAD_1) || at_step(step_next, PSI_LOAD_2));
       phase_u_sum <= running_next && (at_step(step_next, U_SUM_1) || at_step(step_next, U_SUM_2));
       phase_s_sum <= running_next && (at_step(step_next, S_SUM_1) || at_step(step_next, S_SUM_2));
-      phase_u_load <= running_next && (at_step(step_next, U_LOAD_1) || at_step(step_next, U_LOAD_2));
       phase_k_shift <= running_next && (at_step(step_next, K_SHIFT_1) || at_step(step_next, K_SHIFT_2));
       phase_c_load <= running_next && at_step(step_next, C_LOAD);
       phase_x_add_1 <= running_next && at_step(step_next, X_ADD_1);
@@ -361,8 +353,10 @@ module update_engine #(
   logic signed [17:0]      y1_value;
   logic signed [17:0]      y2_value;
 
-  always_ff @(posedge clock_vector) begin
-    if (upd_start) begin
+  // The inputs are followed while idle and frozen from upd_start on, so upd_start itself drives
+  // only the control flops.
+  always_ff @(posedge clk) begin
+    if (!running) begin
       for (int j = 0; j < TERMS; j++) begin
         h1_term[j] <= h1[18 * j +: 18];
         h2_term[j] <= h2[18 * j +: 18];
@@ -448,7 +442,6 @@ module update_engine #(
   logic [255:0] bank_b_rdata;
   logic [4:0]   read_word_issued;
 
-  assign busy = running | init_running | write_request;
   assign read_next_bank_b = read_kind_next == KIND_WRITE_2;
   assign write_next_bank_b = write_kind_next == KIND_WRITE_1;
 
@@ -526,20 +519,21 @@ module update_engine #(
   end
 
   // Predict step: the diagonal of bank A reads as usat17(P + Q) in the first update of a pass.
+  // Only bank A is ever predicted, so the bank select follows the predict adders.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      if (arrive_kind == KIND_WRITE_2) begin
-        arrive_entry[k] = bank_b_rdata[18 * k +: 18];
-      end else begin
-        arrive_entry[k] = bank_a_rdata[18 * k +: 18];
-      end
-      arrive_predicted[k] = arrive_entry[k];
+      arrive_entry[k] = bank_a_rdata[18 * k +: 18];
       for (int w = 0; w < WORDS; w++) begin
         if (ROW_OF[w * SLOTS + k] == COLUMN_OF[w * SLOTS + k]) begin
-          if (arrive_word == 5'(w) && predict_enable && arrive_kind != KIND_WRITE_2) begin
-            arrive_predicted[k] = predict_entry(arrive_entry[k], q_term[ROW_OF[w * SLOTS + k]]);
+          if (arrive_word == 5'(w) && predict_enable) begin
+            arrive_entry[k] = predict_entry(bank_a_rdata[18 * k +: 18], q_term[ROW_OF[w * SLOTS + k]]);
           end
         end
+      end
+      if (arrive_kind == KIND_WRITE_2) begin
+        arrive_predicted[k] = bank_b_rdata[18 * k +: 18];
+      end else begin
+        arrive_predicted[k] = arrive_entry[k];
       end
     end
   end
@@ -680,6 +674,12 @@ module update_engine #(
   end
 
   // COMPLETION PULSES
+  // busy is the registered OR of the next values of running, init_running and write_request.
+  logic busy_next;
+
+  assign busy_next = upd_start || (running && !upd_done_next)
+                     || init_start || (init_running && init_word != 5'(LAST_WORD)) || write_next;
+
   assign upd_done_next = write_request && write_kind == KIND_WRITE_2 && write_word == 5'(LAST_WORD);
 
   always_ff @(posedge clk) begin
@@ -687,7 +687,9 @@ module update_engine #(
       init_done <= 1'b0;
       upd_done <= 1'b0;
       x2_valid <= 1'b0;
+      busy <= 1'b0;
     end else begin
+      busy <= busy_next;
       init_done <= write_request && write_kind == KIND_INIT && write_word == 5'(LAST_WORD);
       upd_done <= upd_done_next;
       x2_valid <= phase_x_add_2;
@@ -713,7 +715,7 @@ module update_engine #(
       capture_valid = arrive_valid && arrive_kind == KIND_GATHER;
       capture_word = arrive_word;
       capture_second = 1'b0;
-      capture_entry = arrive_predicted;
+      capture_entry = arrive_entry;
     end
     for (int j = 0; j < TERMS; j++) begin
       h_capture[j] = capture_second ? h2_term[j] : h1_term[j];
@@ -810,13 +812,15 @@ module update_engine #(
       common_addend[t] = '0;
       for (int w = 0; w < GATHER_WORDS; w++) begin
         for (int k = 0; k < SLOTS; k++) begin
-          if (GATHER_DESTINATION[w * SLOTS + k] == t && gather_product_word == 5'(w)) begin
+          if (GATHER_DESTINATION[w * SLOTS + k] == t && gather_product_valid
+              && gather_product_word == 5'(w)) begin
             common_addend[t] = 39'(product[k]);
           end
         end
       end
+      // no gather product is valid in the u step, so the psi product ORs in
       if (phase_u_sum) begin
-        common_addend[t] = 39'(product[t]);
+        common_addend[t] = common_addend[t] | 39'(product[t]);
       end
       if (gather_product_valid && gather_product_word == 5'd0) begin
         common_next[t] = common_addend[t];
@@ -833,8 +837,12 @@ module update_engine #(
   end
 
   // U VECTOR
+  // u[4 + s] has an adder of its own after the subcarrier select, to keep the select off the
+  // end of the path.
   logic signed [17:0] u_next [STATES];
   logic signed [17:0] u_psi_next;
+  logic signed [38:0] psi_common;
+  logic signed [36:0] psi_product;
 
   always_comb begin
     for (int t = 0; t < STATES; t++) begin
@@ -844,7 +852,13 @@ module update_engine #(
         u_next[t] = saturate18(48'(common_next[t]) >>> 14);
       end
     end
-    u_psi_next = u_next[4 + subcarrier];
+    psi_common = common_sum[4 + subcarrier];
+    psi_product = product[4 + subcarrier];
+    if (subcarrier == 4'd0) begin
+      u_psi_next = '0;
+    end else begin
+      u_psi_next = saturate18(48'(psi_common + 39'(psi_product)) >>> 14);
+    end
   end
 
   always_ff @(posedge clock_vector) begin
@@ -911,25 +925,34 @@ module update_engine #(
   );
 
   // GAINS
-  logic        [4:0]  shift_n;
+  // k = sat18((u r) >> (n + 2)). The saturation test looks at the product bits from n + 19 up,
+  // through a mask set with the shift, so that it runs beside the shifter and not behind it.
   logic        [5:0]  gain_shift;
+  logic        [36:0] saturation_mask;
+  logic signed [36:0] k_shifted [STATES];
   logic signed [17:0] k_next [STATES];
-
-  assign gain_shift = 6'(shift_n) + 6'd2;
 
   always_comb begin
     for (int t = 0; t < STATES; t++) begin
+      k_shifted[t] = product[t] >>> gain_shift;
       if (t == 4) begin
         k_next[t] = '0;
+      end else if (!product[t][36] && |(product[t] & saturation_mask)) begin
+        k_next[t] = 18'sd131071;
+      end else if (product[t][36] && |(~product[t] & saturation_mask)) begin
+        k_next[t] = -18'sd131072;
       end else begin
-        k_next[t] = saturate18(48'(product[t] >>> gain_shift));
+        k_next[t] = k_shifted[t][17:0];
       end
     end
   end
 
   always_ff @(posedge clock_vector) begin
     if (recip_valid) begin
-      shift_n <= recip_n;
+      gain_shift <= 6'(recip_n) + 6'd2;
+      for (int i = 0; i < 37; i++) begin
+        saturation_mask[i] <= i >= int'(recip_n) + 19;
+      end
     end
     if (phase_k_shift) begin
       k_value <= k_next;
@@ -960,7 +983,6 @@ module update_engine #(
   logic signed [18:0]      operand_b [LANES];
   logic signed [17:0]      operand_a_next [LANES];
   logic signed [18:0]      operand_b_next [LANES];
-  logic signed [18:0]      operand_b_used [LANES];
   logic        [LANES-1:0] operand_load;
   logic        [LANES-1:0] product_load;
 
@@ -974,9 +996,10 @@ module update_engine #(
         operand_a_next[t] = psi_next[t];
         operand_b_next[t] = 19'(h_psi);
       end
-      if (phase_u_load && t != 4) begin
+      if (recip_valid && t != 4) begin
         operand_load[t] = 1'b1;
         operand_a_next[t] = u_value[t];
+        operand_b_next[t] = $signed({1'b0, recip_r});
       end
       if (phase_k_shift && t != 4) begin
         operand_load[t] = 1'b1;
@@ -1015,13 +1038,6 @@ module update_engine #(
     end
   end
 
-  // The reciprocal meets u straight from its output register, which it holds for one cycle.
-  always_comb begin
-    for (int t = 0; t < LANES; t++) begin
-      operand_b_used[t] = recip_valid ? $signed({1'b0, recip_r}) : operand_b[t];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       product_load <= '0;
@@ -1037,7 +1053,7 @@ module update_engine #(
         operand_b[t] <= operand_b_next[t];
       end
       if (product_load[t]) begin
-        product[t] <= operand_a[t] * operand_b_used[t];
+        product[t] <= operand_a[t] * operand_b[t];
       end
     end
   end
@@ -1056,7 +1072,7 @@ module update_engine #(
     end
   end
 
-  always_ff @(posedge clock_vector) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       for (int t = 0; t < STATES; t++) begin
         x_state[t] <= '0;
@@ -1068,6 +1084,9 @@ module update_engine #(
     end else if (phase_x_add_2) begin
       x_state <= x_sum;
     end
+  end
+
+  always_ff @(posedge clock_vector) begin
     if (phase_x_add_1) begin
       x_middle <= x_sum;
     end
@@ -1201,12 +1220,12 @@ module update_engine #(
   // the write passes are timed to.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(capture_gather && (phase_psi_load || phase_u_sum || phase_u_load || phase_k_shift
+      assert (!(capture_gather && (phase_psi_load || phase_u_sum || recip_valid || phase_k_shift
                                    || phase_c_load || phase_y_load)))
         else $error("gather operands meet another use of the lanes");
-      assert (!(arrive_write && (phase_psi_load || phase_u_load || phase_k_shift)))
+      assert (!(arrive_write && (phase_psi_load || recip_valid || phase_k_shift)))
         else $error("write operands meet another use of the lanes");
-      assert (!recip_valid || (running && (at_step(step, K_PRODUCT_1) || at_step(step, K_PRODUCT_2))))
+      assert (!recip_valid || (running && (at_step(step, R_LOAD_1) || at_step(step, R_LOAD_2))))
         else $error("reciprocal out of schedule");
     end
   end
@@ -1216,8 +1235,7 @@ module update_engine #(
   assign enable_write = operand_valid || write_next;
   assign enable_gather = capture_valid || gather_product_valid;
   assign enable_multiply = (|operand_load) || (|product_load);
-  assign enable_vector = upd_start || init_start || phase_u_sum || phase_s_sum || recip_valid
-                         || phase_k_shift || phase_c_sum || phase_y_saturate || phase_x_add_1
-                         || phase_x_add_2;
+  assign enable_vector = phase_u_sum || phase_s_sum || recip_valid || phase_k_shift || phase_c_sum
+                         || phase_y_saturate || phase_x_add_1;
 
 endmodule

@@ -180,7 +180,7 @@ module update_engine_tb #(
       end
     end
     for (int i = 0; i < 20; i++) begin
-      if (state_x[18 * i +: 18] !== config_values[40 * segment + i]) begin
+      if (state_x[18 * i +: 18] !== ((i == 4) ? 18'd0 : config_values[40 * segment + i])) begin
         errors++;
         $display("ERROR: segment %0d initial x[%0d] is %h", segment, i, state_x[18 * i +: 18]);
       end

@@ -84,6 +84,7 @@ def main():
         p = fixed.initial_cov(p0)
         config_lines.extend(hex_value(value, 18) for value in x + p0)
         init_lines.extend(hex_value(word, 180) for word in fixed.cov_words(p))
+        x[4] = 0  # the reference offset loads as 0 whatever X0[4] holds
 
         for index in range(args.passes_per_segment):
             r = rng.randint(*segment["r"])
