@@ -6,7 +6,9 @@ BUILD = build
 include tools/tools.mk
 
 # UNIT BENCHES
-KIT_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+KIT_CELLS = $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 RTL_ALL = $(wildcard rtl/*.sv) $(wildcard rtl/macros/*.sv)
 VERILATOR_FLAGS = --binary --timing --assert -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-SPECIFYIGN \
   -Wno-TIMESCALEMOD -Wno-DECLFILENAME

@@ -1,4 +1,4 @@
-// Two-input clock multiplexer for the test clock selection.
+// Clock multiplexer from kit cells, so that case analysis on select stops the other clock.
 module clock_mux (
   input  logic clk0,
   input  logic clk1,
@@ -6,6 +6,19 @@ module clock_mux (
   output logic clk_out
 );
 
-  assign clk_out = select ? clk1 : clk0;
+  logic select_n;
+
+  INVx2_ASAP7_75t_R u_select_inverter (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -15,12 +15,17 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The specification's own budget of the scan ports in shift mode
+# The specification's own budgets: every port in shift mode, scan_in in func mode
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en"]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
 
 [[macro]]
 name = "fakeram_256x128"
