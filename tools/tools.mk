@@ -1,0 +1,92 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTHESIS ?= gatesyn
+LAYOUT ?= /usr/local/bin/laypnr
+NUM_CORES ?= 8
+
+FLOW_BUILD_DIR ?= $(CURDIR)/build/flow
+SYNTH_DIR = $(FLOW_BUILD_DIR)/synth
+STAMP_DIR = $(FLOW_BUILD_DIR)/stamps
+ORFS_RESULTS = $(FLOW_BUILD_DIR)/orfs/results/asap7/sopt_tracker/base
+ORFS_REPORTS = $(FLOW_BUILD_DIR)/orfs/reports/asap7/sopt_tracker/base
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+TOP_RTL ?= rtl/sopt_tracker.sv
+NETLIST = $(SYNTH_DIR)/sopt_tracker.v
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD_DIR)/orfs \
+  FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(NUM_CORES)
+
+# A stage runs again only when the content of its inputs changes: the sum of its files and of
+# its sections of flow/config.mk is written to its stamp only when the sum differs.
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(1); awk -v want='DESIGN,LIBRARIES AND CORNERS,CONSTRAINTS,ROUTING,$(2)' \
+	  'BEGIN { split(want, names, ",") } /^# [A-Z ]+$$/ { keep = 0; for (i in names) if (substr($$0, 3) == names[i]) keep = 1 } keep' \
+	  flow/config.mk; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place cts flow-check flow-image FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOW_BUILD_DIR)/floorplan.done
+place: $(FLOW_BUILD_DIR)/place.done
+cts: $(FLOW_BUILD_DIR)/cts.done
+
+# SYNTHESIS
+$(STAMP_DIR)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/func.sdc,)
+
+$(NETLIST): $(STAMP_DIR)/synth.sum
+	mkdir -p $(SYNTH_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) /usr/bin/time -v \
+	  $(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
+	grep -E "FLOW-04[0-2]|Elapsed|Maximum resident" $(SYNTH_DIR)/synth.log
+
+# FLOORPLAN
+$(STAMP_DIR)/floorplan.sum: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(TOP_RTL) constraints/func.sdc flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,FLOORPLAN)
+
+$(FLOW_BUILD_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.sum
+	python3 flow/floorplan.py size --netlist $(NETLIST) --top-rtl $(TOP_RTL) --lef $(CELL_LEFS) \
+	  --out $(FLOW_BUILD_DIR)/floorplan
+	mkdir -p $(ORFS_RESULTS)
+	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+# PLACEMENT
+$(STAMP_DIR)/place.sum: $(FLOW_BUILD_DIR)/floorplan.done FORCE
+	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
+	  flow/resize.tcl flow/place_report.tcl,PLACEMENT)
+
+$(FLOW_BUILD_DIR)/place.done: $(STAMP_DIR)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# CLOCK TREE
+$(STAMP_DIR)/cts.sum: $(FLOW_BUILD_DIR)/place.done FORCE
+	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/clock_trunk.tcl \
+	  flow/cts_report.tcl,CLOCK TREE)
+
+$(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# CHECK AND PICTURE
+flow-check: $(FLOW_BUILD_DIR)/place.done
+	python3 scripts/check_floorplan.py --def $(ORFS_RESULTS)/3_place.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	  --config flow/config.mk --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml
+
+flow-image: $(FLOW_BUILD_DIR)/place.done
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ORFS_RESULTS)/3_place.def IMAGE_PNG=$(FLOW_BUILD_DIR)/place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/image.tcl
+
+FORCE:
