@@ -1,0 +1,157 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set tap_count 16
+
+# The trunk runs in the north band, over the buffer SRAMs.
+set trunk_y [expr {$core_top - 6.0}]
+
+# GATES BY SLICE
+# A gate whose registers spread over several slices gets one copy in each, with the same
+# enables, so that every gated net stays local and hangs one gate below its tap.
+set port_net [[$block findBTerm core_clk] getNet]
+set slice_width [expr {$die_width / $tap_count}]
+set clones 0
+foreach iterm [$port_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set by_slice {}
+  foreach sink [$gated_net getITerms] {
+    if {[[$sink getMTerm] getIoType] ne "INPUT"} continue
+    set box [[$sink getInst] getBBox]
+    set slice [expr {min($tap_count - 1, max(0, int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $slice_width)))}]
+    dict lappend by_slice $slice $sink
+  }
+  set home [lindex [dict keys $by_slice] 0]
+  dict for {slice sinks} $by_slice {
+    if {$slice == $home} {
+      set server $gate
+    } else {
+      set server [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_slice$slice"]
+      foreach pin {CLK ENA SE} {
+        [$server findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set server_net [odb::dbNet_create $block "[$gated_net getName]_slice$slice"]
+      [$server findITerm GCLK] connect $server_net
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $server_net
+      }
+      incr clones
+    }
+
+    # Each gate stands among its own registers.
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    $server setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $server setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+
+# SINKS
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+    lappend sinks $iterm
+  }
+}
+set slices [lrepeat $tap_count {}]
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set slice [expr {min($tap_count - 1, max(0, int($x / ($die_width / $tap_count))))}]
+  lset slices $slice [concat [lindex $slices $slice] [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc ::trunk_buffer {cell name x y loads} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] -buffer_name $name -net_name $name]
+  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+# TAPS
+# Each of the 16 taps at x = (2i+1)W/32 drives the sinks of its slice, and the tree builder
+# builds below the taps only.
+set trunk_insts {}
+set level {}
+for {set i 0} {$i < $tap_count} {incr i} {
+  if {![llength [lindex $slices $i]]} continue
+  set x [expr {(2 * $i + 1) * $die_width / (2 * $tap_count)}]
+  set inst [::trunk_buffer BUFx12f_ASAP7_75t_SL clk_tap_$i $x $trunk_y [lindex $slices $i]]
+  lappend trunk_insts $inst
+  lappend level [list $i $inst]
+}
+
+# BINARY TREE
+foreach {depth cell} {3 BUFx12f_ASAP7_75t_SL 2 BUFx12f_ASAP7_75t_SL 1 BUFx16f_ASAP7_75t_SL 0 BUFx16f_ASAP7_75t_SL} {
+  set count [expr {1 << $depth}]
+  set next {}
+  for {set i 0} {$i < $count} {incr i} {
+    set loads {}
+    foreach entry $level {
+      if {[lindex $entry 0] / ($tap_count / $count) == $i} {
+        lappend loads "[[lindex $entry 1] getName]/A"
+      }
+    }
+    if {![llength $loads]} continue
+    set x [expr {(2 * $i + 1) * $die_width / (2 * $count)}]
+    set inst [::trunk_buffer $cell clk_trunk_${depth}_$i $x $trunk_y $loads]
+    lappend trunk_insts $inst
+    lappend next [list [expr {$i * $tap_count / $count}] $inst]
+  }
+  set level $next
+}
+
+# FEED FROM THE PIN
+# One repeater halfway to the centre and one buffer next to the pin.
+set pin_box [lindex [[$block findBTerm core_clk] getBPins] 0]
+set pin_y [expr {double([[$pin_box getBBox] yMin]) / $dbu}]
+set centre [lindex $level 0 1]
+set repeater [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_feed [expr {$die_width / 4}] $trunk_y "[$centre getName]/A"]
+set root [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_root [expr {double([$core xMin]) / $dbu + 3.0}] $pin_y "[$repeater getName]/A"]
+lappend trunk_insts $repeater $root
+
+# RULES FOR THE TRUNK
+# Double width and spacing on M6 and M7, held to those two layers.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_nets [list [$port_net getName]]
+foreach inst $trunk_insts {
+  $inst setPlacementStatus PLACED
+  set net [[$inst findITerm Y] getNet]
+  if {![string match clk_tap_* [$inst getName]]} {
+    lappend trunk_nets [$net getName]
+  }
+}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers M6-M7 [get_nets $trunk_nets]
+set_dont_touch [get_cells [lmap inst $trunk_insts { $inst getName }]]
+set_dont_touch [get_nets $trunk_nets]
+
+# TREES BELOW THE TAPS
+# Every net at a register, gate or SRAM clock pin gets a tree: the taps, the gated nets and
+# the lane and APB clocks behind their muxes.
+set clock_nets {}
+foreach inst [$block getInsts] {
+  foreach pin {CLK clk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] in $trunk_nets} continue
+    dict set clock_nets [$net getName] 1
+  }
+}
+set ::env(CTS_ARGS) [list -clk_nets [dict keys $clock_nets] -max_skew $::env(CTS_MAX_SKEW) -repair_clock_nets]
+utl::info FLW 920 "core_clk trunk of [llength $trunk_insts] buffers, $clones gate copies, trees on [dict size $clock_nets] nets"

@@ -1,0 +1,60 @@
+# DESIGN
+export DESIGN_NAME = sopt_tracker
+export DESIGN_NICKNAME = sopt_tracker
+export PLATFORM = asap7
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# The platform bars every cell with xp in its name, the HB delay cells among them, and sets the
+# list after this file is read; the override keeps this one. Flops without a scan twin, latches
+# and scan cells stay out of repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp25_ASAP7* *xp75_ASAP7* \
+  *xp2_ASAP7* INVxp67* AOI31xp67* OAI31xp67* NAND2xp67* NOR2xp67* \
+  SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+# CONSTRAINTS
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# FLOORPLAN
+-include $(FLOW_BUILD_DIR)/floorplan/outline.mk
+export FLOORPLAN_OUTLINE = $(FLOW_BUILD_DIR)/floorplan/outline.json
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_report.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_MAX_SKEW = 40
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
