@@ -544,3 +544,120 @@ From ``upd_start`` to ``upd_done`` takes 91 cycles. In the whole block a subcarr
 236 cycles: 141 from the start of its stream to the lanes' final sums, 4 in ``meas_accum``, 91
 in the engine and 3 in the sequencer. The lanes' correction of the next subcarrier takes 14
 cycles from ``x2_valid`` and is hidden behind the last 22 cycles of update 2.
+
+Size
+====
+
+The first full synthesis at SS (LVT, RVT and SLVT, registers and clock gates kept) gave 119,801
+cells with 17,792 registers and 17,898 um2 of cells with the flops counted as their scan versions,
+against about 88,000 cells in the plan. Only ``MEAS_LANES`` = 4 meets the block time, so we keep
+4 and take this count as the planned size. The update engine holds most of the difference.
+
+.. list-table:: Cells by unit at the first full synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ``update_engine`` (with ``recip``, 1,933)
+     - 55,518
+     - 5,338
+   * - ``meas_lane`` x 4
+     - 25,146
+     - 3,184
+   * - ``coef_writer``
+     - 9,327
+     - 890
+   * - ``buf_writer`` x 4
+     - 8,210
+     - 2,340
+   * - ``cfg_core``
+     - 6,889
+     - 2,324
+   * - ``meas_accum``
+     - 4,214
+     - 515
+   * - ``apb_regs``
+     - 3,588
+     - 1,141
+   * - ``buf_read_mux``
+     - 2,612
+     - 980
+   * - ``lane_rx`` x 4
+     - 1,955
+     - 984
+   * - top level
+     - 1,785
+     - 0
+   * - ``block_sequencer``
+     - 369
+     - 92
+
+Floorplan
+=========
+
+The outline is sized from the synthesized cell area and the 25,584 um2 of SRAM at 62% starting
+utilization, at a 6:1 aspect. That gives a die of 659.34 x 109.89 um with 1.08 um core margins.
+The buffer SRAMs stand upright (84 um) flush with the south core edge. Groups 0 and 1 are packed
+at the west end and groups 2 and 3 at the east end, each pair facing across an 18 um channel that
+holds its packers and SRAM-input hold cells. The covariance SRAMs face each other across a 114 um
+gap that holds the update engine. The lane receivers sit in the north band under their pin groups,
+centred at x = (2k + 1) W / 8 with ``lane_clk{k}`` in the middle of its 37 pins. The coefficient
+pins are at the south centre, and APB, clocks, resets and scan are on the west edge with
+``core_clk`` at its middle.
+
+.. list-table:: Area by region at the first floorplan
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - Macros (um2)
+     - Cells (um2)
+     - Utilization
+   * - west end
+     - 1,724
+     - 0
+     - 769
+     - 45%
+   * - west SRAMs
+     - 17,695
+     - 11,236
+     - 898
+     - 69%
+   * - centre
+     - 24,741
+     - 3,112
+     - 14,876
+     - 73%
+   * - east SRAMs
+     - 17,695
+     - 11,236
+     - 898
+     - 69%
+   * - north band
+     - 8,942
+     - 0
+     - 456
+     - 5%
+
+The centre is the densest region and the north band is nearly empty, so later floorplans move
+logic of the lanes and the configuration side out of the centre.
+
+Clock tree
+==========
+
+``core_clk`` enters at the middle of the west edge. Its trunk is a buffered binary tree along the
+strip on M6 at double width and spacing, from the pin to the centre and then to 16 taps at
+x = (2i + 1) W / 32, with the tree builder below each tap. The budget at SS is 380 ps of insertion
+(trunk 230 ps, local tree with its gate level 110 ps, margin 40 ps) and 60 ps of skew over every
+``core_clk`` flop and SRAM clock pin. SRAM clock pins hang on the register tree. The lane trees are
+local to each receiver with the capture row on their first level and no gate, and the APB tree is
+local to the west end.
+
+Power
+=====
+
+M1 and M2 carry the rails, M5 straps and sparse M6 straps cross the logic and the SRAMs, and
+sparse M7 straps join them to a mesh on M8 and M9. Signals use M1 to M7. Sign-off feeds the grid at
+bump positions on M9 at a 50 um pitch per rail. The static drop limit is 2% per rail, with 0.6 mW
+per buffer SRAM and 2.5 mW per covariance SRAM. The SLVT share is at most 32% of cells.
