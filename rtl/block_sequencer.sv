@@ -51,8 +51,13 @@ module block_sequencer #(
 
   state_t      state;
   logic [3:0]  sc;
+  logic [15:0] sc_select;       // one-hot copy of sc
+  logic [15:0] sc_select_next;
+  logic        ready_current;   // ready of the current subcarrier, one cycle late
   logic [12:0] pass_cycle;
   logic [12:0] deadline;
+  logic [12:0] cycle_next;
+  logic [12:0] deadline_next;
   logic        first_update;
   logic        run_previous;
   logic        init_pending;
@@ -78,14 +83,20 @@ module block_sequencer #(
   logic lane_ok;
   logic turn_take;
   logic turn_skip;
-  logic deadline_passed;
+  logic pass_begin;
+  logic sc_advance;
+  logic deadline_passed;        // pass_cycle >= deadline, registered
   logic update_finished;
   logic coef_free;
   logic issue_lane;
   logic issue_port;
 
-  assign block_ready = ready[sc];
-  assign deadline_passed = pass_cycle >= deadline;
+  // The writers sit at both ends of the strip, so the turn decision uses the ready bit of
+  // the current subcarrier as registered one cycle earlier. Only a take clears ready, so the
+  // copy can lag only a new block, by one cycle.
+  assign block_ready = ready_current;
+  assign cycle_next = (pass_cycle != 13'h1fff) ? pass_cycle + 13'd1 : pass_cycle;
+  assign deadline_next = deadline + DEADLINE_STEP;
 
   // Lanes' correction wanted: the current subcarrier, or the next one once x'' is out
   assign lane_needed = (state == TURN) || ((state == UPDATE) && (x2_seen || x2_valid) && (sc != 4'd15));
@@ -99,11 +110,11 @@ module block_sequencer #(
   assign turn_take = (state == TURN) && block_ready && lane_ok;
   assign turn_skip = (state == TURN) && !block_ready && deadline_passed;
   assign update_finished = (x2_seen || x2_valid) && (done_seen || upd_done);
+  assign pass_begin = (state == IDLE) && !init_pending && engine_ready && run && run_previous && (ready != '0);
+  assign sc_advance = (turn_skip || ((state == UPDATE) && update_finished)) && (sc != 4'd15);
+  assign sc_select_next = pass_begin ? 16'd1 : (sc_advance ? {sc_select[14:0], 1'b0} : sc_select);
 
-  always_comb begin
-    take = '0;
-    take[sc] = turn_take;
-  end
+  assign take = sc_select & {16{turn_take}};
 
   assign pass_active = (state != IDLE) && (state != INIT);
   assign stream_sc = sc;
@@ -114,8 +125,11 @@ module block_sequencer #(
     if (rst) begin
       state <= IDLE;
       sc <= '0;
+      sc_select <= 16'd1;
+      ready_current <= 1'b0;
       pass_cycle <= '0;
       deadline <= FIRST_DEADLINE;
+      deadline_passed <= 1'b0;
       first_update <= 1'b0;
       run_previous <= 1'b0;
       init_pending <= 1'b0;
@@ -147,13 +161,14 @@ module block_sequencer #(
       unlock <= '0;
 
       run_previous <= run;
+      sc_select <= sc_select_next;
+      ready_current <= |(ready & sc_select_next);
       if (run && !run_previous) begin
         init_pending <= 1'b1;
       end
 
-      if (pass_cycle != 13'h1fff) begin
-        pass_cycle <= pass_cycle + 13'd1;
-      end
+      pass_cycle <= cycle_next;
+      deadline_passed <= cycle_next >= deadline;
 
       case (state)
         // A rising run is seen here as init_pending one cycle later, so a pass waits for run_previous
@@ -163,10 +178,11 @@ module block_sequencer #(
             init_start <= 1'b1;
             engine_ready <= 1'b0;
             state <= INIT;
-          end else if (engine_ready && run && run_previous && (ready != '0)) begin
+          end else if (pass_begin) begin
             pass_start <= 1'b1;
             pass_cycle <= '0;
             deadline <= FIRST_DEADLINE;
+            deadline_passed <= 1'b0;
             sc <= '0;
             first_update <= 1'b1;
             state <= TURN;
@@ -183,12 +199,13 @@ module block_sequencer #(
         TURN: begin
           if (turn_take) begin
             stream_start <= 1'b1;
-            stream_half <= ready_half[sc];
+            stream_half <= |(ready_half & sc_select);
             lane_clear <= 1'b1;
             state <= STREAM;
           end else if (turn_skip) begin
             skip <= 1'b1;
-            deadline <= deadline + DEADLINE_STEP;
+            deadline <= deadline_next;
+            deadline_passed <= cycle_next >= deadline_next;
             if (sc == 4'd15) begin
               state <= FINISH;
             end else begin
@@ -235,7 +252,8 @@ module block_sequencer #(
             done_seen <= 1'b1;
           end
           if (update_finished) begin
-            deadline <= deadline + DEADLINE_STEP;
+            deadline <= deadline_next;
+            deadline_passed <= cycle_next >= deadline_next;
             if (sc == 4'd15) begin
               state <= FINISH;
             end else begin

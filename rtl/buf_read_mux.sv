@@ -26,9 +26,11 @@ module buf_read_mux #(
   logic [1:0]   pair_command_index [0:1];
   logic [1:0]   pair_command_half;
   logic [3:0]   group_valid;
+  logic [7:0]   group_select [0:3];  // copies of group_valid, one per 16 bits of the pair mux
   logic [3:0]   group_last;
   logic [127:0] group_data [0:3];
   logic [1:0]   pair_valid;
+  logic [7:0]   pair_select;         // copies of pair_valid[0], one per 16 bits of the centre mux
   logic [1:0]   pair_last;
   logic [127:0] pair_data [0:1];
 
@@ -63,7 +65,7 @@ module buf_read_mux #(
     logic         issue;
     logic         read_valid;
     logic         read_last;
-    logic [1:0]   read_index;
+    logic [3:0]   read_select [8];  // one-hot read_index, a copy per 16 bits of the word
     logic         stage_clock;
     logic [127:0] read_word;
     logic [127:0] stage_data;
@@ -129,19 +131,38 @@ module buf_read_mux #(
       if (rst) begin
         read_valid <= 1'b0;
         read_last <= 1'b0;
-        read_index <= 2'd0;
+        for (int slice = 0; slice < 8; slice++) begin
+          read_select[slice] <= 4'b0001;
+        end
         group_valid[group] <= 1'b0;
         group_last[group] <= 1'b0;
       end else begin
         read_valid <= issue;
         read_last <= issue && address == 7'd127;
-        read_index <= index;
+        for (int slice = 0; slice < 8; slice++) begin
+          read_select[slice] <= 4'b0001 << index;
+        end
         group_valid[group] <= read_valid;
         group_last[group] <= read_last;
       end
     end
 
-    assign read_word = sram_rdata[512*group + 128*read_index +: 128];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_select[group] <= '0;
+      end else begin
+        group_select[group] <= {8{read_valid}};
+      end
+    end
+
+    always_comb begin
+      read_word = '0;
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int sram = 0; sram < 4; sram++) begin
+          read_word[16*slice +: 16] = read_word[16*slice +: 16] | ({16{read_select[slice][sram]}} & sram_rdata[512*group + 128*sram + 16*slice +: 16]);
+        end
+      end
+    end
 
     clock_gate u_group_gate (
       .clk_in      (clk),
@@ -173,6 +194,16 @@ module buf_read_mux #(
       end
     end
 
+    if (pair == 0) begin : g_select
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          pair_select <= '0;
+        end else begin
+          pair_select <= {8{group_valid[0] | group_valid[1]}};
+        end
+      end
+    end
+
     clock_gate u_pair_gate (
       .clk_in      (clk),
       .enable      (group_valid[2*pair] | group_valid[2*pair + 1] | rst),
@@ -181,7 +212,9 @@ module buf_read_mux #(
     );
 
     always_ff @(posedge stage_clock) begin
-      stage_data <= group_valid[2*pair] ? group_data[2*pair] : group_data[2*pair + 1];
+      for (int slice = 0; slice < 8; slice++) begin
+        stage_data[16*slice +: 16] <= group_select[2*pair][slice] ? group_data[2*pair][16*slice +: 16] : group_data[2*pair + 1][16*slice +: 16];
+      end
     end
 
     assign pair_data[pair] = stage_data;
@@ -208,7 +241,9 @@ module buf_read_mux #(
   );
 
   always_ff @(posedge centre_clock) begin
-    word_data <= pair_valid[0] ? pair_data[0] : pair_data[1];
+    for (int slice = 0; slice < 8; slice++) begin
+      word_data[16*slice +: 16] <= pair_select[slice] ? pair_data[0][16*slice +: 16] : pair_data[1][16*slice +: 16];
+    end
   end
 
 endmodule

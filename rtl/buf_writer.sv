@@ -102,9 +102,13 @@ module buf_writer (
         end
         if (take[index]) begin
           locked <= 1'b1;
-          lock_half <= ready_half[index];
         end else if (unlock[index]) begin
           locked <= 1'b0;
+        end
+        // The sequencer never takes a locked block, so the half that an unlocked packer
+        // follows is the one it locks on take, and take stays off this register's path.
+        if (!locked) begin
+          lock_half <= ready_half[index];
         end
       end
     end

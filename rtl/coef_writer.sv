@@ -17,10 +17,10 @@ module coef_writer (
   localparam int UNITS = 8;
 
   // SCHEDULE
-  // step[k] is high k cycles after req. The angles enter on steps 0 to 3, the
-  // shared multipliers take sine and cosine on steps 3 to 6, V on 7, U on 9 and
-  // M on 11 and 12, and the fields are written on steps 12 and 13.
-  logic [13:1] step;
+  // step[k] is high k cycles after req. The multipliers take two cycles. The
+  // angles enter on steps 0 to 3, sine and cosine leave on steps 5 to 8, V on 10,
+  // U on 13 and 14 and M on 16 and 17, and the fields are written on 17 and 18.
+  logic [18:1] step;
   logic        busy;
   logic        port_request;
   logic [3:0]  subcarrier;
@@ -33,7 +33,7 @@ module coef_writer (
       port_request <= 1'b0;
       subcarrier <= 4'd0;
     end else begin
-      step <= {step[12:1], req};
+      step <= {step[17:1], req};
       if (req) begin
         port_request <= req_port;
         subcarrier <= req_sc;
@@ -345,25 +345,29 @@ module coef_writer (
   logic [7:0]  position;
   logic [14:0] rising;
   logic [14:0] falling;
+  logic [23:0] fraction_upper;  // f * (2^15 + 2^14 + 2^11)
+  logic [23:0] fraction_lower;  // f * (2^8 + 2^4)
   logic [23:0] fraction_scaled;
   logic [14:0] sine_magnitude;
   logic [14:0] cosine_magnitude;
   logic        sine_negative;
   logic        cosine_negative;
-  logic [15:0] fraction_step;   // g
+  logic [15:0] fraction_step;   // g = (f * 51472) >> 8
 
   assign quadrant = angle[17:16];
   assign position = angle[15:8];
   assign rising = quarter_sine({1'b0, position});
   assign falling = quarter_sine(9'd256 - {1'b0, position});
-  assign fraction_scaled = angle[7:0] * 16'd51472;
+  assign fraction_scaled = fraction_upper + fraction_lower;
+  assign fraction_step = fraction_scaled[23:8];
 
   always_ff @(posedge work_clock) begin
     sine_magnitude <= quadrant[0] ? falling : rising;
     cosine_magnitude <= quadrant[0] ? rising : falling;
     sine_negative <= quadrant[1];
     cosine_negative <= quadrant[1] ^ quadrant[0];
-    fraction_step <= fraction_scaled[23:8];
+    fraction_upper <= (24'(angle[7:0]) << 15) + (24'(angle[7:0]) << 14) + (24'(angle[7:0]) << 11);
+    fraction_lower <= (24'(angle[7:0]) << 8) + (24'(angle[7:0]) << 4);
   end
 
   logic signed [16:0] sine_table;
@@ -374,16 +378,26 @@ module coef_writer (
 
   // SHARED MULTIPLIERS
   // Each product keeps bits 33:14 and a flag for nonzero bits 13:0, which
-  // gives (a * -b) >> 14 = -high - flag without a second product.
+  // gives (a * -b) >> 14 = -high - flag without a second product. The first
+  // cycle forms a times the upper and the lower byte of b, the second adds them.
   logic signed [16:0] operand_a [UNITS];
   logic signed [16:0] operand_b [UNITS];
+  logic signed [25:0] partial_upper [UNITS];
+  logic signed [25:0] partial_lower [UNITS];
   logic signed [33:0] product_full [UNITS];
   logic signed [19:0] high [UNITS];
   logic [UNITS-1:0]   low_nonzero;
 
+  always_ff @(posedge work_clock) begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      partial_upper[unit] <= operand_a[unit] * $signed(operand_b[unit][16:8]);
+      partial_lower[unit] <= operand_a[unit] * $signed({1'b0, operand_b[unit][7:0]});
+    end
+  end
+
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      product_full[unit] = operand_a[unit] * operand_b[unit];
+      product_full[unit] = (34'(partial_upper[unit]) <<< 8) + 34'(partial_lower[unit]);
     end
   end
 
@@ -396,6 +410,8 @@ module coef_writer (
 
   // SINE AND COSINE
   // Unit 0 forms C * g and unit 1 forms S * g for one angle per step.
+  logic signed [16:0] sine_early;
+  logic signed [16:0] cosine_early;
   logic signed [16:0] sine_delay;
   logic signed [16:0] cosine_delay;
   logic signed [16:0] sine_next;
@@ -404,8 +420,10 @@ module coef_writer (
   logic signed [16:0] cosine [4];
 
   always_ff @(posedge work_clock) begin
-    sine_delay <= operand_a[1];
-    cosine_delay <= operand_a[0];
+    sine_early <= operand_a[1];
+    cosine_early <= operand_a[0];
+    sine_delay <= sine_early;
+    cosine_delay <= cosine_early;
   end
 
   assign sine_next = sine_delay + 17'(high[0] >>> 9);
@@ -413,7 +431,7 @@ module coef_writer (
 
   always_ff @(posedge work_clock) begin
     for (int k = 0; k < 4; k++) begin
-      if (step[4 + k]) begin
+      if (step[5 + k]) begin
         sine[k] <= sine_next;
         cosine[k] <= cosine_next;
       end
@@ -445,7 +463,7 @@ module coef_writer (
     end
 
     // ss, sc, cc, cs
-    if (step[6]) begin
+    if (step[7]) begin
       operand_a[0] <= sine[1];
       operand_b[0] <= sine[0];
       operand_a[1] <= sine[1];
@@ -457,7 +475,7 @@ module coef_writer (
     end
 
     // c3 and s3 times cc, cs, ss, sc
-    if (step[8]) begin
+    if (step[10]) begin
       for (int unit = 0; unit < 4; unit++) begin
         operand_a[unit] <= cosine[2];
         operand_a[4 + unit] <= sine[2];
@@ -473,16 +491,16 @@ module coef_writer (
     end
 
     // Phi rotation of row 0 of U, then of row 1
-    if (step[10] || step[11]) begin
+    if (step[13] || step[14]) begin
       for (int entry = 0; entry < 2; entry++) begin
         operand_a[4 * entry] <= cosine[3];
         operand_a[4 * entry + 1] <= sine[3];
         operand_a[4 * entry + 2] <= cosine[3];
         operand_a[4 * entry + 3] <= sine[3];
-        operand_b[4 * entry] <= 17'(step[10] ? u_value[2 * entry] : u_value[4 + 2 * entry]);
-        operand_b[4 * entry + 1] <= 17'(step[10] ? u_value[2 * entry + 1] : u_value[5 + 2 * entry]);
-        operand_b[4 * entry + 2] <= 17'(step[10] ? u_value[2 * entry + 1] : u_value[5 + 2 * entry]);
-        operand_b[4 * entry + 3] <= 17'(step[10] ? u_value[2 * entry] : u_value[4 + 2 * entry]);
+        operand_b[4 * entry] <= 17'(step[13] ? u_value[2 * entry] : u_value[4 + 2 * entry]);
+        operand_b[4 * entry + 1] <= 17'(step[13] ? u_value[2 * entry + 1] : u_value[5 + 2 * entry]);
+        operand_b[4 * entry + 2] <= 17'(step[13] ? u_value[2 * entry + 1] : u_value[5 + 2 * entry]);
+        operand_b[4 * entry + 3] <= 17'(step[13] ? u_value[2 * entry] : u_value[4 + 2 * entry]);
       end
     end
   end
@@ -501,12 +519,17 @@ module coef_writer (
   endfunction
 
   logic [47:0] fields_next;
+  logic [47:0] fields;  // row 0 on step 17, row 1 on step 18
 
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
       fields_next[24 * entry +: 12] = field(high[4 * entry] - high[4 * entry + 1]);
       fields_next[24 * entry + 12 +: 12] = field(high[4 * entry + 2] + high[4 * entry + 3]);
     end
+  end
+
+  always_ff @(posedge work_clock) begin
+    fields <= fields_next;
   end
 
   // OUTPUTS
@@ -518,21 +541,21 @@ module coef_writer (
       coef_valid <= 1'b0;
       done <= 1'b0;
     end else begin
-      if (step[12] && !port_request) begin
-        lane_coef[47:0] <= fields_next;
+      if (step[17] && !port_request) begin
+        lane_coef[47:0] <= fields;
       end
-      if (step[13] && !port_request) begin
-        lane_coef[95:48] <= fields_next;
+      if (step[18] && !port_request) begin
+        lane_coef[95:48] <= fields;
       end
-      if (step[12] && port_request) begin
-        coef_data[47:0] <= fields_next;
+      if (step[17] && port_request) begin
+        coef_data[47:0] <= fields;
       end
-      if (step[13] && port_request) begin
-        coef_data[95:48] <= fields_next;
+      if (step[18] && port_request) begin
+        coef_data[95:48] <= fields;
         coef_index <= subcarrier;
       end
-      coef_valid <= step[13] & port_request;
-      done <= step[13];
+      coef_valid <= step[18] & port_request;
+      done <= step[18];
     end
   end
 

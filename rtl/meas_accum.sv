@@ -1,17 +1,18 @@
 // Adds the lane sums and forms the innovation and Jacobian row of both measurements.
 module meas_accum #(
-  parameter int MEAS_LANES = 4
+  parameter int MEAS_LANES = 4,
+  parameter int SUM_WIDTH = 22
 ) (
-  input  logic                      clk,
-  input  logic                      rst,
-  input  logic                      start,
-  input  logic [3:0]                sc,
-  input  logic [MEAS_LANES*176-1:0] lane_acc,
-  output logic                      done,
-  output logic [89:0]               h1,
-  output logic [89:0]               h2,
-  output logic [17:0]               y1,
-  output logic [17:0]               y2
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              start,
+  input  logic [3:0]                        sc,
+  input  logic [MEAS_LANES*8*SUM_WIDTH-1:0] lane_acc,
+  output logic                              done,
+  output logic [89:0]                       h1,
+  output logic [89:0]                       h2,
+  output logic [17:0]                       y1,
+  output logic [17:0]                       y2
 );
 
   // PIPELINE CONTROL
@@ -32,14 +33,14 @@ module meas_accum #(
   // LANE TOTALS
   logic signed [23:0] total_next [8];
   logic signed [23:0] total [8];     // AXR, AXI, BXR, BXI, AYR, AYI, BYR, BYI
-  logic [1:0]         residue;       // subcarrier mod 3
+  logic [1:0]         residue [5];   // subcarrier mod 3 is 0, is 1; a copy per entry of row 2
   logic               reference;     // subcarrier 0
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       total_next[k] = '0;
       for (int lane = 0; lane < MEAS_LANES; lane++) begin
-        total_next[k] = total_next[k] + 24'($signed(lane_acc[176*lane + 22*k +: 22]));
+        total_next[k] = total_next[k] + 24'($signed(lane_acc[8*SUM_WIDTH*lane + SUM_WIDTH*k +: SUM_WIDTH]));
       end
     end
   end
@@ -47,7 +48,9 @@ module meas_accum #(
   always_ff @(posedge clk) begin
     if (start) begin
       total <= total_next;
-      residue <= 2'(sc % 4'd3);
+      for (int entry = 0; entry < 5; entry++) begin
+        residue[entry] <= {sc % 4'd3 == 4'd1, sc % 4'd3 == 4'd0};
+      end
       reference <= (sc == 4'd0);
     end
   end
@@ -94,29 +97,41 @@ module meas_accum #(
     row1[2] = byi - bxi;
     row1[3] = axr + ayr;
     innovation1 = -26'(axi) - 26'(ayi);
-    case (residue)
-      2'd0: begin
-        row2[0] = ayr + axr;
-        row2[1] = bxr - byr;
-        row2[2] = bxi + byi;
-        row2[3] = ayr - axr;
-        innovation2 = 26'(axi) - 26'(ayi);
-      end
-      2'd1: begin
-        row2[0] = bxr - byr;
-        row2[1] = -axr - ayr;
-        row2[2] = axi - ayi;
-        row2[3] = bxr + byr;
-        innovation2 = -26'(bxi) - 26'(byi);
-      end
-      default: begin
-        row2[0] = -bxi - byi;
-        row2[1] = axi - ayi;
-        row2[2] = axr + ayr;
-        row2[3] = byi - bxi;
-        innovation2 = 26'(byr) - 26'(bxr);
-      end
-    endcase
+    if (residue[0][0]) begin
+      row2[0] = ayr + axr;
+    end else if (residue[0][1]) begin
+      row2[0] = bxr - byr;
+    end else begin
+      row2[0] = -bxi - byi;
+    end
+    if (residue[1][0]) begin
+      row2[1] = bxr - byr;
+    end else if (residue[1][1]) begin
+      row2[1] = -axr - ayr;
+    end else begin
+      row2[1] = axi - ayi;
+    end
+    if (residue[2][0]) begin
+      row2[2] = bxi + byi;
+    end else if (residue[2][1]) begin
+      row2[2] = axi - ayi;
+    end else begin
+      row2[2] = axr + ayr;
+    end
+    if (residue[3][0]) begin
+      row2[3] = ayr - axr;
+    end else if (residue[3][1]) begin
+      row2[3] = bxr + byr;
+    end else begin
+      row2[3] = byi - bxi;
+    end
+    if (residue[4][0]) begin
+      innovation2 = 26'(axi) - 26'(ayi);
+    end else if (residue[4][1]) begin
+      innovation2 = -26'(bxi) - 26'(byi);
+    end else begin
+      innovation2 = 26'(byr) - 26'(bxr);
+    end
   end
 
   logic signed [25:0] innovation1_q;
@@ -144,11 +159,17 @@ module meas_accum #(
   end
 
   // INNOVATIONS
-  // 20861 = 2^14 + 2^12 + 2^8 + 2^7 - 2^2 + 1
-  function automatic logic signed [40:0] times_20861(input logic signed [25:0] value);
+  // 20861 = 2^14 + 2^12 + 2^8 + 2^7 - 2^2 + 1, summed in two halves of three terms
+  function automatic logic signed [40:0] upper_terms(input logic signed [25:0] value);
     logic signed [40:0] wide;
     wide = 41'(value);
-    times_20861 = (wide <<< 14) + (wide <<< 12) + (wide <<< 8) + (wide <<< 7) - (wide <<< 2) + wide;
+    upper_terms = (wide <<< 14) + (wide <<< 12) + (wide <<< 8);
+  endfunction
+
+  function automatic logic signed [40:0] lower_terms(input logic signed [25:0] value);
+    logic signed [40:0] wide;
+    wide = 41'(value);
+    lower_terms = (wide <<< 7) - (wide <<< 2) + wide;
   endfunction
 
   function automatic logic signed [17:0] saturate_innovation(input logic signed [40:0] value);
@@ -163,13 +184,17 @@ module meas_accum #(
     end
   endfunction
 
-  logic signed [40:0] weighted1;
-  logic signed [40:0] weighted2;
+  logic signed [40:0] upper1;
+  logic signed [40:0] lower1;
+  logic signed [40:0] upper2;
+  logic signed [40:0] lower2;
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      weighted1 <= times_20861(innovation1_q);
-      weighted2 <= times_20861(innovation2_q);
+      upper1 <= upper_terms(innovation1_q);
+      lower1 <= lower_terms(innovation1_q);
+      upper2 <= upper_terms(innovation2_q);
+      lower2 <= lower_terms(innovation2_q);
     end
   end
 
@@ -178,8 +203,8 @@ module meas_accum #(
       y1 <= '0;
       y2 <= '0;
     end else if (stage_valid[3]) begin
-      y1 <= saturate_innovation(weighted1);
-      y2 <= saturate_innovation(weighted2);
+      y1 <= saturate_innovation(upper1 + lower1);
+      y2 <= saturate_innovation(upper2 + lower2);
     end
   end
 

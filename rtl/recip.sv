@@ -147,48 +147,61 @@ module recip (
   endfunction
 
   // NORMALIZE AND SEED
+  // The leading one is found as a one-hot vector, which selects the mantissa bits directly.
+  logic [23:0] leading;
+  logic [23:0] above;
   logic [4:0]  length;
   logic [17:0] mantissa;
 
   always_comb begin
-    length = 5'd0;
-    for (int b = 0; b < 24; b++) begin
-      if (s[b]) begin
-        length = 5'(b + 1);
-      end
+    above[23] = 1'b0;
+    for (int b = 22; b >= 0; b--) begin
+      above[b] = above[b + 1] | s[b + 1];
     end
+    leading = s & ~above;
   end
 
   always_comb begin
-    if (length <= 5'd18) begin
-      mantissa = 18'(s << (5'd18 - length));
-    end else begin
-      mantissa = 18'(s >> (length - 5'd18));
+    length = 5'd0;
+    mantissa = '0;
+    for (int b = 0; b < 24; b++) begin
+      if (leading[b]) begin
+        length = length | 5'(b + 1);
+      end
+      for (int i = 0; i < 18; i++) begin
+        if (b - 17 + i >= 0 && leading[b]) begin
+          mantissa[i] = mantissa[i] | s[b - 17 + i];
+        end
+      end
     end
   end
 
   logic        valid_seed;
   logic [17:0] mantissa_seed;
   logic [16:0] r0_seed;
+  logic [17:0] r0_negative;
   logic [4:0]  length_seed;
 
   // datapath registers are written before use and carry no reset
   always_ff @(posedge clk) begin
     mantissa_seed <= mantissa;
     r0_seed <= seed(mantissa[16:10]);
+    r0_negative <= -18'(seed(mantissa[16:10]));
     length_seed <= length;
   end
 
   // NEWTON PRODUCT
-  logic [34:0] estimate;
-  logic [35:0] correction;
-  logic        valid_correction;
-  logic [18:0] correction_high;
-  logic [16:0] r0_correction;
-  logic [4:0]  length_correction;
+  // m r0 is below 2^35, so 2^35 - m r0 equals -(m r0) with bit 35 inverted, and the product
+  // takes the seed negated to leave out the subtraction.
+  logic signed [35:0] estimate_negative;
+  logic        [35:0] correction;
+  logic               valid_correction;
+  logic        [18:0] correction_high;
+  logic        [16:0] r0_correction;
+  logic        [4:0]  length_correction;
 
-  assign estimate = 35'(mantissa_seed * r0_seed);
-  assign correction = 36'h8_0000_0000 - 36'(estimate);
+  assign estimate_negative = $signed({1'b0, mantissa_seed}) * $signed(r0_negative);
+  assign correction = {~estimate_negative[35], estimate_negative[34:0]};
 
   always_ff @(posedge clk) begin
     correction_high <= correction[35:17];
@@ -197,16 +210,15 @@ module recip (
   end
 
   // REFINED RECIPROCAL
+  // The product is registered before its saturation, which then selects from flops.
   logic [35:0] refined;
+  logic [18:0] refined_high;
 
   assign refined = 36'(r0_correction * correction_high);
+  assign r = refined_high[18] ? 18'h3FFFF : refined_high[17:0];
 
   always_ff @(posedge clk) begin
-    if (refined[35]) begin
-      r <= 18'h3FFFF;
-    end else begin
-      r <= refined[34:17];
-    end
+    refined_high <= refined[35:17];
     n <= length_correction;
   end
 

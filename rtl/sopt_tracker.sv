@@ -47,6 +47,9 @@ module sopt_tracker #(
   localparam int WORD_INTERVAL = (4 + MEAS_LANES - 1) / MEAS_LANES;
   localparam int LANE_DRAIN = 8 + WORD_INTERVAL - 1;
 
+  // A lane sums 128 x WORD_INTERVAL symbols
+  localparam int LANE_SUM_WIDTH = 22 + $clog2(WORD_INTERVAL);
+
   // RESETS AND APB CLOCK
   logic core_rst;
   logic apb_clock;
@@ -64,6 +67,33 @@ module sopt_tracker #(
     .select  (test_mode),
     .clk_out (apb_clock)
   );
+
+  // Core reset copies, one register per unit, so that the synchronizer drives only these and
+  // each unit's own tree starts at its copy. Every copy has the same depth, so all units
+  // enter and leave reset in the same cycle.
+  logic [3:0]            rx_reset;
+  logic [3:0]            writer_reset;
+  logic                  read_reset;
+  logic                  sequencer_reset;
+  logic                  slots_reset;
+  logic [MEAS_LANES-1:0] lane_reset;
+  logic                  accum_reset;
+  logic                  engine_reset;
+  logic                  coef_reset;
+  logic                  config_reset;
+
+  always_ff @(posedge core_clk) begin
+    rx_reset <= {4{core_rst}};
+    writer_reset <= {4{core_rst}};
+    read_reset <= core_rst;
+    sequencer_reset <= core_rst;
+    slots_reset <= core_rst;
+    lane_reset <= {MEAS_LANES{core_rst}};
+    accum_reset <= core_rst;
+    engine_reset <= core_rst;
+    coef_reset <= core_rst;
+    config_reset <= core_rst;
+  end
 
   sync_2ff u_apb_reset_sync (
     .clk (apb_clock),
@@ -111,7 +141,7 @@ module sopt_tracker #(
       .lane_clk    (lane_clock[k]),
       .core_clk    (core_clk),
       .core_rst_n  (core_rst_n),
-      .rst         (core_rst),
+      .rst         (rx_reset[k]),
       .test_mode   (test_mode),
       .scan_en     (scan_en),
       .lane_sym    (lane_symbol[k]),
@@ -127,7 +157,7 @@ module sopt_tracker #(
 
     buf_writer u_writer (
       .clk        (core_clk),
-      .rst        (core_rst),
+      .rst        (writer_reset[k]),
       .scan_en    (scan_en),
       .rx_valid   (rx_valid),
       .rx_sym     (rx_sym),
@@ -161,7 +191,7 @@ module sopt_tracker #(
     .WORD_INTERVAL (WORD_INTERVAL)
   ) u_read_mux (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (read_reset),
     .scan_en      (scan_en),
     .wr_en        (write_enable),
     .wr_addr      (write_addr),
@@ -216,7 +246,7 @@ module sopt_tracker #(
     .LANE_DRAIN (LANE_DRAIN)
   ) u_sequencer (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (sequencer_reset),
     .run           (run),
     .ready         (ready),
     .ready_half    (ready_half),
@@ -250,7 +280,7 @@ module sopt_tracker #(
   // MEASUREMENT
   logic [MEAS_LANES-1:0]     slot_valid;
   logic [MEAS_LANES*32-1:0]  slot_sym;
-  logic [MEAS_LANES*176-1:0] lane_acc;
+  logic [MEAS_LANES*8*LANE_SUM_WIDTH-1:0] lane_acc;
   logic [95:0]               lane_coef;
   logic [89:0]               h1;
   logic [89:0]               h2;
@@ -261,7 +291,7 @@ module sopt_tracker #(
     .MEAS_LANES (MEAS_LANES)
   ) u_slots (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (slots_reset),
     .word_valid (word_valid),
     .word_data  (word_data),
     .slot_valid (slot_valid),
@@ -269,23 +299,26 @@ module sopt_tracker #(
   );
 
   for (genvar j = 0; j < MEAS_LANES; j++) begin : g_measure
-    meas_lane u_lane (
+    meas_lane #(
+      .SUM_WIDTH (LANE_SUM_WIDTH)
+    ) u_lane (
       .clk      (core_clk),
-      .rst      (core_rst),
+      .rst      (lane_reset[j]),
       .scan_en  (scan_en),
       .clear    (lane_clear),
       .in_valid (slot_valid[j]),
       .in_sym   (slot_sym[32*j +: 32]),
       .coef     (lane_coef),
-      .acc      (lane_acc[176*j +: 176])
+      .acc      (lane_acc[8*LANE_SUM_WIDTH*j +: 8*LANE_SUM_WIDTH])
     );
   end
 
   meas_accum #(
-    .MEAS_LANES (MEAS_LANES)
+    .MEAS_LANES (MEAS_LANES),
+    .SUM_WIDTH  (LANE_SUM_WIDTH)
   ) u_accum (
     .clk      (core_clk),
-    .rst      (core_rst),
+    .rst      (accum_reset),
     .start    (accum_start),
     .sc       (stream_sc),
     .lane_acc (lane_acc),
@@ -308,7 +341,7 @@ module sopt_tracker #(
 
   update_engine u_engine (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (engine_reset),
     .scan_en         (scan_en),
     .cfg_r           (cfg_r),
     .cfg_q           (cfg_q),
@@ -338,7 +371,7 @@ module sopt_tracker #(
 
   coef_writer u_coef_writer (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (coef_reset),
     .scan_en    (scan_en),
     .state_x    (state_x),
     .req        (coef_req),
@@ -383,7 +416,7 @@ module sopt_tracker #(
 
   cfg_core u_config (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (config_reset),
     .scan_en         (scan_en),
     .req_async       (req),
     .req_addr        (req_addr),

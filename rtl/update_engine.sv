@@ -53,7 +53,8 @@ module update_engine #(
   localparam int C_SUM = 34;
   localparam int Y_LOAD = 45;
   localparam int Y_SATURATE = 47;
-  localparam int STATISTICS = 48;
+  localparam int SECOND_HALF = 49;
+  localparam int STATISTICS = 49;
   localparam int PSI_LOAD_2 = 54;
   localparam int U_SUM_2 = 56;
   localparam int S_SUM_2 = 58;
@@ -201,14 +202,26 @@ module update_engine #(
   // reset, because every update writes them before it reads them.
 
   // CONFIGURATION TERMS
+  // Q and R are copied into the engine, so that the wires from the configuration registers end
+  // at flops and not in the predict adders and the s sum. Both change only at a pass start,
+  // long before their first use.
+  logic        [17:0] q_copy [STATES];
+  logic        [17:0] r_floor;
   logic        [17:0] q_term [STATES];
   logic        [17:0] x0_term [STATES];
   logic        [17:0] p0_term [STATES];
   logic        [17:0] x_state [STATES];
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STATES; i++) begin
+      q_copy[i] <= cfg_q[18 * i +: 18];
+    end
+    r_floor <= (cfg_r == 18'd0) ? 18'd1 : cfg_r;
+  end
+
   always_comb begin
     for (int i = 0; i < STATES; i++) begin
-      q_term[i] = (i == 4) ? 18'd0 : cfg_q[18 * i +: 18];
+      q_term[i] = (i == 4) ? 18'd0 : q_copy[i];
       x0_term[i] = (i == 4) ? 18'd0 : cfg_x0[18 * i +: 18];
       p0_term[i] = cfg_p0[18 * i +: 18];
       state_x[18 * i +: 18] = x_state[i];
@@ -224,7 +237,9 @@ module update_engine #(
   logic [3:0] subcarrier;
   logic       predict_enable;
   logic       init_running;
+  logic [SLOTS-1:0] init_select;
   logic [4:0] init_word;
+  logic [SUBCARRIERS-1:0] psi_select;
 
   assign step_next = upd_start ? 7'd0 : step + 7'd1;
   assign running_next = upd_start | running;
@@ -234,10 +249,12 @@ module update_engine #(
       running <= 1'b0;
       step <= '0;
       subcarrier <= '0;
+      psi_select <= '0;
       predict_enable <= 1'b0;
     end else begin
       if (upd_start) begin
         subcarrier <= upd_sc;
+        psi_select <= SUBCARRIERS'(1) << upd_sc;
         predict_enable <= upd_first;
       end
       if (upd_start || running) begin
@@ -268,6 +285,8 @@ module update_engine #(
   logic phase_y_saturate;
   logic phase_statistics;
   logic second_half;
+  logic [LANES-1:0] gain_load;   // copies of phase_k_shift, one per lane
+  logic [STATES-1:0] x_second;   // copies of second_half for the state adders
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -283,11 +302,14 @@ module update_engine #(
       phase_y_saturate <= 1'b0;
       phase_statistics <= 1'b0;
       second_half <= 1'b0;
+      x_second <= '0;
+      gain_load <= '0;
     end else begin
       phase_psi_load <= running_next && (at_step(step_next, PSI_LOAD_1) || at_step(step_next, PSI_LOAD_2));
       phase_u_sum <= running_next && (at_step(step_next, U_SUM_1) || at_step(step_next, U_SUM_2));
       phase_s_sum <= running_next && (at_step(step_next, S_SUM_1) || at_step(step_next, S_SUM_2));
       phase_k_shift <= running_next && (at_step(step_next, K_SHIFT_1) || at_step(step_next, K_SHIFT_2));
+      gain_load <= {LANES{running_next && (at_step(step_next, K_SHIFT_1) || at_step(step_next, K_SHIFT_2))}};
       phase_c_load <= running_next && at_step(step_next, C_LOAD);
       phase_x_add_1 <= running_next && at_step(step_next, X_ADD_1);
       phase_x_add_2 <= running_next && at_step(step_next, X_ADD_2);
@@ -296,7 +318,8 @@ module update_engine #(
       phase_y_saturate <= running_next && at_step(step_next, Y_SATURATE);
       phase_statistics <= running_next && at_step(step_next, STATISTICS);
       // u2, s2, k2 and x'' belong to the second half of the schedule
-      second_half <= step_next > 7'(STATISTICS);
+      second_half <= step_next >= 7'(SECOND_HALF);
+      x_second <= {STATES{step_next >= 7'(SECOND_HALF)}};
     end
   end
 
@@ -383,15 +406,18 @@ module update_engine #(
     end
   end
 
+  // The measurement row of the running half is registered, a cycle after second_half, which
+  // leads every use by several steps.
   logic signed [17:0] h_active [TERMS];
   logic signed [17:0] h_psi;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int j = 0; j < TERMS; j++) begin
-      h_active[j] = second_half ? h2_term[j] : h1_term[j];
+      h_active[j] <= second_half ? h2_term[j] : h1_term[j];
     end
-    h_psi = h_active[4];
   end
+
+  assign h_psi = h_active[4];
 
   // READ REQUESTS
   logic       read_next;
@@ -475,10 +501,10 @@ module update_engine #(
     end
   end
 
+  // The banks take write_data only in a cycle after write_next, so the flops load on every
+  // edge of their gated clock.
   always_ff @(posedge clock_write) begin
-    if (write_next) begin
-      write_data <= write_data_next;
-    end
+    write_data <= write_data_next;
   end
 
   cov_sram u_bank_a (
@@ -504,22 +530,36 @@ module update_engine #(
   logic [1:0] arrive_kind;
   logic [4:0] arrive_word;
   logic signed [17:0] arrive_entry [SLOTS];
-  logic signed [17:0] arrive_predicted [SLOTS];
+  logic signed [17:0] arrive_bank_entry [SLOTS];
+
+  // The write pass loads ten lanes from a word, so each lane has its own copy of the load flag
+  // and of the word.
+  logic [SLOTS-1:0] arrive_write_lane;
+  logic [4:0]       arrive_word_lane [SLOTS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       arrive_valid <= 1'b0;
       arrive_kind <= KIND_GATHER;
       arrive_word <= '0;
+      arrive_write_lane <= '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        arrive_word_lane[k] <= '0;
+      end
     end else begin
       arrive_valid <= read_request;
       arrive_kind <= read_kind;
       arrive_word <= read_word_issued;
+      for (int k = 0; k < SLOTS; k++) begin
+        arrive_write_lane[k] <= read_request && read_kind != KIND_GATHER;
+        arrive_word_lane[k] <= read_word_issued;
+      end
     end
   end
 
   // Predict step: the diagonal of bank A reads as usat17(P + Q) in the first update of a pass.
-  // Only bank A is ever predicted, so the bank select follows the predict adders.
+  // The gather predicts the words as they arrive. The write pass registers the raw word and
+  // predicts it one stage later, in the operand stage.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       arrive_entry[k] = bank_a_rdata[18 * k +: 18];
@@ -531,9 +571,9 @@ module update_engine #(
         end
       end
       if (arrive_kind == KIND_WRITE_2) begin
-        arrive_predicted[k] = bank_b_rdata[18 * k +: 18];
+        arrive_bank_entry[k] = bank_b_rdata[18 * k +: 18];
       end else begin
-        arrive_predicted[k] = arrive_entry[k];
+        arrive_bank_entry[k] = bank_a_rdata[18 * k +: 18];
       end
     end
   end
@@ -560,7 +600,7 @@ module update_engine #(
       vector_select[k] = '0;
       diagonal_select[k] = 1'b0;
       for (int w = 0; w < WORDS; w++) begin
-        if (arrive_word == 5'(w)) begin
+        if (arrive_word_lane[k] == 5'(w)) begin
           gain_select[k] = k_value[ROW_OF[w * SLOTS + k]];
           vector_select[k] = u_value[COLUMN_OF[w * SLOTS + k]];
           diagonal_select[k] = ROW_OF[w * SLOTS + k] == COLUMN_OF[w * SLOTS + k];
@@ -581,10 +621,24 @@ module update_engine #(
     end
   end
 
+  // clock_read runs only in the cycles of arrive_write
   always_ff @(posedge clock_read) begin
-    if (arrive_write) begin
-      operand_entry <= arrive_predicted;
-      operand_diagonal <= diagonal_select;
+    operand_entry <= arrive_bank_entry;
+    operand_diagonal <= diagonal_select;
+  end
+
+  logic signed [17:0] operand_predicted [SLOTS];
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      operand_predicted[k] = operand_entry[k];
+      for (int w = 0; w < WORDS; w++) begin
+        if (ROW_OF[w * SLOTS + k] == COLUMN_OF[w * SLOTS + k]) begin
+          if (operand_word == 5'(w) && operand_kind == KIND_WRITE_1 && predict_enable) begin
+            operand_predicted[k] = predict_entry(operand_entry[k], q_term[ROW_OF[w * SLOTS + k]]);
+          end
+        end
+      end
     end
   end
 
@@ -609,13 +663,14 @@ module update_engine #(
 
   always_ff @(posedge clock_write) begin
     if (operand_valid) begin
-      product_entry <= operand_entry;
+      product_entry <= operand_predicted;
       product_diagonal <= operand_diagonal;
     end
   end
 
   // NEW ENTRIES
   logic signed [36:0] product [LANES];
+  logic        [LANES-1:0] gain_sign;   // copy of the top product bit for the gain shifter
   logic signed [17:0] new_entry [SLOTS];
 
   always_comb begin
@@ -648,26 +703,30 @@ module update_engine #(
     write_kind_next = init_running ? KIND_INIT : product_kind;
     write_word_next = init_running ? init_word : product_word;
     write_data_next = init_data;
-    if (!init_running) begin
-      for (int k = 0; k < SLOTS; k++) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (!init_select[k]) begin
         write_data_next[18 * k +: 18] = new_entry[k];
       end
     end
   end
 
   // INITIALIZATION
+  // init_select holds one copy of init_running per slot of the write data.
   always_ff @(posedge clk) begin
     if (rst) begin
       init_running <= 1'b0;
+      init_select <= '0;
       init_word <= '0;
     end else begin
       if (init_start) begin
         init_running <= 1'b1;
+        init_select <= '1;
         init_word <= '0;
       end else if (init_running) begin
         init_word <= init_word + 5'd1;
         if (init_word == 5'(LAST_WORD)) begin
           init_running <= 1'b0;
+          init_select <= '0;
         end
       end
     end
@@ -727,22 +786,40 @@ module update_engine #(
   logic signed [17:0] psi_next [STATES];
   logic signed [17:0] block_entry [4][4];
 
-  always_comb begin
-    for (int t = 0; t < STATES; t++) begin
-      psi_next[t] = psi_entry[t];
-      if (capture_valid && capture_word == psi_word[t]) begin
-        for (int k = 0; k < SLOTS; k++) begin
-          if (psi_slot[t][k]) begin
-            psi_next[t] = capture_entry[k];
-          end
+  // The word of each psi entry is matched one stage ahead, on the word that the next capture
+  // takes, so that only the slot select follows the arriving data.
+  logic [STATES-1:0] psi_hit;
+  logic signed [17:0] psi_capture [STATES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      psi_hit <= '0;
+    end else begin
+      for (int t = 0; t < STATES; t++) begin
+        if (operand_valid && operand_kind == KIND_WRITE_1) begin
+          psi_hit[t] <= operand_word == psi_word[t];
+        end else begin
+          psi_hit[t] <= read_request && read_kind == KIND_GATHER && read_word_issued == psi_word[t];
         end
       end
     end
   end
 
+  always_comb begin
+    for (int t = 0; t < STATES; t++) begin
+      psi_capture[t] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (psi_slot[t][k]) begin
+          psi_capture[t] = psi_capture[t] | capture_entry[k];
+        end
+      end
+      psi_next[t] = psi_hit[t] ? psi_capture[t] : psi_entry[t];
+    end
+  end
+
   always_ff @(posedge clock_gather) begin
+    psi_entry <= psi_next;
     if (capture_valid) begin
-      psi_entry <= psi_next;
       for (int a = 0; a < 3; a++) begin
         for (int b = a + 1; b < 4; b++) begin
           if (capture_word == 5'(entry_index(a, b) / SLOTS)) begin
@@ -788,23 +865,35 @@ module update_engine #(
   end
 
   // GATHER PRODUCT TAGS
-  logic       gather_product_valid;
-  logic [4:0] gather_product_word;
+  // Each sum has its own copy of the word flags, so that no flag drives more than one sum.
+  logic                    gather_product_valid;
+  logic [GATHER_WORDS-1:0] gather_product_hot [STATES];
+  logic [STATES-1:0]       gather_product_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       gather_product_valid <= 1'b0;
-      gather_product_word <= '0;
+      gather_product_first <= '0;
+      for (int t = 0; t < STATES; t++) begin
+        gather_product_hot[t] <= '0;
+      end
     end else begin
       gather_product_valid <= gather_operand_valid;
-      gather_product_word <= gather_operand_word;
+      for (int t = 0; t < STATES; t++) begin
+        gather_product_first[t] <= gather_operand_valid && gather_operand_word == 5'd0;
+        for (int w = 0; w < GATHER_WORDS; w++) begin
+          gather_product_hot[t][w] <= gather_operand_valid && gather_operand_word == 5'(w);
+        end
+      end
     end
   end
 
   // COMMON SUMS
-  // Each word adds at most one product to each sum; the step that forms u adds the psi product.
+  // Each word adds at most one product to each sum. Without a valid product the addend is
+  // zero, so the sums hold through the other cycles of the gather clock.
   logic signed [38:0] common_sum [STATES];
   logic signed [38:0] common_addend [STATES];
+  logic signed [38:0] common_total [STATES];
   logic signed [38:0] common_next [STATES];
 
   always_comb begin
@@ -812,53 +901,48 @@ module update_engine #(
       common_addend[t] = '0;
       for (int w = 0; w < GATHER_WORDS; w++) begin
         for (int k = 0; k < SLOTS; k++) begin
-          if (GATHER_DESTINATION[w * SLOTS + k] == t && gather_product_valid
-              && gather_product_word == 5'(w)) begin
-            common_addend[t] = 39'(product[k]);
+          if (GATHER_DESTINATION[w * SLOTS + k] == t && gather_product_hot[t][w]) begin
+            common_addend[t] = common_addend[t] | 39'(product[k]);
           end
         end
       end
-      // no gather product is valid in the u step, so the psi product ORs in
-      if (phase_u_sum) begin
-        common_addend[t] = common_addend[t] | 39'(product[t]);
-      end
-      if (gather_product_valid && gather_product_word == 5'd0) begin
-        common_next[t] = common_addend[t];
-      end else begin
-        common_next[t] = common_sum[t] + common_addend[t];
-      end
+      common_total[t] = common_sum[t] + common_addend[t];
+      common_next[t] = gather_product_first[t] ? common_addend[t] : common_total[t];
     end
   end
 
   always_ff @(posedge clock_gather) begin
-    if (gather_product_valid) begin
-      common_sum <= common_next;
-    end
+    common_sum <= common_next;
   end
 
   // U VECTOR
-  // u[4 + s] has an adder of its own after the subcarrier select, to keep the select off the
-  // end of the path.
+  // The u step adds the psi products to the finished sums. The sum of u[4 + s] is selected and
+  // registered ahead, and its product is selected before the adder.
   logic signed [17:0] u_next [STATES];
   logic signed [17:0] u_psi_next;
   logic signed [38:0] psi_common;
   logic signed [36:0] psi_product;
+
+  // subcarrier 0 has no offset, so its sum and product select zero
+  always_ff @(posedge clk) begin
+    psi_common <= (subcarrier == 4'd0) ? 39'sd0 : common_sum[4 + subcarrier];
+  end
 
   always_comb begin
     for (int t = 0; t < STATES; t++) begin
       if (t == 4) begin
         u_next[t] = '0;
       end else begin
-        u_next[t] = saturate18(48'(common_next[t]) >>> 14);
+        u_next[t] = saturate18(48'(common_sum[t] + 39'(product[t])) >>> 14);
       end
     end
-    psi_common = common_sum[4 + subcarrier];
-    psi_product = product[4 + subcarrier];
-    if (subcarrier == 4'd0) begin
-      u_psi_next = '0;
-    end else begin
-      u_psi_next = saturate18(48'(psi_common + 39'(psi_product)) >>> 14);
+    psi_product = '0;
+    for (int s = 1; s < SUBCARRIERS; s++) begin
+      if (psi_select[s]) begin
+        psi_product = psi_product | product[4 + s];
+      end
     end
+    u_psi_next = saturate18(48'(psi_common + 39'(psi_product)) >>> 14);
   end
 
   always_ff @(posedge clock_vector) begin
@@ -870,21 +954,21 @@ module update_engine #(
   // INNOVATION VARIANCE
   logic signed [39:0] q_total;
   logic signed [39:0] q_total_noise;
-  logic        [17:0] r_floor;
   logic signed [25:0] q_noise_shift;
   logic        [23:0] s_next;
   logic        [23:0] s_value;
   logic               s_valid;
 
-  assign r_floor = (cfg_r == 18'd0) ? 18'd1 : cfg_r;
 
-  // max(q, 0) + max(R, 1): both sums share the product terms, and the sign of the first picks
+  // max(q, 0) + max(R, 1): both sums take the products in their own adders, and the sign of
+  // the first picks
   always_comb begin
     q_total = '0;
+    q_total_noise = $signed(40'({r_floor, 14'd0}));
     for (int j = 0; j < TERMS; j++) begin
       q_total = q_total + 40'(product[j]);
+      q_total_noise = q_total_noise + 40'(product[j]);
     end
-    q_total_noise = q_total + $signed(40'({r_floor, 14'd0}));
     q_noise_shift = q_total_noise[39:14];
     if (q_total < 0) begin
       s_next = 24'(r_floor);
@@ -927,19 +1011,26 @@ module update_engine #(
   // GAINS
   // k = sat18((u r) >> (n + 2)). The saturation test looks at the product bits from n + 19 up,
   // through a mask set with the shift, so that it runs beside the shifter and not behind it.
-  logic        [5:0]  gain_shift;
-  logic        [36:0] saturation_mask;
+  // Each lane has its own copy of the shift and each group of five lanes its own mask, to keep
+  // the fanout of these flops low.
+  localparam int GAIN_GROUP = 5;
+
+  logic        [5:0]  gain_shift [STATES];
+  logic        [36:0] saturation_mask [STATES / GAIN_GROUP];
+  logic signed [36:0] k_source [STATES];
   logic signed [36:0] k_shifted [STATES];
   logic signed [17:0] k_next [STATES];
 
+  // The sign comes from a copy of the product's top flop, which fills the shifter.
   always_comb begin
     for (int t = 0; t < STATES; t++) begin
-      k_shifted[t] = product[t] >>> gain_shift;
+      k_source[t] = {gain_sign[t], product[t][35:0]};
+      k_shifted[t] = k_source[t] >>> gain_shift[t];
       if (t == 4) begin
         k_next[t] = '0;
-      end else if (!product[t][36] && |(product[t] & saturation_mask)) begin
+      end else if (!gain_sign[t] && |(k_source[t] & saturation_mask[t / GAIN_GROUP])) begin
         k_next[t] = 18'sd131071;
-      end else if (product[t][36] && |(~product[t] & saturation_mask)) begin
+      end else if (gain_sign[t] && |(~k_source[t] & saturation_mask[t / GAIN_GROUP])) begin
         k_next[t] = -18'sd131072;
       end else begin
         k_next[t] = k_shifted[t][17:0];
@@ -949,9 +1040,13 @@ module update_engine #(
 
   always_ff @(posedge clock_vector) begin
     if (recip_valid) begin
-      gain_shift <= 6'(recip_n) + 6'd2;
-      for (int i = 0; i < 37; i++) begin
-        saturation_mask[i] <= i >= int'(recip_n) + 19;
+      for (int t = 0; t < STATES; t++) begin
+        gain_shift[t] <= 6'(recip_n) + 6'd2;
+      end
+      for (int g = 0; g < STATES / GAIN_GROUP; g++) begin
+        for (int i = 0; i < 37; i++) begin
+          saturation_mask[g][i] <= i >= int'(recip_n) + 19;
+        end
       end
     end
     if (phase_k_shift) begin
@@ -964,7 +1059,9 @@ module update_engine #(
   logic signed [17:0] y2_corrected;
   logic signed [17:0] y_active;
 
-  assign y_active = second_half ? y2_corrected : y1_value;
+  always_ff @(posedge clk) begin
+    y_active <= second_half ? y2_corrected : y1_value;
+  end
 
   always_ff @(posedge clock_vector) begin
     if (phase_c_sum) begin
@@ -985,26 +1082,20 @@ module update_engine #(
   logic signed [18:0]      operand_b_next [LANES];
   logic        [LANES-1:0] operand_load;
   logic        [LANES-1:0] product_load;
+  logic        [LANES-1:0] late_load;
+  logic signed [36:0]      product_next [LANES];
+  logic signed [17:0]      late_a [LANES];
+  logic signed [18:0]      late_b [LANES];
 
   always_comb begin
     for (int t = 0; t < LANES; t++) begin
       operand_load[t] = 1'b0;
       operand_a_next[t] = '0;
       operand_b_next[t] = '0;
-      if (phase_psi_load && t != 4) begin
-        operand_load[t] = 1'b1;
-        operand_a_next[t] = psi_next[t];
-        operand_b_next[t] = 19'(h_psi);
-      end
       if (recip_valid && t != 4) begin
         operand_load[t] = 1'b1;
         operand_a_next[t] = u_value[t];
         operand_b_next[t] = $signed({1'b0, recip_r});
-      end
-      if (phase_k_shift && t != 4) begin
-        operand_load[t] = 1'b1;
-        operand_a_next[t] = k_next[t];
-        operand_b_next[t] = 19'(y_active);
       end
     end
     for (int k = 0; k < SLOTS; k++) begin
@@ -1013,18 +1104,13 @@ module update_engine #(
         operand_a_next[k] = gather_entry_select[k];
         operand_b_next[k] = 19'(gather_term_select[k]);
       end
-      if (arrive_write) begin
+      if (arrive_write_lane[k]) begin
         operand_load[SLOTS + k] = 1'b1;
         operand_a_next[SLOTS + k] = gain_select[k];
         operand_b_next[SLOTS + k] = 19'(vector_select[k]);
       end
     end
     for (int j = 0; j < TERMS; j++) begin
-      if (phase_u_sum) begin
-        operand_load[j] = 1'b1;
-        operand_a_next[j] = (j == 4) ? u_psi_next : u_next[j];
-        operand_b_next[j] = 19'(h_active[j]);
-      end
       if (phase_c_load) begin
         operand_load[j] = 1'b1;
         operand_a_next[j] = h2_term[j];
@@ -1036,6 +1122,35 @@ module update_engine #(
       operand_a_next[0] = c_value;
       operand_b_next[0] = 19'(y1_value);
     end
+
+    // late operands
+    // No other load meets the psi, u and k steps, so these three take an AND-OR select of
+    // their own, last before the flops.
+    for (int t = 0; t < LANES; t++) begin
+      late_load[t] = 1'b0;
+      late_a[t] = '0;
+      late_b[t] = '0;
+      if (phase_psi_load && t != 4) begin
+        late_load[t] = 1'b1;
+        late_a[t] = late_a[t] | psi_next[t];
+        late_b[t] = late_b[t] | 19'(h_psi);
+      end
+      if (phase_u_sum && t < TERMS) begin
+        late_load[t] = 1'b1;
+        late_a[t] = late_a[t] | ((t == 4) ? u_psi_next : u_next[t]);
+        late_b[t] = late_b[t] | 19'(h_active[t]);
+      end
+      if (gain_load[t] && t != 4) begin
+        late_load[t] = 1'b1;
+        late_a[t] = late_a[t] | k_next[t];
+        late_b[t] = late_b[t] | 19'(y_active);
+      end
+      if (late_load[t]) begin
+        operand_load[t] = 1'b1;
+        operand_a_next[t] = late_a[t];
+        operand_b_next[t] = late_b[t];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1046,15 +1161,22 @@ module update_engine #(
     end
   end
 
+  always_comb begin
+    for (int t = 0; t < LANES; t++) begin
+      product_next[t] = operand_a[t] * operand_b[t];
+    end
+  end
+
   always_ff @(posedge clock_multiply) begin
     for (int t = 0; t < LANES; t++) begin
       if (operand_load[t]) begin
         operand_a[t] <= operand_a_next[t];
         operand_b[t] <= operand_b_next[t];
       end
-      if (product_load[t]) begin
-        product[t] <= operand_a[t] * operand_b[t];
-      end
+      // The operands change only in the cycle before a product load, so a lane that is not
+      // loaded forms the product it already holds, and the product flops need no enable.
+      product[t] <= product_next[t];
+      gain_sign[t] <= product_next[t][36];
     end
   end
 
@@ -1065,9 +1187,9 @@ module update_engine #(
   always_comb begin
     for (int t = 0; t < STATES; t++) begin
       if (t == 4) begin
-        x_sum[t] = second_half ? x_middle[t] : x_state[t];
+        x_sum[t] = x_second[t] ? x_middle[t] : x_state[t];
       end else begin
-        x_sum[t] = (second_half ? x_middle[t] : x_state[t]) + 18'(product[t] >>> 14);
+        x_sum[t] = (x_second[t] ? x_middle[t] : x_state[t]) + 18'(product[t] >>> 14);
       end
     end
   end
@@ -1098,8 +1220,11 @@ module update_engine #(
   logic [32:0] abs_sum_next;
   logic [17:0] abs_max_next;
 
-  assign y1_magnitude = magnitude(y1_value);
-  assign y2_magnitude = magnitude(y2_corrected);
+  always_ff @(posedge clk) begin
+    y1_magnitude <= magnitude(y1_value);
+    y2_magnitude <= magnitude(y2_corrected);
+  end
+
   assign abs_sum_next = 33'(stat_abs_sum) + 33'(y1_magnitude) + 33'(y2_magnitude);
 
   always_comb begin
