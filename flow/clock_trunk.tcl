@@ -9,10 +9,26 @@ set tap_count 16
 # The trunk runs in the north band, over the buffer SRAMs.
 set trunk_y [expr {$core_top - 6.0}]
 
+# Clock wires below the taps are estimated on M5, in place of the platform's pessimistic
+# figure; the trunk is priced on its own layers.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a branch of their own, early against the registers. They
+# leave the clock net here and join a leaf of the register tree once it stands.
+set port_net [[$block findBTerm core_clk] getNet]
+set ::sram_clock_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} continue
+  lappend ::sram_clock_pins [$iterm getInst]
+  $iterm disconnect
+}
+
 # GATES BY SLICE
 # A gate whose registers spread over several slices gets one copy in each, with the same
-# enables, so that every gated net stays local and hangs one gate below its tap.
-set port_net [[$block findBTerm core_clk] getNet]
+# enables, so that every gated net stays local and hangs one gate below its tap. The enable
+# nets reach the copies through the repair after the tree, which buffers them for the gating
+# check.
 set slice_width [expr {$die_width / $tap_count}]
 set clones 0
 foreach iterm [$port_net getITerms] {
@@ -27,25 +43,26 @@ foreach iterm [$port_net getITerms] {
     set slice [expr {min($tap_count - 1, max(0, int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $slice_width)))}]
     dict lappend by_slice $slice $sink
   }
-  set home [lindex [dict keys $by_slice] 0]
+  set box [$gate getBBox]
+  set home [expr {min($tap_count - 1, max(0, int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $slice_width)))}]
+  if {![dict exists $by_slice $home]} {
+    set home [lindex [dict keys $by_slice] 0]
+  }
   dict for {slice sinks} $by_slice {
-    if {$slice == $home} {
-      set server $gate
-    } else {
-      set server [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_slice$slice"]
-      foreach pin {CLK ENA SE} {
-        [$server findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set server_net [odb::dbNet_create $block "[$gated_net getName]_slice$slice"]
-      [$server findITerm GCLK] connect $server_net
-      foreach sink $sinks {
-        $sink disconnect
-        $sink connect $server_net
-      }
-      incr clones
+    if {$slice == $home} continue
+    set server [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_slice$slice"]
+    foreach pin {CLK ENA SE} {
+      [$server findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    set server_net [odb::dbNet_create $block "[$gated_net getName]_slice$slice"]
+    [$server findITerm GCLK] connect $server_net
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $server_net
+    }
+    incr clones
 
-    # Each gate stands among its own registers.
+    # Each copy stands among its own registers; the gate itself stays by its enable logic.
     set x 0
     set y 0
     foreach sink $sinks {
@@ -60,15 +77,10 @@ foreach iterm [$port_net getITerms] {
 global_connect
 detailed_placement
 
-# SINKS
-set sinks {}
-foreach iterm [$port_net getITerms] {
-  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-    lappend sinks $iterm
-  }
-}
+# SINKS BY SLICE
 set slices [lrepeat $tap_count {}]
-foreach iterm $sinks {
+foreach iterm [$port_net getITerms] {
+  if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set slice [expr {min($tap_count - 1, max(0, int($x / ($die_width / $tap_count))))}]
@@ -94,7 +106,10 @@ for {set i 0} {$i < $tap_count} {incr i} {
 }
 
 # BINARY TREE
-foreach {depth cell} {3 BUFx12f_ASAP7_75t_SL 2 BUFx12f_ASAP7_75t_SL 1 BUFx16f_ASAP7_75t_SL 0 BUFx16f_ASAP7_75t_SL} {
+# Each of the four nodes at x = (2i+1)W/8 drives its four taps directly, and a repeater halves
+# each 165 um branch from the centre, so that no segment is longer than about 95 um.
+set branches {}
+foreach depth {2 1 0} {
   set count [expr {1 << $depth}]
   set next {}
   for {set i 0} {$i < $count} {incr i} {
@@ -106,21 +121,37 @@ foreach {depth cell} {3 BUFx12f_ASAP7_75t_SL 2 BUFx12f_ASAP7_75t_SL 1 BUFx16f_AS
     }
     if {![llength $loads]} continue
     set x [expr {(2 * $i + 1) * $die_width / (2 * $count)}]
-    set inst [::trunk_buffer $cell clk_trunk_${depth}_$i $x $trunk_y $loads]
+    set inst [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_${depth}_$i $x $trunk_y $loads]
     lappend trunk_insts $inst
+    if {$depth == 1} {
+      lappend branches [list $i $x $inst]
+    }
     lappend next [list [expr {$i * $tap_count / $count}] $inst]
   }
   set level $next
 }
 
+foreach branch $branches {
+  lassign $branch i x inst
+  set middle [expr {($x + $die_width / 2) / 2}]
+  lappend trunk_insts [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_half_$i $middle $trunk_y "[$inst getName]/A"]
+}
+
 # FEED FROM THE PIN
-# One repeater halfway to the centre and one buffer next to the pin.
+# Repeaters split the way from the pin buffer to the centre into four equal segments.
 set pin_box [lindex [[$block findBTerm core_clk] getBPins] 0]
 set pin_y [expr {double([[$pin_box getBBox] yMin]) / $dbu}]
-set centre [lindex $level 0 1]
-set repeater [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_feed [expr {$die_width / 4}] $trunk_y "[$centre getName]/A"]
-set root [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_root [expr {double([$core xMin]) / $dbu + 3.0}] $pin_y "[$repeater getName]/A"]
-lappend trunk_insts $repeater $root
+set root_x [expr {double([$core xMin]) / $dbu + 3.0}]
+set way [expr {$die_width / 2 - $root_x + $trunk_y - $pin_y}]
+set driven [lindex $level 0 1]
+foreach step {3 2 1} {
+  set along [expr {$step * $way / 4}]
+  set rise [expr {min($along, $trunk_y - $pin_y)}]
+  set x [expr {$root_x + $along - $rise}]
+  set driven [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_feed_$step $x [expr {$pin_y + $rise}] "[$driven getName]/A"]
+  lappend trunk_insts $driven
+}
+lappend trunk_insts [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_root $root_x $pin_y "[$driven getName]/A"]
 
 # RULES FOR THE TRUNK
 # Double width and spacing on M6 and M7, held to those two layers.
@@ -139,10 +170,11 @@ foreach name $trunk_nets {
 set_net_routing -layers M6-M7 [get_nets $trunk_nets]
 set_dont_touch [get_cells [lmap inst $trunk_insts { $inst getName }]]
 set_dont_touch [get_nets $trunk_nets]
+set ::clock_trunk_nets $trunk_nets
 
 # TREES BELOW THE TAPS
-# Every net at a register, gate or SRAM clock pin gets a tree: the taps, the gated nets and
-# the lane and APB clocks behind their muxes.
+# Every net at a register or gate clock pin gets a tree: the taps, the gated nets and the lane
+# and APB clocks behind their muxes.
 set clock_nets {}
 foreach inst [$block getInsts] {
   foreach pin {CLK clk} {
@@ -153,5 +185,7 @@ foreach inst [$block getInsts] {
     dict set clock_nets [$net getName] 1
   }
 }
-set ::env(CTS_ARGS) [list -clk_nets [dict keys $clock_nets] -max_skew $::env(CTS_MAX_SKEW) -repair_clock_nets]
-utl::info FLW 920 "core_clk trunk of [llength $trunk_insts] buffers, $clones gate copies, trees on [dict size $clock_nets] nets"
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set ::env(CTS_ARGS) [list -clk_nets [dict keys $clock_nets] -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+  -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones -repair_clock_nets]
+utl::info FLW 920 "core_clk trunk of [llength $trunk_insts] buffers, $clones gate copies, trees on [dict size $clock_nets] nets, [llength $::sram_clock_pins] SRAM clock pins held back"

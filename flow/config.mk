@@ -50,11 +50,28 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts_report.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 40
+
+# REPAIR
+# Margins in ps, for the repairs after the tree and at global route. Hold repair pads to 15 ps
+# so that the fast corner keeps some slack once the wires are extracted.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# FINISH
+# Filler cells only: decaps placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

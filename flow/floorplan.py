@@ -20,6 +20,8 @@ ROW_HALO = 2.0
 BUFFER_MASTER = "fakeram_256x128"
 COVARIANCE_MASTER = "fakeram7_64x256"
 CHANNEL = 18.0
+# Backs of neighbouring pairs stand apart: abutted, their M4 edges break the spacing rule.
+BACK_GAP = 0.48
 WEST_STRIP_MIN = 16.0
 NORTH_BAND_MIN = 14.0
 SRAMS_PER_SIDE = 8
@@ -168,7 +170,7 @@ def size(args):
     # Regions
     west_area = modules.get("apb_regs", {}).get("area", 0.0) + modules.get("sopt_tracker", {}).get("area", 0.0)
     west_strip = max(WEST_STRIP_MIN, snap(west_area / (0.5 * core_height), SITE_WIDTH))
-    side_width = SRAMS_PER_SIDE * sram_width + (SRAMS_PER_SIDE // 2) * CHANNEL
+    side_width = SRAMS_PER_SIDE * sram_width + (SRAMS_PER_SIDE // 2) * CHANNEL + (SRAMS_PER_SIDE // 2 - 1) * BACK_GAP
     centre_width = core_width - west_strip - 2 * side_width
     sram_band = sram_height + ROW_HALO
     north_height = core_height - sram_band
@@ -315,13 +317,13 @@ def place(args):
     for position in range(8):
         x = snap_up(x, MACRO_GRID)
         west.append(x)
-        x += width + (channel if position % 2 == 0 else 0)
+        x += width + (channel if position % 2 == 0 else BACK_GAP)
     east = []
     x = core_ux
     for position in reversed(range(8)):
         x = snap_down(x - width, MACRO_GRID)
         east.insert(0, x)
-        x -= channel if position % 2 == 1 else 0
+        x -= channel if position % 2 == 1 else BACK_GAP
     for index, macro in enumerate(buffers):
         position = index % 8
         x = west[position] if index < 8 else east[position]

@@ -11,6 +11,7 @@ UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.75
 ASPECT_RANGE = (5.95, 6.05)
 CHANNEL_MIN = 18.0
+BACK_GAP_MIN = 0.4
 LANE_PITCH = 0.96
 LANE_PINS = 37
 CHAIN_COUNT = 8
@@ -214,7 +215,8 @@ def main():
             channel = left - boxes[index - 1][2]
             check(channel >= CHANNEL_MIN, "channel of %.2f um between %s and %s" % (channel, buffers[index - 1], name))
         elif index % 8:
-            check(left >= boxes[index - 1][2] - 1e-6, "%s overlaps %s" % (name, buffers[index - 1]))
+            back_gap = left - boxes[index - 1][2]
+            check(back_gap >= BACK_GAP_MIN, "%.3f um between the backs of %s and %s" % (back_gap, buffers[index - 1], name))
     if len(covariance) == 2:
         west, east = (box(components[n]) for n in covariance)
         check(components[covariance[0]]["orient"] == "FN" and components[covariance[1]]["orient"] == "N",
