@@ -30,12 +30,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts flow-check flow-image FORCE
+.PHONY: synth floorplan place cts route finish flow-check flow-image flow-ci FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD_DIR)/floorplan.done
 place: $(FLOW_BUILD_DIR)/place.done
 cts: $(FLOW_BUILD_DIR)/cts.done
+route: $(FLOW_BUILD_DIR)/route.done
+finish: $(FLOW_BUILD_DIR)/finish.done
 
 # SYNTHESIS
 $(STAMP_DIR)/synth.sum: FORCE
@@ -78,6 +80,26 @@ $(STAMP_DIR)/cts.sum: $(FLOW_BUILD_DIR)/place.done FORCE
 
 $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# ROUTING
+$(STAMP_DIR)/route.sum: $(FLOW_BUILD_DIR)/cts.done FORCE
+	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/global_route.tcl,GLOBAL ROUTE)
+
+$(FLOW_BUILD_DIR)/route.done: $(STAMP_DIR)/route.sum
+	$(ORFS) do-route
+	touch $@
+
+# FILL, FINAL REPORT AND GDS
+$(STAMP_DIR)/finish.sum: $(FLOW_BUILD_DIR)/route.done FORCE
+	$(call stamp,$(ORFS_RESULTS)/5_route.odb flow/final_report.tcl,FINISH)
+
+$(FLOW_BUILD_DIR)/finish.done: $(STAMP_DIR)/finish.sum
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	echo "read_db $(ORFS_RESULTS)/6_final.odb" > $(FLOW_BUILD_DIR)/write_def.tcl
+	echo "write_def $(ORFS_RESULTS)/6_final.def" >> $(FLOW_BUILD_DIR)/write_def.tcl
+	$(LAYOUT) -no_init -exit $(FLOW_BUILD_DIR)/write_def.tcl > $(FLOW_BUILD_DIR)/write_def.log 2>&1
 	touch $@
 
 # CHECK AND PICTURE

@@ -1,0 +1,2 @@
+read_db $::env(PLACE_ODB)
+write_verilog $::env(PLACE_NETLIST)
