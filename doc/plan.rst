@@ -174,8 +174,9 @@ so ``z`` is in quarter input units. The slicer maps each real component ``v`` of
 
     Ax = conj(dx) zx    Bx = conj(dx) zy    Ay = conj(dy) zy    By = conj(dy) zx
 
-Each lane sums the eight parts ``AXR, AXI, BXR, BXI, AYR, AYI, BYR, BYI`` over its 128 symbols in
-22 bits (no overflow is possible: ``|part| <= 12288``). ``meas_accum`` adds the four lanes into
+Each lane sums the eight parts ``AXR, AXI, BXR, BXI, AYR, AYI, BYR, BYI`` over its symbols in
+22 bits at four lanes, and in 23, 23 and 24 bits at three, two and one lanes, so that no overflow
+is possible (``|part| <= 12288``). ``meas_accum`` adds the four lanes into
 24-bit totals, also exact.
 
 Each subcarrier gives two scalar measurements. Each is a statistic ``g`` that is zero at the true
@@ -387,7 +388,10 @@ Clocks, resets and modes
 All clocks are asynchronous to each other. Every flop is reset synchronously from a two-stage
 synchronizer in its own domain: ``core_rst_n`` feeds the core domain and, through one
 synchronizer per lane, the write side of each ``lane_rx``; ``apb_rst_n`` feeds the APB domain.
-Each domain's reset is ORed into every clock gate enable of that domain.
+Each domain's reset is ORed into every clock gate enable of that domain. In the core domain
+the synchronizer drives one distribution register per unit, all of equal depth, so the core flops
+and gate enables enter reset at most 4 ``core_clk`` cycles after ``core_rst_n`` falls and leave it
+4 cycles after it rises.
 
 Minimum reset lengths
 ---------------------
@@ -542,8 +546,9 @@ its write pass and ends when ``x''`` is registered and the last word of ``P''`` 
 
 From ``upd_start`` to ``upd_done`` takes 91 cycles. In the whole block a subcarrier takes about
 236 cycles: 141 from the start of its stream to the lanes' final sums, 4 in ``meas_accum``, 91
-in the engine and 3 in the sequencer. The lanes' correction of the next subcarrier takes 14
-cycles from ``x2_valid`` and is hidden behind the last 22 cycles of update 2.
+in the engine and 3 in the sequencer. The lanes' correction of the next subcarrier takes 19
+cycles in ``coef_writer`` and is requested on ``x2_valid``, so it is hidden behind the last 22
+cycles of update 2.
 
 Size
 ====
