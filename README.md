@@ -39,6 +39,9 @@ update engine in the centre.
 | macro area | at least 25,580 um2 | 25,584 um2 | same |
 | size | 168,000 cells planned in the locked limits | about 128,000 synthesized, 143,454 placed with scan and taps | same |
 | early sign-off (lock, taps, sdc, constrained, exceptions) | pass | pass | `signoff run --early` on the placed DEF (46f3412) |
+| equivalence, synthesized netlist to RTL | proved | equivalent (exit 0) | `make -f tools/verify.mk eqcheck-synth` (RTL of 03f86eb) |
+| four-state reset simulation | no control output unknown | pass | `make -f tools/verify.mk reset-sim` (same) |
+| scan shift through all 8 chains | every bit out after the chain length | pass on the placement of 102587d | `make -f tools/verify.mk scan-sim` |
 | whole sign-off | SIGNOFF PASS | not run | |
 
 ## Using the repository
