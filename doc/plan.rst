@@ -522,7 +522,7 @@ its write pass and ends when ``x''`` is registered and the last word of ``P''`` 
    * - 35 to 55
      - write ``P'`` into bank B
    * - 35 to 48
-     - ``u2`` gather, corrected ``y2`` registered, statistics
+     - ``u2`` gather, corrected ``y2`` registered, statistics registered in step 49
    * - 54 to 58
      - psi products, ``u2`` and ``s2`` registered
 
