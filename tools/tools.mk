@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # its sections of flow/config.mk is written to its stamp only when the sum differs.
 define stamp
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(1); awk -v want='DESIGN,LIBRARIES AND CORNERS,CONSTRAINTS,ROUTING,$(2)' \
+	@{ sha256sum $(1); awk -v want='DESIGN,LIBRARIES AND CORNERS,CONSTRAINTS,ROUTING,$(2),$(3)' \
 	  'BEGIN { split(want, names, ",") } /^# [A-Z ]+$$/ { keep = 0; for (i in names) if (substr($$0, 3) == names[i]) keep = 1 } keep' \
 	  flow/config.mk; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
@@ -76,7 +76,7 @@ $(FLOW_BUILD_DIR)/place.done: $(STAMP_DIR)/place.sum
 # CLOCK TREE
 $(STAMP_DIR)/cts.sum: $(FLOW_BUILD_DIR)/place.done FORCE
 	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/clock_trunk.tcl \
-	  flow/cts_report.tcl,CLOCK TREE)
+	  flow/post_tree.tcl,CLOCK TREE,REPAIR)
 
 $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
