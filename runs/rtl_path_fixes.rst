@@ -42,6 +42,22 @@ from the writers' ready bits across the die into the sequencer's next-subcarrier
 moved by 50 ps or more between placements of nearly the same RTL, so single runs are samples.
 
 The clock tree stage with its balancing rounds and repair ran for 15 minutes without finishing and
-was stopped; it needs a bounded balancing loop before routing can be judged. An earlier trial route
-of a repaired tree in a scratch folder reached detailed routing in 28 s with 3.1 GB, which shows the
-router is not the limit.
+was stopped; it needs a bounded balancing loop before routing can be judged. Scratch runs outside the make
+targets, on the clock tree database of the first placement, gave these figures at SS:
+
+- Global route with its repair took 1 min 58 s and 2.4 GB and moved setup WNS from -855 ps to
+  -38.9 ps (TNS -108 ps). 1,048 gcell edges were over the platform's layer adjustment and 407
+  congested gcells were left after repair. Detailed route took 27 s and 3.1 GB, with 6 violations,
+  all M4 spacing between the backs of neighbouring buffer SRAM pairs that stood 0.032 um apart,
+  and no antenna violations. The floorplan now leaves 0.48 um between pair backs, and the floorplan
+  check fails below 0.4 um.
+- A trunk with repeaters every 95 um took about 330 ps from the pin to a tap output: each BUFx16f
+  stage costs 38 to 42 ps at SS whatever the segment, so the 230 ps trunk budget cannot be met with
+  buffers. An inverter trunk is the next step.
+- Clock gates left beside their enable logic gave 287 to 671 ps of insertion and 384 ps of skew,
+  and hold repair added 9,637 buffers. One copy of a gate per slice gave 288 to 601 ps and 313 ps.
+  The -855 ps gating miss of the first tree came from one NAND2x1 driving the shared enable net of
+  every gate copy across the die.
+- The balancing step of the post-tree stage added 6,472 pad buffers toward a 476 ps target; its
+  skew was not measured, and that many buffers is too many. It needs review before the stage runs
+  in the flow.
