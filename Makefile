@@ -20,7 +20,7 @@ update_engine_tb_ARGS = +case=tests/cases/unit_update_engine
 sequencer_tb_ARGS =
 apb_tb_ARGS =
 
-.PHONY: all ci test flow-test model model-long cases unit bench function early signoff clean-signoff $(UNITS)
+.PHONY: all ci test flow-test model model-long cases unit bench function early signoff $(UNITS)
 
 all: test
 
@@ -29,8 +29,7 @@ all: test
 # the early sign-off run and the floorplan and scan check hold it to its targets.
 test ci: model unit function flow-test
 
-flow-test: place
-	$(SIGNOFF) run $(CONFIG) --early $(ORFS_RESULTS)/3_place.def --out $(BUILD)/signoff/early
+flow-test: early
 	$(MAKE) --no-print-directory flow-check
 
 unit: $(UNITS)
