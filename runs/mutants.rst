@@ -22,3 +22,12 @@ the APB side run on ``core_clk``.
 Second run: ``make function`` at commit 4517c37: lock, design, bench, coverage and mutants all
 passed (mutants in 344 s). The clock mux has since become a kit-cell instance, so its mutant no
 longer exists.
+
+Third run, in CI at commit 6778f81: mutants passed (301 s). Survivors of that draw, each open for
+a better test: ``cfg_core`` read mux bit 25 (unreachable in a short run, as above); the lane 3
+clock mux with its functional clock inverted at the AO22 (the capture edge moves by half a period,
+which the bench's centre-aligned lane timing does not show); the lane 0 FIFO's write-side
+reset-done flag stuck at 1 (only a lane clock that starts after reset would show it, which the
+specification does not allow); and the capture of ``h1`` in the engine inverted as a condition
+(the inputs are held from ``upd_start`` to ``upd_done``, so capturing on every other cycle gives
+the same values).
