@@ -53,6 +53,8 @@ module block_sequencer #(
   logic [3:0]  sc;
   logic [15:0] sc_select;       // one-hot copy of sc
   logic [15:0] sc_select_next;
+  logic        ready_stay;      // ready of sc_select
+  logic        ready_shift;     // ready of the subcarrier after sc_select
   logic        ready_current;   // ready of the current subcarrier, one cycle late
   logic [12:0] pass_cycle;
   logic [12:0] deadline;
@@ -116,6 +118,11 @@ module block_sequencer #(
 
   assign take = sc_select & {16{turn_take}};
 
+  // The ready bits come from both ends of the strip, so each choice of the next select gets
+  // its own reduction ahead of the late advance decision.
+  assign ready_stay = |(ready & sc_select);
+  assign ready_shift = |(ready & {sc_select[14:0], 1'b0});
+
   assign pass_active = (state != IDLE) && (state != INIT);
   assign stream_sc = sc;
   assign upd_sc = sc;
@@ -162,7 +169,7 @@ module block_sequencer #(
 
       run_previous <= run;
       sc_select <= sc_select_next;
-      ready_current <= |(ready & sc_select_next);
+      ready_current <= pass_begin ? ready[0] : (sc_advance ? ready_shift : ready_stay);
       if (run && !run_previous) begin
         init_pending <= 1'b1;
       end
