@@ -1,3 +1,11 @@
+# SECOND SETUP REPAIR
+# Legalizing the first repair's sizes moves cells; a second round on the legal placement
+# mends what that cost, and its few changes legalize in place.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+
 # PLACED TIMING
 # The slow corner holds the worst setup slack, so the totals over all corners are its own.
 set report_dir $::env(REPORTS_DIR)
