@@ -66,7 +66,7 @@ $(FLOW_BUILD_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.sum
 # PLACEMENT
 $(STAMP_DIR)/place.sum: $(FLOW_BUILD_DIR)/floorplan.done FORCE
 	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
-	  flow/resize.tcl flow/place_report.tcl,PLACEMENT)
+	  flow/resize.tcl flow/place_repair.tcl flow/place_report.tcl,PLACEMENT)
 
 $(FLOW_BUILD_DIR)/place.done: $(STAMP_DIR)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
