@@ -31,6 +31,17 @@ foreach iterm [$port_net getITerms] {
 # check.
 set slice_width [expr {$die_width / $tap_count}]
 set clones 0
+proc ::move_to_sinks {gate sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $gate setPlacementStatus PLACED
+}
 foreach iterm [$port_net getITerms] {
   set gate [$iterm getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -46,7 +57,10 @@ foreach iterm [$port_net getITerms] {
   set box [$gate getBBox]
   set home [expr {min($tap_count - 1, max(0, int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $slice_width)))}]
   if {![dict exists $by_slice $home]} {
+    # None of the registers stand in the gate's own slice, so the gate moves to those of the
+    # first slice that it serves, to avoid a long gated wire from the enable logic.
     set home [lindex [dict keys $by_slice] 0]
+    ::move_to_sinks $gate [dict get $by_slice $home]
   }
   dict for {slice sinks} $by_slice {
     if {$slice == $home} continue
@@ -63,15 +77,7 @@ foreach iterm [$port_net getITerms] {
     incr clones
 
     # Each copy stands among its own registers; the gate itself stays by its enable logic.
-    set x 0
-    set y 0
-    foreach sink $sinks {
-      lassign [[$sink getInst] getLocation] sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
-    }
-    $server setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-    $server setPlacementStatus PLACED
+    ::move_to_sinks $server $sinks
   }
 }
 global_connect
@@ -106,9 +112,9 @@ for {set i 0} {$i < $tap_count} {incr i} {
 }
 
 # BINARY TREE
-# Each of the four nodes at x = (2i+1)W/8 drives its four taps directly, and a repeater halves
-# each 165 um branch from the centre, so that no segment is longer than about 95 um.
-set branches {}
+# The centre drives the two quarter nodes, each quarter node its two eighth nodes, and each
+# eighth node its four taps, with no repeater between, so that no segment is longer than
+# about 170 um and the trunk keeps to seven stages.
 foreach depth {2 1 0} {
   set count [expr {1 << $depth}]
   set next {}
@@ -123,34 +129,23 @@ foreach depth {2 1 0} {
     set x [expr {(2 * $i + 1) * $die_width / (2 * $count)}]
     set inst [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_${depth}_$i $x $trunk_y $loads]
     lappend trunk_insts $inst
-    if {$depth == 1} {
-      lappend branches [list $i $x $inst]
-    }
     lappend next [list [expr {$i * $tap_count / $count}] $inst]
   }
   set level $next
 }
 
-foreach branch $branches {
-  lassign $branch i x inst
-  set middle [expr {($x + $die_width / 2) / 2}]
-  lappend trunk_insts [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_half_$i $middle $trunk_y "[$inst getName]/A"]
-}
-
 # FEED FROM THE PIN
-# Repeaters split the way from the pin buffer to the centre into four equal segments.
+# One repeater halves the way from the pin buffer to the centre.
 set pin_box [lindex [[$block findBTerm core_clk] getBPins] 0]
 set pin_y [expr {double([[$pin_box getBBox] yMin]) / $dbu}]
 set root_x [expr {double([$core xMin]) / $dbu + 3.0}]
 set way [expr {$die_width / 2 - $root_x + $trunk_y - $pin_y}]
 set driven [lindex $level 0 1]
-foreach step {3 2 1} {
-  set along [expr {$step * $way / 4}]
-  set rise [expr {min($along, $trunk_y - $pin_y)}]
-  set x [expr {$root_x + $along - $rise}]
-  set driven [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_feed_$step $x [expr {$pin_y + $rise}] "[$driven getName]/A"]
-  lappend trunk_insts $driven
-}
+set along [expr {$way / 2}]
+set rise [expr {min($along, $trunk_y - $pin_y)}]
+set x [expr {$root_x + $along - $rise}]
+set driven [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_feed $x [expr {$pin_y + $rise}] "[$driven getName]/A"]
+lappend trunk_insts $driven
 lappend trunk_insts [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_root $root_x $pin_y "[$driven getName]/A"]
 
 # RULES FOR THE TRUNK

@@ -71,8 +71,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+# Filler cells only, in each threshold flavour, since a row takes the implant of its cells:
+# decaps placed after routing can break spacing to the wires.
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # FINISH
-# Filler cells only: decaps placed after routing can break spacing to the wires.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
