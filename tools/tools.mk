@@ -84,7 +84,7 @@ $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
 
 # ROUTING
 $(STAMP_DIR)/route.sum: $(FLOW_BUILD_DIR)/cts.done FORCE
-	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/global_route.tcl,GLOBAL ROUTE)
+	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/global_route.tcl flow/route_report.tcl,GLOBAL ROUTE,DETAILED ROUTE)
 
 $(FLOW_BUILD_DIR)/route.done: $(STAMP_DIR)/route.sum
 	$(ORFS) do-route

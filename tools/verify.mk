@@ -7,7 +7,10 @@ VERIFY_THREADS ?= 4
 # eqcheck refuses paths through a symbolic link, and build/ is one
 VERIFY_DIR := $(shell mkdir -p build/verify && readlink -f build/verify)
 FLOW_SYNTH = $(CURDIR)/build/flow/synth/sopt_tracker.v
-FLOW_PLACE = $(CURDIR)/build/flow/orfs/results/asap7/sopt_tracker/base/3_place.odb
+# The layout netlist comes from the last stage that the flow reached: 5_route in CI, 6_final
+# after the whole flow.
+LAYOUT_STAGE ?= 6_final
+FLOW_LAYOUT = $(CURDIR)/build/flow/orfs/results/asap7/sopt_tracker/base/$(LAYOUT_STAGE).odb
 FLOW_CHAINS = $(CURDIR)/build/flow/orfs/reports/asap7/sopt_tracker/base/scan_chains.txt
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -17,7 +20,7 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
 MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 
-.PHONY: eqcheck eqcheck-synth eqcheck-place eqcheck-layout reset-sim scan-sim verify-synth verify-faults \
+.PHONY: eqcheck eqcheck-synth eqcheck-final eqcheck-layout reset-sim scan-sim verify-synth verify-faults \
   eqcheck-fault reset-sim-fault scan-sim-fault
 
 # RTL SNAPSHOT
@@ -61,7 +64,7 @@ define run_eqcheck
 	  status=$$?; tail -1 $(2)/$(3).out; grep "Verdict" $(2)/$(3).out; exit $$status
 endef
 
-eqcheck: eqcheck-synth eqcheck-place eqcheck-layout
+eqcheck: eqcheck-synth eqcheck-final eqcheck-layout
 
 $(VERIFY_DIR)/synth/ref.v: $(VERIFY_DIR)/rtl.stamp
 	mkdir -p $(VERIFY_DIR)/synth
@@ -71,13 +74,13 @@ $(VERIFY_DIR)/synth/ref.v: $(VERIFY_DIR)/rtl.stamp
 eqcheck-synth: $(VERIFY_DIR)/synth/sopt_tracker.v $(VERIFY_DIR)/synth/ref.v tools/eqcheck_synth.yaml
 	$(call run_eqcheck,tools/eqcheck_synth.yaml,synth,sopt_tracker)
 
-# The placed netlist with scan, from laypnr's database. The chains drive scan_out, so it leaves
+# The layout netlist with scan, from laypnr's database. The chains drive scan_out, so it leaves
 # the reference and a copy of the netlist, and scan_en is held at 0.
-$(VERIFY_DIR)/place/sopt_tracker.v: $(FLOW_PLACE) $(FLOW_CHAINS) tools/verify_write_netlist.tcl
-	mkdir -p $(VERIFY_DIR)/place
-	cp $(FLOW_PLACE) $(FLOW_CHAINS) $(VERIFY_DIR)/place/
-	PLACE_ODB=$(VERIFY_DIR)/place/3_place.odb PLACE_NETLIST=$@ \
-	  $(LAYOUT) -no_init -exit -threads $(VERIFY_THREADS) tools/verify_write_netlist.tcl > $(VERIFY_DIR)/place/write.log 2>&1
+$(VERIFY_DIR)/final/sopt_tracker.v: $(FLOW_LAYOUT) $(FLOW_CHAINS) tools/verify_write_netlist.tcl
+	mkdir -p $(VERIFY_DIR)/final
+	cp $(FLOW_LAYOUT) $(FLOW_CHAINS) $(VERIFY_DIR)/final/
+	LAYOUT_ODB=$(VERIFY_DIR)/final/$(LAYOUT_STAGE).odb LAYOUT_NETLIST=$@ \
+	  $(LAYOUT) -no_init -exit -threads $(VERIFY_THREADS) tools/verify_write_netlist.tcl > $(VERIFY_DIR)/final/write.log 2>&1
 
 # $(1) netlist, $(2) copy without the scan_out port
 define remove_scan_out
@@ -86,28 +89,28 @@ define remove_scan_out
 	! grep -q 'output \[7:0\] scan_out' $(2)
 endef
 
-$(VERIFY_DIR)/place/sopt_tracker_noscanout.v: $(VERIFY_DIR)/place/sopt_tracker.v
+$(VERIFY_DIR)/final/sopt_tracker_noscanout.v: $(VERIFY_DIR)/final/sopt_tracker.v
 	$(call remove_scan_out,$<,$@)
 
-$(VERIFY_DIR)/place/ref.v: $(VERIFY_DIR)/rtl.stamp
-	mkdir -p $(VERIFY_DIR)/place
+$(VERIFY_DIR)/final/ref.v: $(VERIFY_DIR)/rtl.stamp
+	mkdir -p $(VERIFY_DIR)/final
 	$(SYNTHESIS) ref --top sopt_tracker $(REF_LIBS) --threads $(VERIFY_THREADS) --remove-port scan_out \
-	  --findings $(VERIFY_DIR)/place/ref.findings -o $@ $(RTL_COPY) > $(VERIFY_DIR)/place/ref.log 2>&1
+	  --findings $(VERIFY_DIR)/final/ref.findings -o $@ $(RTL_COPY) > $(VERIFY_DIR)/final/ref.log 2>&1
 
-eqcheck-place: $(VERIFY_DIR)/place/sopt_tracker_noscanout.v $(VERIFY_DIR)/place/ref.v \
-  $(VERIFY_DIR)/synth/sopt_tracker.v tools/eqcheck_place.yaml
-	$(call run_eqcheck,tools/eqcheck_place.yaml,place,sopt_tracker_noscanout)
+eqcheck-final: $(VERIFY_DIR)/final/sopt_tracker_noscanout.v $(VERIFY_DIR)/final/ref.v \
+  $(VERIFY_DIR)/synth/sopt_tracker.v tools/eqcheck_final.yaml
+	$(call run_eqcheck,tools/eqcheck_final.yaml,final,sopt_tracker_noscanout)
 
-# The placed netlist against the netlist that placement started from, which holds even where the
+# The layout netlist against the netlist that placement started from, which holds even where the
 # RTL has moved on since the flow's synthesis.
-$(VERIFY_DIR)/layout/synth_noscanout.v: $(FLOW_PLACE)
+$(VERIFY_DIR)/layout/synth_noscanout.v: $(FLOW_LAYOUT)
 	mkdir -p $(VERIFY_DIR)/layout
-	cp $(dir $(FLOW_PLACE))1_2_yosys.v $(VERIFY_DIR)/layout/synth.v
+	cp $(dir $(FLOW_LAYOUT))1_2_yosys.v $(VERIFY_DIR)/layout/synth.v
 	$(call remove_scan_out,$(VERIFY_DIR)/layout/synth.v,$@)
 
-eqcheck-layout: $(VERIFY_DIR)/layout/synth_noscanout.v $(VERIFY_DIR)/place/sopt_tracker_noscanout.v \
+eqcheck-layout: $(VERIFY_DIR)/layout/synth_noscanout.v $(VERIFY_DIR)/final/sopt_tracker_noscanout.v \
   tools/eqcheck_layout.yaml
-	$(call run_eqcheck,tools/eqcheck_layout.yaml,layout,placed)
+	$(call run_eqcheck,tools/eqcheck_layout.yaml,layout,layout)
 
 # FOUR-STATE SIMULATION
 # The kit has cell models for RVT only. Copies of the netlists take them for every threshold
@@ -118,11 +121,11 @@ CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SIMPLE_RV
 POPPY = poppy sim -nospecify --threads $(VERIFY_THREADS) --seed 1
 RESET_NETLIST ?= $(VERIFY_DIR)/synth/sopt_tracker.v
 RESET_CASE ?= tests/cases/workload
-SCAN_NETLIST ?= $(VERIFY_DIR)/place/sopt_tracker.v
+SCAN_NETLIST ?= $(VERIFY_DIR)/final/sopt_tracker.v
 
 # Lockup latches are transparent while the clock is low, so a chain shifts once per flop.
 CHAIN_LENGTHS = $$(awk -F'\t' 'NR > 1 && $$4 == "flop" { n[$$1]++ } \
-  END { for (c = 0; c < 8; c++) printf "+chain%d=%d ", c, n[c] }' $(VERIFY_DIR)/place/scan_chains.txt)
+  END { for (c = 0; c < 8; c++) printf "+chain%d=%d ", c, n[c] }' $(VERIFY_DIR)/final/scan_chains.txt)
 
 # $(1) netlist, $(2) folder, $(3) run name
 define rvt_copy
@@ -162,9 +165,9 @@ verify-faults: eqcheck-fault reset-sim-fault scan-sim-fault
 $(VERIFY_DIR)/synth/fault_loop.v: $(VERIFY_DIR)/synth/sopt_tracker.v scripts/netlist_fault.py
 	python3 scripts/netlist_fault.py $< $@ --loop-register '$(LOOP_REGISTER)'
 
-$(VERIFY_DIR)/scan/fault_cut.v: $(VERIFY_DIR)/place/sopt_tracker.v scripts/netlist_fault.py
+$(VERIFY_DIR)/scan/fault_cut.v: $(VERIFY_DIR)/final/sopt_tracker.v scripts/netlist_fault.py
 	mkdir -p $(VERIFY_DIR)/scan
-	python3 scripts/netlist_fault.py $< $@ --cut-chain $(VERIFY_DIR)/place/scan_chains.txt 3 1000
+	python3 scripts/netlist_fault.py $< $@ --cut-chain $(VERIFY_DIR)/final/scan_chains.txt 3 1000
 
 eqcheck-fault: $(VERIFY_DIR)/synth/fault_loop.v $(VERIFY_DIR)/synth/ref.v tools/eqcheck_synth.yaml
 	! ( $(call run_eqcheck,tools/eqcheck_synth.yaml,synth,fault_loop) )
