@@ -2,6 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/sopt_tracker.toml
 BUILD = build
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 
@@ -20,17 +21,57 @@ update_engine_tb_ARGS = +case=tests/cases/unit_update_engine
 sequencer_tb_ARGS =
 apb_tb_ARGS =
 
-.PHONY: all ci test flow-test model model-long cases unit bench function early signoff $(UNITS)
+.PHONY: all ci test flow-test route-check flow-check-faults route-check-faults model model-long cases unit bench function early signoff $(UNITS)
 
 all: test
 
+include tools/handoff.mk
+
 # CI SET
-# The flow goes as far as the committed flow has reached at full size (placement with scan), then
-# the early sign-off run and the floorplan and scan check hold it to its targets.
+# The flow runs at full size through detailed routing. The early sign-off run and the floorplan
+# and scan check hold the placed design to its targets, the route check reads the router's
+# markers, open nets and routed slack, and the last netlist is proved equal to the RTL through
+# the synthesized netlist.
 test ci: model unit function flow-test
 
 flow-test: early
 	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory flow-check-faults
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory route-check
+	$(MAKE) --no-print-directory route-check-faults
+	$(MAKE) --no-print-directory -f tools/verify.mk layout-equivalence LAYOUT_STAGE=5_route
+
+route-check: $(FLOW_BUILD_DIR)/route.done
+	$(PYTHON) scripts/check_route.py --reports $(ORFS_REPORTS) --pending signoff/pending
+
+# BAD INPUTS
+# Each flow check must fail on a copy of its input with one fault: a covariance SRAM turned to
+# the wrong orientation, and one router marker with a pending list that names no routing row.
+FAULT_DIR = $(BUILD)/faults
+
+flow-check-faults: $(FLOW_BUILD_DIR)/place.done
+	mkdir -p $(FAULT_DIR)
+	sed -E '0,/(u_engine\.u_bank_a\.u_macro fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' \
+	  $(ORFS_RESULTS)/3_place.def > $(FAULT_DIR)/turned_sram.def
+	! cmp -s $(FAULT_DIR)/turned_sram.def $(ORFS_RESULTS)/3_place.def
+	! python3 scripts/check_floorplan.py --def $(FAULT_DIR)/turned_sram.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	  --config flow/config.mk --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml \
+	  > $(FAULT_DIR)/turned_sram.log 2>&1
+	grep -q "covariance SRAMs do not face each other" $(FAULT_DIR)/turned_sram.log
+	@echo "flow-check fails on a turned SRAM"
+
+route-check-faults:
+	mkdir -p $(FAULT_DIR)/reports
+	printf 'unrouted nets 0\n' > $(FAULT_DIR)/reports/routed_nets.txt
+	printf 'worst slack max 1.0\n' > $(FAULT_DIR)/reports/routed_wns.txt
+	printf 'worst slack min 1.0\n' > $(FAULT_DIR)/reports/routed_hold_wns.txt
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(FAULT_DIR)/reports/5_route_drc.rpt
+	grep -v "^sopt_tracker:routing" signoff/pending > $(FAULT_DIR)/pending
+	! $(PYTHON) scripts/check_route.py --reports $(FAULT_DIR)/reports --pending $(FAULT_DIR)/pending \
+	  > $(FAULT_DIR)/route_check.log 2>&1
+	grep -q "1 router DRC violations" $(FAULT_DIR)/route_check.log
+	@echo "route-check fails on a router marker"
 
 unit: $(UNITS)
 

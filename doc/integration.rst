@@ -243,3 +243,164 @@ Neighbours
      - chip
      - drives every input with ``BUFx4_ASAP7_75t_R``, loads each ``scan_out`` with 4 fF, and holds
        ``test_mode`` and ``scan_en`` at 0 in functional operation
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the block into ``build/handoff/`` from the routed layout
+of the flow, and ``make handoff-check`` reads every view back. ``MANIFEST.txt`` beside them
+lists each view with its source and its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Corner or mode
+   * - ``sopt_tracker.gds``
+     - layout of the block with the cell layouts merged in
+     -
+   * - ``sopt_tracker.lef``
+     - abstract: outline, pins and obstructions
+     -
+   * - ``sopt_tracker_ss.lib``, ``sopt_tracker_tt.lib``, ``sopt_tracker_ff.lib``
+     - timing model, one cell ``sopt_tracker``
+     - SS, TT and FF, ``func``
+   * - ``sopt_tracker.v``
+     - final netlist, without fill and tap cells
+     -
+   * - ``sopt_tracker.spef``
+     - parasitics extracted from the routed layout
+     - one set of extraction rules
+   * - ``sopt_tracker_func.sdc``, ``sopt_tracker_shift.sdc``
+     - constraints of the block
+     - ``func``, ``shift``
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Cells
+     - Voltage
+     - Temperature
+   * - ``sopt_tracker_ss.lib``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``sopt_tracker_tt.lib``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``sopt_tracker_ff.lib``
+     - FF
+     - 0.77 V
+     - 0 C
+
+Sign-off judges setup at SS and hold at SS and FF. Each model is written in a session of its
+own with only its corner's cell libraries loaded. With SS and FF loaded in one session, the FF
+model took the SS minimum period of every clock (951 ps for ``core_clk``, against 646 ps from
+its own session).
+
+Abstract
+--------
+
+The abstract closes every layer from M1 to M9 over the whole die, so the chip routes nothing
+across the block and reaches the signal pins at the edges: M4 on the west edge, M5 on the north
+and south edges. ``VDD`` and ``VSS`` are pins on the block's own M9 straps, where the chip's
+bumps land.
+
+Timing models
+-------------
+
+The models describe the ``func`` mode, with ``test_mode`` and ``scan_en`` held at 0. They hold
+the setup and hold of every input against its clock, the clock to output of every output, and
+the latency of each clock tree inside the block as its clock tree path. They hold no power data.
+
+- The top must time the block with propagated clocks, so that the block's own tree latency
+  counts. With an ideal clock, OpenSTA takes each arc less that latency.
+- The models are written from the functional constraints without their ``set_driving_cell``
+  line, because the writer can count the driver of the clock port into every arc. The chip's own
+  drivers apply at the top.
+- The exceptions between the block's own clocks (the crossings) are left out of the models. They
+  bound paths inside the block, which no arc of the models holds.
+- There is no model of the ``shift`` mode. Scan shift is timed flat at the top, with the
+  netlist, the SPEF and ``sopt_tracker_shift.sdc``.
+
+Constraints
+-----------
+
+Each mode's constraints are read on the routed layout and written out flat, in ps and fF, with
+propagated clocks. The files need no script of the project. Port budgets count from the register
+clock pin whose latency lies nearest the mean of the tree at SS, and each file names that pin.
+The ``func`` file has six clocks, and the ``shift`` file has ``core_clk`` alone at 10 ns. They
+serve to time the block alone, or flat at the top with the instance path before every pin name.
+The timing models need neither.
+
+Parasitics
+----------
+
+The kit has one set of extraction rules, so one SPEF serves every corner. The timing models and
+the constraints were written on the same SPEF. A driver without a load has no wire and so no
+parasitics: on the first routed layout these are 427 drivers, the unused carry and sum outputs of
+adder cells and the 76 unused read data bits of each covariance SRAM. Every driver with a load
+is annotated.
+
+SRAM models
+-----------
+
+The Liberty views of ``fakeram_256x128`` and ``fakeram7_64x256`` have one typical corner (0.7 V,
+25 C), and every corner's session reads them. The SRAM arcs are therefore the same in every view.
+No port reaches an SRAM through logic: each input meets a register before any SRAM pin, and each
+output leaves a register. We found no timed path from a port to an SRAM pin or from an SRAM
+output to a port on the layout after the clock tree, so the arcs at the pins of the block rest
+on no SRAM arc. What does rest on the typical views is an estimate:
+
+- the minimum period of ``core_clk`` in each model, which includes the paths through the SRAMs;
+- the clock pin loads of the 18 SRAMs on the ``core_clk`` tree, and with them a small part of
+  the tree latency in each model;
+- the SRAM arcs in a flat run at the top with the netlist and the SPEF, which are typical at
+  every corner, with the 10% derate that the constraints give them.
+
+The GDS holds the SRAMs as empty cells, because the kit ships only their abstracts. The chip's
+layout merge must put in their layout.
+
+Checks
+------
+
+``make handoff-check`` fails on any error, warning, crash or missing pass line, except the
+warnings that the kit's own Liberty files give when they are read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Passes when
+   * - GDS
+     - KLayout
+     - its one top cell is ``sopt_tracker``, and no cell but the SRAMs is empty
+   * - LEF
+     - OpenROAD, beside the routed DEF
+     - its size is the die, and every port is a pin of the same direction with the same shape at
+       the same place, and the reverse
+   * - Liberty
+     - OpenSTA, each model alone
+     - its pins are the ports of the netlist, and the clock to output of ``coef_valid``, late and
+       early, falls from SS through TT to FF
+   * - netlist
+     - OpenSTA
+     - it links against the kit's cells and the SRAM views with no cell missing
+   * - SPEF
+     - OpenSTA, on the netlist
+     - no driver with a load is left without parasitics
+   * - SDC
+     - OpenSTA, on the netlist
+     - it reads with no warning and defines the clocks of its mode
+
+``make handoff-check-fault`` puts one fault into a copy of each view (a second top cell in the
+GDS, the ``coef_valid`` pin out of the LEF, the SS model cut in half, a cell that no library
+has in the netlist, the first net out of the SPEF, and a port that does not exist in the
+``func`` constraints). It passes only when each check fails and names its fault.
