@@ -26,6 +26,8 @@ apb_tb_ARGS =
 all: test
 
 include tools/handoff.mk
+include scripts/measure.mk
+include tools/measure_views.mk
 
 # CI SET
 # The flow runs at full size through detailed routing. The early sign-off run and the floorplan
@@ -48,29 +50,29 @@ route-check: $(FLOW_BUILD_DIR)/route.done
 # BAD INPUTS
 # Each flow check must fail on a copy of its input with one fault: a covariance SRAM turned to
 # the wrong orientation, and one router marker with a pending list that names no routing row.
-FAULT_DIR = $(BUILD)/faults
+FLOW_FAULT_DIR = $(BUILD)/faults
 
 flow-check-faults: $(FLOW_BUILD_DIR)/place.done
-	mkdir -p $(FAULT_DIR)
+	mkdir -p $(FLOW_FAULT_DIR)
 	sed -E '0,/(u_engine\.u_bank_a\.u_macro fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' \
-	  $(ORFS_RESULTS)/3_place.def > $(FAULT_DIR)/turned_sram.def
-	! cmp -s $(FAULT_DIR)/turned_sram.def $(ORFS_RESULTS)/3_place.def
-	! python3 scripts/check_floorplan.py --def $(FAULT_DIR)/turned_sram.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	  $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/turned_sram.def
+	! cmp -s $(FLOW_FAULT_DIR)/turned_sram.def $(ORFS_RESULTS)/3_place.def
+	! python3 scripts/check_floorplan.py --def $(FLOW_FAULT_DIR)/turned_sram.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
 	  --config flow/config.mk --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml \
-	  > $(FAULT_DIR)/turned_sram.log 2>&1
-	grep -q "covariance SRAMs do not face each other" $(FAULT_DIR)/turned_sram.log
+	  > $(FLOW_FAULT_DIR)/turned_sram.log 2>&1
+	grep -q "covariance SRAMs do not face each other" $(FLOW_FAULT_DIR)/turned_sram.log
 	@echo "flow-check fails on a turned SRAM"
 
 route-check-faults:
-	mkdir -p $(FAULT_DIR)/reports
-	printf 'unrouted nets 0\n' > $(FAULT_DIR)/reports/routed_nets.txt
-	printf 'worst slack max 1.0\n' > $(FAULT_DIR)/reports/routed_wns.txt
-	printf 'worst slack min 1.0\n' > $(FAULT_DIR)/reports/routed_hold_wns.txt
-	printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(FAULT_DIR)/reports/5_route_drc.rpt
-	grep -v "^sopt_tracker:routing" signoff/pending > $(FAULT_DIR)/pending
-	! $(PYTHON) scripts/check_route.py --reports $(FAULT_DIR)/reports --pending $(FAULT_DIR)/pending \
-	  > $(FAULT_DIR)/route_check.log 2>&1
-	grep -q "1 router DRC violations" $(FAULT_DIR)/route_check.log
+	mkdir -p $(FLOW_FAULT_DIR)/reports
+	printf 'unrouted nets 0\n' > $(FLOW_FAULT_DIR)/reports/routed_nets.txt
+	printf 'worst slack max 1.0\n' > $(FLOW_FAULT_DIR)/reports/routed_wns.txt
+	printf 'worst slack min 1.0\n' > $(FLOW_FAULT_DIR)/reports/routed_hold_wns.txt
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(FLOW_FAULT_DIR)/reports/5_route_drc.rpt
+	grep -v "^sopt_tracker:routing" signoff/pending > $(FLOW_FAULT_DIR)/pending
+	! $(PYTHON) scripts/check_route.py --reports $(FLOW_FAULT_DIR)/reports --pending $(FLOW_FAULT_DIR)/pending \
+	  > $(FLOW_FAULT_DIR)/route_check.log 2>&1
+	grep -q "1 router DRC violations" $(FLOW_FAULT_DIR)/route_check.log
 	@echo "route-check fails on a router marker"
 
 unit: $(UNITS)
