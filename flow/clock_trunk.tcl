@@ -65,8 +65,13 @@ foreach iterm [$port_net getITerms] {
   dict for {slice sinks} $by_slice {
     if {$slice == $home} continue
     set server [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_slice$slice"]
+    # The test enable nets are held against repair, so each is opened for the connection.
     foreach pin {CLK ENA SE} {
-      [$server findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      set net [[$gate findITerm $pin] getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$server findITerm $pin] connect $net
+      $net setDoNotTouch $held
     }
     set server_net [odb::dbNet_create $block "[$gated_net getName]_slice$slice"]
     [$server findITerm GCLK] connect $server_net
@@ -149,8 +154,10 @@ lappend trunk_insts $driven
 lappend trunk_insts [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_root $root_x $pin_y "[$driven getName]/A"]
 
 # RULES FOR THE TRUNK
-# Double width and spacing on M6 and M7, held to those two layers.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# M6 and M7 allow only the widths 0.032, 0.160, 0.288, 0.416 and 0.544 um, so a double-width
+# rule is routed at the least width without its spacing. The trunk takes 0.160 um, the first
+# wide step, with the wide-metal spacing of 0.072 um, held to those two layers.
+create_ndr -name clock_trunk -width {M6:M7 0.160} -spacing {M6:M7 0.072}
 set trunk_nets [list [$port_net getName]]
 foreach inst $trunk_insts {
   $inst setPlacementStatus PLACED
