@@ -123,7 +123,9 @@ CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SIMPLE_RV
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 POPPY = poppy sim -nospecify --threads $(VERIFY_THREADS) --seed 1
-RESET_NETLIST ?= $(VERIFY_DIR)/synth/sopt_tracker.v
+# The synthesized netlist by default; RESET_STAGE=final takes the layout netlist.
+RESET_STAGE ?= synth
+RESET_NETLIST = $(VERIFY_DIR)/$(RESET_STAGE)/sopt_tracker.v
 RESET_CASE ?= tests/cases/workload
 SCAN_NETLIST ?= $(VERIFY_DIR)/final/sopt_tracker.v
 
