@@ -107,5 +107,16 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(ORFS_RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# WHOLE SIGN-OFF
+# From a clean checkout: the flow to GDS, the sign-off command with its record, then the
+# project's own checks on the final layout. Every step runs even when an earlier one fails, and
+# the target fails if any did.
+SIGNOFF_STEPS = measure handoff handoff-check
+VERIFY_STEPS = layout-equivalence scan-sim reset-sim
+
+signoff: finish
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --record || status=1; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	for step in $(VERIFY_STEPS); do $(MAKE) --no-print-directory -f tools/verify.mk $$step RESET_STAGE=final || status=1; done; \
+	exit $$status
