@@ -28,6 +28,7 @@
       "+test=traffic +case=tests/cases/worst_pattern",
       "+test=traffic +case=tests/cases/large_q_small_r",
       "+test=resets +case=tests/cases/workload +seed=2",
+      "+test=resets +case=tests/cases/large_q_small_r +seed=6",
       "+test=reset_min +case=tests/cases/worst_pattern +seed=3",
       "+test=stopped_lane +case=tests/cases/lane_stopped +stop_lanes=1",
       "+test=case +case=tests/cases/short_block +midpass +seed=4",

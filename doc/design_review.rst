@@ -2,7 +2,11 @@
 SOPT tracker design review
 ==========================
 
-The plan was reviewed twice by reading, and each finding below was fixed in the specification or kept for the reason given.
+The table holds every finding of the plan's design review, the findings of the project's own
+reading of the plan, and the three cases of a second review of the plan, which name rows that were
+already here. Each was fixed in the specification or kept for the reason given. Cases of the second
+review were run on the design as it stands (at the commit that adds them to this table): all three
+were already handled, and no RTL change came from them.
 
 .. list-table::
    :header-rows: 1
@@ -97,20 +101,25 @@ The plan was reviewed twice by reading, and each finding below was fixed in the 
      - Both corrections are in the loop table, hidden behind update 2, and the specification
        states that every term is a random walk.
      - ``workload``, model floating-point comparison
-   * - Programmed X0 and P0 could not reach the engine before it initialized after a core reset.
+   * - Programmed X0 and P0 could not reach the engine before it initialized after a core reset
+       or at power-up (raised again by the second review, case 1).
      - high
      - The engine initializes only when ``run`` rises, after the resend of every register with
        ``CTRL`` last, so the programmed values are active.
-     - ``resets``, ``reset_min``
-   * - The innovation variance left out R.
+     - ``resets`` on the workload (programmed P0) and on ``large_q_small_r`` (programmed X0 and
+       P0), ``reset_min``; every run programs the registers after power-up
+   * - The innovation variance left out R (raised again by the second review, case 2: P = 4,
+       h = 1, R = 4 must give s = 8, k = 0.5, P' = 2).
      - high
      - s = max(h^T P h, 0) + R in both updates.
-     - model floating-point comparison, ``large_q_small_r``
-   * - A stopped lane 0 started no pass.
+     - model tests of that case for update 1 and update 2, model floating-point comparison,
+       ``large_q_small_r``
+   * - A stopped lane 0 started no pass (raised again by the second review, case 3).
      - medium
      - A pass starts when any subcarrier has a ready block, and deadlines of 256 + 264 s cycles
        count from pass start.
-     - ``stopped_lane`` with lane 0 stopped, the skewed-start run
+     - ``stopped_lane`` with lane 0 stopped, model schedule test with each lane stopped in turn,
+       the skewed-start run
    * - With phase-only measurements theta2 and theta3 were unobservable, and their variance grew
        to saturation.
      - high

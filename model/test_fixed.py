@@ -196,6 +196,20 @@ def test_innovation_variance_fixed():
     assert abs(result["x"][0] - 500) <= 1
 
 
+def test_innovation_variance_second_update():
+    # update 2 on a term that update 1 leaves alone: s = P + R there too
+    unit = 4096
+    P = fixed.initial_cov([4 * unit] * 20)
+    h1 = [16384, 0, 0, 0, 0]
+    h2 = [0, 16384, 0, 0, 0]
+    _, _, _, stats = fixed.subcarrier(P, [0] * 20, h1, h2, 0, 1000, 1, 4 * unit, [0] * 20, False)
+    second = stats["update2"]
+    assert second["s_var"] == 2 * 4 * unit
+    assert abs(second["k"][1] - 8192) <= 1
+    assert abs(second["P"][1][1] - 2 * unit) <= 1
+    assert abs(fixed.signed(second["x"][1], 18) - 500) <= 1
+
+
 def joint_update(P, h_rows, y, R):
     H = np.array(h_rows)
     S = H @ P @ H.T + R * np.eye(len(h_rows))

@@ -253,16 +253,18 @@ def test_short_block_is_dropped():
     assert passes[2][6] == 1
 
 
-def test_stopped_lane_skips():
+@pytest.mark.parametrize("lane", [0, 1, 2, 3])
+def test_stopped_lane_skips(lane):
     channel = tracker.Channel(15, 3, cases.NOISE, cases.DRIFT, cases.start_state(0.0))
-    lanes = tracker.truncate_lane(tracker.nominal_lanes(channel.symbols, 3, cases.NOMINAL_OFFSETS_PS), 2, 1)
+    lanes = tracker.truncate_lane(tracker.nominal_lanes(channel.symbols, 3, cases.NOMINAL_OFFSETS_PS), lane, 1)
     blocks, starts, drops = tracker.parse_lanes(lanes)
     passes = tracker.robust_schedule(blocks, starts)
     assert len(passes) == 3
     assert passes[0] == [0] * 16
+    stopped = range(4 * lane, 4 * lane + 4)
     for entries in passes[1:]:
-        assert entries[8:12] == [None] * 4
-        assert all(entries[s] is not None for s in range(16) if not 8 <= s < 12)
+        assert [entries[s] for s in stopped] == [None] * 4
+        assert all(entries[s] is not None for s in range(16) if s not in stopped)
 
 
 def test_registers():
