@@ -652,12 +652,21 @@ Clock tree
 ==========
 
 ``core_clk`` enters at the middle of the west edge. Its trunk is a buffered binary tree along the
-strip on M6 at double width and spacing, from the pin to the centre and then to 16 taps at
-x = (2i + 1) W / 32, with the tree builder below each tap. The budget at SS is 380 ps of insertion
+strip on M6 and M7, from the pin to the centre and then to 16 taps at x = (2i + 1) W / 32, with
+the tree builder below each tap. It has seven SLVT stages: the pin buffer, one repeater halfway to
+the centre, the centre, the quarter and eighth nodes and the taps. Its wires are 0.160 um wide with
+0.072 um spacing, because the width table of M6 and M7 has no double width (0.064 um) and the
+router draws a rule outside the table at the least width. The budget at SS is 380 ps of insertion
 (trunk 230 ps, local tree with its gate level 110 ps, margin 40 ps) and 60 ps of skew over every
-``core_clk`` flop and SRAM clock pin. SRAM clock pins hang on the register tree. The lane trees are
-local to each receiver with the capture row on their first level and no gate, and the APB tree is
-local to the west end.
+``core_clk`` flop and SRAM clock pin. SRAM clock pins hang on the register tree. A clock gate whose
+registers all stand in other slices moves to them. The lane trees are local to each receiver with
+the capture row on their first level and no gate, and the APB tree is local to the west end.
+
+The first routed layouts miss this budget: insertion at SS is 281 to 477 ps and skew 196 ps in the
+run record of the first full pass. Below a tap an ungated register sees three tree levels, and a
+gated register those three, its gate and two more levels, so the gated registers are the latest
+and set the insertion. A local tree that puts the gates on the tap's first level and pads the
+ungated registers to the gated depth is the next step.
 
 Power
 =====
@@ -666,3 +675,11 @@ M1 and M2 carry the rails, M5 straps and sparse M6 straps cross the logic and th
 sparse M7 straps join them to a mesh on M8 and M9. Signals use M1 to M7. Sign-off feeds the grid at
 bump positions on M9 at a 50 um pitch per rail. The static drop limit is 2% per rail, with 0.6 mW
 per buffer SRAM and 2.5 mW per covariance SRAM. The SLVT share is at most 32% of cells.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d6e30d7. After it, an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message. The frozen netlist at 62% starting
+utilization gives the 672.30 x 112.05 um outline (75,331 um2), which the sign-off configuration
+holds as a goal on the die area.

@@ -27,6 +27,11 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.2]
 
+# The outline that 62% utilization gives the netlist frozen at d6e30d7 (672.30 x 112.05 um)
+[[goal]]
+figure = "die_area_um2"
+max = 75332
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
@@ -63,3 +68,55 @@ sources.VSS = [
   ["M9", 405.08, 81.0], ["M9", 455.08, 81.0], ["M9", 505.08, 81.0], ["M9", 555.08, 81.0],
   ["M9", 605.08, 81.0], ["M9", 655.08, 81.0],
 ]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_rx.read_gray", "g_lane[*].u_rx.write_gray", "g_lane[*].u_rx.overflow_toggle", "u_apb.req", "u_config.ack"]
+reason = "Gray FIFO pointers in both directions, the overflow toggle, and the request and acknowledge of the configuration channel, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.meta"]
+reason = "the APB reset is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["g_lane[*].u_rx.u_lane_reset_sync.meta", "u_core_reset_sync.meta"]
+reason = "the core reset is released through a synchronizer in the core and in each lane domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane[*].u_rx.write_ready", "u_config.core_ready"]
+reason = "ready flags that rise one cycle after their own domain leaves reset and stay high, read through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata"]
+to = ["u_config.access_write", "u_config.access_addr", "u_config.access_wdata"]
+reason = "request words held from before req rises until ack returns; the core takes them after its synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.ack_rdata"]
+to = ["u_apb.prdata"]
+reason = "read data held from before ack rises until req falls; the APB side takes it after its synchronized ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_rx.g_entry[*].entry_data"]
+to = ["g_lane[*].u_rx.rx_sc", "g_lane[*].u_rx.rx_start", "g_lane[*].u_rx.rx_sym"]
+reason = "FIFO words, read only below the synchronized Gray write pointer"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "transfers are taken in their setup phase and answered in the access phase, so the enable is not needed; write data above bit 17 is ignored, as no register field is wider"
