@@ -34,10 +34,15 @@ set_output_delay {*}$shift_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$shift_outside -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
+# The tester changes the functional inputs no sooner than 1 ns after a shift clock edge at the
+# pins (a test cycle that drives its inputs at its start and pulses the clock in its middle gives
+# 5 ns), the budget of the specification's test modes. Timed from 0 ns, the lane inputs would need
+# as much delay as the path from core_clk through a lane's clock mux and tree, which the
+# functional budget against lane_clk{k} forbids.
 set data_inputs [get_ports {lane*_sym* lane*_sc* lane*_valid lane*_start apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set data_outputs [get_ports {coef_* apb_prdata* apb_pready apb_pslverr}]
 set_input_delay {*}$shift_outside -max 4000 $data_inputs
-set_input_delay {*}$shift_outside -min 0 $data_inputs
+set_input_delay {*}$shift_outside -min 1000 $data_inputs
 set_output_delay {*}$shift_outside -max 4000 $data_outputs
 set_output_delay {*}$shift_outside -min 0 $data_outputs
 

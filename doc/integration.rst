@@ -15,8 +15,8 @@ report of data and clock spread and window slack at SS and FF from extracted par
 Pins
 ====
 
-``W`` is the die width. The first estimate gives a die of about 620 x 103 um, and the outline is
-fixed at RTL freeze. Positions are measured from the west edge.
+``W`` is the die width. The outline fixed at RTL freeze is 672.30 x 112.05 um (62% starting
+utilization of the frozen netlist). Positions are measured from the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ fixed at RTL freeze. Positions are measured from the west edge.
      - 0
      -
 
-At a die width of 620 um the lane groups are centred at about 78, 233, 388 and 543 um. Each lane
+At the die width of 672.30 um the lane groups are centred at 84.0, 252.1, 420.2 and 588.3 um. Each lane
 receiver sits directly under its group, with its 36 capture flops in one row and one input buffer
 per pin at equal distance.
 
@@ -118,8 +118,8 @@ write side is reset through a synchronizer on its own clock.
      - 10 ns
      - 30 ps, 10 ps
 
-Inside the block the ``core_clk`` tree meets at most 60 ps of skew and 380 ps of insertion. The
-lane trees are local to each receiver and the APB tree to the west end.
+The ``core_clk`` tree is designed for at most 60 ps of skew and 380 ps of insertion; the routed
+layout misses both (the README's targets give the measured figures). The lane trees are local to each receiver and the APB tree to the west end.
 
 Resets
 ======
@@ -198,6 +198,11 @@ In ``shift`` a clock mux in front of each lane tree and of the APB tree selects 
 one scan clock reaches every flop, and the lane and APB clock pins are unused. ``scan_en`` is left
 free so that both the shift and the capture paths are timed at 10 ns. Every clock gate is an ICG
 whose test enable is ``scan_en``, so the gates pass the clock while shifting.
+
+The tester's timing at the pins, from the mean arrival of ``core_clk``: ``scan_in`` and
+``scan_en`` change 0 to 4 ns after a shift clock edge, every functional input 1 to 4 ns after
+it, and every output is read 0 to 4 ns after it. A functional input that changes sooner can
+break hold at the lane capture registers, whose clock comes through the lane's clock mux.
 
 - Every flop is a scan flop.
 - There are 8 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after global

@@ -470,7 +470,10 @@ Modes
 - ``func``: ``test_mode`` = 0 and ``scan_en`` = 0.
 - ``shift``: ``test_mode`` = 1, and ``scan_en`` free with a 4 ns input budget, so that the shift
   and the capture paths are both timed at 10 ns. A ``clock_mux`` in front of each lane tree and
-  the APB tree selects ``core_clk`` when ``test_mode`` is 1.
+  the APB tree selects ``core_clk`` when ``test_mode`` is 1. The scan ports have budgets of 0 to
+  4 ns from the mean ``core_clk`` arrival. The functional inputs are driven by the tester, which
+  changes them no sooner than 1 ns and no later than 4 ns after a shift clock edge, and the
+  functional outputs have 0 to 4 ns.
 
 Every flop is a scan flop. Clock gates (``clock_gate``, an ICG whose test enable is ``scan_en``)
 are used per subcarrier packer, per measurement lane, per update engine stage and per register

@@ -15,11 +15,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The specification's own budgets: every port in shift mode, scan_in in func mode
+# The specification's own budgets: the scan ports in shift mode, the functional ports in shift
+# mode (inputs change no sooner than 1 ns after a shift clock edge), scan_in in func mode
 [[timing.port]]
-name = "*"
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["lane0_*", "lane1_*", "lane2_*", "lane3_*", "apb_p*", "coef_*"]
+modes = ["shift"]
+input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
