@@ -42,6 +42,30 @@ proc ::move_to_sinks {gate sinks} {
   $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
   $gate setPlacementStatus PLACED
 }
+# A moved gate or a copy takes its test enable from the scan_en leaf of one of its registers,
+# since the trees are held against repair, which would not reach a gate far from its leaf. The
+# leaf nets are opened for the connection.
+proc ::local_test_enable {gate sinks} {
+  foreach sink $sinks {
+    set enable [[$sink getInst] findITerm SE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+    set net [$enable getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set pin [$gate findITerm SE]
+    set old [$pin getNet]
+    if {$old ne "NULL"} {
+      $old setDoNotTouch 0
+      $pin disconnect
+      $old setDoNotTouch 1
+    }
+    $pin connect $net
+    $net setDoNotTouch $held
+    return
+  }
+  utl::error FLW 923 "no register of [$gate getName] has a scan enable"
+}
+
 foreach iterm [$port_net getITerms] {
   set gate [$iterm getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -61,18 +85,15 @@ foreach iterm [$port_net getITerms] {
     # first slice that it serves, to avoid a long gated wire from the enable logic.
     set home [lindex [dict keys $by_slice] 0]
     ::move_to_sinks $gate [dict get $by_slice $home]
+    ::local_test_enable $gate [dict get $by_slice $home]
   }
   dict for {slice sinks} $by_slice {
     if {$slice == $home} continue
     set server [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_slice$slice"]
-    # The test enable nets are held against repair, so each is opened for the connection.
-    foreach pin {CLK ENA SE} {
-      set net [[$gate findITerm $pin] getNet]
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      [$server findITerm $pin] connect $net
-      $net setDoNotTouch $held
+    foreach pin {CLK ENA} {
+      [$server findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    ::local_test_enable $server $sinks
     set server_net [odb::dbNet_create $block "[$gated_net getName]_slice$slice"]
     [$server findITerm GCLK] connect $server_net
     foreach sink $sinks {

@@ -1,27 +1,8 @@
-# A fanout limit for repair, so that the wide nets get buffer trees. Repair leaves the nets
-# of ports under case analysis alone, so scan_en and test_mode get theirs here, with the cells
-# that the flow allows.
-set_dont_use $::env(DONT_USE_CELLS)
+# Before the design repair at placement: the port buffers, a fanout limit for repair so that
+# the wide nets get buffer trees, and the test port trees held once built. The make include of
+# the tools replaces this hook with one whose repair also buffers the nets of scan_en and
+# test_mode, which are under case analysis and which repair otherwise leaves alone.
+source $::env(FLOW_DIR)/port_buffers.tcl
 set_max_fanout 24 [current_design]
-repair_design -case_ports
-
-# The trees of the two test ports stay as built, since timing repair removes buffers that it
-# finds off the critical paths and would load these nets past the fanout limit again.
-set tree_nets {}
-foreach port {scan_en test_mode} {
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend tree_nets [$net getName]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} $master]} continue
-      set_dont_touch [get_cells [$inst getName]]
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-set_dont_touch [get_nets $tree_nets]
-utl::info FLW 910 "[llength $tree_nets] nets of the scan_en and test_mode trees held"
+repair_design
+source $::env(FLOW_DIR)/test_trees.tcl
