@@ -18,7 +18,8 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD_DIR)/orfs \
-  FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(NUM_CORES)
+  FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(NUM_CORES) \
+  PRE_RESIZE_TCL=$(CURDIR)/tools/resize.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_eco.tcl
 
 # A stage runs again only when the content of its inputs changes: the sum of its files and of
 # its sections of flow/config.mk is written to its stamp only when the sum differs.
@@ -66,7 +67,7 @@ $(FLOW_BUILD_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.sum
 # PLACEMENT
 $(STAMP_DIR)/place.sum: $(FLOW_BUILD_DIR)/floorplan.done FORCE
 	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
-	  flow/resize.tcl flow/place_repair.tcl flow/place_report.tcl,PLACEMENT)
+	  tools/resize.tcl flow/port_buffers.tcl flow/test_trees.tcl flow/place_repair.tcl flow/place_report.tcl,PLACEMENT)
 
 $(FLOW_BUILD_DIR)/place.done: $(STAMP_DIR)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
@@ -84,7 +85,8 @@ $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
 
 # ROUTING
 $(STAMP_DIR)/route.sum: $(FLOW_BUILD_DIR)/cts.done FORCE
-	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/global_route.tcl flow/route_report.tcl,GLOBAL ROUTE,DETAILED ROUTE)
+	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/global_route.tcl flow/route_report.tcl \
+	  tools/route_eco.tcl,GLOBAL ROUTE,DETAILED ROUTE)
 
 $(FLOW_BUILD_DIR)/route.done: $(STAMP_DIR)/route.sum
 	$(ORFS) do-route
@@ -107,8 +109,10 @@ flow-check: $(FLOW_BUILD_DIR)/place.done
 	python3 scripts/check_floorplan.py --def $(ORFS_RESULTS)/3_place.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
 	  --config flow/config.mk --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml
 
-flow-image: $(FLOW_BUILD_DIR)/place.done
-	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ORFS_RESULTS)/3_place.def IMAGE_PNG=$(FLOW_BUILD_DIR)/place.png \
+# The picture of a stage's DEF: 3_place after placement, 6_final after the whole flow
+IMAGE_STAGE ?= 6_final
+flow-image: $(ORFS_RESULTS)/$(IMAGE_STAGE).def
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$(FLOW_BUILD_DIR)/$(IMAGE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/image.tcl
 
 FORCE:

@@ -1,0 +1,32 @@
+# ECO ON THE ROUTED DATABASE
+# Sourced by the flow after detailed routing, ahead of the routed reports. The router's own
+# repair loop extracts the routed wires at both corners, repairs setup and hold with sizing and
+# delay cells, slew and capacitance with buffers, routes the changed nets again, and keeps a
+# round only if it gains. The margins are in ps: 5 ps for setup and for hold on the router's
+# extraction, which sign-off's reads within a few ps.
+#
+# The buffers of the scan_en and test_mode trees and the port buffers stay held (dont_touch),
+# but the tree nets are opened, so that a leaf that routing made too long for the slew limit
+# can take a buffer. Repair leaves nets of ports under case analysis alone unless told
+# (-case_ports), and both test ports are under case analysis in the flow's constraints.
+set opened 0
+foreach port {scan_en test_mode} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      incr opened
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+utl::info FLW 930 "$opened nets of the test port trees opened for the routed repair"
+repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 5 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] -design_args [list -case_ports]
+source $::env(FLOW_DIR)/route_report.tcl
