@@ -20,6 +20,7 @@ module scan_shift_tb;
   logic [2 * MAX_LENGTH - 1:0] pattern [CHAINS];
   int shifts;
   int checked [CHAINS];
+  logic inverted [CHAINS];
   int errors = 0;
 
   // Lane and APB clocks are held low: in test mode the clock muxes take core_clk.
@@ -82,6 +83,9 @@ module scan_shift_tb;
         $finish;
       end
       if (chain_length[c] > longest) longest = chain_length[c];
+      // The kit's scan flops have only an inverted output, and each passes the chain on from
+      // it, so a chain inverts once per flop; lockup latches do not invert.
+      inverted[c] = 1'(chain_length[c] % 2);
       checked[c] = 0;
     end
     void'($urandom(seed));
@@ -98,11 +102,11 @@ module scan_shift_tb;
       for (int c = 0; c < CHAINS; c++) begin
         if (j >= chain_length[c]) begin
           checked[c]++;
-          if (scan_out[c] !== pattern[c][j - chain_length[c]]) begin
+          if (scan_out[c] !== (pattern[c][j - chain_length[c]] ^ inverted[c])) begin
             errors++;
             if (errors <= 16) begin
               $display("SCAN FAIL chain %0d shift %0d: scan_out %b, expected %b (bit %0d)", c, j, scan_out[c],
-                       pattern[c][j - chain_length[c]], j - chain_length[c]);
+                       pattern[c][j - chain_length[c]] ^ inverted[c], j - chain_length[c]);
             end
           end
         end
