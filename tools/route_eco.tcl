@@ -27,6 +27,12 @@ foreach port {scan_en test_mode} {
   }
 }
 utl::info FLW 930 "$opened nets of the test port trees opened for the routed repair"
+
+# The flow's constraints hold scan_en at 0, and a constant net has no transition, so the repair
+# saw no slew on the scan_en tree, while sign-off, which judges limits in both modes, found 403
+# scan enables over the slew limit at SS. The enable is freed for the repair; the paths from the
+# port have no input delay in these constraints and stay untimed.
+unset_case_analysis [get_ports scan_en]
 repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] -design_args [list -case_ports]
 source $::env(FLOW_DIR)/route_report.tcl
