@@ -2,8 +2,9 @@ Runs
 ====
 
 All runs at SS (0.63 V, 100 C) with 5% derates, 952 ps on ``core_clk``, 8 threads. Placement
-figures use estimated wires and come before ``repair_timing``. Nothing has been routed through the
-committed flow yet, so the overflow and router DRC columns are empty.
+figures use estimated wires; the first three come before ``repair_timing``, the later ones after
+the placement repair. Routed figures come from the flow's extraction at both corners. Overflow is
+the global router's count of gcell edges over capacity in its final congestion report.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,36 @@ committed flow yet, so the overflow and router DRC columns are empty.
      -
      -
      - 46,593
+   * - first full pass (RTL freeze d6e30d7)
+     - fb31408
+     - GDS
+     - +1.2 (placed +20.6)
+     - 0
+     - +4.5
+     - 7
+     - 0
+     - 47,422
+   * - port buffers held, local test enables, ECO after detailed routing
+     - 28cb9fa
+     - GDS; whole sign-off run ``full2``, stopped after 21 groups
+     - +10.1 (placed +21.1, routed before the ECO -103.7)
+     - 0
+     - +11.5
+     - 29
+     - 0
+     - 47,618
+   * - the ECO also repairs the ``scan_en`` tree (final layout)
+     - dea37c9
+     - GDS; whole sign-off run ``full3``
+     - +10.1 (placed +21.1, routed before the ECO -103.7)
+     - 0
+     - +11.5
+     - 29
+     - 0
+     - 47,621
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
-the trial tree), ``rtl_path_fixes.rst`` (the second placement).
+the trial tree), ``rtl_path_fixes.rst`` (the second placement), ``first_pass.rst`` (placement repair, clock tree
+trials, port buffers, routing and the ECO, skew on the routed layout), ``signoff.rst`` (the whole
+sign-off run and the project's own measurements on the final layout).
