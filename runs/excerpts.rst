@@ -1,32 +1,94 @@
 Sign-off report excerpts
 ========================
 
-From the CI run of ``.ci/run`` on a fresh clone at commit 6778f81 (function groups, then
-``signoff run --early`` on the placed DEF and the floorplan and scan check)::
+CI run of ``.ci/run`` on a fresh clone at commit dea37c9 (33 min 17 s)
+------------------------------------------------------------------------
+
+The function groups with coverage and mutants, the early run on the placed DEF, the floorplan and
+scan check with its planted fault, the route check with its planted fault; both equivalence steps
+of the routed netlist (routed to synthesized, synthesized to RTL) ended equivalent::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  bench        17 of 17 items passed, 38 s
-    PASS  coverage     3 of 3 items passed, 47 s
-            note: 35 points in constant functions, or in code that constants switch off, are not counted
-    PASS  mutants      2 of 2 items passed, 301 s
-            note: survivor 4 (all): rtl/cfg_core.sv:406: bit 25 of 'read_value | ({32{read_select[15 + i]}} & {14'd0, state_x[18*i +: 18]})' stuck at 0 in 'read_value | ({32{read_select[15 + i]}} & {14'd0, state_x[18*i +: 18]})', in the logic of u_config.read_value (Yosys's $or, pin A, bit 25 of 32)
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        18 of 18 items passed, 59 s
+    PASS  coverage     3 of 3 items passed, 73 s
+    PASS  mutants      2 of 2 items passed, 398 s
+            note: survivor 4 (all): rtl/cfg_core.sv:406: bit 25 of 'read_value | ({32{read_select[15 + i]}} & {14'd0, state_x[18*i +: 18]})' stuck at 0 in 'read_value | ({32{read_select[15 + i]}} & {14'd0
             note: survivor 14 (all): rtl/clock_mux.sv:16: g_lane[0].u_writer.g_packer[0].u_packer_gate.clk_in inverted at pin B1 of g_lane[3].u_rx.u_lane_clock_mux.u_mux
-            note: control: set aside by rule, without proof, and redrawn: 94. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
             note: survivor 92 (control): rtl/lane_rx.sv:70: g_lane[0].u_rx.write_ready stuck at 1
             note: survivor 107 (control): rtl/update_engine.sv:384: 'h1_term[j] <= h1[18 * j +: 18]' inverted, in the logic of u_engine.h1_term
     figures: bench_block_cycles=3897
-    SIGNOFF PARTIAL sopt_tracker (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
-    note: an early run on /tmp/cirun/main/build/flow/orfs/results/asap7/sopt_tracker/base/3_place.def, with ideal clocks and no parasitics; 'signoff help early' says what it leaves out
+    SIGNOFF PARTIAL sopt_tracker (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, para
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  placement    2 of 2 items passed, 17 s
-            note: only taps were judged, by the rows and by the 143454 of 143454 cells that lie on one
-    PASS  exceptions   3 of 3 items passed, 242 s
-    PASS  constrained  19 of 19 items passed, 243 s
+    PASS  placement    2 of 2 items passed, 27 s
+            note: only taps were judged, by the rows and by the 142233 of 142233 cells that lie on one
+    PASS  exceptions   3 of 3 items passed, 510 s
+    PASS  constrained  19 of 19 items passed, 511 s
             note: timed by set_max_delay alone, with no port budget: apb_rst_n, core_rst_n
-    PASS  sdc          27 of 27 items passed, 243 s
-    figures: timed_endpoints=1.1031e+05 exceptions=15 excepted_endpoints=540 max_delays_ns=0.952
-    SIGNOFF PARTIAL sopt_tracker (not signed off): 5 passed; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
-    utilization: start 0.619, placed 0.633; die 672.30 x 112.05 um (6.000:1)
-    chains: [2623, 2623, 2623, 2623, 2623, 2623, 2623, 2624] flops, 15 lockup latches
+    PASS  sdc          27 of 27 items passed, 512 s
+    figures: timed_endpoints=1.103e+05 exceptions=15 excepted_endpoints=536 max_delays_ns=0.952
+    SIGNOFF PARTIAL sopt_tracker (not signed off): 5 passed; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, 
+    utilization: start 0.619, placed 0.626; die 672.30 x 112.05 um (6.000:1)
+    chains: [2623, 2623, 2623, 2623, 2623, 2623, 2623, 2624] flops, 13 lockup latches
     1 passed, 0 failed
+    flow-check fails on a turned SRAM
+    PASS check_route
+    route-check fails on a router marker
+    real 33m17.328s
+
+Whole run full3
+---------------
+
+``signoff run signoff/sopt_tracker.toml -j 2 --record`` on the layout of dea37c9, every group
+that it had judged when the session ended it (long lines cut at 240 characters)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 99 s
+    PASS  design       14 of 14 items passed, 102 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 184 s
+            note: latches that are listed: 13
+            note: unread inputs that are listed: 15
+    PASS  grid         7 of 7 items passed, 384 s
+    PASS  placement    4 of 4 items passed, 882 s
+    PASS  crossings    11 of 11 items passed, 2146 s
+            note: scan_en is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[2] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[3] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[4] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[5] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[6] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[7] is taken as 0, so paths along the scan chains are not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  lvs          7 of 7 items passed, 2253 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x128
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  power        8 of 8 items passed, 4329 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram_256x128, fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  macros       11 of 11 items passed, 4671 s
+    PASS  coverage     3 of 3 items passed, 4805 s
+            note: 35 points in constant functions, or in code that constants switch off, are not counted
+    PASS  rtl          7 of 7 items passed, 5017 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+            note: not a full proof: 1586 of 67645 compare points rest on 20000 random cycles (g_measure[0].u_lane.product[0][10], g_measure[0].u_lane.product[0][12], g_measure[0].u_lane.product[0][14] and 1583 more)
+    FAIL  ir           0 of 2 items passed, 5331 s
+            note: static, with ideal supplies: VDD at the 26 points of power.sources; VSS at the 26 points of power.sources
+    PASS  bench        18 of 18 items passed, 5410 s
+    PASS  equiv        6 of 6 items passed, 6017 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  electrical   13 of 13 items passed, 6251 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 6261 s
+    OPEN  slack        32 of 36 items passed, 6268 s
+            note: paths that touch fakeram7_64x256, fakeram_256x128 are estimates: the timing views are typical only
+    PASS  corners      11 of 11 items passed, 6272 s
+            note: one set of RC rules serves the slow and the fast corner
+

@@ -11,55 +11,105 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-**Status: not signed off.** The RTL, the reference model and the testbench are complete and pass,
-with coverage and mutants. The flow reaches placement with scan at full size; the clock tree stage
-does not yet finish with its repair, nothing has been routed, and the placed design misses timing
-by 189 ps. Every open item is a row of `signoff/pending`, and `runs/` has the records. There is one
-level, so there is no separate flat-timing run. The picture shows the placed design (run at
-commit 46f3412): buffer SRAM groups packed west and east, the covariance SRAMs facing across the
-update engine in the centre.
+**Status: not signed off.** The RTL is frozen at commit d6e30d7 (the specification's section "RTL
+freeze"); a later RTL change needs a reason from a report, a review or a failing test in its
+commit message. The full-size design goes from RTL to GDS with scan, clock trees, routing and a
+routed ECO, and meets setup and hold in the flow at both corners. The whole sign-off run on that
+layout (run `full3`, layout of commit dea37c9) had judged 22 of its groups when the session ended,
+so it has no verdict yet; 12 groups (DRC, gate-level simulation, clocks and the record among them)
+are still to be judged on this layout. Its misses so far and those of the own measurements are
+the rows of `signoff/pending`, among them the `core_clk` skew and insertion, which the layout misses by about
+145 ps and 106 ps at SS, the static drop on both rails (VSS 6.90%, VDD 2.04%), and hold in `shift` at the lane FIFO pointer
+synchronizers. The design is one level, so there is no separate flat-timing run: the
+block's own timing is the flat timing. The picture shows the final layout of commit dea37c9:
+buffer SRAM groups packed west and east, the covariance SRAMs facing across the update engine in
+the centre, filler cells grey.
 
 ## Targets and results
 
+Runs: `make bench` at 023031a; CI runs of `.ci/run` on fresh clones at 28cb9fa and dea37c9
+(function groups, flow to detailed routing, early run, equivalence; the one at 28cb9fa rebuilt the
+routed layout with identical routed timing reports); the flow `make finish` at dea37c9, the final
+layout; `make measure` and the other own checks of `make signoff` on it at dea37c9; the whole
+sign-off run `full3` (`signoff run signoff/sopt_tracker.toml --record`) on it, with the pending
+list of the commit that records it. Records are in `runs/` (`runs/signoff.rst` for the whole
+runs).
+
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| block time, `bench_block_cycles` | 4,250 cycles | 3,897 | `make bench` (03f86eb) |
-| interval between subcarriers of a block | 264 cycles | met in every run (largest 241 at 66692d9) | top-level bench, workload |
+| block time, `bench_block_cycles` | 4,250 cycles | 3,897 | `make bench` (023031a) |
+| interval between subcarriers of a block | 264 cycles | met in every bench run | top-level bench, workload (023031a) |
 | each scalar update | 60 cycles | 59 (update 1), 25 (update 2) | `make update_engine_tb` (8dc033d) |
-| bench runs | all pass | 9 of 9 | `make bench` (03f86eb) |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass, pass | `make function` (4517c37) |
-| setup and hold, both modes, SS and FF | no negative slack | not met: placed WNS -189 ps, TNS -18.3 ns, before repair | placement, `runs/rtl_path_fixes.rst` (46f3412) |
-| core_clk skew | 60 ps | about 220 ps (trial tree) | `runs/first_placement.rst` (102587d) |
-| core_clk insertion | 380 ps | 256 to 492 ps (trial tree) | same |
-| lane spread and window slack | 40 ps | not measured (needs extracted parasitics) | |
-| SLVT share | 32% of cells | not measured | |
-| static IR drop | 2% per rail | not measured | |
-| die aspect | 5.95 to 6.05 | 6.000 (672.30 x 112.05 um) | placement (46f3412) |
-| starting utilization | 62% | 61.9% | same |
+| bench runs | at most 12, all pass | 10 of 10 pass | `make bench` (023031a), CI (dea37c9) |
+| coverage | 90% of lines and branches | 97.4% lines, 95.3% branches | CI `make function` (dea37c9) |
+| mutants | 85% all, 70% control | 28 of 30, 18 of 20 (survivors listed below) | CI `make function` (dea37c9) |
+| placed setup at SS | about -48 ps or better | +21.1 ps, TNS 0 (after placement repair) | flow (dea37c9) |
+| routed setup and hold, flow, SS and FF | no negative slack | setup +10.1 ps, hold +11.5 ps | flow final report (dea37c9) |
+| setup and hold, sign-off, both modes, SS, TT, FF | no negative slack | setup met everywhere but one endpoint in `func` at SS (-10.4 ps, `scan_in[7]` to a lane capture flop); hold in `shift` **missed** at the lane FIFO pointer synchronizers (-88.0 ps SS, -78.5 TT, -78.1 FF); all other items met | `full3` (dea37c9) |
+| router violations, open nets | 0 | 0, 0 | flow (dea37c9) |
+| global route overflow | none before detailed route | 29 gcell edges over capacity (at most 1 each), resolved by the router | flow (dea37c9) |
+| core_clk skew, SS / TT / FF | 60 ps | 204.9 / 155.0 / 128.0 ps: **missed** | `make measure` (dea37c9) |
+| core_clk insertion, SS | 380 ps | 281.1 to 485.9 ps: **missed** | same |
+| lane spread (data plus clock), SS and FF | 40 ps | at most 9.2 ps (SS, lane 3); window slack at least 145.4 ps | same |
+| SLVT share of logic cells | 32% | 12.7% | same |
+| starting utilization | 62% | 61.9% | flow floorplan (dea37c9) |
+| die aspect | 5.95 to 6.05 | 6.000 (672.30 x 112.05 um) | same |
+| die area goal (outline of the frozen netlist) | 75,332 um2 | 75,331 um2 (the goals group was not yet judged) | flow floorplan (dea37c9) |
 | macro area | at least 25,580 um2 | 25,584 um2 | same |
-| size | 168,000 cells planned in the locked limits | about 128,000 synthesized, 143,454 placed with scan and taps | same |
-| early sign-off (lock, taps, sdc, constrained, exceptions) | pass | pass | `signoff run --early` on the placed DEF (46f3412) |
-| equivalence, synthesized netlist to RTL | proved | equivalent (exit 0) | `make -f tools/verify.mk eqcheck-synth` (RTL of 03f86eb) |
-| four-state reset simulation | no control output unknown | pass | `make -f tools/verify.mk reset-sim` (same) |
-| scan shift through all 8 chains | every bit out after the chain length | pass on the placement of 102587d | `make -f tools/verify.mk scan-sim` |
-| whole sign-off | SIGNOFF PASS | not run | |
+| size | at most 168,000 cells (locked) | 158,790 logic cells and 9,531 taps in the final layout | flow (dea37c9) |
+| static IR drop | 2% per rail | VDD 2.04%, VSS 6.90%: **missed** | `full3` (dea37c9) |
+| DRC, LVS, antenna | clean | LVS pass (metal traced; the kit has no LVS deck), antenna N/A (the kit has no antenna rules); DRC **not yet judged** by sign-off (full3 did not reach it), the router reports 0 violations | `full3` (dea37c9) |
+| equivalence, RTL to synthesized netlist to layout netlist | proved | both steps EQUIVALENT (the direct layout-to-RTL proof is not decided, see below) | `make signoff` steps (dea37c9), CI at 5_route (dea37c9) |
+| four-state reset simulation of the layout netlist | no control output unknown | pass | same |
+| scan shift through all 8 chains, layout netlist | every bit out after the chain length | pass (2,623 or 2,624 flops, 13 lockup latches) | same |
+| hand-off views and their read-back | built and read | pass (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode) | same |
+| whole sign-off | SIGNOFF PASS | **not reached**: full3 judged 22 groups before the session ended; `ir` fails, `slack` is open on pending rows, 12 groups not judged (`runs/signoff.rst`) | `full3` (dea37c9) |
+
+Weaknesses and open items, besides `signoff/pending`:
+
+- The `core_clk` tree misses its skew and insertion budgets. Gated registers sit three tree
+  levels, a gate and two more levels below a tap, ungated ones three levels; a local tree with
+  the gates on a tap's first level and the ungated registers padded to the gated depth is the
+  next step (`runs/first_pass.rst`).
+- The layout netlist is proved equal to the synthesized netlist, and that one to the RTL; the
+  direct proof of the layout netlist against the RTL did not decide (8,953 registers unpaired) and
+  counts as not done.
+- Mutant survivors open for a better test: the `cfg_core` read mux bit 25 (unreachable in a
+  short run), the lane 3 clock mux with its functional clock inverted (the bench's lane timing
+  does not show a half-period move), the lane 0 FIFO's write-side reset-done flag stuck at 1, and
+  the engine's capture of `h1` inverted as a condition (`runs/mutants.rst`).
+- The lane report's spread takes the larger of the late and the early spreads; the latest late
+  arrival less the earliest early arrival over a lane is a stricter reading and is not checked.
+- The static drop misses on both rails, and the ground drop is three times the supply drop on a
+  grid that is the same for both; its cause is not found (`runs/signoff.rst`).
+- Hold in `shift` misses at the lane FIFO pointer synchronizers, where both sides run on
+  `core_clk` and the lane tree comes later; the flow repairs hold with the functional constraints
+  only.
+- Sign-off has not yet judged DRC, the gate-level simulation, clocks, goals, faults, levels,
+  routing and the record on the final layout.
+- A stage's stamp sums its input files by path, so a flow in another build folder runs again from
+  the floorplan (seen at dea37c9, where it rebuilt an equal clock tree database).
+- The SRAM views have one corner only; sign-off and the hand-off models derate them as the
+  specification says.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: model tests, unit benches, sign-off function groups with coverage and mutants, the flow at full size through placement, the early sign-off run, the floorplan and scan check |
+| `make test` | the CI set: model tests, unit benches, sign-off function groups with coverage and mutants, the flow at full size through detailed routing and the ECO, the early sign-off run, the floorplan and scan check, the route check, the equivalence of the routed netlist through the synthesized one to the RTL |
 | `make model`, `make unit`, `make bench`, `make function` | model tests, the six unit benches, the sign-off's bench, and bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages; each reruns only when the content of its inputs changes |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record, the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
+| `make measure`, `make handoff`, `make handoff-check` | each of those steps alone |
 
-CI runs `bash .ci/run`, which installs its packages and calls `make test`.
+CI runs `bash .ci/run`, which installs its packages and calls `make test` (35 minutes on the
+8-thread flow).
 
 The project needs the sign-off command `signoff` (its configuration is `signoff/sopt_tracker.toml`,
-which includes the locked limits `signoff/sopt_tracker.limits.toml`), OpenROAD-flow-scripts with
-the ASAP7 platform, Verilator, and Python 3 with numpy and pytest. The synthesis, layout,
-simulation and equivalence tools, their versions and which step each runs are listed in
-`tools/README.rst`.
+which includes the locked limits `signoff/sopt_tracker.limits.toml`; only SIGNOFF PASS is signed
+off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator, OpenSTA, KLayout, and Python 3
+with numpy and pytest. The synthesis, layout, simulation and equivalence tools, their versions and
+which step each runs are listed in `tools/README.rst`.
 
 ## Layout of the repository
 
@@ -67,10 +117,11 @@ simulation and equivalence tools, their versions and which step each runs are li
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, integration notes, review table |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the SRAM models |
-| `tb/` | top-level testbench and unit benches |
+| `tb/` | top-level testbench, unit benches, reset and scan netlist benches |
 | `model/` | bit-exact reference model and its tests; `model/cases.py` writes `tests/cases/` |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | flow settings, floorplan, power grid, scan, clock tree and routing scripts |
-| `tools/` | synthesis script and make includes of the tools |
+| `flow/` | flow settings, floorplan, power grid, scan, port buffers, clock tree, routing and hand-off scripts |
+| `scripts/` | own checks: floorplan and scan, route, skew and insertion, lane report, SLVT share, utilization |
+| `tools/` | synthesis script, make includes and hooks of the tools |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `runs/` | run table, run records, layout picture, report excerpts |
+| `runs/` | run table, run records, layout picture, report excerpts, the sign-off record |
