@@ -92,3 +92,11 @@ that it had judged when the session ended it (long lines cut at 240 characters):
     PASS  corners      11 of 11 items passed, 6272 s
             note: one set of RC rules serves the slow and the fast corner
 
+
+``signoff run signoff/sopt_tracker.toml --only ir`` on the same layout, with the ``ir`` row of the
+pending list::
+
+    OPEN  ir           0 of 2 items passed, 2262 s
+            fail drop/VDD: 2.0376 % (at most 2), 14.3 mV at g_buffer[15].u_sram.u_macro (662.84, 43.008) [open]
+            fail drop/VSS: 6.9016 % (at most 2), 48.3 mV at g_buffer[0].u_sram.u_macro (25.448, 43.008) [open]
+    SIGNOFF PARTIAL sopt_tracker (not signed off): 0 passed; open: ir

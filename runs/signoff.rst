@@ -59,7 +59,8 @@ has not been judged by sign-off on any layout (the router reports 0 violations).
   FIFO pointer synchronizers, -88.0 ps at SS and -78.5 ps at TT on 75 endpoints, -78.1 ps at FF on
   150. All other setup and hold items of both modes and three corners passed.
 - ir (FAIL, not yet on the pending list when the run began): VDD 2.04% at ``g_buffer[15]``, VSS
-  6.90% at ``g_buffer[0]``, as in full2.
+  6.90% at ``g_buffer[0]``, as in full2. ``signoff run ... --only ir`` on the same layout with the
+  pending list's ``ir`` row gave the same figures and OPEN for the group.
 
 The own checks of ``make signoff`` on the same layout at dea37c9: ``make measure`` fails on
 ``core_clk`` (skew 204.9 ps at SS, 155.0 at TT, 128.0 at FF; insertion 485.9 ps at SS) and passes
