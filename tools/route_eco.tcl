@@ -35,4 +35,6 @@ utl::info FLW 930 "$opened nets of the test port trees opened for the routed rep
 unset_case_analysis [get_ports scan_en]
 repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] -design_args [list -case_ports]
+# The routed reports time the flow's constraints again, with scan_en held at 0.
+set_case_analysis 0 [get_ports scan_en]
 source $::env(FLOW_DIR)/route_report.tcl
