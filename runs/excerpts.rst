@@ -40,7 +40,7 @@ Whole run full3
 ---------------
 
 ``signoff run signoff/sopt_tracker.toml -j 2 --record`` on the layout of dea37c9, every group
-that it had judged when the session ended it (long lines cut at 240 characters)::
+that it had judged when it was stopped at 23:50 so that the session could land (long lines cut at 240 characters)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing

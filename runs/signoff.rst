@@ -44,9 +44,11 @@ full3: layout of dea37c9, configuration of dea37c9 with the pending list of this
 ---------------------------------------------------------------------------------------
 
 Started at 21:26 with ``--record``, the pending list of this record less its ``ir`` row (added
-while it ran, once full2 had shown the drop), and the own rows. When the session ended at its
-time limit it had judged 22 groups and was in the gate-level simulation; these were not judged:
-mutants, gatesim, routing, drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record. So no whole run has yet ended on this layout, ``runs/signoff.csv`` is not written, and DRC
+while it ran, once full2 had shown the drop), and the own rows. It was stopped at 23:50,
+after 2 h 24 min, so that the session could land; it had judged 22 groups and was in the
+gate-level simulation. These were not judged: mutants, gatesim, routing, drc, clocks, sdc,
+constrained, exceptions, levels, goals, faults, record (mutants, sdc, constrained and exceptions
+passed in the CI run at dea37c9). So no whole run has yet ended on this layout, ``runs/signoff.csv`` is not written, and DRC
 has not been judged by sign-off on any layout (the router reports 0 violations).
 
 - PASS: lock, size, design, structure, grid, placement, crossings, lvs (metal and vias traced to

@@ -15,7 +15,7 @@ SRAMs.
 freeze"); a later RTL change needs a reason from a report, a review or a failing test in its
 commit message. The full-size design goes from RTL to GDS with scan, clock trees, routing and a
 routed ECO, and meets setup and hold in the flow at both corners. The whole sign-off run on that
-layout (run `full3`, layout of commit dea37c9) had judged 22 of its groups when the session ended,
+layout (run `full3`, layout of commit dea37c9) had judged 22 of its groups when it was stopped at 23:50 to land the session,
 so it has no verdict yet; 12 groups (DRC, gate-level simulation, clocks and the record among them)
 are still to be judged on this layout. Its misses so far and those of the own measurements are
 the rows of `signoff/pending`, among them the `core_clk` skew and insertion, which the layout misses by about
@@ -63,7 +63,7 @@ runs).
 | four-state reset simulation of the layout netlist | no control output unknown | pass | same |
 | scan shift through all 8 chains, layout netlist | every bit out after the chain length | pass (2,623 or 2,624 flops, 13 lockup latches) | same |
 | hand-off views and their read-back | built and read | pass (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode) | same |
-| whole sign-off | SIGNOFF PASS | **not reached**: full3 judged 22 groups before the session ended; `ir` fails, `slack` is open on pending rows, 12 groups not judged (`runs/signoff.rst`) | `full3` (dea37c9) |
+| whole sign-off | SIGNOFF PASS | **not reached**: full3 judged 22 groups before it was stopped; `ir` fails, `slack` is open on pending rows, 12 groups not judged (`runs/signoff.rst`) | `full3` (dea37c9) |
 
 Weaknesses and open items, besides `signoff/pending`:
 
