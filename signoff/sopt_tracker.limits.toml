@@ -77,3 +77,8 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 5.95
 max = 6.05
+
+# Outline at 62% starting utilization of the netlist frozen at d6e30d7 (672.30 x 112.05 um)
+[[goal]]
+figure = "die_area_um2"
+max = 75332

@@ -34,11 +34,6 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.2]
 
-# The outline that 62% utilization gives the netlist frozen at d6e30d7 (672.30 x 112.05 um)
-[[goal]]
-figure = "die_area_um2"
-max = 75332
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
