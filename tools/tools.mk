@@ -22,10 +22,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PRE_RESIZE_TCL=$(CURDIR)/tools/resize.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_eco.tcl
 
 # A stage runs again only when the content of its inputs changes: the sum of its files and of
-# its sections of flow/config.mk is written to its stamp only when the sum differs.
+# its sections of flow/config.mk is written to its stamp only when the sum differs. Files are
+# named from the repository's root, so that a build in another folder or checkout reuses a
+# stage whose inputs are the same.
 define stamp
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(1); awk -v want='DESIGN,LIBRARIES AND CORNERS,CONSTRAINTS,ROUTING,$(2),$(3)' \
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(1)); awk -v want='DESIGN,LIBRARIES AND CORNERS,CONSTRAINTS,ROUTING,$(2),$(3)' \
 	  'BEGIN { split(want, names, ",") } /^# [A-Z ]+$$/ { keep = 0; for (i in names) if (substr($$0, 3) == names[i]) keep = 1 } keep' \
 	  flow/config.mk; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
