@@ -655,21 +655,38 @@ Clock tree
 ==========
 
 ``core_clk`` enters at the middle of the west edge. Its trunk is a buffered binary tree along the
-strip on M6 and M7, from the pin to the centre and then to 16 taps at x = (2i + 1) W / 32, with
-the tree builder below each tap. It has seven SLVT stages: the pin buffer, one repeater halfway to
-the centre, the centre, the quarter and eighth nodes and the taps. Its wires are 0.160 um wide with
-0.072 um spacing, because the width table of M6 and M7 has no double width (0.064 um) and the
-router draws a rule outside the table at the least width. The budget at SS is 380 ps of insertion
-(trunk 230 ps, local tree with its gate level 110 ps, margin 40 ps) and 60 ps of skew over every
-``core_clk`` flop and SRAM clock pin. SRAM clock pins hang on the register tree. A clock gate whose
-registers all stand in other slices moves to them. The lane trees are local to each receiver with
-the capture row on their first level and no gate, and the APB tree is local to the west end.
+strip on M6 and M7, from the pin to the centre and then to 16 taps at x = (2i + 1) W / 32, one for
+each 42 um slice. It has seven SLVT stages: the pin buffer, one repeater halfway to the centre, the
+centre, the quarter and eighth nodes and the taps. Its wires are 0.160 um wide with 0.072 um
+spacing, because the width table of M6 and M7 has no double width (0.064 um) and the router draws
+a rule outside the table at the least width. On the routed layout of the first full pass the taps
+switch at 245 to 258 ps at SS, so the trunk takes about 250 ps of the 380 ps insertion budget.
 
-The first routed layouts miss this budget: insertion at SS is 281 to 477 ps and skew 196 ps in the
-run record of the first full pass. Below a tap an ungated register sees three tree levels, and a
-gated register those three, its gate and two more levels, so the gated registers are the latest
-and set the insertion. A local tree that puts the gates on the tap's first level and pads the
-ungated registers to the gated depth is the next step.
+Below each tap every sink sees the same three stages, which we build by script rather than with
+the tree builder:
+
+- Level 1 is driven by the tap. It holds the slice's clock gates and, for the ungated registers
+  and the SRAM clock pins, buffers that stand in for a gate. A gate whose registers lie in several
+  slices gets one copy in each, and a gate with more than eight leaves' worth of registers is split
+  again into copies that each serve a group of neighbouring leaves. The lane and APB clock muxes
+  take ``core_clk`` from level 1 as well, so that in test mode their trees start at the gate level.
+- Level 2 holds the leaf buffers. The registers of each level-1 cell are cut into clusters of at
+  most 22 by alternate bisection across the longer side of their spread, and each cluster gets one
+  leaf buffer at its centre. Each SRAM clock pin has a leaf buffer of its own.
+- After placement the level-1 cells and then the leaf buffers are sized, one at a time, to bring
+  the latest arrival below them to the median arrival of their level, over parasitics estimated
+  from placement at SS.
+
+The budget at SS is then 380 ps of insertion (trunk 260 ps, level 1 with its gate 40 ps, leaf
+level 35 ps, margin 45 ps) and 60 ps of skew over every ``core_clk`` flop and SRAM clock pin (tap
+spread 15 ps, level 1 15 ps, leaf level 15 ps, margin 15 ps). The lane trees are local to each
+receiver with the capture row on their first level and no gate, and the APB tree is local to the
+west end.
+
+The first routed layouts missed the budget with the tree builder below each tap: insertion at SS
+was 281 to 486 ps and skew 205 ps in the run record of the first full pass, because a gated register
+sat three tree levels, its gate and two more levels below the tap and an ungated register only
+three levels below it.
 
 Power
 =====
