@@ -16,7 +16,7 @@ MEASURE_LEFS = $(foreach vt,L R SL,$(MEASURE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_
 MEASURE_DIR ?= build/measure
 MEASURE_CORNERS = SS TT FF
 
-.PHONY: measure measure-faults
+.PHONY: measure measure-faults lane-report
 
 # TIMING DUMPS
 # One session a corner, so that no corner's latency mixes with another's.
@@ -33,7 +33,8 @@ $(MEASURE_DIR)/timing/%.tsv: $(MEASURE_NETLIST) $(MEASURE_SPEF) $(MEASURE_SDC) s
 MEASURE_CLOCK = $(MEASURE_PYTHON) -B scripts/measure_clock.py --netlist $(1) --spef $(2) \
   $(foreach corner,SS TT FF,--dump $(corner)=$(3)/timing/$(corner).tsv) --out $(4)/core_clk.txt
 MEASURE_LANES = $(MEASURE_PYTHON) -B scripts/measure_lanes.py --netlist $(1) --spef $(2) \
-  $(foreach corner,SS FF,--dump $(corner)=$(3)/timing/$(corner).tsv) --out $(4)/lanes.txt
+  $(foreach corner,SS FF,--dump $(corner)=$(3)/timing/$(corner).tsv) --out $(4) \
+  $(if $(MEASURE_LABEL),--label '$(MEASURE_LABEL)')
 MEASURE_SLVT = $(MEASURE_PYTHON) -B scripts/measure_slvt.py --def $(1) --lef $(MEASURE_LEFS) --out $(2)/slvt.txt
 MEASURE_UTILIZATION = $(MEASURE_PYTHON) -B scripts/measure_utilization.py --def $(1) --lef $(MEASURE_LEFS) \
   --out $(2)/utilization.txt
@@ -45,10 +46,18 @@ measure:
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/timing/$(corner).tsv) || status=1; \
 	$(call MEASURE_CLOCK,$(MEASURE_NETLIST),$(MEASURE_SPEF),$(MEASURE_DIR),$(MEASURE_DIR)) || status=1; \
-	$(call MEASURE_LANES,$(MEASURE_NETLIST),$(MEASURE_SPEF),$(MEASURE_DIR),$(MEASURE_DIR)) || status=1; \
+	$(call MEASURE_LANES,$(MEASURE_NETLIST),$(MEASURE_SPEF),$(MEASURE_DIR),$(MEASURE_DIR)/lanes.txt) || status=1; \
 	$(call MEASURE_SLVT,$(MEASURE_DEF),$(MEASURE_DIR)) || status=1; \
 	$(call MEASURE_UTILIZATION,$(MEASURE_DEF),$(MEASURE_DIR)) || status=1; \
 	exit $$status
+
+# LANE REPORT
+# The lane report alone, for the hand-off, which runs it on the netlist and SPEF of its views.
+MEASURE_LANE_REPORT ?= $(MEASURE_DIR)/lanes.txt
+
+lane-report: $(MEASURE_DIR)/timing/SS.tsv $(MEASURE_DIR)/timing/FF.tsv
+	@mkdir -p $(dir $(MEASURE_LANE_REPORT))
+	$(call MEASURE_LANES,$(MEASURE_NETLIST),$(MEASURE_SPEF),$(MEASURE_DIR),$(MEASURE_LANE_REPORT))
 
 # BAD INPUTS
 # One netlist holds both timing faults: a buffer chain in front of one SRAM clock pin, and one in
@@ -85,7 +94,7 @@ measure-faults:
 	$(call FAULT_EXPECT,core_clk,$(FAULT_SRAM_PIN)) \
 	  $(call MEASURE_CLOCK,$(FAULT_NETLIST),$(MEASURE_SPEF),$(FAULT_DIR),$(FAULT_DIR)) || status=1; \
 	$(call FAULT_EXPECT,lane_spread,$(FAULT_LANE_PORT)) \
-	  $(call MEASURE_LANES,$(FAULT_NETLIST),$(MEASURE_SPEF),$(FAULT_DIR),$(FAULT_DIR)) || status=1; \
+	  $(call MEASURE_LANES,$(FAULT_NETLIST),$(MEASURE_SPEF),$(FAULT_DIR),$(FAULT_DIR)/lanes.txt) || status=1; \
 	$(call FAULT_EXPECT,slvt_share,logic cells are SLVT) \
 	  $(call MEASURE_SLVT,$(FAULT_DIR)/slvt.def,$(FAULT_DIR)) || status=1; \
 	$(call FAULT_EXPECT,utilization,of the row area) \

@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--dump", action="append", default=[], metavar="CORNER=PATH")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--label", help="run and commit that the report is made for")
     args = parser.parse_args()
 
     results = {}
@@ -73,9 +74,10 @@ def main():
     except MeasureError as error:
         finish(NAME, [], args.out, str(error))
 
-    lines = [f"Lane capture from {dumps['SS']['netlist']}", f"and {dumps['SS']['spef']}", ""]
+    lines = [args.label] if args.label else []
+    lines += [f"Lane capture from {dumps['SS']['netlist']}", f"and {dumps['SS']['spef']}", ""]
     lines.append(f"{'corner':<8}{'lane':>5}{'bits':>6}{'flops':>7}{'data min':>10}{'data max':>10}{'data':>7}"
-                 f"{'clock':>7}{'sum':>7}{'setup':>8}{'hold':>8}")
+                 f"{'clock':>7}{'sum':>7}{'margin':>8}{'setup':>8}{'hold':>8}")
     misses = []
     for corner in CORNERS:
         for lane in LANES:
@@ -83,6 +85,7 @@ def main():
             total = result["data"] + result["clock"]
             lines.append(f"{corner:<8}{lane:>5}{result['bits']:>6}{result['flops']:>7}{result['early']:>10.1f}"
                          f"{result['late']:>10.1f}{result['data']:>7.1f}{result['clock']:>7.1f}{total:>7.1f}"
+                         f"{SPREAD_MAX - total:>8.1f}"
                          f"{result['setup']['setup']:>8.1f}{result['hold']['hold']:>8.1f}")
             if total > SPREAD_MAX:
                 outlier = result["outlier"]
@@ -98,8 +101,9 @@ def main():
                  "to the capture flops, nominal (no on-chip variation derate), over the parasitics of the SPEF. A spread "
                  "is the latest less the earliest arrival over the lane, within the late or the early analysis, "
                  "whichever is larger. Data min and max span both analyses. "
-                 f"The limit is {SPREAD_MAX:.0f} ps on data plus clock spread. Setup and hold are the worst window "
-                 "slack of the lane's inputs under the functional constraints, derates included.")
+                 f"The limit is {SPREAD_MAX:.0f} ps on data plus clock spread, and the margin is what is left of it. "
+                 "Setup and hold are the worst window slack of the lane's inputs under the functional constraints, "
+                 "derates included.")
     finish(NAME, lines, args.out, "; ".join(misses) if misses else None)
 
 
