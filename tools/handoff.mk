@@ -24,6 +24,12 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 
+# The commit of the checkout that writes the views, and whether it had changes, for the manifest
+# and the lane report.
+HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git status --porcelain \
+  --untracked-files=no 2>/dev/null | grep -q . && echo ' with changes')
+HANDOFF_LABEL ?= make handoff at commit $(HANDOFF_COMMIT) on the layout in $(HANDOFF_RESULTS)
+
 # LIBRARIES
 # Cells in the three flavours at each corner, as the flow reads them. The SRAM views have one
 # typical corner and are read at every corner.
@@ -41,13 +47,20 @@ HANDOFF_CONDITIONS_tt = TT (0.70 V, 25 C)
 HANDOFF_CONDITIONS_ff = FF (0.77 V, 0 C)
 
 HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sopt_tracker_$(corner).lib)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/sopt_tracker,.gds .lef .v .spef _func.sdc _shift.sdc) $(HANDOFF_MODELS)
+HANDOFF_LANES = $(HANDOFF_DIR)/sopt_tracker_lanes.txt
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/sopt_tracker,.gds .lef .v _slow.spef _fast.spef _func.sdc _shift.sdc) \
+  $(HANDOFF_MODELS) $(HANDOFF_LANES)
 
 .PHONY: handoff handoff-check handoff-check-gds handoff-check-lef handoff-check-liberty handoff-check-netlist \
   handoff-check-sdc handoff-check-fault handoff-fault-lef handoff-fault-liberty handoff-fault-netlist \
-  handoff-fault-sdc handoff-fault-gds handoff-fault-spef
+  handoff-fault-sdc handoff-fault-gds handoff-fault-spef handoff-fault-lanes
+
+# The views are written whatever the lane report says, and the hand-off fails unless it passes.
+# $(1) lane report
+handoff_lanes_verdict = tail -1 $(1); tail -1 $(1) | grep -q '^PASS lane_spread'
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
+	$(call handoff_lanes_verdict,$(HANDOFF_LANES))
 
 # A writing session must exit cleanly and leave no error and no warning in its log but those
 # named in its second argument.
@@ -58,19 +71,30 @@ define handoff_written
 	  if [ $$status -ne 0 ] || [ -n "$$faults" ]; then echo "$$faults"; tail -5 $(1); exit 1; fi
 endef
 
-# COPIES
-$(HANDOFF_DIR)/sopt_tracker.gds: $(HANDOFF_GDS)
-	mkdir -p $(@D)
-	cp $< $@
+# LAYOUT
+# The kit ships the SRAMs as abstracts alone, so the merged layout has them as empty cells. Their
+# outlines, pins and pin labels from the LEF go into those cells.
+HANDOFF_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
+$(HANDOFF_DIR)/sopt_tracker.gds: $(HANDOFF_GDS) $(HANDOFF_SRAM_LEFS) flow/handoff_gds.py
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_PYTHON) flow/handoff_gds.py --gds $< --lef $(HANDOFF_SRAM_LEFS) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --out $@.new > $(HANDOFF_LOGS)/gds.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/gds.log; [ $$status -eq 0 ]
+	mv $@.new $@
+
+# COPIES
 $(HANDOFF_DIR)/sopt_tracker.v: $(HANDOFF_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/sopt_tracker.spef: $(HANDOFF_SPEF)
+# The kit has one set of extraction rules, so the fast parasitics are those of the slow corner.
+$(HANDOFF_DIR)/sopt_tracker_slow.spef: $(HANDOFF_SPEF)
 	mkdir -p $(@D)
 	test -n "$(HANDOFF_SPEF)"
 	cp $< $@
+
+$(HANDOFF_DIR)/sopt_tracker_fast.spef: $(HANDOFF_DIR)/sopt_tracker_slow.spef
+	ln -f $< $@
 
 # ABSTRACT
 $(HANDOFF_DIR)/sopt_tracker.lef: $(HANDOFF_ODB) flow/handoff_abstract.tcl
@@ -109,6 +133,12 @@ $(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc
 # between the block's own clocks, which no arc of the model holds.
 HANDOFF_MODEL_WARNINGS = LPN-0006
 
+# The SRAM views are typical only, so the model says in its comment that what rests on them is an
+# estimate.
+HANDOFF_MODEL_COMMENT = Corner $(1). The SRAM views (fakeram_256x128$(,) fakeram7_64x256) are typical only and \
+  serve every corner$(,) so their arcs and all that rests on them$(,) the core_clk minimum period among it$(,) \
+  are estimates.
+
 # One session a corner, with only that corner's cells loaded. With several corners loaded, the
 # fast model takes figures of the slow corner, such as the minimum period of every clock.
 define handoff_model_rule
@@ -119,25 +149,46 @@ $(HANDOFF_DIR)/sopt_tracker_$(1).lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_W
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_LAYOUT) flow/handoff_model.tcl > $(HANDOFF_LOGS)/model_$(1).log 2>&1; \
 	  $$(call handoff_written,$(HANDOFF_LOGS)/model_$(1).log,$(HANDOFF_MODEL_WARNINGS))
 	grep -q '^  cell ("sopt_tracker")' $$@.new
+	sed -i '0,/^  comment : ".*";$$$$/s//  comment : "$$(strip $$(call HANDOFF_MODEL_COMMENT,$(HANDOFF_CONDITIONS_$(1))))";/' $$@.new
+	grep -q '^  comment : "Corner .* are estimates\.";$$$$' $$@.new
 	mv $$@.new $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner))))
+
+# LANE REPORT
+# The project's lane measurement on the netlist and SPEF of the views, with timing dumps of its
+# own beside them. A dump of another netlist or SPEF fails the report.
+HANDOFF_MEASURE = $(MAKE) --no-print-directory -f scripts/measure.mk MEASURE_NETLIST=$(HANDOFF_NETLIST) \
+  MEASURE_SPEF=$(HANDOFF_SPEF) MEASURE_THREADS=$(HANDOFF_THREADS) MEASURE_PLATFORM=$(PLATFORM_DIR)
+
+$(HANDOFF_LANES): $(HANDOFF_NETLIST) $(HANDOFF_SPEF) constraints/func.sdc scripts/measure.mk scripts/measure_timing.tcl \
+  scripts/measure_lanes.py scripts/measure_common.py
+	mkdir -p $(@D)
+	rm -f $@.new
+	-$(HANDOFF_MEASURE) MEASURE_DIR=$(HANDOFF_WORK)/measure MEASURE_LANE_REPORT=$@.new \
+	  MEASURE_LABEL='$(HANDOFF_LABEL)' lane-report
+	grep -E '^(PASS|FAIL) lane_spread' $@.new
+	mv $@.new $@
 
 # MANIFEST
 # $(1) view, $(2) source
 handoff_entry = printf '%-24s %s  %s\n' $(1) $$(sha256sum < $(HANDOFF_DIR)/$(1) | cut -d' ' -f1) '$(2)';
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS)
-	{ printf '%-24s %-64s  %s\n' view sha256 source; \
-	  $(call handoff_entry,sopt_tracker.gds,copy of $(HANDOFF_GDS)) \
+	{ printf '%s\n\n' '$(HANDOFF_LABEL)'; \
+	  printf '%-24s %-64s  %s\n' view sha256 source; \
+	  $(call handoff_entry,sopt_tracker.gds,$(HANDOFF_GDS) with the outlines$(,) pins and pin labels of the SRAM abstracts) \
 	  $(call handoff_entry,sopt_tracker.lef,write_abstract_lef -bloat_occupied_layers on $(HANDOFF_ODB)) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,sopt_tracker_$(corner).lib,write_timing_model on \
-	    $(HANDOFF_ODB) with $(HANDOFF_CONDITIONS_$(corner)) cells and the typical SRAM views$(,) $(HANDOFF_PARASITICS)$(,) \
-	    constraints/func.sdc without set_driving_cell)) \
+	    $(HANDOFF_ODB) with $(HANDOFF_CONDITIONS_$(corner)) cells and the typical SRAM views (estimates)$(,) \
+	    $(HANDOFF_PARASITICS)$(,) constraints/func.sdc without set_driving_cell$(,) in a session of its own)) \
 	  $(call handoff_entry,sopt_tracker.v,copy of $(HANDOFF_NETLIST)) \
-	  $(call handoff_entry,sopt_tracker.spef,copy of $(HANDOFF_SPEF)) \
+	  $(call handoff_entry,sopt_tracker_slow.spef,copy of $(HANDOFF_SPEF)) \
+	  $(call handoff_entry,sopt_tracker_fast.spef,the same file$(,) since the kit has one set of extraction rules) \
 	  $(foreach mode,func shift,$(call handoff_entry,sopt_tracker_$(mode).sdc,write_sdc after constraints/$(mode).sdc \
 	    on $(HANDOFF_ODB) with SS cells$(,) $(HANDOFF_PARASITICS))) \
+	  printf '%-24s %s  %s\n' sopt_tracker_lanes.txt $$(sha256sum < $(HANDOFF_LANES) | cut -d' ' -f1) \
+	    "lane report from $(HANDOFF_NETLIST) and $(HANDOFF_SPEF) at SS and FF: $$(tail -1 $(HANDOFF_LANES))"; \
 	} > $@.new
 	mv $@.new $@
 	cat $@
@@ -177,8 +228,8 @@ handoff_check_sdc = HANDOFF_SDC=$(1) HANDOFF_CLOCKS="$(HANDOFF_CLOCKS_$(2))" HAN
 
 handoff-check: handoff-check-gds handoff-check-lef handoff-check-liberty handoff-check-netlist handoff-check-sdc
 
-# The merged layout has one top cell, and only the SRAMs, which the kit ships as abstracts
-# alone, may be empty cells.
+# The merged layout has one top cell and no empty cell, and each SRAM cell holds the labels of
+# its pins.
 define HANDOFF_GDS_READER
 import sys
 import klayout.db as db
@@ -186,10 +237,13 @@ layout = db.Layout()
 layout.read(sys.argv[1])
 tops = [cell.name for cell in layout.top_cells()]
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+labels = {cell.name: sum(1 for index in layout.layer_indexes() for shape in cell.shapes(index).each() if shape.is_text())
+          for cell in layout.each_cell() if cell.name.startswith("fakeram")}
 top = layout.cell("sopt_tracker")
 box = top.dbbox() if top else None
-print("HANDOFF FIGURE top", " ".join(tops), "cells", layout.cells(), "box", box, "empty", " ".join(empty))
-passed = tops == ["sopt_tracker"] and all(name.startswith("fakeram") for name in empty)
+print("HANDOFF FIGURE top", " ".join(tops), "cells", layout.cells(), "box", box, "empty", " ".join(empty) or "none",
+      "pin labels", " ".join(f"{name} {count}" for name, count in sorted(labels.items())))
+passed = tops == ["sopt_tracker"] and not empty and len(labels) == 2 and all(labels.values())
 print("HANDOFF CHECK", "PASS" if passed else "FAIL", sys.argv[1])
 sys.exit(0 if passed else 1)
 endef
@@ -214,9 +268,10 @@ handoff-check-liberty: $(HANDOFF_MODELS) $(HANDOFF_DIR)/sopt_tracker.v
 	  early[order[i]] <= early[order[i + 1]]) { print "HANDOFF CHECK FAIL corners out of order"; exit 1 } \
 	  print "HANDOFF CHECK PASS corners in order" }' $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/check_lib_$(corner).log)
 
-handoff-check-netlist: $(HANDOFF_DIR)/sopt_tracker.v $(HANDOFF_DIR)/sopt_tracker.spef
+handoff-check-netlist: $(HANDOFF_DIR)/sopt_tracker.v $(HANDOFF_DIR)/sopt_tracker_slow.spef $(HANDOFF_DIR)/sopt_tracker_fast.spef
 	mkdir -p $(HANDOFF_LOGS)
-	$(call handoff_check_netlist,$<,$(HANDOFF_DIR)/sopt_tracker.spef,$(HANDOFF_LOGS)/check_netlist.log)
+	cmp $(HANDOFF_DIR)/sopt_tracker_slow.spef $(HANDOFF_DIR)/sopt_tracker_fast.spef
+	$(call handoff_check_netlist,$<,$(HANDOFF_DIR)/sopt_tracker_slow.spef,$(HANDOFF_LOGS)/check_netlist.log)
 
 handoff-check-sdc: $(HANDOFF_DIR)/sopt_tracker_func.sdc $(HANDOFF_DIR)/sopt_tracker_shift.sdc $(HANDOFF_DIR)/sopt_tracker.v
 	mkdir -p $(HANDOFF_LOGS)
@@ -225,12 +280,12 @@ handoff-check-sdc: $(HANDOFF_DIR)/sopt_tracker_func.sdc $(HANDOFF_DIR)/sopt_trac
 # BAD INPUTS
 # Each check must fail on a copy of its view with one fault, and name the fault: a GDS with a
 # second top cell, a LEF without the coef_valid pin, the SS model cut in half, a netlist with
-# one cell that no library has, a SPEF without its first net, and constraints on a port that
-# does not exist.
+# one cell that no library has, a SPEF without its first net, constraints on a port that does not
+# exist, and a lane report whose FF timing dump is cut short.
 HANDOFF_FAULTS = $(HANDOFF_WORK)/fault
 
 handoff-check-fault: handoff-fault-gds handoff-fault-lef handoff-fault-liberty handoff-fault-netlist \
-  handoff-fault-spef handoff-fault-sdc
+  handoff-fault-spef handoff-fault-sdc handoff-fault-lanes
 
 define HANDOFF_GDS_STRAY
 import sys
@@ -270,11 +325,11 @@ handoff-fault-netlist: $(HANDOFF_DIR)/sopt_tracker.v
 	! ( $(call handoff_check_netlist,$(HANDOFF_FAULTS)/sopt_tracker.v,,$(HANDOFF_FAULTS)/check_netlist.log) )
 	grep -q 'module HANDOFF_MISSING_CELL not found' $(HANDOFF_FAULTS)/check_netlist.log
 
-handoff-fault-spef: $(HANDOFF_DIR)/sopt_tracker.v $(HANDOFF_DIR)/sopt_tracker.spef
+handoff-fault-spef: $(HANDOFF_DIR)/sopt_tracker.v $(HANDOFF_DIR)/sopt_tracker_slow.spef
 	mkdir -p $(HANDOFF_FAULTS)
 	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
-	  $(HANDOFF_DIR)/sopt_tracker.spef > $(HANDOFF_FAULTS)/sopt_tracker.spef
-	test $$(grep -c '^\*D_NET' $(HANDOFF_FAULTS)/sopt_tracker.spef) -eq $$(( $$(grep -c '^\*D_NET' $(HANDOFF_DIR)/sopt_tracker.spef) - 1 ))
+	  $(HANDOFF_DIR)/sopt_tracker_slow.spef > $(HANDOFF_FAULTS)/sopt_tracker.spef
+	test $$(grep -c '^\*D_NET' $(HANDOFF_FAULTS)/sopt_tracker.spef) -eq $$(( $$(grep -c '^\*D_NET' $(HANDOFF_DIR)/sopt_tracker_slow.spef) - 1 ))
 	! ( $(call handoff_check_netlist,$<,$(HANDOFF_FAULTS)/sopt_tracker.spef,$(HANDOFF_FAULTS)/check_spef.log) )
 	grep -q '^HANDOFF FAULT no parasitics on ' $(HANDOFF_FAULTS)/check_spef.log
 
@@ -283,3 +338,12 @@ handoff-fault-sdc: $(HANDOFF_DIR)/sopt_tracker_func.sdc $(HANDOFF_DIR)/sopt_trac
 	{ cat $<; echo 'set_load 4 [get_ports coef_missing]'; } > $(HANDOFF_FAULTS)/sopt_tracker_func.sdc
 	! ( $(call handoff_check_sdc,$(HANDOFF_FAULTS)/sopt_tracker_func.sdc,func,$(HANDOFF_FAULTS)/check_sdc_func.log) )
 	grep -q "^Warning.*port 'coef_missing' not found" $(HANDOFF_FAULTS)/check_sdc_func.log
+
+handoff-fault-lanes: $(HANDOFF_LANES)
+	mkdir -p $(HANDOFF_FAULTS)/measure/timing
+	rm -f $(HANDOFF_FAULTS)/lanes.txt
+	cp $(HANDOFF_WORK)/measure/timing/SS.tsv $(HANDOFF_FAULTS)/measure/timing/SS.tsv
+	grep -v '^end$$' $(HANDOFF_WORK)/measure/timing/FF.tsv > $(HANDOFF_FAULTS)/measure/timing/FF.tsv
+	-$(HANDOFF_MEASURE) MEASURE_DIR=$(HANDOFF_FAULTS)/measure MEASURE_LANE_REPORT=$(HANDOFF_FAULTS)/lanes.txt lane-report
+	! ( $(call handoff_lanes_verdict,$(HANDOFF_FAULTS)/lanes.txt) )
+	grep -q '^FAIL lane_spread: .*FF.tsv is cut short' $(HANDOFF_FAULTS)/lanes.txt
