@@ -21,7 +21,8 @@ update_engine_tb_ARGS = +case=tests/cases/unit_update_engine
 sequencer_tb_ARGS =
 apb_tb_ARGS =
 
-.PHONY: all ci test flow-test route-check flow-check-faults route-check-faults model model-long cases unit bench function early signoff $(UNITS)
+.PHONY: all ci test flow-test route-check flow-check-faults route-check-faults model model-long cases unit bench function early signoff \
+  integration-tables $(UNITS)
 
 all: test
 
@@ -120,3 +121,19 @@ signoff: finish
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	for step in $(VERIFY_STEPS); do $(MAKE) --no-print-directory -f tools/verify.mk $$step RESET_STAGE=final || status=1; done; \
 	exit $$status
+
+# INTEGRATION TABLES
+# The tables of the integration notes that come from the layout and from the sign-off run's power
+# group, written into doc/integration.rst between their markers with the run that made them.
+INTEGRATION_POWER ?= build/signoff/sopt_tracker/power/instances.tsv
+INTEGRATION_SOURCE ?= $(HANDOFF_LABEL)
+INTEGRATION_POWER_SOURCE ?= power group of the sign-off run in $(patsubst %/power/instances.tsv,%,$(INTEGRATION_POWER))
+HANDOFF_REPORTS ?= $(subst /results/,/reports/,$(HANDOFF_RESULTS))
+
+integration-tables: $(HANDOFF_DIR)/sopt_tracker_func.sdc $(HANDOFF_DIR)/sopt_tracker_shift.sdc $(HANDOFF_LANES)
+	$(HANDOFF_MEASURE) MEASURE_DIR=$(HANDOFF_WORK)/measure $(HANDOFF_WORK)/measure/timing/TT.tsv
+	$(PYTHON) -B scripts/integration_tables.py --def $(HANDOFF_DEF) \
+	  --sdc func=$(HANDOFF_DIR)/sopt_tracker_func.sdc --sdc shift=$(HANDOFF_DIR)/sopt_tracker_shift.sdc \
+	  $(foreach corner,SS TT FF,--dump $(corner)=$(HANDOFF_WORK)/measure/timing/$(corner).tsv) \
+	  --chains $(HANDOFF_REPORTS)/scan_chains.txt --power $(INTEGRATION_POWER) \
+	  --source '$(INTEGRATION_SOURCE)' --power-source '$(INTEGRATION_POWER_SOURCE)' --doc doc/integration.rst
