@@ -68,7 +68,10 @@ def main():
                 labelled.add(pin)
         print(f"HANDOFF: {name} {width} x {height} um, {len(labelled)} pins, {len(abstract['pins'])} pin shapes")
 
-    layout.write(args.out)
+    # The output name may end in something other than .gds, so the format is named.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    layout.write(args.out, options)
 
 
 if __name__ == "__main__":
