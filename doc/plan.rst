@@ -688,6 +688,21 @@ was 281 to 486 ps and skew 205 ps in the run record of the first full pass, beca
 sat three tree levels, its gate and two more levels below the tap and an ungated register only
 three levels below it.
 
+Lane capture
+------------
+
+Each lane's 36 inputs are captured by one row of flops on the first level of its lane tree. At SS
+and at FF, the spread of pin-to-capture delay over the 36 bits plus the spread of capture clock
+arrival over the same flops must be at most 40 ps, and the window (valid from 300 ps before to
+300 ps after each rising edge at the pins) must have positive setup and hold slack.
+
+Each spread is read within one analysis: the latest less the earliest late arrival, and the
+latest less the earliest early arrival, of which the larger counts. The late arrivals are what
+the setup side of the window loses and the early ones what the hold side loses, so a bit's late
+arrival never meets another bit's early arrival at the same side. The difference between one
+bit's own late and early arrival is already in its window slack, which takes each bit against
+both sides with derates and uncertainty, so reading across the analyses would count it twice.
+
 Power
 =====
 
