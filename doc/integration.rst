@@ -10,82 +10,206 @@ Ports, registers and transfer rules are in the SOPT tracker interface, and the a
 SOPT tracker specification.
 
 We hand over GDS, LEF, Liberty, the netlist, SPEF and the SDC of both modes, with a per-lane
-report of data and clock spread and window slack at SS and FF from extracted parasitics.
+report of data and clock spread and window slack at SS and FF from extracted parasitics. The
+block is not signed off yet (see Open items below).
+
+Every table below that holds figures of a layout is written by ``make integration-tables`` from
+the layout that the hand-off views come from, and names that layout and the run. Tables without a
+run are rules of the design.
 
 Pins
 ====
 
 ``W`` is the die width. The outline fixed at RTL freeze is 672.30 x 112.05 um (62% starting
-utilization of the frozen netlist). Positions are measured from the west edge.
+utilization of the frozen netlist). Positions are pin centres in um, measured from the west edge
+on the north and south edges and from the south edge on the west edge. The lane groups are
+centred at x = (2k+1)W/8 with ``lane_clk{k}`` in the middle of its group, and the coefficient
+pins at x = W/2. The east edge has no pins.
 
-.. list-table::
+Budgets are those of the written constraints of each mode. "From the clock pin" counts from the
+rising edge at the block's clock pin. "From the mean tree arrival" counts from the register clock
+pin whose latency lies nearest the mean of its tree at SS, which the constraints name as the
+reference pin, so these budgets include nothing of the block's own tree.
+
+.. table pins: written by scripts/integration_tables.py, do not edit
+
+.. list-table:: Pins by edge (layout of dea37c9, make integration-tables at commit 2ed86b0)
    :header-rows: 1
+   :widths: 6 24 6 4 8 16 16 10 4
 
    * - Edge
+     - Ports
+     - Direction
      - Pins
-     - Count
-     - Position
+     - Clock
+     - Budget in func
+     - Budget in shift
+     - Position (um)
+     - Layer
    * - north
-     - ``lane_clk{k}``, ``lane{k}_sym[31:0]``, ``lane{k}_sc[1:0]``, ``lane{k}_valid``,
-       ``lane{k}_start``, k = 0 to 3
-     - 4 x 37
-     - group ``k`` centred at x = (2k+1)W/8, lane 0 westmost, ``lane_clk{k}`` in the middle of
-       its group
+     - ``lane0_sc[1:0]``, ``lane0_start``, ``lane0_sym[31:0]``, ``lane0_valid``
+     - input
+     - 36
+     - ``lane_clk0``
+     - input 300 to 652 ps from the clock pin
+     - input 1000 to 4000 ps from the mean tree arrival
+     - x = 66.78 to 101.34
+     - M5
+   * - north
+     - ``lane_clk0``
+     - input
+     - 1
+     - ``lane_clk0``
+     - clock, 952 ps
+     - none
+     - x = 84.06
+     - M5
+   * - north
+     - ``lane1_sc[1:0]``, ``lane1_start``, ``lane1_sym[31:0]``, ``lane1_valid``
+     - input
+     - 36
+     - ``lane_clk1``
+     - input 300 to 652 ps from the clock pin
+     - input 1000 to 4000 ps from the mean tree arrival
+     - x = 234.83 to 269.39
+     - M5
+   * - north
+     - ``lane_clk1``
+     - input
+     - 1
+     - ``lane_clk1``
+     - clock, 952 ps
+     - none
+     - x = 252.11
+     - M5
+   * - north
+     - ``lane2_sc[1:0]``, ``lane2_start``, ``lane2_sym[31:0]``, ``lane2_valid``
+     - input
+     - 36
+     - ``lane_clk2``
+     - input 300 to 652 ps from the clock pin
+     - input 1000 to 4000 ps from the mean tree arrival
+     - x = 402.92 to 437.48
+     - M5
+   * - north
+     - ``lane_clk2``
+     - input
+     - 1
+     - ``lane_clk2``
+     - clock, 952 ps
+     - none
+     - x = 420.20
+     - M5
+   * - north
+     - ``lane3_sc[1:0]``, ``lane3_start``, ``lane3_sym[31:0]``, ``lane3_valid``
+     - input
+     - 36
+     - ``lane_clk3``
+     - input 300 to 652 ps from the clock pin
+     - input 1000 to 4000 ps from the mean tree arrival
+     - x = 570.97 to 605.53
+     - M5
+   * - north
+     - ``lane_clk3``
+     - input
+     - 1
+     - ``lane_clk3``
+     - clock, 952 ps
+     - none
+     - x = 588.25
+     - M5
    * - south
      - ``coef_data[95:0]``, ``coef_index[3:0]``, ``coef_valid``
+     - output
      - 101
-     - centred at x = W/2
+     - ``core_clk``
+     - output 0 to 340 ps from the mean tree arrival
+     - output 0 to 4000 ps from the mean tree arrival
+     - x = 288.16 to 384.16
+     - M5
    * - west
-     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
-       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
-     - 81
-     - west edge, with the APB slave behind them
+     - ``apb_paddr[11:0]``, ``apb_penable``, ``apb_psel``, ``apb_pwdata[31:0]``, ``apb_pwrite``
+     - input
+     - 47
+     - ``apb_clk``
+     - input 0 to 4000 ps from the mean tree arrival
+     - input 1000 to 4000 ps from the mean tree arrival
+     - y = 11.96 to 51.71
+     - M4
    * - west
-     - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``, ``test_mode``, ``scan_en``,
-       ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 22
-     - west edge, ``core_clk`` at its middle
-   * - east
+     - ``apb_clk``
+     - input
+     - 1
+     - ``apb_clk``
+     - clock, 10000 ps
      - none
-     - 0
+     - y = 52.57
+     - M4
+   * - west
+     - ``apb_rst_n``, ``core_rst_n``
+     - input
+     - 2
      -
+     - asynchronous, at most 952 ps to its synchronizers
+     - asynchronous, at most 952 ps to its synchronizers
+     - y = 53.44 to 56.89
+     - M4
+   * - west
+     - ``test_mode``
+     - input
+     - 1
+     -
+     - held at 0
+     - held at 1
+     - y = 54.30
+     - M4
+   * - west
+     - ``scan_en``
+     - input
+     - 1
+     - ``core_clk``
+     - held at 0
+     - input 0 to 4000 ps from the mean tree arrival
+     - y = 55.16
+     - M4
+   * - west
+     - ``core_clk``
+     - input
+     - 1
+     - ``core_clk``
+     - clock, 952 ps
+     - clock, 10000 ps
+     - y = 56.03
+     - M4
+   * - west
+     - ``scan_in[7:0]``
+     - input
+     - 8
+     - ``core_clk``
+     - input 0 to 200 ps from the mean tree arrival
+     - input 0 to 4000 ps from the mean tree arrival
+     - y = 57.76 to 63.80
+     - M4
+   * - west
+     - ``scan_out[7:0]``
+     - output
+     - 8
+     - ``core_clk``
+     - none
+     - output 0 to 4000 ps from the mean tree arrival
+     - y = 64.67 to 70.72
+     - M4
+   * - west
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - output
+     - 34
+     - ``apb_clk``
+     - output 0 to 4000 ps from the mean tree arrival
+     - output 0 to 4000 ps from the mean tree arrival
+     - y = 71.58 to 100.09
+     - M4
 
-At the die width of 672.30 um the lane groups are centred at 84.0, 252.1, 420.2 and 588.3 um. Each lane
-receiver sits directly under its group, with its 36 capture flops in one row and one input buffer
-per pin at equal distance.
-
-Equalizer lanes
-===============
-
-The lanes are SDR and centre-aligned. At the pins, the 36 data pins of lane ``k`` are stable from
-300 ps before to 300 ps after each rising edge of ``lane_clk{k}``, source skew included. We meet
-this window at SS and FF with at most 40 ps per lane for the spread of pin-to-capture delay over
-the 36 bits plus the spread of capture clock arrival.
-
-The equalizer keeps these rules on every lane. The right column gives what the block does when a
-rule is broken, and where it shows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rule
-     - If broken
-   * - at most four valid symbols in any eight lane clock cycles
-     - the lane FIFO can fill, and symbols are lost (``OVERFLOW_COUNT[k]``)
-   * - at most one symbol of one subcarrier in any eight lane clock cycles
-     - the lane FIFO can fill, and symbols are lost (``OVERFLOW_COUNT[k]``)
-   * - at least 4,096 ns (4,302 core cycles) between two block starts of one subcarrier
-     - blocks arrive faster than passes, so ready blocks are replaced before they are taken, or
-       new blocks are dropped (``DROP_COUNT[k]``)
-   * - the block starts of the sixteen subcarriers within 200 ns of each other
-     - late subcarriers miss their deadlines and are skipped (``SKIP_COUNT``)
-   * - a block opens with ``start`` and carries 512 symbols of its subcarrier
-     - a block cut short by the next start is dropped (``DROP_COUNT[k]``)
-   * - data inside the window
-     - wrong data is captured, and nothing counts it
-
-A lane whose clock stops costs only its own four subcarriers, which are skipped at their
-deadlines. The other lanes go on.
+.. end of table pins
 
 Clocks
 ======
@@ -118,8 +242,172 @@ write side is reset through a synchronizer on its own clock.
      - 10 ns
      - 30 ps, 10 ps
 
-The ``core_clk`` tree is designed for at most 60 ps of skew and 380 ps of insertion; the routed
-layout misses both (the README's targets give the measured figures). The lane trees are local to each receiver and the APB tree to the west end.
+Insertion
+---------
+
+The insertion of each tree is the latency from its clock pin to its sinks (register clock pins,
+and for ``core_clk`` also the 18 SRAM clock pins) in ``func``, nominal and without derates, over
+the extracted parasitics, with the pin driven by ``BUFx4_ASAP7_75t_R``. The timing models carry
+the same trees as their clock tree paths, so a top that times the block with propagated clocks
+needs no latency of its own for them.
+
+.. table clocks: written by scripts/integration_tables.py, do not edit
+
+.. list-table:: Clock insertion, earliest / mean / latest sink in ps (layout of dea37c9, make integration-tables at commit 2ed86b0)
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - west, y = 56.03
+     - 19092
+     - 281.1 / 411.6 / 485.9
+     - 218.6 / 316.0 / 373.6
+     - 186.1 / 265.6 / 314.1
+   * - ``apb_clk``
+     - west, y = 52.57
+     - 1143
+     - 130.3 / 237.1 / 246.8
+     - 98.2 / 176.7 / 183.3
+     - 80.3 / 144.2 / 149.4
+   * - ``lane_clk0``
+     - north, x = 84.06
+     - 192
+     - 101.9 / 147.8 / 165.6
+     - 72.9 / 106.1 / 118.8
+     - 57.1 / 83.3 / 93.2
+   * - ``lane_clk1``
+     - north, x = 252.11
+     - 192
+     - 150.3 / 202.5 / 222.5
+     - 114.3 / 152.3 / 167.4
+     - 95.0 / 125.8 / 138.4
+   * - ``lane_clk2``
+     - north, x = 420.20
+     - 192
+     - 142.0 / 194.6 / 218.2
+     - 106.0 / 144.2 / 161.9
+     - 86.2 / 117.1 / 131.7
+   * - ``lane_clk3``
+     - north, x = 588.25
+     - 192
+     - 87.7 / 131.4 / 149.4
+     - 63.0 / 94.6 / 107.7
+     - 49.8 / 74.8 / 85.3
+
+.. end of table clocks
+
+The ``core_clk`` tree is designed for at most 60 ps of skew and 380 ps of insertion at SS. The
+layout misses both, and the pending list carries the miss. In ``shift`` every flop hangs on the
+``core_clk`` tree, the lane and APB flops through their clock muxes, so the lane and APB trees
+come later than the core tree there.
+
+Lane clocks and data
+--------------------
+
+Each lane is SDR and centre-aligned. At the pins, the 36 data pins of lane ``k`` are stable from
+300 ps before to 300 ps after each rising edge of ``lane_clk{k}``, source skew included, so the
+constraints give them an input delay of 300 ps minimum and 652 ps maximum from the clock pin.
+Inside the block, ``lane_clk{k}`` reaches its capture row through the lane's clock mux and the
+first level of its tree, and each data pin reaches its capture flop through one input buffer. The
+clock path is the longer of the two, so the capture edge falls after the middle of the window and
+the window has less hold slack than setup slack. The table gives both paths and the window slack
+of each lane. The lane report (``sopt_tracker_lanes.txt`` beside the views) gives the spreads
+against their 40 ps budget, read as the specification's section Lane capture states.
+
+.. table lanes: written by scripts/integration_tables.py, do not edit
+
+.. list-table:: Lane capture in ps (layout of dea37c9, make integration-tables at commit 2ed86b0)
+   :header-rows: 1
+
+   * - Lane
+     - Corner
+     - Capture clock latency
+     - Data, pin to capture flop
+     - Window setup slack
+     - Window hold slack
+   * - 0
+     - SS
+     - 103.0 to 103.8
+     - 16.9 to 23.6
+     - 304.4
+     - 193.5
+   * - 0
+     - FF
+     - 58.8 to 59.8
+     - 9.8 to 11.7
+     - 293.6
+     - 234.2
+   * - 1
+     - SS
+     - 150.9 to 152.1
+     - 17.1 to 25.5
+     - 343.1
+     - 145.4
+   * - 1
+     - FF
+     - 95.0 to 95.8
+     - 9.9 to 12.7
+     - 324.6
+     - 198.1
+   * - 2
+     - SS
+     - 142.6 to 144.1
+     - 19.6 to 23.8
+     - 339.1
+     - 153.1
+   * - 2
+     - FF
+     - 86.2 to 87.4
+     - 10.7 to 11.8
+     - 318.9
+     - 205.4
+   * - 3
+     - SS
+     - 87.7 to 88.5
+     - 19.6 to 30.4
+     - 276.1
+     - 214.5
+   * - 3
+     - FF
+     - 49.8 to 50.8
+     - 10.7 to 15.6
+     - 278.9
+     - 245.8
+
+.. end of table lanes
+
+Equalizer lanes
+===============
+
+The equalizer keeps these rules on every lane. The right column gives what the block does when a
+rule is broken, and where it shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - If broken
+   * - at most four valid symbols in any eight lane clock cycles
+     - the lane FIFO can fill, and symbols are lost (``OVERFLOW_COUNT[k]``)
+   * - at most one symbol of one subcarrier in any eight lane clock cycles
+     - the lane FIFO can fill, and symbols are lost (``OVERFLOW_COUNT[k]``)
+   * - at least 4,096 ns (4,302 core cycles) between two block starts of one subcarrier
+     - blocks arrive faster than passes, so ready blocks are replaced before they are taken, or
+       new blocks are dropped (``DROP_COUNT[k]``)
+   * - the block starts of the sixteen subcarriers within 200 ns of each other
+     - late subcarriers miss their deadlines and are skipped (``SKIP_COUNT``)
+   * - a block opens with ``start`` and carries 512 symbols of its subcarrier
+     - a block cut short by the next start is dropped (``DROP_COUNT[k]``)
+   * - data inside the window
+     - wrong data is captured, and nothing counts it
+
+A lane whose clock stops costs only its own four subcarriers, which are skipped at their
+deadlines. The other lanes go on.
 
 Resets
 ======
@@ -211,17 +499,191 @@ break hold at the lane capture registers, whose clock comes through the lane's c
 - No chain ends on the first stage of a synchronizer.
 - ``scan_out`` is ANDed with ``test_mode``, so it is constant 0 in ``func``.
 
+A lockup latch is transparent while the shift clock is low, so a chain shifts once per flop and
+its length in shift cycles is its number of flops. ``scan_out`` of a chain shows its first bit
+after that many rising edges of ``core_clk`` with ``scan_en`` high. The last column counts the
+clock trees (the core tree, a lane tree behind its clock mux, the APB tree) that a chain's flops
+hang on.
+
+.. table chains: written by scripts/integration_tables.py, do not edit
+
+.. list-table:: Scan chains (layout of dea37c9, make integration-tables at commit 2ed86b0)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Clock trees
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - 2623
+     - 5
+     - 4
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - 2623
+     - 3
+     - 3
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - 2623
+     - 1
+     - 2
+   * - ``scan_in[3]`` to ``scan_out[3]``
+     - 2623
+     - 0
+     - 1
+   * - ``scan_in[4]`` to ``scan_out[4]``
+     - 2623
+     - 0
+     - 1
+   * - ``scan_in[5]`` to ``scan_out[5]``
+     - 2623
+     - 1
+     - 2
+   * - ``scan_in[6]`` to ``scan_out[6]``
+     - 2623
+     - 0
+     - 1
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - 2624
+     - 3
+     - 3
+   * - all
+     - 20985
+     - 13
+     -
+
+.. end of table chains
+
 Power
 =====
 
-The supplies are ``VDD`` and ``VSS``. The chip feeds them at bump positions on M9, 50 um apart per
-rail. M8 and M9 carry a power mesh, and signals route on M1 to M7 only. Inside the block, M1 and
-M2 carry the rails, M5 straps and sparse M6 straps cross the logic and reach the SRAM supply pins
-on M4, and sparse M7 straps join them to the mesh.
+The supplies are ``VDD`` and ``VSS``. M8 and M9 carry a power mesh, and signals route on M1 to
+M7 only. Inside the block, M1 and M2 carry the rails, M5 straps and sparse M6 straps cross the
+logic and reach the SRAM supply pins on M4, and sparse M7 straps join them to the mesh. ``VDD``
+and ``VSS`` are pins on the block's own M9 straps.
+
+The power figures come from the power group of the sign-off run, at TT (0.70 V, 25 C) in
+``func``, with the activity of the testbench's sustained workload and the extracted parasitics.
+The activity comes from a run without cell delays, so glitch power is left out. The SRAM rows
+come from their typical-only views and are estimates.
+
+.. table power: written by scripts/integration_tables.py, do not edit
+
+.. list-table:: Block power in mW (power group of sign-off run full3 on the layout of dea37c9)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - buffer SRAMs
+     - 16
+     - 45.23
+     - 0.02
+     - 2.06
+     - 47.31
+   * - covariance SRAMs
+     - 2
+     - 5.65
+     - 0.02
+     - 0.26
+     - 5.93
+   * - registers and latches
+     - 20998
+     - 9.07
+     - 0.76
+     - 0.06
+     - 9.88
+   * - clock gates
+     - 137
+     - 0.07
+     - 0.02
+     - 0.00
+     - 0.09
+   * - clock buffers and muxes
+     - 1591
+     - 3.66
+     - 3.46
+     - 0.09
+     - 7.21
+   * - other logic
+     - 136064
+     - 1.88
+     - 3.74
+     - 0.18
+     - 5.80
+   * - block
+     - 158808
+     - 65.56
+     - 8.02
+     - 2.65
+     - 76.23
+
+.. end of table power
 
 The static IR drop is at most 2% per rail. For IR we take 0.6 mW per buffer SRAM and 2.5 mW per
-covariance SRAM. Both SRAMs have a typical-only timing and power view, so every figure that rests
-on them is an estimate.
+covariance SRAM, which the drop analysis adds to the power of each SRAM above. The drop is
+computed with ideal supplies at 26 bump positions per rail on M9, each a 1.6 um square:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 33.28 + 50 i, i = 0 to 12
+     - 31.0 and 81.0
+   * - ``VSS``
+     - 55.08 + 50 i, i = 0 to 12
+     - 31.0 and 81.0
+
+With these sources the sign-off run ``full3`` on the layout of dea37c9 gave 2.04% on ``VDD`` (at
+``g_buffer[15]``, east end) and 6.90% on ``VSS`` (at ``g_buffer[0]``, west end), both over the
+2% limit. The chip's bumps must land on the block's M9 straps at these positions or closer
+together. Any drop in the chip's grid above the block adds to the block's own.
+
+Macros
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Copies
+     - Size (um)
+     - Use
+     - Placement
+   * - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - buffer SRAM of one subcarrier (``g_buffer[s].u_sram.u_macro``), one port, 256 words of
+       128 bits
+     - upright and flush with the south core edge, groups 0 and 1 at the west end and groups 2
+       and 3 at the east end, pairs facing across 18 um channels
+   * - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - covariance banks A and B (``u_engine.u_bank_a``, ``u_engine.u_bank_b``), one port, 21 of
+       64 words and 180 of 256 bits in use
+     - in the centre, facing each other across the update engine
+
+Both come from the ASAP7 kit as a LEF abstract (pins on M4 along one long edge, obstructions on
+M1 to M4 over the whole macro) and a Liberty view with one typical corner (0.7 V, 25 C). The kit
+ships no GDS of either. Their models have these limits:
+
+- The timing view is read at SS, TT and FF alike. The constraints derate the SRAM cells by 10%
+  (0.90 early, 1.10 late) in place of the 5% of the other cells, and every timed path through an
+  SRAM is an estimate. The timing models of the block say so in their comment.
+- The Liberty view asks for 50 ps of hold at every input pin, which the layout meets with delay
+  cells in the channels.
+- The power view is typical only, and the drop analysis adds the figures given above.
+- The kit has no simulation model of ``fakeram7_64x256``, and its model of ``fakeram_256x128``
+  ORs a write into the old word. The project's own models (``rtl/macros/``) write the word, and
+  the testbench and the gate-level simulations use them.
+- In the hand-off GDS each SRAM cell holds only its outline, its pins and its pin labels. The
+  chip's layout merge must put in the SRAM layout.
 
 Neighbours
 ==========
@@ -253,8 +715,10 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of the block into ``build/handoff/`` from the routed layout
-of the flow, and ``make handoff-check`` reads every view back. ``MANIFEST.txt`` beside them
-lists each view with its source and its SHA-256.
+of the flow (``HANDOFF_RESULTS`` names another layout), with the lane report beside them, and
+``make handoff-check`` reads every view back. ``MANIFEST.txt`` lists each view with its source and
+its SHA-256, and names the commit and the layout. The views are written even when the lane report
+fails, and ``make handoff`` then fails.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +727,8 @@ lists each view with its source and its SHA-256.
      - Content
      - Corner or mode
    * - ``sopt_tracker.gds``
-     - layout of the block with the cell layouts merged in
+     - layout of the block with the cell layouts and filler cells merged in, and the SRAM
+       abstracts (outline, pins, pin labels) in the SRAM cells
      -
    * - ``sopt_tracker.lef``
      - abstract: outline, pins and obstructions
@@ -274,12 +739,16 @@ lists each view with its source and its SHA-256.
    * - ``sopt_tracker.v``
      - final netlist, without fill and tap cells
      -
-   * - ``sopt_tracker.spef``
+   * - ``sopt_tracker_slow.spef``, ``sopt_tracker_fast.spef``
      - parasitics extracted from the routed layout
-     - one set of extraction rules
+     - slow and fast, one file under two names
    * - ``sopt_tracker_func.sdc``, ``sopt_tracker_shift.sdc``
      - constraints of the block
      - ``func``, ``shift``
+   * - ``sopt_tracker_lanes.txt``
+     - lane report: per lane, data and capture clock spread, their sum against 40 ps, and the
+       window's setup and hold slack
+     - SS and FF, ``func``
 
 Corners
 -------
@@ -306,8 +775,10 @@ Corners
 
 Sign-off judges setup at SS and hold at SS and FF. Each model is written in a session of its
 own with only its corner's cell libraries loaded. With SS and FF loaded in one session, the FF
-model took the SS minimum period of every clock (951 ps for ``core_clk``, against 646 ps from
-its own session).
+model takes the SS minimum period of every clock and the SS clock to output, which hides hold
+misses at the top. In their own sessions the models of the layout of dea37c9 give a ``core_clk``
+minimum period of 942.2, 758.6 and 662.5 ps and a late clock to output of ``coef_valid`` of
+689.2, 491.0 and 382.9 ps at SS, TT and FF (hand-off run record).
 
 Abstract
 --------
@@ -347,11 +818,16 @@ The timing models need neither.
 Parasitics
 ----------
 
-The kit has one set of extraction rules, so one SPEF serves every corner. The timing models and
-the constraints were written on the same SPEF. A driver without a load has no wire and so no
-parasitics: on the first routed layout these are 427 drivers, the unused carry and sum outputs of
-adder cells and the 76 unused read data bits of each covariance SRAM. Every driver with a load
-is annotated.
+The kit has one set of extraction rules, so the slow and the fast SPEF are the same file. The
+timing models, the constraints and the lane report were written on it. A driver without a load
+has no wire and so no parasitics: on the layout of dea37c9 these are 394 drivers, the unused
+carry and sum outputs of adder cells and the 76 unused read data bits of each covariance SRAM.
+Every driver with a load is annotated.
+
+The SPEF is the flow's own extraction. Sign-off extracts the layout again, and on the one path
+that it finds short in ``func`` at SS (``scan_in[7]`` to a lane 2 capture flop) its run ``full3``
+reads 46 ps less slack than the flow's extraction. A top that times the block
+flat should take the SPEF as the flow's estimate, not as sign-off's.
 
 SRAM models
 -----------
@@ -369,8 +845,11 @@ on no SRAM arc. What does rest on the typical views is an estimate:
 - the SRAM arcs in a flat run at the top with the netlist and the SPEF, which are typical at
   every corner, with the 10% derate that the constraints give them.
 
-The GDS holds the SRAMs as empty cells, because the kit ships only their abstracts. The chip's
-layout merge must put in their layout.
+The kit ships the SRAMs as abstracts alone, so the flow's GDS has them as empty cells. The
+hand-off GDS puts each SRAM's outline (100/0), pin shapes (on the pin datatype 251 of their
+layer) and pin labels (datatype 2) into its cell, in the coordinates of its LEF. Their
+obstructions stay out, because drawn on M1 to M4 they would short against the SRAM layout that
+the chip's layout merge must put into the same cells.
 
 Checks
 ------
@@ -386,7 +865,7 @@ warnings that the kit's own Liberty files give when they are read.
      - Passes when
    * - GDS
      - KLayout
-     - its one top cell is ``sopt_tracker``, and no cell but the SRAMs is empty
+     - its one top cell is ``sopt_tracker``, no cell is empty, and each SRAM cell holds pin labels
    * - LEF
      - OpenROAD, beside the routed DEF
      - its size is the die, and every port is a pin of the same direction with the same shape at
@@ -400,12 +879,33 @@ warnings that the kit's own Liberty files give when they are read.
      - it links against the kit's cells and the SRAM views with no cell missing
    * - SPEF
      - OpenSTA, on the netlist
-     - no driver with a load is left without parasitics
+     - the fast file is the slow one, and no driver with a load is left without parasitics
    * - SDC
      - OpenSTA, on the netlist
      - it reads with no warning and defines the clocks of its mode
+   * - lane report
+     - the project's lane measurement, on timing dumps of the netlist and the SPEF at SS and FF
+     - every lane is at most 40 ps with positive window slack at both corners (checked by
+       ``make handoff``)
 
 ``make handoff-check-fault`` puts one fault into a copy of each view (a second top cell in the
 GDS, the ``coef_valid`` pin out of the LEF, the SS model cut in half, a cell that no library
-has in the netlist, the first net out of the SPEF, and a port that does not exist in the
-``func`` constraints). It passes only when each check fails and names its fault.
+has in the netlist, the first net out of the SPEF, a port that does not exist in the ``func``
+constraints, and an FF timing dump cut short under the lane report). It passes only when each
+check fails and names its fault.
+
+Open items
+==========
+
+The block is not signed off. The pending list of the sign-off configuration (``signoff/pending``)
+holds every miss with its figure, and the README's table of targets gives the state of each.
+At the time of the layout of dea37c9:
+
+- ``core_clk`` skew and insertion miss their budgets at every corner.
+- The static drop misses on both rails.
+- Hold in ``shift`` misses at the first stage of the lane FIFO pointer synchronizers, by about
+  80 to 90 ps at every corner.
+- Setup in ``func`` at SS misses by about 10 ps on one path from ``scan_in[7]`` to a lane 2
+  capture flop in sign-off's extraction, where the flow's extraction gives +36 ps.
+- The whole sign-off run was stopped before it had judged DRC, the gate-level simulation, the
+  clocks, the goals and its record, so these stand unjudged.

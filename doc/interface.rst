@@ -15,7 +15,10 @@ Ports
 =====
 
 Lane ports are listed once with ``k`` = 0 to 3. The edge is the side of the die that holds the
-pin. Budgets are for ``func`` unless the mode is named.
+pin. Budgets are for ``func`` unless the mode is named. Lane budgets count from the rising edge at
+the lane clock pin, and all others from the mean arrival of their clock's tree inside the block.
+The integration notes give the pin positions and the budgets of both modes as the constraints
+write them.
 
 .. list-table::
    :header-rows: 1
@@ -139,19 +142,19 @@ pin. Budgets are for ``func`` unless the mode is named.
      - 1
      - ``core_clk``
      - west
-     - 0 in ``func``, input delay 4 ns in ``shift``
+     - 0 in ``func``, input delay 0 to 4 ns in ``shift``
    * - ``scan_in[7:0]``
      - in
      - 8
      - ``core_clk``
      - west
-     - input delay 4 ns in ``shift``
+     - input delay 0 to 200 ps in ``func``, 0 to 4 ns in ``shift``
    * - ``scan_out[7:0]``
      - out
      - 8
      - ``core_clk``
      - west
-     - output delay 4 ns in ``shift``, constant 0 in ``func``
+     - output delay 0 to 4 ns in ``shift``, constant 0 in ``func``
 
 Lane interface
 ==============
@@ -528,7 +531,8 @@ for every flop, lane and APB flops included, and ``scan_en`` free.
   ``func``.
 - With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional mode, with every lane receiver and the APB side clocked from ``core_clk``.
 
-Chain lengths are set when the chains are stitched by location after global placement.
+Chain lengths are set when the chains are stitched by location after global placement. The
+integration notes give the lengths of the layout, and a chain shifts once per flop.
 
 Ports during reset
 ==================
