@@ -899,13 +899,13 @@ Open items
 
 The block is not signed off. The pending list of the sign-off configuration (``signoff/pending``)
 holds every miss with its figure, and the README's table of targets gives the state of each.
-At the time of the layout of dea37c9:
+On the layout of dea37c9 (sign-off run ``full3`` and ``make measure``):
 
-- ``core_clk`` skew and insertion miss their budgets at every corner.
+- ``core_clk`` skew misses its 60 ps at every corner, and insertion its 380 ps at SS.
 - The static drop misses on both rails.
 - Hold in ``shift`` misses at the first stage of the lane FIFO pointer synchronizers, by about
   80 to 90 ps at every corner.
 - Setup in ``func`` at SS misses by about 10 ps on one path from ``scan_in[7]`` to a lane 2
   capture flop in sign-off's extraction, where the flow's extraction gives +36 ps.
-- The whole sign-off run was stopped before it had judged DRC, the gate-level simulation, the
-  clocks, the goals and its record, so these stand unjudged.
+- The whole sign-off run was stopped before it had judged DRC, the gate-level simulation,
+  routing, clocks, levels, goals, faults and its record, among others, so these stand unjudged.
