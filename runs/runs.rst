@@ -86,4 +86,5 @@ Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst``
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
 the trial tree), ``rtl_path_fixes.rst`` (the second placement), ``first_pass.rst`` (placement repair, clock tree
 trials, port buffers, routing and the ECO, skew on the routed layout), ``signoff.rst`` (the whole
-sign-off run and the project's own measurements on the final layout).
+sign-off run and the project's own measurements on the final layout), ``handoff.rst`` (the
+hand-off views, the lane report and the integration tables of the final layout).

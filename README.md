@@ -50,7 +50,7 @@ runs).
 | global route overflow | none before detailed route | 29 gcell edges over capacity (at most 1 each), resolved by the router | flow (dea37c9) |
 | core_clk skew, SS / TT / FF | 60 ps | 204.9 / 155.0 / 128.0 ps: **missed** | `make measure` (dea37c9) |
 | core_clk insertion, SS | 380 ps | 281.1 to 485.9 ps: **missed** | same |
-| lane spread (data plus clock), SS and FF | 40 ps | at most 9.2 ps (SS, lane 3); window slack at least 145.4 ps | same |
+| lane spread (data plus clock), SS and FF | 40 ps | at most 9.2 ps (SS, lane 3); window slack at least 145.4 ps | same; the hand-off's lane report gives the same at 94eea87 (`runs/handoff.rst`) |
 | SLVT share of logic cells | 32% | 12.7% | same |
 | starting utilization | 62% | 61.9% | flow floorplan (dea37c9) |
 | die aspect | 5.95 to 6.05 | 6.000 (672.30 x 112.05 um) | same |
@@ -62,7 +62,7 @@ runs).
 | equivalence, RTL to synthesized netlist to layout netlist | proved | both steps EQUIVALENT (the direct layout-to-RTL proof is not decided, see below) | `make signoff` steps (dea37c9), CI at 5_route (dea37c9) |
 | four-state reset simulation of the layout netlist | no control output unknown | pass | same |
 | scan shift through all 8 chains, layout netlist | every bit out after the chain length | pass (2,623 or 2,624 flops, 13 lockup latches) | same |
-| hand-off views and their read-back | built and read | pass (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode) | same |
+| hand-off views and their read-back | built and read | pass (GDS with the SRAM abstracts, LEF, Liberty SS/TT/FF, netlist, SPEF slow and fast, SDC by mode, lane report), and every planted fault is caught | `make handoff`, `make handoff-check`, `make handoff-check-fault` at 94eea87 on the layout of dea37c9 (`runs/handoff.rst`) |
 | whole sign-off | SIGNOFF PASS | **not reached**: full3 judged 22 groups before it was stopped; `ir` fails, `slack` is open on pending rows, 12 groups not judged (`runs/signoff.rst`) | `full3` (dea37c9) |
 
 Weaknesses and open items, besides `signoff/pending`:
@@ -78,8 +78,13 @@ Weaknesses and open items, besides `signoff/pending`:
   short run), the lane 3 clock mux with its functional clock inverted (the bench's lane timing
   does not show a half-period move), the lane 0 FIFO's write-side reset-done flag stuck at 1, and
   the engine's capture of `h1` inverted as a condition (`runs/mutants.rst`).
-- The lane report's spread takes the larger of the late and the early spreads; the latest late
-  arrival less the earliest early arrival over a lane is a stricter reading and is not checked.
+- The lane report reads each spread within the late or the early analysis, as the specification's
+  section Lane capture gives with its reason. Across the analyses (the report's data min and max
+  columns) the data spread is larger, at most 10.8 ps (SS, lane 3, 11.6 ps with its clock spread),
+  still well inside 40 ps, but no check judges that reading.
+- The hand-off SPEF and the lane report rest on the flow's extraction. Sign-off's own extraction
+  reads 46 ps less slack on the one `func` path that it finds short, and 9 ps less window hold
+  slack on lane 1 at SS, with the spreads within 0.8 ps (`runs/handoff.rst`).
 - The static drop misses on both rails, and the ground drop is three times the supply drop on a
   grid that is the same for both; its cause is not found (`runs/signoff.rst`).
 - Hold in `shift` misses at the lane FIFO pointer synchronizers, where both sides run on
@@ -100,7 +105,9 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make model`, `make unit`, `make bench`, `make function` | model tests, the six unit benches, the sign-off's bench, and bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages; each reruns only when the content of its inputs changes |
 | `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record, the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
-| `make measure`, `make handoff`, `make handoff-check` | each of those steps alone |
+| `make measure`, `make handoff`, `make handoff-check` | each of those steps alone; `make handoff` writes the views and the lane report into `build/handoff/` and fails unless the lane report passes |
+| `make handoff-check-fault`, `make measure-faults` | plant one fault in a copy of each view or input and pass only when each check fails |
+| `make integration-tables` | writes the tables of the integration notes that come from the layout and from the sign-off run's power group, with the run that made them |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make test` (35 minutes on the
 8-thread flow).
