@@ -136,7 +136,7 @@ HANDOFF_MODEL_WARNINGS = LPN-0006
 # The SRAM views are typical only, so the model says in its comment that what rests on them is an
 # estimate.
 HANDOFF_MODEL_COMMENT = Corner $(1). The SRAM views (fakeram_256x128$(,) fakeram7_64x256) are typical only and \
-  serve every corner$(,) so their arcs and all that rests on them$(,) the core_clk minimum period among it$(,) \
+  serve every corner$(,) so their arcs and all that rests on them$(,) such as the core_clk minimum period$(,) \
   are estimates.
 
 # One session a corner, with only that corner's cells loaded. With several corners loaded, the
