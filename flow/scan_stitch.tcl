@@ -2,7 +2,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 set chain_count 8
-set band [expr {5 * $dbu}]
 
 proc ::scan_driver {net} {
   foreach iterm [$net getITerms] {
@@ -77,60 +76,119 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lappend flops [list $inst [::scan_clock_tree [$inst findITerm CLK]] $x $y]
 }
-# Eight slices from west to east, one chain each.
-set flops [lsort -integer -index 2 $flops]
 set total [llength $flops]
+
+# ENDS
+# Each chain starts on the core flop nearest to its scan_in and ends on the one nearest to its
+# scan_out, of those that no chain has taken, so that the functional budget of scan_in is timed
+# against the clock that it is given for. A synchronizer's first stage never ends a chain, because
+# its value is not settled. The lane capture rows are on the lane trees, so they never end one.
+set ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach port [list scan_in\[$chain\] scan_out\[$chain\]] {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set nearest -1
+    for {set index 0} {$index < $total} {incr index} {
+      lassign [lindex $flops $index] inst tree x y
+      if {$tree ne "core_clk" || [string match *.meta* [$inst getName]] || $index in $ends} continue
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$nearest < 0 || $distance < $shortest} {
+        set nearest $index
+        set shortest $distance
+      }
+    }
+    if {$nearest < 0} {
+      utl::error FLW 914 "no core flop left to end chain $chain at $port"
+    }
+    lappend ends $nearest
+  }
+}
+
+# BANDS
+# The other flops are cut into eight bands of equal count from south to north, one a chain.
+set inner {}
+for {set index 0} {$index < $total} {incr index} {
+  if {$index ni $ends} {
+    lappend inner [lindex $flops $index]
+  }
+}
+set inner [lsort -integer -index 3 [lsort -integer -index 2 $inner]]
+set inner_total [llength $inner]
+set column_width [expr {3 * $dbu}]
 
 set record [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $record "chain\tposition\tinstance\tkind\tclock_tree"
 set latches 0
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set slice [lrange $flops $first $last]
+  set first [expr {$chain * $inner_total / $chain_count}]
+  set last [expr {($chain + 1) * $inner_total / $chain_count - 1}]
+  set band [lrange $inner $first $last]
+  set half [expr {[llength $band] / 2}]
 
-  # ORDER
-  # Each clock tree in serpentine rows of 5 um. The core tree is cut into pieces that sit between the other
-  # trees, so that every lockup latch joins the core tree to another one, on a crossing that
-  # the constraints bound in the functional mode.
-  set walks {}
-  foreach tree [lsort -unique [lmap flop $slice { lindex $flop 1 }]] {
-    set rows {}
-    foreach flop $slice {
-      if {[lindex $flop 1] ne $tree} continue
-      set row [expr {[lindex $flop 3] / $band}]
-      set key [expr {$row % 2 ? -[lindex $flop 2] : [lindex $flop 2]}]
-      lappend rows [list $row $key $flop]
+  # WALK
+  # East along the south half of the band and back west along the north half, each half in
+  # columns of 3 um taken up and down in turn. At the density of the logic (about 0.4 flops a
+  # um2) that width comes close to the shortest Manhattan path of such a walk.
+  set walk {}
+  foreach part [list [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]] direction {1 -1} {
+    set keyed {}
+    foreach flop $part {
+      set column [expr {[lindex $flop 2] / $column_width}]
+      set across [expr {$column % 2 ? -[lindex $flop 3] : [lindex $flop 3]}]
+      lappend keyed [list [expr {$direction * $column}] $across $flop]
     }
-    dict set walks $tree [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $rows]] { lindex $entry 2 }]
+    lappend walk {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
   }
-  set core_walk {}
-  if {[dict exists $walks core_clk]} {
-    set core_walk [dict get $walks core_clk]
+
+  # CLOCK TREES
+  # The core tree carries the walk from the chain's head to its tail. Every other tree joins it in
+  # one piece where the walk first meets that tree, with core flops on both sides, so that every
+  # lockup latch joins the core tree to another one, on a crossing that the constraints bound in
+  # the functional mode.
+  set core [list [lindex $flops [lindex $ends [expr {2 * $chain}]]]]
+  set pieces [dict create]
+  set slots {}
+  foreach flop $walk {
+    set tree [lindex $flop 1]
+    if {$tree eq "core_clk"} {
+      lappend core $flop
+      continue
+    }
+    if {![dict exists $pieces $tree]} {
+      lappend slots [list [llength $core] $tree]
+    }
+    dict lappend pieces $tree $flop
   }
-  set others [lsearch -all -inline -not -exact [dict keys $walks] core_clk]
-  if {[llength $others] > 1 && [llength $core_walk] < [llength $others]} {
-    utl::error FLW 913 "chain $chain holds too few core flops to part [llength $others] other clock trees"
+  lappend core [lindex $flops [lindex $ends [expr {2 * $chain + 1}]]]
+  set count [llength $core]
+  if {$count < [llength $slots] + 1} {
+    utl::error FLW 913 "chain $chain holds too few core flops to part [llength $slots] other clock trees"
+  }
+
+  # Each piece goes in front of a core flop of its own after the head.
+  set previous 0
+  set forward {}
+  foreach slot $slots {
+    lassign $slot at tree
+    set at [expr {max($at, $previous + 1)}]
+    lappend forward [list $at $tree]
+    set previous $at
+  }
+  set next $count
+  set before [dict create]
+  foreach slot [lreverse $forward] {
+    lassign $slot at tree
+    set at [expr {min($at, $next - 1)}]
+    dict set before $at $tree
+    set next $at
   }
   set order {}
-  set pieces [expr {max(1, [llength $others])}]
-  for {set piece 0} {$piece < $pieces} {incr piece} {
-    if {$piece < [llength $others]} {
-      lappend order {*}[dict get $walks [lindex $others $piece]]
+  for {set index 0} {$index < $count} {incr index} {
+    if {[dict exists $before $index]} {
+      lappend order {*}[dict get $pieces [dict get $before $index]]
     }
-    set from [expr {$piece * [llength $core_walk] / $pieces}]
-    set to [expr {($piece + 1) * [llength $core_walk] / $pieces - 1}]
-    lappend order {*}[lrange $core_walk $from $to]
-  }
-
-  # A chain must not end on a synchronizer's first stage, whose value is not settled.
-  set end [expr {[llength $order] - 1}]
-  while {$end > 0 && [string match *meta* [[lindex $order $end 0] getName]]} {
-    incr end -1
-  }
-  if {$end < [llength $order] - 1} {
-    set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
+    lappend order [lindex $core $index]
   }
 
   # STITCH
