@@ -337,6 +337,13 @@ def main():
     check(not plain, "%d flops or latches without scan, such as %s" % (len(plain), plain[:3]))
     seen = set()
     lengths = []
+    ends = []
+    # The scan ports sit near the middle of the west edge, and the nearest flops stand in the
+    # first SRAM channel. An end may lie as far in as that channel's east side (52 um) and half the
+    # die height (56 um) above or below its port, 108 um in all. An unbuffered wire of that length
+    # takes about 33 ps at the platform's signal wire RC, a small part of the 0.72 ns that the
+    # 0.2 ns input budget and the 30 ps uncertainty leave scan_in of a core cycle.
+    end_reach = die_height / 2 + (boxes[1][0] if len(boxes) > 1 else 0.0)
     for chain in range(CHAIN_COUNT):
         port = "scan_in[%d]" % chain
         start = [n for n, d in driver.items() if d == ("PIN", port)]
@@ -390,7 +397,17 @@ def main():
         chain_flops = [e for e in elements if e in flops]
         lengths.append(len(chain_flops))
         if chain_flops:
-            check(".meta" not in chain_flops[-1], "chain %d ends on the synchronizer stage %s" % (chain, chain_flops[-1]))
+            distances = []
+            for verb, end, end_port in (("starts", chain_flops[0], port), ("ends", chain_flops[-1], "scan_out[%d]" % chain)):
+                check(".meta" not in end, "chain %d %s on the synchronizer stage %s" % (chain, verb, end))
+                check("u_rx.capture_" not in end, "chain %d %s on the lane capture flop %s" % (chain, verb, end))
+                check(clock_root(end, "CLK") == "core_clk", "chain %d %s on %s, outside the core_clk tree" % (chain, verb, end))
+                if end_port in pins and pins[end_port]["place"]:
+                    x, y = components[end]["place"]
+                    distance = abs(x - pins[end_port]["place"][0]) + abs(y - pins[end_port]["place"][1])
+                    check(distance <= end_reach, "chain %d %s %.1f um from %s, over %.1f um" % (chain, verb, distance, end_port, end_reach))
+                    distances.append(distance)
+            ends.append("%d: %s" % (chain, "/".join("%.1f" % d for d in distances)))
         previous = None
         for element in elements:
             if element in flops:
@@ -424,6 +441,7 @@ def main():
     print("utilization: start %.3f, placed %.3f; die %.2f x %.2f um (%.3f:1)" % (
         outline["utilization"], placed_utilization, die_width, die_height, aspect))
     print("chains: %s flops, %d lockup latches" % (lengths, sum(1 for n in components if n.startswith("scan_lockup"))))
+    print("chain ends, um from scan_in and scan_out (at most %.1f): %s" % (end_reach, ", ".join(ends)))
     report()
 
 
