@@ -50,7 +50,8 @@ route-check: $(FLOW_BUILD_DIR)/route.done
 
 # BAD INPUTS
 # Each flow check must fail on a copy of its input with one fault: a covariance SRAM turned to
-# the wrong orientation, and one router marker with a pending list that names no routing row.
+# the wrong orientation, the first flop of chain 0 moved to the east end, and one router marker
+# with a pending list that names no routing row.
 FLOW_FAULT_DIR = $(BUILD)/faults
 
 flow-check-faults: $(FLOW_BUILD_DIR)/place.done
@@ -63,6 +64,15 @@ flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	  > $(FLOW_FAULT_DIR)/turned_sram.log 2>&1
 	grep -q "covariance SRAMs do not face each other" $(FLOW_FAULT_DIR)/turned_sram.log
 	@echo "flow-check fails on a turned SRAM"
+	HEAD=$$(awk -F'\t' '$$1 == 0 && $$4 == "flop" { print $$3; exit }' $(ORFS_REPORTS)/scan_chains.txt) \
+	  awk '$$1 == "-" && $$2 == ENVIRON["HEAD"] { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 600000 100000 )") } { print }' \
+	  $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/far_chain_head.def
+	! cmp -s $(FLOW_FAULT_DIR)/far_chain_head.def $(ORFS_RESULTS)/3_place.def
+	! python3 scripts/check_floorplan.py --def $(FLOW_FAULT_DIR)/far_chain_head.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	  --config flow/config.mk --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml \
+	  > $(FLOW_FAULT_DIR)/far_chain_head.log 2>&1
+	grep -q "chain 0 starts .* um from scan_in\[0\]" $(FLOW_FAULT_DIR)/far_chain_head.log
+	@echo "flow-check fails on a chain that starts far from its port"
 
 route-check-faults:
 	mkdir -p $(FLOW_FAULT_DIR)/reports
