@@ -496,7 +496,8 @@ break hold at the lane capture registers, whose clock comes through the lane's c
 - There are 8 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after global
   placement.
 - A lockup latch is placed wherever a chain passes from one clock tree to another.
-- No chain ends on the first stage of a synchronizer.
+- Every chain starts and ends on a ``core_clk`` flop near the west edge, within 108 um of its
+  ports, and never on the first stage of a synchronizer or on a lane capture flop.
 - ``scan_out`` is ANDed with ``test_mode``, so it is constant 0 in ``func``.
 
 A lockup latch is transparent while the shift clock is low, so a chain shifts once per flop and

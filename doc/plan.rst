@@ -482,6 +482,14 @@ after global placement. In the RTL each ``scan_out`` bit is ``scan_in`` of the s
 with ``test_mode``. The stitched flops go between the two, so ``scan_out`` stays constant in
 ``func``.
 
+The scan ports sit together on the west edge. Every chain starts on the ``core_clk`` flop nearest
+to its ``scan_in`` and ends on the one nearest to its ``scan_out``, so that the ``func`` budget of
+``scan_in`` is timed against ``core_clk`` over a short wire. Neither end is a synchronizer's first
+stage or a lane capture flop. Between its ends a chain takes one of eight bands of the strip, of
+equal flop count from south to north. It runs east along the south half of its band and back west
+along the north half, in columns of 3 um taken up and down in turn. A lane or APB tree joins a
+chain in one piece between two ``core_clk`` flops, with a lockup latch at each side.
+
 Update engine
 =============
 
