@@ -81,10 +81,29 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 29
      - 0
      - 47,621
+   * - chains by x slice, 4 threads (reference for the chain order)
+     - 946fb20
+     - placement
+     - placed +21.05
+     - 0
+     -
+     -
+     -
+     - 46,121
+   * - chain ends at the scan ports, bands between, 4 threads
+     - 11e60ac
+     - placement
+     - placed +21.39
+     - 0
+     -
+     -
+     -
+     - 45,929
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
 the trial tree), ``rtl_path_fixes.rst`` (the second placement), ``first_pass.rst`` (placement repair, clock tree
 trials, port buffers, routing and the ECO, skew on the routed layout), ``signoff.rst`` (the whole
 sign-off run and the project's own measurements on the final layout), ``handoff.rst`` (the
-hand-off views, the lane report and the integration tables of the final layout).
+hand-off views, the lane report and the integration tables of the final layout), ``scan_order.rst``
+(the chain order and the reach of the chain ends).
