@@ -29,6 +29,7 @@ all: test
 include tools/handoff.mk
 include scripts/measure.mk
 include tools/measure_views.mk
+include tools/correlation.mk
 
 # CI SET
 # The flow runs at full size through detailed routing. The early sign-off run and the floorplan
