@@ -319,7 +319,8 @@ def table(args):
              "spef = flow - the same timing on sign-off's parasitics, timer = that - sign-off. clock (latencies and",
              "CRPR), data and check (setup or hold time) are the parts of spef, signed as they move slack; same is y",
              "where both parasitics give the same startpoint. estimate = placement estimate on the same layout,",
-             "commit = sign-off's parasitics with the committed constraints, whose port budgets are measured afresh.",
+             "commit = sign-off's parasitics with the committed constraints, whose port budgets are measured afresh,",
+             "and the inputs of a gate that carry one signal timed one by one, as sign-off's timer does.",
              "clk_um and wide are the clock wire that launch and capture do not share, and its wide-rule part;",
              "start is the arrival at the startpoint. d_fF is sign-off's capacitance less the flow's on the data",
              "nets, d_ohm sign-off's resistance less the flow's on the unshared clock nets.", ""]
@@ -356,10 +357,11 @@ def table(args):
             if values:
                 lines.append(f"  {part:<10} mean {statistics.mean(values):7.1f}  least {min(values):7.1f}  "
                              f"most {max(values):7.1f}  ({len(values)} endpoints)")
-        if any("estimate" in row for row in side_rows):
-            values = [row["estimate"] - row["signoff"] for row in side_rows if "estimate" in row]
-            lines.append(f"  estimate - sign-off: mean {statistics.mean(values):.1f}, least {min(values):.1f}, "
-                         f"most {max(values):.1f}")
+        for label in ("estimate", "committed"):
+            values = [row[label] - row["signoff"] for row in side_rows if label in row]
+            if values:
+                lines.append(f"  {label} - sign-off: mean {statistics.mean(values):.1f}, least {min(values):.1f}, "
+                             f"most {max(values):.1f}")
         for name in sorted({row["kind"] for row in side_rows}):
             values = [row["gap"] for row in side_rows if row["kind"] == name]
             lines.append(f"  kind {name:<9} {len(values):4d} endpoints, gap mean {statistics.mean(values):7.1f}, "
