@@ -30,9 +30,10 @@ correlation_corner = $(word 2,$(subst /, ,$(1)))
 # so shift takes the committed file.
 correlation_sdc = $(if $(filter func,$(call correlation_mode,$(1))),$(CORRELATION_DIR)/$(1)/written.sdc,constraints/$(call correlation_mode,$(1)).sdc)
 
-# One session of the router's timer for one corner, parasitics and constraints
+# One session of the router's timer for one corner, parasitics and constraints. The committed
+# run also times the inputs of a gate one by one, so that it is timed as sign-off times.
 define correlation_time
-	CORRELATION_ODB=$(CORRELATION_RESULTS)/6_final.odb CORRELATION_CORNER=$(call correlation_corner,$*) \
+	CORRELATION_ODB=$(CORRELATION_RESULTS)/6_final.odb CORRELATION_CORNER=$(call correlation_corner,$*) CORRELATION_JOINT_INPUTS=$(5) \
 	  CORRELATION_SDC=$(3) CORRELATION_PARASITICS=$(2) CORRELATION_ENDPOINTS=$(@D)/$(4).txt \
 	  CORRELATION_WORST=$(CORRELATION_COUNT) CORRELATION_OUT=$(@D)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT) -no_init -no_splash -threads $(CORRELATION_THREADS) -exit tools/correlation_timing.tcl \
@@ -50,7 +51,7 @@ $(CORRELATION_DIR)/%/table.txt: $(CORRELATION_DIR)/%/endpoints.txt tools/correla
 	  --paths $(@D)/flow.worst_max.json $(@D)/flow.worst_min.json --out $(@D)/union.txt
 	$(call correlation_time,swap,$(CORRELATION_SIGNOFF)/parasitics/$(call correlation_corner,$*).spef,$(call correlation_sdc,$*),union)
 	$(call correlation_time,estimate,placement,$(call correlation_sdc,$*),union)
-	$(if $(filter func,$(call correlation_mode,$*)),$(call correlation_time,committed,$(CORRELATION_SIGNOFF)/parasitics/$(call correlation_corner,$*).spef,constraints/func.sdc,union))
+	$(if $(filter func,$(call correlation_mode,$*)),$(call correlation_time,committed,$(CORRELATION_SIGNOFF)/parasitics/$(call correlation_corner,$*).spef,constraints/func.sdc,union,0))
 	$(PYTHON) -B scripts/correlation.py table --signoff $(CORRELATION_SIGNOFF)/timing/$*/sta.tsv \
 	  --def $(CORRELATION_RESULTS)/6_final.def --lef $(CORRELATION_TECH_LEF) --count $(CORRELATION_COUNT) \
 	  --title "$(call correlation_mode,$*) at $(call correlation_corner,$*)" --out $@ \

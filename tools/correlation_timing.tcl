@@ -40,6 +40,12 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_db $::env(CORRELATION_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The router times the inputs of a gate that carry one signal as switching together, sign-off's
+# timer one by one; 0 here times them as sign-off does.
+if {[info exists ::env(CORRELATION_JOINT_INPUTS)] && $::env(CORRELATION_JOINT_INPUTS) ne ""} {
+  set_joint_inputs $::env(CORRELATION_JOINT_INPUTS)
+}
+
 # PARASITICS AND CONSTRAINTS
 # A SPEF is read before the constraints, whose port budgets measure the built tree, and again
 # after them, because the timer keeps the reduced nets that the budgets were measured on.
