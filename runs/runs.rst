@@ -106,4 +106,5 @@ the trial tree), ``rtl_path_fixes.rst`` (the second placement), ``first_pass.rst
 trials, port buffers, routing and the ECO, skew on the routed layout), ``signoff.rst`` (the whole
 sign-off run and the project's own measurements on the final layout), ``handoff.rst`` (the
 hand-off views, the lane report and the integration tables of the final layout), ``scan_order.rst``
-(the chain order and the reach of the chain ends).
+(the chain order and the reach of the chain ends), ``correlation.rst`` (the flow's slack against
+sign-off's on one layout, and what the difference follows).
