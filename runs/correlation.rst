@@ -256,3 +256,5 @@ Not checked
   router's timer at FF (sign-off +28.0 ps), and the lockup latches' setup, up to 15.3 ps lower, with
   about 4.9 ns of slack.
 - The trunk at the default width was not built, routed or signed off.
+- The timing script was seen to stop on a SPEF that holds only 1,000 of the nets (169,883 loaded
+  drivers without parasitics), and the comparison on a sign-off dump without hold slack.
