@@ -6,7 +6,9 @@ The table holds every finding of the plan's design review, the findings of the p
 reading of the plan, and the three cases of a second review of the plan, which name rows that were
 already here. Each was fixed in the specification or kept for the reason given. Cases of the second
 review were run on the design as it stands (at the commit that adds them to this table): all three
-were already handled, and no RTL change came from them.
+were already handled, and no RTL change came from them. The last rows come from a review of the
+core_clk local tree (the specification's clock tree section), given the requirements and the plan
+only; their figures were worked from the kit's Liberty and wire values.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +128,29 @@ were already handled, and no RTL change came from them.
      - Measurement 2 alternates by s mod 3 between differential phase and the two
        cross-polarization correlations.
      - model run of 100,000 blocks, model floating-point comparison
+   * - Each tap drives every level-1 cell of its slice, up to 27 at the centre, so its delay grows
+       with its load (a BUFx16f taking 50 to 66 ps at 84 to 141 fF against 35 ps at 25 fF), and the
+       taps of light and heavy slices differ by 14 to 26 ps at SS. With the tap net's wire the far
+       registers reach 378 to 415 ps at SS, over the 380 ps cap.
+     - high
+     - The taps are sized with the other levels, from BUFx6f to BUFx24, toward the median of their
+       outputs, and the tap nets take the trunk's rule on M6 and M7. On the first routed layout
+       with the local tree the taps switched at 264 to 304 ps at SS, which the sizing addresses;
+       insertion and skew remain listed until a run meets them.
+     - ``make measure`` (core_clk skew and insertion at SS, TT and FF), sign-off ``clocks``
+   * - Copies of a gate that hold few registers are matched at SS only by the slowest cells, so at
+       FF their branch runs about 15 ps early while the wire-dominated far branches do not speed
+       up, which takes skew at FF past 60 ps in the worst case, and a scan hop across such
+       branches fails hold at FF.
+     - medium
+     - Not changed: the sizing is done at SS only. Skew is measured at SS, TT and FF, and hold in
+       both modes is repaired at both corners after the tree and on the routed layout.
+     - ``make measure`` at FF, sign-off ``slack`` hold in ``shift`` at FF
+   * - In test mode an APB register sits below the tap, the APB clock mux and the APB tree with
+       its gates, one stage deeper than a core register, so every core-to-APB hop in shift
+       misses hold by at least 32 ps at FF.
+     - medium
+     - The APB mux takes ``core_clk`` from the repeater halfway to the centre and the lane muxes
+       from their quarter nodes, so their trees start ahead of the taps; hold in shift is repaired
+       after the tree and on the routed layout; chains pass between trees through lockup latches.
+     - sign-off ``slack`` hold in ``shift``, scan shift simulation

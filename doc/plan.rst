@@ -691,6 +691,15 @@ spread 15 ps, level 1 15 ps, leaf level 15 ps, margin 15 ps). The lane trees are
 receiver with the capture row on their first level and no gate, and the APB tree is local to the
 west end.
 
+In test mode the lane and APB trees hang below their clock muxes, a mux and a tree of their own
+below the point where they take ``core_clk``. Taken at the taps, the lane registers came about 90
+ps and the APB registers about 155 ps after the core registers in shift, which breaks hold between
+them and at their scan enables. The lane muxes therefore take ``core_clk`` from their quarter node
+(about 60 ps ahead of the taps at SS) and the APB mux, whose tree holds gates, from the repeater
+halfway to the centre (about 175 ps ahead). Hold in shift is repaired after the tree and again on
+the routed layout, with the shift constraints loaded over the functional ones, and setup in
+``func`` is repaired after each.
+
 The first routed layouts missed the budget with the tree builder below each tap: insertion at SS
 was 281 to 486 ps and skew 205 ps in the run record of the first full pass, because a gated register
 sat three tree levels, its gate and two more levels below the tap and an ungated register only

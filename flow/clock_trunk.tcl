@@ -5,6 +5,7 @@ set core [$block getCoreArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set tap_count 16
+set db [ord::get_db]
 
 # The trunk runs in the north band, over the buffer SRAMs.
 set trunk_y [expr {$core_top - 6.0}]
@@ -13,41 +14,100 @@ set trunk_y [expr {$core_top - 6.0}]
 # figure; the trunk is priced on its own layers.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a branch of their own, early against the registers. They
-# leave the clock net here and join a leaf of the register tree once it stands.
+# LOCAL TREE
+# Below each tap every core_clk sink sees two stages: a clock gate, or for ungated registers and
+# SRAMs a buffer that stands in for one, and a leaf buffer for at most 22 sinks. The tree builder
+# leaves these nets alone, so the stages stay equal.
 set port_net [[$block findBTerm core_clk] getNet]
-set ::sram_clock_pins {}
-foreach iterm [$port_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} continue
-  lappend ::sram_clock_pins [$iterm getInst]
-  $iterm disconnect
+set ::tap_count $tap_count
+set ::slice_width [expr {$die_width / $tap_count}]
+set leaf_size 22
+set ::leaf_size $leaf_size
+set leaves_per_gate 8
+set ::leaf_cell [$db findMaster BUFx4f_ASAP7_75t_SL]
+set stand_in_cell [$db findMaster BUFx4f_ASAP7_75t_SL]
+set gate_cell [$db findMaster ICGx4_ASAP7_75t_SL]
+set ::core_local_nets {}
+
+proc ::slice_of {x} {
+  return [expr {min($::tap_count - 1, max(0, int($x / $::slice_width)))}]
 }
 
-# GATES BY SLICE
-# A gate whose registers spread over several slices gets one copy in each, with the same
-# enables, so that every gated net stays local and hangs one gate below its tap. The enable
-# nets reach the copies through the repair after the tree, which buffers them for the gating
-# check.
-set slice_width [expr {$die_width / $tap_count}]
-set clones 0
-proc ::move_to_sinks {gate sinks} {
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] sink_x sink_y
-    set x [expr {$x + $sink_x}]
-    set y [expr {$y + $sink_y}]
+# An item is {x y payload} in um, at the pin, since an SRAM clock pin lies at its macro's edge.
+proc ::sink_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-  $gate setPlacementStatus PLACED
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
 }
-# A moved gate or a copy takes its test enable from the scan_en leaf of one of its registers,
-# since the trees are held against repair, which would not reach a gate far from its leaf. The
-# leaf nets are opened for the connection.
+
+proc ::centre {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# Alternate bisection across the longer side, into the fewest clusters of at most size items.
+proc ::clusters {items size} {
+  set count [llength $items]
+  if {$count <= $size} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set parts [expr {($count + $size - 1) / $size}]
+  set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [::clusters [lrange $sorted 0 [expr {$cut - 1}]] $size] [::clusters [lrange $sorted $cut end] $size]]
+}
+
+proc ::place_at {inst x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc ::new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  lappend ::core_local_nets $name
+  return $net
+}
+
+# Each cluster of sinks moves to a new leaf net below a leaf buffer driven from net; returns the
+# leaf buffers as items.
+proc ::build_leaves {net sinks name} {
+  set leaves {}
+  set index 0
+  foreach cluster [::clusters $sinks $::leaf_size] {
+    set leaf [odb::dbInst_create [ord::get_db_block] $::leaf_cell "${name}_leaf$index"]
+    set leaf_net [::new_net "${name}_leaf$index"]
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach item $cluster {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    ::place_at $leaf {*}[::centre $cluster]
+    lappend leaves [list {*}[::centre $cluster] $leaf]
+    incr index
+  }
+  return $leaves
+}
+
+# A gate copy takes its test enable from the scan_en leaf of one of its registers, since the test
+# trees are held against repair, which would not reach a gate far from its leaf.
 proc ::local_test_enable {gate sinks} {
-  foreach sink $sinks {
-    set enable [[$sink getInst] findITerm SE]
+  foreach item $sinks {
+    set enable [[[lindex $item 2] getInst] findITerm SE]
     if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
     set net [$enable getNet]
     set held [$net isDoNotTouch]
@@ -55,9 +115,10 @@ proc ::local_test_enable {gate sinks} {
     set pin [$gate findITerm SE]
     set old [$pin getNet]
     if {$old ne "NULL"} {
+      set old_held [$old isDoNotTouch]
       $old setDoNotTouch 0
       $pin disconnect
-      $old setDoNotTouch 1
+      $old setDoNotTouch $old_held
     }
     $pin connect $net
     $net setDoNotTouch $held
@@ -66,44 +127,101 @@ proc ::local_test_enable {gate sinks} {
   utl::error FLW 923 "no register of [$gate getName] has a scan enable"
 }
 
+# GATES
+# Each gate's registers are cut by slice, then into leaves, and every eight neighbouring leaves
+# get one copy of the gate, placed among them, with the same enable.
+set gate_copies 0
+set gates {}
 foreach iterm [$port_net getITerms] {
   set gate [$iterm getInst]
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {[string match ICG* [[$gate getMaster] getName]]} { lappend gates $gate }
+}
+foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   if {$gated_net eq "NULL"} continue
   set by_slice {}
   foreach sink [$gated_net getITerms] {
     if {[[$sink getMTerm] getIoType] ne "INPUT"} continue
-    set box [[$sink getInst] getBBox]
-    set slice [expr {min($tap_count - 1, max(0, int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $slice_width)))}]
-    dict lappend by_slice $slice $sink
+    set item [::sink_item $sink]
+    dict lappend by_slice [::slice_of [lindex $item 0]] $item
   }
-  set box [$gate getBBox]
-  set home [expr {min($tap_count - 1, max(0, int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $slice_width)))}]
-  if {![dict exists $by_slice $home]} {
-    # None of the registers stand in the gate's own slice, so the gate moves to those of the
-    # first slice that it serves, to avoid a long gated wire from the enable logic.
-    set home [lindex [dict keys $by_slice] 0]
-    ::move_to_sinks $gate [dict get $by_slice $home]
-    ::local_test_enable $gate [dict get $by_slice $home]
+  foreach sink [$gated_net getITerms] {
+    if {[[$sink getMTerm] getIoType] eq "INPUT"} { $sink disconnect }
   }
+  $gate swapMaster $gate_cell
+  set first 1
   dict for {slice sinks} $by_slice {
-    if {$slice == $home} continue
-    set server [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_slice$slice"]
-    foreach pin {CLK ENA} {
-      [$server findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    foreach group [::clusters $sinks [expr {$leaf_size * $leaves_per_gate}]] {
+      if {$first} {
+        set copy $gate
+        set copy_net $gated_net
+        set first 0
+        lappend ::core_local_nets [$gated_net getName]
+      } else {
+        set copy [odb::dbInst_create $block $gate_cell "[$gate getName]_copy$gate_copies"]
+        foreach pin {CLK ENA} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [::new_net "[$gated_net getName]_copy$gate_copies"]
+        [$copy findITerm GCLK] connect $copy_net
+        incr gate_copies
+      }
+      ::local_test_enable $copy $group
+      set leaves [::build_leaves $copy_net $group [$copy getName]]
+      ::place_at $copy {*}[::centre $leaves]
     }
-    ::local_test_enable $server $sinks
-    set server_net [odb::dbNet_create $block "[$gated_net getName]_slice$slice"]
-    [$server findITerm GCLK] connect $server_net
-    foreach sink $sinks {
-      $sink disconnect
-      $sink connect $server_net
-    }
-    incr clones
+  }
+}
 
-    # Each copy stands among its own registers; the gate itself stays by its enable logic.
-    ::move_to_sinks $server $sinks
+# UNGATED REGISTERS AND SRAMS
+# The registers of each slice are cut into leaves, and every eight neighbouring leaves hang below
+# one stand-in buffer. Each SRAM clock pin gets a leaf of its own.
+set stand_ins 0
+set by_slice {}
+set srams {}
+foreach iterm [$port_net getITerms] {
+  if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    lappend srams $iterm
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set item [::sink_item $iterm]
+    dict lappend by_slice [::slice_of [lindex $item 0]] $item
+  }
+}
+set sram_leaves {}
+foreach iterm $srams {
+  set item [::sink_item $iterm]
+  dict lappend sram_leaves [::slice_of [lindex $item 0]] $item
+}
+for {set slice 0} {$slice < $tap_count} {incr slice} {
+  set leaves {}
+  if {[dict exists $by_slice $slice]} {
+    set sinks [dict get $by_slice $slice]
+    foreach item $sinks { [lindex $item 2] disconnect }
+    set leaves [::clusters $sinks $leaf_size]
+  }
+  if {[dict exists $sram_leaves $slice]} {
+    foreach item [dict get $sram_leaves $slice] {
+      [lindex $item 2] disconnect
+      lappend leaves [list $item]
+    }
+  }
+  if {![llength $leaves]} continue
+  set leaf_items [lmap cluster $leaves { list {*}[::centre $cluster] $cluster }]
+  foreach group [::clusters $leaf_items $leaves_per_gate] {
+    set name "clk_stand_in_${slice}_$stand_ins"
+    set stand_in [odb::dbInst_create $block $stand_in_cell $name]
+    set stand_in_net [::new_net $name]
+    [$stand_in findITerm A] connect $port_net
+    [$stand_in findITerm Y] connect $stand_in_net
+    set placed {}
+    foreach leaf $group {
+      lappend placed {*}[::build_leaves $stand_in_net [lindex $leaf 2] "${name}_[llength $placed]"]
+    }
+    ::place_at $stand_in {*}[::centre $placed]
+    incr stand_ins
   }
 }
 global_connect
@@ -111,12 +229,13 @@ detailed_placement
 
 # SINKS BY SLICE
 set slices [lrepeat $tap_count {}]
+set heights [lrepeat $tap_count {}]
 foreach iterm [$port_net getITerms] {
   if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set slice [expr {min($tap_count - 1, max(0, int($x / ($die_width / $tap_count))))}]
+  lassign [::sink_item $iterm] x y
+  set slice [::slice_of $x]
   lset slices $slice [concat [lindex $slices $slice] [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  lset heights $slice [concat [lindex $heights $slice] $y]
 }
 
 proc ::trunk_buffer {cell name x y loads} {
@@ -125,14 +244,16 @@ proc ::trunk_buffer {cell name x y loads} {
 }
 
 # TAPS
-# Each of the 16 taps at x = (2i+1)W/32 drives the sinks of its slice, and the tree builder
-# builds below the taps only.
+# Each of the 16 taps at x = (2i+1)W/32 drives the level-1 cells and clock muxes of its slice. It
+# stands at the mean height of its loads, so that the near and far ends of the slice differ least.
 set trunk_insts {}
+set trunk_nodes {}
 set level {}
 for {set i 0} {$i < $tap_count} {incr i} {
   if {![llength [lindex $slices $i]]} continue
   set x [expr {(2 * $i + 1) * $die_width / (2 * $tap_count)}]
-  set inst [::trunk_buffer BUFx12f_ASAP7_75t_SL clk_tap_$i $x $trunk_y [lindex $slices $i]]
+  set y [expr {min($trunk_y, [::tcl::mathop::+ {*}[lindex $heights $i]] / double([llength [lindex $heights $i]]))}]
+  set inst [::trunk_buffer BUFx12f_ASAP7_75t_SL clk_tap_$i $x $y [lindex $slices $i]]
   lappend trunk_insts $inst
   lappend level [list $i $inst]
 }
@@ -154,6 +275,7 @@ foreach depth {2 1 0} {
     if {![llength $loads]} continue
     set x [expr {(2 * $i + 1) * $die_width / (2 * $count)}]
     set inst [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_${depth}_$i $x $trunk_y $loads]
+    dict set trunk_nodes ${depth}_$i $inst
     lappend trunk_insts $inst
     lappend next [list [expr {$i * $tap_count / $count}] $inst]
   }
@@ -171,21 +293,39 @@ set along [expr {$way / 2}]
 set rise [expr {min($along, $trunk_y - $pin_y)}]
 set x [expr {$root_x + $along - $rise}]
 set driven [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_feed $x [expr {$pin_y + $rise}] "[$driven getName]/A"]
+dict set trunk_nodes feed $driven
 lappend trunk_insts $driven
 lappend trunk_insts [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_root $root_x $pin_y "[$driven getName]/A"]
 
+# TEST CLOCK FEEDS
+# In test mode the lane and APB trees hang below their clock muxes, which stand a mux and a tree
+# of their own below the taps, so in shift they would reach their registers well after the core
+# registers beside them. Each mux takes core_clk from an earlier trunk node instead: the lane muxes
+# from their quarter node, about 60 ps ahead of the taps at SS, and the APB mux, whose tree has
+# gates, from the feed repeater, about 175 ps ahead.
+set feeds [list u_apb_clock_mux.u_mux feed]
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend feeds "g_lane\[$lane\].u_rx.u_lane_clock_mux.u_mux" 1_[expr {$lane / 2}]
+}
+foreach {mux node} $feeds {
+  set inst [$block findInst $mux]
+  if {$inst eq "NULL"} { utl::error FLW 927 "no clock mux $mux" }
+  set pin [$inst findITerm B1]
+  $pin disconnect
+  $pin connect [[[dict get $trunk_nodes $node] findITerm Y] getNet]
+}
+
 # RULES FOR THE TRUNK
-# M6 and M7 allow only the widths 0.032, 0.160, 0.288, 0.416 and 0.544 um, so a double-width
-# rule is routed at the least width without its spacing. The trunk takes 0.160 um, the first
-# wide step, with the wide-metal spacing of 0.072 um, held to those two layers.
-create_ndr -name clock_trunk -width {M6:M7 0.160} -spacing {M6:M7 0.072}
+# The trunk keeps the least width of M6 and M7 (0.032 um) at double spacing. Sign-off's extraction
+# gives a wider trunk the resistance of a least-width wire, so the flow would see it 30 ps faster
+# at SS than sign-off does; at the least width both agree.
+create_ndr -name clock_trunk -spacing {M6:M7 0.064}
+# The tap nets take the same rule, so that the level-1 cells at the near and far ends of a slice
+# see the tap within a few ps.
 set trunk_nets [list [$port_net getName]]
 foreach inst $trunk_insts {
   $inst setPlacementStatus PLACED
-  set net [[$inst findITerm Y] getNet]
-  if {![string match clk_tap_* [$inst getName]]} {
-    lappend trunk_nets [$net getName]
-  }
+  lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
 }
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
@@ -195,20 +335,122 @@ set_dont_touch [get_cells [lmap inst $trunk_insts { $inst getName }]]
 set_dont_touch [get_nets $trunk_nets]
 set ::clock_trunk_nets $trunk_nets
 
-# TREES BELOW THE TAPS
-# Every net at a register or gate clock pin gets a tree: the taps, the gated nets and the lane
-# and APB clocks behind their muxes.
+# SIZING
+# Over placement parasitics at the slow corner, each tap, then each level-1 cell and then each leaf
+# buffer takes the size that brings the latest arrival below it nearest the median of its level.
+# The taps come first, since their loads differ most (one to 27 level-1 cells).
+set_propagated_clock [get_clocks core_clk]
+estimate_parasitics -placement
+
+# Latest arrival of the rising edge of core_clk.
+proc ::arrival {pin} {
+  set latest ""
+  foreach vertex [[get_pins $pin] vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {core_clk \^ \(clock prop\)} [$path tag]]} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+      }
+    }
+    $paths finish
+  }
+  if {$latest eq ""} { utl::error FLW 925 "no rising core_clk edge at $pin" }
+  return $latest
+}
+
+proc ::latest_below {inst} {
+  set net [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet]
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set latest [expr {max($latest, [::arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"])}]
+  }
+  return $latest
+}
+
+proc ::median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Sizes are tried one step at a time from the present one, toward the target.
+proc ::balance {insts sizes target} {
+  set db [ord::get_db]
+  set worst 0.0
+  foreach inst $insts {
+    set step [lsearch -exact $sizes [[$inst getMaster] getName]]
+    set best_error [expr {abs([::latest_below $inst] - $target)}]
+    set best $step
+    foreach direction {1 -1} {
+      set next [expr {$best + $direction}]
+      while {$next >= 0 && $next < [llength $sizes]} {
+        $inst swapMaster [$db findMaster [lindex $sizes $next]]
+        set error [expr {abs([::latest_below $inst] - $target)}]
+        if {$error >= $best_error} break
+        set best_error $error
+        set best $next
+        incr next $direction
+      }
+      $inst swapMaster [$db findMaster [lindex $sizes $best]]
+    }
+    set worst [expr {max($worst, $best_error)}]
+  }
+  return $worst
+}
+
+set level_one_gates {}
+set level_one_buffers {}
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *_leaf* $name]} {
+    lappend leaf_buffers $inst
+  } elseif {[string match clk_stand_in_* $name]} {
+    lappend level_one_buffers $inst
+  } elseif {[string match ICG* [[$inst getMaster] getName]] && [[[$inst findITerm GCLK] getNet] getName] in $::core_local_nets} {
+    lappend level_one_gates $inst
+  }
+}
+set taps [lmap inst $trunk_insts { expr {[string match clk_tap_* [$inst getName]] ? $inst : [continue]} }]
+set tap_sizes [lmap size {x6f x8 x10 x12f x16f x24} { string cat BUF $size _ASAP7_75t_SL }]
+set tap_target [::median [lmap inst $taps { ::latest_below $inst }]]
+foreach inst $taps { $inst setDoNotTouch 0 }
+set tap_error [::balance $taps $tap_sizes $tap_target]
+foreach inst $taps { $inst setDoNotTouch 1 }
+set gate_sizes [lmap size {x2 x3 x4 x5} { string cat ICG $size _ASAP7_75t_SL }]
+set buffer_sizes [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f} { string cat BUF $size _ASAP7_75t_SL }]
+set level_one [concat $level_one_gates $level_one_buffers]
+set level_one_target [::median [lmap inst $level_one { ::latest_below $inst }]]
+set gate_error [::balance $level_one_gates $gate_sizes $level_one_target]
+set stand_in_error [::balance $level_one_buffers $buffer_sizes $level_one_target]
+set leaf_target [::median [lmap inst $leaf_buffers { ::latest_below $inst }]]
+set leaf_error [::balance $leaf_buffers $buffer_sizes $leaf_target]
+utl::info FLW 926 "taps at [format %.1f $tap_target] ps, worst error [format %.1f $tap_error] ps; level 1 at [format %.1f $level_one_target] ps, worst error [format %.1f $gate_error] ps at gates and [format %.1f $stand_in_error] ps at stand-ins; leaves at [format %.1f $leaf_target] ps, worst error [format %.1f $leaf_error] ps"
+detailed_placement
+
+# LANE AND APB TREES
+# The tree builder builds below the lane and APB clock muxes only: every other net at a register
+# or gate clock pin belongs to the trunk or the local core_clk tree.
+set core_nets [concat $trunk_nets $::core_local_nets]
+foreach inst $trunk_insts {
+  lappend core_nets [[[$inst findITerm Y] getNet] getName]
+}
+set core_nets [lsort -unique $core_nets]
 set clock_nets {}
 foreach inst [$block getInsts] {
   foreach pin {CLK clk} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] in $trunk_nets} continue
+    if {$net eq "NULL" || [lsearch -exact -sorted $core_nets [$net getName]] >= 0} continue
     dict set clock_nets [$net getName] 1
   }
 }
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set ::env(CTS_ARGS) [list -clk_nets [dict keys $clock_nets] -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones -repair_clock_nets]
-utl::info FLW 920 "core_clk trunk of [llength $trunk_insts] buffers, $clones gate copies, trees on [dict size $clock_nets] nets, [llength $::sram_clock_pins] SRAM clock pins held back"
+set leaves 0
+foreach name $::core_local_nets { if {[string match *_leaf* $name]} { incr leaves } }
+utl::info FLW 920 "core_clk trunk of [llength $trunk_insts] buffers, [llength $gates] gates with $gate_copies copies, $stand_ins stand-in buffers, $leaves leaf buffers; trees on [dict size $clock_nets] lane and APB nets"

@@ -29,6 +29,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp25_ASA
 # CONSTRAINTS
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 
 # FLOORPLAN
 -include $(FLOW_BUILD_DIR)/floorplan/outline.mk

@@ -1,29 +1,5 @@
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest leaf net of an ungated tap tree, so that the SRAM is
-# clocked with the registers around it.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*clk_tap_* [$inst getName]]} continue
-  lappend leaves [list {*}[$inst getLocation] [[$inst findITerm Y] getNet]]
-}
-foreach sram $::sram_clock_pins {
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best_net NULL
-  set best_way 0
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    set way [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_net eq "NULL" || $way < $best_way} {
-      set best_net $net
-      set best_way $way
-    }
-  }
-  $pin connect $best_net
-}
-
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
@@ -46,6 +22,30 @@ report_worst_slack -min > $report_dir/cts_unrepaired_hold_wns.txt
 # Setup first, then hold with the HB delay cells and a margin for the fast corner.
 repair_timing_helper -setup
 repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement
+
+# SHIFT MODE HOLD
+# In shift mode core_clk reaches both sides of every lane and APB synchronizer, the far side
+# through its clock mux and tree, so hold is repaired with the shift constraints loaded over the
+# functional ones. The functional constraints then return, and setup is repaired again.
+# The scan_en leaves are opened for hold buffers, and hold may take setup slack, since setup in
+# shift has a 10 ns period and func setup is repaired after.
+unset_case_analysis [get_ports scan_en]
+source $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min > $report_dir/cts_shift_unrepaired_hold_wns.txt
+source $::env(FLOW_DIR)/test_trees.tcl
+::hold_test_tree_nets 0
+repair_timing_helper -hold -allow_setup_violations
+::hold_test_tree_nets 1
+report_worst_slack -min > $report_dir/cts_shift_hold_wns.txt
+report_checks -path_delay min -corner fast -group_path_count 10 > $report_dir/cts_shift_hold_paths.txt
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 
