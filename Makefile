@@ -1,5 +1,6 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 2
 CONFIG = signoff/sopt_tracker.toml
 BUILD = build
 .DEFAULT_GOAL := all
@@ -128,7 +129,7 @@ VERIFY_STEPS = layout-equivalence scan-sim reset-sim
 
 signoff: finish
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --record || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	for step in $(VERIFY_STEPS); do $(MAKE) --no-print-directory -f tools/verify.mk $$step RESET_STAGE=final || status=1; done; \
 	exit $$status
