@@ -9,32 +9,29 @@
 # but the tree nets are opened, so that a leaf that routing made too long for the slew limit
 # can take a buffer. Repair leaves nets of ports under case analysis alone unless told
 # (-case_ports), and both test ports are under case analysis in the flow's constraints.
-set opened 0
-foreach port {scan_en test_mode} {
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[$net isDoNotTouch]} {
-      $net setDoNotTouch 0
-      incr opened
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-utl::info FLW 930 "$opened nets of the test port trees opened for the routed repair"
+source $::env(FLOW_DIR)/test_trees.tcl
+::hold_test_tree_nets 0
+set eco_args [list -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -design_args [list -case_ports]]
 
 # The flow's constraints hold scan_en at 0, and a constant net has no transition, so the repair
 # saw no slew on the scan_en tree, while sign-off, which judges limits in both modes, found 403
 # scan enables over the slew limit at SS. The enable is freed for the repair; the paths from the
 # port have no input delay in these constraints and stay untimed.
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 5 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -design_args [list -case_ports]
+repair_routed_timing -rounds 3 {*}$eco_args
+
+# In shift mode core_clk reaches both sides of the lane and APB synchronizers, so one round runs
+# with the shift constraints loaded over the functional ones, and one more in func after it.
+set ::clock_tree_built 1
+source $::env(SHIFT_SDC)
+repair_routed_timing -rounds 2 {*}$eco_args
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
+source $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -rounds 1 {*}$eco_args
+
 # The routed reports time the flow's constraints again, with scan_en held at 0.
 set_case_analysis 0 [get_ports scan_en]
 source $::env(FLOW_DIR)/route_report.tcl

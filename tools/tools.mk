@@ -78,7 +78,7 @@ $(FLOW_BUILD_DIR)/place.done: $(STAMP_DIR)/place.sum
 
 # CLOCK TREE
 $(STAMP_DIR)/cts.sum: $(FLOW_BUILD_DIR)/place.done FORCE
-	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/clock_trunk.tcl \
+	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc constraints/shift.sdc flow/test_trees.tcl flow/clock_trunk.tcl \
 	  flow/post_tree.tcl,CLOCK TREE,REPAIR)
 
 $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
@@ -87,7 +87,8 @@ $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
 
 # ROUTING
 $(STAMP_DIR)/route.sum: $(FLOW_BUILD_DIR)/cts.done FORCE
-	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/global_route.tcl flow/route_report.tcl \
+	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc constraints/func.sdc constraints/shift.sdc \
+	  flow/test_trees.tcl flow/global_route.tcl flow/route_report.tcl \
 	  tools/route_eco.tcl,GLOBAL ROUTE,DETAILED ROUTE)
 
 $(FLOW_BUILD_DIR)/route.done: $(STAMP_DIR)/route.sum
