@@ -48,27 +48,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# Bumps on the M9 straps at a 50 um pitch for each rail, in two rows 50 um apart about the
-# middle of the strip, with the ground bumps half a pitch east of the supply bumps.
+# Bumps at a 50 um pitch for each rail, in two rows 50 um apart about the middle of the strip.
+# The rails alternate every 25 um along a row and swap between the rows, so that both have a
+# bump in the columns 11 um from each end. Every point is the crossing of its own rail's M8 and
+# M9 straps under the bump, where the via arrays are.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 33.28, 31.0], ["M9", 83.28, 31.0], ["M9", 133.28, 31.0], ["M9", 183.28, 31.0],
-  ["M9", 233.28, 31.0], ["M9", 283.28, 31.0], ["M9", 333.28, 31.0], ["M9", 383.28, 31.0],
-  ["M9", 433.28, 31.0], ["M9", 483.28, 31.0], ["M9", 533.28, 31.0], ["M9", 583.28, 31.0],
-  ["M9", 633.28, 31.0], ["M9", 33.28, 81.0], ["M9", 83.28, 81.0], ["M9", 133.28, 81.0],
-  ["M9", 183.28, 81.0], ["M9", 233.28, 81.0], ["M9", 283.28, 81.0], ["M9", 333.28, 81.0],
-  ["M9", 383.28, 81.0], ["M9", 433.28, 81.0], ["M9", 483.28, 81.0], ["M9", 533.28, 81.0],
-  ["M9", 583.28, 81.0], ["M9", 633.28, 81.0],
+  ["M9", 12.75, 32.6], ["M9", 62.75, 32.6], ["M9", 112.75, 32.6], ["M9", 162.75, 32.6],
+  ["M9", 212.75, 32.6], ["M9", 262.75, 32.6], ["M9", 312.75, 32.6], ["M9", 362.75, 32.6],
+  ["M9", 412.75, 32.6], ["M9", 462.75, 32.6], ["M9", 512.75, 32.6], ["M9", 562.75, 32.6],
+  ["M9", 612.75, 32.6], ["M9", 662.75, 32.6], ["M9", 37.75, 82.6], ["M9", 87.75, 82.6],
+  ["M9", 137.75, 82.6], ["M9", 187.75, 82.6], ["M9", 237.75, 82.6], ["M9", 287.75, 82.6],
+  ["M9", 337.75, 82.6], ["M9", 387.75, 82.6], ["M9", 437.75, 82.6], ["M9", 487.75, 82.6],
+  ["M9", 537.75, 82.6], ["M9", 587.75, 82.6], ["M9", 637.75, 82.6],
 ]
 sources.VSS = [
-  ["M9", 55.08, 31.0], ["M9", 105.08, 31.0], ["M9", 155.08, 31.0], ["M9", 205.08, 31.0],
-  ["M9", 255.08, 31.0], ["M9", 305.08, 31.0], ["M9", 355.08, 31.0], ["M9", 405.08, 31.0],
-  ["M9", 455.08, 31.0], ["M9", 505.08, 31.0], ["M9", 555.08, 31.0], ["M9", 605.08, 31.0],
-  ["M9", 655.08, 31.0], ["M9", 55.08, 81.0], ["M9", 105.08, 81.0], ["M9", 155.08, 81.0],
-  ["M9", 205.08, 81.0], ["M9", 255.08, 81.0], ["M9", 305.08, 81.0], ["M9", 355.08, 81.0],
-  ["M9", 405.08, 81.0], ["M9", 455.08, 81.0], ["M9", 505.08, 81.0], ["M9", 555.08, 81.0],
-  ["M9", 605.08, 81.0], ["M9", 655.08, 81.0],
+  ["M9", 34.55, 29.4], ["M9", 84.55, 29.4], ["M9", 134.55, 29.4], ["M9", 184.55, 29.4],
+  ["M9", 234.55, 29.4], ["M9", 284.55, 29.4], ["M9", 334.55, 29.4], ["M9", 384.55, 29.4],
+  ["M9", 434.55, 29.4], ["M9", 484.55, 29.4], ["M9", 534.55, 29.4], ["M9", 584.55, 29.4],
+  ["M9", 634.55, 29.4], ["M9", 9.55, 79.4], ["M9", 59.55, 79.4], ["M9", 109.55, 79.4],
+  ["M9", 159.55, 79.4], ["M9", 209.55, 79.4], ["M9", 259.55, 79.4], ["M9", 309.55, 79.4],
+  ["M9", 359.55, 79.4], ["M9", 409.55, 79.4], ["M9", 459.55, 79.4], ["M9", 509.55, 79.4],
+  ["M9", 559.55, 79.4], ["M9", 609.55, 79.4], ["M9", 659.55, 79.4],
 ]
 
 # CROSSINGS
