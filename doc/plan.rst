@@ -723,10 +723,82 @@ both sides with derates and uncertainty, so reading across the analyses would co
 Power
 =====
 
-M1 and M2 carry the rails, M5 straps and sparse M6 straps cross the logic and the SRAMs, and
-sparse M7 straps join them to a mesh on M8 and M9. Signals use M1 to M7. Sign-off feeds the grid at
-bump positions on M9 at a 50 um pitch per rail. The static drop limit is 2% per rail, with 0.6 mW
-per buffer SRAM and 2.5 mW per covariance SRAM. The SLVT share is at most 32% of cells.
+The grid carries the cell rails on M1 and M2 and straps on M5 to M9. Signals use M1 to M7, so M8
+and M9 carry power alone. The static drop limit is 2% per rail, which is 14 mV of the 0.7 V
+typical supply. The SLVT share is at most 32% of cells.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch per rail (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4, and 2.7 over the SRAMs
+     - vertical, with via arrays onto the SRAMs' M4 supply rows
+   * - M6
+     - 0.288
+     - 10.8
+     - horizontal, half the stock density to leave tracks for the clock trunk
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical
+   * - M8
+     - 1.6
+     - 12.5
+     - horizontal, pairs centred at y = 6.0 + 12.5 j
+   * - M9
+     - 1.6
+     - 12.5
+     - vertical, pairs centred at x = 11.15 + 12.5 j
+
+Load. Sign-off takes 90.8 mW in the functional workload at TT (run full3), which is 130 mA in
+each rail. It adds the specification's 0.6 mW per buffer SRAM and 2.5 mW per covariance SRAM to
+their Liberty power, so the SRAMs draw 68 mW of it, 5.1 mA for each buffer SRAM and 7.8 mA for
+each covariance SRAM. Each group of eight buffer SRAMs at a die end draws about 41 mA over 210 um
+of the strip.
+
+Bumps. The chip's bumps stand at a 50 um pitch for each rail, in two rows 50 um apart about the
+middle of the strip (y = 31 and 81). Along a row the rails alternate every 25 um, and their order
+swaps between the rows. Every column then holds a bump of each rail, and both rails have a bump
+11 um from each end of the die. That gives 27 bumps per rail, about 4.8 mA each. The M8 and M9
+pairs are placed so that each bump lies over a crossing of its own rail's straps, and the sign-off
+configuration feeds each rail at those crossings. A feed point must not stand on M9 between two
+V8 arrays, because the solver then joins it only to the array above it, which can be 21 um along
+a 1.6 um strap.
+
+Straps. An evenly loaded strap that is fed at both ends drops J R L^2 / 8 at its middle. Over the
+SRAM rows an M6 strap carries about 0.04 mA per um at 1.3 ohm per um, so with M7 straps 21.6 um
+apart it loses about 3 mV between them. An M7 strap at 0.74 ohm per um, fed by M8 straps 24 um
+apart, loses about 4 mV. M7 at 10.8 um and M8 at 12.5 um take each of these under 1 mV. The M8 and
+M9 mesh spreads each bump's current with 0.4 ohm per square times 12.5 / 1.6, or 3.1 ohm per
+square per rail on each layer, half that of a 25 um mesh. The M5 straps at 2.7 um over the SRAMs
+halve the current of each strap and of each via array on the supply rows. M8 and M9 reach to
+within 11 um of the core's east edge, over the last buffer SRAM.
+
+.. list-table:: Worst static drop in sign-off
+   :header-rows: 1
+
+   * - Layout
+     - Grid and bumps
+     - VDD
+     - VSS
+   * - dea37c9 (runs full3 and ir3)
+     - M7 at 21.6 um, M8 and M9 at 24 and 25 um, 26 bumps per rail, ground points off their M8
+       straps
+     - 2.04% at ``g_buffer[15]``
+     - 6.90% at ``g_buffer[0]``
+   * - 51bb3a6 (run ir_h2)
+     - as in the table above, 27 bumps per rail
+     - 1.21% at a clock buffer in the channel at x = 587 um
+     - 1.37% at the same buffer
 
 RTL freeze
 ==========

@@ -99,6 +99,15 @@ the global router's count of gcell edges over capacity in its final congestion r
      -
      -
      - 45,929
+   * - power grid with M7 to M9 at twice the density and bumps of both rails at both ends (4 threads)
+     - 51bb3a6
+     - GDS; sign-off ``ir`` group ``ir_h2``
+     - +8.6 (placed +16.6)
+     - 0
+     - +7.6
+     - 33
+     - 0
+     - 47,878
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
@@ -107,4 +116,5 @@ trials, port buffers, routing and the ECO, skew on the routed layout), ``signoff
 sign-off run and the project's own measurements on the final layout), ``handoff.rst`` (the
 hand-off views, the lane report and the integration tables of the final layout), ``scan_order.rst``
 (the chain order and the reach of the chain ends), ``correlation.rst`` (the flow's slack against
-sign-off's on one layout, and what the difference follows).
+sign-off's on one layout, and what the difference follows), ``ir.rst`` (the static drop
+and the power grid).
