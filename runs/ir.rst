@@ -145,6 +145,11 @@ and not every change is the grid's.
      - 47,621
      - 47,878
 
-Not checked: sign-off's ``drc`` group has not run on this grid. The new straps use the same widths
-and via arrays as before (V6 at a 0.078 um cut pitch, V8 at 0.114 um), and the router reports no
-violation, but the denser M7 to M9 and the SRAM M5 straps have not been through the DRC deck.
+Not checked: sign-off's ``drc`` group has not run on this grid, nor been judged on any layout. The
+new straps use the same widths and via arrays as before (V6 at a 0.078 um cut pitch, V8 at 0.114
+um), and the router reports no violation. The 28 of 164 windows that ``full3`` checked on the
+dea37c9 layout before it was stopped already hold markers of the deck's via width rules (a cut
+narrower than the wire that it lands on), among them 2,147 of V7.M8.AUX.2, which can only be the
+grid's arrays since no signal uses M8, and 912 of V6.M7.AUX.2, besides V4.M5.AUX.2 and
+V5.M6.AUX.2 at the stock layers. A grid with twice the M7 and M8 straps has more of them, and
+whether sign-off counts these classes as a stock block's is open.
