@@ -74,6 +74,7 @@ proc ::place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Nets never take the name of an instance, since a Verilog module has one name space for both.
 proc ::new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -88,7 +89,7 @@ proc ::build_leaves {net sinks name} {
   set index 0
   foreach cluster [::clusters $sinks $::leaf_size] {
     set leaf [odb::dbInst_create [ord::get_db_block] $::leaf_cell "${name}_leaf$index"]
-    set leaf_net [::new_net "${name}_leaf$index"]
+    set leaf_net [::new_net "${name}_leaf${index}_net"]
     [$leaf findITerm A] connect $net
     [$leaf findITerm Y] connect $leaf_net
     foreach item $cluster {
@@ -213,7 +214,7 @@ for {set slice 0} {$slice < $tap_count} {incr slice} {
   foreach group [::clusters $leaf_items $leaves_per_gate] {
     set name "clk_stand_in_${slice}_$stand_ins"
     set stand_in [odb::dbInst_create $block $stand_in_cell $name]
-    set stand_in_net [::new_net $name]
+    set stand_in_net [::new_net "${name}_net"]
     [$stand_in findITerm A] connect $port_net
     [$stand_in findITerm Y] connect $stand_in_net
     set placed {}
