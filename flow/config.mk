@@ -57,8 +57,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 40
 
 # REPAIR
-# Margins in ps, for the repairs after the tree and at global route. Hold repair pads to 15 ps
-# so that the fast corner keeps some slack once the wires are extracted.
+# Margins in ps, for the repairs after the tree and at global route. Against sign-off on one
+# layout (run record of the correlation), the placement estimate read setup both ways (55 ps
+# optimistic to 104 ps pessimistic at SS), which the routed repair mends, and func hold at most
+# 12 ps optimistic at FF, so hold repair pads to 15 ps.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 
