@@ -3,7 +3,9 @@
 # repair loop extracts the routed wires at both corners, repairs setup and hold with sizing and
 # delay cells, slew and capacitance with buffers, routes the changed nets again, and keeps a
 # round only if it gains. The margins are in ps: 5 ps for setup and for hold on the router's
-# extraction, which sign-off's reads within a few ps.
+# extraction, which read register and SRAM paths at SS 1 to 25 ps slower than sign-off and func
+# hold at most 3 ps faster on one layout (run record of the correlation). Paths that count from
+# the wide trunk of that layout read 30 ps apart, which the least-width trunk removes.
 #
 # The buffers of the scan_en and test_mode trees and the port buffers stay held (dont_touch),
 # but the tree nets are opened, so that a leaf that routing made too long for the slew limit
