@@ -52,8 +52,9 @@ route-check: $(FLOW_BUILD_DIR)/route.done
 
 # BAD INPUTS
 # Each flow check must fail on a copy of its input with one fault: a covariance SRAM turned to
-# the wrong orientation, the first flop of chain 0 moved to the east end, and one router marker
-# with a pending list that names no routing row.
+# the wrong orientation, the first flop of chain 0 moved to the east end, the flop in front of the
+# first lockup latch renamed as a synchronizer stage, and one router marker with a pending list
+# that names no routing row.
 FLOW_FAULT_DIR = $(BUILD)/faults
 
 flow-check-faults: $(FLOW_BUILD_DIR)/place.done
@@ -75,6 +76,16 @@ flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	  > $(FLOW_FAULT_DIR)/far_chain_head.log 2>&1
 	grep -q "chain 0 starts .* um from scan_in\[0\]" $(FLOW_FAULT_DIR)/far_chain_head.log
 	@echo "flow-check fails on a chain that starts far from its port"
+	FEEDER=$$(awk -F'\t' '$$4 == "latch" { print previous; exit } { previous = $$3 }' $(ORFS_REPORTS)/scan_chains.txt) \
+	  python3 -c 'import os, re, sys; name = re.escape(os.environ["FEEDER"].replace("[", "\\[").replace("]", "\\]")); \
+	  sys.stdout.write(re.sub(r"(?<=[-(] )" + name + r"(?= )", lambda m: m.group(0) + ".meta_planted", open(sys.argv[1]).read()))' \
+	  $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/synchronizer_before_latch.def
+	! cmp -s $(FLOW_FAULT_DIR)/synchronizer_before_latch.def $(ORFS_RESULTS)/3_place.def
+	! python3 scripts/check_floorplan.py --def $(FLOW_FAULT_DIR)/synchronizer_before_latch.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	  --config flow/config.mk --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml \
+	  > $(FLOW_FAULT_DIR)/synchronizer_before_latch.log 2>&1
+	grep -q "feeds the lockup latch .* from the synchronizer stage" $(FLOW_FAULT_DIR)/synchronizer_before_latch.log
+	@echo "flow-check fails on a synchronizer stage that feeds a lockup latch"
 
 route-check-faults:
 	mkdir -p $(FLOW_FAULT_DIR)/reports

@@ -191,6 +191,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend order [lindex $core $index]
   }
 
+  # A synchronizer's first stage must feed its second stage alone, so it never stands last before
+  # a change of tree, where its output would also reach the lockup latch. It trades places with
+  # the nearest earlier flop of its own run on the same tree.
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    lassign [lindex $order $index] inst tree
+    if {$tree eq [lindex $order [expr {$index + 1}] 1] || ![string match *.meta* [$inst getName]]} continue
+    set other [expr {$index - 1}]
+    while {$other >= 0 && [lindex $order $other 1] eq $tree && [string match *.meta* [[lindex $order $other 0] getName]]} {
+      incr other -1
+    }
+    if {$other < 0 || [lindex $order $other 1] ne $tree} {
+      utl::error FLW 915 "chain $chain: [$inst getName] ends a run of its clock tree with no other flop to take its place"
+    }
+    set swap [lindex $order $other]
+    lset order $other [lindex $order $index]
+    lset order $index $swap
+  }
+
   # STITCH
   # A lockup latch goes wherever the chain passes from one clock tree to another.
   set scan_out_loads [::scan_port_loads scan_in\[$chain\]]

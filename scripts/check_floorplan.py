@@ -408,6 +408,10 @@ def main():
                     check(distance <= end_reach, "chain %d %s %.1f um from %s, over %.1f um" % (chain, verb, distance, end_port, end_reach))
                     distances.append(distance)
             ends.append("%d: %s" % (chain, "/".join("%.1f" % d for d in distances)))
+        for before, after in zip(elements, elements[1:]):
+            if master_of(after).startswith("DLL"):
+                check(".meta" not in before, "chain %d feeds the lockup latch %s from the synchronizer stage %s"
+                      % (chain, after, before))
         previous = None
         for element in elements:
             if element in flops:
