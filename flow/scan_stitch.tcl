@@ -193,19 +193,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # A synchronizer's first stage must feed its second stage alone, so it never stands last before
   # a change of tree, where its output would also reach the lockup latch. It trades places with
-  # the nearest earlier flop of its own run on the same tree.
-  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+  # the nearest flop of the same tree that is neither a first stage nor last before a change.
+  set length [llength $order]
+  for {set index 0} {$index < $length - 1} {incr index} {
     lassign [lindex $order $index] inst tree
     if {$tree eq [lindex $order [expr {$index + 1}] 1] || ![string match *.meta* [$inst getName]]} continue
-    set other [expr {$index - 1}]
-    while {$other >= 0 && [lindex $order $other 1] eq $tree && [string match *.meta* [[lindex $order $other 0] getName]]} {
-      incr other -1
+    set found -1
+    for {set step 1} {$step < $length && $found < 0} {incr step} {
+      foreach other [list [expr {$index - $step}] [expr {$index + $step}]] {
+        if {$other < 0 || $other >= $length - 1} continue
+        lassign [lindex $order $other] candidate candidate_tree
+        if {$candidate_tree ne $tree || [string match *.meta* [$candidate getName]]} continue
+        if {[lindex $order [expr {$other + 1}] 1] ne $tree} continue
+        set found $other
+        break
+      }
     }
-    if {$other < 0 || [lindex $order $other 1] ne $tree} {
-      utl::error FLW 915 "chain $chain: [$inst getName] ends a run of its clock tree with no other flop to take its place"
+    if {$found < 0} {
+      utl::error FLW 915 "chain $chain: no flop of its tree can take the place of [$inst getName] before a lockup latch"
     }
-    set swap [lindex $order $other]
-    lset order $other [lindex $order $index]
+    set swap [lindex $order $found]
+    lset order $found [lindex $order $index]
     lset order $index $swap
   }
 
