@@ -488,7 +488,9 @@ to its ``scan_in`` and ends on the one nearest to its ``scan_out``, so that the 
 stage or a lane capture flop. Between its ends a chain takes one of eight bands of the strip, of
 equal flop count from south to north. It runs east along the south half of its band and back west
 along the north half, in columns of 3 um taken up and down in turn. A lane or APB tree joins a
-chain in one piece between two ``core_clk`` flops, with a lockup latch at each side.
+chain in one piece between two ``core_clk`` flops, with a lockup latch at each side. No
+synchronizer's first stage stands in front of a lockup latch, since its output must reach its
+second stage alone.
 
 Update engine
 =============
