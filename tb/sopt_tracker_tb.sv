@@ -20,6 +20,7 @@ module sopt_tracker_tb;
   localparam int RESET_SETTLE_EDGES = 5;
   localparam int QUIET_CYCLES = 1000;
   localparam int UPDATE_CYCLE_LIMIT = 60;
+  localparam int COEF_GAP_LIMIT_CYCLES = 3 * START_SPACING_CYCLES;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -681,9 +682,23 @@ module sopt_tracker_tb;
     return 1'b1;
   endfunction
 
+  // Fails when the writes stop for longer than three block intervals.
   task automatic wait_coef(input int target);
+    int seen;
+    longint since;
     if (target > coef_count) fail($sformatf("the case has %0d coefficient writes, the test needs %0d", coef_count, target));
-    wait (coef_ptr >= target);
+    seen = coef_ptr;
+    since = core_cycle;
+    while (coef_ptr < target) begin
+      @(posedge core_clk);
+      if (coef_ptr != seen) begin
+        seen = coef_ptr;
+        since = core_cycle;
+      end
+      if (core_cycle - since > COEF_GAP_LIMIT_CYCLES) begin
+        fail($sformatf("no coefficient write for %0d core cycles, %0d of %0d written", COEF_GAP_LIMIT_CYCLES, coef_ptr, target));
+      end
+    end
   endtask
 
   task automatic wait_playback();
