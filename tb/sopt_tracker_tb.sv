@@ -20,6 +20,7 @@ module sopt_tracker_tb;
   localparam int RESET_SETTLE_EDGES = 5;
   localparam int QUIET_CYCLES = 1000;
   localparam int UPDATE_CYCLE_LIMIT = 60;
+  localparam real LANE_WINDOW_NS = 0.3;
   localparam int COEF_GAP_LIMIT_CYCLES = 3 * START_SPACING_CYCLES;
 
   // REGISTER MAP
@@ -220,8 +221,13 @@ module sopt_tracker_tb;
     // lane side clock
     wire drive_clk = test_mode ? core_clk : clk;
 
-    // pins change half a period away from the capture edge
-    always @(negedge drive_clk) begin
+    // Outside the window the pins are unknown. The simulator holds no X there, so they carry
+    // random bits, and a capture that misses the window takes data that no case holds.
+    always @(posedge drive_clk) begin
+      if (valid) observe_symbol(4 * k + int'(sc), start);
+      #(LANE_WINDOW_NS);
+      {start, valid, sc, sym} = {4'($urandom), 32'($urandom)};
+      #(period - 2.0 * LANE_WINDOW_NS);
       if (lane_play[k] && lane_ptr[k] < lane_end[k]) begin
         word = lane_lines[k][lane_ptr[k]];
         if (lane_hold_start[k] && word[35]) begin
@@ -241,10 +247,6 @@ module sopt_tracker_tb;
       valid = word[34];
       sc = word[33:32];
       sym = word[31:0];
-    end
-
-    always @(posedge drive_clk) begin
-      if (valid) observe_symbol(4 * k + int'(sc), start);
     end
   end
 
