@@ -22,6 +22,8 @@ module sopt_tracker_tb;
   localparam int UPDATE_CYCLE_LIMIT = 60;
   localparam real LANE_WINDOW_NS = 0.3;
   localparam int COEF_GAP_LIMIT_CYCLES = 3 * START_SPACING_CYCLES;
+  localparam int PROBE_OFF = -1;
+  localparam int PROBE_QUIET = -2;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -96,6 +98,7 @@ module sopt_tracker_tb;
   int lane_idle [4] = '{0, 0, 0, 0};
   int stop_tail = 8;
   real lane_phase [4] = '{0.0, 0.0, 0.0, 0.0};
+  realtime core_release = -1.0;    // end of the planned core reset, for the lane probe
 
   // BLOCKS SEEN AT THE PINS
   int block_fill [16];
@@ -207,6 +210,7 @@ module sopt_tracker_tb;
     logic valid = 1'b0;
     logic start = 1'b0;
     logic [39:0] word = '0;
+    logic probing = 1'b0;
 
     // a stopped clock is held low, as in test mode
     initial begin
@@ -224,11 +228,18 @@ module sopt_tracker_tb;
     // Outside the window the pins are unknown. The simulator holds no X there, so they carry
     // random bits, and a capture that misses the window takes data that no case holds.
     always @(posedge drive_clk) begin
-      if (valid) observe_symbol(4 * k + int'(sc), start);
+      int probe;
+      if (valid && !probing) observe_symbol(4 * k + int'(sc), start);
       #(LANE_WINDOW_NS);
       {start, valid, sc, sym} = {4'($urandom), 32'($urandom)};
       #(period - 2.0 * LANE_WINDOW_NS);
-      if (lane_play[k] && lane_ptr[k] < lane_end[k]) begin
+      probe = probe_slot($realtime + LANE_WINDOW_NS);
+      probing = probe >= 0;
+      if (probing) begin
+        word = {4'h0, 2'b11, 2'(probe), 32'($urandom)};
+      end else if (probe == PROBE_QUIET) begin
+        word = {6'b000000, 2'($urandom), 32'($urandom)};
+      end else if (lane_play[k] && lane_ptr[k] < lane_end[k]) begin
         word = lane_lines[k][lane_ptr[k]];
         if (lane_hold_start[k] && word[35]) begin
           lane_play[k] = 1'b0;
@@ -249,6 +260,19 @@ module sopt_tracker_tb;
       sym = word[31:0];
     end
   end
+
+  // LANE PROBE
+  // Every core reset ends with start markers on the last two lane edges before its release and
+  // on the first edge after it, with quiet edges around them so that the equalizer rules hold.
+  // The lane is in reset on all three edges, so a block opened by one shows as a drop later.
+  function automatic int probe_slot(input realtime edge_time);
+    int offset;
+    if (core_release < 0.0) return PROBE_OFF;
+    offset = int'($floor((edge_time - core_release) / period + 1.0e-6));
+    if (offset >= -2 && offset <= 0) return offset + 2;
+    if (offset >= -12 && offset <= 8) return PROBE_QUIET;
+    return PROBE_OFF;
+  endfunction
 
   function automatic void observe_symbol(input int s, input logic first);
     if (first) begin
@@ -637,8 +661,20 @@ module sopt_tracker_tb;
     @(posedge core_clk);
     #(period * (0.05 + 0.9 * real'($urandom_range(0, 1000)) / 1000.0));
     core_rst_n = 1'b0;
+    core_release = $realtime + length_ns;
     #(length_ns);
     core_rst_n = 1'b1;
+  endtask
+
+  function automatic realtime next_drive_point(input realtime after);
+    realtime point;
+    point = bus_edge_time + bus_drive;
+    while (point < after) point += bus_period;
+    return point;
+  endfunction
+
+  task automatic check_no_drops(input string what);
+    for (int k = 0; k < 4; k++) apb_expect(ADDR_DROP_COUNT + 12'(4 * k), 32'h0, what);
   endtask
 
   // From an APB drive point to an APB drive point.
@@ -719,6 +755,7 @@ module sopt_tracker_tb;
   task automatic power_up(input logic minimum);
     real core_length;
     core_length = minimum ? core_reset_min_ns() : 100.0 * period;
+    core_release = $realtime + core_length;
     fork
       begin
         #(core_length);
@@ -798,7 +835,8 @@ module sopt_tracker_tb;
         #(period * 0.3);
         core_rst_n = 1'b0;
         #(length);
-        apb_align();
+        core_release = next_drive_point($realtime + 14.0 * period);
+        #(core_release - $realtime);
         core_rst_n = 1'b1;
       end
       forbid_coef_after_reset();
@@ -875,6 +913,7 @@ module sopt_tracker_tb;
     core_reset_alone();
     start_playback();
     wait_coef($urandom_range(1, 8));
+    check_no_drops("drops after the lane probe of a core reset");
     apb_reset_alone();
     restart_after_apb_reset();
     start_playback();
@@ -980,6 +1019,7 @@ module sopt_tracker_tb;
       if (offset > 0) begin
         start_playback();
         wait_coef(2);
+        check_no_drops("drops after the lane probe of a core reset in a transfer");
       end
       lane_hold_start = 4'hF;
       fork
@@ -1008,12 +1048,14 @@ module sopt_tracker_tb;
     core_reset_min_alone();
     start_playback();
     wait_coef($urandom_range(3, 12));
+    check_no_drops("drops after the lane probe of the minimum core reset");
     apb_reset_min_alone();
     start_playback();
     wait_coef(16);
     both_resets_from_random_state();
     start_playback();
     wait_coef($urandom_range(3, 12));
+    check_no_drops("drops after the lane probe of both minimum resets");
     core_reset_in_transfer();
     start_playback();
     finish_case();
