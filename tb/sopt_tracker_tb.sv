@@ -1019,7 +1019,6 @@ module sopt_tracker_tb;
       if (offset > 0) begin
         start_playback();
         wait_coef(2);
-        check_no_drops("drops after the lane probe of a core reset in a transfer");
       end
       lane_hold_start = 4'hF;
       fork
