@@ -225,15 +225,23 @@ module sopt_tracker_tb;
     // lane side clock
     wire drive_clk = test_mode ? core_clk : clk;
 
-    // Outside the window the pins are unknown. The simulator holds no X there, so they carry
-    // random bits, and a capture that misses the window takes data that no case holds.
+    // While a lane plays a case its pins are unknown outside the window. The simulator holds no
+    // X there, so they carry random bits, and a capture that misses the window takes data that no
+    // case holds. An idle lane changes its pins at the falling edge, which saves the simulator
+    // two time steps a cycle.
     always @(posedge drive_clk) begin
       int probe;
+      realtime next_edge;
+      next_edge = $realtime + period;
       if (valid && !probing) observe_symbol(4 * k + int'(sc), start);
-      #(LANE_WINDOW_NS);
-      {start, valid, sc, sym} = {4'($urandom), 32'($urandom)};
-      #(period - 2.0 * LANE_WINDOW_NS);
-      probe = probe_slot($realtime + LANE_WINDOW_NS);
+      if (lane_play[k]) begin
+        #(LANE_WINDOW_NS);
+        {start, valid, sc, sym} = {4'($urandom), 32'($urandom)};
+        #(period - 2.0 * LANE_WINDOW_NS);
+      end else begin
+        #(half_period);
+      end
+      probe = probe_slot(next_edge);
       probing = probe >= 0;
       if (probing) begin
         word = {4'h0, 2'b11, 2'(probe), 32'($urandom)};
