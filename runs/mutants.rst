@@ -31,3 +31,101 @@ reset-done flag stuck at 1 (only a lane clock that starts after reset would show
 specification does not allow); and the capture of ``h1`` in the engine inverted as a condition
 (the inputs are held from ``upd_start`` to ``upd_done``, so capturing on every other cycle gives
 the same values).
+
+Fourth run
+----------
+
+We repeated the CI draw with ``signoff run signoff/sopt_tracker.toml --only
+lock,design,bench,coverage,mutants -j 3`` at 946fb20 (run ``function_h1_before``) and got the same
+four survivors::
+
+    note: survivor 4 (all): rtl/cfg_core.sv:406: bit 25 of 'read_value | ({32{read_select[15 + i]}} & {14'd0, state_x[18*i +: 18]})' stuck at 0 [...] (Yosys's $or, pin A, bit 25 of 32)
+    note: survivor 14 (all): rtl/clock_mux.sv:16: g_lane[0].u_writer.g_packer[0].u_packer_gate.clk_in inverted at pin B1 of g_lane[3].u_rx.u_lane_clock_mux.u_mux
+    note: survivor 92 (control): rtl/lane_rx.sv:70: g_lane[0].u_rx.write_ready stuck at 1
+    note: survivor 107 (control): rtl/update_engine.sv:384: 'h1_term[j] <= h1[18 * j +: 18]' inverted, in the logic of u_engine.h1_term
+
+The net named in mutant 14 is ``core_clk``, and pin B1 of the AO22 is the input that test mode
+selects, so the third run's "functional clock" was wrong. The mutant moves lane 3's capture edge
+by half a period in the ``scan_clock`` run only. The bench held each lane word for a whole cycle
+and changed it at the falling edge, so a capture on the wrong edge read the same words half a
+cycle late. While a lane plays a case, the bench now holds each word only from 300 ps before to
+300 ps after its capture edge, the window of the SOPT tracker interface (section Window), and
+drives random bits in between, because the simulator has no X. Mutant 14 then fails
+``scan_clock`` at its 13th coefficient write. We also planted the functional input inverted
+(``clk0`` at A1, all four lanes) in a scratch copy of the RTL outside the repository, and every
+functional run failed.
+
+Such a failure used to end on the watchdog after about 240 us of simulated time. A wait for
+coefficient writes now fails after 12,906 core cycles (three block intervals) without one, so
+these runs fail after 20 to 45 us. The two control mutants that hung at 946fb20 (101 and 109) now
+fail instead.
+
+For mutant 92 every core reset now ends with a lane probe. Each lane sends start markers of three
+of its subcarriers on the last two lane edges before ``core_rst_n`` rises and on the first edge
+after it, with quiet edges around them so that the equalizer rules hold. The lane is in reset on
+all three edges, so none may open a block, and ``DROP_COUNT`` must read 0 after the next replay
+cuts any open block short. The probe failed as it should on a scratch RTL whose lane reset
+synchronizer has one stage (``DROP_COUNT[0]`` read 1 in all ten runs). It does not catch mutant
+92, and we found no input within the specification that does:
+
+- ``write_ready`` only gates the read side's pop. It falls on the lane edge that resets the write
+  pointer and rises no later than the pointer's first increment, and both cross on two-stage
+  synchronizers, so while the synchronized flag is low the synchronized write pointer is 0.
+- When ``core_rst_n`` falls, the core domain is in reset within 4 core edges. The write pointer's
+  reset reaches the read side through its synchronizer no earlier than the fifth, so the read
+  side never pops against a reset write side.
+- The flag matters only for a lane clock that is stopped during a core reset, or for a reset pulse
+  shorter than the minimum that one lane synchronizer sees and the core one misses. The SOPT
+  tracker integration notes exclude both (sections Clocks and Resets).
+
+Mutant 107 loads ``h1_term`` while the engine runs instead of while it is idle. The engine's
+``h1`` input is the ``meas_accum`` register, which loads only in the accumulate step before
+``upd_start``, and the next accumulate step comes after update 2 ends (the steps of the SOPT
+tracker specification, section Per-subcarrier loop, do not overlap). A core reset clears the sequencer, the accumulator and the
+engine in the same cycle. So ``h1`` never changes while the engine runs, and the mutant loads the
+same value one cycle after ``upd_start``, before the first gather word arrives. No input at the
+ports can show it.
+
+Mutant 4 holds bit 25 of the core read mux at 0. No register read through ``cfg_core`` can set it
+in a bench run. Config registers read back from the APB copy, STATE is 18 bits wide, and
+``INNOV_ABS_SUM`` sums at most 32 innovations of at most 2^17 per pass, below 2^22. Only a
+counter reaches bit 25, after 2^25 events. The fastest, ``OVERFLOW_COUNT``, counts at most one
+symbol per lane cycle, which takes 32 ms of simulated time, about half an hour at the simulator's
+speed on this design.
+
+Each of the three was also run with the new bench on the sign-off's own mutated netlist
+(``+signoff_mutant=N``), with the same outcome as in the table below.
+
+The run at 0c35c76 (``function_h1``, same command):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 946fb20
+     - 0c35c76
+   * - mutants caught, all (at least 26 of 30)
+     - 28
+     - 29
+   * - mutants caught, control (at least 14 of 20)
+     - 18 (2 of them hung)
+     - 18
+   * - survivors
+     - 4, 14, 92, 107
+     - 4, 92, 107
+   * - coverage, lines and branches
+     - 97.4%, 95.3%
+     - 96.9%, 94.5%
+   * - bench runs, simulation time in all
+     - 31.4 s
+     - 27.0 s
+   * - longest bench run (``reset_min``)
+     - 9.2 s
+     - 6.8 s
+
+The times depend on the load of the machine. Counted in executed instructions, the lane window
+costs 6.7% on ``traffic`` with ``worst_pattern`` and 5.6% on ``resets`` with ``large_q_small_r``.
+The lane bits and the probe draw more random numbers, so the random configurations of the reset
+tests changed, and eight entries of the sine and seed tables that they reached before are no
+longer reached. In the transfer loop of ``reset_min`` the probe of every reset but the last one
+is run and not checked, to keep the run short.

@@ -614,11 +614,11 @@ module sopt_tracker_tb;
   task automatic check_config_defaults(input string what);
     apb_expect(ADDR_CTRL, 32'h0, what);
     apb_expect(ADDR_R, R_DEFAULT, what);
-    apb_expect(ADDR_Q, 32'd16, what);
-    apb_expect(ADDR_Q + 16, 32'd0, what);
-    apb_expect(ADDR_X0 + 12, 32'd0, what);
-    apb_expect(ADDR_P0 + 76, 32'd4096, what);
-    apb_expect(ADDR_P0 + 16, 32'd0, what);
+    for (int i = 0; i < 20; i++) begin
+      apb_expect(ADDR_Q + 12'(4 * i), config_default(ADDR_Q + 12'(4 * i)), what);
+      apb_expect(ADDR_X0 + 12'(4 * i), 32'h0, what);
+      apb_expect(ADDR_P0 + 12'(4 * i), config_default(ADDR_P0 + 12'(4 * i)), what);
+    end
   endtask
 
   task automatic wait_core_ready();
