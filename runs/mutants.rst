@@ -96,14 +96,15 @@ speed on this design.
 Each of the three was also run with the new bench on the sign-off's own mutated netlist
 (``+signoff_mutant=N``), with the same outcome as in the table below.
 
-The run at 0c35c76 (``function_h1``, same command):
+The bench at 8a68a96 also reads every configuration register against its default after an APB
+reset (see the review draw below). Its run (``function_h1``, same command):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 946fb20
-     - 0c35c76
+     - 8a68a96
    * - mutants caught, all (at least 26 of 30)
      - 28
      - 29
@@ -118,14 +119,41 @@ The run at 0c35c76 (``function_h1``, same command):
      - 96.9%, 94.5%
    * - bench runs, simulation time in all
      - 31.4 s
-     - 27.0 s
+     - 37.8 s
    * - longest bench run (``reset_min``)
      - 9.2 s
-     - 6.8 s
+     - 11.1 s
 
-The times depend on the load of the machine. Counted in executed instructions, the lane window
-costs 6.7% on ``traffic`` with ``worst_pattern`` and 5.6% on ``resets`` with ``large_q_small_r``.
-The lane bits and the probe draw more random numbers, so the random configurations of the reset
-tests changed, and eight entries of the sine and seed tables that they reached before are no
-longer reached. In the transfer loop of ``reset_min`` the probe of every reset but the last one
-is run and not checked, to keep the run short.
+The times depend on the load of the machine, which was higher for the second run: at 0c35c76,
+whose bench differs only by the default reads (2 us more in each reset run), the runs took 27.0 s
+in all and ``reset_min`` 6.8 s. Counted in executed instructions, the lane window costs 6.7% on
+``traffic`` with ``worst_pattern`` and 5.6% on ``resets`` with ``large_q_small_r``. The lane bits
+and the probe draw more random numbers, so the random configurations of the reset tests changed,
+and eight entries of the sine and seed tables that they reached before are no longer reached. In
+the transfer loop of ``reset_min`` the probe of every reset but the last one is run and not
+checked, to keep the run short.
+
+Review draw
+-----------
+
+``--seed 2`` on the same command draws another 50 mutants. At 0c35c76 the draw failed, with 25 of
+30 caught (26 needed) and 19 of 20 in control logic. One survivor had a plain test: the reset
+value of ``Q[12]`` in the APB copy (bit 3 of the constant inverted), which the bench never read,
+because its default check after an APB reset read only a sample of the registers. At 8a68a96 the
+check reads all 62 configuration registers, the mutant fails both ``resets`` runs and
+``reset_min`` (``register 070 reads 00000018, expected 00000010``), and the draw passes at its bar
+(26 of 30, control 19 of 20, run ``function_h1_seed2``). Its survivors are:
+
+- the ``cfg_core`` request capture gate held open (2). The request words are held from before
+  ``req`` rises until ``ack`` returns, so loading them in every cycle gives the same words in
+  every transfer.
+- the writer of subcarrier 6 accepting a start marker into a locked half (7). No case offers a
+  block start while the writer's other half is locked by a read, and traffic within the
+  equalizer rules never does. This is a weakness: the locked-half drop of the SOPT tracker
+  interface (section Concurrent requests) has no test. A case in which one subcarrier's blocks
+  arrive faster than passes, with its drops from the model, would cover it.
+- lane 3's ``write_ready`` synchronizer stuck at 1 (8), the same flag as mutant 92.
+- the engine's psi capture also on the write-pass reads of update 2 (31). The psi entries are last
+  used in update 1 (steps 54 to 58) and are captured again by the next gather.
+- bank A's chip enable also in cycles that write bank B (109), which adds a read of bank A. We did
+  not trace whether its data can reach a result.
