@@ -1,6 +1,38 @@
 Sign-off report excerpts
 ========================
 
+Whole run full4 on the layout of 3315d25 (``-j 8 --record``)
+------------------------------------------------------------
+
+::
+
+    FAIL  crossings    9 of 11 items passed, 629 s
+            fail synchroniser/g_lane[*].u_rx.read_gray: g_lane[1].u_rx.write_gray[0] to g_lane[1].u_rx.u_write_pointer_sync.meta[0]: stage 1 of 2 (g_lane[1].u_rx.u_write_pointer_sync.meta[0]) must feed one flip-flop of its own clock and nothing else, and feeds g_lane[1].u_rx.u_write_pointer_sync.stable[0], scan_lockup_7_393
+            fail reset/apb_rst_n: apb_rst_n to u_apb_reset_sync.meta: stage 1 of 2 (u_apb_reset_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_2_258, u_apb_reset_sync.stable
+    PASS  gatesim      20 of 20 items passed, 3101 s
+    FAIL  slack        36 of 37 items passed, 3655 s
+            fail pending/hold/shift/*: nothing fails under the pending row sopt_tracker:slack:hold/shift/*: remove the row
+    PASS  ir           2 of 2 items passed, 4640 s
+    PASS  drc          3 of 3 items passed, 4734 s
+            note: the deck ran on 164 of the die's 816 windows; --seed draws others
+            note: 112687 markers lie in 15 rules that stock blocks break too, and are not judged
+    OPEN  clocks       23 of 25 items passed, 5553 s
+            fail port_skew/func/SS/lane_clk1: 0.052452 ns (at most 0.0476), g_lane[1].u_rx.capture_sym[5]$_DFF_P_/CLK at 0.1497, mean 0.2022; 36 of 36 port registers over
+            fail port_skew/func/SS/lane_clk2: 0.059909 ns (at most 0.0476), g_lane[2].u_rx.capture_sym[21]$_DFF_P_/CLK at 0.1375, mean 0.1974; 36 of 36 port registers over
+    figures: bench_block_cycles=3897 synth_cells=1.2772e+05 die_area_um2=75331 core_area_um2=73642 cell_area_um2=21151 wire_length_um=1.3604e+06 power_mw=88.563 period_ns=0.952 setup_slack_ns=0.027171 hold_slack_ns=0.004105 timed_endpoints=1.1066e+05 exceptions=15 excepted_endpoints=556 max_delays_ns=0.952 die_aspect_ratio=6
+    SIGNOFF FAIL sopt_tracker (not signed off): 25 passed; failed: crossings, slack; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``ir`` items: ``drop/VDD 1.472 % (at most 2), 10.3 mV at clk_tap_1129744`` and ``drop/VSS
+1.4754 % (at most 2), 10.3 mV at clk_tap_1429747``.
+
+Crossings on the trial layout with the mended chain order (d18e92a, ``--only crossings,structure``)
+-------------------------------------------------------------------------------------------------
+
+::
+
+    PASS  structure    7 of 7 items passed, 116 s
+    PASS  crossings    11 of 11 items passed, 274 s
+
 CI run of ``.ci/run`` on a fresh clone at commit dea37c9 (33 min 17 s)
 ------------------------------------------------------------------------
 

@@ -1,9 +1,9 @@
 Whole sign-off runs
 ===================
 
-Each run is ``signoff run signoff/sopt_tracker.toml -j 2`` from the project's root, in both modes
-(``func``, ``shift``) at SS, TT and FF, on the layout that ``make finish`` built at the commit
-named. Report excerpts are in ``excerpts.rst``.
+Each run is ``signoff run signoff/sopt_tracker.toml`` from the project's root (``-j 2``, and
+``-j 8`` for full4), in both modes (``func``, ``shift``) at SS, TT and FF, on the layout that
+``make finish`` built at the commit named. Report excerpts are in ``excerpts.rst``.
 
 full1: layout of fb31408, configuration of 4c0f935
 --------------------------------------------------
@@ -70,3 +70,41 @@ the lane report (worst spread 9.2 ps, SS lane 3), the SLVT share (12.7%) and uti
 of the rows); the hand-off views and their read-back checks, the layout equivalence (layout to
 synthesized netlist, synthesized netlist to RTL, both equivalent), the scan shift through all 8
 chains and the four-state reset simulation pass.
+
+full4: layout of 3315d25, configuration and pending list of 3315d25
+-------------------------------------------------------------------
+
+The first whole run to its end, with ``--record``: started at 03:36 from a clean clone of 3315d25
+whose build folder held a copy of the flow stages of the main build (their stamps, which sum the
+inputs' content, matched, so ``make finish`` ran nothing), and ended after 1 h 34 min at
+``-j 8``. Its verdict::
+
+    SIGNOFF FAIL sopt_tracker (not signed off): 25 passed; failed: crossings, slack; open: clocks;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- PASS: lock, size, design, bench, placement, structure, coverage, grid, equiv, lvs, macros,
+  gatesim (20 of 20 runs on the synthesized and final netlists), parasitics, corners, power
+  (88.6 mW at TT), mutants, routing, rtl, ir (VDD 1.47%, VSS 1.48%, both at clock taps, against
+  2.04% and 6.90% in full3), drc (164 of the die's 816 windows; markers only in the 15 rules that
+  stock blocks break too), exceptions, constrained, electrical, sdc, goals (die area 75,331 um2).
+- crossings (FAIL): two chain hops where a synchronizer's first stage fed a lockup latch, the
+  ``g_lane[1]`` write pointer (chain 7) and the APB reset (chain 2). The chain order of the
+  previous session let a lane or APB piece end there. Mended in f092cb8 and d18e92a; the floorplan
+  and scan check now fails on such a hop, and ``--only crossings,structure`` on a trial layout
+  with the mended order passed 11 of 11 and 7 of 7.
+- slack (FAIL): every setup and hold item of both modes at the three corners passed (worst setup
+  +27.2 ps, worst hold +4.1 ps). The one failing item says that the pending row for shift-mode
+  hold has nothing under it; the row went in f7df2c9.
+- clocks (OPEN, on its pending row): the lane 1 and lane 2 capture rows come 52.5 and 59.9 ps
+  ahead of the mean arrival of their lane clock in ``func`` at SS, against 47.6 ps (5% of the
+  period). The pending row's reason was written before the run and named the core_clk skew; it
+  now names these figures.
+- levels, faults and record are not applicable: no hardened block, no project fault is listed,
+  and a recording run writes ``runs/signoff.csv`` (15 figures) without comparing.
+
+The own checks of ``make signoff`` on the same layout (run at f7df2c9, whose flow inputs equal
+those of 3315d25): ``make measure`` fails on ``core_clk`` (skew 86.2 ps at SS, 68.6 at TT, 59.1
+at FF; insertion 425.8 ps at SS, ``runs/clock_tree.rst``) and passes the lane spread (worst 9.9
+ps, SS lane 3), the SLVT share (13.5%) and utilization; ``make handoff`` with its lane report,
+``make handoff-check``, the layout equivalence, the scan shift through all 8 chains and the
+four-state reset simulation pass.
