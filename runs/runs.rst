@@ -108,6 +108,42 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 33
      - 0
      - 47,878
+   * - core_clk local tree, trunk 0.160 um wide, shift hold repair, chain ends at the ports (6 threads)
+     - 700ff8b without its trunk rule
+     - GDS
+     - +10.8 (placed +16.2 after the tree)
+     - 0
+     - +13.1
+     -
+     - 0
+     - 46,642
+   * - local tree with sized taps, trunk at least width, power grid of ffd304b (6 threads)
+     - ffd304b
+     - GDS
+     - +21.6 (+15.9 after the tree)
+     - 0
+     - +13.7
+     - 43
+     - 0
+     - 47,013
+   * - the same with the local nets renamed (8 threads), layout of the whole run ``full4``
+     - 3315d25
+     - GDS; whole sign-off run ``full4``
+     - +21.6
+     - 0
+     - +13.7
+     -
+     - 0
+     - 47,013
+   * - taps on the trunk line, mended chain order (trial, 5 threads)
+     - d18e92a with the taps moved
+     - GDS; ``--only crossings,structure``
+     - -45.7
+     -
+     - +13.5
+     -
+     - 0
+     -
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
@@ -117,4 +153,4 @@ sign-off run and the project's own measurements on the final layout), ``handoff.
 hand-off views, the lane report and the integration tables of the final layout), ``scan_order.rst``
 (the chain order and the reach of the chain ends), ``correlation.rst`` (the flow's slack against
 sign-off's on one layout, and what the difference follows), ``ir.rst`` (the static drop
-and the power grid).
+and the power grid), ``clock_tree.rst`` (the core_clk local tree).
