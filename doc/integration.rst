@@ -33,7 +33,7 @@ reference pin, so these budgets include nothing of the block's own tree.
 
 .. table pins: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Pins by edge (layout of dea37c9, make integration-tables at commit 2ed86b0)
+.. list-table:: Pins by edge (make handoff on the layout of 3315d25)
    :header-rows: 1
    :widths: 6 24 6 4 8 16 16 10 4
 
@@ -253,7 +253,7 @@ needs no latency of its own for them.
 
 .. table clocks: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Clock insertion, earliest / mean / latest sink in ps (layout of dea37c9, make integration-tables at commit 2ed86b0)
+.. list-table:: Clock insertion, earliest / mean / latest sink in ps (make handoff on the layout of 3315d25)
    :header-rows: 1
 
    * - Clock
@@ -265,39 +265,39 @@ needs no latency of its own for them.
    * - ``core_clk``
      - west, y = 56.03
      - 19092
-     - 281.1 / 411.6 / 485.9
-     - 218.6 / 316.0 / 373.6
-     - 186.1 / 265.6 / 314.1
+     - 339.6 / 385.6 / 425.8
+     - 278.9 / 314.6 / 347.5
+     - 248.3 / 278.3 / 307.4
    * - ``apb_clk``
      - west, y = 52.57
      - 1143
-     - 130.3 / 237.1 / 246.8
-     - 98.2 / 176.7 / 183.3
-     - 80.3 / 144.2 / 149.4
+     - 134.2 / 245.5 / 256.4
+     - 100.4 / 183.3 / 192.8
+     - 82.3 / 150.4 / 159.2
    * - ``lane_clk0``
      - north, x = 84.06
      - 192
-     - 101.9 / 147.8 / 165.6
-     - 72.9 / 106.1 / 118.8
-     - 57.1 / 83.3 / 93.2
+     - 106.6 / 152.1 / 177.7
+     - 76.7 / 109.7 / 128.9
+     - 60.5 / 86.8 / 102.7
    * - ``lane_clk1``
      - north, x = 252.11
      - 192
-     - 150.3 / 202.5 / 222.5
-     - 114.3 / 152.3 / 167.4
-     - 95.0 / 125.8 / 138.4
+     - 147.8 / 204.0 / 225.6
+     - 111.4 / 152.8 / 168.3
+     - 91.9 / 125.7 / 138.0
    * - ``lane_clk2``
      - north, x = 420.20
      - 192
-     - 142.0 / 194.6 / 218.2
-     - 106.0 / 144.2 / 161.9
-     - 86.2 / 117.1 / 131.7
+     - 137.7 / 199.3 / 225.8
+     - 103.3 / 148.9 / 168.5
+     - 84.8 / 122.3 / 138.2
    * - ``lane_clk3``
      - north, x = 588.25
      - 192
-     - 87.7 / 131.4 / 149.4
-     - 63.0 / 94.6 / 107.7
-     - 49.8 / 74.8 / 85.3
+     - 89.6 / 139.1 / 169.8
+     - 64.4 / 100.2 / 122.7
+     - 51.0 / 79.3 / 97.4
 
 .. end of table clocks
 
@@ -321,7 +321,7 @@ against their 40 ps budget, read as the specification's section Lane capture sta
 
 .. table lanes: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Lane capture in ps (layout of dea37c9, make integration-tables at commit 2ed86b0)
+.. list-table:: Lane capture in ps (make handoff on the layout of 3315d25)
    :header-rows: 1
 
    * - Lane
@@ -332,52 +332,52 @@ against their 40 ps budget, read as the specification's section Lane capture sta
      - Window hold slack
    * - 0
      - SS
-     - 103.0 to 103.8
-     - 16.9 to 23.6
-     - 304.4
-     - 193.5
+     - 106.9 to 108.3
+     - 16.8 to 23.7
+     - 307.2
+     - 191.2
    * - 0
      - FF
-     - 58.8 to 59.8
-     - 9.8 to 11.7
-     - 293.6
-     - 234.2
+     - 60.8 to 61.9
+     - 9.8 to 11.8
+     - 295.2
+     - 233.1
    * - 1
      - SS
-     - 150.9 to 152.1
-     - 17.1 to 25.5
-     - 343.1
-     - 145.4
+     - 148.4 to 149.1
+     - 41.1 to 52.9
+     - 313.6
+     - 175.2
    * - 1
      - FF
-     - 95.0 to 95.8
-     - 9.9 to 12.7
-     - 324.6
-     - 198.1
+     - 93.8 to 95.1
+     - 21.9 to 25.4
+     - 310.4
+     - 211.5
    * - 2
      - SS
-     - 142.6 to 144.1
-     - 19.6 to 23.8
-     - 339.1
-     - 153.1
+     - 137.7 to 138.8
+     - 19.6 to 23.9
+     - 334.1
+     - 161.6
    * - 2
      - FF
-     - 86.2 to 87.4
-     - 10.7 to 11.8
-     - 318.9
-     - 205.4
+     - 84.8 to 86.5
+     - 10.7 to 11.9
+     - 316.6
+     - 208.6
    * - 3
      - SS
-     - 87.7 to 88.5
-     - 19.6 to 30.4
-     - 276.1
-     - 214.5
+     - 89.6 to 90.2
+     - 19.6 to 31.2
+     - 276.5
+     - 212.8
    * - 3
      - FF
-     - 49.8 to 50.8
-     - 10.7 to 15.6
-     - 278.9
-     - 245.8
+     - 51.0 to 51.8
+     - 10.7 to 15.9
+     - 279.9
+     - 245.1
 
 .. end of table lanes
 
@@ -508,7 +508,7 @@ hang on.
 
 .. table chains: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Scan chains (layout of dea37c9, make integration-tables at commit 2ed86b0)
+.. list-table:: Scan chains (make handoff on the layout of 3315d25)
    :header-rows: 1
 
    * - Chain
@@ -517,39 +517,39 @@ hang on.
      - Clock trees
    * - ``scan_in[0]`` to ``scan_out[0]``
      - 2623
-     - 5
-     - 4
+     - 0
+     - 1
    * - ``scan_in[1]`` to ``scan_out[1]``
      - 2623
-     - 3
-     - 3
+     - 2
+     - 2
    * - ``scan_in[2]`` to ``scan_out[2]``
      - 2623
-     - 1
+     - 2
      - 2
    * - ``scan_in[3]`` to ``scan_out[3]``
      - 2623
-     - 0
-     - 1
+     - 2
+     - 2
    * - ``scan_in[4]`` to ``scan_out[4]``
      - 2623
-     - 0
-     - 1
+     - 2
+     - 2
    * - ``scan_in[5]`` to ``scan_out[5]``
      - 2623
-     - 1
+     - 2
      - 2
    * - ``scan_in[6]`` to ``scan_out[6]``
      - 2623
-     - 0
-     - 1
+     - 8
+     - 5
    * - ``scan_in[7]`` to ``scan_out[7]``
      - 2624
-     - 3
-     - 3
+     - 10
+     - 6
    * - all
      - 20985
-     - 13
+     - 28
      -
 
 .. end of table chains
@@ -569,7 +569,7 @@ come from their typical-only views and are estimates.
 
 .. table power: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Block power in mW (power group of sign-off run full3 on the layout of dea37c9)
+.. list-table:: Block power in mW (power group of the whole sign-off run full4 on the layout of 3315d25)
    :header-rows: 1
 
    * - Group
@@ -591,41 +591,43 @@ come from their typical-only views and are estimates.
      - 0.26
      - 5.93
    * - registers and latches
-     - 20998
-     - 9.07
-     - 0.76
-     - 0.06
-     - 9.88
+     - 21013
+     - 8.91
+     - 0.80
+     - 0.03
+     - 9.75
    * - clock gates
-     - 137
-     - 0.07
-     - 0.02
-     - 0.00
+     - 131
+     - 0.17
      - 0.09
+     - 0.01
+     - 0.26
    * - clock buffers and muxes
-     - 1591
-     - 3.66
-     - 3.46
-     - 0.09
-     - 7.21
+     - 1205
+     - 1.35
+     - 2.78
+     - 0.03
+     - 4.17
    * - other logic
-     - 136064
-     - 1.88
-     - 3.74
-     - 0.18
-     - 5.80
+     - 128277
+     - 2.22
+     - 4.13
+     - 0.20
+     - 6.55
    * - block
-     - 158808
-     - 65.56
-     - 8.02
-     - 2.65
-     - 76.23
+     - 150644
+     - 63.54
+     - 7.84
+     - 2.59
+     - 73.96
 
 .. end of table power
 
 The static IR drop is at most 2% per rail. For IR we take 0.6 mW per buffer SRAM and 2.5 mW per
 covariance SRAM, which the drop analysis adds to the power of each SRAM above. The drop is
-computed with ideal supplies at 26 bump positions per rail on M9, each a 1.6 um square:
+computed with ideal supplies at 27 bump positions per rail on M9, two rows a rail, 50 um apart
+along each row. Each position is a crossing of its own rail's M8 and M9 straps, and each rail has
+a bump within 13 um of each die end:
 
 .. list-table::
    :header-rows: 1
@@ -634,16 +636,22 @@ computed with ideal supplies at 26 bump positions per rail on M9, each a 1.6 um 
      - x (um)
      - y (um)
    * - ``VDD``
-     - 33.28 + 50 i, i = 0 to 12
-     - 31.0 and 81.0
+     - 12.75 + 50 i, i = 0 to 13
+     - 32.6
+   * - ``VDD``
+     - 37.75 + 50 i, i = 0 to 12
+     - 82.6
    * - ``VSS``
-     - 55.08 + 50 i, i = 0 to 12
-     - 31.0 and 81.0
+     - 34.55 + 50 i, i = 0 to 12
+     - 29.4
+   * - ``VSS``
+     - 9.55 + 50 i, i = 0 to 13
+     - 79.4
 
-With these sources the sign-off run ``full3`` on the layout of dea37c9 gave 2.04% on ``VDD`` (at
-``g_buffer[15]``, east end) and 6.90% on ``VSS`` (at ``g_buffer[0]``, west end), both over the
-2% limit. The chip's bumps must land on the block's M9 straps at these positions or closer
-together. Any drop in the chip's grid above the block adds to the block's own.
+With these sources the whole sign-off run ``full4`` on the layout of 3315d25 gave 1.47% on ``VDD``
+and 1.48% on ``VSS``, both at clock taps, within the 2% limit. The chip's bumps must land on the
+block's M8 and M9 crossings at these positions or closer together. Any drop in the chip's grid
+above the block adds to the block's own.
 
 Macros
 ======
@@ -777,9 +785,8 @@ Corners
 Sign-off judges setup at SS and hold at SS and FF. Each model is written in a session of its
 own with only its corner's cell libraries loaded. With SS and FF loaded in one session, the FF
 model takes the SS minimum period of every clock and the SS clock to output, which hides hold
-misses at the top. In their own sessions the models of the layout of dea37c9 give a ``core_clk``
-minimum period of 942.2, 758.6 and 662.5 ps and a late clock to output of ``coef_valid`` of
-689.2, 491.0 and 382.9 ps at SS, TT and FF (hand-off run record).
+misses at the top. The models' figures for the layout of dea37c9 are in the hand-off run record;
+``make handoff`` writes them again for the layout that it is given.
 
 Abstract
 --------
@@ -821,14 +828,14 @@ Parasitics
 
 The kit has one set of extraction rules, so the slow and the fast SPEF are the same file. The
 timing models, the constraints and the lane report were written on it. A driver without a load
-has no wire and so no parasitics: on the layout of dea37c9 these are 394 drivers, the unused
+has no wire and so no parasitics: on the layout of dea37c9 these were 394 drivers, the unused
 carry and sum outputs of adder cells and the 76 unused read data bits of each covariance SRAM.
 Every driver with a load is annotated.
 
-The SPEF is the flow's own extraction. Sign-off extracts the layout again, and on the one path
-that it finds short in ``func`` at SS (``scan_in[7]`` to a lane 2 capture flop) its run ``full3``
-reads 46 ps less slack than the flow's extraction. A top that times the block
-flat should take the SPEF as the flow's estimate, not as sign-off's.
+The SPEF is the flow's own extraction. Sign-off extracts the layout again; on one layout the two
+read the M2 capacitance about 20% apart and a wide clock trunk's resistance three times apart
+(correlation run record), and the trunk is now drawn at the least width, where they agree. A top
+that times the block flat should take the SPEF as the flow's estimate, not as sign-off's.
 
 SRAM models
 -----------
@@ -900,13 +907,15 @@ Open items
 
 The block is not signed off. The pending list of the sign-off configuration (``signoff/pending``)
 holds every miss with its figure, and the README's table of targets gives the state of each.
-On the layout of dea37c9 (sign-off run ``full3`` and ``make measure``):
+On the layout of 3315d25 (whole sign-off run ``full4`` and ``make measure``):
 
-- ``core_clk`` skew misses its 60 ps at every corner, and insertion its 380 ps at SS.
-- The static drop misses on both rails.
-- Hold in ``shift`` misses at the first stage of the lane FIFO pointer synchronizers, by about
-  80 to 90 ps at every corner.
-- Setup in ``func`` at SS misses by about 10 ps on one path from ``scan_in[7]`` to a lane 2
-  capture flop in sign-off's extraction, where the flow's extraction gives +36 ps.
-- The whole sign-off run was stopped before it had judged DRC, the gate-level simulation,
-  routing, clocks, levels, goals, faults and its record, among others, so these stand unjudged.
+- ``core_clk`` skew is 86.2 ps at SS and 68.6 ps at TT against 60 ps (59.1 ps at FF), and
+  insertion 425.8 ps at SS against 380 ps. The chip's tree must allow for the block's insertion
+  in the clock table above.
+- The lane 1 and lane 2 capture rows sit 52.5 and 59.9 ps ahead of the mean arrival of their lane
+  clock at SS, over the sign-off's 47.6 ps for port registers. The lane windows still hold with
+  at least 161 ps of hold and 276 ps of setup slack.
+- Two chain hops fed a lockup latch from a synchronizer's first stage (``crossings``). The chain
+  order of later commits mends that, and has passed ``crossings`` on a trial layout only.
+- Every setup and hold item of both modes and three corners, DRC, LVS, routing and the static
+  drop passed.
