@@ -77,7 +77,7 @@ flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	grep -q "chain 0 starts .* um from scan_in\[0\]" $(FLOW_FAULT_DIR)/far_chain_head.log
 	@echo "flow-check fails on a chain that starts far from its port"
 	FEEDER=$$(awk -F'\t' '$$4 == "latch" { print previous; exit } { previous = $$3 }' $(ORFS_REPORTS)/scan_chains.txt) \
-	  python3 -c 'import os, re, sys; name = re.escape(os.environ["FEEDER"].replace("[", "\\[").replace("]", "\\]")); \
+	  python3 -c 'import os, re, sys; name = os.environ["FEEDER"]; name = re.escape(name if "\\" in name else name.replace("[", "\\[").replace("]", "\\]")); \
 	  sys.stdout.write(re.sub(r"(?<=[-(] )" + name + r"(?= )", lambda m: m.group(0) + ".meta_planted", open(sys.argv[1]).read()))' \
 	  $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/synchronizer_before_latch.def
 	! cmp -s $(FLOW_FAULT_DIR)/synchronizer_before_latch.def $(ORFS_RESULTS)/3_place.def
