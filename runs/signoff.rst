@@ -108,3 +108,19 @@ at FF; insertion 425.8 ps at SS, ``runs/clock_tree.rst``) and passes the lane sp
 ps, SS lane 3), the SLVT share (13.5%) and utilization; ``make handoff`` with its lane report,
 ``make handoff-check``, the layout equivalence, the scan shift through all 8 chains and the
 four-state reset simulation pass.
+
+part12: layout of db0eb7e (the latest flow inputs), groups affected by the chain order
+---------------------------------------------------------------------------------------
+
+``signoff run signoff/sopt_tracker.toml --only crossings,structure,slack,clocks,electrical -j 8``
+on the layout that ``make finish`` built at db0eb7e (mended chain order of f092cb8 and d18e92a;
+routed setup +11.4 ps and hold +13.3 ps in the flow, 0 router violations, 0 open nets)::
+
+    PASS  structure    7 of 7 items passed, 118 s
+    PASS  crossings    11 of 11 items passed, 296 s
+    PASS  electrical   13 of 13 items passed, 1542 s
+    PASS  slack        36 of 36 items passed, 1544 s
+
+The clocks group had not ended when this record was written. ``make measure`` on the same layout gives core_clk skew of 89.1, 71.8 and 63.5 ps
+at SS, TT and FF and insertion of 425.2 ps at SS; the floorplan and scan check passes with 28
+lockup latches and its three planted faults fail it.

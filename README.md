@@ -24,7 +24,11 @@ static drop, equivalence and the gate-level simulations passed. The project's ow
 miss the `core_clk` skew (86.2 ps at SS against 60 ps) and insertion (425.8 ps against 380 ps)
 after three builds of a new local tree (`runs/clock_tree.rst`); these stay in `signoff/pending`.
 The flow inputs of the latest commit differ from those of 3315d25 by the chain order (and by
-comments), and no whole run has judged the layout that they build yet. The picture shows the layout of 3315d25: buffer SRAM groups packed
+comments). On the layout that they build (flow at db0eb7e, whose flow inputs are the latest) no
+whole run was made; `signoff run ... --only crossings,structure,slack,clocks,electrical -j 8`
+passed crossings, structure, electrical and slack (36 of 36 items, both modes, three corners)
+CLOCKS12, and `make measure` gives 89.1 / 71.8 / 63.5 ps of core_clk skew at SS / TT / FF and
+425.2 ps of insertion. The picture shows the layout of 3315d25: buffer SRAM groups packed
 west and east, the covariance SRAMs facing across the update engine in the centre, filler cells
 grey. The design is one level, so the block's own timing is the flat timing.
 
