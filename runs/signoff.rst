@@ -121,6 +121,11 @@ routed setup +11.4 ps and hold +13.3 ps in the flow, 0 router violations, 0 open
     PASS  electrical   13 of 13 items passed, 1542 s
     PASS  slack        36 of 36 items passed, 1544 s
 
-The clocks group had not ended when this record was written. ``make measure`` on the same layout gives core_clk skew of 89.1, 71.8 and 63.5 ps
+    OPEN  clocks       23 of 25 items passed, 3263 s
+            fail port_skew/func/SS/lane_clk1: 0.052894 ns (at most 0.0476), g_lane[1].u_rx.capture_sym[29]$_DFF_P_/CLK at 0.1455, mean 0.1984; 36 of 36 port registers over
+            fail port_skew/func/SS/lane_clk2: 0.054842 ns (at most 0.0476), g_lane[2].u_rx.capture_sym[28]$_DFF_P_/CLK at 0.1397, mean 0.1945; 36 of 36 port registers over
+    SIGNOFF PARTIAL sopt_tracker (not signed off): 4 passed; open: clocks
+
+The lane port skew stays, as in full4, on its pending row. ``make measure`` on the same layout gives core_clk skew of 89.1, 71.8 and 63.5 ps
 at SS, TT and FF and insertion of 425.2 ps at SS; the floorplan and scan check passes with 28
 lockup latches and its three planted faults fail it.

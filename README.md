@@ -27,7 +27,8 @@ The flow inputs of the latest commit differ from those of 3315d25 by the chain o
 comments). On the layout that they build (flow at db0eb7e, whose flow inputs are the latest) no
 whole run was made; `signoff run ... --only crossings,structure,slack,clocks,electrical -j 8`
 passed crossings, structure, electrical and slack (36 of 36 items, both modes, three corners)
-(its clocks group had not ended when these records were written), and `make measure` gives 89.1 / 71.8 / 63.5 ps of core_clk skew at SS / TT / FF and
+while clocks stayed open on its pending row (lane 1 and lane 2 capture rows 52.9 and 54.8 ps ahead
+of their clock's mean at SS), and `make measure` gives 89.1 / 71.8 / 63.5 ps of core_clk skew at SS / TT / FF and
 425.2 ps of insertion. The picture shows the layout of 3315d25: buffer SRAM groups packed
 west and east, the covariance SRAMs facing across the update engine in the centre, filler cells
 grey. The design is one level, so the block's own timing is the flat timing.
