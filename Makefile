@@ -56,14 +56,15 @@ route-check: $(FLOW_BUILD_DIR)/route.done
 # first lockup latch renamed as a synchronizer stage, and one router marker with a pending list
 # that names no routing row.
 FLOW_FAULT_DIR = $(BUILD)/faults
+CHECK_FLOORPLAN_ARGS = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --config flow/config.mk \
+  --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml
 
 flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	mkdir -p $(FLOW_FAULT_DIR)
 	sed -E '0,/(u_engine\.u_bank_a\.u_macro fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' \
 	  $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/turned_sram.def
 	! cmp -s $(FLOW_FAULT_DIR)/turned_sram.def $(ORFS_RESULTS)/3_place.def
-	! python3 scripts/check_floorplan.py --def $(FLOW_FAULT_DIR)/turned_sram.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
-	  --config flow/config.mk --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml \
+	! python3 scripts/check_floorplan.py --def $(FLOW_FAULT_DIR)/turned_sram.def $(CHECK_FLOORPLAN_ARGS) \
 	  > $(FLOW_FAULT_DIR)/turned_sram.log 2>&1
 	grep -q "covariance SRAMs do not face each other" $(FLOW_FAULT_DIR)/turned_sram.log
 	@echo "flow-check fails on a turned SRAM"
@@ -71,8 +72,7 @@ flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	  awk '$$1 == "-" && $$2 == ENVIRON["HEAD"] { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 600000 100000 )") } { print }' \
 	  $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/far_chain_head.def
 	! cmp -s $(FLOW_FAULT_DIR)/far_chain_head.def $(ORFS_RESULTS)/3_place.def
-	! python3 scripts/check_floorplan.py --def $(FLOW_FAULT_DIR)/far_chain_head.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
-	  --config flow/config.mk --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml \
+	! python3 scripts/check_floorplan.py --def $(FLOW_FAULT_DIR)/far_chain_head.def $(CHECK_FLOORPLAN_ARGS) \
 	  > $(FLOW_FAULT_DIR)/far_chain_head.log 2>&1
 	grep -q "chain 0 starts .* um from scan_in\[0\]" $(FLOW_FAULT_DIR)/far_chain_head.log
 	@echo "flow-check fails on a chain that starts far from its port"
@@ -81,8 +81,7 @@ flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	  sys.stdout.write(re.sub(r"(?<=[-(] )" + name + r"(?= )", lambda m: m.group(0) + ".meta_planted", open(sys.argv[1]).read()))' \
 	  $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/synchronizer_before_latch.def
 	! cmp -s $(FLOW_FAULT_DIR)/synchronizer_before_latch.def $(ORFS_RESULTS)/3_place.def
-	! python3 scripts/check_floorplan.py --def $(FLOW_FAULT_DIR)/synchronizer_before_latch.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
-	  --config flow/config.mk --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml \
+	! python3 scripts/check_floorplan.py --def $(FLOW_FAULT_DIR)/synchronizer_before_latch.def $(CHECK_FLOORPLAN_ARGS) \
 	  > $(FLOW_FAULT_DIR)/synchronizer_before_latch.log 2>&1
 	grep -q "feeds the lockup latch .* from the synchronizer stage" $(FLOW_FAULT_DIR)/synchronizer_before_latch.log
 	@echo "flow-check fails on a synchronizer stage that feeds a lockup latch"
