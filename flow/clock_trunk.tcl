@@ -245,8 +245,10 @@ proc ::trunk_buffer {cell name x y loads} {
 }
 
 # TAPS
-# Each of the 16 taps at x = (2i+1)W/32 drives the level-1 cells and clock muxes of its slice. It
-# stands at the mean height of its loads, so that the near and far ends of the slice differ least.
+# Each of the 16 taps at x = (2i+1)W/32 drives the level-1 cells of its slice, and at first the
+# slice's clock muxes too, which move to earlier trunk nodes below (TEST CLOCK FEEDS). It stands
+# at the mean height of those loads, muxes included, so that the near and far ends of the slice
+# differ least.
 set trunk_insts {}
 set trunk_nodes {}
 set level {}

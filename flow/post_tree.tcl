@@ -1,5 +1,43 @@
 set block [ord::get_db_block]
 
+# CAPTURE ROW STAGES
+# The tree builder hangs each lane's capture row on leaves of the mux's own tree, while the FIFO
+# entries, most of the lane's registers, sit a clock gate and two buffer levels lower. On the
+# layout of db0eb7e the rows of lanes 1 and 2 came 53 and 55 ps ahead of their clock's mean
+# arrival at SS, over the 5% of the period (47.6 ps) that sign-off allows a port register. Each
+# capture leaf therefore drives its capture flops through two BUFx4f stages at their centre,
+# about 35 ps at SS: over placement estimates of that layout the rows then came 19 to 30 ps ahead
+# of the mean, with at most 4.5 ps of spread within a row.
+set capture_stage_cell BUFx4f_ASAP7_75t_SL
+set capture_stages 2
+foreach lane {0 1 2 3} {
+  set groups {}
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock [get_clocks lane_clk$lane]] -filter "is_clock"] {
+    if {![string match "*u_rx.capture_*" [get_full_name $pin]]} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    incr count
+  }
+  if {$count != 36} { utl::error FLW 930 "lane $lane has $count capture flops on lane_clk$lane, not 36" }
+  foreach {net pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+    for {set stage 0} {$stage < $capture_stages} {incr stage} {
+      set buffer [insert_buffer -buffer_cell $capture_stage_cell -load_pins $pins -location $location \
+        -buffer_name capture_stage_lane$lane -net_name capture_clock_lane$lane]
+      set pins [get_pins [get_full_name $buffer]/A]
+    }
+  }
+  utl::info FLW 931 "lane $lane: $count capture flops on [dict size $groups] leaves, each behind $capture_stages stages of $capture_stage_cell"
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
@@ -31,19 +69,17 @@ estimate_parasitics -placement
 # functional ones. The functional constraints then return, and setup is repaired again.
 # The scan_en leaves are opened for hold buffers, and hold may take setup slack, since setup in
 # shift has a 10 ns period and func setup is repaired after.
+source $::env(FLOW_DIR)/test_trees.tcl
 unset_case_analysis [get_ports scan_en]
-source $::env(SHIFT_SDC)
+::load_mode_constraints shift
 set_propagated_clock [all_clocks]
 report_worst_slack -min > $report_dir/cts_shift_unrepaired_hold_wns.txt
-source $::env(FLOW_DIR)/test_trees.tcl
 ::hold_test_tree_nets 0
 repair_timing_helper -hold -allow_setup_violations
 ::hold_test_tree_nets 1
 report_worst_slack -min > $report_dir/cts_shift_hold_wns.txt
 report_checks -path_delay min -corner fast -group_path_count 10 > $report_dir/cts_shift_hold_paths.txt
-unset_input_delay [all_inputs]
-unset_output_delay [all_outputs]
-source $::env(FUNC_SDC)
+::load_mode_constraints func
 set_propagated_clock [all_clocks]
 repair_timing_helper -setup
 detailed_placement

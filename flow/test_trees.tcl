@@ -28,7 +28,8 @@ proc ::hold_test_tree_nets {held} {
 # paths and would load these nets past the fanout limit again. Later repairs open the nets alone,
 # so that a leaf can take a buffer.
 set held_cells 0
-foreach net [::test_tree_nets] {
+set held_nets [::test_tree_nets]
+foreach net $held_nets {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -38,4 +39,22 @@ foreach net [::test_tree_nets] {
     }
   }
 }
-utl::info FLW 910 "[llength [::test_tree_nets]] nets and $held_cells cells of the scan_en and test_mode trees held"
+utl::info FLW 910 "[llength $held_nets] nets and $held_cells cells of the scan_en and test_mode trees held"
+
+# Constraints of one mode over those of the session. The shift constraints are read over the
+# functional ones; on the way back the port delays of shift are removed first, since the
+# functional constraints set delays on their own ports only.
+proc ::load_mode_constraints {mode} {
+  set ::clock_tree_built 1
+  switch -- $mode {
+    shift {
+      source $::env(SHIFT_SDC)
+    }
+    func {
+      unset_input_delay [all_inputs]
+      unset_output_delay [all_outputs]
+      source $::env(FUNC_SDC)
+    }
+    default { utl::error FLW 932 "no constraints for mode $mode" }
+  }
+}
