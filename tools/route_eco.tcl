@@ -25,12 +25,9 @@ repair_routed_timing -rounds 3 {*}$eco_args
 
 # In shift mode core_clk reaches both sides of the lane and APB synchronizers, so one round runs
 # with the shift constraints loaded over the functional ones, and one more in func after it.
-set ::clock_tree_built 1
-source $::env(SHIFT_SDC)
+::load_mode_constraints shift
 repair_routed_timing -rounds 2 {*}$eco_args
-unset_input_delay [all_inputs]
-unset_output_delay [all_outputs]
-source $::env(FUNC_SDC)
+::load_mode_constraints func
 unset_case_analysis [get_ports scan_en]
 repair_routed_timing -rounds 1 {*}$eco_args
 
