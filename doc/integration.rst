@@ -312,8 +312,9 @@ Lane clocks and data
 Each lane is SDR and centre-aligned. At the pins, the 36 data pins of lane ``k`` are stable from
 300 ps before to 300 ps after each rising edge of ``lane_clk{k}``, source skew included, so the
 constraints give them an input delay of 300 ps minimum and 652 ps maximum from the clock pin.
-Inside the block, ``lane_clk{k}`` reaches its capture row through the lane's clock mux and the
-first level of its tree, and each data pin reaches its capture flop through one input buffer. The
+Inside the block, ``lane_clk{k}`` reaches its capture row through the lane's clock mux, its tree
+and two buffer stages, and each data pin reaches its capture flop through one input buffer, on
+nets that timing repair leaves alone. The
 clock path is the longer of the two, so the capture edge falls after the middle of the window and
 the window has less hold slack than setup slack. The table gives both paths and the window slack
 of each lane. The lane report (``sopt_tracker_lanes.txt`` beside the views) gives the spreads

@@ -690,8 +690,11 @@ the tree builder:
 The budget at SS is then 380 ps of insertion (trunk 260 ps, level 1 with its gate 40 ps, leaf
 level 35 ps, margin 45 ps) and 60 ps of skew over every ``core_clk`` flop and SRAM clock pin (tap
 spread 15 ps, level 1 15 ps, leaf level 15 ps, margin 15 ps). The lane trees are local to each
-receiver with the capture row on their first level and no gate, and the APB tree is local to the
-west end.
+receiver, and the APB tree is local to the west end. In a lane tree most registers, the FIFO
+entries, sit a clock gate and two buffer levels below the leaves that clock the capture row, so
+each capture leaf drives its row through two buffer stages at the row's centre. That brings the
+row near the lane clock's mean arrival, within the 5% of the period that sign-off allows a port
+register, while the row's own clock spread stays within a few ps.
 
 In test mode the lane and APB trees hang below their clock muxes, a mux and a tree of their own
 below the point where they take ``core_clk``. Taken at the taps, the lane registers came about 90
@@ -715,7 +718,10 @@ as placement estimates, and the least-width trunk takes about 300 ps.
 Lane capture
 ------------
 
-Each lane's 36 inputs are captured by one row of flops on the first level of its lane tree. At SS
+Each lane's 36 inputs are captured by one row of flops, clocked from leaves of its lane tree
+through two buffer stages (section Clock tree). Each bit runs from its pin through one port
+buffer to its capture flop, and the nets of that path are held against timing repair, so that
+no repair changes one bit's delay alone. At SS
 and at FF, the spread of pin-to-capture delay over the 36 bits plus the spread of capture clock
 arrival over the same flops must be at most 40 ps, and the window (valid from 300 ps before to
 300 ps after each rising edge at the pins) must have positive setup and hold slack.

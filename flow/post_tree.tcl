@@ -38,6 +38,28 @@ foreach lane {0 1 2 3} {
   utl::info FLW 931 "lane $lane: $count capture flops on [dict size $groups] leaves, each behind $capture_stages stages of $capture_stage_cell"
 }
 
+# LANE DATA NETS
+# Each lane bit runs from its pin through one port buffer to its capture flop, and the 36 bits
+# of a lane must match within the lane budget. With the capture stages in place, hold repair at
+# global route put one or two delay cells on every bit of lanes 1 and 2 (data spread 29 ps at
+# SS), though each bit had over 100 ps of hold slack at both corners in the same session. The
+# port buffers are held already; their input and output nets are held too, so that no repair
+# changes one bit's path alone. Sign-off and the lane report judge the window as built.
+set held_lane_nets 0
+foreach port [$block getBTerms] {
+  if {![regexp {^lane[0-3]_(sym|sc|valid|start)} [$port getName]]} continue
+  set net [$port getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 933 "lane input [$port getName] does not drive one port buffer"
+  }
+  $net setDoNotTouch 1
+  [[[[lindex $loads 0] getInst] findITerm Y] getNet] setDoNotTouch 1
+  incr held_lane_nets 2
+}
+if {$held_lane_nets != 288} { utl::error FLW 934 "$held_lane_nets lane data nets held, not 288" }
+utl::info FLW 935 "$held_lane_nets lane data nets held"
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
