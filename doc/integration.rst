@@ -314,9 +314,8 @@ Each lane is SDR and centre-aligned. At the pins, the 36 data pins of lane ``k``
 constraints give them an input delay of 300 ps minimum and 652 ps maximum from the clock pin.
 Inside the block, ``lane_clk{k}`` reaches its capture row through the lane's clock mux, its tree
 and two buffer stages, and each data pin reaches its capture flop through one input buffer, on
-nets that timing repair leaves alone. The
-clock path is the longer of the two, so the capture edge falls after the middle of the window and
-the window has less hold slack than setup slack. The table gives both paths and the window slack
+nets that timing repair leaves alone. The clock path is the longer of the two, so the capture
+edge falls after the middle of the window and the window has less hold slack than setup slack. The table gives both paths and the window slack
 of each lane. The lane report (``sopt_tracker_lanes.txt`` beside the views) gives the spreads
 against their 40 ps budget, read as the specification's section Lane capture states.
 

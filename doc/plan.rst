@@ -667,10 +667,11 @@ Clock tree
 ``core_clk`` enters at the middle of the west edge. Its trunk is a buffered binary tree along the
 strip on M6 and M7, from the pin to the centre and then to 16 taps at x = (2i + 1) W / 32, one for
 each 42 um slice. It has seven SLVT stages: the pin buffer, one repeater halfway to the centre, the
-centre, the quarter and eighth nodes and the taps. Its wires are 0.160 um wide with 0.072 um
-spacing, because the width table of M6 and M7 has no double width (0.064 um) and the router draws
-a rule outside the table at the least width. On the routed layout of the first full pass the taps
-switch at 245 to 258 ps at SS, so the trunk takes about 250 ps of the 380 ps insertion budget.
+centre, the quarter and eighth nodes and the taps. Its wires keep the least width of M6 and M7
+(0.032 um) at double spacing (0.064 um). A wider trunk was drawn at first (0.160 um), but sign-off's
+extraction gives it the resistance of a least-width wire, so the flow saw it about 30 ps faster at
+SS than sign-off did (run record of the correlation). At the least width the trunk takes about 290
+to 320 ps to the tap outputs at SS, over its budget below.
 
 Below each tap every sink sees the same three stages, which we build by script rather than with
 the tree builder:
@@ -679,7 +680,7 @@ the tree builder:
   and the SRAM clock pins, buffers that stand in for a gate. A gate whose registers lie in several
   slices gets one copy in each, and a gate with more than eight leaves' worth of registers is split
   again into copies that each serve a group of neighbouring leaves. The lane and APB clock muxes
-  take ``core_clk`` from level 1 as well, so that in test mode their trees start at the gate level.
+  take ``core_clk`` from earlier trunk nodes (see test mode below).
 - Level 2 holds the leaf buffers. The registers of each level-1 cell are cut into clusters of at
   most 22 by alternate bisection across the longer side of their spread, and each cluster gets one
   leaf buffer at its centre. Each SRAM clock pin has a leaf buffer of its own.
@@ -689,12 +690,15 @@ the tree builder:
 
 The budget at SS is then 380 ps of insertion (trunk 260 ps, level 1 with its gate 40 ps, leaf
 level 35 ps, margin 45 ps) and 60 ps of skew over every ``core_clk`` flop and SRAM clock pin (tap
-spread 15 ps, level 1 15 ps, leaf level 15 ps, margin 15 ps). The lane trees are local to each
-receiver, and the APB tree is local to the west end. In a lane tree most registers, the FIFO
-entries, sit a clock gate and two buffer levels below the leaves that clock the capture row, so
-each capture leaf drives its row through two buffer stages at the row's centre. That brings the
-row near the lane clock's mean arrival, within the 5% of the period that sign-off allows a port
-register, while the row's own clock spread stays within a few ps.
+spread 15 ps, level 1 15 ps, leaf level 15 ps, margin 15 ps).
+
+The lane trees are built by the tree builder below each lane's clock mux, and the APB tree below
+its mux at the west end. The tree builder puts a lane's capture row on leaves of the mux's own
+tree, while the FIFO entries, most of the lane's registers, come behind their clock gates. The
+capture flops on each leaf therefore get two buffer stages of their own, placed at the centre of
+those flops, so that the row comes near the lane clock's mean arrival. Sign-off allows a port
+register 5% of the period (47.6 ps) from that mean, and the row's own clock spread counts in the
+lane budget below.
 
 In test mode the lane and APB trees hang below their clock muxes, a mux and a tree of their own
 below the point where they take ``core_clk``. Taken at the taps, the lane registers came about 90
@@ -721,10 +725,10 @@ Lane capture
 Each lane's 36 inputs are captured by one row of flops, clocked from leaves of its lane tree
 through two buffer stages (section Clock tree). Each bit runs from its pin through one port
 buffer to its capture flop, and the nets of that path are held against timing repair, so that
-no repair changes one bit's delay alone. At SS
-and at FF, the spread of pin-to-capture delay over the 36 bits plus the spread of capture clock
-arrival over the same flops must be at most 40 ps, and the window (valid from 300 ps before to
-300 ps after each rising edge at the pins) must have positive setup and hold slack.
+no repair changes one bit's delay alone. At SS and at FF, the spread of pin-to-capture delay over
+the 36 bits plus the spread of capture clock arrival over the same flops must be at most 40 ps,
+and the window (valid from 300 ps before to 300 ps after each rising edge at the pins) must have
+positive setup and hold slack.
 
 Each spread is read within one analysis: the latest less the earliest late arrival, and the
 latest less the earliest early arrival, of which the larger counts. The late arrivals are what
