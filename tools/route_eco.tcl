@@ -31,6 +31,8 @@ repair_routed_timing -rounds 2 {*}$eco_args
 unset_case_analysis [get_ports scan_en]
 repair_routed_timing -rounds 1 {*}$eco_args
 
+source $::env(FLOW_DIR)/shift_hold_eco.tcl
+
 # The routed reports time the flow's constraints again, with scan_en held at 0.
 set_case_analysis 0 [get_ports scan_en]
 source $::env(FLOW_DIR)/route_report.tcl
