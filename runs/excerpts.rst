@@ -1,6 +1,26 @@
 Sign-off report excerpts
 ========================
 
+Release candidate rel1 on the layout of 38eeac2 (``make signoff``, clean checkout, ``-j 8 --record``)
+------------------------------------------------------------------------------------------------------
+
+::
+
+    FAIL  slack        35 of 36 items passed, 2952 s
+            fail hold/shift/FF: -0.001185 ns (at least 0), u_apb.req_wdata[14]$_DFF_P_/QN to u_config.access_wdata[14]$_SDFF_PP0_/D; 8 of 65766 endpoints miss, by 0.006105 ns in all
+    PASS  ir           2 of 2 items passed, 5047 s
+    PASS  routing      6 of 6 items passed, 5489 s
+    PASS  drc          3 of 3 items passed, 5556 s
+            note: the deck ran on 164 of the die's 816 windows; --seed draws others
+            note: 111793 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  clocks       25 of 25 items passed, 5847 s
+    figures: bench_block_cycles=3897 synth_cells=1.2772e+05 die_area_um2=75331 core_area_um2=73642 cell_area_um2=21162 wire_length_um=1.3641e+06 power_mw=88.785 period_ns=0.952 setup_slack_ns=0.023486 hold_slack_ns=-0.001185 timed_endpoints=1.1066e+05 exceptions=15 excepted_endpoints=556 max_delays_ns=0.952 die_aspect_ratio=6
+    SIGNOFF FAIL sopt_tracker (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``clocks`` items of the lane ports at SS (from ``report.json``): ``lane_clk0 0.018124 ns``,
+``lane_clk1 0.02844 ns``, ``lane_clk2 0.030826 ns``, ``lane_clk3 0.018818 ns`` (at most 0.0476),
+0 of 36 port registers over in each.
+
 Whole run full4 on the layout of 3315d25 (``-j 8 --record``)
 ------------------------------------------------------------
 
@@ -26,7 +46,7 @@ The ``ir`` items: ``drop/VDD 1.472 % (at most 2), 10.3 mV at clk_tap_1129744`` a
 1.4754 % (at most 2), 10.3 mV at clk_tap_1429747``.
 
 Crossings on the trial layout with the mended chain order (d18e92a, ``--only crossings,structure``)
--------------------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------------------
 
 ::
 

@@ -1,5 +1,37 @@
-Hand-off of the layout of dea37c9
-=================================
+Hand-off views and lane report
+==============================
+
+Release layout of a936d4a
+-------------------------
+
+Runs: ``make handoff`` and ``make handoff-check`` at a936d4a in the main build folder, whose
+layout is byte-identical (same DEF) to the one that the release run ``rel2`` built from a clean
+checkout. Both passed: the GDS, the LEF, the SS, TT and FF models (corners in order), the layout
+netlist with the slow SPEF and the SDC of ``func`` and ``shift`` were each read back.
+
+Every lane meets the 40 ps budget at both corners with at least 27.1 ps to spare, and the window
+has at least 298.0 ps of setup and 115.2 ps of hold slack. Against the layout of dea37c9 below,
+the capture clock now comes about 35 ps later at SS, through the two buffer stages of each
+capture leaf, so hold has less slack and setup more; the clock spread over a row grew from about
+1 ps to at most 4.4 ps. ``build/handoff/sopt_tracker_lanes.txt``::
+
+    make handoff at commit a936d4a with changes on the layout in build/flow/orfs/results/asap7/sopt_tracker/base
+    corner   lane  bits  flops  data min  data max   data  clock    sum  margin   setup    hold
+    SS          0    36     36      16.8      23.4    4.1    3.9    8.0    32.0   334.3   155.6
+    SS          1    36     36      16.9      24.5    5.1    3.0    8.1    31.9   371.1   115.2
+    SS          2    36     36      19.8      23.7    0.6    2.8    3.5    36.5   367.6   122.0
+    SS          3    36     36      19.6      30.6    8.5    4.4   12.9    27.1   306.7   174.0
+    FF          0    36     36       9.8      11.6    1.3    2.0    3.3    36.7   311.4   209.8
+    FF          1    36     36       9.8      12.2    1.9    3.1    5.0    35.0   339.7   178.8
+    FF          2    36     36      10.7      11.8    0.3    2.6    2.9    37.1   337.6   182.0
+    FF          3    36     36      10.7      15.6    4.3    2.5    6.8    33.2   298.0   221.3
+    PASS lane_spread
+
+The label says "with changes" because run records were being edited in the checkout; the flow
+inputs were those of a936d4a. ``make handoff-check-fault`` was not run on this layout.
+
+Layout of dea37c9
+-----------------
 
 Runs: ``make handoff``, ``make handoff-check`` and ``make handoff-check-fault`` at commit 94eea87,
 and ``make integration-tables`` at 2ed86b0 (the same scripts), each with ``HANDOFF_RESULTS`` on
@@ -18,7 +50,7 @@ dump took about 6 minutes, the views 5 minutes, the checks 3 and the faults 3.
       INTEGRATION_POWER_SOURCE='power group of sign-off run full3 on the layout of dea37c9'
 
 Lane report
------------
+~~~~~~~~~~~
 
 Every lane meets the 40 ps budget at both corners with at least 30.8 ps to spare, and the window
 has at least 276.1 ps of setup and 145.4 ps of hold slack. The figures equal those of
@@ -50,7 +82,7 @@ from 145.4 to 136.4 ps (hold, SS, lane 1)::
     PASS lane_spread
 
 What changed
-------------
+~~~~~~~~~~~~
 
 The views of the same layout before, as the hand-off at dea37c9 wrote them, and now:
 
@@ -83,7 +115,7 @@ without ``set_driving_cell``, as they should be. The new models differ from them
 and both SDC files have the SHA-256 of the earlier hand-off.
 
 Checks
-------
+~~~~~~
 
 Every check passed, and every planted fault failed its check with the fault named::
 
@@ -101,7 +133,7 @@ Every check passed, and every planted fault failed its check with the fault name
     FAIL lane_spread: build/handoff/work/fault/measure/timing/FF.tsv is cut short (no end line)
 
 Not checked
------------
+~~~~~~~~~~~
 
 - No DRC read the hand-off GDS. The SRAM shapes lie on pin and label datatypes only, and the
   outline of each SRAM instance was compared with its place in the DEF for three of them.

@@ -144,6 +144,42 @@ the global router's count of gcell edges over capacity in its final congestion r
      -
      - 0
      -
+   * - mended chain order, layout of the partial run ``part12`` (8 threads)
+     - db0eb7e
+     - GDS; ``--only crossings,structure,slack,clocks,electrical``
+     - +11.4
+     - 0
+     - +13.3
+     -
+     - 0
+     - 47,022
+   * - two buffer stages in front of each lane capture row (8 threads)
+     - 0f2c004
+     - GDS
+     - +19.5
+     - 0
+     - +12.8
+     -
+     - 0
+     - 47,033
+   * - the same with the lane data nets held against repair (8 threads), release candidate
+     - 38eeac2
+     - GDS; whole sign-off run ``rel1`` from a clean checkout
+     - +11.7
+     - 0
+     - +12.6
+     - 31
+     - 0
+     - 47,024
+   * - routed ECO stage, one delay cell at each of the 31 configuration capture registers (8 threads), release 1.0
+     - a936d4a
+     - GDS; whole sign-off run ``rel2`` from a clean checkout
+     - +11.7
+     - 0
+     - +12.6
+     - 31
+     - 0
+     - 47,026
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and

@@ -129,3 +129,33 @@ routed setup +11.4 ps and hold +13.3 ps in the flow, 0 router violations, 0 open
 The lane port skew stays, as in full4, on its pending row. ``make measure`` on the same layout gives core_clk skew of 89.1, 71.8 and 63.5 ps
 at SS, TT and FF and insertion of 425.2 ps at SS; the floorplan and scan check passes with 28
 lockup latches and its three planted faults fail it.
+
+rel1: release candidate 38eeac2, ``make signoff`` from a clean checkout
+------------------------------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` on a fresh clone of 38eeac2 with an empty build folder, started at
+09:26: synthesis, the flow to GDS at 8 threads (18 min), the whole sign-off run with ``--record``
+(1 h 38 min), then the own checks. The layout is the one that the main build made from the same
+inputs (their DEF files are byte-identical). New in this layout: two buffer stages in front of
+each lane capture row and the lane data nets held against repair (0f2c004, 38eeac2). Verdict::
+
+    SIGNOFF FAIL sopt_tracker (not signed off): 27 passed; failed: slack; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+- PASS: lock, size, design, bench, structure, placement, coverage, grid, crossings (11 of 11),
+  lvs, electrical (13 of 13), parasitics, equiv, corners, macros, gatesim (20 of 20), power (88.79
+  mW at TT), rtl, mutants, ir (VDD 1.462%, VSS 1.431%, both at ``clk_tap_11``), routing, drc,
+  exceptions, clocks (25 of 25), constrained, sdc, goals (die area 75,331 um2). antenna is N/A
+  (the kit has no antenna rules), as are levels, faults and record (the record was written to
+  ``runs/signoff.csv``, 15 figures).
+- clocks passes for the first time: the lane capture rows come 18.1, 28.4, 30.8 and 18.8 ps ahead
+  of their lane clock's mean at SS (lanes 0 to 3; 52.5 and 59.9 ps for lanes 1 and 2 in full4),
+  against 47.6 ps.
+- slack (FAIL, 35 of 36 items): hold in ``shift`` at FF misses by up to 1.2 ps on 8 of 65,766
+  endpoints, all D pins of the configuration registers that capture the APB request
+  (``u_config.access_*``), launched by the APB request registers (``u_apb.req_*``). In test mode
+  the APB tree starts at the feed repeater and the capture gate sits below tap 2, about 85 ps
+  later at FF; the flow's extraction read these paths at 10 ps or more. Every other setup and
+  hold item of both modes at the three corners passed (worst setup +23.5 ps in ``func`` at SS,
+  worst hold +11.7 ps in ``func`` at FF). Mended in 8c2452f and a936d4a by a routed ECO stage
+  that puts one delay cell in front of each of the 31 capture registers.
