@@ -125,6 +125,121 @@ The first sign-off run on the third layout stopped its netlist checks at once::
 Each leaf and stand-in net had the name of its buffer, which the layout netlist cannot hold, and
 sign-off's extraction left those 1,001 nets without parasitics. The nets now end in ``_net``.
 
+Sizing on the routed layout
+---------------------------
+
+The routed layout of 38eeac2 was read stage by stage first, on the flow's SPEF at nominal delays
+(``make clock-levels``, which runs ``flow/clock_levels.tcl`` on the routed database one corner at
+a time and sums up with ``scripts/clock_levels.py``). At SS::
+
+    stage                            min  median     max  spread
+    eighth node output             244.2   248.3   252.9     8.8
+    tap net                         11.7    18.3    27.8    16.1
+    tap input                      256.3   265.2   280.7    24.4
+    tap output                     289.0   298.8   321.2    32.2
+    level-1 delay from tap out      21.5    43.5    59.2    37.6
+    leaf delay from level-1 out     18.5    35.5    54.8    36.3
+    sink wire, latest per leaf       0.0     1.6    11.9    11.9
+    sink                           337.7   387.2   428.8    91.1
+    latest less earliest, by stage: tap output +32.2, level 1 +33.2, leaf +22.7, sink wire +2.9
+
+The taps, level 1 and the leaves each take about a third of the skew. The tap inputs already
+spread over 24 ps. The four taps below the engine (4 to 7) reach 276 to 281 ps: their eighth node
+is fed 8 ps after the two east ones, and their nets are the longest of the trunk, since these taps
+stand 35 to 61 um below the trunk line at the mean height of their loads, and take 24 to 28 ps
+against 12 to 17 ps at the west and east ends. Six taps had been sized to BUFx24, the top of
+their ladder, on placement estimates, and the earliest sinks (the packers of lane 3, below tap 14
+at 289 ps) hang on one of them.
+
+``make clock-eco`` runs ``flow/clock_eco.tcl`` on ``6_final.odb`` with its SPEF. It sizes the
+eighth nodes, taps, level-1 cells and leaf buffers over the routed parasitics at SS, nominal, top
+down in three passes: one pulls the latest sinks earlier, and two bring the early sinks into a band
+of 50 ps below the latest without passing it. A cell is tried at every size of its ladder, and a
+size counts by the time outside the band of all the leaves below its parent, so that a larger
+cell pays for what its siblings lose. The stage then legalizes, routes the touched nets again
+(incremental global route, then detailed route), fills, and extracts with the flow's rules.
+It resized 47 cells (3 eighth nodes, 10 taps, 8 level-1 cells and 26 leaves), and legalization
+moved 31 cells::
+
+    early pass, eighth nodes: 4 resized, sinks at 350.3 to 422.1 ps (estimate)
+    early pass, taps: 9 resized, sinks at 359.2 to 421.3 ps (estimate)
+    early pass, leaves: 16 resized, sinks at 362.9 to 421.3 ps (estimate)
+    routed slack after, func (ps): setup slow 4.45, hold slow 30.86, setup fast 297.96, hold fast 4.95
+    routed slack after, shift (ps): setup slow 392.18, hold slow 25.55, setup fast 660.54, hold fast 0.92
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SS skew / insertion (ps)
+     - TT skew (ps)
+     - FF skew (ps)
+     - Routed setup SS / hold FF, func (ps)
+     - Hold FF, shift (ps)
+     - Router DRC
+   * - 38eeac2 as routed
+     - 91.1 / 428.7
+     - 73.0
+     - 64.2
+     - +11.56 / +12.68
+     - +10.08
+     - 0
+   * - the same after ``make clock-eco``
+     - 58.7 / 421.4
+     - 53.9
+     - 52.4
+     - +4.45 / +4.95
+     - +0.92
+     - 0
+
+Skew and insertion come from ``make measure`` (38eeac2) and ``make clock-eco-measure``, which
+runs ``make measure`` on the stage's netlist and SPEF. The slacks are those of the stage's own
+session on the flow's extraction, before and after. The level split after the stage gives the same
+skew to within 0.1 ps, with tap output +12.3, level 1 +31.9, leaf +11.2 and sink wire +3.3 ps.
+The lane report and the SLVT share (13.3%) are unchanged.
+
+Two earlier versions of the stage, on the same input, were not kept. Sizing each level toward the
+median of its level, as at placement but on routed parasitics, gave 110.5 ps at SS: a tap sized up
+to bring its slice later loaded its eighth node and moved its three siblings too. The band without
+the eighth nodes gave 68.1 ps, since the taps and cells below the east eighth node, already early,
+could not be slowed enough on their own.
+
+What limits it:
+
+- Insertion hardly moves (421.4 ps against 380). The trunk still takes 301 to 320 ps to the tap
+  outputs, and the latest sinks came only 7 ps earlier::
+
+      FAIL core_clk: SS insertion 421.4 ps over 380 at u_engine.u_value[3][6]$_DFFE_PP_/CLK
+
+- Level 1 is now the largest part of the skew. A gate's delay depends on its leaves and their wire
+  (23 to 60 ps at SS). The latest sinks now hang on ``u_engine.u_gate_vector.u_icg_copy21``
+  (ICGx5) below tap 7, beside the gate that was latest before. A larger gate there did not bring
+  the latest sink of tap 7 earlier once its load on the tap was counted, so the late side stops
+  7 ps below where it was.
+- The early side is slowed with oversized cells: six leaves with 2 to 18 sinks became BUFx24, whose
+  input load and own delay bring their sinks later than BUFx5 did, and one gate became
+  ICGx6p67DC, 2.6 um wide.
+- The skew at SS is 1.3 ps under the limit, well inside the 10 ps by which routing order alone
+  moved it between 700ff8b and 3315d25, so a new route of the layout can lose it. The stage has
+  to run on every routed layout, since the flow's own sizing at placement does not know the
+  routed delays.
+- Slack shrinks: func setup at SS from +11.56 to +4.45 ps, func hold at FF from +12.68 to +4.95
+  ps, and shift hold at FF from +10.08 to +0.92 ps, below the 5 ps margin that the routed repair
+  keeps for sign-off's extraction. No repair was run after the stage.
+
+The sizing at placement (``flow/clock_trunk.tcl``) steps through its ladder and stops at the
+first size that gains nothing, but the ladder is not in order of delay: in the SS library at
+20 ps input slew, BUFx4f is faster than BUFx5 (18.6 against 22.6 ps at 2.9 fF) and BUFx4 slower
+than BUFx3. It can therefore stop short of its target. The routed stage tries every size. Its log
+on 38eeac2 reports worst errors of 22 to 50 ps::
+
+    taps at 360.9 ps, worst error 21.9 ps; level 1 at 398.9 ps, worst error 40.1 ps at gates and
+    22.6 ps at stand-ins; leaves at 439.1 ps, worst error 50.3 ps
+
+Unchecked: sign-off was not run on the result, nor its extraction, equivalence, LVS or the
+antenna and IR checks. The slew and capacitance reports of the session list no violator before or
+after, but were not seen to fail on a bad input. The stage does not land in the flow.
+
 Open
 ----
 
@@ -134,4 +249,6 @@ trunk the largest part of the insertion. Two changes follow from the data: size 
 level-1 cells on the routed layout as a scripted ECO, since the placement estimates of the tap
 nets differ from their routed delays by up to 30 ps, and give each tap a short vertical spine to
 the middle of its slice in place of one long net. The sizing is done at SS only, as the review
-noted.
+noted. The first was tried as a stage on the routed database (section above). On the layout of
+38eeac2 it brings the skew under the limit at every corner with little to spare, leaves the
+insertion, and costs most of the slack margin.

@@ -180,6 +180,15 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 31
      - 0
      - 47,026
+   * - core_clk tree sized on the routed layout of 38eeac2, ``make clock-eco`` (trial, 6 threads)
+     - 38eeac2 with the stage of the scripts in ``flow/clock_eco.tcl``
+     - routed ECO database
+     - +4.45
+     - 0
+     - +4.95
+     -
+     - 0
+     -
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
@@ -189,4 +198,5 @@ sign-off run and the project's own measurements on the final layout), ``handoff.
 hand-off views, the lane report and the integration tables of the final layout), ``scan_order.rst``
 (the chain order and the reach of the chain ends), ``correlation.rst`` (the flow's slack against
 sign-off's on one layout, and what the difference follows), ``ir.rst`` (the static drop
-and the power grid), ``clock_tree.rst`` (the core_clk local tree).
+and the power grid), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
+routed layout).
