@@ -198,7 +198,8 @@ session on the flow's extraction, before and after. The level split after the st
 skew to within 0.1 ps, with tap output +12.3, level 1 +31.9, leaf +11.2 and sink wire +3.3 ps.
 The lane report and the SLVT share (13.3%) are unchanged.
 
-Two earlier versions of the stage, on the same input, were not kept. Sizing each level toward the
+Two earlier versions of the stage, on the same input, were not kept, and their scripts are not in
+the repository, so these two figures cannot be rebuilt. Sizing each level toward the
 median of its level, as at placement but on routed parasitics, gave 110.5 ps at SS: a tap sized up
 to bring its slice later loaded its eighth node and moved its three siblings too. The band without
 the eighth nodes gave 68.1 ps, since the taps and cells below the east eighth node, already early,
