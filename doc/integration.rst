@@ -33,7 +33,7 @@ reference pin, so these budgets include nothing of the block's own tree.
 
 .. table pins: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Pins by edge (make handoff on the layout of 3315d25)
+.. list-table:: Pins by edge (layout of a936d4a, make integration-tables at commit a13b700)
    :header-rows: 1
    :widths: 6 24 6 4 8 16 16 10 4
 
@@ -253,7 +253,7 @@ needs no latency of its own for them.
 
 .. table clocks: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Clock insertion, earliest / mean / latest sink in ps (make handoff on the layout of 3315d25)
+.. list-table:: Clock insertion, earliest / mean / latest sink in ps (layout of a936d4a, make integration-tables at commit a13b700)
    :header-rows: 1
 
    * - Clock
@@ -265,39 +265,39 @@ needs no latency of its own for them.
    * - ``core_clk``
      - west, y = 56.03
      - 19092
-     - 339.6 / 385.6 / 425.8
-     - 278.9 / 314.6 / 347.5
-     - 248.3 / 278.3 / 307.4
+     - 337.7 / 388.0 / 428.7
+     - 277.7 / 316.8 / 350.8
+     - 246.9 / 280.3 / 311.1
    * - ``apb_clk``
      - west, y = 52.57
      - 1143
-     - 134.2 / 245.5 / 256.4
-     - 100.4 / 183.3 / 192.8
-     - 82.3 / 150.4 / 159.2
+     - 131.2 / 241.7 / 256.3
+     - 97.8 / 180.0 / 190.8
+     - 79.6 / 147.2 / 156.9
    * - ``lane_clk0``
      - north, x = 84.06
      - 192
-     - 106.6 / 152.1 / 177.7
-     - 76.7 / 109.7 / 128.9
-     - 60.5 / 86.8 / 102.7
+     - 103.6 / 154.7 / 173.3
+     - 74.7 / 111.6 / 125.3
+     - 59.2 / 88.4 / 99.6
    * - ``lane_clk1``
      - north, x = 252.11
      - 192
-     - 147.8 / 204.0 / 225.6
-     - 111.4 / 152.8 / 168.3
-     - 91.9 / 125.7 / 138.0
+     - 144.6 / 206.4 / 223.5
+     - 109.4 / 154.5 / 166.8
+     - 90.8 / 127.0 / 136.9
    * - ``lane_clk2``
      - north, x = 420.20
      - 192
-     - 137.7 / 199.3 / 225.8
-     - 103.3 / 148.9 / 168.5
-     - 84.8 / 122.3 / 138.2
+     - 139.1 / 201.9 / 218.7
+     - 105.5 / 151.0 / 162.5
+     - 87.4 / 124.0 / 132.7
    * - ``lane_clk3``
      - north, x = 588.25
      - 192
-     - 89.6 / 139.1 / 169.8
-     - 64.4 / 100.2 / 122.7
-     - 51.0 / 79.3 / 97.4
+     - 88.9 / 142.1 / 154.7
+     - 63.8 / 102.7 / 111.3
+     - 50.4 / 81.6 / 88.3
 
 .. end of table clocks
 
@@ -321,7 +321,7 @@ against their 40 ps budget, read as the specification's section Lane capture sta
 
 .. table lanes: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Lane capture in ps (make handoff on the layout of 3315d25)
+.. list-table:: Lane capture in ps (layout of a936d4a, make integration-tables at commit a13b700)
    :header-rows: 1
 
    * - Lane
@@ -332,52 +332,52 @@ against their 40 ps budget, read as the specification's section Lane capture sta
      - Window hold slack
    * - 0
      - SS
-     - 106.9 to 108.3
-     - 16.8 to 23.7
-     - 307.2
-     - 191.2
+     - 135.1 to 139.0
+     - 16.8 to 23.4
+     - 334.3
+     - 155.6
    * - 0
      - FF
-     - 60.8 to 61.9
-     - 9.8 to 11.8
-     - 295.2
-     - 233.1
+     - 78.1 to 80.1
+     - 9.8 to 11.6
+     - 311.4
+     - 209.8
    * - 1
      - SS
-     - 148.4 to 149.1
-     - 41.1 to 52.9
-     - 313.6
-     - 175.2
+     - 177.3 to 180.3
+     - 16.9 to 24.5
+     - 371.1
+     - 115.2
    * - 1
      - FF
-     - 93.8 to 95.1
-     - 21.9 to 25.4
-     - 310.4
-     - 211.5
+     - 109.5 to 112.5
+     - 9.8 to 12.2
+     - 339.7
+     - 178.8
    * - 2
      - SS
-     - 137.7 to 138.8
-     - 19.6 to 23.9
-     - 334.1
-     - 161.6
+     - 171.0 to 173.4
+     - 19.8 to 23.7
+     - 367.6
+     - 122.0
    * - 2
      - FF
-     - 84.8 to 86.5
-     - 10.7 to 11.9
-     - 316.6
-     - 208.6
+     - 106.8 to 109.3
+     - 10.7 to 11.8
+     - 337.6
+     - 182.0
    * - 3
      - SS
-     - 89.6 to 90.2
-     - 19.6 to 31.2
-     - 276.5
-     - 212.8
+     - 120.5 to 124.9
+     - 19.6 to 30.6
+     - 306.7
+     - 174.0
    * - 3
      - FF
-     - 51.0 to 51.8
-     - 10.7 to 15.9
-     - 279.9
-     - 245.1
+     - 70.5 to 72.9
+     - 10.7 to 15.6
+     - 298.0
+     - 221.3
 
 .. end of table lanes
 
@@ -508,7 +508,7 @@ hang on.
 
 .. table chains: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Scan chains (make handoff on the layout of 3315d25)
+.. list-table:: Scan chains (layout of a936d4a, make integration-tables at commit a13b700)
    :header-rows: 1
 
    * - Chain
@@ -569,7 +569,7 @@ come from their typical-only views and are estimates.
 
 .. table power: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Block power in mW (power group of the whole sign-off run full4 on the layout of 3315d25)
+.. list-table:: Block power in mW (power group of the release run rel2 on the layout of a936d4a)
    :header-rows: 1
 
    * - Group
@@ -592,34 +592,34 @@ come from their typical-only views and are estimates.
      - 5.93
    * - registers and latches
      - 21013
-     - 8.91
-     - 0.80
-     - 0.03
-     - 9.75
+     - 8.95
+     - 0.79
+     - 0.04
+     - 9.78
    * - clock gates
-     - 131
+     - 129
      - 0.17
      - 0.09
-     - 0.01
+     - 0.00
      - 0.26
    * - clock buffers and muxes
-     - 1205
-     - 1.35
-     - 2.78
+     - 1239
+     - 1.46
+     - 2.81
      - 0.03
-     - 4.17
+     - 4.31
    * - other logic
-     - 128277
-     - 2.22
-     - 4.13
-     - 0.20
-     - 6.55
+     - 128271
+     - 2.26
+     - 4.15
+     - 0.19
+     - 6.60
    * - block
-     - 150644
-     - 63.54
-     - 7.84
+     - 150670
+     - 63.72
+     - 7.88
      - 2.59
-     - 73.96
+     - 74.19
 
 .. end of table power
 
@@ -648,8 +648,8 @@ a bump within 13 um of each die end:
      - 9.55 + 50 i, i = 0 to 13
      - 79.4
 
-With these sources the whole sign-off run ``full4`` on the layout of 3315d25 gave 1.47% on ``VDD``
-and 1.48% on ``VSS``, both at clock taps, within the 2% limit. The chip's bumps must land on the
+With these sources the release run ``rel2`` on the layout of a936d4a gave 1.462% on ``VDD``
+and 1.431% on ``VSS``, both at a clock tap near the centre, within the 2% limit. The chip's bumps must land on the
 block's M8 and M9 crossings at these positions or closer together. Any drop in the chip's grid
 above the block adds to the block's own.
 
@@ -905,17 +905,13 @@ check fails and names its fault.
 Open items
 ==========
 
-The block is not signed off. The pending list of the sign-off configuration (``signoff/pending``)
-holds every miss with its figure, and the README's table of targets gives the state of each.
-On the layout of 3315d25 (whole sign-off run ``full4`` and ``make measure``):
+Release 1.0 is the layout of a936d4a, judged by the release run ``rel2`` (SIGNOFF PASS, 28 groups passed). The
+pending list of the sign-off configuration (``signoff/pending``) holds every miss with its figure,
+and the README's table of targets gives the state of each.
 
-- ``core_clk`` skew is 86.2 ps at SS and 68.6 ps at TT against 60 ps (59.1 ps at FF), and
-  insertion 425.8 ps at SS against 380 ps. The chip's tree must allow for the block's insertion
-  in the clock table above.
-- The lane 1 and lane 2 capture rows sit 52.5 and 59.9 ps ahead of the mean arrival of their lane
-  clock at SS, over the sign-off's 47.6 ps for port registers. The lane windows still hold with
-  at least 161 ps of hold and 276 ps of setup slack.
-- Two chain hops fed a lockup latch from a synchronizer's first stage (``crossings``). The chain
-  order of later commits mends that, and has passed ``crossings`` on a trial layout only.
-- Every setup and hold item of both modes and three corners, DRC, LVS, routing and the static
-  drop passed.
+- ``core_clk`` skew is 91.1 ps at SS and 73.0 ps at TT against 60 ps (64.2 ps at FF), and
+  insertion 428.7 ps at SS against 380 ps (``make measure``). The chip's tree must allow for the
+  block's insertion in the clock table above.
+- The worst hold slack at sign-off is +4.8 ps (``shift`` at FF; +11.7 ps in ``func`` at FF). The block's views carry no margin beyond it,
+  so the chip's own timing of paths into and out of the block decides theirs.
+- The release bars of the sign-off command (``--release``) were not run on release 1.0.

@@ -198,5 +198,5 @@ sign-off run and the project's own measurements on the final layout), ``handoff.
 hand-off views, the lane report and the integration tables of the final layout), ``scan_order.rst``
 (the chain order and the reach of the chain ends), ``correlation.rst`` (the flow's slack against
 sign-off's on one layout, and what the difference follows), ``ir.rst`` (the static drop
-and the power grid), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
+and the power grid), ``release.rst`` (the release note of release 1.0), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
 routed layout).

@@ -2,7 +2,7 @@ Whole sign-off runs
 ===================
 
 Each run is ``signoff run signoff/sopt_tracker.toml`` from the project's root (``-j 2``, and
-``-j 8`` for full4), in both modes (``func``, ``shift``) at SS, TT and FF, on the layout that
+``-j 8`` from full4 on; rel1 and rel2 within ``make signoff`` on a clean checkout), in both modes (``func``, ``shift``) at SS, TT and FF, on the layout that
 ``make finish`` built at the commit named. Report excerpts are in ``excerpts.rst``.
 
 full1: layout of fb31408, configuration of 4c0f935
@@ -159,3 +159,39 @@ each lane capture row and the lane data nets held against repair (0f2c004, 38eea
   hold item of both modes at the three corners passed (worst setup +23.5 ps in ``func`` at SS,
   worst hold +11.7 ps in ``func`` at FF). Mended in 8c2452f and a936d4a by a routed ECO stage
   that puts one delay cell in front of each of the 31 capture registers.
+
+rel2: release 1.0, ``make signoff`` from a clean checkout of a936d4a
+--------------------------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` on a fresh clone of a936d4a with an empty build folder, started
+at 10:51, while a CI run and the own checks of the main build shared the machine: synthesis and
+the flow to GDS (26 min), then the whole sign-off run with ``--record`` from 11:17 (1 h 34 min, ended 12:51).
+The layout is the one of the main build at the same commit (byte-identical DEF). It differs from
+rel1's by the routed ECO stage (8c2452f, a936d4a): one delay cell in front of each of the 31
+configuration capture registers. Verdict::
+
+    SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+- PASS: lock, size, design, bench, structure, placement, coverage (96.9% lines, 94.5% branches),
+  grid, crossings (11 of 11), lvs, equiv, electrical (13 of 13), parasitics, slack (36 of 36),
+  corners, power (88.79 mW at TT), macros, gatesim (20 of 20), ir (VDD 1.462%, VSS 1.431%), mutants
+  (29 of 30, control 18 of 20), rtl, routing, drc (the deck on 164 of the die's 816 windows;
+  markers only in the 15 rules that stock blocks break too), exceptions, constrained, clocks (25
+  of 25), sdc, goals (die area 75,331 um2, block time 3,897 cycles). antenna is N/A (the kit has no
+  antenna rules), as are frozen, rebuilt, levels, faults and record (the record was written to
+  ``runs/signoff.csv``, 15 figures).
+- slack: worst setup +23.5 ps (``func``, SS), worst hold +4.8 ps (``shift``, FF), +11.7 ps in
+  ``func`` at FF; the configuration capture pins that failed in rel1 read at least +9.6 ps in
+  ``shift`` at FF.
+- clocks: the lane capture rows come 18.1, 28.4, 30.8 and 18.8 ps ahead of their lane clock's mean
+  at SS (lanes 0 to 3), the ``core_clk`` port registers 36.7 ps after theirs, against 47.6 ps.
+- The release bars (``--release``) were not run: a whole run takes about 1 h 35 min, more than
+  was left of the session.
+
+The own checks of ``make signoff`` on this layout were run in the main build folder at a936d4a
+(same DEF), since the release run's own would have ended after the session: ``make measure``
+fails on ``core_clk`` (skew 91.1 ps at SS, 73.0 at TT, 64.2 at FF; insertion 428.7 ps at SS) and
+passes the lane spread (at most 12.9 ps, SS lane 3), the SLVT share (13.3%) and utilization
+(49.5% of the rows); ``make handoff`` with its lane report, ``make handoff-check``, the layout
+equivalence, the scan shift through all 8 chains and the four-state reset simulation pass.

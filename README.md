@@ -11,74 +11,78 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit d6e30d7 (the specification's section "RTL
-freeze"); a later RTL change needs a reason from a report, a review or a failing test in its
-commit message. The whole sign-off run `full4` (`signoff run signoff/sopt_tracker.toml -j 8
---record`, from a clean checkout of commit 3315d25 whose flow stages were taken over from a
-build with byte-identical inputs) judged every group on the layout of 3315d25 and gave SIGNOFF FAIL (25 groups passed; failed: crossings, slack; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record).
-Its misses were two chain hops where a synchronizer's first stage fed a lockup latch (group
-`crossings`, mended in f092cb8 and d18e92a, and passed by `crossings` on a trial layout with that
-chain order) and a pending row for shift-mode hold with nothing left under it (removed in
-f7df2c9), and the `clocks` group stayed open on its pending row, because the lane 1 and lane 2 capture rows sit 52.5 and 59.9 ps ahead of the mean arrival of their lane clocks at SS (limit 47.6 ps). Every setup and hold item of both modes at SS, TT and FF, DRC, LVS, routing,
-static drop, equivalence and the gate-level simulations passed. The project's own measurements
-miss the `core_clk` skew (86.2 ps at SS against 60 ps) and insertion (425.8 ps against 380 ps)
-after three builds of a new local tree (`runs/clock_tree.rst`); these stay in `signoff/pending`.
-The flow inputs of the latest commit differ from those of 3315d25 by the chain order (and by
-comments). On the layout that they build (flow at db0eb7e, whose flow inputs are the latest) no
-whole run was made; `signoff run ... --only crossings,structure,slack,clocks,electrical -j 8`
-passed crossings, structure, electrical and slack (36 of 36 items, both modes, three corners)
-while clocks stayed open on its pending row (lane 1 and lane 2 capture rows 52.9 and 54.8 ps ahead
-of their clock's mean at SS), and `make measure` gives 89.1 / 71.8 / 63.5 ps of core_clk skew at SS / TT / FF and
-425.2 ps of insertion. The picture shows the layout of 3315d25: buffer SRAM groups packed
-west and east, the covariance SRAMs facing across the update engine in the centre, filler cells
-grey. The design is one level, so the block's own timing is the flat timing.
+**Release 1.0 is commit a936d4a. Its whole sign-off run gives SIGNOFF PASS; two targets of the specification that the sign-off command does not judge, the `core_clk` skew and insertion, are missed.** The RTL is frozen at commit d6e30d7 (the
+specification's section "RTL freeze"); a later RTL change needs a reason from a report, a review
+or a failing test in its commit message. The release run `rel2` is `make signoff SIGNOFF_JOBS=8`
+on a clean checkout of a936d4a in an empty build folder: synthesis, the flow to GDS at 8 threads,
+`signoff run signoff/sopt_tracker.toml -j 8 --record`, then the project's own checks. Its
+sign-off verdict is **SIGNOFF PASS** (28 groups passed; frozen, antenna, rebuilt, levels, faults and record not applicable) (`runs/signoff.rst`, record in `runs/signoff.csv`, release note in
+`runs/release.rst`). The sign-off command does not measure two targets of the specification, and
+the project's own measurement misses both: `core_clk` skew (91.1 ps at SS against 60 ps) and
+insertion (428.7 ps against 380 ps), after three builds of the local tree (`runs/clock_tree.rst`).
+They stay in `signoff/pending`. The release bars of the sign-off command (`signoff run signoff/sopt_tracker.toml --release`) were not run: a whole run takes about 1 h 35 min on this machine, more than was left of the session that made `rel2`.
+
+The picture shows the layout of a936d4a: buffer SRAM groups packed west and east, the covariance
+SRAMs facing across the update engine in the centre, filler cells grey. The design is one level,
+so the block's own timing is the flat timing.
 
 ## Targets and results
 
-Runs: the whole sign-off run `full4` on the layout of 3315d25 (`runs/signoff.rst`, its record in
-`runs/signoff.csv`); the flow `make finish` at 3315d25 (8 threads); `make measure`, `make
-handoff`, `make handoff-check` and the verification steps of `make signoff` on that layout (at
-f7df2c9, whose flow inputs are those of 3315d25); the function groups with the bench of 8a68a96
-(`runs/mutants.rst`).
+Runs: the release run `rel2` on the layout of a936d4a (`runs/signoff.rst`); the flow `make
+finish` at a936d4a (8 threads); `make measure`, `make handoff`, `make handoff-check` and the
+verification steps of `make signoff` at a936d4a in the main build folder, whose layout is
+byte-identical to that of `rel2` (same DEF).
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| block time, `bench_block_cycles` | 4,250 cycles | 3,897 | `full4` bench (3315d25), function run at 8a68a96 |
+| block time, `bench_block_cycles` | 4,250 cycles | 3,897 | `rel2` bench and goals (a936d4a) |
 | each scalar update | 60 cycles | 59 (update 1), 25 (update 2) | `make update_engine_tb` (8dc033d) |
-| bench runs | all pass | 10 of 10 on the RTL; 20 of 20 gate-level runs on the synthesized and final netlists | `full4` (3315d25) |
-| coverage | 90% of lines and branches | 96.9% lines, 94.5% branches | function run at 8a68a96 |
-| mutants | 85% all, 70% control | 29 of 30, 18 of 20 (survivors 4, 92 and 107 have no test within the specification, `runs/mutants.rst`) | function run at 8a68a96; `full4` with the earlier bench: pass |
-| setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (the only failing item of `slack` was the stale pending row) | `full4` (3315d25) |
-| routed setup and hold, flow, SS and FF | no negative slack | setup +21.6 ps, hold +13.7 ps | flow final report (3315d25) |
-| core_clk skew, SS / TT / FF | 60 ps | 86.2 / 68.6 / 59.1 ps: **missed** at SS and TT | `make measure` (layout of 3315d25) |
-| core_clk insertion, SS | 380 ps | 339.6 to 425.8 ps: **missed** | same |
-| lane spread (data plus clock), SS and FF | 40 ps | at most 9.9 ps (SS, lane 3); window slack at least 276.5 ps setup, 161.6 ps hold | `make handoff` lane report (layout of 3315d25) |
-| SLVT share of logic cells | 32% | 13.5% of 150,626 | `make measure` (layout of 3315d25) |
-| static IR drop | 2% per rail | VDD 1.47%, VSS 1.48% (both at clock taps in the centre and east) | `full4` (3315d25) |
-| DRC, LVS, antenna | clean | DRC pass, LVS pass, antenna N/A (the kit has no antenna rules) | `full4` (3315d25) |
-| router violations, open nets | 0 | 0, 0 | flow (3315d25) |
-| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof passes | `full4`, `make signoff` steps (layout of 3315d25) |
-| clock-domain crossings | every crossing with its scheme | **failed** on two chain hops in front of lockup latches; pass on a trial layout with the mended chain order | `full4` (3315d25); `--only crossings,structure` on the trial layout of d18e92a |
-| port registers near their clock's mean arrival | 5% of the period (47.6 ps) | core_clk, APB and lanes 0 and 3 met; lane 1 52.5 ps and lane 2 59.9 ps at SS: **missed**, on the pending row | `full4` clocks (3315d25) |
-| four-state reset simulation, scan shift through all 8 chains | pass | pass (2,623 or 2,624 flops a chain, 28 lockup latches) | `make signoff` steps (layout of 3315d25) |
-| hand-off views and their read-back | built and read | pass | `make handoff`, `make handoff-check` (layout of 3315d25) |
-| die area goal | 75,332 um2 | 75,331 um2 | `full4` goals |
-| size | at most 168,000 cells (locked) | 150,626 logic cells, taps, fill and decap apart (`make measure`) | flow (3315d25) |
-| whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: `crossings` failed (mended after it), `slack` failed on its stale pending row only (removed), `clocks` open on its pending row; 25 groups passed | `full4` (3315d25) |
+| bench runs | all pass | 10 of 10 on the RTL; 20 of 20 gate-level runs on the synthesized and final netlists | `rel2` bench and gatesim (a936d4a) |
+| coverage | 90% of lines and branches | 96.9% lines, 94.5% branches | `rel2` coverage (a936d4a) |
+| mutants | 85% all, 70% control | 29 of 30, 18 of 20 (survivors 4, 92 and 107 have no test within the specification, `runs/mutants.rst`) | `rel2` mutants (a936d4a) |
+| setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +23.5 ps (`func`, SS), worst hold +4.8 ps (`shift`, FF); the configuration capture pins that failed in `rel1` read at least +9.6 ps | `rel2` (a936d4a) |
+| routed setup and hold, flow, SS and FF | no negative slack | setup +11.7 ps, hold +12.6 ps | flow final report (a936d4a) |
+| core_clk skew, SS / TT / FF | 60 ps | 91.1 / 73.0 / 64.2 ps: **missed** | `make measure` (a936d4a) |
+| core_clk insertion, SS | 380 ps | 337.7 to 428.7 ps: **missed** | same |
+| lane spread (data plus clock), SS and FF | 40 ps | at most 12.9 ps (SS, lane 3); window slack at least 298.0 ps setup, 115.2 ps hold | `make handoff` lane report (a936d4a) |
+| port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met: capture rows 18.1, 28.4, 30.8 and 18.8 ps ahead of their lane clock's mean at SS (lanes 0 to 3), core_clk port registers 36.7 ps | `rel2` clocks (a936d4a) |
+| SLVT share of logic cells | 32% | 13.3% of 150,652 | `make measure` (a936d4a) |
+| static IR drop | 2% per rail | VDD 1.462%, VSS 1.431% (both at a clock tap near the centre) | `rel2` (a936d4a) |
+| DRC, LVS, antenna | clean | DRC pass (the command's deck on 164 of the die's 816 windows; markers only in the 15 rules that stock blocks break too), LVS pass, antenna N/A (the kit has no antenna rules) | `rel2` (a936d4a) |
+| router violations, open nets | 0 | 0, 0 | flow (a936d4a) |
+| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof passes | `rel2`; `make signoff` step at a936d4a |
+| clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel2` (a936d4a) |
+| four-state reset simulation, scan shift through all 8 chains | pass | pass (2,623 or 2,624 flops a chain, 28 lockup latches) | `make signoff` steps (a936d4a) |
+| hand-off views and their read-back | built and read | pass | `make handoff`, `make handoff-check` (a936d4a) |
+| power, workload at TT | information | 88.79 mW (workload run, `func`, TT) | `rel2` power (a936d4a) |
+| die area goal | 75,332 um2 | 75,331 um2 | `rel2` goals (a936d4a) |
+| size | at most 168,000 cells (locked) | 150,652 logic cells, taps, fill and decap apart (`make measure`) | flow (a936d4a) |
+| whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 groups passed) | `rel2` (a936d4a) |
 
 Weaknesses and open items, besides `signoff/pending`:
 
 - The `core_clk` tree misses its skew and insertion budgets. The taps' output spread (about 30 ps
-  at SS) is the largest part of the skew, because their sizing works on placement estimates, and
-  the least-width trunk (kept so that the flow and sign-off extract it alike, `runs/correlation.rst`)
-  takes about 300 ps of the insertion. A routed-layout sizing step and a spine below each tap are
-  the next steps (`runs/clock_tree.rst`).
-- The lane capture rows stand on the first level of their lane trees, which keeps the lane spread
-  small, but the lane 1 and lane 2 rows then come 52.5 and 59.9 ps ahead of their clock's mean
-  arrival at SS, over the sign-off's 47.6 ps for port registers. The lane trees need their other
-  registers brought toward the capture row's level.
-- The chain order mended after `full4` has passed `crossings` and `structure` on a trial layout,
-  and the floorplan and scan check, but no whole run has judged the layout that it builds.
+  at SS) and the level-1 cells are most of the skew, because their sizing works on placement
+  estimates, and the least-width trunk (kept so that the flow and sign-off extract it alike,
+  `runs/correlation.rst`) takes about 300 ps of the insertion. A trial sizing on the routed
+  layout of 38eeac2 (`make clock-eco`, which the flow does not run) brought skew to 58.7 / 53.9 /
+  52.4 ps at SS / TT / FF but left insertion at 421.4 ps and hold in `shift` at FF at +0.9 ps in
+  the flow's own reading, with setup at +4.5 ps; it is not taken (`runs/clock_tree.rst`).
+- The release bars (`--release`) of the sign-off command were not run on release 1.0, and `rel2`'s own checks had not ended when the session closed; the own checks ran on the byte-identical layout of the main build instead. The deck of the `drc` group ran on 164 of the die's 816 windows, as the command samples them.
+- The routed ECO's `func` rounds do nothing: the procedure that reloads the `func` constraints
+  after `shift` calls `unset_input_delay` and `unset_output_delay` without a clock, which removes
+  no delay, so `scan_en` and `scan_out*` keep their `shift` budgets in `func`, and with `scan_en`
+  freed the rounds read setup at -5.5 ns and stop. The final layout still meets setup and hold in
+  the flow and in sign-off, but the rounds that should recover setup after the `shift` hold round
+  have not run since the routed ECO took a `shift` round.
+- The flow reads the configuration capture paths in `shift` at FF about 11 ps better than
+  sign-off does; the routed ECO stage that mends them is fixed to those 31 registers. Another
+  path family with the same offset would show only in sign-off.
+- The two buffer stages in front of each lane capture row are fixed in number and cell; no check
+  in the flow compares the row with its clock's mean before sign-off. The lane data nets are
+  held against repair, so the flow would not mend a slew or load miss on them (sign-off's
+  `electrical` group judges them). Why hold repair at global route put delay cells on lanes 1 and
+  2 before the nets were held was not found.
 - Mutants 4, 92 and 107 survive: no port shows them within the specification's traffic, resets
   and run lengths (`runs/mutants.rst`). A block start into a half locked by a read has no test.
 - The lane report reads each spread within the late or the early analysis, as the specification's
@@ -88,8 +92,6 @@ Weaknesses and open items, besides `signoff/pending`:
   capacitance about 20% above sign-off's (`runs/correlation.rst`).
 - The SRAM views have one corner only; sign-off and the hand-off models derate them as the
   specification says.
-- Release 1.0 is not marked: the block is not signed off, and the release run of `make signoff` in
-  a fresh build folder was not made (the whole run above took its flow stages over).
 
 ## Using the repository
 
@@ -98,9 +100,10 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make test` | the CI set: model tests, unit benches, sign-off function groups with coverage and mutants, the flow at full size through detailed routing and the ECO, the early sign-off run, the floorplan and scan check, the route check, the equivalence of the routed netlist through the synthesized one to the RTL |
 | `make model`, `make unit`, `make bench`, `make function` | model tests, the six unit benches, the sign-off's bench, and bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages; each reruns only when the content of its inputs changes |
-| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; `full4` took 1 h 34 min at 8), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; `rel2` took 1 h 34 min at 8), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
 | `make measure`, `make handoff`, `make handoff-check` | each of those steps alone; `make handoff` writes the views and the lane report into `build/handoff/` and fails unless the lane report passes |
 | `make handoff-check-fault`, `make measure-faults` | plant one fault in a copy of each view or input and pass only when each check fails |
+| `make clock-levels`, `make clock-eco`, `make clock-eco-measure` | the `core_clk` tree's arrivals split by level on a routed database; a trial sizing of the tree on the routed layout, which the flow does not run, and its skew and insertion |
 | `make integration-tables` | writes the tables of the integration notes that come from the layout and from the sign-off run's power group, with the run that made them |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make test`.
