@@ -160,6 +160,13 @@ each lane capture row and the lane data nets held against repair (0f2c004, 38eea
   worst hold +11.7 ps in ``func`` at FF). Mended in 8c2452f and a936d4a by a routed ECO stage
   that puts one delay cell in front of each of the 31 capture registers.
 
+The own checks of the same ``make signoff``: ``make measure`` fails on ``core_clk`` (skew 91.1 ps
+at SS, 64.2 ps at FF; insertion 428.7 ps) and passes the lane spread (at most 12.9 ps, SS lane
+3), the SLVT share and utilization; ``make handoff`` with its lane report, ``make handoff-check``,
+both steps of the layout equivalence, the scan shift through all 8 chains and the four-state reset
+simulation pass. ``make signoff`` ended at 11:57 after 2 h 31 min, with a failure (the sign-off
+verdict and ``core_clk``).
+
 rel2: release 1.0, ``make signoff`` from a clean checkout of a936d4a
 --------------------------------------------------------------------
 
