@@ -7,7 +7,7 @@ layout. Later commits add run records and a trial script that the flow does not 
 The release run ``rel2`` is ``make signoff SIGNOFF_JOBS=8`` on a fresh clone of a936d4a with an
 empty build folder, started on 2026-12-25 at 10:51 UTC while a CI run and the own checks of the main build shared the machine. It synthesized the RTL, ran the flow to GDS
 at 8 threads (26 minutes), ran ``signoff run signoff/sopt_tracker.toml -j 8 --record``
-(1 h 34 min, from 11:17 to 12:51) and then the own checks. Its layout is byte-identical to the one that the main
+(1 h 34 min, from 11:17 to 12:51) and then the own checks (to 13:24). Its layout is byte-identical to the one that the main
 build made from the same commit (the DEF files have the same checksum), where the own checks
 and the hand-off ran as well.
 
@@ -46,9 +46,9 @@ Own checks of ``make signoff`` on the same layout:
    * - four-state reset simulation
      - pass: no control output unknown after reset, 16 coefficient writes checked
 
-These ran in the main build folder at a936d4a, whose layout is byte-identical to rel2's; rel2's
-own run of the same steps had not ended when the session closed. ``make signoff`` therefore
-exits with a failure, on ``make measure``'s ``core_clk`` check.
+These steps ran within rel2 and again in the main build folder at a936d4a, on the same layout,
+with the same results. ``make signoff`` ended at 13:24 after 2 h 33 min and exits with a failure,
+on ``make measure``'s ``core_clk`` check alone.
 
 What is not met or not run:
 

@@ -196,9 +196,10 @@ configuration capture registers. Verdict::
 - The release bars (``--release``) were not run: a whole run takes about 1 h 35 min, more than
   was left of the session.
 
-The own checks of ``make signoff`` on this layout were run in the main build folder at a936d4a
-(same DEF), since the release run's own would have ended after the session: ``make measure``
-fails on ``core_clk`` (skew 91.1 ps at SS, 73.0 at TT, 64.2 at FF; insertion 428.7 ps at SS) and
-passes the lane spread (at most 12.9 ps, SS lane 3), the SLVT share (13.3%) and utilization
-(49.5% of the rows); ``make handoff`` with its lane report, ``make handoff-check``, the layout
-equivalence, the scan shift through all 8 chains and the four-state reset simulation pass.
+The own checks of the same ``make signoff``, which ended at 13:24 after 2 h 33 min: ``make
+measure`` fails on ``core_clk`` (skew 91.1 ps at SS, 73.0 at TT, 64.2 at FF; insertion 428.7 ps at
+SS) and passes the lane spread (at most 12.9 ps, SS lane 3), the SLVT share (13.3%) and
+utilization (49.5% of the rows); ``make handoff`` with its lane report, ``make handoff-check``,
+both steps of the layout equivalence, the scan shift through all 8 chains and the four-state reset
+simulation pass. ``make signoff`` therefore exits with a failure, on ``core_clk`` alone. The same
+steps in the main build folder at a936d4a, on the same layout, gave the same results.

@@ -28,10 +28,10 @@ so the block's own timing is the flat timing.
 
 ## Targets and results
 
-Runs: the release run `rel2` on the layout of a936d4a (`runs/signoff.rst`); the flow `make
-finish` at a936d4a (8 threads); `make measure`, `make handoff`, `make handoff-check` and the
-verification steps of `make signoff` at a936d4a in the main build folder, whose layout is
-byte-identical to that of `rel2` (same DEF).
+Runs: the release run `rel2` on the layout of a936d4a (`runs/signoff.rst`), with its own
+`make measure`, `make handoff`, `make handoff-check` and verification steps; the flow `make
+finish` at a936d4a (8 threads) in the main build folder, whose layout is byte-identical to that
+of `rel2` (same DEF), where the same steps gave the same results.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
@@ -68,7 +68,7 @@ Weaknesses and open items, besides `signoff/pending`:
   layout of 38eeac2 (`make clock-eco`, which the flow does not run) brought skew to 58.7 / 53.9 /
   52.4 ps at SS / TT / FF but left insertion at 421.4 ps and hold in `shift` at FF at +0.9 ps in
   the flow's own reading, with setup at +4.5 ps; it is not taken (`runs/clock_tree.rst`).
-- The release bars (`--release`) of the sign-off command were not run on release 1.0, and `rel2`'s own checks had not ended when the session closed; the own checks ran on the byte-identical layout of the main build instead. The deck of the `drc` group ran on 164 of the die's 816 windows, as the command samples them.
+- The release bars (`--release`) of the sign-off command were not run on release 1.0. The deck of the `drc` group ran on 164 of the die's 816 windows, as the command samples them.
 - The routed ECO's `func` rounds do nothing: the procedure that reloads the `func` constraints
   after `shift` calls `unset_input_delay` and `unset_output_delay` without a clock, which removes
   no delay, so `scan_en` and `scan_out*` keep their `shift` budgets in `func`, and with `scan_en`
