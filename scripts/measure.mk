@@ -27,7 +27,7 @@ define measure_dump
 	  scripts/measure_timing.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 endef
 
-$(MEASURE_DIR)/timing/%.tsv: $(MEASURE_NETLIST) $(MEASURE_SPEF) $(MEASURE_SDC) scripts/measure_timing.tcl
+$(MEASURE_DIR)/timing/%.tsv: $(MEASURE_NETLIST) $(MEASURE_SPEF) $(MEASURE_SDC) scripts/measure_timing.tcl scripts/liberty_files.tcl
 	$(call measure_dump,$(MEASURE_NETLIST),$(MEASURE_SPEF))
 
 MEASURE_CLOCK = $(MEASURE_PYTHON) -B scripts/measure_clock.py --netlist $(1) --spef $(2) \
@@ -73,7 +73,7 @@ $(FAULT_NETLIST): $(MEASURE_NETLIST) scripts/measure_faults.py
 	$(MEASURE_PYTHON) -B scripts/measure_faults.py chain --netlist $< --out $@ \
 	  --pin '$(FAULT_SRAM_PIN)' 16 --port '$(FAULT_LANE_PORT)' 8
 
-$(FAULT_DIR)/timing/%.tsv: $(FAULT_NETLIST) $(MEASURE_SPEF) $(MEASURE_SDC) scripts/measure_timing.tcl
+$(FAULT_DIR)/timing/%.tsv: $(FAULT_NETLIST) $(MEASURE_SPEF) $(MEASURE_SDC) scripts/measure_timing.tcl scripts/liberty_files.tcl
 	$(call measure_dump,$(FAULT_NETLIST),$(MEASURE_SPEF))
 
 $(FAULT_DIR)/slvt.def: $(MEASURE_DEF) scripts/measure_faults.py

@@ -11,16 +11,8 @@ if {$corner ni {SS TT FF}} {
   exit 1
 }
 
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    lappend libraries $lib_dir/asap7sc7p5t_[format $group $vt $corner]
-  }
-}
-# The SRAM views exist at one corner only, so they serve all three.
-lappend libraries $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
+source [file join [file dirname [info script]] liberty_files.tcl]
+set libraries [::corner_liberty_files $::env(PLATFORM_DIR) $corner]
 
 foreach path [concat $libraries $::env(MEASURE_NETLIST) $::env(MEASURE_SPEF) $::env(MEASURE_SDC)] {
   if {![file readable $path]} {
