@@ -24,17 +24,8 @@ if {$parasitics ne "placement" && ![file readable $parasitics]} {
 }
 
 # LIBRARIES
-# The corner's cell views in every threshold flavour, and the SRAM views, which exist at one
-# corner only and serve all three.
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
-  }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_64x256.lib
+source [file join [file dirname [info script]] .. scripts liberty_files.tcl]
+foreach path [::corner_liberty_files $::env(PLATFORM_DIR) $corner] { read_liberty $path }
 
 # LAYOUT
 read_db $::env(CORRELATION_ODB)

@@ -161,7 +161,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner)))
 HANDOFF_MEASURE = $(MAKE) --no-print-directory -f scripts/measure.mk MEASURE_NETLIST=$(HANDOFF_NETLIST) \
   MEASURE_SPEF=$(HANDOFF_SPEF) MEASURE_THREADS=$(HANDOFF_THREADS) MEASURE_PLATFORM=$(PLATFORM_DIR)
 
-$(HANDOFF_LANES): $(HANDOFF_NETLIST) $(HANDOFF_SPEF) constraints/func.sdc scripts/measure.mk scripts/measure_timing.tcl \
+$(HANDOFF_LANES): $(HANDOFF_NETLIST) $(HANDOFF_SPEF) constraints/func.sdc scripts/measure.mk scripts/measure_timing.tcl scripts/liberty_files.tcl \
   scripts/measure_lanes.py scripts/measure_common.py
 	mkdir -p $(@D)
 	rm -f $@.new
