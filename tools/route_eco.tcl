@@ -8,8 +8,9 @@
 # the wide trunk of that layout read 30 ps apart, which the least-width trunk removes.
 #
 # The buffers of the scan_en and test_mode trees and the port buffers stay held (dont_touch),
-# but the tree nets are opened, so that a leaf that routing made too long for the slew limit
-# can take a buffer. Repair leaves nets of ports under case analysis alone unless told
+# and so do the 288 lane data nets on both sides of their port buffers (flow/post_tree.tcl), but
+# the tree nets are opened, so that a leaf that routing made too long for the slew limit can take
+# a buffer. Repair leaves nets of ports under case analysis alone unless told
 # (-case_ports), and both test ports are under case analysis in the flow's constraints.
 source $::env(FLOW_DIR)/test_trees.tcl
 ::hold_test_tree_nets 0
@@ -18,9 +19,13 @@ set eco_args [list -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model
 
 # The flow's constraints hold scan_en at 0, and a constant net has no transition, so the repair
 # saw no slew on the scan_en tree, while sign-off, which judges limits in both modes, found 403
-# scan enables over the slew limit at SS. The enable is freed for the repair; the paths from the
-# port have no input delay in these constraints and stay untimed.
+# scan enables over the slew limit at SS. The enable is freed for the repair; the port has no
+# input delay in the functional constraints, so its paths stay untimed, which is checked each time
+# the enable is freed. Up to a936d4a the functional reload after the tree's shift repair left the
+# shift budget on it, the constraints written after the tree kept it, and every functional round
+# here read setup at -5.5 ns and stopped short.
 unset_case_analysis [get_ports scan_en]
+::check_scan_en_untimed
 repair_routed_timing -rounds 3 {*}$eco_args
 
 # In shift mode core_clk reaches both sides of the lane and APB synchronizers, so one round runs
@@ -29,6 +34,7 @@ repair_routed_timing -rounds 3 {*}$eco_args
 repair_routed_timing -rounds 2 {*}$eco_args
 ::load_mode_constraints func
 unset_case_analysis [get_ports scan_en]
+::check_scan_en_untimed
 repair_routed_timing -rounds 1 {*}$eco_args
 
 source $::env(FLOW_DIR)/shift_hold_eco.tcl
