@@ -11,7 +11,7 @@ proc ::core_arrival {pin} {
     }
     $paths finish
   }
-  if {$latest eq ""} { utl::error FLW 940 "no rising core_clk edge at $pin" }
+  if {$latest eq ""} { utl::error FLW 955 "no rising core_clk edge at $pin" }
   return $latest
 }
 
@@ -28,7 +28,7 @@ proc ::input_pin {inst} {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL"} { return $iterm }
   }
-  utl::error FLW 941 "no clock input on [$inst getName]"
+  utl::error FLW 956 "no clock input on [$inst getName]"
 }
 
 proc ::pin_name {iterm} {

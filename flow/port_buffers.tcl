@@ -27,4 +27,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set_dont_touch [get_cells $buffer]
   incr held
 }
-utl::info FLW 911 "$held port buffers held"
+utl::info FLW 903 "$held port buffers held"

@@ -53,8 +53,14 @@ foreach port [$block getBTerms] {
   if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     utl::error FLW 933 "lane input [$port getName] does not drive one port buffer"
   }
+  set captured [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  set flops [lmap iterm [$captured getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  if {[llength $flops] != 1 || [[[lindex $flops 0] getMTerm] getName] ne "D"
+      || ![regexp {^(DFF|SDF)} [[[[lindex $flops 0] getInst] getMaster] getName]]} {
+    utl::error FLW 936 "the port buffer of lane input [$port getName] does not drive one flop's D pin"
+  }
   $net setDoNotTouch 1
-  [[[[lindex $loads 0] getInst] findITerm Y] getNet] setDoNotTouch 1
+  $captured setDoNotTouch 1
   incr held_lane_nets 2
 }
 if {$held_lane_nets != 288} { utl::error FLW 934 "$held_lane_nets lane data nets held, not 288" }

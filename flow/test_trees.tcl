@@ -39,7 +39,7 @@ foreach net $held_nets {
     }
   }
 }
-utl::info FLW 910 "[llength $held_nets] nets and $held_cells cells of the scan_en and test_mode trees held"
+utl::info FLW 943 "[llength $held_nets] nets and $held_cells cells of the scan_en and test_mode trees held"
 
 # Constraints of one mode over those of the session. The shift constraints are read over the
 # functional ones; on the way back the port delays of shift are removed first, since the
