@@ -1,6 +1,22 @@
 Sign-off report excerpts
 ========================
 
+Release bars on the layout of release 1.0 (``--release``, 53e1142 on rel2's build folder)
+-----------------------------------------------------------------------------------------
+
+::
+
+    PASS  slack        36 of 36 items passed, 2278 s
+    PASS  ir           2 of 2 items passed, 3591 s
+    PASS  clocks       25 of 25 items passed, 5004 s
+    PASS  drc          3 of 3 items passed, 5056 s
+            note: the deck ran on 164 of the die's 816 windows; --seed draws others
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_block_cycles=3897 synth_cells=1.2772e+05 die_area_um2=75331 core_area_um2=73642 cell_area_um2=21164 wire_length_um=1.3641e+06 power_mw=88.785 period_ns=0.952 setup_slack_ns=0.023486 hold_slack_ns=0.004776 timed_endpoints=1.1066e+05 exceptions=15 excepted_endpoints=556 max_delays_ns=0.952 die_aspect_ratio=6
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release run rel2 on the layout of a936d4a (``make signoff``, clean checkout, ``-j 8 --record``)
 -----------------------------------------------------------------------------------------------
 

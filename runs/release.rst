@@ -54,6 +54,15 @@ What is not met or not run:
 
 - ``core_clk`` skew and insertion, as above, in ``signoff/pending`` after three builds of the
   local tree (``clock_tree.rst``).
-- The release bars of the sign-off command (``signoff run signoff/sopt_tracker.toml
-  --release``) were not run: a whole run takes about 1 h 35 min, more than was left of the session.
 - ``make handoff-check-fault`` was not run on this layout.
+
+Release bars, run after the release: ``signoff run signoff/sopt_tracker.toml --release -j 8`` on
+the layout of rel2, in its checkout moved forward to 53e1142 (the flow inputs of a936d4a, with
+rel2's record, against which a release run compares its figures), from 14:07 to about 15:32 UTC on
+2026-12-25::
+
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as rel2 and ``record`` 17 of 17 (``signoff.rst``, section rel2-release). The
+two own rows of ``signoff/pending`` have keys that the sign-off command does not judge, and did not
+stop the release bars.

@@ -193,8 +193,8 @@ configuration capture registers. Verdict::
   ``shift`` at FF.
 - clocks: the lane capture rows come 18.1, 28.4, 30.8 and 18.8 ps ahead of their lane clock's mean
   at SS (lanes 0 to 3), the ``core_clk`` port registers 36.7 ps after theirs, against 47.6 ps.
-- The release bars (``--release``) were not run: a whole run takes about 1 h 35 min, more than
-  was left of the session.
+- The release bars (``--release``) were not run within rel2; they ran in the next session
+  (section rel2-release below).
 
 The own checks of the same ``make signoff``, which ended at 13:24 after 2 h 33 min: ``make
 measure`` fails on ``core_clk`` (skew 91.1 ps at SS, 73.0 at TT, 64.2 at FF; insertion 428.7 ps at
@@ -203,3 +203,24 @@ utilization (49.5% of the rows); ``make handoff`` with its lane report, ``make h
 both steps of the layout equivalence, the scan shift through all 8 chains and the four-state reset
 simulation pass. ``make signoff`` therefore exits with a failure, on ``core_clk`` alone. The same
 steps in the main build folder at a936d4a, on the same layout, gave the same results.
+
+rel2-release: the release bars on the layout of release 1.0
+-----------------------------------------------------------
+
+``signoff run signoff/sopt_tracker.toml --release -j 8 --out build/signoff/release`` in the clean
+checkout of rel2, moved forward to 53e1142, on rel2's build folder, on 2026-12-25 from 14:07 to
+about 15:32 UTC, while a trial of the flow and a CI run shared the machine. 53e1142 has the flow
+inputs of a936d4a and rel2's record in ``runs/signoff.csv``; the sign-off command compares a
+release run's figures with that record, and a936d4a itself holds the record of full4. The layout
+is rel2's (same DEF). Verdict::
+
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every group that rel2 passed passed again with the same figures (worst setup +23.5 ps, worst hold
++4.8 ps, ``ir`` VDD 1.462%, power 88.79 mW, ``drc`` on 164 of 816 windows, clocks 25 of 25), and
+``record`` passed 17 of 17 items (each figure within 2% of rel2's record). The configuration lists
+no ``[[fault]]``, so ``faults`` had nothing to run under the release bars either. ``report.json``
+of the run gives ``release: true`` and no check left unrun. The two own rows of
+``signoff/pending`` (``core_clk`` skew and insertion) have keys that the sign-off command does
+not judge, so they did not stop the release bars; they stay missed (above).
+

@@ -20,7 +20,7 @@ sign-off verdict is **SIGNOFF PASS** (28 groups passed; frozen, antenna, rebuilt
 `runs/release.rst`). The sign-off command does not measure two targets of the specification, and
 the project's own measurement misses both: `core_clk` skew (91.1 ps at SS against 60 ps) and
 insertion (428.7 ps against 380 ps), after three builds of the local tree (`runs/clock_tree.rst`).
-They stay in `signoff/pending`. The release bars of the sign-off command (`signoff run signoff/sopt_tracker.toml --release`) were not run: a whole run takes about 1 h 35 min on this machine, more than was left of the session that made `rel2`.
+They stay in `signoff/pending`. The release bars of the sign-off command (`signoff run signoff/sopt_tracker.toml --release`) on the layout of `rel2`, run at 53e1142 (the flow inputs of a936d4a and `rel2`'s record, with which a release run compares its figures), give **SIGNOFF PASS** (29 groups passed, `record` 17 of 17; `runs/release.rst`).
 
 The picture shows the layout of a936d4a: buffer SRAM groups packed west and east, the covariance
 SRAMs facing across the update engine in the centre, filler cells grey. The design is one level,
@@ -68,13 +68,15 @@ Weaknesses and open items, besides `signoff/pending`:
   layout of 38eeac2 (`make clock-eco`, which the flow does not run) brought skew to 58.7 / 53.9 /
   52.4 ps at SS / TT / FF but left insertion at 421.4 ps and hold in `shift` at FF at +0.9 ps in
   the flow's own reading, with setup at +4.5 ps; it is not taken (`runs/clock_tree.rst`).
-- The release bars (`--release`) of the sign-off command were not run on release 1.0. The deck of the `drc` group ran on 164 of the die's 816 windows, as the command samples them.
-- The routed ECO's `func` rounds do nothing: the procedure that reloads the `func` constraints
-  after `shift` calls `unset_input_delay` and `unset_output_delay` without a clock, which removes
-  no delay, so `scan_en` and `scan_out*` keep their `shift` budgets in `func`, and with `scan_en`
-  freed the rounds read setup at -5.5 ns and stop. The final layout still meets setup and hold in
-  the flow and in sign-off, but the rounds that should recover setup after the `shift` hold round
-  have not run since the routed ECO took a `shift` round.
+- The deck of the `drc` group ran on 164 of the die's 816 windows, as the command samples them.
+- In release 1.0 the routed ECO's `func` rounds do nothing: the procedure that reloads the `func`
+  constraints after `shift` calls `unset_input_delay` and `unset_output_delay` without a clock,
+  which removes no delay, so `scan_en` keeps its `shift` budget in `func`, the constraints written
+  after the tree keep it, and with `scan_en` freed the routed rounds read setup at -5.5 ns and
+  stop. The layout of release 1.0 still meets setup and hold in the flow and in sign-off. Mended
+  on main after the release (17f9a54, with a check that fails on the old reload): the routed
+  rounds then run, and the flow gives routed setup +18.55 ps and hold +12.64 ps on a new layout
+  (flow at 2972205), whose whole sign-off run had not ended when this was written.
 - The flow reads the configuration capture paths in `shift` at FF about 11 ps better than
   sign-off does; the routed ECO stage that mends them is fixed to those 31 registers. Another
   path family with the same offset would show only in sign-off.
