@@ -1,6 +1,23 @@
 Sign-off report excerpts
 ========================
 
+Release run rel3 on the layout of 2972205 (``make signoff``, clean checkout, ``-j 8 --record``)
+-----------------------------------------------------------------------------------------------
+
+::
+
+    PASS  slack        36 of 36 items passed, 2395 s
+    PASS  ir           2 of 2 items passed, 3654 s
+    PASS  clocks       25 of 25 items passed, 4652 s
+    PASS  drc          3 of 3 items passed, 4938 s
+            note: the deck ran on 164 of the die's 816 windows; --seed draws others
+            note: 111717 markers lie in 15 rules that stock blocks break too, and are not judged
+    figures: bench_block_cycles=3897 synth_cells=1.2772e+05 die_area_um2=75331 core_area_um2=73642 cell_area_um2=21163 wire_length_um=1.3642e+06 power_mw=88.787 period_ns=0.952 setup_slack_ns=0.023338 hold_slack_ns=0.004763 timed_endpoints=1.1066e+05 exceptions=15 excepted_endpoints=556 max_delays_ns=0.952 die_aspect_ratio=6
+    SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``ir`` items: ``drop/VDD 1.462 % (at most 2), 10.2 mV at clk_tap_1128327`` and ``drop/VSS
+1.431 % (at most 2), 10 mV at clk_tap_1128327``.
+
 Release bars on the layout of release 1.0 (``--release``, 53e1142 on rel2's build folder)
 -----------------------------------------------------------------------------------------
 

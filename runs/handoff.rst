@@ -1,6 +1,35 @@
 Hand-off views and lane report
 ==============================
 
+Layout of release 1.1 (2972205)
+-------------------------------
+
+Runs: ``make handoff``, ``make handoff-check`` and ``make handoff-check-fault`` in the main build
+folder, whose flow output is a copy of the release run ``rel3``'s (made from a clean checkout of
+2972205; the trial of the reload fix, rel3 and this folder have one DEF checksum), at commit
+2972205 (``make handoff``) and 409dfae (the checks), which has the same flow inputs. All three
+passed: each view was read back, and each planted fault (a second top cell in the GDS,
+``coef_valid`` out of the LEF, the SS model cut in half, an unknown cell in the netlist, the first
+net out of the SPEF, an unknown port in the ``func`` constraints, an FF dump cut short under the
+lane report) failed its check with its message.
+
+The lane data nets are held against repair, and the routed repair's functional round, which now
+runs, did not touch them: the lane report equals release 1.0's to within 0.4 ps. Every lane
+meets the 40 ps budget at both corners with at least 27.1 ps to spare, and the window has at
+least 298.0 ps of setup and 115.2 ps of hold slack. ``build/handoff/sopt_tracker_lanes.txt``::
+
+    make handoff at commit 2972205 on the layout in build/flow/orfs/results/asap7/sopt_tracker/base
+    corner   lane  bits  flops  data min  data max   data  clock    sum  margin   setup    hold
+    SS          0    36     36      16.8      23.4    4.1    3.9    8.0    32.0   334.3   155.6
+    SS          1    36     36      16.9      24.5    5.1    3.1    8.1    31.9   371.0   115.2
+    SS          2    36     36      19.8      23.7    0.7    2.8    3.5    36.5   367.8   121.7
+    SS          3    36     36      19.6      30.6    8.5    4.4   12.9    27.1   306.7   174.0
+    FF          0    36     36       9.8      11.6    1.3    2.0    3.3    36.7   311.4   209.8
+    FF          1    36     36       9.8      12.2    1.9    3.1    5.0    35.0   339.7   178.8
+    FF          2    36     36      10.7      11.8    0.3    2.6    2.9    37.1   337.7   181.8
+    FF          3    36     36      10.7      15.6    4.3    2.5    6.8    33.2   298.0   221.3
+    PASS lane_spread
+
 Release layout of a936d4a
 -------------------------
 

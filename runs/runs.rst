@@ -189,6 +189,24 @@ the global router's count of gcell edges over capacity in its final congestion r
      -
      - 0
      -
+   * - functional reload after the shift repair unsets the shift port delays by clock (trial from a copy of the main build, 8 threads)
+     - 17f9a54
+     - GDS; placement, tree and global route byte-identical to a936d4a's
+     - +18.55
+     - 0
+     - +12.64
+     - 31
+     - 0
+     - 47,025
+   * - the same with the lane capture check and message numbers (8 threads, clean checkout), release 1.1
+     - 2972205
+     - GDS (same DEF as the trial); whole sign-off run ``rel3`` from a clean checkout
+     - +18.55
+     - 0
+     - +12.64
+     - 31
+     - 0
+     - 47,025
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
@@ -198,5 +216,5 @@ sign-off run and the project's own measurements on the final layout), ``handoff.
 hand-off views, the lane report and the integration tables of the final layout), ``scan_order.rst``
 (the chain order and the reach of the chain ends), ``correlation.rst`` (the flow's slack against
 sign-off's on one layout, and what the difference follows), ``ir.rst`` (the static drop
-and the power grid), ``release.rst`` (the release note of release 1.0), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
+and the power grid), ``release.rst`` (the release notes of releases 1.1 and 1.0), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
 routed layout).

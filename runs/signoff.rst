@@ -224,3 +224,33 @@ of the run gives ``release: true`` and no check left unrun. The two own rows of
 ``signoff/pending`` (``core_clk`` skew and insertion) have keys that the sign-off command does
 not judge, so they did not stop the release bars; they stay missed (above).
 
+rel3: release 1.1, ``make signoff`` from a clean checkout of 2972205
+--------------------------------------------------------------------
+
+A fresh clone of 2972205 with an empty build folder. ``make finish NUM_CORES=8`` ran first, from
+14:52 to 15:11 (synthesis and the flow to GDS, 19 min), while the release bars of release 1.0 held
+the machine's memory; ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8`` followed at 15:32 in the same
+checkout and build folder, found every flow stage up to date, and ran ``signoff run
+signoff/sopt_tracker.toml -j 8 --record`` (1 h 22 min, to 16:55), then the own checks. The layout
+differs from release 1.0's in the routed repair alone: with the functional reload mended
+(17f9a54), the repair's functional rounds ran, and one kept round resized cells for slew and
+load limits (routed setup in the flow +18.55 ps, was +11.70). Its DEF is the one of the trial
+of the fix and of the main build. Verdict::
+
+    SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+- PASS: lock, size, design, bench, structure, placement, coverage (96.9% lines, 94.5% branches),
+  grid, lvs, equiv, macros, crossings (11 of 11), electrical (13 of 13), parasitics, slack (36 of
+  36), corners, power (88.79 mW at TT), gatesim (20 of 20), rtl, ir (VDD 1.462%, VSS 1.431%, at
+  clk_tap_1128327), mutants (29 of 30, control 18 of 20), exceptions, routing, constrained, clocks
+  (25 of 25), sdc, drc (the deck on 164 of the die's 816 windows; 111,717 markers only in the 15
+  rules that stock blocks break too), goals (die area 75,331 um2, block time 3,897 cycles).
+  antenna is N/A (the kit has no antenna rules), as are frozen, rebuilt, levels, faults and record
+  (written to ``runs/signoff.csv``, 15 figures).
+- slack: worst setup +23.3 ps (``func``, SS; +23.5 in rel2), worst hold +4.8 ps (``shift``, FF),
+  +11.7 ps in ``func`` at FF. The flow's gain of about 7 ps of routed setup does not reach
+  sign-off's worst path, which the flow reads with more slack.
+- clocks: the lane capture rows come 18.1, 28.6, 31.0 and 18.8 ps ahead of their lane clock's mean
+  at SS (lanes 0 to 3), the ``core_clk`` port registers 36.6 ps after theirs, against 47.6 ps.
+
