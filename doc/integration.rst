@@ -33,7 +33,7 @@ reference pin, so these budgets include nothing of the block's own tree.
 
 .. table pins: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Pins by edge (layout of a936d4a, make integration-tables at commit a13b700)
+.. list-table:: Pins by edge (layout of 2972205, make integration-tables at commit 409dfae)
    :header-rows: 1
    :widths: 6 24 6 4 8 16 16 10 4
 
@@ -253,7 +253,7 @@ needs no latency of its own for them.
 
 .. table clocks: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Clock insertion, earliest / mean / latest sink in ps (layout of a936d4a, make integration-tables at commit a13b700)
+.. list-table:: Clock insertion, earliest / mean / latest sink in ps (layout of 2972205, make integration-tables at commit 409dfae)
    :header-rows: 1
 
    * - Clock
@@ -265,7 +265,7 @@ needs no latency of its own for them.
    * - ``core_clk``
      - west, y = 56.03
      - 19092
-     - 337.7 / 388.0 / 428.7
+     - 337.7 / 388.1 / 428.7
      - 277.7 / 316.8 / 350.8
      - 246.9 / 280.3 / 311.1
    * - ``apb_clk``
@@ -284,14 +284,14 @@ needs no latency of its own for them.
      - north, x = 252.11
      - 192
      - 144.6 / 206.4 / 223.5
-     - 109.4 / 154.5 / 166.8
-     - 90.8 / 127.0 / 136.9
+     - 109.5 / 154.5 / 166.8
+     - 90.9 / 127.0 / 137.0
    * - ``lane_clk2``
      - north, x = 420.20
      - 192
-     - 139.1 / 201.9 / 218.7
-     - 105.5 / 151.0 / 162.5
-     - 87.4 / 124.0 / 132.7
+     - 139.4 / 202.2 / 219.0
+     - 105.7 / 151.2 / 162.7
+     - 87.7 / 124.3 / 132.9
    * - ``lane_clk3``
      - north, x = 588.25
      - 192
@@ -321,7 +321,7 @@ against their 40 ps budget, read as the specification's section Lane capture sta
 
 .. table lanes: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Lane capture in ps (layout of a936d4a, make integration-tables at commit a13b700)
+.. list-table:: Lane capture in ps (layout of 2972205, make integration-tables at commit 409dfae)
    :header-rows: 1
 
    * - Lane
@@ -344,37 +344,37 @@ against their 40 ps budget, read as the specification's section Lane capture sta
      - 209.8
    * - 1
      - SS
-     - 177.3 to 180.3
+     - 177.2 to 180.3
      - 16.9 to 24.5
-     - 371.1
+     - 371.0
      - 115.2
    * - 1
      - FF
-     - 109.5 to 112.5
+     - 109.4 to 112.5
      - 9.8 to 12.2
      - 339.7
      - 178.8
    * - 2
      - SS
-     - 171.0 to 173.4
+     - 171.2 to 173.6
      - 19.8 to 23.7
-     - 367.6
-     - 122.0
+     - 367.8
+     - 121.7
    * - 2
      - FF
-     - 106.8 to 109.3
+     - 106.9 to 109.4
      - 10.7 to 11.8
-     - 337.6
-     - 182.0
+     - 337.7
+     - 181.8
    * - 3
      - SS
-     - 120.5 to 124.9
+     - 120.6 to 124.9
      - 19.6 to 30.6
      - 306.7
      - 174.0
    * - 3
      - FF
-     - 70.5 to 72.9
+     - 70.5 to 73.0
      - 10.7 to 15.6
      - 298.0
      - 221.3
@@ -508,7 +508,7 @@ hang on.
 
 .. table chains: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Scan chains (layout of a936d4a, make integration-tables at commit a13b700)
+.. list-table:: Scan chains (layout of 2972205, make integration-tables at commit 409dfae)
    :header-rows: 1
 
    * - Chain
@@ -569,7 +569,7 @@ come from their typical-only views and are estimates.
 
 .. table power: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Block power in mW (power group of the release run rel2 on the layout of a936d4a)
+.. list-table:: Block power in mW (power group of the release run rel3 on the layout of 2972205)
    :header-rows: 1
 
    * - Group
@@ -648,7 +648,7 @@ a bump within 13 um of each die end:
      - 9.55 + 50 i, i = 0 to 13
      - 79.4
 
-With these sources the release run ``rel2`` on the layout of a936d4a gave 1.462% on ``VDD``
+With these sources the release run ``rel3`` on the layout of 2972205 gave 1.462% on ``VDD``
 and 1.431% on ``VSS``, both at a clock tap near the centre, within the 2% limit. The chip's bumps must land on the
 block's M8 and M9 crossings at these positions or closer together. Any drop in the chip's grid
 above the block adds to the block's own.
@@ -905,13 +905,14 @@ check fails and names its fault.
 Open items
 ==========
 
-Release 1.0 is the layout of a936d4a, judged by the release run ``rel2`` (SIGNOFF PASS, 28 groups passed). The
-pending list of the sign-off configuration (``signoff/pending``) holds every miss with its figure,
-and the README's table of targets gives the state of each.
+Release 1.1 is the layout of 2972205, judged by the release run ``rel3`` (SIGNOFF PASS, 28 groups
+passed; release bars: SIGNOFF PASS). The pending list of the sign-off configuration
+(``signoff/pending``) holds every miss with its figure, and the README's table of targets gives
+the state of each.
 
 - ``core_clk`` skew is 91.1 ps at SS and 73.0 ps at TT against 60 ps (64.2 ps at FF), and
   insertion 428.7 ps at SS against 380 ps (``make measure``). The chip's tree must allow for the
   block's insertion in the clock table above.
-- The worst hold slack at sign-off is +4.8 ps (``shift`` at FF; +11.7 ps in ``func`` at FF). The block's views carry no margin beyond it,
-  so the chip's own timing of paths into and out of the block decides theirs.
-- The release bars of the sign-off command (``--release``) were not run on release 1.0.
+- The worst hold slack at sign-off is +4.8 ps (``shift`` at FF; +11.7 ps in ``func`` at FF). The
+  block's views carry no margin beyond it, so the chip's own timing of paths into and out of the
+  block decides theirs.

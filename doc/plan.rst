@@ -714,7 +714,7 @@ was 281 to 486 ps and skew 205 ps in the run record of the first full pass, beca
 sat three tree levels, its gate and two more levels below the tap and an ungated register only
 three levels below it.
 
-With the local tree the routed layout of the release (a936d4a) still misses the budget at SS,
+With the local tree the routed layout of the release (2972205, as a936d4a before it) still misses the budget at SS,
 with 91.1 ps of skew and 428.7 ps of insertion (73.0 and 64.2 ps of skew at TT and FF, ``make
 measure``), as did the layout of 3315d25 (86.2 ps and 425.8 ps, run record of the local tree). The
 taps' outputs spread over about 30 ps, because the sizing sees the tap nets only as placement

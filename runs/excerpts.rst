@@ -1,6 +1,23 @@
 Sign-off report excerpts
 ========================
 
+Release bars on the layout of release 1.1 (``--release``, 3e0fc38 on rel3's build folder)
+-----------------------------------------------------------------------------------------
+
+::
+
+    PASS  slack        36 of 36 items passed, 3079 s
+    PASS  ir           2 of 2 items passed, 4751 s
+    PASS  clocks       25 of 25 items passed, 5376 s
+    PASS  drc          3 of 3 items passed, 5535 s
+            note: the deck ran on 164 of the die's 816 windows; --seed draws others
+            note: 111717 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_block_cycles=3897 synth_cells=1.2772e+05 die_area_um2=75331 core_area_um2=73642 cell_area_um2=21163 wire_length_um=1.3642e+06 power_mw=88.787 period_ns=0.952 setup_slack_ns=0.023338 hold_slack_ns=0.004763 timed_endpoints=1.1066e+05 exceptions=15 excepted_endpoints=556 max_delays_ns=0.952 die_aspect_ratio=6
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release run rel3 on the layout of 2972205 (``make signoff``, clean checkout, ``-j 8 --record``)
 -----------------------------------------------------------------------------------------------
 

@@ -1,8 +1,98 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of ``sopt_tracker`` is commit 2972205. Every figure in this section comes from that
+commit's layout. It replaces release 1.0 (a936d4a, below); the RTL, the constraints, the
+floorplan, the clock tree and the sign-off configuration are the same.
+
+What changed in the flow since release 1.0:
+
+- The functional reload after the shift repair (``::load_mode_constraints``) unsets the shift
+  port delays by clock (17f9a54). Without ``-clock`` the unset removed nothing (STA-3442), so
+  ``scan_en`` kept its 4000 ps shift budget against the 952 ps ``core_clk`` in the constraints
+  written after the tree, and every functional round of the routed repair read setup at -5.5 ns
+  and stopped short. A check (FLW 942) now fails the route stage if ``scan_en`` starts a timed path
+  once the repair frees it. On the routed layout of a936d4a the check fails with the old reload
+  (``scan_en starts 2 timed path(s)``, worst setup -5455.5 ps at SS) and passes with the new one
+  (+11.56 ps). With the fix the repair's functional rounds run: the first kept round resized cells
+  for slew and load limits, routed setup in the flow rose from +11.70 to +18.55 ps, and hold stayed
+  at +12.64 ps; placement, the tree and global routing stayed byte-identical.
+- The flow checks that each lane port buffer drives exactly one flop's D pin before it holds the
+  lane data nets (FLW 936, 2972205); on the tree stage of a936d4a it passes, and with a second
+  load planted on ``lane2_sym[5]`` it fails.
+- The timing measurements share one list of Liberty files (ac1f01f, 9710fbb); ``make measure``
+  gave the same reports byte for byte on the layout of a936d4a. Flow messages are numbered once
+  each.
+
+The release run ``rel3`` is ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8`` on a fresh clone of
+2972205 with an empty build folder: ``make finish`` first (14:52 to 15:11 UTC on 2026-12-25,
+synthesis and the flow to GDS at 8 threads), then ``make signoff`` in the same checkout (from
+15:32; it found the flow up to date), whose ``signoff run signoff/sopt_tracker.toml -j 8
+--record`` took 1 h 22 min, to 16:55. Its layout has the DEF of the trial of the fix and of the
+main build at the same flow inputs.
+
+Verdict of the sign-off command::
+
+    SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+The worst slacks are +23.3 ps setup (``func``, SS) and +4.8 ps hold (``shift``, FF); the static
+drop is 1.462% on VDD and 1.431% on VSS; the workload draws 88.79 mW at TT; the ``drc`` group's
+deck ran on 164 of the die's 816 windows, as the command samples them (``signoff.rst``, rel3;
+``excerpts.rst``; record in ``signoff.csv``).
+
+Own checks of the same ``make signoff`` on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make measure``
+     - fails on ``core_clk``: skew 91.1 / 73.0 / 64.2 ps at SS / TT / FF against 60 ps,
+       insertion 428.7 ps at SS against 380 ps (the tree is release 1.0's); passes the lane
+       spread (at most 12.9 ps, SS lane 3), the SLVT share (13.3% of 150,652 logic cells) and
+       utilization (49.5% of the rows)
+   * - ``make handoff``
+     - pass: GDS, LEF, SS, TT and FF models, netlist, slow and fast SPEF, SDC of ``func`` and
+       ``shift``, lane report (``handoff.rst``)
+   * - ``make handoff-check``
+     - pass: each view read back
+   * - layout equivalence
+     - pass: layout netlist to synthesized netlist, synthesized netlist to RTL, with
+       ``scan_en`` = 0
+   * - scan shift simulation
+     - pass: all 8 chains (2,623 or 2,624 flops a chain, 28 lockup latches)
+   * - four-state reset simulation
+     - pass: no control output unknown after reset, 16 coefficient writes checked
+
+``make signoff`` ran from 15:32 to 17:33 (2 h 1 min, after the 19 min of ``make finish``) and
+exits with a failure, on ``make measure``'s ``core_clk`` check alone. In the main build folder,
+which holds a copy of rel3's flow output, ``make measure``, ``make handoff`` and ``make
+handoff-check`` gave the same results, and ``make handoff-check-fault`` passed: each of its seven
+planted faults failed its check.
+
+What is not met: ``core_clk`` skew and insertion, as above, in ``signoff/pending`` after three
+builds of the local tree (``clock_tree.rst``).
+
+Release bars: ``signoff run signoff/sopt_tracker.toml --release -j 8 --out build/signoff/release``
+in a clean clone of 3e0fc38 (the flow inputs of 2972205, with rel3's record in ``signoff.csv``,
+against which a release run compares its figures) on rel3's build folder, from 16:57 to 18:29
+UTC, while rel3's own checks shared the machine until 17:33::
+
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` 17 of 17 (``signoff.rst``, section rel3-release; ``excerpts.rst``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``sopt_tracker`` is commit a936d4a. Every figure below comes from that commit's
-layout. Later commits add run records and a trial script that the flow does not run.
+layout. The commits up to 53e1142 add run records and a trial script that the flow does not run;
+release 1.1 changes the flow.
 
 The release run ``rel2`` is ``make signoff SIGNOFF_JOBS=8`` on a fresh clone of a936d4a with an
 empty build folder, started on 2026-12-25 at 10:51 UTC while a CI run and the own checks of the main build shared the machine. It synthesized the RTL, ran the flow to GDS

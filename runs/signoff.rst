@@ -254,3 +254,19 @@ of the fix and of the main build. Verdict::
 - clocks: the lane capture rows come 18.1, 28.6, 31.0 and 18.8 ps ahead of their lane clock's mean
   at SS (lanes 0 to 3), the ``core_clk`` port registers 36.6 ps after theirs, against 47.6 ps.
 
+rel3-release: the release bars on the layout of release 1.1
+-----------------------------------------------------------
+
+``signoff run signoff/sopt_tracker.toml --release -j 8 --out build/signoff/release`` in a clean
+clone of 3e0fc38 on rel3's build folder, from 16:57 to 18:29 UTC, while rel3's own checks shared
+the machine until 17:33. 3e0fc38 has the flow inputs of 2972205 and rel3's record in
+``runs/signoff.csv``, with which a release run compares its figures. Verdict::
+
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every group that rel3 passed passed again with the same figures (worst setup +23.3 ps, worst hold
++4.8 ps, ``ir`` VDD 1.462%, power 88.79 mW, ``drc`` on 164 of 816 windows, clocks 25 of 25), and
+``record`` passed 17 of 17 items. ``report.json`` gives ``release: true`` and no check left unrun.
+The configuration lists no ``[[fault]]``. The own rows of ``signoff/pending`` (``core_clk`` skew
+and insertion) have keys that the command does not judge and stay missed.
+

@@ -11,53 +11,62 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-**Release 1.0 is commit a936d4a. Its whole sign-off run gives SIGNOFF PASS; two targets of the specification that the sign-off command does not judge, the `core_clk` skew and insertion, are missed.** The RTL is frozen at commit d6e30d7 (the
+**Release 1.1 is commit 2972205. Its whole sign-off run gives SIGNOFF PASS, as do the release bars; two targets of the specification that the sign-off command does not judge, the `core_clk` skew and insertion, are missed.** The RTL is frozen at commit d6e30d7 (the
 specification's section "RTL freeze"); a later RTL change needs a reason from a report, a review
-or a failing test in its commit message. The release run `rel2` is `make signoff SIGNOFF_JOBS=8`
-on a clean checkout of a936d4a in an empty build folder: synthesis, the flow to GDS at 8 threads,
-`signoff run signoff/sopt_tracker.toml -j 8 --record`, then the project's own checks. Its
-sign-off verdict is **SIGNOFF PASS** (28 groups passed; frozen, antenna, rebuilt, levels, faults and record not applicable) (`runs/signoff.rst`, record in `runs/signoff.csv`, release note in
-`runs/release.rst`). The sign-off command does not measure two targets of the specification, and
-the project's own measurement misses both: `core_clk` skew (91.1 ps at SS against 60 ps) and
-insertion (428.7 ps against 380 ps), after three builds of the local tree (`runs/clock_tree.rst`).
-They stay in `signoff/pending`. The release bars of the sign-off command (`signoff run signoff/sopt_tracker.toml --release`) on the layout of `rel2`, run at 53e1142 (the flow inputs of a936d4a and `rel2`'s record, with which a release run compares its figures), give **SIGNOFF PASS** (29 groups passed, `record` 17 of 17; `runs/release.rst`).
+or a failing test in its commit message. The release run `rel3` is `make signoff SIGNOFF_JOBS=8`
+on a clean checkout of 2972205 in an empty build folder (`make finish` first, then `make
+signoff` in the same checkout): synthesis and the flow to GDS at 8 threads, `signoff run
+signoff/sopt_tracker.toml -j 8 --record`, then the project's own checks.
+Its sign-off verdict is **SIGNOFF PASS** (28 groups passed; frozen, antenna, rebuilt, levels,
+faults and record not applicable) (`runs/signoff.rst`, record in `runs/signoff.csv`, release
+note in `runs/release.rst`). The release bars (`signoff run signoff/sopt_tracker.toml --release`) on `rel3`'s layout, run at 3e0fc38 (the flow inputs of 2972205 and `rel3`'s record, with which a release run compares its figures), give **SIGNOFF PASS** (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; `record` 17 of 17). The sign-off command does not measure two
+targets of the specification, and the project's own measurement misses both: `core_clk` skew
+(91.1 ps at SS against 60 ps) and insertion (428.7 ps against 380 ps), after three builds of the
+local tree (`runs/clock_tree.rst`). They stay in `signoff/pending`.
 
-The picture shows the layout of a936d4a: buffer SRAM groups packed west and east, the covariance
+Release 1.1 differs from release 1.0 (a936d4a, whose whole run and release bars also gave SIGNOFF
+PASS) in the flow alone: the functional constraints that return after the shift repair no
+longer keep the shift budget on `scan_en`, so the routed repair's functional rounds run (routed
+setup in the flow +18.55 ps, was +11.70), and the flow checks each lane capture net
+(`runs/release.rst`).
+
+The picture shows the layout of 2972205: buffer SRAM groups packed west and east, the covariance
 SRAMs facing across the update engine in the centre, filler cells grey. The design is one level,
 so the block's own timing is the flat timing.
 
 ## Targets and results
 
-Runs: the release run `rel2` on the layout of a936d4a (`runs/signoff.rst`), with its own
-`make measure`, `make handoff`, `make handoff-check` and verification steps; the flow `make
-finish` at a936d4a (8 threads) in the main build folder, whose layout is byte-identical to that
-of `rel2` (same DEF), where the same steps gave the same results.
+Runs: the release run `rel3` on the layout of 2972205 (`runs/signoff.rst`), with its own
+`make measure`, `make handoff`, `make handoff-check` and verification steps; the main build folder
+holds a copy of `rel3`'s flow output (same DEF), where `make measure`, `make handoff`, `make
+handoff-check` and `make handoff-check-fault` ran at 2972205 and 409dfae (same flow inputs).
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| block time, `bench_block_cycles` | 4,250 cycles | 3,897 | `rel2` bench and goals (a936d4a) |
+| block time, `bench_block_cycles` | 4,250 cycles | 3,897 | `rel3` bench and goals (2972205) |
 | each scalar update | 60 cycles | 59 (update 1), 25 (update 2) | `make update_engine_tb` (8dc033d) |
-| bench runs | all pass | 10 of 10 on the RTL; 20 of 20 gate-level runs on the synthesized and final netlists | `rel2` bench and gatesim (a936d4a) |
-| coverage | 90% of lines and branches | 96.9% lines, 94.5% branches | `rel2` coverage (a936d4a) |
-| mutants | 85% all, 70% control | 29 of 30, 18 of 20 (survivors 4, 92 and 107 have no test within the specification, `runs/mutants.rst`) | `rel2` mutants (a936d4a) |
-| setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +23.5 ps (`func`, SS), worst hold +4.8 ps (`shift`, FF); the configuration capture pins that failed in `rel1` read at least +9.6 ps | `rel2` (a936d4a) |
-| routed setup and hold, flow, SS and FF | no negative slack | setup +11.7 ps, hold +12.6 ps | flow final report (a936d4a) |
-| core_clk skew, SS / TT / FF | 60 ps | 91.1 / 73.0 / 64.2 ps: **missed** | `make measure` (a936d4a) |
+| bench runs | all pass | 10 of 10 on the RTL; 20 of 20 gate-level runs on the synthesized and final netlists | `rel3` bench and gatesim (2972205) |
+| coverage | 90% of lines and branches | 96.9% lines, 94.5% branches | `rel3` coverage (2972205) |
+| mutants | 85% all, 70% control | 29 of 30, 18 of 20 (survivors 4, 92 and 107 have no test within the specification, `runs/mutants.rst`) | `rel3` mutants (2972205) |
+| setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +23.3 ps (`func`, SS), worst hold +4.8 ps (`shift`, FF), +11.7 ps in `func` at FF | `rel3` (2972205) |
+| routed setup and hold, flow, SS and FF | no negative slack | setup +18.55 ps, hold +12.64 ps | flow final report (2972205) |
+| core_clk skew, SS / TT / FF | 60 ps | 91.1 / 73.0 / 64.2 ps: **missed** | `make measure` (2972205) |
 | core_clk insertion, SS | 380 ps | 337.7 to 428.7 ps: **missed** | same |
-| lane spread (data plus clock), SS and FF | 40 ps | at most 12.9 ps (SS, lane 3); window slack at least 298.0 ps setup, 115.2 ps hold | `make handoff` lane report (a936d4a) |
-| port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met: capture rows 18.1, 28.4, 30.8 and 18.8 ps ahead of their lane clock's mean at SS (lanes 0 to 3), core_clk port registers 36.7 ps | `rel2` clocks (a936d4a) |
-| SLVT share of logic cells | 32% | 13.3% of 150,652 | `make measure` (a936d4a) |
-| static IR drop | 2% per rail | VDD 1.462%, VSS 1.431% (both at a clock tap near the centre) | `rel2` (a936d4a) |
-| DRC, LVS, antenna | clean | DRC pass (the command's deck on 164 of the die's 816 windows; markers only in the 15 rules that stock blocks break too), LVS pass, antenna N/A (the kit has no antenna rules) | `rel2` (a936d4a) |
-| router violations, open nets | 0 | 0, 0 | flow (a936d4a) |
-| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof passes | `rel2`; `make signoff` step at a936d4a |
-| clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel2` (a936d4a) |
-| four-state reset simulation, scan shift through all 8 chains | pass | pass (2,623 or 2,624 flops a chain, 28 lockup latches) | `make signoff` steps (a936d4a) |
-| hand-off views and their read-back | built and read | pass | `make handoff`, `make handoff-check` (a936d4a) |
-| power, workload at TT | information | 88.79 mW (workload run, `func`, TT) | `rel2` power (a936d4a) |
-| die area goal | 75,332 um2 | 75,331 um2 | `rel2` goals (a936d4a) |
-| size | at most 168,000 cells (locked) | 150,652 logic cells, taps, fill and decap apart (`make measure`) | flow (a936d4a) |
-| whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 groups passed) | `rel2` (a936d4a) |
+| lane spread (data plus clock), SS and FF | 40 ps | at most 12.9 ps (SS, lane 3); window slack at least 298.0 ps setup, 115.2 ps hold | `make handoff` lane report (2972205) |
+| port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met: capture rows 18.1, 28.6, 31.0 and 18.8 ps ahead of their lane clock's mean at SS (lanes 0 to 3), core_clk port registers 36.6 ps | `rel3` clocks (2972205) |
+| SLVT share of logic cells | 32% | 13.3% of 150,652 | `make measure` (2972205) |
+| static IR drop | 2% per rail | VDD 1.462%, VSS 1.431% (both at a clock tap near the centre) | `rel3` (2972205) |
+| DRC, LVS, antenna | clean | DRC pass (the command's deck on 164 of the die's 816 windows; markers only in the 15 rules that stock blocks break too), LVS pass, antenna N/A (the kit has no antenna rules) | `rel3` (2972205) |
+| router violations, open nets | 0 | 0, 0 | flow (2972205) |
+| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof passes | `rel3`; `make signoff` step at 2972205 |
+| clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel3` (2972205) |
+| four-state reset simulation, scan shift through all 8 chains | pass | pass (2,623 or 2,624 flops a chain, 28 lockup latches) | `make signoff` steps (2972205) |
+| hand-off views, their read-back and planted faults | built, read, each fault caught | pass | `make handoff` (2972205), `make handoff-check`, `make handoff-check-fault` (409dfae, same layout) |
+| power, workload at TT | information | 88.79 mW (workload run, `func`, TT) | `rel3` power (2972205) |
+| die area goal | 75,332 um2 | 75,331 um2 | `rel3` goals (2972205) |
+| size | at most 168,000 cells (locked) | 150,652 logic cells, taps, fill and decap apart (`make measure`) | flow (2972205) |
+| whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 groups passed) | `rel3` (2972205) |
+| release bars (`--release`) | SIGNOFF PASS | **SIGNOFF PASS** (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; `record` 17 of 17) | `--release` at 3e0fc38 on `rel3`'s layout (2972205) |
 
 Weaknesses and open items, besides `signoff/pending`:
 
@@ -69,14 +78,12 @@ Weaknesses and open items, besides `signoff/pending`:
   52.4 ps at SS / TT / FF but left insertion at 421.4 ps and hold in `shift` at FF at +0.9 ps in
   the flow's own reading, with setup at +4.5 ps; it is not taken (`runs/clock_tree.rst`).
 - The deck of the `drc` group ran on 164 of the die's 816 windows, as the command samples them.
-- In release 1.0 the routed ECO's `func` rounds do nothing: the procedure that reloads the `func`
-  constraints after `shift` calls `unset_input_delay` and `unset_output_delay` without a clock,
-  which removes no delay, so `scan_en` keeps its `shift` budget in `func`, the constraints written
-  after the tree keep it, and with `scan_en` freed the routed rounds read setup at -5.5 ns and
-  stop. The layout of release 1.0 still meets setup and hold in the flow and in sign-off. Mended
-  on main after the release (17f9a54, with a check that fails on the old reload): the routed
-  rounds then run, and the flow gives routed setup +18.55 ps and hold +12.64 ps on a new layout
-  (flow at 2972205), whose whole sign-off run had not ended when this was written.
+- Release 1.0's routed ECO ran no functional round: its reload of the `func` constraints after
+  `shift` unset the port delays without a clock, which removes nothing, so `scan_en` kept its
+  `shift` budget and the rounds read setup at -5.5 ns and stopped. Release 1.1 mends the reload
+  and checks it (FLW 942). The repair's margins (5 ps for setup and hold on the flow's extraction)
+  are the same, and its gain of about 7 ps of routed setup in the flow did not reach sign-off's
+  worst setup path (+23.3 ps against +23.5 ps in release 1.0).
 - The flow reads the configuration capture paths in `shift` at FF about 11 ps better than
   sign-off does; the routed ECO stage that mends them is fixed to those 31 registers. Another
   path family with the same offset would show only in sign-off.
@@ -102,7 +109,7 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make test` | the CI set: model tests, unit benches, sign-off function groups with coverage and mutants, the flow at full size through detailed routing and the ECO, the early sign-off run, the floorplan and scan check, the route check, the equivalence of the routed netlist through the synthesized one to the RTL |
 | `make model`, `make unit`, `make bench`, `make function` | model tests, the six unit benches, the sign-off's bench, and bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages; each reruns only when the content of its inputs changes |
-| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; `rel2` took 1 h 34 min at 8), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; its sign-off run took 1 h 22 min at 8 in `rel3`), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
 | `make measure`, `make handoff`, `make handoff-check` | each of those steps alone; `make handoff` writes the views and the lane report into `build/handoff/` and fails unless the lane report passes |
 | `make handoff-check-fault`, `make measure-faults` | plant one fault in a copy of each view or input and pass only when each check fails |
 | `make clock-levels`, `make clock-eco`, `make clock-eco-measure` | the `core_clk` tree's arrivals split by level on a routed database; a trial sizing of the tree on the routed layout, which the flow does not run, and its skew and insertion |
