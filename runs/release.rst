@@ -17,9 +17,11 @@ What changed in the flow since release 1.0:
   and stopped short. A check (FLW 942) now fails the route stage if ``scan_en`` starts a timed path
   once the repair frees it. On the routed layout of a936d4a the check fails with the old reload
   (``scan_en starts 2 timed path(s)``, worst setup -5455.5 ps at SS) and passes with the new one
-  (+11.56 ps). With the fix the repair's functional rounds run: the first kept round resized cells
-  for slew and load limits, routed setup in the flow rose from +11.70 to +18.55 ps, and hold stayed
-  at +12.64 ps; placement, the tree and global routing stayed byte-identical.
+  (+11.56 ps). With the fix the routed repair reads the real functional slack (+18.54 ps before its
+  first round on the same routed database, where release 1.0's first reading was -5487 ps) and no
+  longer chases the phantom path from ``scan_en``; routed setup in the flow ends at +18.55 ps, where
+  release 1.0's ended at +11.70 ps, and hold stays at +12.64 ps. Which of release 1.0's changes
+  cost those 7 ps was not traced. Placement, the tree and global routing stayed byte-identical.
 - The flow checks that each lane port buffer drives exactly one flop's D pin before it holds the
   lane data nets (FLW 936, 2972205); on the tree stage of a936d4a it passes, and with a second
   load planted on ``lane2_sym[5]`` it fails.

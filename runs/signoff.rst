@@ -233,9 +233,9 @@ the machine's memory; ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8`` followed at 15
 checkout and build folder, found every flow stage up to date, and ran ``signoff run
 signoff/sopt_tracker.toml -j 8 --record`` (1 h 22 min, to 16:55), then the own checks. The layout
 differs from release 1.0's in the routed repair alone: with the functional reload mended
-(17f9a54), the repair's functional rounds ran, and one kept round resized cells for slew and
-load limits (routed setup in the flow +18.55 ps, was +11.70). Its DEF is the one of the trial
-of the fix and of the main build. Verdict::
+(17f9a54), the repair read the real functional slack instead of a -5.5 ns phantom path from
+``scan_en`` (routed setup in the flow +18.55 ps, was +11.70). Its DEF is the one of the trial of
+the fix and of the main build. Verdict::
 
     SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
     record

@@ -26,8 +26,9 @@ local tree (`runs/clock_tree.rst`). They stay in `signoff/pending`.
 
 Release 1.1 differs from release 1.0 (a936d4a, whose whole run and release bars also gave SIGNOFF
 PASS) in the flow alone: the functional constraints that return after the shift repair no
-longer keep the shift budget on `scan_en`, so the routed repair's functional rounds run (routed
-setup in the flow +18.55 ps, was +11.70), and the flow checks each lane capture net
+longer keep the shift budget on `scan_en`, so the routed repair reads the real functional slack
+instead of a -5.5 ns phantom path (routed setup in the flow +18.55 ps, was +11.70), and the flow
+checks each lane capture net
 (`runs/release.rst`).
 
 The picture shows the layout of 2972205: buffer SRAM groups packed west and east, the covariance
