@@ -13,8 +13,8 @@ passed: each view was read back, and each planted fault (a second top cell in th
 net out of the SPEF, an unknown port in the ``func`` constraints, an FF dump cut short under the
 lane report) failed its check with its message.
 
-The lane data nets are held against repair, and the routed repair's functional round, which now
-runs, did not touch them: the lane report equals release 1.0's to within 0.4 ps. Every lane
+The lane data nets are held against repair, and the routed repair, which now reads the real
+functional slack, did not touch them: the lane report equals release 1.0's to within 0.4 ps. Every lane
 meets the 40 ps budget at both corners with at least 27.1 ps to spare, and the window has at
 least 298.0 ps of setup and 115.2 ps of hold slack. ``build/handoff/sopt_tracker_lanes.txt``::
 

@@ -79,12 +79,15 @@ Weaknesses and open items, besides `signoff/pending`:
   52.4 ps at SS / TT / FF but left insertion at 421.4 ps and hold in `shift` at FF at +0.9 ps in
   the flow's own reading, with setup at +4.5 ps; it is not taken (`runs/clock_tree.rst`).
 - The deck of the `drc` group ran on 164 of the die's 816 windows, as the command samples them.
-- Release 1.0's routed ECO ran no functional round: its reload of the `func` constraints after
-  `shift` unset the port delays without a clock, which removes nothing, so `scan_en` kept its
-  `shift` budget and the rounds read setup at -5.5 ns and stopped. Release 1.1 mends the reload
+- Release 1.0's routed ECO worked against a phantom path: its reload of the `func` constraints
+  after `shift` unset the port delays without a clock, which removes nothing, so `scan_en` kept its
+  `shift` budget, and every functional round read setup at -5.5 ns and ended short of its target. Release 1.1 mends the reload
   and checks it (FLW 942). The repair's margins (5 ps for setup and hold on the flow's extraction)
   are the same, and its gain of about 7 ps of routed setup in the flow did not reach sign-off's
-  worst setup path (+23.3 ps against +23.5 ps in release 1.0).
+  worst setup path (+23.3 ps against +23.5 ps in release 1.0). Which changes of release 1.0's
+  rounds cost those 7 ps was not traced. The mended reload names the ports that the shift
+  constraints leave untimed (clocks, resets, `test_mode`) in a list of its own, and its check
+  covers `scan_en` alone: a port added to the shift constraints later would need both kept in step.
 - The flow reads the configuration capture paths in `shift` at FF about 11 ps better than
   sign-off does; the routed ECO stage that mends them is fixed to those 31 registers. Another
   path family with the same offset would show only in sign-off.
