@@ -89,6 +89,13 @@ UTC, while rel3's own checks shared the machine until 17:33::
 
 with ``record`` 17 of 17 (``signoff.rst``, section rel3-release; ``excerpts.rst``).
 
+CI: ``bash .ci/run`` on a fresh clone with an empty home folder passed at 2972205 (exit 0 after
+39.6 min, 15:19 to 15:58, while rel3's sign-off run and the release bars of release 1.0 shared
+the machine) and at 1d4c88d, which adds only records and documents (exit 0 after 38.9 min, 18:33
+to 19:12): model tests, unit benches, the function groups with coverage and mutants, the early
+run, the floorplan and scan check with its three planted faults, the flow through routing and the
+route check, and both equivalence steps of the routed netlist.
+
 Release 1.0
 -----------
 

@@ -81,8 +81,8 @@ Weaknesses and open items, besides `signoff/pending`:
 - The deck of the `drc` group ran on 164 of the die's 816 windows, as the command samples them.
 - Release 1.0's routed ECO worked against a phantom path: its reload of the `func` constraints
   after `shift` unset the port delays without a clock, which removes nothing, so `scan_en` kept its
-  `shift` budget, and every functional round read setup at -5.5 ns and ended short of its target. Release 1.1 mends the reload
-  and checks it (FLW 942). The repair's margins (5 ps for setup and hold on the flow's extraction)
+  `shift` budget, and every functional round read setup at -5.5 ns and ended short of its
+  target. Release 1.1 mends the reload and checks it (FLW 942). The repair's margins (5 ps for setup and hold on the flow's extraction)
   are the same, and its gain of about 7 ps of routed setup in the flow did not reach sign-off's
   worst setup path (+23.3 ps against +23.5 ps in release 1.0). Which changes of release 1.0's
   rounds cost those 7 ps was not traced. The mended reload names the ports that the shift
