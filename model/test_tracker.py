@@ -244,11 +244,13 @@ def test_lane_rules_catch_bad_streams():
 def test_short_block_is_dropped():
     channel = tracker.Channel(14, 3, cases.NOISE, cases.DRIFT, cases.start_state(0.0))
     lanes = tracker.nominal_lanes(channel.symbols, 3, cases.NOMINAL_OFFSETS_PS, early_starts=[(6, 1020)])
-    blocks, starts, drops = tracker.parse_lanes(lanes)
+    blocks, drops = tracker.parse_lanes(lanes)
     assert drops == [0, 1, 0, 0]
     assert [len(found) for found in blocks] == [3] * 6 + [2] + [3] * 9
     assert blocks[6][1].position == 1020
-    passes = tracker.robust_schedule(blocks, starts)
+    _, passes, cut, locked = tracker.robust_run(lanes)
+    assert cut == [0, 1, 0, 0]
+    assert locked == [0, 0, 0, 0]
     assert passes[1][6] is None
     assert passes[2][6] == 1
 
@@ -257,14 +259,54 @@ def test_short_block_is_dropped():
 def test_stopped_lane_skips(lane):
     channel = tracker.Channel(15, 3, cases.NOISE, cases.DRIFT, cases.start_state(0.0))
     lanes = tracker.truncate_lane(tracker.nominal_lanes(channel.symbols, 3, cases.NOMINAL_OFFSETS_PS), lane, 1)
-    blocks, starts, drops = tracker.parse_lanes(lanes)
-    passes = tracker.robust_schedule(blocks, starts)
+    _, passes, _, _ = tracker.robust_run(lanes)
     assert len(passes) == 3
     assert passes[0] == [0] * 16
     stopped = range(4 * lane, 4 * lane + 4)
     for entries in passes[1:]:
         assert [entries[s] for s in stopped] == [None] * 4
         assert all(entries[s] is not None for s in range(16) if s not in stopped)
+
+
+def counting_symbols(blocks):
+    return [[n for n in range(blocks * tracker.BLOCK_SYMBOLS)] for _ in range(tracker.SUBCARRIERS)]
+
+
+def test_start_at_locked_half_is_dropped():
+    spacing = 2
+    block_cycles = spacing * tracker.BLOCK_SYMBOLS
+    marker = 2 * block_cycles + 40
+    lanes = tracker.placed_lanes(counting_symbols(3), {6: [0, block_cycles, marker]}, spacing)
+    events = tracker.subcarrier_events(lanes)[6]
+
+    # block 1 leaves the writer on half 0, and the read of half 0 ends before the third start
+    blocks, starts, cut, locked = tracker.write_blocks(6, events, [(marker - 200, 0)])
+    assert (cut, locked) == (0, 0)
+    assert [block.half for block in blocks] == [0, 1, 0]
+
+    blocks, starts, cut, locked = tracker.write_blocks(6, events, [(marker - 40, 0)])
+    assert (cut, locked) == (0, 1)
+    assert [block.position for block in blocks] == [0, 512]
+    assert starts == [(0, 0), (block_cycles, 1), (marker, 0)]
+
+    # the same read of the other half, and reads whose edges lie too near the start
+    blocks, _, _, locked = tracker.write_blocks(6, events, [(marker - 40, 1)])
+    assert locked == 0 and len(blocks) == 3
+    for begin in (marker + 4, marker - 4, marker - tracker.LOCK_MIN + 4, marker - tracker.LOCK_MAX):
+        with pytest.raises(ValueError):
+            tracker.write_blocks(6, events, [(begin, 0)])
+
+
+def test_dropped_start_ignores_its_symbols_until_the_next():
+    spacing = 2
+    block_cycles = spacing * tracker.BLOCK_SYMBOLS
+    starts = {6: [0, block_cycles, 2 * block_cycles, 3 * block_cycles + 300]}
+    lanes = tracker.placed_lanes(counting_symbols(4), starts, spacing)
+    events = tracker.subcarrier_events(lanes)[6]
+    blocks, _, cut, locked = tracker.write_blocks(6, events, [(2 * block_cycles - 40, 0)])
+    assert (cut, locked) == (0, 1)
+    assert [block.position for block in blocks] == [0, 512, 1536]
+    assert [block.half for block in blocks] == [0, 1, 0]
 
 
 def test_registers():

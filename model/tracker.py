@@ -98,6 +98,7 @@ class Tracker:
         self.coef_count = 0
         self.skip_count = 0
         self.drop_count = [0] * LANES
+        self.locked_drops = [0] * LANES
         self.overflow_count = [0] * LANES
         self.innov_abs_sum = 0
         self.innov_abs_max = 0
@@ -292,6 +293,31 @@ def burst_lanes(symbols, blocks, offsets_cycles):
     return lanes
 
 
+def placed_lanes(symbols, starts, spacing):
+    """Whole blocks at given start cycles, one symbol every `spacing` lane cycles.
+
+    starts[s] lists the lane cycles of the start markers of subcarrier s, in order, and its blocks
+    take its symbols in order.
+    """
+    lanes = []
+    for k in range(LANES):
+        events = {0: 0}
+        for local in range(4):
+            s = 4 * k + local
+            n = 0
+            free = 0
+            for first in starts.get(s, ()):
+                assert first >= free, "blocks of subcarrier %d overlap" % s
+                for j in range(BLOCK_SYMBOLS):
+                    cycle = first + spacing * j
+                    assert cycle not in events or events[cycle] == 0
+                    events[cycle] = lane_line(int(j == 0), local, symbols[s][n])
+                    n += 1
+                free = first + spacing * BLOCK_SYMBOLS
+        lanes.append([events.get(cycle, 0) for cycle in range(max(events) + 1)])
+    return lanes
+
+
 def truncate_lane(lanes, k, blocks):
     """Lane k ends with the last symbol of its block number blocks - 1."""
     lines = lanes[k]
@@ -340,6 +366,11 @@ def check_lane_rules(lanes):
 
 # BUFFER WRITER
 
+LOCK_MIN = 128      # one read a cycle
+LOCK_MAX = 176      # read latency, and a retry for every word that the subcarrier's writer stores
+LOCK_MARGIN = 8
+
+
 class Block:
     def __init__(self, s, index, start, half, position):
         self.s = s
@@ -351,45 +382,89 @@ class Block:
         self.symbols = []
 
 
-def parse_lanes(lanes):
-    """Completed blocks per subcarrier and dropped blocks per lane, as the writers see them."""
-    blocks = [[] for _ in range(SUBCARRIERS)]
-    starts = [[] for _ in range(SUBCARRIERS)]
-    drops = [0] * LANES
+def subcarrier_events(lanes):
+    """Valid symbols of each subcarrier as (lane cycle, start, symbol)."""
+    events = [[] for _ in range(SUBCARRIERS)]
     for k, lines in enumerate(lanes):
-        open_block = [None] * 4
-        half = [0] * 4
-        seen = [0] * 4
         for cycle, line in enumerate(lines):
-            if not (line >> 34) & 1:
-                continue
-            local = (line >> 32) & 3
-            s = 4 * k + local
-            seen[local] += 1
-            if (line >> 35) & 1:
-                if open_block[local] is not None:
-                    drops[k] += 1
-                open_block[local] = Block(s, len(blocks[s]), cycle, half[local], seen[local] - 1)
-                starts[s].append((cycle, half[local]))
-            block = open_block[local]
-            if block is None:
-                continue
-            block.symbols.append(line & WORD_MASK)
-            if len(block.symbols) == BLOCK_SYMBOLS:
-                block.complete = cycle
-                blocks[s].append(block)
-                half[local] ^= 1
-                open_block[local] = None
-    return blocks, starts, drops
+            if (line >> 34) & 1:
+                events[4 * k + ((line >> 32) & 3)].append((cycle, (line >> 35) & 1, line & WORD_MASK))
+    return events
+
+
+def read_lock(reads, half, when):
+    """True if a block start at sequencer cycle `when` finds `half` locked by one of the reads,
+    False if it finds it free, None if it falls too near the start or end of a read to tell.
+    """
+    for begin, read_half in reads:
+        if read_half != half:
+            continue
+        if begin + LOCK_MARGIN <= when <= begin + LOCK_MIN - LOCK_MARGIN:
+            return True
+        if begin - LOCK_MARGIN <= when <= begin + LOCK_MAX + LOCK_MARGIN:
+            return None
+    return False
+
+
+def write_blocks(s, events, reads=(), latency=0):
+    """Blocks of subcarrier s as its writer keeps them.
+
+    reads lists the reads of this subcarrier's blocks as (sequencer cycle of the take, half). The
+    sequencer sees a lane cycle `latency` cycles later, for a block start as for a completion.
+    Returns the completed blocks, the block starts that found no block open as (lane cycle, half),
+    the number of blocks cut short and the number of block starts dropped at a locked half.
+    """
+    blocks = []
+    starts = []
+    cut = 0
+    locked = 0
+    open_block = None
+    half = 0
+    for position, (cycle, start, symbol) in enumerate(events):
+        if start:
+            if open_block is not None:
+                cut += 1
+            else:
+                starts.append((cycle, half))
+                lock = read_lock(reads, half, cycle + latency)
+                if lock is None:
+                    raise ValueError("subcarrier %d: the block start at lane cycle %d is too near the edge of a read"
+                                     % (s, cycle))
+                if lock:
+                    locked += 1
+                    continue
+            open_block = Block(s, len(blocks), cycle, half, position)
+        if open_block is None:
+            continue
+        open_block.symbols.append(symbol)
+        if len(open_block.symbols) == BLOCK_SYMBOLS:
+            open_block.complete = cycle
+            blocks.append(open_block)
+            half ^= 1
+            open_block = None
+    return blocks, starts, cut, locked
+
+
+def parse_lanes(lanes):
+    """Completed blocks per subcarrier and blocks cut short per lane, with no read in progress."""
+    events = subcarrier_events(lanes)
+    blocks = []
+    drops = [0] * LANES
+    for s in range(SUBCARRIERS):
+        found, _, cut, _ = write_blocks(s, events[s])
+        blocks.append(found)
+        drops[s // 4] += cut
+    return blocks, drops
 
 
 # BLOCK SEQUENCER
 
-def schedule(blocks, step, latency):
+def schedule(blocks, step, latency, turn=0, finish=0):
     """Blocks taken per pass, with a fixed subcarrier step and a fixed ready latency.
 
-    Returns the passes as lists of 16 block indices (None for a skip) and the takes as
-    (s, index, cycle) for the half-lock check.
+    turn is the wait for the lanes' correction after a pass start or a skip, and finish the cycles
+    from the end of a pass to the next pass start. Returns the passes as lists of 16 block indices
+    (None for a skip) and the takes as (s, index, cycle).
     """
     taken = [-1] * SUBCARRIERS
     idle = 0
@@ -402,54 +477,97 @@ def schedule(blocks, step, latency):
             return passes, takes
         start = max(idle, min(pending))
         now = start
+        wait = turn
         entries = []
         for s in range(SUBCARRIERS):
             deadline = start + 256 + 264 * s
             waiting = [(block.complete + latency, block.index) for block in blocks[s] if block.index > taken[s]]
-            ready = [index for when, index in waiting if when <= now]
-            if ready:
-                chosen = max(ready)
-                when = now
-            else:
-                later = [(when, index) for when, index in waiting if when <= deadline]
-                if not later:
-                    entries.append(None)
-                    now = max(now, deadline)
-                    continue
-                when, chosen = min(later)
+            arrivals = [when for when, _ in waiting if when <= max(now, deadline)]
+            if not arrivals:
+                entries.append(None)
+                now = max(now, deadline)
+                wait = turn
+                continue
+            when = max(now + wait, min(arrivals))
+            chosen = max(index for arrival, index in waiting if arrival <= when)
             entries.append(chosen)
             taken[s] = chosen
             takes.append((s, chosen, when))
             now = when + step
+            wait = 0
         passes.append(entries)
-        idle = now
+        idle = now + finish
 
 
-def robust_schedule(blocks, starts, steps=(180, 200, 232, 250, 264), latencies=(4, 12, 24, 40), lock=160):
-    """The schedule, required to be the same for every step length and latency given."""
+# WRITERS AND SEQUENCER
+
+STEPS = (180, 200, 232, 250, 264)
+LATENCIES = (4, 12, 24, 40)
+TURNS = (0, 40)
+FINISHES = (0, 8)
+
+
+def settle(events, free, step, latency, turn, finish):
+    """Writers and sequencer at one timing. Each read locks its half, which can drop a later block
+    start of its subcarrier, and that changes the blocks of later passes, so the two are repeated
+    until the reads no longer change.
+    """
+    written = free
+    reads = None
+    for _ in range(100):
+        blocks = [found for found, _, _, _ in written]
+        passes, takes = schedule(blocks, step, latency, turn, finish)
+        new_reads = [[] for _ in range(SUBCARRIERS)]
+        for s, index, when in takes:
+            new_reads[s].append((when, blocks[s][index].half))
+        if new_reads == reads:
+            return blocks, passes, [result[2] for result in written], [result[3] for result in written]
+        reads = new_reads
+        written = []
+        for s in range(SUBCARRIERS):
+            starts = free[s][1]
+            if any(read_lock(reads[s], half, cycle + latency) is not False for cycle, half in starts):
+                written.append(write_blocks(s, events[s], reads[s], latency))
+            else:
+                written.append(free[s])
+    raise ValueError("the writers and the sequencer do not settle")
+
+
+def robust_run(lanes, steps=STEPS, latencies=LATENCIES, turns=TURNS, finishes=FINISHES):
+    """Blocks, passes and drops, required to be the same for every timing given: subcarrier steps
+    from 180 to 264 cycles, ready latencies from 4 to 40 cycles, up to 40 cycles for the lanes'
+    correction after a pass start or a skip, and up to 8 cycles from one pass to the next.
+
+    Returns the blocks per subcarrier, the passes, and the drops per lane of blocks cut short and
+    of block starts at a locked half.
+    """
+    events = subcarrier_events(lanes)
+    free = [write_blocks(s, events[s]) for s in range(SUBCARRIERS)]
     reference = None
     for step in steps:
         for latency in latencies:
-            passes, takes = schedule(blocks, step, latency)
-            for s, index, when in takes:
-                half = blocks[s][index].half
-                for start, start_half in starts[s]:
-                    if start_half == half and when <= start + latency <= when + lock:
-                        raise ValueError("subcarrier %d: a block starts in a half under read" % s)
-            if reference is None:
-                reference = passes
-            elif passes != reference:
-                raise ValueError("the blocks taken depend on the step length or latency")
-    return reference
+            for turn in turns:
+                for finish in finishes:
+                    blocks, passes, cut, locked = settle(events, free, step, latency, turn, finish)
+                    key = (passes, [[block.position for block in found] for found in blocks], cut, locked)
+                    if reference is None:
+                        reference = key
+                        result = blocks, passes, cut, locked
+                    elif key != reference:
+                        raise ValueError("the blocks taken or dropped depend on the timing")
+    blocks, passes, cut, locked = result
+    cut_lanes = [sum(cut[4 * k:4 * k + 4]) for k in range(LANES)]
+    locked_lanes = [sum(locked[4 * k:4 * k + 4]) for k in range(LANES)]
+    return blocks, passes, cut_lanes, locked_lanes
 
 
 def run_model(config, lanes, channel=None, report=None):
     """Runs the block-level model over lane streams; returns the tracker and its coefficient writes."""
-    blocks, starts, drops = parse_lanes(lanes)
-    passes = robust_schedule(blocks, starts)
+    blocks, passes, cut, locked = robust_run(lanes)
     tracker = Tracker(config)
     tracker.initialize()
-    tracker.drop_count = drops
+    tracker.drop_count = [cut[k] + locked[k] for k in range(LANES)]
+    tracker.locked_drops = locked
     if report is not None:
         tracker.trace = []
         report["trace"] = tracker.trace
