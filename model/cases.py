@@ -13,6 +13,14 @@ NOMINAL_OFFSETS_PS = [20000, 27000, 33000, 41000]
 SKEWED_OFFSETS_PS = [170000, 20000, 70000, 120000]
 SATURATED = (1 << 17) - 1
 
+LOCKED_SUBCARRIERS = (3, 6, 9, 12)
+LOCKED_SPACING = 2
+LOCKED_PASSES = 4
+LOCKED_FIRST = 16
+PASS_CYCLES = 4220
+TURN_CYCLES = 20
+LOCKED_INTO_READ = 62
+
 
 def lsb(radians):
     return radians * 2**18 / (2 * math.pi)
@@ -86,6 +94,8 @@ def write_case(root, name, config, lanes, extra_writes, readme, channel=None):
         *readme,
         "Expected: %d passes, %d coefficient writes, %d skips, drops per lane %s."
         % (model.pass_count, model.coef_count, model.skip_count, model.drop_count),
+        *(["Block starts dropped at a locked half, per lane: %s." % model.locked_drops]
+          if any(model.locked_drops) else []),
         "The bench starts the four lane files together after the CTRL write, and drives valid and "
         "start low after a file ends. The run is complete when PASS_COUNT reaches the value in regs.hex.",
     ]
@@ -93,9 +103,39 @@ def write_case(root, name, config, lanes, extra_writes, readme, channel=None):
         lines.append("The streams break the equalizer's rules on purpose: %s." % "; ".join(violations[:3]))
     (folder / "README.txt").write_text("\n".join(lines) + "\n")
 
-    print("%-16s passes %d, coefficient writes %d, skips %d, drops %s, rule violations %d"
-          % (name, model.pass_count, model.coef_count, model.skip_count, model.drop_count, len(violations)))
+    print("%-16s passes %d, coefficient writes %d, skips %d, drops %s (%s at a locked half), rule violations %d"
+          % (name, model.pass_count, model.coef_count, model.skip_count, model.drop_count, model.locked_drops,
+             len(violations)))
     return model, report
+
+
+def locked_half_starts():
+    """Start markers of one subcarrier on each lane, from the sequencer's deadlines.
+
+    Only these subcarriers send blocks, so every pass skips to each of them at the deadline of the
+    subcarrier before it, and its read starts at a fixed cycle of the pass. Every pass after the
+    first starts when the one before it ends. The block for the next pass completes a little after
+    that read starts, and the next start marker follows at once, so it finds the writer's other
+    half locked. A block that cannot end there completes after the read instead.
+    """
+    block_cycles = LOCKED_SPACING * tracker.BLOCK_SYMBOLS
+    pass_start = LOCKED_FIRST + block_cycles - LOCKED_SPACING
+    starts = {}
+    for s in LOCKED_SUBCARRIERS:
+        markers = [LOCKED_FIRST]
+        free = LOCKED_FIRST + block_cycles
+        for index in range(LOCKED_PASSES - 1):
+            read = pass_start + index * PASS_CYCLES + 256 + 264 * (s - 1) + TURN_CYCLES
+            complete = read + LOCKED_INTO_READ
+            first = complete - block_cycles + LOCKED_SPACING
+            if first >= free:
+                markers += [first, complete + LOCKED_SPACING]
+                free = complete + LOCKED_SPACING + block_cycles
+            else:
+                markers.append(free)
+                free += block_cycles
+        starts[s] = markers
+    return starts
 
 
 def main(root=CASES):
@@ -155,6 +195,22 @@ def main(root=CASES):
          "subcarriers are valid in four consecutive cycles, then four cycles are idle, and block "
          "starts are 4,302 cycles apart. All lanes start at cycle 16."],
         channel)
+
+    print("channel seed 4 (locked halves)")
+    channel = tracker.Channel(4, 7, NOISE, DRIFT, start_state(0.3))
+    lanes = tracker.placed_lanes(channel.symbols, locked_half_starts(), LOCKED_SPACING)
+    write_case(
+        root, "locked_half", tracking_config(NOISE, DRIFT), lanes, [],
+        ["Channel seed 4. Only subcarriers 3, 6, 9 and 12 send symbols, one every 2 lane cycles, so "
+         "their blocks arrive about four times as fast as the passes take them. Each pass skips to "
+         "each of them at the deadline of the subcarrier before it. The block for the next pass "
+         "completes about 60 cycles into the read of the block taken, and the next start marker "
+         "finds the other half locked and is dropped, with its 512 symbols. Subcarrier 3's first "
+         "read comes too early for this.",
+         "coef.hex holds every write: the model's writers and sequencer give the same blocks and "
+         "drops for every subcarrier step from 180 to 264 cycles, every ready latency from 4 to 40 "
+         "cycles, up to 40 cycles for the lanes' correction after a skip and up to 8 cycles between "
+         "passes, and every dropped start lies at least 8 cycles inside a read of 128 cycles."])
 
     print("channel seed 3 (large Q, R = 0)")
     channel = tracker.Channel(3, blocks, NOISE, DRIFT, start_state(0.3))

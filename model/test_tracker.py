@@ -309,6 +309,24 @@ def test_dropped_start_ignores_its_symbols_until_the_next():
     assert [block.half for block in blocks] == [0, 1, 0]
 
 
+def test_locked_half_case():
+    lanes = tracker.placed_lanes(counting_symbols(7), cases.locked_half_starts(), cases.LOCKED_SPACING)
+    blocks, passes, cut, locked = tracker.robust_run(lanes)
+    assert cut == [0, 0, 0, 0]
+    assert locked == [2, 3, 3, 3]
+    assert len(passes) == cases.LOCKED_PASSES
+    for entries in passes:
+        assert [s for s in range(tracker.SUBCARRIERS) if entries[s] is not None] == list(cases.LOCKED_SUBCARRIERS)
+
+    # A writer that took the locked starts would hand the later passes other blocks.
+    free = tracker.parse_lanes(lanes)[0]
+    free_passes, _ = tracker.schedule(free, 232, 24, 20, 4)
+    taken = [[blocks[s][entries[s]].position for s in cases.LOCKED_SUBCARRIERS] for entries in passes]
+    taken_free = [[free[s][entries[s]].position for s in cases.LOCKED_SUBCARRIERS] for entries in free_passes]
+    assert taken[0] == taken_free[0]
+    assert all(taken[index][1:] != taken_free[index][1:] for index in range(1, cases.LOCKED_PASSES))
+
+
 def test_registers():
     config = tracker.Config()
     config.write(tracker.ADDRESS_Q + 16, 0x3FFFF)
