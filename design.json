@@ -32,6 +32,7 @@
       "+test=reset_min +case=tests/cases/worst_pattern +seed=3",
       "+test=stopped_lane +case=tests/cases/lane_stopped +stop_lanes=1",
       "+test=case +case=tests/cases/short_block +midpass +seed=4",
+      "+test=locked_half +case=tests/cases/locked_half +seed=7",
       "+test=skew +case=tests/cases/lane_skew +seed=5",
       "+test=scan_clock +case=tests/cases/workload"
     ]

@@ -104,6 +104,7 @@ module sopt_tracker_tb;
   int block_fill [16];
   int blocks_done [16];
   int blocks_cut [16];
+  int starts_closed [16];         // start markers with no block open at the pins
   longint sc0_end_cycle = -1;
 
   // COEFFICIENT CHECKER
@@ -285,6 +286,7 @@ module sopt_tracker_tb;
   function automatic void observe_symbol(input int s, input logic first);
     if (first) begin
       if (block_fill[s] > 0) blocks_cut[s]++;
+      else starts_closed[s]++;
       block_fill[s] = 1;
     end else if (block_fill[s] > 0) begin
       block_fill[s]++;
@@ -704,6 +706,7 @@ module sopt_tracker_tb;
       block_fill[s] = 0;
       blocks_done[s] = 0;
       blocks_cut[s] = 0;
+      starts_closed[s] = 0;
       sc_writes[s] = 0;
     end
     sc0_end_cycle = -1;
@@ -1183,6 +1186,36 @@ module sopt_tracker_tb;
     $display("core reset released at lane cycle %0d: lanes %b lost their first block", release_line, early);
   endtask
 
+  // A drop that the pins do not show as a block cut short is a block start at a locked half,
+  // because the case has no overflow (its registers hold DROP_COUNT and OVERFLOW_COUNT to the
+  // model's values).
+  task automatic run_locked_half();
+    logic [31:0] rdata;
+    int closed;
+    int cut;
+    int locked;
+    int total;
+    power_up(1'b0);
+    start_playback();
+    finish_case();
+    total = 0;
+    for (int k = 0; k < 4; k++) begin
+      closed = 0;
+      cut = 0;
+      for (int s = 4 * k; s < 4 * k + 4; s++) begin
+        closed += starts_closed[s];
+        cut += blocks_cut[s];
+      end
+      apb_read(ADDR_DROP_COUNT + 12'(4 * k), rdata);
+      locked = int'(rdata) - cut;
+      if (locked < 0 || locked > closed) fail($sformatf("lane %0d: DROP_COUNT %0d with %0d blocks cut short and %0d other start markers", k, rdata, cut, closed));
+      $display("lane %0d: %0d start markers with no block open, %0d blocks cut short, DROP_COUNT %0d, so %0d starts at a locked half", k, closed, cut, rdata, locked);
+      total += locked;
+    end
+    if (total == 0) fail("no block start met a locked half");
+    $display("%0d block starts at a locked half", total);
+  endtask
+
   task automatic run_case();
     logic midpass;
     midpass = $test$plusargs("midpass");
@@ -1226,6 +1259,7 @@ module sopt_tracker_tb;
       block_fill[s] = 0;
       blocks_done[s] = 0;
       blocks_cut[s] = 0;
+      starts_closed[s] = 0;
       sc_writes[s] = 0;
     end
     load_case();
@@ -1247,6 +1281,7 @@ module sopt_tracker_tb;
       "reset_min": run_reset_min();
       "stopped_lane": run_stopped_lane();
       "case": run_case();
+      "locked_half": run_locked_half();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
