@@ -147,13 +147,82 @@ check reads all 62 configuration registers, the mutant fails both ``resets`` run
 - the ``cfg_core`` request capture gate held open (2). The request words are held from before
   ``req`` rises until ``ack`` returns, so loading them in every cycle gives the same words in
   every transfer.
-- the writer of subcarrier 6 accepting a start marker into a locked half (7). No case offers a
-  block start while the writer's other half is locked by a read, and traffic within the
-  equalizer rules never does. This is a weakness: the locked-half drop of the SOPT tracker
-  interface (section Concurrent requests) has no test. A case in which one subcarrier's blocks
-  arrive faster than passes, with its drops from the model, would cover it.
+- the writer of subcarrier 6 accepting a start marker into a locked half (7, ``~half_locked``
+  stuck at 1 in ``accept_start``). No case offered a block start while the writer's other half
+  was locked by a read, and traffic within the equalizer rules never does. The bench run
+  ``locked_half`` now catches it (next section).
 - lane 3's ``write_ready`` synchronizer stuck at 1 (8), the same flag as mutant 92.
 - the engine's psi capture also on the write-pass reads of update 2 (31). The psi entries are last
   used in update 1 (steps 54 to 58) and are captured again by the next gather.
 - bank A's chip enable also in cycles that write bank B (109), which adds a read of bank A. We did
   not trace whether its data can reach a result.
+
+Locked-half case
+----------------
+
+The writer drops a block start that finds its other half locked by a read (SOPT tracker
+interface, section Concurrent requests). A taken block locks its half until its last word has
+been read, so a start meets the lock only when the subcarrier's next block completes during that
+read. The model now keeps this drop. Its writers and sequencer run together until the reads no
+longer change, and every case must give the same blocks and drops for every timing in the model's
+range: subcarrier steps of 180 to 264 cycles, ready latencies of 4 to 40, up to 40 cycles for the
+lanes' correction after a skip and up to 8 between passes. A read lasts 128 to 176 cycles from
+its take in the model. A start is dropped only from 8 cycles after the take to 8 cycles before
+the 128th, and a start within 8 cycles of either possible edge stops the generator. The six
+existing cases come out byte for byte the same.
+
+The case ``locked_half`` sends symbols of subcarriers 3, 6, 9 and 12 only, one subcarrier per
+lane and one symbol every 2 lane cycles, so a block takes 1,022 cycles against a pass of about
+4,220. This breaks the equalizer rules on purpose. With no other subcarrier ready, each pass skips
+to each of them at the deadline of the subcarrier before it, so its read starts at a fixed cycle of
+the pass. The block for the next pass completes about 60 cycles into that read, and the next
+start marker follows at once. Subcarrier 3's first read comes too early for a block to end inside
+it. The model drops 11 starts at a locked half (2, 3, 3 and 3 on lanes 0 to 3) and gives 4 passes,
+16 coefficient writes and 48 skips.
+
+The bench run ``locked_half`` checks every coefficient write and register against the model. It
+also counts the drops that the pins do not show as blocks cut short. The case has no overflow, so
+these can only be starts at a locked half, and the run finds 11. It fails on ``short_block``,
+whose one drop is a cut. A probe of the writers' lock in a scratch copy of the bench, outside the
+repository, counted the same 11 starts, each 60 to 63 core cycles after the take of the block
+under read, and none in the other ten runs.
+
+Mutant 7 writes the dropped block into the locked half, and the next pass takes it instead of the
+block that the model keeps. The run fails at the write of subcarrier 6 in pass 1::
+
+    BENCH FAIL coefficient write 5: got index 6 data 07c3f8002ff80030060373fe, expected index 6 data 07e3f8001ff70030080333fe
+
+Review draw, ``signoff run signoff/sopt_tracker.toml --only lock,design,bench,mutants --seed 2 -j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8c57ac2 (run ``mutants_seed2_before``)
+     - 5faf2e4 (run ``mutants_seed2_after``)
+   * - mutants caught, all (at least 26 of 30)
+     - 26
+     - 27
+   * - mutants caught, control (at least 14 of 20)
+     - 19
+     - 19
+   * - survivors
+     - 2, 7, 8, 31, 109
+     - 2, 8, 31, 109
+   * - bench runs, CPU time in all
+     - 44.1 s
+     - 35.0 s (``locked_half`` 1.8 s)
+   * - mutants group
+     - 967 s
+     - 828 s
+
+The times follow the load of the machine. The bench group alone at 5faf2e4 (``signoff run
+signoff/sopt_tracker.toml --only lock,design,bench -j 4``, run ``bench``) passed 19 of 19 items,
+with 35.0 s for the runs in all and 1.2 s for ``locked_half``. An earlier run of the same files
+on a busier machine took 41.6 s, over the 40 s above which sign-off notes that gatesim and
+mutants slow down. The runs took 44.1 s before the case was added, so the bench stays near that
+limit with or without it. Coverage was not run on this draw.
+
+The interface gives no cycle for the start and end of a lock, so the case keeps its starts well
+inside the reads. A start in the first or last cycles of a read, or in the cycle of a take, is
+not tested.
