@@ -135,7 +135,7 @@ early: place
 # From a clean checkout: the flow to GDS, the sign-off command with its record, then the
 # project's own checks on the final layout. Every step runs even when an earlier one fails, and
 # the target fails if any did.
-SIGNOFF_STEPS = measure handoff handoff-check
+SIGNOFF_STEPS = measure measure-signoff-parasitics handoff handoff-check
 VERIFY_STEPS = layout-equivalence scan-sim reset-sim
 
 signoff: finish

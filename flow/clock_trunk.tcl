@@ -245,26 +245,36 @@ proc ::trunk_buffer {cell name x y loads} {
 }
 
 # TAPS
-# Each of the 16 taps at x = (2i+1)W/32 drives the level-1 cells of its slice, and at first the
-# slice's clock muxes too, which move to earlier trunk nodes below (TEST CLOCK FEEDS). It stands
-# at the mean height of those loads, muxes included, so that the near and far ends of the slice
-# differ least.
+# Each slice at x = (2i+1)W/32 gets one tap for every 12 level-1 cells, which split by height, and
+# at first the slice's clock muxes too, which move to earlier trunk nodes below (TEST CLOCK
+# FEEDS). A tap stands at the mean height of its loads. With one tap a slice, the taps of the
+# slices with 19 to 26 loads switched with 60 to 85 ps of slew at SS and took up to 46 ps.
 set trunk_insts {}
 set trunk_nodes {}
 set level {}
+set tap_loads 12
 for {set i 0} {$i < $tap_count} {incr i} {
-  if {![llength [lindex $slices $i]]} continue
+  set loads [lindex $slices $i]
+  if {![llength $loads]} continue
   set x [expr {(2 * $i + 1) * $die_width / (2 * $tap_count)}]
-  set y [expr {min($trunk_y, [::tcl::mathop::+ {*}[lindex $heights $i]] / double([llength [lindex $heights $i]]))}]
-  set inst [::trunk_buffer BUFx12f_ASAP7_75t_SL clk_tap_$i $x $y [lindex $slices $i]]
-  lappend trunk_insts $inst
-  lappend level [list $i $inst]
+  set by_height [lsort -real -index 1 [lmap pin $loads y [lindex $heights $i] { list $pin $y }]]
+  set parts [expr {([llength $by_height] + $tap_loads - 1) / $tap_loads}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $by_height] / $parts}]
+    set last [expr {($part + 1) * [llength $by_height] / $parts - 1}]
+    set group [lrange $by_height $first $last]
+    set y [expr {min($trunk_y, [::tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+    set name [expr {$part ? "clk_tap_${i}_$part" : "clk_tap_$i"}]
+    set inst [::trunk_buffer BUFx12f_ASAP7_75t_SL $name $x $y [lmap item $group { lindex $item 0 }]]
+    lappend trunk_insts $inst
+    lappend level [list $i $inst]
+  }
 }
 
 # BINARY TREE
 # The centre drives the two quarter nodes, each quarter node its two eighth nodes, and each
-# eighth node its four taps, with no repeater between, so that no segment is longer than
-# about 170 um and the trunk keeps to seven stages.
+# eighth node the taps of its four slices, with no repeater between, so that no segment is longer
+# than about 170 um and the trunk keeps to six stages.
 foreach depth {2 1 0} {
   set count [expr {1 << $depth}]
   set next {}
@@ -303,26 +313,36 @@ lappend trunk_insts [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_root $root_x 
 # TEST CLOCK FEEDS
 # In test mode the lane and APB trees hang below their clock muxes, which stand a mux and a tree
 # of their own below the taps, so in shift they would reach their registers well after the core
-# registers beside them. Each mux takes core_clk from an earlier trunk node instead: the lane muxes
-# from their quarter node, about 60 ps ahead of the taps at SS, and the APB mux, whose tree has
-# gates, from the feed repeater, about 175 ps ahead.
+# registers beside them. Each mux takes core_clk from an earlier trunk node through a BUFx4f at
+# that node, so that the wire to the mux does not load the trunk in either mode. The node is the
+# one whose arrival, plus about 25 ps for the buffer and the tree below the mux, comes nearest the
+# core registers' mean in shift at SS (402 ps on the routed 0.160 um trunk): the lane trees took
+# 160, 211, 205 and 143 ps below their muxes, so lanes 0 and 3 hang on their quarter nodes and
+# lanes 1 and 2 on the centre, and the APB tree, about 255 ps with its gates, on the feed repeater.
 set feeds [list u_apb_clock_mux.u_mux feed]
-for {set lane 0} {$lane < 4} {incr lane} {
-  lappend feeds "g_lane\[$lane\].u_rx.u_lane_clock_mux.u_mux" 1_[expr {$lane / 2}]
+foreach lane {0 1 2 3} node {1_0 0_0 0_0 1_1} {
+  lappend feeds "g_lane\[$lane\].u_rx.u_lane_clock_mux.u_mux" $node
 }
+set feed_buffers {}
 foreach {mux node} $feeds {
   set inst [$block findInst $mux]
   if {$inst eq "NULL"} { utl::error FLW 927 "no clock mux $mux" }
   set pin [$inst findITerm B1]
   $pin disconnect
-  $pin connect [[[dict get $trunk_nodes $node] findITerm Y] getNet]
+  set driver [dict get $trunk_nodes $node]
+  $pin connect [[$driver findITerm Y] getNet]
+  lassign [$driver getLocation] x y
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $mux/B1] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_feed -net_name clk_feed_net]
+  lappend feed_buffers [get_full_name $buffer]
 }
 
 # RULES FOR THE TRUNK
-# The trunk keeps the least width of M6 and M7 (0.032 um) at double spacing. Sign-off's extraction
-# gives a wider trunk the resistance of a least-width wire, so the flow would see it 30 ps faster
-# at SS than sign-off does; at the least width both agree.
-create_ndr -name clock_trunk -spacing {M6:M7 0.064}
+# The trunk takes 0.160 um on M6 and M7, the first wide step those layers allow, with the
+# wide-metal spacing of 0.072 um. Sign-off's extraction gives such a wire the resistance and
+# capacitance of a least-width wire whatever its drawn width, so it reads the trunk slower than
+# drawn; the flow's extraction matches the drawn geometry.
+create_ndr -name clock_trunk -width {M6:M7 0.160} -spacing {M6:M7 0.072}
 # The tap nets take the same rule, so that the level-1 cells at the near and far ends of a slice
 # see the tap within a few ps.
 set trunk_nets [list [$port_net getName]]
@@ -335,6 +355,7 @@ foreach name $trunk_nets {
 }
 set_net_routing -layers M6-M7 [get_nets $trunk_nets]
 set_dont_touch [get_cells [lmap inst $trunk_insts { $inst getName }]]
+set_dont_touch [get_cells $feed_buffers]
 set_dont_touch [get_nets $trunk_nets]
 set ::clock_trunk_nets $trunk_nets
 
@@ -364,7 +385,7 @@ proc ::arrival {pin} {
 }
 
 proc ::latest_below {inst} {
-  set net [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet]
+  set net [[::output_iterm $inst] getNet]
   set latest 0.0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
@@ -378,7 +399,34 @@ proc ::median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-# Sizes are tried one step at a time from the present one, toward the target.
+# A ladder in order of drive strength is not in order of delay: at SS, BUFx4f is faster than
+# BUFx5 and BUFx4 slower than BUFx3. Each level's ladder is therefore put in order of the delay
+# that each size gives at the level's median load, slowest first.
+proc ::ladder_by_delay {insts sizes} {
+  set db [ord::get_db]
+  set loads [lmap inst $insts { list [[[::output_iterm $inst] getNet] getITermCount] $inst }]
+  set inst [lindex [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] 1]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set present [[$inst getMaster] getName]
+  set timed {}
+  foreach size $sizes {
+    $inst swapMaster [$db findMaster $size]
+    lappend timed [list $size [::latest_below $inst]]
+  }
+  $inst swapMaster [$db findMaster $present]
+  $inst setDoNotTouch $held
+  set order [lmap item [lsort -real -decreasing -index 1 $timed] { lindex $item 0 }]
+  utl::info FLW 957 "ladder at [$inst getName]: [join [lmap item $timed { format %s=%.1f {*}$item }] { }]"
+  return $order
+}
+
+proc ::output_iterm {inst} {
+  return [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]]
+}
+
+# Sizes are tried one step at a time from the present one, toward the target, along a ladder in
+# order of delay.
 proc ::balance {insts sizes target} {
   set db [ord::get_db]
   set worst 0.0
@@ -419,17 +467,21 @@ foreach inst [$block getInsts] {
 set taps [lmap inst $trunk_insts { expr {[string match clk_tap_* [$inst getName]] ? $inst : [continue]} }]
 set tap_sizes [lmap size {x6f x8 x10 x12f x16f x24} { string cat BUF $size _ASAP7_75t_SL }]
 set tap_target [::median [lmap inst $taps { ::latest_below $inst }]]
+set tap_sizes [::ladder_by_delay $taps $tap_sizes]
 foreach inst $taps { $inst setDoNotTouch 0 }
 set tap_error [::balance $taps $tap_sizes $tap_target]
 foreach inst $taps { $inst setDoNotTouch 1 }
 set gate_sizes [lmap size {x2 x3 x4 x5} { string cat ICG $size _ASAP7_75t_SL }]
 set buffer_sizes [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f} { string cat BUF $size _ASAP7_75t_SL }]
+set gate_sizes [::ladder_by_delay $level_one_gates $gate_sizes]
+set buffer_sizes [::ladder_by_delay $level_one_buffers $buffer_sizes]
 set level_one [concat $level_one_gates $level_one_buffers]
 set level_one_target [::median [lmap inst $level_one { ::latest_below $inst }]]
 set gate_error [::balance $level_one_gates $gate_sizes $level_one_target]
 set stand_in_error [::balance $level_one_buffers $buffer_sizes $level_one_target]
+set leaf_sizes [::ladder_by_delay $leaf_buffers [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f} { string cat BUF $size _ASAP7_75t_SL }]]
 set leaf_target [::median [lmap inst $leaf_buffers { ::latest_below $inst }]]
-set leaf_error [::balance $leaf_buffers $buffer_sizes $leaf_target]
+set leaf_error [::balance $leaf_buffers $leaf_sizes $leaf_target]
 utl::info FLW 926 "taps at [format %.1f $tap_target] ps, worst error [format %.1f $tap_error] ps; level 1 at [format %.1f $level_one_target] ps, worst error [format %.1f $gate_error] ps at gates and [format %.1f $stand_in_error] ps at stand-ins; leaves at [format %.1f $leaf_target] ps, worst error [format %.1f $leaf_error] ps"
 detailed_placement
 

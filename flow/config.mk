@@ -63,6 +63,8 @@ export CTS_MAX_SKEW = 40
 # 12 ps optimistic at FF, so hold repair pads to 15 ps.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+# The router's extraction read shift hold up to 18 ps better than sign-off on the same layout.
+export SHIFT_HOLD_SLACK_MARGIN = 18
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -74,6 +76,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64
+# Band in ps below the latest core_clk sink into which the routed sizing brings the early sinks.
+export CLOCK_SIZING_BAND = 35
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
 # Filler cells only, in each threshold flavour, since a row takes the implant of its cells:
 # decaps placed after routing can break spacing to the wires.

@@ -16,7 +16,7 @@ MEASURE_LEFS = $(foreach vt,L R SL,$(MEASURE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_
 MEASURE_DIR ?= build/measure
 MEASURE_CORNERS = SS TT FF
 
-.PHONY: measure measure-faults lane-report
+.PHONY: measure measure-faults measure-signoff-parasitics lane-report
 
 # TIMING DUMPS
 # One session a corner, so that no corner's latency mixes with another's.
@@ -49,6 +49,26 @@ measure:
 	$(call MEASURE_LANES,$(MEASURE_NETLIST),$(MEASURE_SPEF),$(MEASURE_DIR),$(MEASURE_DIR)/lanes.txt) || status=1; \
 	$(call MEASURE_SLVT,$(MEASURE_DEF),$(MEASURE_DIR)) || status=1; \
 	$(call MEASURE_UTILIZATION,$(MEASURE_DEF),$(MEASURE_DIR)) || status=1; \
+	exit $$status
+
+# SKEW AND INSERTION ON SIGN-OFF'S PARASITICS
+# The core_clk figures again, each corner on the parasitics that the whole sign-off run extracted
+# for it.
+MEASURE_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/sopt_tracker/parasitics
+MEASURE_SIGNOFF_DIR ?= $(MEASURE_DIR)/signoff_parasitics
+
+$(MEASURE_SIGNOFF_DIR)/timing/%.tsv: $(MEASURE_NETLIST) $(MEASURE_SIGNOFF_PARASITICS)/%.spef $(MEASURE_SDC) \
+  scripts/measure_timing.tcl scripts/liberty_files.tcl
+	$(call measure_dump,$(MEASURE_NETLIST),$(MEASURE_SIGNOFF_PARASITICS)/$*.spef)
+
+measure-signoff-parasitics:
+	@mkdir -p $(MEASURE_SIGNOFF_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k \
+	  $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_SIGNOFF_DIR)/timing/$(corner).tsv) || status=1; \
+	$(MEASURE_PYTHON) -B scripts/measure_clock.py --netlist $(MEASURE_NETLIST) \
+	  $(foreach corner,$(MEASURE_CORNERS),--spef $(corner)=$(MEASURE_SIGNOFF_PARASITICS)/$(corner).spef \
+	  --dump $(corner)=$(MEASURE_SIGNOFF_DIR)/timing/$(corner).tsv) --out $(MEASURE_SIGNOFF_DIR)/core_clk.txt || status=1; \
 	exit $$status
 
 # LANE REPORT

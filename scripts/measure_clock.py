@@ -27,18 +27,28 @@ def core_sinks(dump, corner):
 def main():
     parser = argparse.ArgumentParser(description="core_clk skew and insertion from the timing dumps.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", action="append", required=True, metavar="PATH or CORNER=PATH",
+                        help="one SPEF for every corner, or one for each corner")
     parser.add_argument("--dump", action="append", default=[], metavar="CORNER=PATH")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
-        dumps = corner_dumps(args.dump, CORNERS, args.netlist, args.spef)
+        if len(args.spef) == 1 and "=" not in args.spef[0]:
+            spef = args.spef[0]
+        else:
+            spef = dict(pair.partition("=")[::2] for pair in args.spef)
+            if len(spef) != len(args.spef) or not all(spef.values()):
+                raise MeasureError("--spef: give one PATH, or each corner once as CORNER=PATH")
+        dumps = corner_dumps(args.dump, CORNERS, args.netlist, spef)
         sinks = {corner: core_sinks(dumps[corner], corner) for corner in CORNERS}
     except MeasureError as error:
         finish(NAME, [], args.out, str(error))
 
-    lines = [f"core_clk tree from {dumps['SS']['netlist']}", f"and {dumps['SS']['spef']}", ""]
+    lines = [f"core_clk tree from {dumps['SS']['netlist']}"]
+    lines += [f"and {dumps[corner]['spef']} at {corner}" for corner in CORNERS] if isinstance(spef, dict) \
+        else [f"and {dumps['SS']['spef']}"]
+    lines.append("")
     lines.append(f"{'corner':<8}{'flops':>7}{'SRAMs':>7}{'min':>9}{'max':>9}{'skew':>8}"
                  f"{'p1-p99':>8}{'SRAM min':>10}{'SRAM max':>10}")
     misses = []

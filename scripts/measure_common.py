@@ -158,7 +158,8 @@ def read_timing(path, corner):
 
 
 def corner_dumps(pairs, corners, netlist, spef):
-    """The dumps named as CORNER=PATH, exactly one for each of corners, all of netlist and spef."""
+    """The dumps named as CORNER=PATH, exactly one for each of corners, all of netlist and of spef,
+    which is one path for every corner or a dict of one path for each corner."""
     found = {}
     for pair in pairs:
         corner, _, path = pair.partition("=")
@@ -168,12 +169,16 @@ def corner_dumps(pairs, corners, netlist, spef):
     missing = [corner for corner in corners if corner not in found]
     if missing:
         raise MeasureError(f"no dump for {', '.join(missing)}")
-    for path in (netlist, spef):
+    spefs = spef if isinstance(spef, dict) else {corner: spef for corner in corners}
+    missing = [corner for corner in corners if corner not in spefs]
+    if missing:
+        raise MeasureError(f"no SPEF for {', '.join(missing)}")
+    for path in [netlist, *spefs.values()]:
         if not os.path.isfile(path):
             raise MeasureError(f"cannot read {path}")
     dumps = {corner: read_timing(found[corner], corner) for corner in corners}
     for corner, dump in dumps.items():
-        for key, path in (("netlist", netlist), ("spef", spef)):
+        for key, path in (("netlist", netlist), ("spef", spefs[corner])):
             if os.path.realpath(dump.get(key, "")) != os.path.realpath(path):
                 raise MeasureError(f"{found[corner]} was measured on {dump.get(key)}, not on {path}")
             if os.path.getmtime(path) > os.path.getmtime(found[corner]):
