@@ -1,16 +1,16 @@
 CLOCK_ECO_DIR ?= $(BUILD)/clock_eco
 CLOCK_ECO_INPUT ?= $(ORFS_RESULTS)/6_final
-CLOCK_ECO_BAND ?= 50
+CLOCK_SIZING_BAND ?= 35
 CLOCK_LEVELS_CORNERS = SS TT FF
 
 .PHONY: clock-eco clock-eco-measure clock-levels
 
 # ROUTED CLOCK SIZING
-$(CLOCK_ECO_DIR)/clock_eco.odb: $(CLOCK_ECO_INPUT).odb $(CLOCK_ECO_INPUT).spef flow/clock_eco.tcl flow/clock_levels.tcl
+$(CLOCK_ECO_DIR)/clock_eco.odb: $(CLOCK_ECO_INPUT).odb $(CLOCK_ECO_INPUT).spef flow/clock_eco.tcl flow/clock_sizing.tcl flow/clock_levels.tcl
 	@mkdir -p $(dir $@)
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow FUNC_SDC=$(CURDIR)/constraints/func.sdc SHIFT_SDC=$(CURDIR)/constraints/shift.sdc \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CLOCK_ECO_ODB=$(CLOCK_ECO_INPUT).odb \
-	  CLOCK_ECO_SPEF=$(CLOCK_ECO_INPUT).spef CLOCK_ECO_OUT=$(CLOCK_ECO_DIR) CLOCK_ECO_BAND=$(CLOCK_ECO_BAND) \
+	  CLOCK_ECO_SPEF=$(CLOCK_ECO_INPUT).spef CLOCK_ECO_OUT=$(CLOCK_ECO_DIR) CLOCK_SIZING_BAND=$(CLOCK_SIZING_BAND) \
 	  $(LAYOUT) -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_eco.tcl > $(CLOCK_ECO_DIR)/clock_eco.log 2>&1 \
 	  || { tail -5 $(CLOCK_ECO_DIR)/clock_eco.log; exit 1; }
 	cat $(CLOCK_ECO_DIR)/clock_eco.txt | grep -v "	"

@@ -13,6 +13,24 @@
 # a buffer. Repair leaves nets of ports under case analysis alone unless told
 # (-case_ports), and both test ports are under case analysis in the flow's constraints.
 source $::env(FLOW_DIR)/test_trees.tcl
+
+# ROUTED CLOCK SIZING
+# The core_clk tree below the quarter nodes is sized on the routed wires before any repair, since
+# its sizing at placement misjudges the tap nets by up to 30 ps; the repair below then wins back
+# setup and hold in both modes.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_tree.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_tree.spef
+}
+source $::env(FLOW_DIR)/clock_sizing.tcl
+::size_clock_tree $::all_args
+set report [open $::env(REPORTS_DIR)/clock_sizing.txt w]
+puts $report [join $::clock_sizing_summary \n]
+dict for {name sizes} $::resized { puts $report "$name\t[join $sizes \t]" }
+close $report
+
 ::hold_test_tree_nets 0
 set eco_args [list -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -case_ports]]
@@ -28,16 +46,22 @@ unset_case_analysis [get_ports scan_en]
 ::check_scan_en_untimed
 repair_routed_timing -rounds 3 {*}$eco_args
 
-# In shift mode core_clk reaches both sides of the lane and APB synchronizers, so one round runs
-# with the shift constraints loaded over the functional ones, and one more in func after it.
+# In shift mode core_clk reaches both sides of the lane and APB synchronizers, so two rounds run
+# with the shift constraints loaded over the functional ones, and one more in func after them.
+# Shift hold takes an 18 ps margin (SHIFT_HOLD_SLACK_MARGIN), the widest gap by which the router's
+# extraction read shift hold better than sign-off on one layout (run record of the correlation).
 ::load_mode_constraints shift
-repair_routed_timing -rounds 2 {*}$eco_args
+repair_routed_timing -rounds 2 {*}[dict replace $eco_args -hold_margin 18]
 ::load_mode_constraints func
 unset_case_analysis [get_ports scan_en]
 ::check_scan_en_untimed
 repair_routed_timing -rounds 1 {*}$eco_args
 
-source $::env(FLOW_DIR)/shift_hold_eco.tcl
+# The functional round can undo shift hold, which no later step would time, so shift has the
+# last round.
+::load_mode_constraints shift
+repair_routed_timing -rounds 1 {*}[dict replace $eco_args -hold_margin 18]
+::load_mode_constraints func
 
 # The routed reports time the flow's constraints again, with scan_en held at 0.
 set_case_analysis 0 [get_ports scan_en]

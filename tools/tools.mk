@@ -88,7 +88,7 @@ $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
 # ROUTING
 $(STAMP_DIR)/route.sum: $(FLOW_BUILD_DIR)/cts.done FORCE
 	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc constraints/func.sdc constraints/shift.sdc \
-	  flow/test_trees.tcl flow/global_route.tcl flow/route_report.tcl flow/shift_hold_eco.tcl \
+	  flow/test_trees.tcl flow/global_route.tcl flow/route_report.tcl flow/clock_sizing.tcl flow/clock_levels.tcl \
 	  tools/route_eco.tcl,GLOBAL ROUTE,DETAILED ROUTE)
 
 $(FLOW_BUILD_DIR)/route.done: $(STAMP_DIR)/route.sum
