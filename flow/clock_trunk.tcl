@@ -338,11 +338,12 @@ foreach {mux node} $feeds {
 }
 
 # RULES FOR THE TRUNK
-# The trunk takes 0.160 um on M6 and M7, the first wide step those layers allow, with the
-# wide-metal spacing of 0.072 um. Sign-off's extraction gives such a wire the resistance and
-# capacitance of a least-width wire whatever its drawn width, so it reads the trunk slower than
-# drawn; the flow's extraction matches the drawn geometry.
-create_ndr -name clock_trunk -width {M6:M7 0.160} -spacing {M6:M7 0.072}
+# The trunk keeps the least width of M6 and M7 (0.032 um) at double spacing. At 0.160 um, the
+# first wide step, the eighth nodes switched only 2 to 10 ps earlier in the flow, since the nodes
+# that drive the wider wire slow by about as much as its wire delay falls. Sign-off's extraction
+# reads a wide wire at the least width's resistance whatever its drawn width, and on that layout
+# it put the capture clock of a shift hold path 62 ps later at FF than the flow did.
+create_ndr -name clock_trunk -spacing {M6:M7 0.064}
 # The tap nets take the same rule, so that the level-1 cells at the near and far ends of a slice
 # see the tap within a few ps.
 set trunk_nets [list [$port_net getName]]
