@@ -8,7 +8,10 @@ already here. Each was fixed in the specification or kept for the reason given. 
 review were run on the design as it stands (at the commit that adds them to this table): all three
 were already handled, and no RTL change came from them. The last rows come from a review of the
 core_clk local tree (the specification's clock tree section), given the requirements and the plan
-only; their figures were worked from the kit's Liberty and wire values.
+only; their figures were worked from the kit's Liberty and wire values. The last seven rows come
+from a second review of that section, written while the trials drew the trunk at 0.160 um and the
+tree gained its routed sizing, given the requirements, the plan and the routed level splits of the
+trials.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +78,10 @@ only; their figures were worked from the kit's Liberty and wire values.
    * - One symbol per subcarrier in eight cycles allowed a block every 4,096 cycles, faster than
        a 4,224-cycle pass, so subcarrier 15's half was overwritten before its read.
      - medium
-     - At least 4,096 ns (4,302 core cycles) between two block starts of one subcarrier.
-     - ``workload``, ``worst_pattern``
+     - At least 4,096 ns (4,302 core cycles) between two block starts of one subcarrier. Blocks
+       that come faster are dropped at a locked half and counted.
+     - ``workload``, ``worst_pattern``; ``locked_half`` (blocks four times as fast as passes, 11
+       drops from the model)
    * - A 264-cycle check on every coefficient interval failed from subcarrier 15 of one pass to
        subcarrier 0 of the next (about 928 cycles).
      - medium
@@ -154,3 +159,57 @@ only; their figures were worked from the kit's Liberty and wire values.
        from their quarter nodes, so their trees start ahead of the taps; hold in shift is repaired
        after the tree and on the routed layout; chains pass between trees through lockup latches.
      - sign-off ``slack`` hold in ``shift``, scan shift simulation
+   * - In ``shift`` the APB request registers take ``core_clk`` from the feed repeater and the
+       configuration capture registers from tap 2, 463 um of trunk later. If sign-off reads the
+       0.160 um trunk 30 ps (SS) to 51 ps (FF) later than the flow, as on the layout of the
+       correlation record, it sees these captures 20 to 25 ps later at FF than the flow does, and
+       the 18 ps shift hold margin that replaces the delay cell on each of the 31 capture pins
+       leaves them short.
+     - high
+     - Shown on a routed trial (partial sign-off run ``c1``): ``u_config.access_wdata[4]`` missed
+       hold in ``shift`` at FF by 5.7 ps where the flow read +30.7 ps, sign-off's capture clock
+       coming 62 ps later. The trunk keeps the least width, at which both extractions agree, since
+       the wider trunk gained only 2 to 10 ps. Shift has the last round of the routed repair, with
+       the 18 ps margin, so no functional round undoes it.
+     - sign-off ``slack`` hold in ``shift`` at FF (release run ``rel4``)
+   * - The stage loads do not give the stage budgets: a tap with 12 gates takes 37 to 54 ps at SS
+       with its loads, level 1 reaches 60 ps with ICGx2, leaves 60 ps, and no stage keeps its 10
+       ps of skew.
+     - medium
+     - The budget table gives each stage's measured figure beside its line, and the section says
+       which stages miss. The routed sizing takes the total skew inside 45 ps; the insertion miss
+       stays listed.
+     - ``make clock-levels`` and ``make measure`` on the final layout
+   * - The insertion miss was laid on the trunk alone, though the stages below the eighth nodes
+       take 136 to 164 ps against their 135, so a trunk on its line would still give 389 ps.
+     - medium
+     - The section and the pending row name both parts.
+     - ``make measure`` at SS, level split
+   * - The routed sizing does not pull the latest sinks earlier: from the trial without it to the
+       one with it the latest sink moved from 417.7 to 421.7 ps and the median from 378.7 to
+       401.3 ps, and it moves the core sinks in ``shift`` against the lane and APB trees after the
+       tree's hold repair.
+     - medium
+     - The section states it as a skew step that costs the median. The routed repair after it
+       repairs hold in both modes, shift last.
+     - ``make measure`` at SS, TT and FF; sign-off ``slack`` in both modes
+   * - Skew and insertion are judged on the flow's extraction only, while sign-off reads the
+       trunk-rule nets, the tap nets among them, at about three times the resistance.
+     - medium
+     - The trunk and tap nets keep the least width, at which both extractions agree. ``make
+       signoff`` also reads skew and insertion on the whole run's parasitics (``make
+       measure-signoff-parasitics``), and the README gives both.
+     - ``make measure-signoff-parasitics`` beside ``make measure``
+   * - The APB mux hung on the feed repeater's output, 128 to 180 um west of it, which put that
+       much trunk-rule wire beside the 190 um to the centre and slowed every core sink in ``func``
+       too, where the branch carries no clock.
+     - medium
+     - Every test clock feed now takes ``core_clk`` through a BUFx4f at its trunk node, on a
+       wire of the default rule.
+     - level split of the trunk nodes (run record of the core_clk tree)
+   * - The section counted seven trunk stages where six are built, gave about 630 um from the pin
+       to a tap where 654 to 696 um run before the tap's drop, and left the plan's split of the
+       budget without saying so.
+     - low
+     - Corrected, with the reason for the new split.
+     - this table
