@@ -665,32 +665,119 @@ Clock tree
 ==========
 
 ``core_clk`` enters at the middle of the west edge. Its trunk is a buffered binary tree along the
-strip on M6 and M7, from the pin to the centre and then to 16 taps at x = (2i + 1) W / 32, one for
-each 42 um slice. It has seven SLVT stages: the pin buffer, one repeater halfway to the centre, the
-centre, the quarter and eighth nodes and the taps. Its wires keep the least width of M6 and M7
-(0.032 um) at double spacing (0.064 um). A wider trunk was drawn at first (0.160 um), but sign-off's
-extraction gives it the resistance of a least-width wire, so the flow saw it about 30 ps faster at
-SS than sign-off did (run record of the correlation). At the least width the trunk takes about 290
-to 320 ps to the tap outputs at SS, over its budget below.
+strip on M6 and M7, from the pin to the centre and then out to the 16 slices of 42 um, whose
+centres lie at x = (2i + 1) W / 32. It has six SLVT stages (BUFx16f): the pin buffer, one repeater
+halfway to the centre, the centre, the quarter and eighth nodes, and the taps. Each slice gets one
+tap for every 12 level-1 cells, at the mean height of its loads. A path from the pin runs 654 um
+to an inner tap and 696 um to an outer one before the tap's drop, against the 650 um that the east
+end needs from a west pin at the least, so the H shape costs the trunk little length.
 
-Below each tap every sink sees the same three stages, which we build by script rather than with
+Below each tap every sink sees the same two stages, which we build by script rather than with
 the tree builder:
 
 - Level 1 is driven by the tap. It holds the slice's clock gates and, for the ungated registers
   and the SRAM clock pins, buffers that stand in for a gate. A gate whose registers lie in several
   slices gets one copy in each, and a gate with more than eight leaves' worth of registers is split
   again into copies that each serve a group of neighbouring leaves. The lane and APB clock muxes
-  take ``core_clk`` from earlier trunk nodes (see test mode below).
+  take ``core_clk`` from earlier trunk nodes (section Lane and APB trees below).
 - Level 2 holds the leaf buffers. The registers of each level-1 cell are cut into clusters of at
   most 22 by alternate bisection across the longer side of their spread, and each cluster gets one
   leaf buffer at its centre. Each SRAM clock pin has a leaf buffer of its own.
-- After placement the level-1 cells and then the leaf buffers are sized, one at a time, to bring
-  the latest arrival below them to the median arrival of their level, over parasitics estimated
-  from placement at SS.
 
-The budget at SS is then 380 ps of insertion (trunk 260 ps, level 1 with its gate 40 ps, leaf
-level 35 ps, margin 45 ps) and 60 ps of skew over every ``core_clk`` flop and SRAM clock pin (tap
-spread 15 ps, level 1 15 ps, leaf level 15 ps, margin 15 ps).
+The tree is sized twice. After placement the taps, then the level-1 cells and then the leaf
+buffers are sized toward the median arrival of their level, over parasitics estimated from
+placement at SS, each along a ladder put in order of the delay that every size gives at the
+level's median load (at SS, BUFx4f is faster than BUFx5, and BUFx4 slower than BUFx3). After
+detailed routing the eighth nodes, taps, level-1 cells and leaves are sized again on the extracted
+wires at SS: one pass pulls the latest sinks earlier, and two bring the early sinks into a band
+35 ps below the latest without passing it. The routed sizing is a skew step. It gains the latest
+sinks little, since the gates below the latest taps load their tap as much as a larger size
+gains, and it slows the early side, so the median sink comes later (run record of the core_clk
+tree). The routed repair of setup and hold in both modes runs after it.
+
+Budget
+------
+
+The specification caps ``core_clk`` at 380 ps of insertion and 60 ps of skew over every flop and
+SRAM clock pin, at every corner. Two routes of the same placement differed by 10 ps of skew, so
+the tree is built for 360 ps and 45 ps on the routed layout. The plan split the 380 ps into at most
+230 ps of trunk, 110 ps of local tree and 40 ps of margin, with a double-width trunk and buffers
+about every 150 um. M6 and M7 have no double width (their widths are 0.032, 0.160, 0.288, 0.416
+and 0.544 um), and the local tree needs two stages below the tap with the gates in it, so the
+split below gives the trunk less and the local tree more. Nominal delays at SS, routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Insertion (ps)
+     - Skew (ps)
+     - Load
+     - Measured, release 1.2 (ps)
+   * - trunk, pin to the eighth-node outputs
+     - 225
+     - 10
+     - least-width wires at double spacing, BUFx16f, segments of 84 to 190 um
+     - 242.1 to 254.1
+   * - tap net and tap
+     - 35
+     - 10
+     - at most 12 level-1 cells a tap
+     - 46.1 to 74.6 (tap net 11.3 to 38.9)
+   * - level 1 with its net
+     - 45
+     - 10
+     - eight leaves a gate copy, ICGx2 to ICGx8DC
+     - 21.9 to 62.6
+   * - leaf with its net
+     - 45
+     - 10
+     - at most 22 sinks a leaf, BUFx2 to BUFx24
+     - 20.1 to 60.1
+   * - sink wire
+     - 10
+     - 5
+     - cluster centre near its sinks
+     - 0.1 to 11.8
+
+The loads come from the level split of the routed trials (run record of the core_clk tree). A leaf
+takes about 14 ps plus 1 ps a sink at SS with its net, so 22 sinks fit in 45 ps only at the larger
+sizes. Lighter leaves (12 or 16 sinks, four leaves a gate copy) were faster below level 1 but
+doubled the level-1 cells on each tap, and the sinks came 10 to 20 ps later in all. A tap with 19
+to 26 loads switched with 60 to 85 ps of slew and took up to 46 ps, hence one tap for every 12
+level-1 cells. Even so, a tap with 12 gates takes about 37 to 41 ps at SS by the Liberty with
+ICGx5 loads, and 50 to 54 ps with ICGx8DC, before its input net.
+
+Both the trunk and the stages below it miss their lines. The trunk's nodes take 26 to 46 ps each
+at input slews of 55 to 95 ps, BUFx24 nodes were no faster, and a wider trunk gained 2 to 10 ps
+(section Trunk width). The second and third taps of a slice stand below the first, so their
+least-width tap nets take up to 39 ps. Below the eighth nodes the stages take 111.1 to 159.4 ps
+against their 135. The insertion target is missed (signoff/pending). No stage keeps its own skew
+line either, and the routed sizing brings the total to 48.6 ps at SS, over the 45 ps built for
+and inside the 60 ps cap.
+
+Trunk width
+-----------
+
+The trunk keeps the least width of M6 and M7 (0.032 um) at double spacing (0.064 um). The wider
+steps (0.160 um and up) were measured against the drawn geometry. On one trunk net at 0.160 um the
+flow's extraction gives the resistance of the drawn wire (0.380 ohm per square on M6 over 0.160 um,
+plus the cuts) within 0.2%, while sign-off's gives it 3.3 times that, the resistance of the same
+wire at the least width, with a least-width wire's capacitance as well. Sign-off's own import of
+the layout still holds the drawn width, so the width is lost in its extraction. This is a fault of
+the sign-off command, not of the layout (run record of the core_clk tree).
+
+The wider trunk does not serve the budget. At 0.160 um it halves each segment's wire delay (13 to
+18 ps against 26 to 35 ps for 170 to 190 um at SS), but the nodes that drive it take about 10 ps
+more each, so the eighth nodes switch only 2 to 10 ps earlier in the flow. On such a trunk
+sign-off's misreading moved a shift hold path by 36 ps at FF (launch and capture leave the trunk at
+different nodes), which the flow's repair cannot see. At the least width both extractions agree
+with the drawn geometry. Skew and insertion are judged on the flow's extraction (``make
+measure``), and ``make measure-signoff-parasitics`` reads the same figures on the parasitics of the
+whole sign-off run; the README gives both.
+
+Lane and APB trees
+------------------
 
 The lane trees are built by the tree builder below each lane's clock mux, and the APB tree below
 its mux at the west end. The tree builder puts a lane's capture row on leaves of the mux's own
@@ -701,24 +788,28 @@ register 5% of the period (47.6 ps) from that mean, and the row's own clock spre
 lane budget below.
 
 In test mode the lane and APB trees hang below their clock muxes, a mux and a tree of their own
-below the point where they take ``core_clk``. Taken at the taps, the lane registers came about 90
-ps and the APB registers about 155 ps after the core registers in shift, which breaks hold between
-them and at their scan enables. The lane muxes therefore take ``core_clk`` from their quarter node
-(about 60 ps ahead of the taps at SS) and the APB mux, whose tree holds gates, from the repeater
-halfway to the centre (about 175 ps ahead). Hold in shift is repaired after the tree and again on
-the routed layout, with the shift constraints loaded over the functional ones, and setup in
-``func`` is repaired after each.
+below the point where they take ``core_clk``. Each mux takes ``core_clk`` through a BUFx4f placed
+at a trunk node, so that the wire to the mux does not load the trunk in either mode (hung on the
+feed directly, the APB branch put 128 to 180 um of trunk-rule wire beside the 190 um to the
+centre). The node is the one whose arrival, plus the buffer and the tree below the mux, comes
+nearest the mean of the core registers in shift at SS. Without the buffers the lane trees took 160, 211,
+205 and 143 ps below their muxes and the APB tree 255 ps, against core registers at a mean of 402
+ps (routed trial, SS). Lanes 0 and 3 therefore hang on their quarter nodes, lanes 1 and 2 on the
+centre and the APB mux on the repeater halfway to the centre, which brings every tree's mean within
+23 ps of the core mean in the trial (run record of the core_clk tree). Hold in shift is repaired after the tree and
+again on the routed layout with the shift constraints loaded over the functional ones and a margin
+of 18 ps, the widest gap by which the flow's extraction read shift hold better than sign-off (run
+record of the correlation). Setup in ``func`` is repaired after each, and shift has the last
+round of the routed repair.
+
+History
+-------
 
 The first routed layouts missed the budget with the tree builder below each tap: insertion at SS
-was 281 to 486 ps and skew 205 ps in the run record of the first full pass, because a gated register
-sat three tree levels, its gate and two more levels below the tap and an ungated register only
-three levels below it.
-
-With the local tree the routed layout of the release (2972205, as a936d4a before it) still misses the budget at SS,
-with 91.1 ps of skew and 428.7 ps of insertion (73.0 and 64.2 ps of skew at TT and FF, ``make
-measure``), as did the layout of 3315d25 (86.2 ps and 425.8 ps, run record of the local tree). The
-taps' outputs spread over about 30 ps, because the sizing sees the tap nets only as placement
-estimates, and the least-width trunk takes about 300 ps.
+was 281 to 486 ps and skew 205 ps in the run record of the first full pass, because a gated
+register sat three tree levels, its gate and two more levels below the tap and an ungated register
+only three levels below it. The local tree of release 1.1 (2972205) gave 91.1 ps of skew and 428.7
+ps of insertion at SS on the least-width trunk, sized at placement only.
 
 Lane capture
 ------------

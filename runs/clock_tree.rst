@@ -241,15 +241,255 @@ Unchecked: sign-off was not run on the result, nor its extraction, equivalence, 
 antenna and IR checks. The slew and capacitance reports of the session list no violator before or
 after, but were not seen to fail on a bad input. The stage does not land in the flow.
 
+Trunk width against the drawn geometry
+--------------------------------------
+
+The trunk had gone to least width because sign-off's extraction gave the 0.160 um trunk about
+three times the flow's resistance. We measured one trunk net against its drawn geometry to find
+which extraction is right (``scripts/trunk_extraction.py``, which reads the drawn width and length
+from the GDS and DEF and each SPEF's total R and C for the net). The 0.160 um layout was the flow
+build of 8f3601f, whose parasitics sign-off extracted with ``signoff run --only parasitics`` on a
+copy of the configuration pointed at that layout (not committed)::
+
+    layer   length um       drawn um  rule um  ohm/sq   R drawn   R least
+    M6        168.116          0.160    0.160  0.3801     399.4    1997.1
+    M7          2.624          0.160    0.160  0.4003       6.6      32.8
+    vias   V1 x3, V2 x3, V3 x3, V4 x3, V5 x3, V6 x10, 307.6 ohm
+    geometric R: 717.6 ohm at the drawn width (410.0 wire + 307.6 via), 2341.6 ohm if every wire had its layer's least width
+    flow      SPEF: R    717.0 ohm in 17 resistors (1.00 of geometric), C 41.02 fF (32.61 ground, 8.41 coupling)
+    sign-off  SPEF: R   2370.4 ohm in 16 resistors (3.30 of geometric), C 24.98 fF (17.03 ground, 7.95 coupling)
+
+The sheet resistance is the kit's resistance per um at the least width times that width (11.88
+ohm/um x 0.032 um = 0.380 ohm per square on M6, 0.400 on M7), and the cuts are 11.8 ohm on V4 and
+V5 and 8.2 ohm on V6 and V7; both extractions read the same cut values. On all eight nets of that
+layout at 0.160 um (1,588 um) the flow's resistance is 0.998 to 1.001 of the geometric one and
+sign-off's 2.49 to 3.90, which is 1.004 to 1.025 of the same nets at least width. Sign-off's
+resistors on the long M6 segments are exactly 11.8795 ohm per um of drawn length (59.424 um gives
+705.93 ohm), and its capacitance is that of a least-width wire (25.0 fF, against 24.5 to 25.6 fF
+for a least-width net of the same length). Sign-off's own import of the layout still holds the
+0.160 um width on every segment, so the width is lost in its extraction. On the least-width trunk
+of release 1.1 both extractions match the geometry (``clk_trunk_1_024817``: 2,734.5 ohm drawn,
+2,729.3 in the flow's SPEF and 2,752.2 in sign-off's).
+
+The flow's extraction is the right one, and sign-off's reading of a wide wire is a fault of the
+command.
+
+We drew the trunk at 0.160 um again for the trials below and ran sign-off's ``slack`` group on
+one of them (``c1``, partial run ``--only slack,clocks`` at 8 threads, stopped after ``slack``).
+Two hold items failed::
+
+    FAIL  slack        34 of 36 items passed, 1306 s
+        fail hold/func/FF: -0.000432 ns (at least 0), g_lane[2].u_writer.wr_data[15]$_DFFE_PP_/QN to g_buffer[8].u_sram.u_macro/wd_in[15]; 2 of 44536 endpoints miss, by 0.000464 ns in all
+        fail hold/shift/FF: -0.005736 ns (at least 0), u_apb.req_wdata[4]$_DFF_P_/QN to u_config.access_wdata[4]$_SDFF_PP0_/D; 3 of 65766 endpoints miss, by 0.0062 ns in all
+
+The router's timer on the flow's SPEF read the same shift path at FF at +30.65 ps. The data
+path is the same in both readings (101 and 100 ps); the clocks are not. Sign-off's launch clock
+reaches ``u_apb.req_wdata[4]`` through the pin buffer and the feed repeater at 205.5 ps (flow
+179.9 ps), and its capture clock reaches ``u_config.access_wdata[4]`` through the centre, quarter
+and eighth nodes and tap 3 at 309.3 ps (flow 247.0 ps). Each wide segment reads 45 to 65 ps at FF
+in sign-off, cell and wire together. A path whose launch and capture leave the trunk at different
+nodes therefore moves by the difference, up to 36 ps here, and the flow's repair cannot see it.
+
+The trunk keeps the least width. The 0.160 um trunk gained the budget only 2 to 10 ps at the
+eighth nodes in the flow (next section), because its drivers slow by about as much as its wire
+delay falls, and on it sign-off's misreading moves paths by up to 36 ps that the flow's repair
+cannot see. At the least width both extractions agree with the drawn geometry. Sign-off's reading of
+a wide wire stays a fault of the command, with this net and this path as its case.
+
+The script was seen to fail on a net that the layout does not have
+(``trunk_extraction: net clk_trunk_9_9 is not in .../6_final.def``, exit 1). Not checked: the
+capacitance against the geometry (no field solver), sign-off's TT and FF parasitics (the kit has one
+set of rules), and timing on either SPEF of that layout.
+
+Trials toward the budget
+------------------------
+
+Each trial ran from the placement of 2972205 in a build folder of its own, at 3 threads unless
+the table says otherwise, through the tree, routing and the routed repair. Trials tA to tD size
+the tree at placement only; from tE on the flow sizes it again after detailed routing. The level split is ``make clock-levels`` at SS on the
+routed database and the flow's SPEF, nominal delays; skew and insertion at the three corners come
+from ``make measure``. Release 1.1 is the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Eighth-node outputs (ps)
+     - Tap outputs (ps)
+     - Sinks at SS (ps)
+     - Routed setup / hold, flow (ps)
+   * - release 1.1 (2972205)
+     - least-width trunk, one tap a slice, 22 sinks a leaf, eight leaves a gate copy
+     - 244.2 to 252.9
+     - 289.0 to 321.2
+     - 337.7 to 428.8 (skew 91.1)
+     - +18.55 / +12.64
+   * - tA
+     - 0.160 um trunk; ladders in order of delay
+     - 242.3 to 253.5
+     - 275.6 to 314.8
+     - 332.4 to 417.7 (85.3)
+     - +10.38 / +12.77
+   * - tC
+     - tA with 16 sinks a leaf and four leaves a gate copy
+     - 243.2 to 252.5
+     - 281.5 to 334.9
+     - 339.4 to 430.1 (90.7)
+     - +20.06 / +13.22
+   * - tD
+     - tA with 12 sinks a leaf and four leaves a gate copy
+     - 244.4 to 254.9
+     - 284.2 to 340.5
+     - 346.2 to 438.0 (91.8)
+     - +8.94 / +13.53
+   * - tE
+     - tA with the routed sizing in the flow, shift hold margin 18 ps, no point fix
+     - 257.4 to 265.8
+     - 300.2 to 334.1
+     - 372.7 to 421.7 (48.9)
+     - +6.52 / +19.03
+   * - tG
+     - tE with BUFx24 trunk nodes
+     - 261.2 to 270.6
+     - 307.7 to 337.4
+     - 379.6 to 429.4 (49.8)
+     - +7.31 / +19.03
+   * - tH
+     - tG with one tap for every 12 level-1 cells
+     - 260.5 to 282.0
+     - 303.1 to 336.6
+     - 375.3 to 417.9 (42.6)
+     - +6.33 / +18.38
+   * - c1
+     - tH with BUFx16f trunk nodes and lane 3 on its eighth node (main build, 8 threads)
+     - 252.5 to 270.6
+     - 297.7 to 325.4
+     - 368.8 to 405.3 (36.5)
+     - +6.60 / +18.25
+   * - tI
+     - c1 with each test clock feed through a BUFx4f at its trunk node, lanes 1 and 2 from the
+       centre, and shift last in the routed repair (6 threads)
+     - 238.9 to 260.0
+     - 282.5 to 310.9
+     - 354.2 to 390.6 (36.4)
+     - +6.49 / +18.43
+   * - rel4, release 1.2
+     - tI with the least-width trunk (clean checkout of b7b7d20, 8 threads)
+     - 242.1 to 254.1
+     - 288.2 to 323.6
+     - 353.0 to 401.5 (48.6)
+     - +5.96 / +18.88
+
+A trial that stopped early, tB (least-width trunk with 16 sinks a leaf and four leaves a gate
+copy), is not in the table; its sizing at placement read the taps over 100 ps later than tA's,
+because the placement estimate prices a least-width trunk far above its routed delay.
+
+What the trials show:
+
+- The 0.160 um trunk halves each trunk segment's wire delay (13 to 18 ps against 26 to 35 ps for
+  170 to 190 um at SS), but the nodes that drive it take about 10 ps more each (feed 43, centre 45,
+  quarter 39 ps, against 33, 35 and 33), because their loads and slews grow (node inputs at 54 to
+  96 ps of slew). The eighth nodes switch 2 to 10 ps earlier than at least width.
+- BUFx24 trunk nodes are no faster: the pin buffer took 28.7 ps against 25.9, the centre 46.8
+  against 44.8 and the quarter nodes 41.7 against 38.9, since their larger input loads slow the
+  wire ahead of them by as much as their drive gains.
+- Lighter leaves are faster (leaf delay at its median 28.3 ps at 16 sinks and 24.6 at 12, against
+  34.9 at 22), but twice the level-1 cells load each tap, and the taps then take 12 to 21 ps more,
+  so every sink comes later.
+- The taps of slices with 19 to 26 level-1 cells switched with 60 to 85 ps of slew and took up to
+  46 ps, against 23 ps for a tap with one load. With one tap for every 12 loads (22 taps, tH) the tap outputs spread over 33.6 ps and the
+  latest sink came 11.5 ps earlier than in tG, whose trunk was the same.
+- The routed sizing brings skew from 85.3 to 48.9 ps at SS (43.0 at TT, 41.4 at FF), but its pass
+  toward earlier sinks gains about 3 ps: the latest sinks hang on gates below taps 6 and 7 whose
+  larger sizes load their tap as much as they gain.
+- Hung directly on their trunk nodes, the lane and APB muxes loaded them with 84 to 180 um of
+  trunk-rule wire each. Through a BUFx4f at the node (tI) every core sink came about 15 ps earlier:
+  the feed repeater's output took 79.6 ps against 88.7 ps, and the latest sink 390.6 ps against
+  405.3 ps.
+
+Skew and insertion by ``make measure`` (flow's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Skew SS / TT / FF (ps)
+     - Insertion SS (ps)
+   * - release 1.1
+     - 91.1 / 73.0 / 64.2
+     - 428.7
+   * - tE
+     - 48.9 / 43.0 / 41.4
+     - 421.5
+   * - tH
+     - 42.8 / 36.2 / 34.8
+     - 417.9
+   * - c1
+     - 36.4 / 29.6 / 27.9
+     - 405.1
+   * - tI
+     - 36.4 / 31.2 / 29.4
+     - 390.5
+   * - rel4, release 1.2
+     - 48.7 / 45.5 / 44.2
+     - 401.6
+
+Routed sizing in the flow
+-------------------------
+
+The sizing that ``make clock-eco`` tried on 38eeac2 is now a procedure (``flow/clock_sizing.tcl``)
+that the route stage calls after detailed routing on the extracted wires, before the routed repair,
+so that ``make finish``, CI, ``make signoff`` and the hand-off views all build it. ``make
+clock-eco`` calls the same procedure on any routed database. The routed repair after it repairs
+setup and hold in ``func``, then hold in ``shift`` with an 18 ps margin, then ``func`` again, and
+``shift`` has the last round. The point fix of the 31 configuration capture registers is gone.
+In tE the sizing resized 81 cells and legalization moved 77::
+
+    sinks at 333.4 to 419.0 ps before sizing (estimate)
+    late pass, leaves: 30 resized, sinks at 333.4 to 416.3 ps (estimate)
+    early pass, leaves: 21 resized, sinks at 372.8 to 417.8 ps (estimate)
+    slack after sizing, on the old parasitics (ps): setup slow 12.75, hold slow 32.76, setup fast 285.71, hold fast 3.23
+
+The repair after it brought the routed hold back to +19.03 ps in ``func`` (FF) with setup at
++6.52 ps (SS).
+
+Test clock feeds
+----------------
+
+The feeds were chosen again from the routed arrivals in ``shift`` at SS (``sta`` on the flow's
+SPEF, nominal). Before the buffers (tE) the core registers below the taps had a mean of 402.0 ps,
+the APB registers 360.8 ps and the lane registers 378.6, 430.3, 415.9 and 353.1 ps. With a BUFx4f
+at the node and lanes 1 and 2 moved to the centre (tI)::
+
+    mux u_apb_clock_mux.u_mux                    B1 141.6 from the feed repeater; sinks n=1150 mean=397.6
+    mux g_lane[0].u_rx.u_lane_clock_mux.u_mux    B1 238.2 from quarter node 1_0;  sinks n=194 mean=398.9
+    mux g_lane[1].u_rx.u_lane_clock_mux.u_mux    B1 182.3 from the centre;        sinks n=194 mean=392.2
+    mux g_lane[2].u_rx.u_lane_clock_mux.u_mux    B1 181.6 from the centre;        sinks n=193 mean=385.8
+    mux g_lane[3].u_rx.u_lane_clock_mux.u_mux    B1 225.5 from quarter node 1_1;  sinks n=194 mean=369.9
+    core sinks below taps: n=19106 min=354.2 mean=375.7 max=390.6
+
+Every tree's mean now lies within 23 ps of the core mean, against 50 ps before.
+
 Open
 ----
 
-Skew at SS and TT and insertion at SS still miss the specification (signoff/pending), after three
-builds of the local tree. The taps' spread is the largest part of the skew and the least-width
-trunk the largest part of the insertion. Two changes follow from the data: size the taps and
-level-1 cells on the routed layout as a scripted ECO, since the placement estimates of the tap
-nets differ from their routed delays by up to 30 ps, and give each tap a short vertical spine to
-the middle of its slice in place of one long net. The sizing is done at SS only, as the review
-noted. The first was tried as a stage on the routed database (section above). On the layout of
-38eeac2 it brings the skew under the limit at every corner with little to spare, leaves the
-insertion, and costs most of the slack margin.
+The release layout (``rel4``, least-width trunk) meets the skew target at every corner (48.7,
+45.5 and 44.2 ps at SS, TT and FF) and misses insertion by 21.6 ps (401.6 ps at SS), on the flow's
+extraction. On the parasitics of its whole sign-off run the same figures are REL4_SOP.
+Against tI, the same tree on the 0.160 um trunk, it lost 11 ps of insertion and 12 ps of skew at
+SS: the eighth nodes switch at 242 to 254 ps, as there, but the second and third taps of a slice
+stand below the first, and their least-width tap nets took up to 39 ps against 20.
+
+The routed sizing cost hold cells. The release layout has 14,878 delay cells (HB1 to HB4) against
+8,316 in release 1.1, since shift hold now takes an 18 ps margin after the tree and on the routed
+layout in place of one delay cell on each of 31 named registers, and the cell area grew from
+47,025 to 47,426 um2. Routed setup in the flow is +5.96 ps (release 1.1 +18.55 ps) and hold
++18.88 ps (+12.64 ps).
+
+Four further changes, each from the level split, left insertion missed: lighter leaves (tC, tD),
+BUFx24 trunk nodes (tG), a tap for every 12 level-1 cells (tH onward) and the 0.160 um trunk (tA
+onward, not kept). What limits it is the trunk, whose nodes switch at input slews of 55 to 95 ps
+and take 242 to 254 ps to the eighth-node outputs against a 225 ps line, and the tap stage, 46 to
+75 ps with its net against 35. A shorter path would need fewer trunk stages with stronger drive
+than the kit's largest buffer, or a mesh at the taps, neither of which was built.

@@ -208,6 +208,88 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 0
      - 47,025
 
+   * - core_clk tree trial tA: 0.160 um trunk, ladders in order of delay (3 threads, from the placement of 2972205)
+     - e26ef71 with the trial's tree script
+     - GDS
+     - +10.38
+     - 0
+     - +12.77
+     - 43
+     - 3
+     - 46,985
+   * - trial tC: tA with 16 sinks a leaf, four leaves a gate copy
+     - the same
+     - GDS
+     - +20.06
+     - 0
+     - +13.22
+     - not kept
+     - not kept
+     - not kept
+   * - trial tD: tA with 12 sinks a leaf, four leaves a gate copy
+     - the same
+     - GDS
+     - +8.94
+     - 0
+     - +13.53
+     - not kept
+     - not kept
+     - not kept
+   * - trial tE: tA with the routed sizing of the tree and shift hold margin 18 ps, no point fix
+     - the same
+     - GDS
+     - +6.52
+     - 0
+     - +19.03
+     - 41
+     - 1
+     - 47,374
+   * - trial tG: tE with BUFx24 trunk nodes
+     - the same
+     - GDS
+     - +7.31
+     - 0
+     - +19.03
+     - 33
+     - 1
+     - 47,389
+   * - trial tH: tG with one tap for every 12 level-1 cells
+     - the same
+     - GDS
+     - +6.33
+     - 0
+     - +18.38
+     - 38
+     - 2
+     - 47,345
+   * - trial c1: tH with BUFx16f trunk nodes (main build, 8 threads); partial sign-off run ``c1`` (slack failed, two hold items)
+     - the same
+     - GDS
+     - +6.60
+     - 0
+     - +18.25
+     - 38
+     - 0
+     - 47,376
+   * - trial tI: c1 with the test clock feeds through buffers and shift last in the routed repair (6 threads)
+     - e8eff69 and 410f718 (0.160 um trunk)
+     - GDS
+     - +6.49
+     - 0
+     - +18.43
+     - 41
+     - 0
+     - 47,584
+   * - release 1.2 candidate: tI with the least-width trunk (8 threads, clean checkout)
+     - b7b7d20
+     - GDS; whole sign-off run ``rel4`` from a clean checkout
+     - +5.96
+     - 0
+     - +18.88
+     - 39
+     - 0
+     - 47,426
+
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
 the trial tree), ``rtl_path_fixes.rst`` (the second placement), ``first_pass.rst`` (placement repair, clock tree
@@ -217,4 +299,4 @@ hand-off views, the lane report and the integration tables of the final layout),
 (the chain order and the reach of the chain ends), ``correlation.rst`` (the flow's slack against
 sign-off's on one layout, and what the difference follows), ``ir.rst`` (the static drop
 and the power grid), ``release.rst`` (the release notes of releases 1.1 and 1.0), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
-routed layout).
+routed layout, and the trials of release 1.2 toward its budget).

@@ -88,16 +88,23 @@ Weaknesses and open items, besides `signoff/pending`:
   rounds cost those 7 ps was not traced. The mended reload names the ports that the shift
   constraints leave untimed (clocks, resets, `test_mode`) in a list of its own, and its check
   covers `scan_en` alone: a port added to the shift constraints later would need both kept in step.
-- The flow reads the configuration capture paths in `shift` at FF about 11 ps better than
-  sign-off does; the routed ECO stage that mends them is fixed to those 31 registers. Another
-  path family with the same offset would show only in sign-off.
+- Shift hold is repaired in the flow with an 18 ps margin, the widest gap that the correlation
+  record measured for that mode; a path family whose gap is wider would show only in sign-off.
+  On a trial with the 0.160 um trunk sign-off read one such path 36 ps below the flow
+  (`runs/clock_tree.rst`), which is why the trunk keeps the least width.
+- Sign-off's extraction reads a wire drawn wider than the least width of M6 and M7 at the least
+  width's resistance and capacitance (3.3 times the drawn resistance on a 0.160 um trunk net,
+  `runs/clock_tree.rst`, `scripts/trunk_extraction.py`). No net of the released layout is drawn
+  wide on those layers, so no figure of the release rests on that reading.
 - The two buffer stages in front of each lane capture row are fixed in number and cell; no check
   in the flow compares the row with its clock's mean before sign-off. The lane data nets are
   held against repair, so the flow would not mend a slew or load miss on them (sign-off's
   `electrical` group judges them). Why hold repair at global route put delay cells on lanes 1 and
   2 before the nets were held was not found.
 - Mutants 4, 92 and 107 survive: no port shows them within the specification's traffic, resets
-  and run lengths (`runs/mutants.rst`). A block start into a half locked by a read has no test.
+  and run lengths (`runs/mutants.rst`). A block start into a half locked by a read is tested by the
+  bench run `locked_half` (11 drops, from the model), but only well inside a read: a start in the
+  first or last cycles of a lock is not tested.
 - The lane report reads each spread within the late or the early analysis, as the specification's
   section Lane capture gives; across the analyses the spread is larger but still far inside 40 ps,
   and no check judges that reading.
@@ -116,7 +123,8 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; its sign-off run took 1 h 22 min at 8 in `rel3`), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
 | `make measure`, `make handoff`, `make handoff-check` | each of those steps alone; `make handoff` writes the views and the lane report into `build/handoff/` and fails unless the lane report passes |
 | `make handoff-check-fault`, `make measure-faults` | plant one fault in a copy of each view or input and pass only when each check fails |
-| `make clock-levels`, `make clock-eco`, `make clock-eco-measure` | the `core_clk` tree's arrivals split by level on a routed database; a trial sizing of the tree on the routed layout, which the flow does not run, and its skew and insertion |
+| `make measure-signoff-parasitics` | the `core_clk` skew and insertion again, each corner on the parasitics of the whole sign-off run (`make signoff` runs it) |
+| `make clock-levels`, `make clock-eco`, `make clock-eco-measure` | the `core_clk` tree's arrivals split by level on a routed database; the flow's routed sizing of the tree run again on any routed database, and its skew and insertion |
 | `make integration-tables` | writes the tables of the integration notes that come from the layout and from the sign-off run's power group, with the run that made them |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make test`.
