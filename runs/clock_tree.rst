@@ -471,6 +471,23 @@ at the node and lanes 1 and 2 moved to the centre (tI)::
 
 Every tree's mean now lies within 23 ps of the core mean, against 50 ps before.
 
+Skew on both extractions
+------------------------
+
+``make measure`` reads skew and insertion on the flow's parasitics. ``make
+measure-signoff-parasitics``, which ``make signoff`` runs after the sign-off run, reads them again
+with each corner on the parasitics that the whole run extracted for it. On release 1.1 (rel3's
+layout and run) it gave::
+
+    SS        19074     18    350.3    443.3    92.9    65.2     384.6     443.3
+    TT        19074     18    290.0    364.7    74.7    53.5     314.0     359.4
+    FF        19074     18    258.9    324.9    65.9    48.1     276.8     315.6
+
+against 91.1, 73.0 and 64.2 ps of skew and 428.7 ps of insertion on the flow's parasitics. The
+check was seen to fail when a corner's SPEF was named wrongly (SS given the TT file)::
+
+    FAIL core_clk: .../signoff_parasitics/timing/SS.tsv was measured on .../parasitics/SS.spef, not on .../parasitics/TT.spef
+
 Open
 ----
 

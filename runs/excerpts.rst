@@ -1,6 +1,34 @@
 Sign-off report excerpts
 ========================
 
+Release run rel4 on the layout of b7b7d20 (``make signoff``, clean checkout, ``-j 8 --record``)
+-----------------------------------------------------------------------------------------------
+
+::
+
+    PASS  slack        36 of 36 items passed, 3132 s
+            note: paths that touch fakeram7_64x256, fakeram_256x128 are estimates: the timing views are typical only
+    PASS  ir           2 of 2 items passed, 3867 s
+    PASS  clocks       25 of 25 items passed, 4914 s
+    PASS  drc          3 of 3 items passed, 4949 s
+            note: the deck ran on 164 of the die's 816 windows; --seed draws others
+            note: 111167 markers lie in 15 rules that stock blocks break too, and are not judged
+    figures: bench_block_cycles=3897 synth_cells=1.2772e+05 die_area_um2=75331 core_area_um2=73642 cell_area_um2=21564 wire_length_um=1.3636e+06 power_mw=89.407 period_ns=0.952 setup_slack_ns=0.013216 hold_slack_ns=0.016864 timed_endpoints=1.1066e+05 exceptions=15
+    SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``ir`` items: ``drop/VDD 1.5541 % (at most 2), 10.9 mV at clk_tap_1128333`` and ``drop/VSS
+1.5201 % (at most 2), 10.6 mV at clk_tap_1128333``. The worst ``clocks`` port item at SS:
+``port_skew/func/SS/lane_clk2 0.030442 ns (at most 0.0476), g_lane[2].u_rx.capture_sym[27]``.
+
+Partial run c1 on a trial with the 0.160 um trunk (``--only slack,clocks``, stopped after slack)
+-----------------------------------------------------------------------------------------------
+
+::
+
+    FAIL  slack        34 of 36 items passed, 1306 s
+        fail hold/func/FF: -0.000432 ns (at least 0), g_lane[2].u_writer.wr_data[15]$_DFFE_PP_/QN to g_buffer[8].u_sram.u_macro/wd_in[15]; 2 of 44536 endpoints miss, by 0.000464 ns in all
+        fail hold/shift/FF: -0.005736 ns (at least 0), u_apb.req_wdata[4]$_DFF_P_/QN to u_config.access_wdata[4]$_SDFF_PP0_/D; 3 of 65766 endpoints miss, by 0.0062 ns in all
+
 Release bars on the layout of release 1.1 (``--release``, 3e0fc38 on rel3's build folder)
 -----------------------------------------------------------------------------------------
 

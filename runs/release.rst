@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``sopt_tracker`` is commit b7b7d20. Every figure in this section comes from that
+commit's layout. It replaces release 1.1 (2972205, below); the RTL, the constraints, the floorplan
+and the sign-off configuration are the same.
+
+What changed since release 1.1:
+
+- The core_clk tree: a tap for every 12 level-1 cells (22 taps), sizing ladders put in order of
+  delay, the lane and APB clock muxes fed through a BUFx4f at their trunk node (lanes 1 and 2 now
+  from the centre), and the tree sized again on the extracted routed wires inside the route stage
+  before the routed repair (``flow/clock_sizing.tcl``). Skew at SS / TT / FF went from 91.1 / 73.0 /
+  64.2 ps to 48.7 / 45.5 / 44.2 ps, insertion at SS from 428.7 to 401.6 ps (``make measure``).
+  The trunk keeps the least width: a 0.160 um trunk gained 2 to 10 ps, and sign-off reads a wide
+  wire at the least width's resistance, which moved a shift hold path by 36 ps on a trial (run
+  record of the core_clk tree).
+- Shift hold is repaired with an 18 ps margin after the tree and in the routed repair, where shift
+  has the last round; the delay cell on each of the 31 configuration capture registers is gone.
+  Sign-off's worst hold is now +16.9 ps on one of those registers (+4.8 ps in release 1.1).
+- ``make signoff`` also reads skew and insertion on the parasitics of the whole sign-off run
+  (``make measure-signoff-parasitics``).
+- The bench has an eleventh run, ``locked_half``, for a block start into a half that a read holds.
+
+The release run ``rel4`` is ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8`` on a fresh clone of
+b7b7d20 with an empty build folder, from 23:41 UTC on 2026-12-25: the flow to GDS to 00:02, the
+sign-off run with ``--record`` to 01:28 on 2026-12-26 (1 h 22 min), then the own checks. Verdict
+of the sign-off command::
+
+    SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+The worst slacks are +13.2 ps setup (``func``, SS) and +16.9 ps hold (``shift``, FF); the static
+drop is 1.554% on VDD and 1.520% on VSS; the workload draws 89.41 mW at TT; the ``drc`` group's
+deck ran on 164 of the die's 816 windows, as the command samples them (``signoff.rst``, rel4;
+``excerpts.rst``; record in ``signoff.csv``).
+
+OWN_CHECKS_12
+
+RELBARS_12
+
 Release 1.1
 -----------
 

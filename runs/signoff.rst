@@ -270,3 +270,33 @@ Every group that rel3 passed passed again with the same figures (worst setup +23
 The configuration lists no ``[[fault]]``. The own rows of ``signoff/pending`` (``core_clk`` skew
 and insertion) have keys that the command does not judge and stay missed.
 
+
+rel4: release 1.2, ``make signoff`` from a clean checkout of b7b7d20
+--------------------------------------------------------------------
+
+A fresh clone of b7b7d20 with an empty build folder, ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8``
+from 23:41 UTC on 2026-12-25: synthesis and the flow to GDS at 8 threads (to 00:02, 20.5 min),
+then ``signoff run signoff/sopt_tracker.toml -j 8 --record`` (1 h 22 min, to 01:28 on 2026-12-26),
+then the own checks. CI (``.ci/run`` on another fresh clone of b7b7d20) shared the machine until
+00:28. The layout differs from release 1.1's in the core_clk tree (a tap for every 12 level-1
+cells, ladders in order of delay, test clock feeds through buffers, the routed sizing) and in the
+routed repair (shift hold with an 18 ps margin and the last round, no point fix). Verdict::
+
+    SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+- PASS: lock, size, design, bench (19 of 19, with the new run ``locked_half``), structure,
+  placement, coverage (97.2% lines, 94.9% branches), grid, lvs, equiv, macros, crossings (11 of
+  11), electrical (13 of 13), parasitics, slack (36 of 36), corners, power (89.41 mW at TT),
+  gatesim (22 of 22), rtl, ir (VDD 1.554%, VSS 1.520%, at clk_tap_1128333), mutants (29 of 30,
+  control 18 of 20), exceptions, routing, constrained, clocks (25 of 25), sdc, drc (the deck on
+  164 of the die's 816 windows; 111,167 markers only in the 15 rules that stock blocks break too),
+  goals (die area 75,331 um2, block time 3,897 cycles). antenna is N/A (the kit has no antenna
+  rules), as are frozen, rebuilt, levels, faults and record (written to ``runs/signoff.csv``, 15
+  figures).
+- slack: worst setup +13.2 ps (``func``, SS, ``u_engine.product_entry[9][0]``; +23.3 in rel3),
+  worst hold +16.9 ps (``shift``, FF, ``u_config.access_wdata[4]``, the path of the former point
+  fix; +4.8 in rel3), +18.7 ps in ``func`` at FF (+11.7).
+- clocks: the lane capture rows come 18.3, 28.2, 30.4 and 19.2 ps ahead of their lane clock's mean
+  at SS (lanes 0 to 3), the ``core_clk`` port registers 14.6 ps after theirs (36.6 ps in rel3),
+  against 47.6 ps; clock pin slew at most 57.6 ps at TT against 60 ps.
