@@ -11,7 +11,8 @@ SOPT tracker specification.
 
 We hand over GDS, LEF, Liberty, the netlist, SPEF and the SDC of both modes, with a per-lane
 report of data and clock spread and window slack at SS and FF from extracted parasitics. The
-block is not signed off yet (see Open items below).
+block is signed off as release 1.2, with one target of the specification missed (see Open items
+below).
 
 Every table below that holds figures of a layout is written by ``make integration-tables`` from
 the layout that the hand-off views come from, and names that layout and the run. Tables without a
@@ -302,9 +303,10 @@ needs no latency of its own for them.
 .. end of table clocks
 
 The ``core_clk`` tree is designed for at most 60 ps of skew and 380 ps of insertion at SS. The
-layout misses both, and the pending list carries the miss. In ``shift`` every flop hangs on the
-``core_clk`` tree, the lane and APB flops through their clock muxes, so the lane and APB trees
-come later than the core tree there.
+layout meets the skew at every corner and misses the insertion by 21.6 ps at SS, which the pending
+list carries. In ``shift`` every flop hangs on the ``core_clk`` tree, the lane and APB flops
+through their clock muxes, which take ``core_clk`` through buffers at earlier trunk nodes, so that
+each of those trees comes within about 22 ps of the core tree's mean at SS.
 
 Lane clocks and data
 --------------------
@@ -905,14 +907,13 @@ check fails and names its fault.
 Open items
 ==========
 
-Release 1.1 is the layout of 2972205, judged by the release run ``rel3`` (SIGNOFF PASS, 28 groups
-passed; release bars: SIGNOFF PASS). The pending list of the sign-off configuration
-(``signoff/pending``) holds every miss with its figure, and the README's table of targets gives
-the state of each.
+Release 1.2 is the layout of b7b7d20, judged by the release run ``rel4`` (SIGNOFF PASS, 28 groups
+passed; RELBARS_INT). The pending list of the sign-off configuration (``signoff/pending``) holds
+every miss with its figure, and the README's table of targets gives the state of each.
 
-- ``core_clk`` skew is 91.1 ps at SS and 73.0 ps at TT against 60 ps (64.2 ps at FF), and
-  insertion 428.7 ps at SS against 380 ps (``make measure``). The chip's tree must allow for the
-  block's insertion in the clock table above.
-- The worst hold slack at sign-off is +4.8 ps (``shift`` at FF; +11.7 ps in ``func`` at FF). The
+- ``core_clk`` insertion is 401.6 ps at SS against 380 ps (``make measure``); skew is 48.7, 45.5
+  and 44.2 ps at SS, TT and FF against 60 ps. The chip's tree must allow for the block's insertion
+  in the clock table above.
+- The worst hold slack at sign-off is +16.9 ps (``shift`` at FF; +18.7 ps in ``func`` at FF). The
   block's views carry no margin beyond it, so the chip's own timing of paths into and out of the
   block decides theirs.

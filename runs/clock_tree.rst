@@ -493,7 +493,9 @@ Open
 
 The release layout (``rel4``, least-width trunk) meets the skew target at every corner (48.7,
 45.5 and 44.2 ps at SS, TT and FF) and misses insertion by 21.6 ps (401.6 ps at SS), on the flow's
-extraction. On the parasitics of its whole sign-off run the same figures are REL4_SOP.
+extraction. On the parasitics of its whole sign-off run (``make
+measure-signoff-parasitics`` in ``make signoff``) skew is 53.1, 50.3 and 49.3 ps and insertion
+419.8 ps, against 92.9, 74.7, 65.9 and 443.3 ps on release 1.1.
 Against tI, the same tree on the 0.160 um trunk, it lost 11 ps of insertion and 12 ps of skew at
 SS: the eighth nodes switch at 242 to 254 ps, as there, but the second and third taps of a slice
 stand below the first, and their least-width tap nets took up to 39 ps against 20.

@@ -24,8 +24,11 @@ Release 1.2 differs from release 1.1 (2972205) in the `core_clk` tree and the ro
 for every 12 level-1 cells, sizing ladders in order of delay, the lane and APB clock muxes fed
 through a buffer at their trunk node, the tree sized again on the routed wires inside the flow,
 and shift hold repaired with an 18 ps margin in place of a point fix on 31 registers. Skew at SS
-fell from 91.1 to 48.7 ps and insertion from 428.7 to 401.6 ps (`make measure`, the flow's
-parasitics; `runs/clock_tree.rst`). The insertion cap of 380 ps stays missed after four further
+fell from 91.1 to 48.7 ps and insertion from 428.7 to 401.6 ps on the flow's parasitics (`make
+measure`), and from 92.9 to 53.1 ps and 443.3 to 419.8 ps on the parasitics of the whole sign-off
+runs (`make measure-signoff-parasitics`; `runs/clock_tree.rst`). The flow's extraction and
+sign-off's agree with the drawn geometry of the least-width trunk; the target is judged on the
+flow's. The insertion cap of 380 ps stays missed after four further
 changes to the tree, and is listed in `signoff/pending` with the stages that limit it.
 
 The picture shows the layout of b7b7d20: buffer SRAM groups packed west and east, the covariance
@@ -47,11 +50,11 @@ verification steps.
 | mutants | 85% all, 70% control | 29 of 30, 18 of 20 (survivors 4, 92 and 107 have no test within the specification, `runs/mutants.rst`) | `rel4` mutants (b7b7d20) |
 | setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +13.2 ps (`func`, SS), worst hold +16.9 ps (`shift`, FF), +18.7 ps in `func` at FF | `rel4` (b7b7d20) |
 | routed setup and hold, flow, SS and FF | no negative slack | setup +5.96 ps, hold +18.88 ps | flow final report (b7b7d20) |
-| core_clk skew, SS / TT / FF | 60 ps | 48.7 / 45.5 / 44.2 ps on the flow's parasitics; SOP_SKEW on sign-off's | `make measure`, `make measure-signoff-parasitics` (b7b7d20) |
-| core_clk insertion, SS | 380 ps | 352.9 to 401.6 ps on the flow's parasitics, **missed**; SOP_INS on sign-off's | same |
-| lane spread (data plus clock), SS and FF | 40 ps | LANE_FIG | `make handoff` lane report (b7b7d20) |
+| core_clk skew, SS / TT / FF | 60 ps | 48.7 / 45.5 / 44.2 ps on the flow's parasitics; 53.1 / 50.3 / 49.3 ps on sign-off's | `make measure`, `make measure-signoff-parasitics` (b7b7d20) |
+| core_clk insertion, SS | 380 ps | 352.9 to 401.6 ps on the flow's parasitics, **missed**; 366.7 to 419.8 ps on sign-off's | same |
+| lane spread (data plus clock), SS and FF | 40 ps | at most 12.9 ps (SS, lane 3); window slack at least 297.8 ps setup, 114.1 ps hold | `make measure` lane report (b7b7d20) |
 | port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met: capture rows 18.3, 28.2, 30.4 and 19.2 ps ahead of their lane clock's mean at SS (lanes 0 to 3), core_clk port registers 14.6 ps | `rel4` clocks (b7b7d20) |
-| SLVT share of logic cells | 32% | SLVT_FIG | `make measure` (b7b7d20) |
+| SLVT share of logic cells | 32% | 11.5% of 157,043 | `make measure` (b7b7d20) |
 | static IR drop | 2% per rail | VDD 1.554%, VSS 1.520% (both at a clock tap east of the centre) | `rel4` (b7b7d20) |
 | DRC, LVS, antenna | clean | DRC pass (the command's deck on 164 of the die's 816 windows; markers only in the 15 rules that stock blocks break too), LVS pass, antenna N/A (the kit has no antenna rules) | `rel4` (b7b7d20) |
 | router violations, open nets | 0 | 0, 0 | flow (b7b7d20) |
@@ -61,7 +64,7 @@ verification steps.
 | hand-off views, their read-back and planted faults | built, read, each fault caught | HANDOFF_FIG | `make handoff`, `make handoff-check` (b7b7d20) |
 | power, workload at TT | information | 89.41 mW (workload run, `func`, TT) | `rel4` power (b7b7d20) |
 | die area goal | 75,332 um2 | 75,331 um2 | `rel4` goals (b7b7d20) |
-| size | at most 168,000 cells (locked) | LOGIC_FIG logic cells, taps, fill and decap apart (`make measure`) | flow (b7b7d20) |
+| size | at most 168,000 cells (locked) | 157,043 logic cells, taps, fill and decap apart (`make measure`) | flow (b7b7d20) |
 | whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 groups passed) | `rel4` (b7b7d20) |
 | release bars (`--release`) | SIGNOFF PASS | RELBARS_ROW | `--release` at bf07dfe on `rel4`'s layout (b7b7d20) |
 
