@@ -1,6 +1,28 @@
 Hand-off views and lane report
 ==============================
 
+Layout of release 1.2 (b7b7d20)
+-------------------------------
+
+Runs: ``make handoff`` and ``make handoff-check`` inside the release run ``rel4`` (``make signoff``
+from a clean checkout of b7b7d20), and ``make handoff-check-fault`` afterwards on the same build
+folder from a checkout of bf07dfe, whose scripts are the same. All three passed: each view was read
+back, and each planted fault failed its check with its message.
+
+The lane data nets stay held, and the routed sizing touches only ``core_clk`` cells. Every lane
+meets the 40 ps budget at both corners with at least 27.1 ps to spare, and the window has at least
+297.8 ps of setup and 114.1 ps of hold slack. ``build/handoff/sopt_tracker_lanes.txt``::
+
+    corner   lane  bits  flops  data min  data max   data  clock    sum  margin   setup    hold
+    SS          0    36     36      16.9      23.4    4.1    3.9    7.9    32.1   334.5   155.5
+    SS          1    36     36      16.9      24.6    5.2    2.9    8.1    31.9   372.2   114.1
+    SS          2    36     36      19.8      23.7    0.7    2.9    3.6    36.4   367.3   122.6
+    SS          3    36     36      19.6      30.4    8.3    4.6   12.9    27.1   305.7   174.5
+    FF          0    36     36       9.8      11.6    1.3    1.9    3.3    36.7   311.5   209.9
+    FF          1    36     36       9.8      12.2    2.0    3.0    5.0    35.0   340.4   178.0
+    FF          2    36     36      10.7      11.8    0.3    2.7    3.0    37.0   337.2   182.2
+    FF          3    36     36      10.7      15.4    4.2    2.4    6.6    33.4   297.8   221.5
+
 Layout of release 1.1 (2972205)
 -------------------------------
 

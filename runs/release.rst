@@ -38,7 +38,32 @@ drop is 1.554% on VDD and 1.520% on VSS; the workload draws 89.41 mW at TT; the 
 deck ran on 164 of the die's 816 windows, as the command samples them (``signoff.rst``, rel4;
 ``excerpts.rst``; record in ``signoff.csv``).
 
-OWN_CHECKS_12
+Own checks of the same ``make signoff`` on the same layout (done at 02:00, 2 h 18 min in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make measure``
+     - fails on ``core_clk`` insertion only: 401.6 ps at SS against 380 ps; skew 48.7 / 45.5 /
+       44.2 ps at SS / TT / FF passes; passes the lane spread (at most 12.9 ps, SS lane 3), the
+       SLVT share (11.5% of 157,043 logic cells) and utilization
+   * - ``make measure-signoff-parasitics``
+     - fails on ``core_clk`` insertion only: 419.8 ps at SS; skew 53.1 / 50.3 / 49.3 ps
+   * - ``make handoff``, ``make handoff-check``
+     - pass; lane report PASS (window slack at least 297.8 ps setup, 114.1 ps hold)
+   * - ``layout-equivalence`` (two steps), ``scan-sim``, ``reset-sim``
+     - pass; chains of 2,623 or 2,624 flops
+
+The target fails because of the insertion miss in ``signoff/pending``, as the README says.
+``make handoff-check-fault`` passed on the same layout afterwards (02:03, checkout of bf07dfe,
+same scripts): each planted fault in a copy of the views was caught.
+
+CI: ``.ci/run`` on a fresh clone of b7b7d20 with an empty HOME passed in 46 min (23:41 to 00:28,
+sharing the machine with ``rel4``): model tests, unit benches, the function groups with coverage
+and mutants, the early run, the floorplan check and its planted faults, the route and its check,
+and both equivalence steps. The commits after b7b7d20 change records and documents only.
 
 RELBARS_12
 
@@ -194,7 +219,8 @@ What is not met or not run:
 
 - ``core_clk`` skew and insertion, as above, in ``signoff/pending`` after three builds of the
   local tree (``clock_tree.rst``).
-- ``make handoff-check-fault`` was not run on this layout.
+- ``make handoff-check-fault`` passed on the same layout afterwards (02:03, checkout of bf07dfe,
+same scripts): each planted fault in a copy of the views was caught.
 
 Release bars, run after the release: ``signoff run signoff/sopt_tracker.toml --release -j 8`` on
 the layout of rel2, in its checkout moved forward to 53e1142 (the flow inputs of a936d4a, with

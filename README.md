@@ -52,16 +52,16 @@ verification steps.
 | routed setup and hold, flow, SS and FF | no negative slack | setup +5.96 ps, hold +18.88 ps | flow final report (b7b7d20) |
 | core_clk skew, SS / TT / FF | 60 ps | 48.7 / 45.5 / 44.2 ps on the flow's parasitics; 53.1 / 50.3 / 49.3 ps on sign-off's | `make measure`, `make measure-signoff-parasitics` (b7b7d20) |
 | core_clk insertion, SS | 380 ps | 352.9 to 401.6 ps on the flow's parasitics, **missed**; 366.7 to 419.8 ps on sign-off's | same |
-| lane spread (data plus clock), SS and FF | 40 ps | at most 12.9 ps (SS, lane 3); window slack at least 297.8 ps setup, 114.1 ps hold | `make measure` lane report (b7b7d20) |
+| lane spread (data plus clock), SS and FF | 40 ps | at most 12.9 ps (SS, lane 3); window slack at least 297.8 ps setup, 114.1 ps hold | `make handoff` lane report and `make measure` (b7b7d20) |
 | port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met: capture rows 18.3, 28.2, 30.4 and 19.2 ps ahead of their lane clock's mean at SS (lanes 0 to 3), core_clk port registers 14.6 ps | `rel4` clocks (b7b7d20) |
 | SLVT share of logic cells | 32% | 11.5% of 157,043 | `make measure` (b7b7d20) |
 | static IR drop | 2% per rail | VDD 1.554%, VSS 1.520% (both at a clock tap east of the centre) | `rel4` (b7b7d20) |
 | DRC, LVS, antenna | clean | DRC pass (the command's deck on 164 of the die's 816 windows; markers only in the 15 rules that stock blocks break too), LVS pass, antenna N/A (the kit has no antenna rules) | `rel4` (b7b7d20) |
 | router violations, open nets | 0 | 0, 0 | flow (b7b7d20) |
-| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof EQUIV_FIG | `rel4`; `make signoff` step at b7b7d20 |
+| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof passes | `rel4`; `make signoff` step at b7b7d20 |
 | clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel4` (b7b7d20) |
-| four-state reset simulation, scan shift through all 8 chains | pass | SIMS_FIG | `make signoff` steps (b7b7d20) |
-| hand-off views, their read-back and planted faults | built, read, each fault caught | HANDOFF_FIG | `make handoff`, `make handoff-check` (b7b7d20) |
+| four-state reset simulation, scan shift through all 8 chains | pass | pass (2,623 or 2,624 flops a chain, 28 lockup latches) | `make signoff` steps (b7b7d20) |
+| hand-off views, their read-back and planted faults | built, read, each fault caught | pass | `make handoff`, `make handoff-check` (b7b7d20), `make handoff-check-fault` (bf07dfe on rel4's layout, same scripts) |
 | power, workload at TT | information | 89.41 mW (workload run, `func`, TT) | `rel4` power (b7b7d20) |
 | die area goal | 75,332 um2 | 75,331 um2 | `rel4` goals (b7b7d20) |
 | size | at most 168,000 cells (locked) | 157,043 logic cells, taps, fill and decap apart (`make measure`) | flow (b7b7d20) |
