@@ -34,7 +34,7 @@ reference pin, so these budgets include nothing of the block's own tree.
 
 .. table pins: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Pins by edge (layout of 2972205, make integration-tables at commit 409dfae)
+.. list-table:: Pins by edge (layout of b7b7d20 (release run rel4), make integration-tables at commit bf07dfe)
    :header-rows: 1
    :widths: 6 24 6 4 8 16 16 10 4
 
@@ -254,7 +254,7 @@ needs no latency of its own for them.
 
 .. table clocks: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Clock insertion, earliest / mean / latest sink in ps (layout of 2972205, make integration-tables at commit 409dfae)
+.. list-table:: Clock insertion, earliest / mean / latest sink in ps (layout of b7b7d20 (release run rel4), make integration-tables at commit bf07dfe)
    :header-rows: 1
 
    * - Clock
@@ -266,39 +266,39 @@ needs no latency of its own for them.
    * - ``core_clk``
      - west, y = 56.03
      - 19092
-     - 337.7 / 388.1 / 428.7
-     - 277.7 / 316.8 / 350.8
-     - 246.9 / 280.3 / 311.1
+     - 352.9 / 386.2 / 401.6
+     - 284.6 / 313.2 / 330.1
+     - 249.0 / 276.0 / 293.2
    * - ``apb_clk``
      - west, y = 52.57
      - 1143
-     - 131.2 / 241.7 / 256.3
-     - 97.8 / 180.0 / 190.8
-     - 79.6 / 147.2 / 156.9
+     - 130.9 / 241.8 / 256.1
+     - 97.7 / 180.2 / 190.9
+     - 79.6 / 147.4 / 157.0
    * - ``lane_clk0``
      - north, x = 84.06
      - 192
-     - 103.6 / 154.7 / 173.3
-     - 74.7 / 111.6 / 125.3
-     - 59.2 / 88.4 / 99.6
+     - 103.7 / 155.1 / 173.3
+     - 74.7 / 111.8 / 125.3
+     - 59.1 / 88.5 / 99.5
    * - ``lane_clk1``
      - north, x = 252.11
      - 192
-     - 144.6 / 206.4 / 223.5
-     - 109.5 / 154.5 / 166.8
-     - 90.9 / 127.0 / 137.0
+     - 145.7 / 207.4 / 224.4
+     - 110.4 / 155.3 / 167.6
+     - 91.7 / 127.7 / 137.7
    * - ``lane_clk2``
      - north, x = 420.20
      - 192
-     - 139.4 / 202.2 / 219.0
-     - 105.7 / 151.2 / 162.7
-     - 87.7 / 124.3 / 132.9
+     - 139.2 / 201.8 / 218.6
+     - 105.8 / 151.2 / 162.9
+     - 87.8 / 124.3 / 133.3
    * - ``lane_clk3``
      - north, x = 588.25
      - 192
-     - 88.9 / 142.1 / 154.7
-     - 63.8 / 102.7 / 111.3
-     - 50.4 / 81.6 / 88.3
+     - 88.4 / 141.8 / 154.3
+     - 63.6 / 102.6 / 111.0
+     - 50.1 / 81.5 / 88.1
 
 .. end of table clocks
 
@@ -323,7 +323,7 @@ against their 40 ps budget, read as the specification's section Lane capture sta
 
 .. table lanes: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Lane capture in ps (layout of 2972205, make integration-tables at commit 409dfae)
+.. list-table:: Lane capture in ps (layout of b7b7d20 (release run rel4), make integration-tables at commit bf07dfe)
    :header-rows: 1
 
    * - Lane
@@ -334,52 +334,52 @@ against their 40 ps budget, read as the specification's section Lane capture sta
      - Window hold slack
    * - 0
      - SS
-     - 135.1 to 139.0
-     - 16.8 to 23.4
-     - 334.3
-     - 155.6
+     - 135.2 to 139.1
+     - 16.9 to 23.4
+     - 334.5
+     - 155.5
    * - 0
      - FF
-     - 78.1 to 80.1
+     - 78.1 to 80.0
      - 9.8 to 11.6
-     - 311.4
-     - 209.8
+     - 311.5
+     - 209.9
    * - 1
      - SS
-     - 177.2 to 180.3
-     - 16.9 to 24.5
-     - 371.0
-     - 115.2
+     - 178.4 to 181.3
+     - 16.9 to 24.6
+     - 372.2
+     - 114.1
    * - 1
      - FF
-     - 109.4 to 112.5
+     - 110.2 to 113.2
      - 9.8 to 12.2
-     - 339.7
-     - 178.8
+     - 340.4
+     - 178.0
    * - 2
      - SS
-     - 171.2 to 173.6
+     - 170.3 to 172.7
      - 19.8 to 23.7
-     - 367.8
-     - 121.7
+     - 367.3
+     - 122.6
    * - 2
      - FF
-     - 106.9 to 109.4
+     - 106.3 to 108.9
      - 10.7 to 11.8
-     - 337.7
-     - 181.8
+     - 337.2
+     - 182.2
    * - 3
      - SS
-     - 120.6 to 124.9
-     - 19.6 to 30.6
-     - 306.7
-     - 174.0
+     - 119.9 to 124.5
+     - 19.6 to 30.4
+     - 305.7
+     - 174.5
    * - 3
      - FF
-     - 70.5 to 73.0
-     - 10.7 to 15.6
-     - 298.0
-     - 221.3
+     - 70.3 to 72.7
+     - 10.7 to 15.4
+     - 297.8
+     - 221.5
 
 .. end of table lanes
 
@@ -510,7 +510,7 @@ hang on.
 
 .. table chains: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Scan chains (layout of 2972205, make integration-tables at commit 409dfae)
+.. list-table:: Scan chains (layout of b7b7d20 (release run rel4), make integration-tables at commit bf07dfe)
    :header-rows: 1
 
    * - Chain
@@ -571,7 +571,7 @@ come from their typical-only views and are estimates.
 
 .. table power: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Block power in mW (power group of the release run rel3 on the layout of 2972205)
+.. list-table:: Block power in mW (power group of the release run rel4 on the layout of b7b7d20)
    :header-rows: 1
 
    * - Group
@@ -594,34 +594,34 @@ come from their typical-only views and are estimates.
      - 5.93
    * - registers and latches
      - 21013
-     - 8.95
-     - 0.79
+     - 8.96
+     - 0.78
      - 0.04
-     - 9.78
+     - 9.77
    * - clock gates
      - 129
-     - 0.17
+     - 0.15
      - 0.09
-     - 0.00
-     - 0.26
+     - 0.01
+     - 0.25
    * - clock buffers and muxes
      - 1239
-     - 1.46
-     - 2.81
-     - 0.03
-     - 4.31
+     - 1.89
+     - 2.80
+     - 0.04
+     - 4.74
    * - other logic
-     - 128271
-     - 2.26
-     - 4.15
-     - 0.19
-     - 6.60
+     - 134662
+     - 2.40
+     - 4.23
+     - 0.17
+     - 6.81
    * - block
-     - 150670
-     - 63.72
-     - 7.88
-     - 2.59
-     - 74.19
+     - 157061
+     - 64.28
+     - 7.95
+     - 2.58
+     - 74.81
 
 .. end of table power
 
