@@ -908,7 +908,7 @@ Open items
 ==========
 
 Release 1.2 is the layout of b7b7d20, judged by the release run ``rel4`` (SIGNOFF PASS, 28 groups
-passed; RELBARS_INT). The pending list of the sign-off configuration (``signoff/pending``) holds
+passed; release bars: SIGNOFF PASS sopt_tracker). The pending list of the sign-off configuration (``signoff/pending``) holds
 every miss with its figure, and the README's table of targets gives the state of each.
 
 - ``core_clk`` insertion is 401.6 ps at SS against 380 ps (``make measure``); skew is 48.7, 45.5

@@ -1,6 +1,19 @@
 Sign-off report excerpts
 ========================
 
+Release bars on the layout of release 1.2 (``--release``, bf07dfe on rel4's build folder)
+-----------------------------------------------------------------------------------------
+
+::
+
+    PASS  slack        36 of 36 items passed, 2701 s
+    PASS  ir           2 of 2 items passed, 3106 s
+    PASS  drc          3 of 3 items passed, 4250 s
+    PASS  clocks       25 of 25 items passed, 4554 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_block_cycles=3897 synth_cells=1.2772e+05 die_area_um2=75331 core_area_um2=73642 cell_area_um2=21564 wire_length_um=1.3636e+06 power_mw=89.407 period_ns=0.952 setup_slack_ns=0.013216 hold_slack_ns=0.016864 timed_endpoints=1.1066e+05 exceptions=15 excepted_endpoints=556 max_delays_ns=0.952 die_aspect_ratio=6
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release run rel4 on the layout of b7b7d20 (``make signoff``, clean checkout, ``-j 8 --record``)
 -----------------------------------------------------------------------------------------------
 

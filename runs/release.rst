@@ -65,7 +65,14 @@ sharing the machine with ``rel4``): model tests, unit benches, the function grou
 and mutants, the early run, the floorplan check and its planted faults, the route and its check,
 and both equivalence steps. The commits after b7b7d20 change records and documents only.
 
-RELBARS_12
+Release bars: ``signoff run signoff/sopt_tracker.toml --release -j 8 --out build/signoff/release``
+in a checkout of bf07dfe (the flow inputs of b7b7d20 with ``rel4``'s record in ``runs/signoff.csv``)
+on ``rel4``'s build folder, from 01:28 UTC, while ``rel4``'s own checks shared the machine until
+02:00. Verdict::
+
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+
 
 Release 1.1
 -----------

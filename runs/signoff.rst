@@ -300,3 +300,15 @@ routed repair (shift hold with an 18 ps margin and the last round, no point fix)
 - clocks: the lane capture rows come 18.3, 28.2, 30.4 and 19.2 ps ahead of their lane clock's mean
   at SS (lanes 0 to 3), the ``core_clk`` port registers 14.6 ps after theirs (36.6 ps in rel3),
   against 47.6 ps; clock pin slew at most 57.6 ps at TT against 60 ps.
+
+rel4-release: the release bars on the layout of release 1.2
+-----------------------------------------------------------
+
+``signoff run signoff/sopt_tracker.toml --release -j 8 --out build/signoff/release`` in a checkout
+of bf07dfe on rel4's build folder, from 01:28 UTC on 2026-12-26. bf07dfe has the flow inputs of
+b7b7d20 and rel4's record in ``runs/signoff.csv``. Verdict::
+
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own row of ``signoff/pending`` (``core_clk`` insertion) has a key that the command does not
+judge and stays missed.

@@ -11,14 +11,14 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-**Release 1.2 is commit b7b7d20. Its whole sign-off run gives SIGNOFF PASS, as do the release bars (RELBARS_SHORT); of the two targets of the specification that the sign-off command does not judge, the `core_clk` skew is met at every corner and the insertion is missed by 21.6 ps.** The RTL is frozen at commit d6e30d7 (the
+**Release 1.2 is commit b7b7d20. Its whole sign-off run gives SIGNOFF PASS, as do the release bars (SIGNOFF PASS, 29 groups, `record` 17 of 17); of the two targets of the specification that the sign-off command does not judge, the `core_clk` skew is met at every corner and the insertion is missed by 21.6 ps.** The RTL is frozen at commit d6e30d7 (the
 specification's section "RTL freeze"); a later RTL change needs a reason from a report, a review
 or a failing test in its commit message. The release run `rel4` is `make signoff SIGNOFF_JOBS=8
 NUM_CORES=8` on a clean checkout of b7b7d20 in an empty build folder: synthesis and the flow to GDS
 at 8 threads, `signoff run signoff/sopt_tracker.toml -j 8 --record`, then the project's own checks.
 Its sign-off verdict is **SIGNOFF PASS** (28 groups passed; frozen, antenna, rebuilt, levels,
 faults and record not applicable) (`runs/signoff.rst`, record in `runs/signoff.csv`, release
-note in `runs/release.rst`). RELBARS_LONG
+note in `runs/release.rst`). The release bars (`signoff run signoff/sopt_tracker.toml --release`) on `rel4`'s layout, run at bf07dfe (the flow inputs of b7b7d20 and `rel4`'s record, with which a release run compares its figures), give **SIGNOFF PASS sopt_tracker** (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; `record` 17 of 17).
 
 Release 1.2 differs from release 1.1 (2972205) in the `core_clk` tree and the routed repair: a tap
 for every 12 level-1 cells, sizing ladders in order of delay, the lane and APB clock muxes fed
@@ -66,7 +66,7 @@ verification steps.
 | die area goal | 75,332 um2 | 75,331 um2 | `rel4` goals (b7b7d20) |
 | size | at most 168,000 cells (locked) | 157,043 logic cells, taps, fill and decap apart (`make measure`) | flow (b7b7d20) |
 | whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 groups passed) | `rel4` (b7b7d20) |
-| release bars (`--release`) | SIGNOFF PASS | RELBARS_ROW | `--release` at bf07dfe on `rel4`'s layout (b7b7d20) |
+| release bars (`--release`) | SIGNOFF PASS | **SIGNOFF PASS sopt_tracker** (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; `record` 17 of 17) | `--release` at bf07dfe on `rel4`'s layout (b7b7d20) |
 
 Weaknesses and open items, besides `signoff/pending`:
 
