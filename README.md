@@ -78,6 +78,15 @@ Weaknesses and open items, besides `signoff/pending`:
 - The routed sizing and the 18 ps shift hold margin cost delay cells: 14,878 against 8,316 in
   release 1.1, with the cell area up from 47,025 to 47,426 um2, and routed setup in the flow fell
   from +18.55 to +5.96 ps (sign-off's worst setup from +23.3 to +13.2 ps).
+- Read back after release 1.2 and not mended, since each would change flow inputs after the
+  released layout: the route stage extracts and reads the routed parasitics for the tree's sizing
+  with the same commands as `flow/route_report.tcl` does later; `tools/route_eco.tcl` writes the
+  shift hold margin as 18 beside `SHIFT_HOLD_SLACK_MARGIN` in `flow/config.mk`, whose section the
+  route stage's stamp does not cover, so the two must be kept in step by hand; the placement
+  sizing orders each ladder by delay at its level's median load, not at each cell's own load; the
+  comment on the test clock feeds quotes the arrivals of the 0.160 um trial; `make clock-eco`, the
+  stand-alone wrapper of the routed sizing, was not run after the sizing moved into
+  `flow/clock_sizing.tcl` (the route stage runs the same procedure).
 - The deck of the `drc` group ran on 164 of the die's 816 windows, as the command samples them.
 - Release 1.0's routed ECO worked against a phantom path: its reload of the `func` constraints
   after `shift` unset the port delays without a clock, which removes nothing, so `scan_en` kept its
