@@ -31,7 +31,7 @@ include tools/handoff.mk
 include scripts/measure.mk
 include tools/measure_views.mk
 include tools/correlation.mk
-include tools/clock_eco.mk
+include tools/clock_levels.mk
 
 # CI SET
 # The flow runs at full size through detailed routing. The early sign-off run and the floorplan

@@ -315,10 +315,10 @@ lappend trunk_insts [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_root $root_x 
 # of their own below the taps, so in shift they would reach their registers well after the core
 # registers beside them. Each mux takes core_clk from an earlier trunk node through a BUFx4f at
 # that node, so that the wire to the mux does not load the trunk in either mode. The node is the
-# one whose arrival, plus about 25 ps for the buffer and the tree below the mux, comes nearest the
-# core registers' mean in shift at SS (402 ps on the routed 0.160 um trunk): the lane trees took
-# 160, 211, 205 and 143 ps below their muxes, so lanes 0 and 3 hang on their quarter nodes and
-# lanes 1 and 2 on the centre, and the APB tree, about 255 ps with its gates, on the feed repeater.
+# one whose arrival, plus the buffer and the tree below the mux, comes nearest the core registers'
+# mean in shift at SS on the routed layout. The lane trees below their muxes differ (the trees of
+# lanes 1 and 2 are the longest), so lanes 0 and 3 hang on their quarter nodes and lanes 1 and 2
+# on the centre, and the APB tree, the longest with its gates, on the feed repeater.
 set feeds [list u_apb_clock_mux.u_mux feed]
 foreach lane {0 1 2 3} node {1_0 0_0 0_0 1_1} {
   lappend feeds "g_lane\[$lane\].u_rx.u_lane_clock_mux.u_mux" $node
@@ -402,11 +402,10 @@ proc ::median {values} {
 
 # A ladder in order of drive strength is not in order of delay: at SS, BUFx4f is faster than
 # BUFx5 and BUFx4 slower than BUFx3. Each level's ladder is therefore put in order of the delay
-# that each size gives at the level's median load, slowest first.
-proc ::ladder_by_delay {insts sizes} {
+# that each size gives, slowest first, timed at the level's lightest, median and heaviest load.
+# Where the three orders differ, the level's cells are sized by trying every size instead.
+proc ::ladder_at {inst sizes} {
   set db [ord::get_db]
-  set loads [lmap inst $insts { list [[[::output_iterm $inst] getNet] getITermCount] $inst }]
-  set inst [lindex [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] 1]
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set present [[$inst getMaster] getName]
@@ -417,9 +416,21 @@ proc ::ladder_by_delay {insts sizes} {
   }
   $inst swapMaster [$db findMaster $present]
   $inst setDoNotTouch $held
-  set order [lmap item [lsort -real -decreasing -index 1 $timed] { lindex $item 0 }]
   utl::info FLW 957 "ladder at [$inst getName]: [join [lmap item $timed { format %s=%.1f {*}$item }] { }]"
-  return $order
+  return [lmap item [lsort -real -decreasing -index 1 $timed] { lindex $item 0 }]
+}
+
+proc ::ladder_by_delay {insts sizes} {
+  set loads [lsort -integer -index 0 [lmap inst $insts { list [[[::output_iterm $inst] getNet] getITermCount] $inst }]]
+  set orders {}
+  foreach at [list 0 [expr {[llength $loads] / 2}] end] {
+    lappend orders [::ladder_at [lindex $loads $at 1] $sizes]
+  }
+  if {[llength [lsort -unique $orders]] == 1} {
+    return [lindex $orders 0]
+  }
+  utl::info FLW 958 "ladder order differs between loads [lindex $loads 0 0] and [lindex $loads end 0]: every size is tried"
+  return {}
 }
 
 proc ::output_iterm {inst} {
@@ -427,11 +438,26 @@ proc ::output_iterm {inst} {
 }
 
 # Sizes are tried one step at a time from the present one, toward the target, along a ladder in
-# order of delay.
-proc ::balance {insts sizes target} {
+# order of delay. Without an order every size is tried.
+proc ::balance {insts sizes target {all_sizes {}}} {
   set db [ord::get_db]
   set worst 0.0
   foreach inst $insts {
+    if {[llength $all_sizes]} {
+      set best [[$inst getMaster] getName]
+      set best_error [expr {abs([::latest_below $inst] - $target)}]
+      foreach size $all_sizes {
+        $inst swapMaster [$db findMaster $size]
+        set error [expr {abs([::latest_below $inst] - $target)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best $size
+        }
+      }
+      $inst swapMaster [$db findMaster $best]
+      set worst [expr {max($worst, $best_error)}]
+      continue
+    }
     set step [lsearch -exact $sizes [[$inst getMaster] getName]]
     set best_error [expr {abs([::latest_below $inst] - $target)}]
     set best $step
@@ -452,6 +478,15 @@ proc ::balance {insts sizes target} {
   return $worst
 }
 
+# A level's sizes along its ladder, or every size where the ladder has no order.
+proc ::balance_level {insts sizes target} {
+  set ladder [::ladder_by_delay $insts $sizes]
+  if {[llength $ladder]} {
+    return [::balance $insts $ladder $target]
+  }
+  return [::balance $insts $sizes $target $sizes]
+}
+
 set level_one_gates {}
 set level_one_buffers {}
 set leaf_buffers {}
@@ -468,21 +503,17 @@ foreach inst [$block getInsts] {
 set taps [lmap inst $trunk_insts { expr {[string match clk_tap_* [$inst getName]] ? $inst : [continue]} }]
 set tap_sizes [lmap size {x6f x8 x10 x12f x16f x24} { string cat BUF $size _ASAP7_75t_SL }]
 set tap_target [::median [lmap inst $taps { ::latest_below $inst }]]
-set tap_sizes [::ladder_by_delay $taps $tap_sizes]
 foreach inst $taps { $inst setDoNotTouch 0 }
-set tap_error [::balance $taps $tap_sizes $tap_target]
+set tap_error [::balance_level $taps $tap_sizes $tap_target]
 foreach inst $taps { $inst setDoNotTouch 1 }
 set gate_sizes [lmap size {x2 x3 x4 x5} { string cat ICG $size _ASAP7_75t_SL }]
 set buffer_sizes [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f} { string cat BUF $size _ASAP7_75t_SL }]
-set gate_sizes [::ladder_by_delay $level_one_gates $gate_sizes]
-set buffer_sizes [::ladder_by_delay $level_one_buffers $buffer_sizes]
 set level_one [concat $level_one_gates $level_one_buffers]
 set level_one_target [::median [lmap inst $level_one { ::latest_below $inst }]]
-set gate_error [::balance $level_one_gates $gate_sizes $level_one_target]
-set stand_in_error [::balance $level_one_buffers $buffer_sizes $level_one_target]
-set leaf_sizes [::ladder_by_delay $leaf_buffers [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f} { string cat BUF $size _ASAP7_75t_SL }]]
+set gate_error [::balance_level $level_one_gates $gate_sizes $level_one_target]
+set stand_in_error [::balance_level $level_one_buffers $buffer_sizes $level_one_target]
 set leaf_target [::median [lmap inst $leaf_buffers { ::latest_below $inst }]]
-set leaf_error [::balance $leaf_buffers $leaf_sizes $leaf_target]
+set leaf_error [::balance_level $leaf_buffers $buffer_sizes $leaf_target]
 utl::info FLW 926 "taps at [format %.1f $tap_target] ps, worst error [format %.1f $tap_error] ps; level 1 at [format %.1f $level_one_target] ps, worst error [format %.1f $gate_error] ps at gates and [format %.1f $stand_in_error] ps at stand-ins; leaves at [format %.1f $leaf_target] ps, worst error [format %.1f $leaf_error] ps"
 detailed_placement
 

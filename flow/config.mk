@@ -64,7 +64,12 @@ export CTS_MAX_SKEW = 40
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 # The router's extraction read shift hold up to 18 ps better than sign-off on the same layout.
+# Shift hold takes this margin after the tree and in the routed repair.
 export SHIFT_HOLD_SLACK_MARGIN = 18
+# The routed repair's margins on the router's extraction, which read register and SRAM paths at
+# SS 1 to 25 ps slower than sign-off and func hold at most 3 ps faster on one layout.
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 5
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -1,13 +1,8 @@
 # ROUTED TIMING
 # Parasitics extracted from the routed wires, read once a corner.
 set report_dir $::env(REPORTS_DIR)
-set spef $::env(RESULTS_DIR)/5_2_route.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+source $::env(FLOW_DIR)/routed_parasitics.tcl
+::read_routed_parasitics $::env(RESULTS_DIR)/5_2_route.spef
 report_worst_slack -max > $report_dir/routed_wns.txt
 report_tns -max > $report_dir/routed_tns.txt
 report_worst_slack -min > $report_dir/routed_hold_wns.txt

@@ -133,7 +133,7 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make measure`, `make handoff`, `make handoff-check` | each of those steps alone; `make handoff` writes the views and the lane report into `build/handoff/` and fails unless the lane report passes |
 | `make handoff-check-fault`, `make measure-faults` | plant one fault in a copy of each view or input and pass only when each check fails |
 | `make measure-signoff-parasitics` | the `core_clk` skew and insertion again, each corner on the parasitics of the whole sign-off run (`make signoff` runs it) |
-| `make clock-levels`, `make clock-eco`, `make clock-eco-measure` | the `core_clk` tree's arrivals split by level on a routed database; the flow's routed sizing of the tree run again on any routed database, and its skew and insertion |
+| `make clock-levels` | the `core_clk` tree's arrivals split by level on a routed database |
 | `make integration-tables` | writes the tables of the integration notes that come from the layout and from the sign-off run's power group, with the run that made them |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make test`.
