@@ -2,10 +2,7 @@
 # Sourced by the flow after detailed routing, ahead of the routed reports. The router's own
 # repair loop extracts the routed wires at both corners, repairs setup and hold with sizing and
 # delay cells, slew and capacitance with buffers, routes the changed nets again, and keeps a
-# round only if it gains. The margins are in ps: 5 ps for setup and for hold on the router's
-# extraction, which read register and SRAM paths at SS 1 to 25 ps slower than sign-off and func
-# hold at most 3 ps faster on one layout (run record of the correlation). Paths that count from
-# the wide trunk of that layout read 30 ps apart, which the least-width trunk removes.
+# round only if it gains. Its margins, in ps, are set in flow/config.mk (REPAIR).
 #
 # The buffers of the scan_en and test_mode trees and the port buffers stay held (dont_touch),
 # and so do the 288 lane data nets on both sides of their port buffers (flow/post_tree.tcl), but
@@ -18,12 +15,8 @@ source $::env(FLOW_DIR)/test_trees.tcl
 # The core_clk tree below the quarter nodes is sized on the routed wires before any repair, since
 # its sizing at placement misjudges the tap nets by up to 30 ps; the repair below then wins back
 # setup and hold in both modes.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_tree.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_tree.spef
-}
+source $::env(FLOW_DIR)/routed_parasitics.tcl
+::read_routed_parasitics $::env(RESULTS_DIR)/5_2_route_tree.spef
 source $::env(FLOW_DIR)/clock_sizing.tcl
 ::size_clock_tree $::all_args
 set report [open $::env(REPORTS_DIR)/clock_sizing.txt w]
@@ -32,7 +25,7 @@ dict for {name sizes} $::resized { puts $report "$name\t[join $sizes \t]" }
 close $report
 
 ::hold_test_tree_nets 0
-set eco_args [list -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+set eco_args [list -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -case_ports]]
 
 # The flow's constraints hold scan_en at 0, and a constant net has no transition, so the repair
@@ -48,10 +41,9 @@ repair_routed_timing -rounds 3 {*}$eco_args
 
 # In shift mode core_clk reaches both sides of the lane and APB synchronizers, so two rounds run
 # with the shift constraints loaded over the functional ones, and one more in func after them.
-# Shift hold takes an 18 ps margin (SHIFT_HOLD_SLACK_MARGIN), the widest gap by which the router's
-# extraction read shift hold better than sign-off on one layout (run record of the correlation).
+# Shift hold takes its own margin (SHIFT_HOLD_SLACK_MARGIN).
 ::load_mode_constraints shift
-repair_routed_timing -rounds 2 {*}[dict replace $eco_args -hold_margin 18]
+repair_routed_timing -rounds 2 {*}[dict replace $eco_args -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)]
 ::load_mode_constraints func
 unset_case_analysis [get_ports scan_en]
 ::check_scan_en_untimed
@@ -60,7 +52,7 @@ repair_routed_timing -rounds 1 {*}$eco_args
 # The functional round can undo shift hold, which no later step would time, so shift has the
 # last round.
 ::load_mode_constraints shift
-repair_routed_timing -rounds 1 {*}[dict replace $eco_args -hold_margin 18]
+repair_routed_timing -rounds 1 {*}[dict replace $eco_args -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)]
 ::load_mode_constraints func
 
 # The routed reports time the flow's constraints again, with scan_en held at 0.

@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # stage whose inputs are the same.
 define stamp
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(1)); awk -v want='DESIGN,LIBRARIES AND CORNERS,CONSTRAINTS,ROUTING,$(2),$(3)' \
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(1)); awk -v want='DESIGN,LIBRARIES AND CORNERS,CONSTRAINTS,ROUTING,$(2),$(3),$(4)' \
 	  'BEGIN { split(want, names, ",") } /^# [A-Z ]+$$/ { keep = 0; for (i in names) if (substr($$0, 3) == names[i]) keep = 1 } keep' \
 	  flow/config.mk; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
@@ -89,7 +89,7 @@ $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
 $(STAMP_DIR)/route.sum: $(FLOW_BUILD_DIR)/cts.done FORCE
 	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc constraints/func.sdc constraints/shift.sdc \
 	  flow/test_trees.tcl flow/global_route.tcl flow/route_report.tcl flow/clock_sizing.tcl flow/clock_levels.tcl \
-	  tools/route_eco.tcl,GLOBAL ROUTE,DETAILED ROUTE)
+	  flow/routed_parasitics.tcl tools/route_eco.tcl,GLOBAL ROUTE,DETAILED ROUTE,REPAIR)
 
 $(FLOW_BUILD_DIR)/route.done: $(STAMP_DIR)/route.sum
 	$(ORFS) do-route
