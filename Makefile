@@ -32,6 +32,7 @@ include scripts/measure.mk
 include tools/measure_views.mk
 include tools/correlation.mk
 include tools/clock_levels.mk
+include tools/hold_cost.mk
 
 # CI SET
 # The flow runs at full size through detailed routing. The early sign-off run and the floorplan
