@@ -610,7 +610,11 @@ def run(args):
         failures.append(f"{classified} of {len(delay_cells)} delay cells counted in the class table")
 
     with open(os.path.join(args.out, "tables.rst"), "w") as out:
-        out.write(rst_table(header, table) + "\n\n")
+        repair_columns = ["class", "delay cells", "named hold", "other names"] + stage_columns + runs
+        binding_columns = ["class", "delay cells"] + views + ["scan hops", "hops with delay cells", "delay cells on hops"]
+        for columns in (repair_columns, binding_columns):
+            picks = [header.index(column) for column in columns]
+            out.write(rst_table(columns, [[row[pick] for pick in picks] for row in table]) + "\n\n")
         out.write(rst_table(["group", "instances", "internal + switching (mW)", "leakage (mW)", "total (mW)"], power_rows) + "\n\n")
         for note in run_notes:
             out.write(f"{note}\n")
