@@ -909,6 +909,36 @@ within 11 um of the core's east edge, over the last buffer SRAM.
      - 1.21% at a clock buffer in the channel at x = 587 um
      - 1.37% at the same buffer
 
+Hold and clock cost
+===================
+
+Release 1.2 met the ``core_clk`` skew cap at every corner and paid for it in hold repair: 14,878
+HB delay cells, about one cell in ten, against 8,316 in release 1.1. Release 1.3 recovers that
+cost at its causes, with the timing targets of this specification unchanged and the RTL frozen.
+Its own targets, beside every target above:
+
+.. list-table:: Release 1.3 recovery targets
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Release 1.2 (run rel4)
+   * - HB delay cells on the final layout, all repairs
+     - at most 7,400
+     - 14,878
+   * - power of the sign-off workload at TT
+     - below 89.41 mW, with the clock network's and the delay cells' shares given
+     - 89.41 mW
+   * - sign-off's worst setup in ``func`` at SS
+     - at least +20 ps
+     - +13.2 ps
+
+Nothing else may come out worse than in release 1.2: the whole sign-off run passes, ``core_clk``
+skew stays at most 60 ps at SS, TT and FF on both extractions, insertion stays at most 401.6 ps on
+the flow's parasitics and 419.8 ps on sign-off's, the lane report passes on every lane at SS and
+FF, the static drop stays at most 2% per rail, the SLVT share at most 32%, and the CI run takes no
+longer than release 1.2's 46 minutes.
+
 RTL freeze
 ==========
 
