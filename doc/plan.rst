@@ -756,6 +756,104 @@ against their 135. The insertion target is missed (signoff/pending). No stage ke
 line either, and the routed sizing brings the total to 48.6 ps at SS, over the 45 ps built for
 and inside the 60 ps cap.
 
+Lower bound
+~~~~~~~~~~~
+
+We computed the least insertion that the kit allows for this strip with
+``scripts/insertion_bound.py``, from the SS and TT Liberty tables of the cells (delay and output slew
+interpolated in input slew and load) and least-width M6 and M7 at double spacing. The wire takes
+11.88 ohm per um on M6 and 12.51 on M7 (the extraction rules' sheet resistance over 0.032 um) and
+0.150 and 0.120 fF per um. The M6 figure is that of the release 1.2 trunk nets (0.129 to 0.154 fF
+per um in the two extractions), below the per-layer fit, since most nets sit at single spacing.
+Every pin gets a stack of cuts from M1 (75 ohm). A driver sees the effective capacitance of its
+line, and the line's delay and slew come from its first two moments. The same model gives the
+release 1.2 trunk 249.9 ps to the eighth-node outputs, against 242.1 to 254.1 ps measured.
+
+A repeated least-width wire at SS, with the slew converged along the chain (ps per um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - M6, 100 um
+     - M6, 150 um
+     - M6, best
+     - M7, best
+   * - BUFx24
+     - 0.368
+     - 0.340
+     - 0.339 at 165 um
+     - 0.311 at 175 um
+   * - 2 x BUFx24
+     - 0.385
+     - 0.358
+     - 0.358 at 160 um
+     - 0.333 at 170 um
+   * - BUFx16f
+     - 0.326
+     - 0.309
+     - 0.308 at 155 um
+     - 0.282 at 165 um
+   * - 2 x BUFx16f
+     - 0.337
+     - 0.321
+     - 0.321 at 150 um
+     - 0.299 at 160 um
+   * - BUFx12f
+     - 0.309
+     - 0.294
+     - 0.294 at 150 um
+     - 0.266 at 160 um
+   * - 2 x BUFx12f
+     - 0.309
+     - 0.299
+     - 0.299 at 140 um
+     - 0.278 at 155 um
+
+The least-width wire's resistance (1.8 kohm for 150 um) dominates every driver's, so a stronger
+driver or two in parallel is slower, because its input load costs the wire ahead more than its
+drive gains. M7 runs vertically and serves only the rise from the pin.
+
+The bound adds the least trunk and the least local tree, with every pin within 60 ps of slew at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Least structure
+     - Bound at SS (ps)
+     - Measured, release 1.2 (ps)
+   * - trunk, pin to the east tap input over 650 um of M6
+     - six BUFx12f 108 um apart, port driver of the constraints
+     - 208.8
+     - 242.1 to 254.1 to the eighth-node outputs, plus tap nets of 11.3 to 38.9
+   * - tap and tap net
+     - four BUFx16f a slice
+     - 49.1
+     - 46.1 to 74.6
+   * - level 1 and its net
+     - ICGx5 driving 20 registers, no leaf
+     - 38.1
+     - 21.9 to 62.6, then leaves 20.1 to 60.1
+   * - insertion
+     -
+     - 295.9
+     - 401.6
+
+The bound leaves 84 ps under the 380 ps limit. It is not reached by the present tree for three
+reasons. The straight line has no branches, while the binary trunk loads each node with two
+branches and reaches the taps over 654 to 696 um. The trunk uses BUFx16f, about 0.014 ps per um
+slower than BUFx12f. The local tree has three stages where two suffice: a gate can drive its
+registers directly (about 20 to 30 at ICGx5) within the slew limit, which takes about 13 ps less
+than a gate and a leaf (100.2 ps for the best three-stage tree). Assumptions of the bound:
+
+- 19,100 core_clk registers (SDFHx1) spread evenly over 16 slices and 49,700 um2 of logic, with
+  local nets on M2 to M5 at 25 ohm and 0.190 fF per um and Steiner lengths for even spread. Real
+  slices are uneven, so the worst slice comes later.
+- The rising edge at nominal delay, the port driver's delay counted beyond its delay at no load,
+  and no coupling beyond the extracted capacitance per um.
+- Two-moment wire delay for a step, which is below the Elmore delay for a slow input.
+
 Trunk width
 -----------
 

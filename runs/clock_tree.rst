@@ -510,5 +510,9 @@ Four further changes, each from the level split, left insertion missed: lighter 
 BUFx24 trunk nodes (tG), a tap for every 12 level-1 cells (tH onward) and the 0.160 um trunk (tA
 onward, not kept). What limits it is the trunk, whose nodes switch at input slews of 55 to 95 ps
 and take 242 to 254 ps to the eighth-node outputs against a 225 ps line, and the tap stage, 46 to
-75 ps with its net against 35. A shorter path would need fewer trunk stages with stronger drive
-than the kit's largest buffer, or a mesh at the taps, neither of which was built.
+75 ps with its net against 35. The bound in the specification's clock tree section (Lower bound)
+shows that stronger drive is not what is missing: on the least-width wire BUFx12f repeats faster
+than BUFx16f, BUFx24 or two buffers in parallel, because the wire's resistance dominates. The kit
+allows about 296 ps at SS (a 209 ps straight trunk and an 87 ps tap and gate), so the miss comes
+from the trunk's branches and length (about 40 ps more at the eighth nodes) and from the leaf
+stage below the gates, none of which was changed.
