@@ -22,7 +22,7 @@ update_engine_tb_ARGS = +case=tests/cases/unit_update_engine
 sequencer_tb_ARGS =
 apb_tb_ARGS =
 
-.PHONY: all ci test flow-test route-check flow-check-faults route-check-faults model model-long cases unit bench function early signoff \
+.PHONY: all ci test flow-test route-check flow-check-faults route-check-faults model model-long script-tests cases unit bench function early signoff \
   integration-tables $(UNITS)
 
 all: test
@@ -39,7 +39,7 @@ include tools/hold_cost.mk
 # and scan check hold the placed design to its targets, the route check reads the router's
 # markers, open nets and routed slack, and the last netlist is proved equal to the RTL through
 # the synthesized netlist.
-test ci: model unit function flow-test
+test ci: model unit script-tests function flow-test
 
 flow-test: early
 	$(MAKE) --no-print-directory flow-check
@@ -109,6 +109,11 @@ $(UNITS):
 	$(BUILD)/unit/$@/V$@ $($@_ARGS) > $(BUILD)/unit/$@.log 2>&1 || { tail -20 $(BUILD)/unit/$@.log; exit 1; }
 	tail -n 8 $(BUILD)/unit/$@.log | grep -q "^BENCH PASS" || { tail -20 $(BUILD)/unit/$@.log; exit 1; }
 	@echo "$@: BENCH PASS"
+
+# SCRIPT TESTS
+# The project's own analysis scripts, each on small inputs with one fault.
+script-tests:
+	$(PYTHON) -m pytest -p no:cacheprovider -q tests
 
 # MODEL
 model:

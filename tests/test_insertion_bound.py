@@ -4,7 +4,7 @@ import sys
 
 import pytest
 
-sys.path.insert(0, os.path.dirname(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts"))
 import insertion_bound  # noqa: E402
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
@@ -60,7 +60,7 @@ def test_missing_cell_fails():
 
 
 def test_missing_library_fails(tmp_path):
-    result = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "insertion_bound.py"),
+    result = subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts", "insertion_bound.py"),
                              "--platform", str(tmp_path)], capture_output=True, text=True)
     assert result.returncode == 1
     assert "no Liberty file" in result.stderr
