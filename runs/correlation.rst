@@ -258,3 +258,270 @@ Not checked
 - The trunk at the default width was not built, routed or signed off.
 - The timing script was seen to stop on a SPEF that holds only 1,000 of the nets (169,883 loaded
   drivers without parasitics), and the comparison on a sign-off dump without hold slack.
+
+Release 1.3 fit
+===============
+
+On rel4 (the layout of release 1.2, b7b7d20) sign-off's extraction gives 0.925 of the flow's total
+capacitance net by net, 0.847 on nets under 5 um, with resistance within 2%. Yet sign-off's
+parasitics put the latest core_clk sink 18 ps later at SS than the flow's (419.8 against
+401.6 ps, ``make measure-signoff-parasitics`` against ``make measure`` on rel4). We looked for the
+cause, fitted the flow's wire values to sign-off's, and traced the 18 ps.
+
+Cause
+-----
+
+The two SPEF files do not come from one extractor. The flow's ``6_final.spef`` and
+``5_2_route.spef`` are written by the router's own extraction, and sign-off's by OpenROAD's
+OpenRCX, both from the kit's rules file. What the database holds makes no difference. We
+extracted rel4 again in stand-alone sessions (``define_process_corner -ext_model_index 0 X`` and
+``extract_parasitics -ext_model_file`` with the kit's rules, as ``flow/route_report.tcl`` runs
+them) and compared each result with sign-off's ``SS.spef``, the ratio being sign-off over the run::
+
+    python3 scripts/correlation.py nets --flow-spef RUN.spef --signoff-spef SS.spef \
+      --def 6_final.def --lef asap7_tech_1x_201209.lef
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction of rel4
+     - Total C ratio
+     - M2 (aF/um)
+     - Under 5 um
+     - R ratio
+   * - flow, ``6_final.spef``
+     - 0.925
+     - 241.0
+     - 0.847
+     - 1.018
+   * - router, ``6_final.odb`` read again
+     - 0.925
+     - 241.0
+     - 0.847
+     - 1.018
+   * - router, LEFs and ``6_final.def``
+     - 0.925
+     - 241.0
+     - 0.847
+     - 0.778
+   * - router, LEFs and ``6_final.def``, sign-off's cut resistances
+     - 0.925
+     - 241.0
+     - 0.847
+     - 1.018
+   * - OpenRCX, LEFs and ``6_final.def``, sign-off's cut resistances
+     - 1.000
+     - 196.1
+     - 1.000
+     - 1.000
+   * - router, its three older extraction versions
+     - 0.933
+     - 238.4
+     - 0.885
+     - 1.011
+   * - router, context depth 1 (2, 3, 8)
+     - 0.982 (0.936, 0.929, 0.925)
+     - 195.1
+     - 0.924
+     - 1.018
+   * - router, rules scaled by the fit below
+     - 0.989
+     - 199.2
+     - 0.963
+     - 1.018
+
+- The capacitance is the same on the flow's database and on a fresh read of the LEFs and the DEF,
+  net for net, so hierarchy, NDRs, special nets, obstructions and the tech values that the
+  flow's database holds are not the cause.
+- Cut resistances only move resistance. Without them the router guesses the cuts from their size
+  (26.5 ohm a via in the fit). The flow's database already holds the platform's values, which are
+  the ones that sign-off sets, so the flow is not short of them.
+- OpenRCX on the fresh read with the cut resistances reproduces sign-off's ``SS.spef`` exactly
+  (every line but the date).
+- No setting of the router's extraction gives OpenRCX's figures on every layer. Context depth 1
+  comes nearest on M2 but takes 3 to 5% off M6 and M7 and adds 4% on M3 and M5.
+
+Fit
+---
+
+``scripts/extraction_fit.py fit`` fits each net's total resistance and capacitance in both files
+to its routed length per layer, its vias and a constant, over the 169,258 nets at the default
+width. It writes ``flow/extraction_fit.tcl``, with sign-off's values per layer, the platform's
+cut resistances (which sign-off sets), a signal wire average over the routed length of each
+layer, and the capacitance ratio per layer. It stops when a file lacks over 1% of the other's
+nets, when the files share no net name, and on signal wires outside M2 to M7. It was seen to stop
+on ``SS.spef`` cut after 119,999 nets (49,274 of 169,273 missing) and on the flow's file with every
+name changed::
+
+    python3 scripts/extraction_fit.py fit --flow-spef 6_final.spef --signoff-spef SS.spef \
+      --def 6_final.def --lef asap7_tech_1x_201209.lef --platform-rc setRC.tcl \
+      --layout "rel4 (b7b7d20)" --out flow/extraction_fit.tcl
+
+.. list-table:: Wire values on rel4, ohm and aF per um
+   :header-rows: 1
+
+   * - Layer
+     - Platform R, C
+     - Flow's extraction R, C
+     - Fitted (sign-off) R, C
+   * - M2
+     - 46.2, 184.5
+     - 30.0, 241.0
+     - 30.1, 196.1
+   * - M3
+     - 36.3, 154.0
+     - 33.1, 120.0
+     - 33.2, 111.9
+   * - M4
+     - 20.3, 189.4
+     - 17.2, 207.4
+     - 17.2, 196.9
+   * - M5
+     - 19.3, 171.6
+     - 17.9, 166.0
+     - 17.9, 153.5
+   * - M6
+     - 11.9, 176.1
+     - 10.8, 188.4
+     - 10.8, 189.8
+   * - M7
+     - 12.5, 147.0
+     - 10.8, 120.0
+     - 10.8, 120.0
+   * - via
+     - 17.2 to 6.3 ohm
+     - 16.2 ohm, 21.0 aF
+     - 16.8 ohm, 18.1 aF
+
+The placement estimate, read back from the router after sourcing each file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - Before (ohm, aF per um)
+     - After (ohm, aF per um)
+   * - signal
+     - 32.3, 173.3
+     - 20.8, 166.7
+   * - clock, from the tree on (M5)
+     - 19.3, 171.6
+     - 17.9, 153.5
+   * - clock, before the tree
+     - 51.4, 144.5
+     - 17.9, 153.5
+
+The flow sources the file in place of the platform's (``LAYER_PARASITICS_FILE``), and
+``flow/place_report.tcl`` sources it again because the detailed placement step reads the
+platform's values after loading. The tree's ``set_wire_rc -clock -layer M5`` then takes the fitted
+M5. The routed stages extract with the kit's rules scaled per layer by the fitted ratio
+(``extraction_fit.py rules``, into the build folder), which the route and finish stages and the
+clock ECO read as ``RCX_RULES``. The placement, tree, route and finish stamps list the fitted file.
+
+Agreement on rel4 with the scaled rules, sign-off over the router's extraction of ``6_final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before
+     - After
+   * - all nets
+     - 0.925
+     - 0.989
+   * - 0 to 5 um (127,542 nets)
+     - 0.847
+     - 0.963
+   * - 5 to 20 um
+     - 0.899
+     - 0.987
+   * - 20 to 50 um
+     - 0.927
+     - 0.993
+   * - 50 to 150 um
+     - 0.955
+     - 0.993
+   * - over 150 um
+     - 0.986
+     - 1.004
+
+Per layer the fit after scaling is within 1.6% (M2 199.2 against 196.1 aF/um, M3 110.3 against
+111.9, M4 to M7 within 0.3%). The per-via part stays 10% high (19.9 against 18.1 aF), which
+keeps the nets under 5 um 3.7% above sign-off.
+
+The 18 ps
+---------
+
+We timed the latest sink at SS, ``u_engine.psi_entry[12][7]``, with the SS libraries, the
+functional constraints without derates and one SPEF at a time (``sta``, ``report_checks -from``
+the sink ``-format full_clock_expanded``). Its clock arrives at 401.2 ps on the flow's file and
+419.8 ps on sign-off's. The flow's own latest sink, ``u_config.active_p0[112]``, moves from 401.6
+to 419.2 ps through the same trunk.
+
+.. list-table:: Stage delays (ps) and net capacitance (fF), flow against sign-off
+   :header-rows: 1
+
+   * - Stage
+     - Routed
+     - Flow
+     - Sign-off
+     - Change
+   * - ``clk_trunk_root`` net
+     - M6 141, M7 49 um
+     - 28.2 (24.5 fF)
+     - 29.0 (24.0 fF)
+     - +0.8
+   * - ``clk_trunk_feed`` net
+     - M6 191 um
+     - 29.2 (26.9 fF)
+     - 35.4 (29.6 fF)
+     - +6.3
+   * - ``clk_trunk_0_0`` net
+     - M6 336 um
+     - 28.3 (42.2 fF)
+     - 33.7 (46.6 fF)
+     - +5.4
+   * - ``clk_trunk_1_0`` net
+     - M6 168 um
+     - 9.3 (21.7 fF)
+     - 11.5 (23.2 fF)
+     - +2.2
+   * - ``clk_trunk_2_1`` net
+     - M6 124, M7 120 um
+     - 33.8 (35.3 fF)
+     - 34.4 (34.9 fF)
+     - +0.6
+   * - five trunk buffers
+     -
+     - 142.0
+     - 146.5
+     - +4.5
+   * - port, tap, gate, leaf and their nets
+     -
+     - 130.6
+     - 129.3
+     - -1.2
+   * - sink
+     -
+     - 401.2
+     - 419.8
+     - +18.6
+
+The resistance of every trunk net agrees within 1.5%. The difference is capacitance on the three
+trunk nets that run on M6 alone at the trunk rule's double spacing: sign-off reads 137 to 155 aF/um
+there, 7 to 10% more than the flow (124 to 141 aF/um), while M6 nets at the default spacing agree
+(189.8 against 188.4). Their wires are slower by 13.9 ps and the buffers that drive them by
+3.4 ps. So the flow reads the double-spaced M6 trunk light, and the per-layer fit, at 1.008 on M6,
+does not change it (27.1, 42.5 and 21.9 fF with the scaled rules).
+
+Not checked
+-----------
+
+- The flow was not run with the fitted file and rules. Its timing, repair and insertion on the
+  fitted values are unknown until the next build.
+- The 18 ps of insertion stay. The M6 trunk at double spacing needs a term of its own (per
+  spacing, or for the rule's nets), which the fit does not have.
+- Nets under 5 um remain 3.7% heavier in the flow, from the via part of the fit.
+- The fit rests on one layout. The signal wire average is weighted by rel4's use of the layers.
+- The hand-off timing models and the correlation sessions still read the platform's values.
