@@ -69,7 +69,8 @@ $(FLOW_BUILD_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.sum
 # PLACEMENT
 $(STAMP_DIR)/place.sum: $(FLOW_BUILD_DIR)/floorplan.done FORCE
 	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
-	  tools/resize.tcl flow/port_buffers.tcl flow/test_trees.tcl flow/place_repair.tcl flow/place_report.tcl,PLACEMENT)
+	  tools/resize.tcl flow/port_buffers.tcl flow/test_trees.tcl flow/place_repair.tcl flow/place_report.tcl \
+	  flow/extraction_fit.tcl,PLACEMENT)
 
 $(FLOW_BUILD_DIR)/place.done: $(STAMP_DIR)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
@@ -79,25 +80,34 @@ $(FLOW_BUILD_DIR)/place.done: $(STAMP_DIR)/place.sum
 # CLOCK TREE
 $(STAMP_DIR)/cts.sum: $(FLOW_BUILD_DIR)/place.done FORCE
 	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc constraints/shift.sdc flow/test_trees.tcl flow/clock_trunk.tcl \
-	  flow/post_tree.tcl,CLOCK TREE,REPAIR)
+	  flow/post_tree.tcl flow/extraction_fit.tcl,CLOCK TREE,REPAIR)
 
 $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
 	touch $@
 
+# EXTRACTION RULES
+# The kit's rules with the capacitance of each routing layer scaled by the fit to sign-off's
+# extraction, for the routed stages.
+FITTED_RULES = $(FLOW_BUILD_DIR)/extraction/rcx_fitted.rules
+
+$(FITTED_RULES): flow/extraction_fit.tcl scripts/extraction_fit.py $(PLATFORM_DIR)/rcx_patterns.rules
+	mkdir -p $(@D)
+	python3 -B scripts/extraction_fit.py rules --fit flow/extraction_fit.tcl --rules $(PLATFORM_DIR)/rcx_patterns.rules --out $@
+
 # ROUTING
-$(STAMP_DIR)/route.sum: $(FLOW_BUILD_DIR)/cts.done FORCE
+$(STAMP_DIR)/route.sum: $(FLOW_BUILD_DIR)/cts.done $(FITTED_RULES) FORCE
 	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc constraints/func.sdc constraints/shift.sdc \
 	  flow/test_trees.tcl flow/global_route.tcl flow/route_report.tcl flow/clock_sizing.tcl flow/clock_levels.tcl \
-	  flow/routed_parasitics.tcl tools/route_eco.tcl,GLOBAL ROUTE,DETAILED ROUTE,REPAIR)
+	  flow/routed_parasitics.tcl flow/extraction_fit.tcl scripts/extraction_fit.py tools/route_eco.tcl,GLOBAL ROUTE,DETAILED ROUTE,REPAIR)
 
 $(FLOW_BUILD_DIR)/route.done: $(STAMP_DIR)/route.sum
 	$(ORFS) do-route
 	touch $@
 
 # FILL, FINAL REPORT AND GDS
-$(STAMP_DIR)/finish.sum: $(FLOW_BUILD_DIR)/route.done FORCE
-	$(call stamp,$(ORFS_RESULTS)/5_route.odb flow/final_report.tcl,FINISH)
+$(STAMP_DIR)/finish.sum: $(FLOW_BUILD_DIR)/route.done $(FITTED_RULES) FORCE
+	$(call stamp,$(ORFS_RESULTS)/5_route.odb flow/final_report.tcl flow/extraction_fit.tcl scripts/extraction_fit.py,FINISH)
 
 $(FLOW_BUILD_DIR)/finish.done: $(STAMP_DIR)/finish.sum
 	$(ORFS) do-finish
