@@ -19,6 +19,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fakeram.*
 
+# Wire values fitted to sign-off's extraction replace the platform's for every estimate, and the
+# routed stages extract with the kit's rules scaled per layer by the same fit (run record of the
+# correlation, release 1.3 fit).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/extraction_fit.tcl
+override export RCX_RULES = $(FLOW_BUILD_DIR)/extraction/rcx_fitted.rules
+
 # The platform bars every cell with xp in its name, the HB delay cells among them, and sets the
 # list after this file is read; the override keeps this one. Flops without a scan twin, latches
 # and scan cells stay out of repair.

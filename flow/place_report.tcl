@@ -1,3 +1,8 @@
+# FITTED WIRE VALUES
+# The detailed placement step reads the platform's wire values over the fitted ones, so these are
+# read again before the second repair.
+source $::env(LAYER_PARASITICS_FILE)
+
 # SECOND SETUP REPAIR
 # Legalizing the first repair's sizes moves cells; a second round on the legal placement
 # mends what that cost, and its few changes legalize in place.
