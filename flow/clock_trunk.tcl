@@ -429,7 +429,7 @@ proc ::ladder_by_delay {insts sizes} {
   if {[llength [lsort -unique $orders]] == 1} {
     return [lindex $orders 0]
   }
-  utl::info FLW 958 "ladder order differs between loads [lindex $loads 0 0] and [lindex $loads end 0]: every size is tried"
+  utl::info FLW 980 "ladder order differs between loads [lindex $loads 0 0] and [lindex $loads end 0]: every size is tried"
   return {}
 }
 

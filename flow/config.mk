@@ -63,18 +63,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 40
 
 # REPAIR
-# Margins in ps, for the repairs after the tree and at global route. Against sign-off on one
-# layout (run record of the correlation), the placement estimate read setup both ways (55 ps
-# optimistic to 104 ps pessimistic at SS), which the routed repair mends, and func hold at most
-# 12 ps optimistic at FF, so hold repair pads to 15 ps.
+# Margins in ps, each set from the gap between the flow's timing and sign-off's on the same
+# endpoints (specification, section Hold and clock cost). The placement estimate read func hold
+# at most 7 ps better than sign-off; setup it reads both ways, which the routed repair mends.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
-# The router's extraction read shift hold up to 18 ps better than sign-off on the same layout.
-# Shift hold takes this margin after the tree and in the routed repair.
-export SHIFT_HOLD_SLACK_MARGIN = 18
-# The routed repair's margins on the router's extraction, which read register and SRAM paths at
-# SS 1 to 25 ps slower than sign-off and func hold at most 3 ps faster on one layout.
-export ROUTED_SETUP_MARGIN = 5
+export HOLD_SLACK_MARGIN = 8
+# Shift hold, after the tree and in the routed repair, and the extra margin of hold paths that
+# run between the core tree and a lane or APB tree in shift.
+export SHIFT_HOLD_SLACK_MARGIN = 5
+export SHIFT_CROSSING_HOLD_MARGIN = 15
+# The routed repair, on the router's extraction with the fitted rules. The setup margin holds the
+# specification's 20 ps at SS at sign-off.
+export ROUTED_SETUP_MARGIN = 24
 export ROUTED_HOLD_MARGIN = 5
 
 # ROUTING

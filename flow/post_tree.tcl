@@ -96,11 +96,13 @@ estimate_parasitics -placement
 # through its clock mux and tree, so hold is repaired with the shift constraints loaded over the
 # functional ones. The functional constraints then return, and setup is repaired again.
 # The scan_en leaves are opened for hold buffers, and hold may take setup slack, since setup in
-# shift has a 10 ns period and func setup is repaired after. Shift hold takes its own margin.
+# shift has a 10 ns period and func setup is repaired after. Shift hold takes its own margin, and
+# paths between trees more (flow/test_trees.tcl).
 source $::env(FLOW_DIR)/test_trees.tcl
 unset_case_analysis [get_ports scan_en]
 ::load_mode_constraints shift
 set_propagated_clock [all_clocks]
+::set_shift_crossing_margin
 report_worst_slack -min > $report_dir/cts_shift_unrepaired_hold_wns.txt
 ::hold_test_tree_nets 0
 set func_hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -110,6 +112,7 @@ set ::env(HOLD_SLACK_MARGIN) $func_hold_margin
 ::hold_test_tree_nets 1
 report_worst_slack -min > $report_dir/cts_shift_hold_wns.txt
 report_checks -path_delay min -corner fast -group_path_count 10 > $report_dir/cts_shift_hold_paths.txt
+::unset_shift_crossing_margin
 ::load_mode_constraints func
 set_propagated_clock [all_clocks]
 repair_timing_helper -setup

@@ -75,3 +75,96 @@ proc ::check_scan_en_untimed {} {
     utl::error FLW 942 "scan_en starts [llength $paths] timed path(s) in the functional constraints; a shift input delay was left on it"
   }
 }
+
+# CROSSINGS BETWEEN TREES IN SHIFT
+# In shift, core_clk also clocks the lane and APB trees below their muxes, which take it at trunk
+# nodes ahead of the taps. Sign-off's extraction reads the double-spaced trunk nets 7 to 10%
+# heavier than the router's, so a hold path between a mux's tree and another tree reads up to
+# 12 ps better in the flow, while paths within one tree agree within 2 ps (run record of the
+# correlation, release 1.3 fit). The capture clock pins of such paths take SHIFT_CROSSING_HOLD_MARGIN
+# on top of the constraints' hold uncertainty while the shift constraints are loaded.
+proc ::mux_tree_registers {mux} {
+  set registers {}
+  set nets [list [[[ord::get_db_block] findInst $mux] findITerm Y]]
+  set nets [list [[lindex $nets 0] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend registers [string map {\\ {}} [$inst getName]]
+      }
+    }
+  }
+  return $registers
+}
+
+proc ::shift_crossing_clock_pins {} {
+  if {[info exists ::shift_crossing_pins]} { return $::shift_crossing_pins }
+  set muxes [list u_apb_clock_mux.u_mux]
+  foreach lane {0 1 2 3} { lappend muxes "g_lane\[$lane\].u_rx.u_lane_clock_mux.u_mux" }
+  set tree_of [dict create]
+  foreach mux $muxes {
+    if {[[ord::get_db_block] findInst $mux] eq "NULL"} { utl::error FLW 981 "no clock mux $mux" }
+    foreach name [::mux_tree_registers $mux] { dict set tree_of $name $mux }
+  }
+  set outputs [dict create]
+  foreach register [all_registers] {
+    set name [get_full_name $register]
+    if {![dict exists $tree_of $name]} continue
+    set mux [dict get $tree_of $name]
+    dict lappend outputs $mux {*}[get_pins -of_objects $register -filter "direction == output"]
+  }
+  set captures [dict create]
+  foreach mux $muxes {
+    foreach pin [get_fanout -from [dict get $outputs $mux] -endpoints_only -flat] {
+      if {[string first / [get_full_name $pin]] < 0} continue
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $tree_of $name] || [dict get $tree_of $name] ne $mux} { dict set captures $name 1 }
+    }
+  }
+  foreach register [all_registers] {
+    set name [get_full_name $register]
+    if {![dict exists $tree_of $name]} continue
+    set inputs [get_pins -of_objects $register -filter "direction == input && !is_clock"]
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[string first / [get_full_name $pin]] < 0} continue
+      set start [get_full_name [$pin instance]]
+      if {![dict exists $tree_of $start] || [dict get $tree_of $start] ne [dict get $tree_of $name]} {
+        dict set captures $name 1
+        break
+      }
+    }
+  }
+  set ::shift_crossing_pins {}
+  foreach register [all_registers] {
+    if {[dict exists $captures [get_full_name $register]]} {
+      lappend ::shift_crossing_pins {*}[get_pins -of_objects $register -filter "is_clock"]
+    }
+  }
+  if {![llength $::shift_crossing_pins]} { utl::error FLW 984 "no register captures across trees in shift" }
+  utl::info FLW 982 "[llength $::shift_crossing_pins] register clock pins capture across trees in shift, of [dict size $tree_of] registers below the muxes"
+  return $::shift_crossing_pins
+}
+
+proc ::set_shift_crossing_margin {} {
+  set text [read [set file [open $::env(SHIFT_SDC)]]]
+  close $file
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks core_clk\]} $text -> base]} {
+    utl::error FLW 983 "no core_clk hold uncertainty in $::env(SHIFT_SDC)"
+  }
+  set_clock_uncertainty -hold [expr {$base + $::env(SHIFT_CROSSING_HOLD_MARGIN)}] [::shift_crossing_clock_pins]
+}
+
+proc ::unset_shift_crossing_margin {} {
+  if {[info exists ::shift_crossing_pins]} {
+    unset_clock_uncertainty -hold $::shift_crossing_pins
+  }
+}
