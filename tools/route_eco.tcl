@@ -41,9 +41,11 @@ repair_routed_timing -rounds 3 {*}$eco_args
 
 # In shift mode core_clk reaches both sides of the lane and APB synchronizers, so two rounds run
 # with the shift constraints loaded over the functional ones, and one more in func after them.
-# Shift hold takes its own margin (SHIFT_HOLD_SLACK_MARGIN).
+# Shift hold takes its own margin, and paths between trees more (flow/test_trees.tcl).
 ::load_mode_constraints shift
+::set_shift_crossing_margin
 repair_routed_timing -rounds 2 {*}[dict replace $eco_args -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)]
+::unset_shift_crossing_margin
 ::load_mode_constraints func
 unset_case_analysis [get_ports scan_en]
 ::check_scan_en_untimed
@@ -52,7 +54,9 @@ repair_routed_timing -rounds 1 {*}$eco_args
 # The functional round can undo shift hold, which no later step would time, so shift has the
 # last round.
 ::load_mode_constraints shift
+::set_shift_crossing_margin
 repair_routed_timing -rounds 1 {*}[dict replace $eco_args -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)]
+::unset_shift_crossing_margin
 ::load_mode_constraints func
 
 # The routed reports time the flow's constraints again, with scan_en held at 0.
