@@ -44,7 +44,7 @@ $(CORRELATION_DIR)/%/endpoints.txt: $(CORRELATION_SIGNOFF)/timing/%/sta.tsv scri
 	@mkdir -p $(@D)
 	$(PYTHON) -B scripts/correlation.py select --signoff $< --count $(CORRELATION_COUNT) --out $@
 
-$(CORRELATION_DIR)/%/table.txt: $(CORRELATION_DIR)/%/endpoints.txt tools/correlation_timing.tcl scripts/liberty_files.tcl scripts/correlation.py
+$(CORRELATION_DIR)/%/table.txt: $(CORRELATION_DIR)/%/endpoints.txt tools/correlation_timing.tcl flow/extraction_fit.tcl scripts/liberty_files.tcl scripts/correlation.py
 	sed -e 's/ -library [^ ]*//' $(CORRELATION_RESULTS)/6_final.sdc > $(@D)/written.sdc
 	$(call correlation_time,flow,$(CORRELATION_RESULTS)/6_final.spef,$(call correlation_sdc,$*),endpoints)
 	$(PYTHON) -B scripts/correlation.py select --signoff $(CORRELATION_SIGNOFF)/timing/$*/sta.tsv --count $(CORRELATION_COUNT) \

@@ -29,7 +29,7 @@ foreach path [::corner_liberty_files $::env(PLATFORM_DIR) $corner] { read_libert
 
 # LAYOUT
 read_db $::env(CORRELATION_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. flow extraction_fit.tcl]
 
 # The router times the inputs of a gate that carry one signal as switching together, sign-off's
 # timer one by one; 0 here times them as sign-off does.
