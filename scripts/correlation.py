@@ -39,12 +39,42 @@ def read_signoff(path):
     return slacks
 
 
+def family(endpoint):
+    """The kind of pin that an endpoint is, for margins that differ by path family."""
+    if "/" not in endpoint:
+        return "port"
+    instance, pin = plain(endpoint).rsplit("/", 1)
+    if instance.endswith(".u_macro"):
+        return "sram"
+    if instance.startswith("scan_lockup"):
+        return "latch"
+    if pin == "SI":
+        return "scan hop"
+    if pin in ("SE", "ENA"):
+        return "enable"
+    if ".meta" in instance:
+        return "synchronizer"
+    return "register"
+
+
+def worst(slacks, count, family_count):
+    """The worst endpoints by slack, and the worst of each family of pins."""
+    ranked = sorted(slacks, key=lambda pin: slacks[pin]["slack"])
+    families = {}
+    for pin in ranked:
+        families.setdefault(family(pin), []).append(pin)
+    chosen = ranked[:count]
+    for pins in families.values():
+        chosen += pins[:family_count]
+    return list(dict.fromkeys(chosen))
+
+
 def select(args):
     slacks = read_signoff(args.signoff)
     timed = read_paths(args.paths) if args.paths else {"max": {}, "min": {}}
     lines = []
     for side in SIDES:
-        ranked = sorted(slacks[side], key=lambda pin: slacks[side][pin]["slack"])[:args.count]
+        ranked = worst(slacks[side], args.count, args.family_count)
         ranked += sorted(timed[side], key=lambda pin: timed[side][pin]["slack"])[:args.count]
         lines += [f"{side} {{{pin}}}" for pin in dict.fromkeys(ranked)]
     with open(args.out, "w") as handle:
@@ -268,7 +298,7 @@ def table(args):
 
     chosen = {}
     for side in SIDES:
-        by_signoff = sorted(signoff[side], key=lambda pin: signoff[side][pin]["slack"])[:args.count]
+        by_signoff = worst(signoff[side], args.count, args.family_count)
         by_flow = sorted(runs["flow"][side], key=lambda pin: runs["flow"][side][pin]["slack"])[:args.count]
         chosen[side] = [pin for pin in dict.fromkeys(by_signoff + by_flow)]
 
@@ -362,6 +392,10 @@ def table(args):
             if values:
                 lines.append(f"  {label} - sign-off: mean {statistics.mean(values):.1f}, least {min(values):.1f}, "
                              f"most {max(values):.1f}")
+        for name in sorted({family(row["endpoint"]) for row in side_rows}):
+            values = [row["gap"] for row in side_rows if family(row["endpoint"]) == name]
+            lines.append(f"  family {name:<13} {len(values):4d} endpoints, gap mean {statistics.mean(values):7.1f}, "
+                         f"least {min(values):7.1f}, most {max(values):7.1f}")
         for name in sorted({row["kind"] for row in side_rows}):
             values = [row["gap"] for row in side_rows if row["kind"] == name]
             lines.append(f"  kind {name:<9} {len(values):4d} endpoints, gap mean {statistics.mean(values):7.1f}, "
@@ -453,6 +487,7 @@ def main():
     chosen = commands.add_parser("select", help="list sign-off's worst endpoints for the timer")
     chosen.add_argument("--signoff", required=True, help="sign-off's timing dump of one mode and corner")
     chosen.add_argument("--count", type=int, default=300)
+    chosen.add_argument("--family-count", type=int, default=0, help="the worst endpoints of each family of pins as well")
     chosen.add_argument("--paths", nargs="*", default=[], help="the flow's path reports, whose worst endpoints join")
     chosen.add_argument("--out", required=True)
     compared = commands.add_parser("table", help="compare the timer's paths with sign-off's slack")
@@ -466,6 +501,7 @@ def main():
     compared.add_argument("--wide-factor", type=float, default=2.0)
     compared.add_argument("--upper-layers", default="M5,M6,M7")
     compared.add_argument("--count", type=int, default=300)
+    compared.add_argument("--family-count", type=int, default=0)
     compared.add_argument("--rows", type=int, default=1000000)
     compared.add_argument("--title", default="")
     compared.add_argument("--out")
