@@ -3,6 +3,7 @@ CORRELATION_RESULTS ?= $(ORFS_RESULTS)
 CORRELATION_SIGNOFF ?= build/signoff/sopt_tracker
 CORRELATION_DIR ?= build/correlation
 CORRELATION_COUNT ?= 300
+CORRELATION_FAMILY_COUNT ?= 30
 CORRELATION_THREADS ?= 2
 CORRELATION_MODES ?= func shift
 CORRELATION_CORNERS ?= SS TT FF
@@ -42,18 +43,18 @@ endef
 
 $(CORRELATION_DIR)/%/endpoints.txt: $(CORRELATION_SIGNOFF)/timing/%/sta.tsv scripts/correlation.py
 	@mkdir -p $(@D)
-	$(PYTHON) -B scripts/correlation.py select --signoff $< --count $(CORRELATION_COUNT) --out $@
+	$(PYTHON) -B scripts/correlation.py select --signoff $< --count $(CORRELATION_COUNT) --family-count $(CORRELATION_FAMILY_COUNT) --out $@
 
 $(CORRELATION_DIR)/%/table.txt: $(CORRELATION_DIR)/%/endpoints.txt tools/correlation_timing.tcl flow/extraction_fit.tcl scripts/liberty_files.tcl scripts/correlation.py
 	sed -e 's/ -library [^ ]*//' $(CORRELATION_RESULTS)/6_final.sdc > $(@D)/written.sdc
 	$(call correlation_time,flow,$(CORRELATION_RESULTS)/6_final.spef,$(call correlation_sdc,$*),endpoints)
-	$(PYTHON) -B scripts/correlation.py select --signoff $(CORRELATION_SIGNOFF)/timing/$*/sta.tsv --count $(CORRELATION_COUNT) \
+	$(PYTHON) -B scripts/correlation.py select --signoff $(CORRELATION_SIGNOFF)/timing/$*/sta.tsv --count $(CORRELATION_COUNT) --family-count $(CORRELATION_FAMILY_COUNT) \
 	  --paths $(@D)/flow.worst_max.json $(@D)/flow.worst_min.json --out $(@D)/union.txt
 	$(call correlation_time,swap,$(CORRELATION_SIGNOFF)/parasitics/$(call correlation_corner,$*).spef,$(call correlation_sdc,$*),union)
 	$(call correlation_time,estimate,placement,$(call correlation_sdc,$*),union)
 	$(if $(filter func,$(call correlation_mode,$*)),$(call correlation_time,committed,$(CORRELATION_SIGNOFF)/parasitics/$(call correlation_corner,$*).spef,constraints/func.sdc,union,0))
 	$(PYTHON) -B scripts/correlation.py table --signoff $(CORRELATION_SIGNOFF)/timing/$*/sta.tsv \
-	  --def $(CORRELATION_RESULTS)/6_final.def --lef $(CORRELATION_TECH_LEF) --count $(CORRELATION_COUNT) \
+	  --def $(CORRELATION_RESULTS)/6_final.def --lef $(CORRELATION_TECH_LEF) --count $(CORRELATION_COUNT) --family-count $(CORRELATION_FAMILY_COUNT) \
 	  --title "$(call correlation_mode,$*) at $(call correlation_corner,$*)" --out $@ \
 	  --spef flow=$(CORRELATION_RESULTS)/6_final.spef \
 	  --spef signoff=$(CORRELATION_SIGNOFF)/parasitics/$(call correlation_corner,$*).spef \
