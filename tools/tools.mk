@@ -75,12 +75,13 @@ $(STAMP_DIR)/place.sum: $(FLOW_BUILD_DIR)/floorplan.done FORCE
 $(FLOW_BUILD_DIR)/place.done: $(STAMP_DIR)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
+	rm -f $(ORFS_REPORTS)/scan_chains_place.txt
 	touch $@
 
 # CLOCK TREE
 $(STAMP_DIR)/cts.sum: $(FLOW_BUILD_DIR)/place.done FORCE
 	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc constraints/shift.sdc flow/test_trees.tcl flow/clock_trunk.tcl \
-	  flow/post_tree.tcl flow/extraction_fit.tcl,CLOCK TREE,REPAIR)
+	  flow/post_tree.tcl flow/scan_reorder.tcl flow/scan_check.tcl flow/extraction_fit.tcl,CLOCK TREE,REPAIR)
 
 $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
