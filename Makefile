@@ -22,7 +22,7 @@ update_engine_tb_ARGS = +case=tests/cases/unit_update_engine
 sequencer_tb_ARGS =
 apb_tb_ARGS =
 
-.PHONY: all ci test flow-test route-check flow-check-faults route-check-faults model model-long script-tests cases unit bench function early signoff \
+.PHONY: all ci test flow-test route-check flow-check-faults cts-check-faults route-check-faults model model-long script-tests cases unit bench function early signoff \
   integration-tables $(UNITS)
 
 all: test
@@ -47,6 +47,7 @@ flow-test: early
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory route-check
 	$(MAKE) --no-print-directory route-check-faults
+	$(MAKE) --no-print-directory cts-check-faults
 	$(MAKE) --no-print-directory -f tools/verify.mk layout-equivalence LAYOUT_STAGE=5_route
 
 route-check: $(FLOW_BUILD_DIR)/route.done
@@ -61,6 +62,10 @@ FLOW_FAULT_DIR = $(BUILD)/faults
 CHECK_FLOORPLAN_ARGS = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --config flow/config.mk \
   --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml
 
+# The clock tree stage orders the chains again and keeps the placement's record beside its own,
+# and the faults of the placed DEF are planted on the elements of that record.
+PLACE_SCAN_RECORD = $(firstword $(wildcard $(ORFS_REPORTS)/scan_chains_place.txt) $(ORFS_REPORTS)/scan_chains.txt)
+
 flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	mkdir -p $(FLOW_FAULT_DIR)
 	sed -E '0,/(u_engine\.u_bank_a\.u_macro fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' \
@@ -70,7 +75,7 @@ flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	  > $(FLOW_FAULT_DIR)/turned_sram.log 2>&1
 	grep -q "covariance SRAMs do not face each other" $(FLOW_FAULT_DIR)/turned_sram.log
 	@echo "flow-check fails on a turned SRAM"
-	HEAD=$$(awk -F'\t' '$$1 == 0 && $$4 == "flop" { print $$3; exit }' $(ORFS_REPORTS)/scan_chains.txt) \
+	HEAD=$$(awk -F'\t' '$$1 == 0 && $$4 == "flop" { print $$3; exit }' $(PLACE_SCAN_RECORD)) \
 	  awk '$$1 == "-" && $$2 == ENVIRON["HEAD"] { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 600000 100000 )") } { print }' \
 	  $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/far_chain_head.def
 	! cmp -s $(FLOW_FAULT_DIR)/far_chain_head.def $(ORFS_RESULTS)/3_place.def
@@ -78,7 +83,7 @@ flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	  > $(FLOW_FAULT_DIR)/far_chain_head.log 2>&1
 	grep -q "chain 0 starts .* um from scan_in\[0\]" $(FLOW_FAULT_DIR)/far_chain_head.log
 	@echo "flow-check fails on a chain that starts far from its port"
-	FEEDER=$$(awk -F'\t' '$$4 == "latch" { print previous; exit } { previous = $$3 }' $(ORFS_REPORTS)/scan_chains.txt) \
+	FEEDER=$$(awk -F'\t' '$$4 == "latch" { print previous; exit } { previous = $$3 }' $(PLACE_SCAN_RECORD)) \
 	  python3 -c 'import os, re, sys; name = os.environ["FEEDER"]; name = re.escape(name if "\\" in name else name.replace("[", "\\[").replace("]", "\\]")); \
 	  sys.stdout.write(re.sub(r"(?<=[-(] )" + name + r"(?= )", lambda m: m.group(0) + ".meta_planted", open(sys.argv[1]).read()))' \
 	  $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/synchronizer_before_latch.def
@@ -87,6 +92,16 @@ flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	  > $(FLOW_FAULT_DIR)/synchronizer_before_latch.log 2>&1
 	grep -q "feeds the lockup latch .* from the synchronizer stage" $(FLOW_FAULT_DIR)/synchronizer_before_latch.log
 	@echo "flow-check fails on a synchronizer stage that feeds a lockup latch"
+
+# The chain check of the clock tree stage, run on its own layout and then with the scan input of
+# chain 3's flop at position 1000 moved to the flop two places before it.
+cts-check-faults: $(FLOW_BUILD_DIR)/cts.done
+	mkdir -p $(FLOW_FAULT_DIR)
+	! FLOW_DIR=$(CURDIR)/flow SCAN_LAYOUT=$(ORFS_RESULTS)/4_cts.odb SCAN_RECORD=$(ORFS_REPORTS)/scan_chains.txt \
+	  $(LAYOUT) -no_init -exit scripts/scan_chain_fault.tcl > $(FLOW_FAULT_DIR)/moved_scan_input.log 2>&1
+	grep -q "^chains pass on the layout" $(FLOW_FAULT_DIR)/moved_scan_input.log
+	grep -q "FLW-0965.*chain 3: " $(FLOW_FAULT_DIR)/moved_scan_input.log
+	@echo "the chain check fails on a moved scan input"
 
 route-check-faults:
 	mkdir -p $(FLOW_FAULT_DIR)/reports

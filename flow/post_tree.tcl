@@ -66,6 +66,11 @@ foreach port [$block getBTerms] {
 if {$held_lane_nets != 288} { utl::error FLW 934 "$held_lane_nets lane data nets held, not 288" }
 utl::info FLW 935 "$held_lane_nets lane data nets held"
 
+# SCAN ORDER
+# The chains were stitched before the tree existed. They are walked again leaf by leaf before any
+# repair, so that shift hold is repaired on the hops that stay.
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
