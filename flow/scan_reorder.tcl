@@ -37,23 +37,28 @@ proc ::scan_centre {items} {
 }
 
 # Items in the order that keeps each subtree of the clock tree in one run: the groups below each
-# clock cell follow one another in x along direction (1 east, -1 west), or nearest first where
-# direction is 0, and the flops of a leaf nearest first from where the walk stands.
-proc ::scan_walk {items level direction x y} {
+# clock cell nearest first by their centre, and the flops of a leaf nearest first, from where the
+# walk stands.
+proc ::scan_nearest {points x y} {
+  set best 0
+  set shortest ""
+  for {set index 0} {$index < [llength $points]} {incr index} {
+    set distance [::scan_distance $x $y {*}[lrange [lindex $points $index] 0 1]]
+    if {$shortest eq "" || $distance < $shortest} {
+      set shortest $distance
+      set best $index
+    }
+  }
+  return $best
+}
+
+proc ::scan_walk {items level x y} {
   set deepest 0
   foreach item $items { set deepest [expr {max($deepest, [llength [lindex $item 3]])}] }
   if {$level >= $deepest} {
     set walk {}
     while {[llength $items]} {
-      set best 0
-      set shortest ""
-      for {set index 0} {$index < [llength $items]} {incr index} {
-        set distance [::scan_distance $x $y {*}[lrange [lindex $items $index] 1 2]]
-        if {$shortest eq "" || $distance < $shortest} {
-          set shortest $distance
-          set best $index
-        }
-      }
+      set best [::scan_nearest [lmap item $items { lrange $item 1 2 }] $x $y]
       set item [lindex $items $best]
       set items [lreplace $items $best $best]
       lappend walk $item
@@ -65,38 +70,45 @@ proc ::scan_walk {items level direction x y} {
   foreach item $items {
     dict lappend groups [lindex $item 3 $level] $item
   }
-  if {[dict size $groups] == 1} {
-    return [::scan_walk $items [expr {$level + 1}] $direction $x $y]
-  }
   set keyed [lmap {key members} $groups { list {*}[::scan_centre $members] $members }]
-  if {$direction != 0} {
-    set keyed [lsort -real -index 0 $keyed]
-    if {$direction < 0} { set keyed [lreverse $keyed] }
-  } else {
-    set sorted {}
-    set at [list $x $y]
-    while {[llength $keyed]} {
-      set best 0
-      set shortest ""
-      for {set index 0} {$index < [llength $keyed]} {incr index} {
-        set distance [::scan_distance {*}$at {*}[lrange [lindex $keyed $index] 0 1]]
-        if {$shortest eq "" || $distance < $shortest} {
-          set shortest $distance
-          set best $index
-        }
-      }
-      lappend sorted [lindex $keyed $best]
-      set at [lrange [lindex $keyed $best] 0 1]
-      set keyed [lreplace $keyed $best $best]
-    }
-    set keyed $sorted
-  }
   set walk {}
-  foreach group $keyed {
-    lappend walk {*}[::scan_walk [lindex $group 2] [expr {$level + 1}] $direction $x $y]
+  while {[llength $keyed]} {
+    set best [::scan_nearest $keyed $x $y]
+    lappend walk {*}[::scan_walk [lindex $keyed $best 2] [expr {$level + 1}] $x $y]
+    set keyed [lreplace $keyed $best $best]
     lassign [lrange [lindex $walk end] 1 2] x y
   }
   return $walk
+}
+
+# Wire saved by turning round order[first..last], or 0 where that would change the class of the
+# hop at either end.
+proc ::scan_turn_gain {order first last} {
+  set before [lindex $order [expr {$first - 1}]]
+  set head [lindex $order $first]
+  set tail [lindex $order $last]
+  set after [lindex $order [expr {$last + 1}]]
+  set gain [expr {[::scan_distance {*}[lrange $before 1 2] {*}[lrange $head 1 2]]
+    + [::scan_distance {*}[lrange $tail 1 2] {*}[lrange $after 1 2]]
+    - [::scan_distance {*}[lrange $before 1 2] {*}[lrange $tail 1 2]]
+    - [::scan_distance {*}[lrange $head 1 2] {*}[lrange $after 1 2]]}]
+  if {$gain <= 0
+      || [::scan_hop_class [lindex $before 0] [lindex $head 0]] ne [::scan_hop_class [lindex $before 0] [lindex $tail 0]]
+      || [::scan_hop_class [lindex $tail 0] [lindex $after 0]] ne [::scan_hop_class [lindex $head 0] [lindex $after 0]]} {
+    return 0
+  }
+  return $gain
+}
+
+proc ::scan_turn {order first last} {
+  return [concat [lrange $order 0 [expr {$first - 1}]] [lreverse [lrange $order $first $last]] [lrange $order [expr {$last + 1}] end]]
+}
+
+# Where the run east and the run west stand, for the last group of each.
+proc ::scan_run_ends {ends fragments head_point tail_point} {
+  lassign $ends east west
+  return [list [expr {$east < 0 ? $head_point : [lrange [lindex $fragments $east] 0 1]}] \
+    [expr {$west < 0 ? $tail_point : [lrange [lindex $fragments $west] 0 1]}]]
 }
 
 proc ::scan_end_barred {inst} {
@@ -106,9 +118,9 @@ proc ::scan_end_barred {inst} {
 
 # NEW ORDER
 # Each chain keeps its own flops, head and tail, so the lengths and the ends that placement chose
-# stay as they are. Its core_clk flops are cut by the cell two levels above their leaf (the tap
-# of the trunk). The taps in the south half of the chain's flops are walked east, the others back
-# west, as at placement, so that no hop crosses the die.
+# stay as they are. Its core_clk flops are grouped by the cell two levels above their leaf (the
+# tap of the trunk), and the groups are shared between a run east and a run back west, as at
+# placement, so that no hop crosses the die.
 set new_record [dict create]
 dict for {chain elements} $placed {
   set flops [lmap inst $elements { expr {[string match DLL* [[$inst getMaster] getName]] ? [continue] : $inst} }]
@@ -126,31 +138,96 @@ dict for {chain elements} $placed {
     }
   }
 
-  set median [lindex [lsort -integer [lmap item $core { lindex $item 2 }]] [expr {[llength $core] / 2}]]
   set taps [dict create]
   foreach item $core {
     set path [lindex $item 3]
     dict lappend taps [lindex $path [expr {max(0, [llength $path] - 4)}]] $item
   }
+
+  # The split is the bitonic path from head to tail over the group centres with the least sum of
+  # squared hops, which keeps every hop between groups short. A state holds the last group of each
+  # run, -1 while a run stands at the head or the tail.
+  set fragments [lsort -real -index 0 [lmap {tap members} $taps { list {*}[::scan_centre $members] $members }]]
+  set head_point [$head getLocation]
+  set tail_point [$tail getLocation]
+  set states [dict create {-1 -1} {0.0 {}}]
+  for {set index 0} {$index < [llength $fragments]} {incr index} {
+    lassign [lindex $fragments $index] x y
+    set next [dict create]
+    dict for {ends value} $states {
+      lassign $value cost runs
+      foreach run {0 1} {
+        set at [lindex [::scan_run_ends $ends $fragments $head_point $tail_point] $run]
+        set total [expr {$cost + [::scan_distance {*}$at $x $y] ** 2}]
+        set key [lreplace $ends $run $run $index]
+        if {![dict exists $next $key] || $total < [lindex [dict get $next $key] 0]} {
+          dict set next $key [list $total [concat $runs $run]]
+        }
+      }
+    }
+    set states $next
+  }
+  set best ""
+  dict for {ends value} $states {
+    set points [concat {*}[::scan_run_ends $ends $fragments $head_point $tail_point]]
+    set total [expr {[lindex $value 0] + [::scan_distance {*}$points] ** 2}]
+    if {$best eq "" || $total < $best} {
+      set best $total
+      set runs [lindex $value 1]
+    }
+  }
   set outward {}
   set homeward {}
-  dict for {tap members} $taps {
-    set centre [::scan_centre $members]
-    if {[lindex $centre 1] < $median} {
-      lappend outward [list {*}$centre $members]
+  foreach fragment $fragments run $runs {
+    if {$run} {
+      lappend homeward $fragment
     } else {
-      lappend homeward [list {*}$centre $members]
+      lappend outward $fragment
     }
   }
   lassign [$head getLocation] x y
   set order [list [::scan_item $head]]
-  foreach pass [list [lsort -real -index 0 $outward] [lreverse [lsort -real -index 0 $homeward]]] direction {1 -1} {
-    foreach fragment $pass {
-      lappend order {*}[::scan_walk [lindex $fragment 2] 0 0 $x $y]
-      lassign [lrange [lindex $order end] 1 2] x y
-    }
+  foreach fragment [concat [lsort -real -index 0 $outward] [lreverse [lsort -real -index 0 $homeward]]] {
+    lappend order {*}[::scan_walk [lindex $fragment 2] 0 $x $y]
+    lassign [lrange [lindex $order end] 1 2] x y
   }
   lappend order [::scan_item $tail]
+
+  # SHORTER WALK
+  # A stretch of the walk is turned round wherever that shortens it and keeps the class of the hop
+  # at either end: first stretches of whole leaves, then any stretch of up to 24 flops.
+  for {set pass 0} {$pass < 40} {incr pass} {
+    set starts {}
+    set finishes {}
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+      if {[lindex $order $index 3 end] ne [lindex $order [expr {$index - 1}] 3 end]} { lappend starts $index }
+      if {[lindex $order $index 3 end] ne [lindex $order [expr {$index + 1}] 3 end]} { lappend finishes $index }
+    }
+    set turned 0
+    foreach first $starts {
+      foreach last $finishes {
+        if {$last >= $first && [::scan_turn_gain $order $first $last] > 0} {
+          set order [::scan_turn $order $first $last]
+          incr turned
+          break
+        }
+      }
+    }
+    if {!$turned} break
+  }
+  for {set pass 0} {$pass < 40} {incr pass} {
+    set turned 0
+    for {set first 1} {$first < [llength $order] - 2} {incr first} {
+      set limit [expr {min($first + 24, [llength $order] - 2)}]
+      for {set last [expr {$first + 1}]} {$last <= $limit} {incr last} {
+        if {[::scan_turn_gain $order $first $last] > 0} {
+          set order [::scan_turn $order $first $last]
+          incr turned
+        }
+      }
+    }
+    if {!$turned} break
+  }
 
   # OTHER CLOCK TREES
   # Each lane or APB tree joins the core walk in one piece, between two core flops of different
@@ -168,7 +245,7 @@ dict for {chain elements} $placed {
         set start [lrange $item 1 2]
       }
     }
-    set piece [::scan_walk $members 0 0 {*}$start]
+    set piece [::scan_walk $members 0 {*}$start]
     if {[::scan_end_barred [lindex $piece end 0]]} {
       set last -1
       for {set index [expr {[llength $piece] - 2}]} {$index >= 0} {incr index -1} {
