@@ -5,10 +5,23 @@ set dbu [$block getDefUnits]
 set report_dir $::env(REPORTS_DIR)
 
 # PLACED ORDER
-# The placement's record stays beside the new one, since the checks of the placed DEF plant their
-# faults on the elements that it names.
-file copy -force $report_dir/scan_chains.txt $report_dir/scan_chains_place.txt
+# The placement's record stays beside the new one, since a second run of this stage starts from
+# it and the checks of the placed DEF plant their faults on the elements that it names. Placement
+# removes the copy when it runs again. The record must match the netlist before anything moves.
+if {![file exists $report_dir/scan_chains_place.txt]} {
+  file copy $report_dir/scan_chains.txt $report_dir/scan_chains_place.txt
+}
 set placed [::read_scan_record $report_dir/scan_chains_place.txt]
+set heads [dict create]
+set tails [dict create]
+set lengths [dict create]
+dict for {chain elements} $placed {
+  set flops [lmap inst $elements { expr {[string match DLL* [[$inst getMaster] getName]] ? [continue] : $inst} }]
+  dict set heads $chain [[lindex $flops 0] getName]
+  dict set tails $chain [[lindex $flops end] getName]
+  dict set lengths $chain [llength $flops]
+}
+::check_scan_chains $placed $heads $tails $lengths
 lassign [::scan_hop_figures $placed] before_counts before_wire before_longest
 set placed_latches 0
 dict for {chain elements} $placed {
@@ -401,14 +414,6 @@ foreach name [lsort -unique $released] {
 }
 
 # CHECK AND RECORD
-set heads [dict create]
-set tails [dict create]
-set lengths [dict create]
-dict for {chain flops} $new_record {
-  dict set heads $chain [[lindex $flops 0] getName]
-  dict set tails $chain [[lindex $flops end] getName]
-  dict set lengths $chain [llength $flops]
-}
 ::check_scan_chains $record $heads $tails $lengths
 ::write_scan_record $report_dir/scan_chains.txt $record
 lassign [::scan_hop_figures $record] after_counts after_wire after_longest
