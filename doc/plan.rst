@@ -492,6 +492,19 @@ chain in one piece between two ``core_clk`` flops, with a lockup latch at each s
 synchronizer's first stage stands in front of a lockup latch, since its output must reach its
 second stage alone.
 
+Once the clock tree stands, and before any timing repair, every chain is ordered again by clock
+leaf. A hop between flops on different branches of the tree needs hold delay cells for the skew
+and the derated clock path that the two do not share, in ``shift`` and also in ``func``, where the
+scan input is checked for hold. Each chain keeps its own flops and both ends. Its ``core_clk``
+flops are grouped by the trunk tap above them, and the groups are shared between the run east and
+the run back west. Below a tap, the flops of one leaf follow one another, then the other leaves
+of the same level-1 cell (a clock gate copy or a stand-in buffer), and each group is entered at
+its member nearest to the walk. A stretch of the walk is then turned round wherever that shortens
+it and keeps the class of the hops at its ends. The lane and APB pieces are joined again between
+two ``core_clk`` flops of different leaves, where they add the least wire, and the lockup latches
+are built anew. The stage checks every chain against the netlist before and after, and stops on
+a miss.
+
 Update engine
 =============
 

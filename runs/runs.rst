@@ -296,7 +296,7 @@ the trial tree), ``rtl_path_fixes.rst`` (the second placement), ``first_pass.rst
 trials, port buffers, routing and the ECO, skew on the routed layout), ``signoff.rst`` (the whole
 sign-off run and the project's own measurements on the final layout), ``handoff.rst`` (the
 hand-off views, the lane report and the integration tables of the final layout), ``scan_order.rst``
-(the chain order and the reach of the chain ends), ``correlation.rst`` (the flow's slack against
+(the chain order, the reach of the chain ends, and the order by clock leaf after the tree), ``correlation.rst`` (the flow's slack against
 sign-off's on one layout, and what the difference follows), ``ir.rst`` (the static drop
 and the power grid), ``release.rst`` (the release notes of releases 1.1 and 1.0), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
 routed layout, and the trials of release 1.2 toward its budget).

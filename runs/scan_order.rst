@@ -129,3 +129,164 @@ Checks on 11e60ac
 Not checked: routing, the clock tree and sign-off timing with the new chains. The pending row for
 ``scan_in[7]`` stays until a whole sign-off run on such a layout has timed it, and the shift-mode
 hold of the new hops and latches and the scan shift on the final netlist are still to be run.
+
+Order by clock leaf
+-------------------
+
+Runs: ``make cts NUM_CORES=6`` on a copy of the flow folder of the release run ``rel4``, so that
+only the clock tree stage ran again, at 280ab82 (first walk) and at a666c21 (the same walk made
+shorter). At a666c21 it was followed by ``make route NUM_CORES=6``, the scan shift simulation on
+the routed netlist (``make -f tools/verify.mk scan-sim LAYOUT_STAGE=5_route``) with its cut chain
+fault, ``make cts-check-faults`` and ``make flow-check-faults``. The comparison is ``rel4``
+throughout, whose stages are the same up to placement. Figures are at SS with 5% derates, hold
+also at FF, from the flow's own estimates and extraction.
+
+Cause
+~~~~~
+
+The chains are stitched at global placement, before the clock tree exists, so the bands run
+across leaves, gate copies and taps of the trunk. On ``rel4`` only 10,305 of the 20,977 hops
+between flops joined two flops on one leaf, and 2,234 crossed from one tap to another. Each hop is
+checked for hold at the scan input of the capturing flop, in ``shift`` and also in ``func``
+(``u_engine.product[17][36]`` and ``u_apb.q_values[226]`` end such paths), and a hop whose capture
+clock comes late needs delay cells. The repair after the tree put 3,873 hold cells in ``func``
+and 2,195 in ``shift``.
+
+Fix
+~~~
+
+The clock tree stage orders every chain again once the tree and the capture row stages stand,
+before the first repair. Each chain keeps its own flops and both ends, so the lengths (2,623, and
+2,624 on chain 7) and the end distances stay as placement made them. Moving whole leaves between
+chains would join more leaves, but the lengths must stay within one flop, and leaves hold up to
+22 flops. The clock path of each flop is traced up through buffers and gates. The ``core_clk``
+flops are grouped by the cell two levels above their leaf buffer (a tap of the trunk). The tap
+groups are shared between a run east and a run back west, and below each tap the walk keeps every
+leaf, then every level-1 cell, in one run. A stretch of the walk is then turned round wherever
+that shortens it and keeps the class of the hops at its ends. Each lane or APB tree joins again in
+one piece between two core flops of different leaves, and the 28 lockup latches are built anew at
+the feeders' clocks. Scan inputs whose feeder did not change keep their nets. The other inputs
+are moved, and 98 placement repair cells and 126 nets left without loads are removed.
+
+The stage checks the placement record against the netlist first, and the new order after, and
+stops with FLW-0959 to FLW-0969 on a miss. The placement record stays beside the new one as
+``scan_chains_place.txt``, because a second run of the stage starts from it and the faults of
+``flow-check-faults`` are planted in the placed DEF by it. Hop counts by class go to
+``scan_hops.txt``.
+
+.. list-table:: Hops between flops, by the lowest clock cell that both share (a666c21, scan_hops.txt)
+   :header-rows: 1
+
+   * - Class
+     - Placement order
+     - Ordered by leaf
+   * - same leaf
+     - 10,305
+     - 19,186
+   * - same clock gate copy
+     - 2,246
+     - 928
+   * - same level-1 cell (stand-in buffer)
+     - 425
+     - 206
+   * - same tap
+     - 5,739
+     - 440
+   * - across taps
+     - 2,234
+     - 189
+   * - across clock trees (lockup latch)
+     - 28
+     - 28
+   * - chain wire, sum of Manhattan hops
+     - 39.0 mm
+     - 46.5 mm
+   * - longest hop
+     - 160.3 um
+     - 174.7 um
+
+The first walk (280ab82) gave nearly the same classes (19,186 hops on one leaf, 190 across
+taps) with 52.2 mm of chain wire and a longest hop of 225.5 um. Turning stretches round, and sharing the tap groups between the two runs by the shortest
+squared hops, brought it to 46.5 mm at a cost of 74 hold cells.
+
+.. list-table:: Delay cells of the repair after the tree
+   :header-rows: 1
+
+   * - Figure
+     - rel4
+     - 280ab82
+     - a666c21
+   * - ``func`` hold: endpoints, cells
+     - 3,753, 3,873
+     - 1,135, 1,283
+     - 1,196, 1,358
+   * - ``shift`` hold: endpoints, cells
+     - 2,038, 2,195
+     - 569, 677
+     - 559, 672
+   * - hold cells in the first setup repair
+     - 27
+     - 25
+     - 29
+   * - ``hold*`` instances in ``4_cts.odb``
+     - 6,099
+     - 1,989
+     - 2,063
+   * - hold WNS before repair, ``func`` / ``shift``
+     - -41.71 / -36.13 ps
+     - -44.03 / -36.63 ps
+     - -36.85 / -35.80 ps
+   * - WNS, TNS after the stage
+     - +17.00 ps, 0
+     - +18.61 ps, 0
+     - +16.67 ps, 0
+
+.. list-table:: Routed layout
+   :header-rows: 1
+
+   * - Figure
+     - rel4
+     - a666c21
+   * - hold cells at global route (endpoints)
+     - 1,574 (581)
+     - 1,027 (426)
+   * - hold cells of the routed repair
+     - 5,859
+     - 3,186
+   * - HB delay cells in ``5_route.odb`` (``hold*`` instances)
+     - 14,878 (13,532)
+     - 7,637 (6,276)
+   * - routed WNS, TNS
+     - +5.96 ps, 0
+     - +18.56 ps, 0
+   * - routed hold WNS, TNS
+     - +18.88 ps, 0
+     - +18.43 ps, 0
+   * - area, overflow, router DRC
+     - 47,426 um2, 39, 0
+     - 46,992 um2, 38, 0
+
+Checks on a666c21
+~~~~~~~~~~~~~~~~~
+
+- The chain check passes in the stage on the placement record and on the new order.
+  ``make cts-check-faults`` passes: on ``4_cts.odb`` with the scan input of chain 3's flop 1000
+  moved to flop 998 it stops with FLW-0965.
+- The run at 024bd25 stopped with FLW-0959, because a second run of the stage read the record
+  that the first had rewritten. a666c21 starts from the kept placement record, and two runs of the
+  stage's script on ``rel4``'s ``4_1_cts.odb`` in one folder give the same record.
+- ``make flow-check-faults`` passes with the placement record. The first latch of the new record
+  follows another flop, so the planted synchronizer would have missed the check of the placed DEF.
+- The scan shift simulation on the routed netlist passes on all eight chains (2,624 or 2,625 bits
+  compared on each), and the netlist with chain 3 cut fails it (1,322 bits differ).
+- The floorplan and scan check, run on a DEF written from ``4_cts.odb``, finds the chains whole,
+  28 latches and the ends 36.5 to 46.4 um from their ports. It fails six ``scan_en`` nets of 25
+  pins against 24, as it does on the ``4_cts.odb`` of ``rel4``. The tree stage hangs each clock
+  gate copy's test enable on a register's ``scan_en`` leaf, and the check is made for the placed
+  DEF.
+
+Not run: the finish stage, the whole sign-off run, sign-off's shift timing and ``make measure`` on
+this layout. 578 of the 1,097 leaves with flops are shared between two or more chains, which
+leaves 695 hops between leaves that moving whole leaves between chains could join. A lockup latch
+is added to its feeder's leaf after the leaves are balanced. The walk follows the tree's structure
+and not the arrival times, so a hop between leaves can still run from an early to a late clock.
