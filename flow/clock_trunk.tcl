@@ -401,9 +401,10 @@ proc ::median {values} {
 }
 
 # A ladder in order of drive strength is not in order of delay: at SS, BUFx4f is faster than
-# BUFx5 and BUFx4 slower than BUFx3. Each level's ladder is therefore put in order of the delay
-# that each size gives, slowest first, timed at the level's lightest, median and heaviest load.
-# Where the three orders differ, the level's cells are sized by trying every size instead.
+# BUFx5 and BUFx4 slower than BUFx3, and the order changes with the load (the lightest and the
+# heaviest leaves of one layout gave different orders). Each cell therefore takes the ladder put
+# in order of the delay that each size gives at its own number of loads, timed once on one cell
+# with that many loads, slowest first.
 proc ::ladder_at {inst sizes} {
   set db [ord::get_db]
   set held [$inst isDoNotTouch]
@@ -416,75 +417,45 @@ proc ::ladder_at {inst sizes} {
   }
   $inst swapMaster [$db findMaster $present]
   $inst setDoNotTouch $held
-  utl::info FLW 957 "ladder at [$inst getName]: [join [lmap item $timed { format %s=%.1f {*}$item }] { }]"
   return [lmap item [lsort -real -decreasing -index 1 $timed] { lindex $item 0 }]
-}
-
-proc ::ladder_by_delay {insts sizes} {
-  set loads [lsort -integer -index 0 [lmap inst $insts { list [[[::output_iterm $inst] getNet] getITermCount] $inst }]]
-  set orders {}
-  foreach at [list 0 [expr {[llength $loads] / 2}] end] {
-    lappend orders [::ladder_at [lindex $loads $at 1] $sizes]
-  }
-  if {[llength [lsort -unique $orders]] == 1} {
-    return [lindex $orders 0]
-  }
-  utl::info FLW 980 "ladder order differs between loads [lindex $loads 0 0] and [lindex $loads end 0]: every size is tried"
-  return {}
 }
 
 proc ::output_iterm {inst} {
   return [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]]
 }
 
-# Sizes are tried one step at a time from the present one, toward the target, along a ladder in
-# order of delay. Without an order every size is tried.
-proc ::balance {insts sizes target {all_sizes {}}} {
+# Sizes are tried one step at a time from the present one, toward the target, along the ladder
+# of the cell's load.
+proc ::balance {insts sizes target} {
   set db [ord::get_db]
+  set ladders [dict create]
+  foreach inst $insts {
+    set load [[[::output_iterm $inst] getNet] getITermCount]
+    if {![dict exists $ladders $load]} { dict set ladders $load [::ladder_at $inst $sizes] }
+  }
+  set orders [lsort -unique [dict values $ladders]]
+  utl::info FLW 957 "[llength $insts] cells with [dict size $ladders] loads and [llength $orders] orders of [llength $sizes] sizes"
   set worst 0.0
   foreach inst $insts {
-    if {[llength $all_sizes]} {
-      set best [[$inst getMaster] getName]
-      set best_error [expr {abs([::latest_below $inst] - $target)}]
-      foreach size $all_sizes {
-        $inst swapMaster [$db findMaster $size]
-        set error [expr {abs([::latest_below $inst] - $target)}]
-        if {$error < $best_error} {
-          set best_error $error
-          set best $size
-        }
-      }
-      $inst swapMaster [$db findMaster $best]
-      set worst [expr {max($worst, $best_error)}]
-      continue
-    }
-    set step [lsearch -exact $sizes [[$inst getMaster] getName]]
+    set ladder [dict get $ladders [[[::output_iterm $inst] getNet] getITermCount]]
+    set step [lsearch -exact $ladder [[$inst getMaster] getName]]
     set best_error [expr {abs([::latest_below $inst] - $target)}]
     set best $step
     foreach direction {1 -1} {
       set next [expr {$best + $direction}]
-      while {$next >= 0 && $next < [llength $sizes]} {
-        $inst swapMaster [$db findMaster [lindex $sizes $next]]
+      while {$next >= 0 && $next < [llength $ladder]} {
+        $inst swapMaster [$db findMaster [lindex $ladder $next]]
         set error [expr {abs([::latest_below $inst] - $target)}]
         if {$error >= $best_error} break
         set best_error $error
         set best $next
         incr next $direction
       }
-      $inst swapMaster [$db findMaster [lindex $sizes $best]]
+      $inst swapMaster [$db findMaster [lindex $ladder $best]]
     }
     set worst [expr {max($worst, $best_error)}]
   }
   return $worst
-}
-
-# A level's sizes along its ladder, or every size where the ladder has no order.
-proc ::balance_level {insts sizes target} {
-  set ladder [::ladder_by_delay $insts $sizes]
-  if {[llength $ladder]} {
-    return [::balance $insts $ladder $target]
-  }
-  return [::balance $insts $sizes $target $sizes]
 }
 
 set level_one_gates {}
@@ -504,16 +475,16 @@ set taps [lmap inst $trunk_insts { expr {[string match clk_tap_* [$inst getName]
 set tap_sizes [lmap size {x6f x8 x10 x12f x16f x24} { string cat BUF $size _ASAP7_75t_SL }]
 set tap_target [::median [lmap inst $taps { ::latest_below $inst }]]
 foreach inst $taps { $inst setDoNotTouch 0 }
-set tap_error [::balance_level $taps $tap_sizes $tap_target]
+set tap_error [::balance $taps $tap_sizes $tap_target]
 foreach inst $taps { $inst setDoNotTouch 1 }
 set gate_sizes [lmap size {x2 x3 x4 x5} { string cat ICG $size _ASAP7_75t_SL }]
 set buffer_sizes [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f} { string cat BUF $size _ASAP7_75t_SL }]
 set level_one [concat $level_one_gates $level_one_buffers]
 set level_one_target [::median [lmap inst $level_one { ::latest_below $inst }]]
-set gate_error [::balance_level $level_one_gates $gate_sizes $level_one_target]
-set stand_in_error [::balance_level $level_one_buffers $buffer_sizes $level_one_target]
+set gate_error [::balance $level_one_gates $gate_sizes $level_one_target]
+set stand_in_error [::balance $level_one_buffers $buffer_sizes $level_one_target]
 set leaf_target [::median [lmap inst $leaf_buffers { ::latest_below $inst }]]
-set leaf_error [::balance_level $leaf_buffers $buffer_sizes $leaf_target]
+set leaf_error [::balance $leaf_buffers $buffer_sizes $leaf_target]
 utl::info FLW 926 "taps at [format %.1f $tap_target] ps, worst error [format %.1f $tap_error] ps; level 1 at [format %.1f $level_one_target] ps, worst error [format %.1f $gate_error] ps at gates and [format %.1f $stand_in_error] ps at stand-ins; leaves at [format %.1f $leaf_target] ps, worst error [format %.1f $leaf_error] ps"
 detailed_placement
 
