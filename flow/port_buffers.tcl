@@ -19,12 +19,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
   if {![llength $cells]} continue
   if {[llength $cells] == 1 && [regexp {^BUF} [[[lindex $cells 0] getMaster] getName]]} {
-    set buffer [[lindex $cells 0] getName]
+    set inst [lindex $cells 0]
   } else {
-    set buffer [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
       -buffer_name port_buffer -net_name port_net]]
   }
-  set_dont_touch [get_cells $buffer]
+  $inst setDoNotTouch 1
   incr held
+
+  # A lane bit runs from its pin through this buffer to its capture flop, and the 36 bits of a
+  # lane must match within the lane budget, so both nets are held from here on: with the fitted
+  # wire values the setup repair at placement buffered one of them.
+  if {[regexp {^lane[0-3]_(sym|sc|valid|start)} $name]} {
+    $net setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
 }
 utl::info FLW 903 "$held port buffers held"
