@@ -882,10 +882,13 @@ The wider trunk does not serve the budget. At 0.160 um it halves each segment's 
 18 ps against 26 to 35 ps for 170 to 190 um at SS), but the nodes that drive it take about 10 ps
 more each, so the eighth nodes switch only 2 to 10 ps earlier in the flow. On such a trunk
 sign-off's misreading moved a shift hold path by 36 ps at FF (launch and capture leave the trunk at
-different nodes), which the flow's repair cannot see. At the least width both extractions agree
-with the drawn geometry. Skew and insertion are judged on the flow's extraction (``make
-measure``), and ``make measure-signoff-parasitics`` reads the same figures on the parasitics of the
-whole sign-off run; the README gives both.
+different nodes), which the flow's repair cannot see. At the least width both extractions give the drawn wire's
+resistance. They differ in capacitance, because the flow's routed extraction is the router's own
+and sign-off's is OpenRCX, both on the kit's rules. With the fit of release 1.3 they agree within
+1.6% on every layer, but sign-off still reads the trunk's double-spaced nets 7 to 10% heavier
+(section Hold and clock cost). Neither reading is shown wrong from the drawn geometry, so skew and
+insertion are judged on the parasitics of the whole sign-off run (``make
+measure-signoff-parasitics``), with the flow's figure (``make measure``) beside them.
 
 Lane and APB trees
 ------------------
