@@ -6,6 +6,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # has no single buffer on the block's side. The clock ports meet their trees, and test_mode is
 # constant in both modes.
 set held 0
+set removed 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(core_clk|lane_clk[0-3]|apb_clk|test_mode)$} $name]} continue
@@ -28,11 +29,27 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr held
 
   # A lane bit runs from its pin through this buffer to its capture flop, and the 36 bits of a
-  # lane must match within the lane budget, so both nets are held from here on: with the fitted
-  # wire values the setup repair at placement buffered one of them.
+  # lane must match within the lane budget. A buffer that the placer kept behind it is taken out
+  # (with the fitted wire values it kept one on lane0_sc[0]), and both nets are held from here on.
   if {[regexp {^lane[0-3]_(sym|sc|valid|start)} $name]} {
+    set output [[$inst findITerm Y] getNet]
+    while {1} {
+      set loads [lmap iterm [$output getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
+      if {[llength $loads] != 1 || [$output getBTermCount] > 0} break
+      set extra [[lindex $loads 0] getInst]
+      if {![regexp {^(BUF|HB)} [[$extra getMaster] getName]] || [$extra isDoNotTouch]} break
+      set beyond [[$extra findITerm Y] getNet]
+      foreach iterm [$beyond getITerms] {
+        if {[$iterm getInst] eq $extra} continue
+        $iterm disconnect
+        $iterm connect $output
+      }
+      odb::dbInst_destroy $extra
+      odb::dbNet_destroy $beyond
+      incr removed
+    }
     $net setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    $output setDoNotTouch 1
   }
 }
-utl::info FLW 903 "$held port buffers held"
+utl::info FLW 903 "$held port buffers held, $removed buffers behind lane port buffers removed"
