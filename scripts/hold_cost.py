@@ -1,4 +1,5 @@
 import argparse
+import json
 import collections
 import os
 import re
@@ -478,7 +479,7 @@ def main(argv=None):
     parser.add_argument("--stage", action="append", default=[], help="NAME=DUMP, in flow order")
     parser.add_argument("--log", action="append", default=[], help="NAME=LOG of a stage whose hold runs are split")
     parser.add_argument("--signoff", required=True)
-    parser.add_argument("--power-total", type=float, required=True, help="sign-off's total power, mW")
+    parser.add_argument("--power-total", type=float, help="sign-off's total power, mW (default: power_mw of its report.json)")
     parser.add_argument("--macro-power", action="append", default=[], help="MASTER=mW that sign-off adds to each macro")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
@@ -599,6 +600,11 @@ def run(args):
 
     # CHECKS
     total_mw = instances_mw + added_mw
+    if args.power_total is None:
+        try:
+            args.power_total = json.load(open(os.path.join(args.signoff, "report.json")))["figures"]["power_mw"]
+        except (OSError, KeyError, ValueError) as error:
+            raise SystemExit(f"no total power given and none read from the sign-off report: {error}")
     if abs(total_mw - args.power_total) > 0.01:
         failures.append(f"power sums to {total_mw:.3f} mW, sign-off gives {args.power_total:.2f} mW")
     if missing:
