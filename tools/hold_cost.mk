@@ -4,7 +4,7 @@ HOLD_COST_LOGS ?= $(subst /results/,/logs/,$(HOLD_COST_RESULTS))
 HOLD_COST_SIGNOFF ?= build/signoff/sopt_tracker
 HOLD_COST_DIR ?= build/hold_cost
 HOLD_COST_STAGES ?= 3_place 4_cts 5_1_grt 5_2_route
-HOLD_COST_POWER_MW ?= 89.41
+HOLD_COST_POWER_MW ?=
 
 # Sign-off adds the specification's IR figure of each SRAM to the instance power of its total.
 HOLD_COST_MACRO_POWER ?= fakeram_256x128=0.6 fakeram7_64x256=2.5
@@ -34,7 +34,7 @@ $(HOLD_COST_DIR)/tables.rst: $(HOLD_COST_DIR)/layout/6_final.tsv $(foreach stage
 	$(PYTHON) -B scripts/hold_cost.py --final $(HOLD_COST_DIR)/layout/6_final.tsv \
 	  $(foreach stage,$(HOLD_COST_STAGES),--stage $(stage)=$(HOLD_COST_DIR)/layout/$(stage).tsv) \
 	  --log 4_cts=$(HOLD_COST_LOGS)/4_1_cts.log --log 5_2_route=$(HOLD_COST_LOGS)/5_2_route.log \
-	  --signoff $(HOLD_COST_SIGNOFF) --power-total $(HOLD_COST_POWER_MW) \
+	  --signoff $(HOLD_COST_SIGNOFF) $(if $(HOLD_COST_POWER_MW),--power-total $(HOLD_COST_POWER_MW)) \
 	  $(foreach item,$(HOLD_COST_MACRO_POWER),--macro-power $(item)) --out $(HOLD_COST_DIR) \
 	  > $(HOLD_COST_DIR)/tables.log 2>&1 || { cat $(HOLD_COST_DIR)/tables.log; exit 1; }
 	cat $(HOLD_COST_DIR)/tables.log
