@@ -11,7 +11,9 @@ core_clk local tree (the specification's clock tree section), given the requirem
 only; their figures were worked from the kit's Liberty and wire values. The last seven rows come
 from a second review of that section, written while the trials drew the trunk at 0.160 um and the
 tree gained its routed sizing, given the requirements, the plan and the routed level splits of the
-trials.
+trials. The last eleven rows come from a review of the release 1.3 plan (the flow's extraction
+fitted to sign-off's, and the scan chains ordered by clock leaf), given the requirements, the plan,
+the layout of release 1.2 and its sign-off run, before any layout of the plan was built.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +215,145 @@ trials.
      - low
      - Corrected, with the reason for the new split.
      - this table
+   * - The hop order follows tree topology, but the delay cells on ``rel4`` follow clock arrival.
+       Of 19,052 hops between ``core_clk`` flops, 9,674 stay on one leaf and carry 1,615 delay
+       cells (0.17 a hop). 2,534 go to another leaf of the same level-1 cell and carry 835
+       (0.33). 4,176 go to another level-1 cell on the same tap net and carry 3,940 (0.94), while
+       2,668 go to another tap and carry 2,468 (0.92). A hop between gate copies of one tap
+       therefore costs as much as a hop between taps, because the copies are matched at SS only
+       and part at FF. Same-leaf hops are not free either. At FF the clock-to-QN of ``SDFHx1``
+       (29 to 49 ps at light load) less the SI hold time comes close to the 10 ps uncertainty plus
+       the hold margin. The plan states no expected figure.
+     - medium
+     - Leaves are grouped within the trunk tap above them, a leaf's flops follow one another, then
+       the other leaves of the same level-1 cell; the expected count was read from the trial on
+       rel4's tree (2,063 hold cells after the tree against 6,099).
+     - delay cells by hop class on the release layout against rel4 (run record of the hold cost)
+   * - Scan hops are hold-timed in ``func`` as well as in ``shift``. Besides the SE-conditioned
+       arcs, the SI pin of the kit's scan flop has an unconditioned hold arc, so case analysis on
+       ``scan_en`` leaves it timed. In ``rel4``'s sign-off the 300 worst hold endpoints at FF are
+       295 SI pins in ``func`` and 294 in ``shift``, and the flow's own functional hold paths after
+       the tree list SI pins. Most scan-hop cells therefore come from the functional round with
+       its 15 ps margin, before the shift round adds 3 ps. The plan counts the gain as shift hold
+       cells, and item 2 changes the functional margin on the same 9,352 SI endpoints that lie
+       within 30 ps at FF.
+     - medium
+     - The gain is counted as delay cells on SI pins over every repair, and the reorder was first
+       built alone on rel4's placement, with the old margins, before the fit and margins joined it.
+     - hold cost tables of rel4 and of the release layout; the reorder-only trial in the run record
+       of the scan order
+   * - Grouping by leaf folds the chain's way out onto its way back. Every tail ends near the west
+       edge (36.6 to 39.6 um from its port, run record of the scan order), and each band runs east
+       along its south half and back west along its north half. On ``rel4``, 656 of the 1,581
+       pairs of chain and leaf are met on both halves. If a leaf's flops in a chain are gathered
+       into one group and the groups are taken in tree order, the last group lies at the east
+       end, and the hop to the tail is about 600 um long. The reorder's own check (one path,
+       lengths, ends, latches) does not see it.
+     - medium
+     - Tap groups are shared between the run east and the run back west by a bitonic path, and a
+       stretch is turned round where that shortens the walk; the longest hop and the chain wire are
+       reported.
+     - scan_hops.txt of each tree stage (longest hop and chain wire), run record of the scan order
+   * - Pieces of other trees and their latches are not tied to their new neighbours. The plan
+       keeps one piece per tree with a latch at each change, but it does not keep every piece
+       between two ``core_clk`` flops. A lane piece next to the APB piece makes a
+       ``lane_clk``-to-``apb_clk`` hop that the functional constraints do not bound, since they
+       bound lane and APB only against the core. It is timed as a synchronous path between
+       periods of 952 and 10,000 ps, whose closest edges are 8 ps apart. A latch that is moved but
+       keeps its old feeder's leaf closes on that leaf's edge. With 48.7 ps of skew at SS against
+       29 to 49 ps of clock-to-QN at FF, the new feeder's data can pass it. A latch that is
+       recreated under a new name is reported by the floorplan and scan check as a latch without
+       scan.
+     - high
+     - Every piece stands between two core_clk flops of different leaves, every lockup latch is
+       rebuilt with the scan_lockup prefix on its feeder's own clock net, and the chain check stops
+       the stage on a latch clocked off its feeder's tree or a synchronizer stage before a latch.
+     - chain check in the tree stage (FLW-0966, FLW-0967, FLW-0968), make cts-check-faults, sign-off
+       crossings
+   * - Nothing checks that each chain keeps its own flops. The plan overwrites the stitch's chain
+       record, so the reference is lost. The scan shift simulation takes its chain lengths from
+       the rewritten record. The floorplan and scan check allows chains to differ by 10% plus 20
+       flops, which is about 280 flops at 2,623 a chain. A flop moved between chains, in both the
+       netlist and the record, passes every check.
+     - low
+     - The placed chain record is kept under its own name, and the chain check compares each chain's
+       flops, length and ends with it before and after the reorder.
+     - chain check (FLW-0959, FLW-0960, FLW-0961, FLW-0964), scan shift simulation on the final
+       netlist
+   * - The reorder rewires SI pins on nets that placement repair has already buffered. ``rel4``'s
+       placed DEF holds 1,631 HB cells before the tree (1,497 rebuffer, 59 output, 53 fanout, 18
+       load_slew and 4 hold cells at covariance SRAM inputs). 660 SI pins sit behind a buffer or
+       HB cell, and 629 of those cells also drive functional loads. A reorder that clears out the
+       cells of the old hop cuts functional paths, and one that takes the nearest buffered branch
+       puts scan loads on nets that setup repair had split.
+     - medium
+     - Only SI pins are disconnected and connected, always to the feeder's own output net; a cell or
+       net left without a load is removed and counted in the stage log.
+     - layout equivalence with scan_en at 0, scan shift simulation, FLW-0972 counts
+   * - The fit does not reach the estimate that places the hold cells. ``set_layer_rc`` feeds
+       the global-route estimate only. The placement estimate, which the placement repair and
+       every repair after the tree read, uses ``set_wire_rc``. That is the platform's signal
+       figure (32.3 ohm and 173.3 aF per um) for data. For clocks it is the M5 figure that the
+       trunk script copies when it runs, so the fit applies there only if it is read first.
+       ``make correlation`` takes its estimate column from the platform's RC file, so it would
+       judge the old estimate, not the fitted one.
+     - high
+     - The generated file sets the signal and clock wire values as well as the layers, it replaces
+       the platform's file for every stage, and the correlation's estimate column reads it too.
+     - make correlation estimate column on the release layout
+   * - The fitted values are extraction coefficients, not corrections to an estimate. Against the
+       platform's estimate figures they lower R on every layer (M2 30.0 against 46.2 ohm per um,
+       M4 17.2 against 20.3, M7 10.8 against 12.5) and RC per um by 2% (M6) to 34% (M3). The
+       platform's figures come from a fit of estimates to routed designs, and they carry detours
+       and vias. Setup repair at global route, with no setup margin, becomes more optimistic,
+       though the estimate already read long ``u_engine`` paths 55 ps optimistic at SS. If no
+       cause is found, the fallback corrects only the cut resistance (16.2 against 16.8 ohm). The
+       capacitance gap (0.925 overall and 0.847 on short nets) stays in the routed extraction.
+       If the cause lies in sign-off's reading, as the trunk width did, a fit toward it makes the
+       repairs optimistic against the drawn layout.
+     - high
+     - The cause was found in the extractor (the router's own engine against OpenRCX on the same
+       rules and geometry), not in either reading of the layout, so the flow is fitted to sign-off's
+       figures, which the sign-off run judges. The setup side is held by the routed repair on the
+       fitted extraction.
+     - run record of the correlation, release 1.3 fit; sign-off setup at SS on the release layout
+   * - Margins taken from the 300 worst endpoints miss whole families. At FF the 300 worst hold
+       endpoints of ``rel4`` span 18.7 to 20.7 ps and are nearly all SI pins, while 10,233
+       (``func``) and 10,241 (``shift``) endpoints lie within 30 ps. Within 60 ps in ``shift`` lie
+       2,356 SRAM input pins (worst 21.0 ps), 27 lockup latch D pins (22.0 ps), 59 synchronizer
+       first-stage pins and the enables, and none of them is sampled. Their gaps differ in kind:
+       pointer synchronizers have a clock part up to 15 ps, ``scan_en`` at the APB scan enables
+       17.7 ps, ``scan_out[0]`` a timer part of 21.9 ps at FF and the latches 15.3 ps. After the
+       reorder the SI population near the margin shrinks, so the sample changes family. A margin
+       set on one layout is then used on the next one, which is not measured.
+     - high
+     - make correlation also takes the 30 worst endpoints of each pin family, and each margin was
+       set from the worst gap of its families over SS, TT and FF.
+     - make correlation family lines on rel4 with the fitted extraction and on the release layout
+   * - One hold margin serves several corners and parasitics. A repair applies its margin at the
+       slow and fast corners together, so "the corner it repairs" is not one corner. The largest
+       shift hold gaps on ``rel4`` were 17.7 ps at SS, 15.4 at TT and 14.0 at FF, so a margin read
+       at FF falls about 4 ps short at SS. Sign-off also times TT, for which the flow has no
+       corner. The margins after the tree and at global route act on estimates, whose gap was up to
+       11.7 ps in ``func`` hold at FF and 64.6 ps in ``shift`` hold at SS. The correlation has no
+       column for the global-route estimate.
+     - medium
+     - Each hold margin is the largest gap over SS, TT and FF of the parasitics that its own repair
+       reads; the global-route repair shares the placement margin, which is not derived on its own
+       (listed in the section Hold and clock cost).
+     - make correlation at SS, TT and FF; sign-off hold at SS, TT and FF
+   * - The 18 ps insertion gap runs against the fit, and the margins are set before it is traced.
+       On ``rel4`` sign-off's capacitance is lower on M4 and M5 (196.9 against 207.4 and 153.5
+       against 166.0 aF per um), the clock layers below the taps, and R agrees. A per-layer fit
+       therefore speeds the flow's clock up, while sign-off reads ``core_clk`` insertion 18.2 ps
+       later at SS. Register paths share the difference. Paths whose ends leave the trunk at
+       different nodes take all of it, such as APB and lane captures in ``shift`` (the lane and APB
+       trees hang at the repeater, centre and quarter nodes), pointer synchronizers and
+       ``scan_en``. The worst ``shift`` hold in ``rel4``'s sign-off is such a path,
+       ``u_apb.req_wdata[4]`` to ``u_config.access_wdata[4]`` at 16.9 ps (FF).
+     - medium
+     - Traced at SS to three double-spaced M6 trunk nets (7 to 10% more capacitance in sign-off).
+       Paths between the core tree and a lane or APB tree in shift take their own margin
+       (SHIFT_CROSSING_HOLD_MARGIN) as hold uncertainty on their capture pins.
+     - run record of the correlation, release 1.3 fit; sign-off hold in shift at FF on the
+       configuration captures
