@@ -193,7 +193,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # A synchronizer's first stage must feed its second stage alone, so it never stands last before
   # a change of tree, where its output would also reach the lockup latch. It trades places with
-  # the nearest flop of the same tree that is neither a first stage nor last before a change.
+  # the nearest flop of the same tree that is neither a first stage nor last before a change, and
+  # never with the chain's head, which would then end the chain on the first stage.
   set length [llength $order]
   for {set index 0} {$index < $length - 1} {incr index} {
     lassign [lindex $order $index] inst tree
@@ -201,7 +202,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set found -1
     for {set step 1} {$step < $length && $found < 0} {incr step} {
       foreach other [list [expr {$index - $step}] [expr {$index + $step}]] {
-        if {$other < 0 || $other >= $length - 1} continue
+        if {$other < 1 || $other >= $length - 1} continue
         lassign [lindex $order $other] candidate candidate_tree
         if {$candidate_tree ne $tree || [string match *.meta* [$candidate getName]]} continue
         if {[lindex $order [expr {$other + 1}] 1] ne $tree} continue
