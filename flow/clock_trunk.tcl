@@ -132,6 +132,8 @@ proc ::local_test_enable {gate sinks} {
 # Each gate's registers are cut by slice, then into leaves, and every eight neighbouring leaves
 # get one copy of the gate, placed among them, with the same enable.
 set gate_copies 0
+set min_copy_sinks 4
+set merged_slices 0
 set gates {}
 foreach iterm [$port_net getITerms] {
   set gate [$iterm getInst]
@@ -145,6 +147,19 @@ foreach gate $gates {
     if {[[$sink getMTerm] getIoType] ne "INPUT"} continue
     set item [::sink_item $sink]
     dict lappend by_slice [::slice_of [lindex $item 0]] $item
+  }
+  # A copy with a register or two is far lighter than the rest and came about 60 ps early at SS
+  # on one layout, beyond the reach of the routed sizing. A slice with fewer than
+  # min_copy_sinks of the gate's registers hands them to the nearest slice that has more.
+  set small [dict keys [dict filter $by_slice script {slice sinks} { expr {[llength $sinks] < $min_copy_sinks} }]]
+  set large [dict keys [dict filter $by_slice script {slice sinks} { expr {[llength $sinks] >= $min_copy_sinks} }]]
+  if {[llength $large]} {
+    foreach slice $small {
+      set nearest [lindex [lsort -integer -index 0 [lmap other $large { list [expr {abs($other - $slice)}] $other }]] 0 1]
+      dict lappend by_slice $nearest {*}[dict get $by_slice $slice]
+      dict unset by_slice $slice
+      incr merged_slices
+    }
   }
   foreach sink [$gated_net getITerms] {
     if {[[$sink getMTerm] getIoType] eq "INPUT"} { $sink disconnect }
@@ -511,4 +526,4 @@ set ::env(CTS_ARGS) [list -clk_nets [dict keys $clock_nets] -buf_list $tree_buff
   -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones -repair_clock_nets]
 set leaves 0
 foreach name $::core_local_nets { if {[string match *_leaf* $name]} { incr leaves } }
-utl::info FLW 920 "core_clk trunk of [llength $trunk_insts] buffers, [llength $gates] gates with $gate_copies copies, $stand_ins stand-in buffers, $leaves leaf buffers; trees on [dict size $clock_nets] lane and APB nets"
+utl::info FLW 920 "core_clk trunk of [llength $trunk_insts] buffers, [llength $gates] gates with $gate_copies copies ($merged_slices slices with under $min_copy_sinks of a gate's registers joined to a neighbour), $stand_ins stand-in buffers, $leaves leaf buffers; trees on [dict size $clock_nets] lane and APB nets"
