@@ -76,6 +76,9 @@ export SHIFT_CROSSING_HOLD_MARGIN = 15
 # specification's 20 ps at SS at sign-off.
 export ROUTED_SETUP_MARGIN = 24
 export ROUTED_HOLD_MARGIN = 5
+# Slew limit of the routed repair, in ps, below the kit's 320 ps at SS: on the first trial with
+# the fitted extraction a scan enable net read 315 ps in the flow and 325 ps at sign-off.
+export ROUTED_MAX_TRANSITION = 300
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
