@@ -25,6 +25,7 @@ dict for {name sizes} $::resized { puts $report "$name\t[join $sizes \t]" }
 close $report
 
 ::hold_test_tree_nets 0
+set_max_transition $::env(ROUTED_MAX_TRANSITION) [current_design]
 set eco_args [list -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -case_ports]]
 
