@@ -1053,6 +1053,72 @@ the flow's parasitics and 419.8 ps on sign-off's, the lane report passes on ever
 FF, the static drop stays at most 2% per rail, the SLVT share at most 32%, and the CI run takes no
 longer than release 1.2's 46 minutes.
 
+Where the cost was
+------------------
+
+On the layout of release 1.2 (run record of the hold cost), 10,580 of the 14,878 delay cells sat
+on scan hops, from a flop's output to the next flop's scan input: 4,508 on hops between level-1
+cells under one tap, 1,697 within one leaf, 1,284 between slices. The chains had been stitched
+before the tree existed, so only 10,305 of the 21,013 hops stayed on one leaf. The scan input is
+checked for hold in ``func`` as well as in ``shift``, so the same cells served both modes. The
+other large classes were the SRAM inputs (2,074) and functional hold in the core domain (1,595,
+990 of them buffers of other repairs that took an HB size). The routed repair put in 5,879 cells,
+5,368 of them in its ``shift`` rounds, which carried an 18 ps margin against 5 ps in ``func``.
+The delay cells drew only 0.25 mW of the 89.41 mW of the sign-off workload at TT, so their cost is
+area and placement room rather than power.
+
+Extraction and margins
+----------------------
+
+The flow's routed extraction is the router's own engine and sign-off's is OpenRCX. Both read the
+kit's rules on the same geometry, but on release 1.2's layout the router gave 8% more capacitance
+overall, 23% more on M2 and 18% more on nets under 5 um, with the same resistance. The flow
+therefore extracts with the kit's rules scaled per layer by a fit of its nets to sign-off's
+(``scripts/extraction_fit.py``, which writes ``flow/extraction_fit.tcl``), and the placement and
+global-route estimates take the fitted wire values. After the fit the two agree within 1.6% on
+every layer (run record of the correlation). Sign-off still reads the trunk's double-spaced M6
+nets 7 to 10% heavier, which puts ``core_clk`` about 18 ps later at SS on its parasitics and
+reaches only paths whose two ends leave the trunk at different nodes.
+
+Each repair margin covers the gap of the parasitics that its repair reads, measured against
+sign-off on the same endpoints (``make correlation``, the 300 worst endpoints of each mode and
+corner and the 30 worst of each pin family), over SS, TT and FF:
+
+.. list-table:: Repair margins
+   :header-rows: 1
+
+   * - Margin (``flow/config.mk``)
+     - Value (ps)
+     - Repair
+     - Gap it covers
+   * - ``HOLD_SLACK_MARGIN``
+     - 8
+     - hold after the tree and at global route, on the placement and global-route estimates
+     - the placement estimate reads hold at most 7.2 ps better than sign-off (``func``, SS); the
+       global-route estimate is not measured on its own
+   * - ``SHIFT_HOLD_SLACK_MARGIN``
+     - 5
+     - ``shift`` hold after the tree and in the routed repair
+     - with the fitted extraction, hold in ``shift`` reads at most 3.7 ps better than sign-off on
+       every family but the crossings below
+   * - ``SHIFT_CROSSING_HOLD_MARGIN``
+     - 15, on top of the others
+     - ``shift`` hold on the capture pins of paths between the core tree and a lane or APB tree
+     - the trunk's double-spaced nets: 12.2 ps at FF on ``u_config.access_wdata[4]``
+   * - ``ROUTED_HOLD_MARGIN``
+     - 5
+     - ``func`` hold in the routed repair
+     - at most 3.6 ps (SRAM inputs at FF)
+   * - ``ROUTED_SETUP_MARGIN``
+     - 24
+     - setup in the routed repair
+     - the target of +20 ps at sign-off, plus the 3.7 ps by which the fitted extraction can read
+       setup better than sign-off at SS
+   * - ``SETUP_SLACK_MARGIN``
+     - 0
+     - setup after the tree and at global route
+     - the estimate errs both ways on setup, and the routed repair mends it
+
 RTL freeze
 ==========
 
