@@ -1081,8 +1081,10 @@ nets 7 to 10% heavier, which puts ``core_clk`` about 18 ps later at SS on its pa
 reaches only paths whose two ends leave the trunk at different nodes.
 
 Each repair margin covers the gap of the parasitics that its repair reads, measured against
-sign-off on the same endpoints (``make correlation``, the 300 worst endpoints of each mode and
-corner and the 30 worst of each pin family), over SS, TT and FF:
+sign-off on the same endpoints (``make correlation``: the 300 worst endpoints of each mode and
+corner and the 30 worst of each pin family), over SS, TT and FF. The margins were set from the
+fitted extraction of release 1.2's layout and then measured again on ``f1b``, the first layout
+built with the fit and the margins (run record of the correlation):
 
 .. list-table:: Repair margins
    :header-rows: 1
@@ -1090,34 +1092,44 @@ corner and the 30 worst of each pin family), over SS, TT and FF:
    * - Margin (``flow/config.mk``)
      - Value (ps)
      - Repair
-     - Gap it covers
-   * - ``HOLD_SLACK_MARGIN``
-     - 8
-     - hold after the tree and at global route, on the placement and global-route estimates
-     - the placement estimate reads hold at most 7.2 ps better than sign-off (``func``, SS); the
-       global-route estimate is not measured on its own
-   * - ``SHIFT_HOLD_SLACK_MARGIN``
-     - 5
-     - ``shift`` hold after the tree and in the routed repair
-     - with the fitted extraction, hold in ``shift`` reads at most 3.7 ps better than sign-off on
-       every family but the crossings below
-   * - ``SHIFT_CROSSING_HOLD_MARGIN``
-     - 15, on top of the others
-     - ``shift`` hold on the capture pins of paths between the core tree and a lane or APB tree
-     - the trunk's double-spaced nets: 12.2 ps at FF on ``u_config.access_wdata[4]``
+     - Gap it covers, on ``f1b``
    * - ``ROUTED_HOLD_MARGIN``
      - 5
      - ``func`` hold in the routed repair
-     - at most 3.6 ps (SRAM inputs at FF)
+     - the routed extraction reads hold at most 4.9 ps better than sign-off (SRAM inputs, SS), and
+       registers and scan hops within 2.4 ps
+   * - ``SHIFT_HOLD_SLACK_MARGIN``
+     - 5
+     - ``shift`` hold after the tree and in the routed repair
+     - the same families in ``shift``, and the scan enables at most 4.7 ps
+   * - ``SHIFT_CROSSING_HOLD_MARGIN``
+     - 15, on top of the others
+     - ``shift`` hold on the capture pins of paths between the core tree and a lane or APB tree
+     - the trunk's double-spaced nets: 12.1 ps at FF on ``u_config.u_req_sync.meta`` (12.2 ps on
+       ``u_config.access_wdata[4]`` of release 1.2's layout)
    * - ``ROUTED_SETUP_MARGIN``
      - 24
      - setup in the routed repair
-     - the target of +20 ps at sign-off, plus the 3.7 ps by which the fitted extraction can read
-       setup better than sign-off at SS
+     - the target of +20 ps at sign-off, plus 4 ps: register and SRAM paths read at most 5.7 ps
+       better than sign-off at SS, but most of the worst paths read worse
+   * - ``HOLD_SLACK_MARGIN``
+     - 8
+     - hold after the tree and at global route, on the estimates
+     - not the estimate's gap, which reaches 25 ps in ``func`` and 56 ps in ``shift`` on single
+       endpoints: a margin that wide would pad most hops. The routed repair, on the extraction,
+       finishes hold. The global-route estimate is not measured on its own.
    * - ``SETUP_SLACK_MARGIN``
      - 0
      - setup after the tree and at global route
-     - the estimate errs both ways on setup, and the routed repair mends it
+     - the estimates err both ways on setup (up to 104 ps), and the routed repair mends it
+
+The routed repair also holds the design to a slew of 300 ps (``ROUTED_MAX_TRANSITION``), below the
+kit's 320 ps at SS, since ``f1b`` had one scan enable net at 315 ps in the flow and 325 ps at
+sign-off. After the fit the mean gap of every mode and corner lies between -5.5 and +0.8 ps for
+setup and between -2.8 and -0.4 ps for hold, against an aim of 3 ps. Single endpoints still read
+up to 19.9 ps better in the flow for setup (the lane 3 reset synchronizer from its reset port,
+under its 952 ps bound, with 329 ps of slack) and 12.1 ps for hold (the crossings above), against
+an aim of 10 ps.
 
 RTL freeze
 ==========

@@ -525,3 +525,106 @@ Not checked
 - Nets under 5 um remain 3.7% heavier in the flow, from the via part of the fit.
 - The fit rests on one layout. The signal wire average is weighted by rel4's use of the layers.
 - The hand-off timing models and the correlation sessions still read the platform's values.
+
+After the fit
+-------------
+
+We measured the gap again on ``f1b``, the first layout built with the fitted extraction, the new
+repair margins and the scan order by clock leaf (a15d73d), against a sign-off run of its timing
+group alone (``signoff run --only timing``). ``make correlation`` now also takes the 30 worst
+endpoints of each pin family beside the 300 worst of each mode and corner::
+
+    make correlation CORRELATION_SIGNOFF=build/signoff_f1b CORRELATION_DIR=build/correlation_f1b
+
+.. list-table:: Flow less sign-off on f1b, ps (over 0: the flow is optimistic)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Check
+     - Endpoints
+     - Gap mean
+     - Gap least, most
+   * - func, SS
+     - setup
+     - 516
+     - -4.9
+     - -38.5, 19.9
+   * - func, SS
+     - hold
+     - 450
+     - -1.2
+     - -23.0, 4.9
+   * - func, TT
+     - setup
+     - 482
+     - -2.1
+     - -31.1, 16.1
+   * - func, TT
+     - hold
+     - 446
+     - -0.7
+     - -14.0, 4.0
+   * - func, FF
+     - setup
+     - 488
+     - -1.4
+     - -27.1, 15.2
+   * - func, FF
+     - hold
+     - 437
+     - -0.4
+     - -9.9, 4.6
+   * - shift, SS
+     - setup
+     - 472
+     - -5.5
+     - -44.0, 19.9
+   * - shift, SS
+     - hold
+     - 480
+     - -2.8
+     - -47.2, 7.5
+   * - shift, TT
+     - setup
+     - 473
+     - -1.2
+     - -46.3, 16.1
+   * - shift, TT
+     - hold
+     - 476
+     - -0.7
+     - -25.7, 5.8
+   * - shift, FF
+     - setup
+     - 432
+     - 0.8
+     - -38.5, 13.3
+   * - shift, FF
+     - hold
+     - 467
+     - -1.1
+     - -22.7, 12.1
+
+- Hold: registers and scan hops agree within 2.4 ps at every corner, SRAM inputs within 4.9 ps
+  and scan enables within 4.7 ps. The crossings between the core tree and a lane or APB tree in
+  ``shift`` still read up to 12.1 ps better in the flow (``u_config.u_req_sync.meta`` at FF), the
+  double-spaced trunk; their capture pins take ``SHIFT_CROSSING_HOLD_MARGIN``.
+- Setup: the means lie between -5.5 and +0.8 ps. The most optimistic endpoints are the lane 3
+  reset synchronizer from its reset port (19.9 ps, 329 ps of slack) and scan inputs in ``shift``
+  with about 4.6 ns of slack. On register and SRAM paths in ``func`` the flow is at most 7.2 ps
+  optimistic; the ``shift`` register paths that read up to 13.4 ps better have about 4.7 ns of
+  slack.
+- The least values (the flow pessimistic by up to 47 ps) are output ports (``coef_data``,
+  ``apb_prdata``), and lockup latches for setup (up to 25 ps). The output ports' gap lies in the
+  timer part, and the flow's repair pads their hold for it.
+- The placement estimate, now with the fitted wire values, still errs both ways by up to 104 ps
+  on setup and 56 ps on hold on single endpoints, so the routed repair finishes both.
+
+The aim of a mean within 3 ps is met for hold at every corner and for setup at every corner but
+``func`` at SS (-4.9 ps) and ``shift`` at SS (-5.5 ps), where the flow is pessimistic. The aim of
+10 ps at the worst endpoint is not met on the endpoints named above.
+
+On the same layout sign-off's whole timing group passed every slack item (worst setup +25.3 ps in
+``func`` at SS, worst hold +9.0 ps at FF, where the flow's routed report read +24.65 and
++9.08 ps), but failed the electrical group on one scan enable net (325 ps of slew at SS against
+320 ps, 315 ps in the flow), which the routed repair's slew limit of 300 ps now covers.
