@@ -526,6 +526,56 @@ Not checked
 - The fit rests on one layout. The signal wire average is weighted by rel4's use of the layers.
 - The hand-off timing models and the correlation sessions still read the platform's values.
 
+Gap on rel4, before and with the fit
+-----------------------------------
+
+The same ``make correlation`` on rel4's layout and sign-off run, first with the flow's own
+``6_final.spef`` and then with rel4 extracted again by the router with the fitted rules (the 300
+worst endpoints of each mode and corner). The fit takes the ``shift`` setup gap from -38 to -3 ps
+at SS, since the flow no longer reads the short scan hops slower than sign-off. Hold agreed
+within 4 ps on both but for one crossing in ``shift`` at FF (``u_config.access_wdata[4]``, 15.1 and
+12.2 ps), the trunk's double-spaced nets. This is the fit's own layout; the section below measures
+a layout built after it.
+
+.. list-table:: Flow less sign-off on rel4, ps: mean (least, most)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, flow's extraction
+     - Setup, fitted
+     - Hold, flow's extraction
+     - Hold, fitted
+   * - func, SS
+     - -8.9 (-28.0, -1.8)
+     - -2.5 (-14.1, +3.7)
+     - +0.9 (-3.5, +3.7)
+     - +0.3 (-3.0, +2.2)
+   * - func, TT
+     - -4.1 (-10.4, +0.4)
+     - -0.3 (-6.5, +4.4)
+     - +0.7 (-1.6, +2.7)
+     - +0.3 (-1.8, +1.9)
+   * - func, FF
+     - -1.9 (-7.7, +2.2)
+     - +0.2 (-5.6, +4.1)
+     - +0.6 (-0.2, +2.2)
+     - +0.3 (-0.3, +1.3)
+   * - shift, SS
+     - -37.8 (-51.8, +7.8)
+     - -2.5 (-8.8, +13.5)
+     - +0.9 (-3.5, +3.7)
+     - +0.3 (-3.0, +2.2)
+   * - shift, TT
+     - -21.3 (-30.4, +6.2)
+     - +3.2 (-1.4, +10.5)
+     - +0.7 (-1.6, +2.7)
+     - +0.3 (-1.8, +1.9)
+   * - shift, FF
+     - -13.9 (-21.4, +13.3)
+     - +2.6 (-14.3, +12.6)
+     - +0.7 (-0.2, +15.1)
+     - +0.3 (-0.3, +12.2)
+
 After the fit
 -------------
 
