@@ -532,7 +532,7 @@ Gap on rel4, before and with the fit
 The same ``make correlation`` on rel4's layout and sign-off run, first with the flow's own
 ``6_final.spef`` and then with rel4 extracted again by the router with the fitted rules (the 300
 worst endpoints of each mode and corner). The fit takes the ``shift`` setup gap from -38 to -3 ps
-at SS, since the flow no longer reads the short scan hops slower than sign-off. Hold agreed
+at SS, since the data paths no longer carry the router's extra capacitance. Hold agreed
 within 4 ps on both but for one crossing in ``shift`` at FF (``u_config.access_wdata[4]``, 15.1 and
 12.2 ps), the trunk's double-spaced nets. This is the fit's own layout; the section below measures
 a layout built after it.
