@@ -289,6 +289,51 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 39
      - 0
      - 47,426
+   * - scan order by clock leaf on rel4's placement and tree, margins of release 1.2 (6 threads)
+     - 3a1841d (scan reorder alone)
+     - detailed route
+     - +18.56
+     - 0
+     - +18.43
+     - 38
+     - 0
+     - 46,992
+   * - f1a: extraction fit and margins, without the scan reorder (8 threads)
+     - d67f8f9
+     - stopped in the tree stage (lane2_sym[24] buffered twice, FLW-0936)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - f1b, first two tries: fit, margins and scan reorder (8 threads)
+     - 934560a, then 6e8ebcf
+     - stopped in the tree stage (lane0_sc[0] behind a delay cell, FLW-0936; then chain 7 headed by a synchronizer stage, FLW-0962)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - f1b: fit, margins and scan reorder (8 threads)
+     - a15d73d
+     - GDS; sign-off timing group ``signoff_f1b``
+     - +24.65
+     - 0
+     - +9.08
+     - 41
+     - 0
+     - 47,043
+   * - release 1.3 candidate: f1b with small gate copies joined to a neighbour and the routed slew limit (8 threads, clean checkout)
+     - 87d35e9
+     - GDS; whole sign-off run ``rel5`` from a clean checkout
+     - +24.72
+     - 0
+     - +9.02
+     - 73
+     - 0
+     - 47,005
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
@@ -298,5 +343,6 @@ sign-off run and the project's own measurements on the final layout), ``handoff.
 hand-off views, the lane report and the integration tables of the final layout), ``scan_order.rst``
 (the chain order, the reach of the chain ends, and the order by clock leaf after the tree), ``correlation.rst`` (the flow's slack against
 sign-off's on one layout, and what the difference follows), ``ir.rst`` (the static drop
-and the power grid), ``release.rst`` (the release notes of releases 1.1 and 1.0), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
+and the power grid), ``release.rst`` (the release notes), ``hold_cost.rst`` (delay cells by repair, mode and path
+class, and power by group, on release 1.2 and release 1.3), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
 routed layout, and the trials of release 1.2 toward its budget).
