@@ -299,7 +299,7 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 0
      - 46,992
    * - f1a: extraction fit and margins, without the scan reorder (8 threads)
-     - d67f8f9
+     - bfc6dbb
      - stopped in the tree stage (lane2_sym[24] buffered twice, FLW-0936)
      - 
      - 
