@@ -134,8 +134,8 @@ Order by clock leaf
 -------------------
 
 Runs: ``make cts NUM_CORES=6`` on a copy of the flow folder of the release run ``rel4``, so that
-only the clock tree stage ran again, at 280ab82 (first walk) and at a666c21 (the same walk made
-shorter). At a666c21 it was followed by ``make route NUM_CORES=6``, the scan shift simulation on
+only the clock tree stage ran again, at 81be8ea (first walk) and at 3a1841d (the same walk made
+shorter). At 3a1841d it was followed by ``make route NUM_CORES=6``, the scan shift simulation on
 the routed netlist (``make -f tools/verify.mk scan-sim LAYOUT_STAGE=5_route``) with its cut chain
 fault, ``make cts-check-faults`` and ``make flow-check-faults``. The comparison is ``rel4``
 throughout, whose stages are the same up to placement. Figures are at SS with 5% derates, hold
@@ -174,7 +174,7 @@ stops with FLW-0959 to FLW-0969 on a miss. The placement record stays beside the
 ``flow-check-faults`` are planted in the placed DEF by it. Hop counts by class go to
 ``scan_hops.txt``.
 
-.. list-table:: Hops between flops, by the lowest clock cell that both share (a666c21, scan_hops.txt)
+.. list-table:: Hops between flops, by the lowest clock cell that both share (3a1841d, scan_hops.txt)
    :header-rows: 1
 
    * - Class
@@ -205,7 +205,7 @@ stops with FLW-0959 to FLW-0969 on a miss. The placement record stays beside the
      - 160.3 um
      - 174.7 um
 
-The first walk (280ab82) gave nearly the same classes (19,186 hops on one leaf, 190 across
+The first walk (81be8ea) gave nearly the same classes (19,186 hops on one leaf, 190 across
 taps) with 52.2 mm of chain wire and a longest hop of 225.5 um. Turning stretches round, and sharing the tap groups between the two runs by the shortest
 squared hops, brought it to 46.5 mm at a cost of 74 hold cells.
 
@@ -214,8 +214,8 @@ squared hops, brought it to 46.5 mm at a cost of 74 hold cells.
 
    * - Figure
      - rel4
-     - 280ab82
-     - a666c21
+     - 81be8ea
+     - 3a1841d
    * - ``func`` hold: endpoints, cells
      - 3,753, 3,873
      - 1,135, 1,283
@@ -246,7 +246,7 @@ squared hops, brought it to 46.5 mm at a cost of 74 hold cells.
 
    * - Figure
      - rel4
-     - a666c21
+     - 3a1841d
    * - hold cells at global route (endpoints)
      - 1,574 (581)
      - 1,027 (426)
@@ -266,14 +266,14 @@ squared hops, brought it to 46.5 mm at a cost of 74 hold cells.
      - 47,426 um2, 39, 0
      - 46,992 um2, 38, 0
 
-Checks on a666c21
+Checks on 3a1841d
 ~~~~~~~~~~~~~~~~~
 
 - The chain check passes in the stage on the placement record and on the new order.
   ``make cts-check-faults`` passes: on ``4_cts.odb`` with the scan input of chain 3's flop 1000
   moved to flop 998 it stops with FLW-0965.
-- The run at 024bd25 stopped with FLW-0959, because a second run of the stage read the record
-  that the first had rewritten. a666c21 starts from the kept placement record, and two runs of the
+- The run at 5ddbdd3 stopped with FLW-0959, because a second run of the stage read the record
+  that the first had rewritten. 3a1841d starts from the kept placement record, and two runs of the
   stage's script on ``rel4``'s ``4_1_cts.odb`` in one folder give the same record.
 - ``make flow-check-faults`` passes with the placement record. The first latch of the new record
   follows another flop, so the planted synchronizer would have missed the check of the placed DEF.
@@ -290,3 +290,43 @@ this layout. 578 of the 1,097 leaves with flops are shared between two or more c
 leaves 695 hops between leaves that moving whole leaves between chains could join. A lockup latch
 is added to its feeder's leaf after the leaves are balanced. The walk follows the tree's structure
 and not the arrival times, so a hop between leaves can still run from an early to a late clock.
+
+On the release layout
+~~~~~~~~~~~~~~~~~~~~~
+
+In the release run ``rel5`` (87d35e9) the stitch at placement first had to be mended: on the
+placement of the first trial with the fitted wire values the stitch traded a synchronizer first
+stage with chain 7's head, and the chain check of the tree stage stopped the flow with FLW-0962
+(a15d73d mends it). The tree stage then reordered the chains as below (``scan_hops.txt`` of
+``rel5``), and removed 69 cells and 97 nets left without loads:
+
+.. list-table:: Hops between flops on the release layout
+   :header-rows: 1
+
+   * - Class
+     - Placement order
+     - Ordered by leaf
+   * - same leaf
+     - 10,195
+     - 19,174
+   * - same clock gate copy
+     - 2,156
+     - 914
+   * - same level-1 cell
+     - 463
+     - 209
+   * - same tap
+     - 5,987
+     - 460
+   * - across taps
+     - 2,148
+     - 192
+   * - across clock trees (lockup latch)
+     - 28
+     - 28
+   * - chain wire
+     - 39.1 mm
+     - 46.3 mm
+   * - longest hop
+     - 312.8 um
+     - 340.8 um
