@@ -516,3 +516,35 @@ than BUFx16f, BUFx24 or two buffers in parallel, because the wire's resistance d
 allows about 296 ps at SS (a 209 ps straight trunk and an 87 ps tap and gate), so the miss comes
 from the trunk's branches and length (about 40 ps more at the eighth nodes) and from the leaf
 stage below the gates, none of which was changed.
+
+Release 1.3
+-----------
+
+Three changes reached the tree in release 1.3, besides the fitted wire values that its placement
+sizing now reads (specification, section Hold and clock cost).
+
+- Ladders by load. Timed at the lightest, median and heaviest loads of each level, the orders of
+  the sizes differed at every level (FLW-0980 on the first trial), so the median order of release
+  1.2 was wrong for part of each level. Trying every size instead took the tree script from 319 s
+  to 669 to 699 s. Each cell now climbs the ladder ordered at its own number of loads, timed once
+  for each load: 16 to 19 loads and 7 to 10 orders among the 958 to 964 leaves, in 304 to 318 s.
+- Small gate copies. On ``f1b`` one slice held a single register of the gate of
+  ``g_lane[3].u_writer.g_packer[1]``, whose copy and BUFx24 leaf put it at 343.7 ps at SS, 60 ps
+  ahead of the latest sink and out of the routed sizing's reach, so skew at SS was 60.5 ps on the
+  flow's parasitics (insertion 404.2 ps). A slice with fewer than four of a gate's registers now
+  hands them to the copy in the nearest slice with more (four slices on the release layout).
+- The test feeds' comment no longer quotes the 0.160 um trial, and ``make clock-eco`` is gone: the
+  route stage runs the routed sizing.
+
+On the release layout ``rel5`` (87d35e9), ``make measure`` on the flow's parasitics gives::
+
+    corner    flops  SRAMs      min      max    skew  p1-p99  SRAM min  SRAM max
+    SS        19074     18    362.0    405.1    43.1    28.0     378.3     399.9
+    TT        19074     18    294.1    332.8    38.8    28.1     305.3     326.1
+    FF        19074     18    258.0    296.8    38.8    30.6     266.7     291.9
+
+Skew fell from 48.7, 45.5 and 44.2 ps to 43.1, 38.8 and 38.8 ps, and is now within the 45 ps that
+the tree is built for. Insertion rose from 401.6 to 405.1 ps at SS, 3.5 ps over release 1.2 against
+the target of no rise. The routed sizing found the latest sink at 412.2 ps before it and brought it
+to 404.9 ps (release 1.2: 408.8 and 401.6 ps), so the difference comes from the tree as placed.
+
