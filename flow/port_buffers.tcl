@@ -7,6 +7,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # constant in both modes.
 set held 0
 set removed 0
+set moved 0
+set lane_capture_reach 20
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(core_clk|lane_clk[0-3]|apb_clk|test_mode)$} $name]} continue
@@ -50,6 +53,22 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
     $net setDoNotTouch 1
     $output setDoNotTouch 1
+
+    # The timing-driven placer can pull a capture flop toward the logic that it feeds: on the
+    # first layouts with the fitted wire values it left g_lane[2].u_rx.capture_valid 97 um from its
+    # port buffer, and that bit took 79 ps against a median of 25 ps, over the lane budget. A
+    # capture flop farther than lane_capture_reach from its buffer is moved onto it, and detailed
+    # placement sets it beside.
+    set loads [lmap iterm [$output getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+      set flop [[lindex $loads 0] getInst]
+      lassign [$inst getLocation] buffer_x buffer_y
+      lassign [$flop getLocation] flop_x flop_y
+      if {abs($flop_x - $buffer_x) + abs($flop_y - $buffer_y) > $lane_capture_reach * $dbu} {
+        $flop setLocation $buffer_x $buffer_y
+        incr moved
+      }
+    }
   }
 }
-utl::info FLW 903 "$held port buffers held, $removed buffers behind lane port buffers removed"
+utl::info FLW 903 "$held port buffers held, $removed buffers behind lane port buffers removed, $moved lane capture flops moved to their buffers"
