@@ -931,7 +931,10 @@ Lane capture
 Each lane's 36 inputs are captured by one row of flops, clocked from leaves of its lane tree
 through two buffer stages (section Clock tree). Each bit runs from its pin through one port
 buffer to its capture flop, and the nets of that path are held against timing repair, so that
-no repair changes one bit's delay alone. At SS and at FF, the spread of pin-to-capture delay over
+no repair changes one bit's delay alone. A capture flop that global placement leaves more than
+20 um from its port buffer is moved next to it before the first repair, since the placer can pull
+one toward the logic that it feeds (97 um and 79 ps on one layout, against 25 ps for the rest of
+the lane). At SS and at FF, the spread of pin-to-capture delay over
 the 36 bits plus the spread of capture clock arrival over the same flops must be at most 40 ps,
 and the window (valid from 300 ps before to 300 ps after each rising edge at the pins) must have
 positive setup and hold slack.
