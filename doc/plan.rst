@@ -691,7 +691,9 @@ the tree builder:
 - Level 1 is driven by the tap. It holds the slice's clock gates and, for the ungated registers
   and the SRAM clock pins, buffers that stand in for a gate. A gate whose registers lie in several
   slices gets one copy in each, and a gate with more than eight leaves' worth of registers is split
-  again into copies that each serve a group of neighbouring leaves. The lane and APB clock muxes
+  again into copies that each serve a group of neighbouring leaves. A slice with fewer than four
+  of a gate's registers hands them to the copy in the nearest slice with more, since a copy that
+  light comes far ahead of the rest. The lane and APB clock muxes
   take ``core_clk`` from earlier trunk nodes (section Lane and APB trees below).
 - Level 2 holds the leaf buffers. The registers of each level-1 cell are cut into clusters of at
   most 22 by alternate bisection across the longer side of their spread, and each cluster gets one
@@ -700,7 +702,8 @@ the tree builder:
 The tree is sized twice. After placement the taps, then the level-1 cells and then the leaf
 buffers are sized toward the median arrival of their level, over parasitics estimated from
 placement at SS, each along a ladder put in order of the delay that every size gives at the
-level's median load (at SS, BUFx4f is faster than BUFx5, and BUFx4 slower than BUFx3). After
+cell's own number of loads (at SS, BUFx4f is faster than BUFx5, and BUFx4 slower than BUFx3, and
+the order changes with the load). After
 detailed routing the eighth nodes, taps, level-1 cells and leaves are sized again on the extracted
 wires at SS: one pass pulls the latest sinks earlier, and two bring the early sinks into a band
 35 ps below the latest without passing it. The routed sizing is a skew step. It gains the latest
