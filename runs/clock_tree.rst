@@ -536,15 +536,19 @@ sizing now reads (specification, section Hold and clock cost).
 - The test feeds' comment no longer quotes the 0.160 um trial, and ``make clock-eco`` is gone: the
   route stage runs the routed sizing.
 
-On the release layout ``rel5`` (87d35e9), ``make measure`` on the flow's parasitics gives::
+The first release candidate ``rel5`` (87d35e9) gave, by ``make measure`` on the flow's parasitics,
+43.1, 38.8 and 38.8 ps of skew and 405.1 ps of insertion at SS; it was set aside for its lane
+report (runs/signoff.rst). On the release layout ``rel6`` (6755b3a), which differs from it in the
+placement of four lane capture flops::
 
     corner    flops  SRAMs      min      max    skew  p1-p99  SRAM min  SRAM max
-    SS        19074     18    362.0    405.1    43.1    28.0     378.3     399.9
-    TT        19074     18    294.1    332.8    38.8    28.1     305.3     326.1
-    FF        19074     18    258.0    296.8    38.8    30.6     266.7     291.9
+    SS        19074     18    363.5    407.1    43.6    30.2     382.0     405.0
+    TT        19074     18    294.2    334.6    40.4    29.0     307.1     327.0
+    FF        19074     18    258.3    298.4    40.1    32.1     267.7     288.6
 
-Skew fell from 48.7, 45.5 and 44.2 ps to 43.1, 38.8 and 38.8 ps, and is now within the 45 ps that
-the tree is built for. Insertion rose from 401.6 to 405.1 ps at SS, 3.5 ps over release 1.2 against
-the target of no rise. The routed sizing found the latest sink at 412.2 ps before it and brought it
-to 404.9 ps (release 1.2: 408.8 and 401.6 ps), so the difference comes from the tree as placed.
-
+Skew fell from 48.7, 45.5 and 44.2 ps to 43.6, 40.4 and 40.1 ps, and is now within the 45 ps that
+the tree is built for. Insertion rose from 401.6 to 407.1 ps at SS, 5.5 ps over release 1.2
+against the target of no rise. The routed sizing found the latest sink at 415.3 ps before it and
+brought it to 407.1 ps (release 1.2: 408.8 and 401.6 ps), so the difference comes from the tree
+as placed, whose placement sizing now reads the fitted clock wire values (the taps at 331.6 ps and
+the leaves at 406.0 ps on the estimate, against 348.7 and 423.9 ps with the platform's values).

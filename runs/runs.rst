@@ -325,15 +325,24 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 41
      - 0
      - 47,043
-   * - release 1.3 candidate: f1b with small gate copies joined to a neighbour and the routed slew limit (8 threads, clean checkout)
+   * - first release 1.3 candidate: f1b with small gate copies joined to a neighbour and the routed slew limit (8 threads, clean checkout)
      - 87d35e9
-     - GDS; whole sign-off run ``rel5`` from a clean checkout
+     - GDS; whole sign-off run ``rel5``, stopped by the memory limit in its last groups; lane report failed (lane 2 at SS)
      - +24.72
      - 0
      - +9.02
      - 73
      - 0
      - 47,005
+   * - release 1.3: rel5 with lane capture flops kept by their port buffers (8 threads, clean checkout)
+     - 6755b3a
+     - GDS; whole sign-off run ``rel6`` from a clean checkout
+     - +26.78
+     - 0
+     - +8.76
+     - 40
+     - 0
+     - 47,069
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and

@@ -294,11 +294,11 @@ and not the arrival times, so a hop between leaves can still run from an early t
 On the release layout
 ~~~~~~~~~~~~~~~~~~~~~
 
-In the release run ``rel5`` (87d35e9) the stitch at placement first had to be mended: on the
-placement of the first trial with the fitted wire values the stitch traded a synchronizer first
-stage with chain 7's head, and the chain check of the tree stage stopped the flow with FLW-0962
-(a15d73d mends it). The tree stage then reordered the chains as below (``scan_hops.txt`` of
-``rel5``), and removed 69 cells and 97 nets left without loads:
+Before the release runs the stitch at placement had to be mended: on the placement of the first
+trial with the fitted wire values the stitch traded a synchronizer first stage with chain 7's
+head, and the chain check of the tree stage stopped the flow with FLW-0962 (a15d73d mends it).
+In the release run ``rel6`` (6755b3a) the tree stage reordered the chains as below
+(``scan_hops.txt``), and removed 74 cells and 102 nets left without loads:
 
 .. list-table:: Hops between flops on the release layout
    :header-rows: 1
@@ -307,26 +307,26 @@ stage with chain 7's head, and the chain check of the tree stage stopped the flo
      - Placement order
      - Ordered by leaf
    * - same leaf
-     - 10,195
-     - 19,174
+     - 10,209
+     - 19,179
    * - same clock gate copy
-     - 2,156
-     - 914
+     - 2,137
+     - 910
    * - same level-1 cell
-     - 463
+     - 473
      - 209
    * - same tap
-     - 5,987
-     - 460
+     - 5,938
+     - 464
    * - across taps
-     - 2,148
-     - 192
+     - 2,192
+     - 187
    * - across clock trees (lockup latch)
      - 28
      - 28
    * - chain wire
-     - 39.1 mm
-     - 46.3 mm
+     - 39.4 mm
+     - 46.6 mm
    * - longest hop
-     - 312.8 um
-     - 340.8 um
+     - 312.7 um
+     - 323.7 um
