@@ -1,6 +1,33 @@
 Sign-off report excerpts
 ========================
 
+Release run rel6 on the layout of 6755b3a (``make signoff``, clean checkout, ``-j 8 --record``)
+------------------------------------------------------------------------------------------------
+
+::
+
+    PASS  electrical   13 of 13 items passed, 2438 s
+    PASS  slack        36 of 36 items passed, 2469 s
+            note: paths that touch fakeram7_64x256, fakeram_256x128 are estimates: the timing views are typical only
+    PASS  power        8 of 8 items passed, 3119 s
+    PASS  ir           2 of 2 items passed, 4625 s
+    PASS  clocks       25 of 25 items passed, 5673 s
+    PASS  drc          3 of 3 items passed, 5718 s
+            note: the deck ran on 164 of the die's 816 windows; --seed draws others
+            note: 112752 markers lie in 15 rules that stock blocks break too, and are not judged
+    figures: bench_block_cycles=3897 synth_cells=1.2772e+05 die_area_um2=75331 core_area_um2=73642 cell_area_um2=21207 wire_length_um=1.3666e+06 power_mw=89.608 period_ns=0.952 setup_slack_ns=0.02234 hold_slack_ns=0.008705 timed_endpoints=1.1065e+05 exceptions=15 excepted_endpoints=556 max_delays_ns=0.952 die_aspect_ratio=6
+    SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off timing group on the trial layout f1b (a15d73d, ``--only timing``)
+------------------------------------------------------------------------
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 1383 s
+            fail slew/func/SS: 1 pins over; worst engine_reset$_DFF_P_/SE 0.3252 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst engine_reset$_DFF_P_/SE 0.3252 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 1394 s
+
 Release bars on the layout of release 1.2 (``--release``, bf07dfe on rel4's build folder)
 -----------------------------------------------------------------------------------------
 

@@ -207,3 +207,113 @@ Not judged
 - A cell that a repair removed and another put back under a new name counts at the later
   stage. 141 delay cells had another master at their first stage and were resized to HB later.
 - Power is the TT workload only. No other activity or corner was looked at.
+
+Release 1.3
+-----------
+
+The same tables on the release layout ``rel6`` (6755b3a) and its whole sign-off run::
+
+    make hold-cost HOLD_COST_RESULTS=build/flow/orfs/results/asap7/sopt_tracker/base \
+      HOLD_COST_SIGNOFF=build/signoff/sopt_tracker HOLD_COST_DIR=build/hold_cost/rel6
+
+run in the checkout of 6755b3a that built ``rel6``. The total power is now read from the sign-off
+report, and the instance rows with the SRAMs' added figures give it exactly (89.608 mW).
+
+.. list-table:: Delay cells by class, release 1.2 (rel4) against release 1.3 (rel6)
+   :header-rows: 1
+
+   * - Class
+     - rel4
+     - rel6
+   * - scan hops, all classes
+     - 10,580
+     - 458
+   * - of which between level-1 cells under one tap
+     - 4,508
+     - 79
+   * - of which within one leaf
+     - 1,697
+     - 244
+   * - SRAM pins
+     - 2,074
+     - 1,959
+   * - functional hold, core domain (990 and 919 of them buffers of other repairs at an HB size)
+     - 1,595
+     - 1,105
+   * - shift-mode crossings
+     - 347
+     - 434
+   * - scan enable
+     - 105
+     - 181
+   * - output ports
+     - 146
+     - 116
+   * - all others
+     - 31
+     - 107
+   * - total
+     - 14,878
+     - 4,360
+
+.. list-table:: Delay cells by the repair that put them in
+   :header-rows: 1
+
+   * - Repair
+     - rel4
+     - rel6
+   * - placement repair
+     - 1,097
+     - 913
+   * - after the tree, func hold / shift hold / other
+     - 3,900 / 2,194 / 130
+     - 745 / 253 / 398
+   * - global-route repair
+     - 1,678
+     - 1,154
+   * - routed repair, func / shift
+     - 491 / 5,368
+     - 330 / 517
+   * - total
+     - 14,878
+     - 4,360
+
+.. list-table:: Power of the sign-off workload at TT, mW
+   :header-rows: 1
+
+   * - Group
+     - rel4
+     - rel6
+   * - clock network (trunk, taps, level-1 cells, leaves, lane and APB trees)
+     - 6.121
+     - 6.168
+   * - delay cells
+     - 0.247
+     - 0.168
+   * - SRAMs, with the specification's added figures
+     - 67.840
+     - 67.843
+   * - flops
+     - 9.760
+     - 9.659
+   * - other logic
+     - 5.426
+     - 5.761
+   * - lockup latches
+     - 0.013
+     - 0.010
+   * - total (leakage)
+     - 89.407 (2.576)
+     - 89.608 (2.589)
+
+The reorder by clock leaf took the scan hops from 10,580 delay cells to 458, and the shift
+margin of 5 ps in place of 18 took the routed repair's shift rounds from 5,368 to 517. The delay
+cells now sit mostly on SRAM inputs (1,959), which need about 50 ps of hold at every corner, and
+in the core domain, where 919 of the 1,105 are buffers that other repairs sized to HB. The
+shift-mode crossings grew from 347 to 434 cells, from the 15 ps crossing margin.
+
+Power rose by 0.20 mW: the delay cells gave back 0.08 mW and the flops 0.10 mW, while the other
+logic drew 0.34 mW more, from the routed repair's setup margin of 24 ps (sign-off's worst setup
+went from +13.2 to +22.3 ps) and the global-route repair's sizing. The target of release 1.3, power
+below release 1.2's, is missed; one layout was built toward it.
+

@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``sopt_tracker`` is commit 6755b3a. Every figure in this section comes from that
+commit's layout (the whole run ``rel6``). It replaces release 1.2 (b7b7d20, below); the RTL, the
+constraints, the floorplan and the sign-off configuration are the same. The release bars
+(``--release``) were not run on it.
+
+What changed since release 1.2:
+
+- The flow's routed extraction, the router's own engine, extracts with the kit's rules scaled per
+  layer by a fit to sign-off's OpenRCX on release 1.2's layout, and the estimates take the fitted
+  wire values (``scripts/extraction_fit.py``, ``flow/extraction_fit.tcl``). Total capacitance went
+  from 0.925 to 0.989 of sign-off's, every layer within 1.6%.
+- Every repair margin is set from the gap measured after the fit and written once in
+  ``flow/config.mk``: shift hold 5 ps (18 ps before), 15 ps more on the 259 capture pins of paths
+  between the core tree and a lane or APB tree, placement hold 8 ps (15), routed setup 24 ps (5),
+  and a routed slew limit of 300 ps.
+- The scan chains are ordered again by clock leaf once the tree stands: 19,179 of 20,977 hops stay
+  on one leaf (10,209 in placement order).
+- The placement sizing of the tree climbs ladders ordered at each cell's own load; a slice with
+  fewer than four of a gate's registers joins the nearest copy; lane capture flops stay beside
+  their port buffers; the stitch no longer puts a synchronizer first stage at a chain's head.
+
+The release run ``rel6`` is ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8`` on a fresh clone of
+6755b3a with an empty build folder, from 06:51 UTC on 2026-12-26: the flow to GDS, the sign-off run
+with ``--record`` to 08:54 (1 h 35 min), then the own checks. Verdict of the sign-off command::
+
+    SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+Against release 1.2 (rel4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - HB delay cells
+     - 14,878
+     - 4,360
+   * - sign-off's worst setup, ``func``, SS
+     - +13.2 ps
+     - +22.3 ps
+   * - sign-off's worst hold (FF)
+     - +16.9 ps
+     - +8.7 ps
+   * - power of the workload at TT
+     - 89.41 mW
+     - 89.61 mW
+   * - core_clk skew SS / TT / FF, sign-off's parasitics
+     - 53.1 / 50.3 / 49.3 ps
+     - 46.1 / 40.0 / 40.1 ps
+   * - core_clk skew SS / TT / FF, the flow's parasitics
+     - 48.7 / 45.5 / 44.2 ps
+     - 43.6 / 40.4 / 40.1 ps
+   * - core_clk insertion at SS, sign-off's / the flow's parasitics
+     - 419.8 / 401.6 ps
+     - 422.4 / 407.1 ps
+   * - static drop, VDD / VSS
+     - 1.554 / 1.520%
+     - 1.67 / 1.62%
+   * - SLVT share of logic cells
+     - 11.5% of 157,043
+     - 13.5% of 145,543
+   * - cell area, routed
+     - 47,426 um2
+     - 47,069 um2
+
+Two of release 1.3's own targets are missed: power (0.20 mW over release 1.2's) and insertion
+(2.6 ps over on sign-off's parasitics, 5.5 ps on the flow's). The release bars were not run: the
+first candidate (rel5, 87d35e9) failed the lane report, and rel6's whole run ended too late in
+the session for them. ``make handoff`` and ``make handoff-check`` had not finished when the release
+was recorded.
+
 Release 1.2
 -----------
 

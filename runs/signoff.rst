@@ -312,3 +312,50 @@ b7b7d20 and rel4's record in ``runs/signoff.csv``. Verdict::
 
 The own row of ``signoff/pending`` (``core_clk`` insertion) has a key that the command does not
 judge and stays missed.
+
+rel5: first release 1.3 candidate, ``make signoff`` from a clean checkout of 87d35e9
+-----------------------------------------------------------------------------------
+
+A fresh clone of 87d35e9 with an empty build folder, ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8``
+from 05:41 UTC on 2026-12-26. The flow reached GDS (routed setup +24.72 ps, hold +9.02 ps, 4,608
+delay cells). The sign-off run passed 29 groups (among them slack 36 of 36, worst setup +20.8 ps
+in ``func`` at SS, electrical 13 of 13, power, ir, gatesim 22 of 22, clocks 25 of 25, mutants),
+and was then stopped by the machine's memory limit before ``routing``, ``drc`` and ``record``,
+once the next candidate's whole run shared the machine, so it has no verdict and no record.
+``make measure`` on its layout failed the lane report: ``g_lane[2].u_rx.capture_valid`` stood
+97 um from its port buffer, and lane 2 at SS had 60.7 ps of data spread plus 9.2 ps of clock
+against 40 ps. It was set aside for ``rel6``.
+
+rel6: release 1.3, ``make signoff`` from a clean checkout of 6755b3a
+--------------------------------------------------------------------
+
+A fresh clone of 6755b3a with an empty build folder, ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8``
+from 06:51 UTC on 2026-12-26: synthesis and the flow to GDS at 8 threads (to about 07:19), then
+``signoff run signoff/sopt_tracker.toml -j 8 --record`` (1 h 35 min, to 08:54), then the own
+checks. The first 40 minutes shared the machine with ``rel5``'s sign-off run, and a CI run shared
+it from 08:09. The layout differs from ``rel5``'s in four lane capture flops, now beside their port
+buffers. Verdict::
+
+    SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+- PASS: lock, design, size, bench (19 of 19), structure, placement, coverage (97.2% lines, 94.9%
+  branches), grid, crossings (11 of 11), lvs, electrical (13 of 13), parasitics, slack (36 of 36),
+  corners, equiv, macros, power (89.61 mW at TT), gatesim (22 of 22), ir (VDD 1.67%, VSS 1.62%),
+  mutants (29 of 30, control 18 of 20), rtl, routing, exceptions, constrained, clocks (25 of 25),
+  sdc, drc (the deck on 164 of the die's 816 windows; 112,752 markers only in the 15 rules that
+  stock blocks break too), goals (block time 3,897 cycles). antenna, frozen, rebuilt, levels,
+  faults and record are N/A (record written to ``runs/signoff.csv``, 15 figures).
+- slack: worst setup +22.3 ps (``func``, SS, ``u_engine.operand_a[13][9]``; +13.2 in rel4), worst
+  hold +8.7 ps at FF in both modes (``u_engine.operand_b[17][13]``, a scan input; +16.9 in rel4).
+- clocks: the lane capture rows 18.5, 15.3, 34.2 and 20.8 ps from their lane clock's mean at SS
+  (lanes 0 to 3), the ``core_clk`` port registers 18.2 ps, against 47.6 ps; clock pin slew at most
+  58.6 ps at TT against 60 ps.
+- Own checks, run in ``rel6``'s checkout on its layout while ``make signoff`` went on: ``make
+  measure`` fails on insertion only (skew 43.6, 40.4 and 40.1 ps, insertion 407.1 ps at SS; lane
+  report PASS, worst lane 2 at SS with 18.8 ps; SLVT 13.5%; utilization PASS); ``make
+  measure-signoff-parasitics`` fails on insertion only (skew 46.1, 40.0 and 40.1 ps, insertion
+  422.4 ps at SS); the layout equivalence (both steps EQUIVALENT), the scan shift simulation
+  (8 chains) and the four-state reset simulation pass. ``make handoff`` and ``make handoff-check``
+  had not finished when the release was recorded, and were not judged.
+
