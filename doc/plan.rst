@@ -1043,21 +1043,27 @@ Its own targets, beside every target above:
    * - Quantity
      - Target
      - Release 1.2 (run rel4)
+     - Release 1.3 (run rel6)
    * - HB delay cells on the final layout, all repairs
      - at most 7,400
      - 14,878
+     - 4,360
    * - power of the sign-off workload at TT
      - below 89.41 mW, with the clock network's and the delay cells' shares given
-     - 89.41 mW
+     - 89.41 mW (clock network 6.12, delay cells 0.25)
+     - 89.61 mW, missed (clock network 6.17, delay cells 0.17)
    * - sign-off's worst setup in ``func`` at SS
      - at least +20 ps
      - +13.2 ps
+     - +22.3 ps
 
 Nothing else may come out worse than in release 1.2: the whole sign-off run passes, ``core_clk``
 skew stays at most 60 ps at SS, TT and FF on both extractions, insertion stays at most 401.6 ps on
 the flow's parasitics and 419.8 ps on sign-off's, the lane report passes on every lane at SS and
 FF, the static drop stays at most 2% per rail, the SLVT share at most 32%, and the CI run takes no
-longer than release 1.2's 46 minutes.
+longer than release 1.2's 46 minutes. Release 1.3 keeps all of these but insertion, which rose to
+407.1 ps on the flow's parasitics and 422.4 ps on sign-off's (run record of the core_clk tree),
+and the CI time, 47 minutes on a shared machine.
 
 Where the cost was
 ------------------

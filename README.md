@@ -53,7 +53,7 @@ clock cost); the locked limits are unchanged.
 | four-state reset simulation, scan shift through all 8 chains | pass | pass (2,623 or 2,624 flops a chain, 28 lockup latches) | `make -f tools/verify.mk scan-sim reset-sim` in `rel6`'s checkout (6755b3a) |
 | hand-off views, their read-back | built, read | built and read back by `make signoff` after the sign-off run; not finished when this release was recorded (below) | `make handoff`, `make handoff-check` (6755b3a) |
 | size | at most 168,000 cells (locked) | 145,543 logic cells, taps, fill and decap apart (`make measure`) | flow (6755b3a) |
-| CI, `.ci/run` on a clean clone (release 1.3 target) | no longer than 46 min | 47 min 12 s at a7818e6, sharing the machine with the whole run `rel5`; release 1.2's 46 min also shared the machine | CI check (a7818e6) |
+| CI, `.ci/run` on a clean clone (release 1.3 target) | no longer than 46 min | 47 min 15 s at 25a6cf3 (the flow inputs of 6755b3a), sharing the machine with the whole run `rel6`; release 1.2's 46 min also shared the machine | CI check (25a6cf3) |
 | whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 groups passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `rel6` (6755b3a) |
 | release bars (`--release`) | SIGNOFF PASS | not run for release 1.3 | |
 
@@ -92,8 +92,10 @@ Weaknesses and open items, besides `signoff/pending`:
 - The stitch at placement could end a chain on a synchronizer's first stage (it traded one with a
   chain's head); the new chain check found it on the first trial with the fitted wire values, and
   a15d73d mends it. No earlier release hit it (their crossings groups pass).
-- CI took 47 min 12 s at a7818e6 while the whole run `rel5` shared the machine, against release
-  1.2's 46 min, which also shared it; a CI run alone was not timed.
+- CI took 47 min 15 s at 25a6cf3 (47 min 12 s at a7818e6) while a whole sign-off run shared the
+  machine, against release 1.2's 46 min, which also shared it; a CI run alone was not timed.
+- The tables of the integration notes (`doc/integration.rst`) still come from release 1.2's layout
+  and power group; `make integration-tables` was not run on release 1.3's.
 - The deck of the `drc` group runs on a sample of the die's windows, as the command samples them.
 - The mended reload after `shift` names the ports that the shift constraints leave untimed
   (clocks, resets, `test_mode`) in a list of its own, and its check covers `scan_en` alone: a port
