@@ -123,7 +123,7 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make test` | the CI set: model tests, unit benches, script tests, sign-off function groups with coverage and mutants, the flow at full size through detailed routing and the ECO, the early sign-off run, the floorplan and scan check, the chain check's planted fault, the route check, the equivalence of the routed netlist through the synthesized one to the RTL |
 | `make model`, `make unit`, `make bench`, `make function` | model tests, the six unit benches, the sign-off's bench, and bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages; each reruns only when the content of its inputs changes |
-| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; its sign-off run took 1 h 22 min at 8 in `rel4`), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; its sign-off run took 1 h 35 min at 8 in `rel6`, on a shared machine), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
 | `make measure`, `make handoff`, `make handoff-check` | each of those steps alone; `make handoff` writes the views and the lane report into `build/handoff/` and fails unless the lane report passes |
 | `make handoff-check-fault`, `make measure-faults` | plant one fault in a copy of each view or input and pass only when each check fails |
 | `make measure-signoff-parasitics` | the `core_clk` skew and insertion again, each corner on the parasitics of the whole sign-off run (`make signoff` runs it) |
