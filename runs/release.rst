@@ -74,8 +74,8 @@ Against release 1.2 (rel4):
 Two of release 1.3's own targets are missed: power (0.20 mW over release 1.2's) and insertion
 (2.6 ps over on sign-off's parasitics, 5.5 ps on the flow's). The release bars were not run: the
 first candidate (rel5, 87d35e9) failed the lane report, and rel6's whole run ended too late in
-the session for them. ``make handoff`` and ``make handoff-check`` had not finished when the release
-was recorded.
+the session for them. ``make handoff`` (lane report PASS) and ``make handoff-check`` pass on the
+release layout, run in its checkout beside ``make signoff``.
 
 Release 1.2
 -----------

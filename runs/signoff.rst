@@ -356,6 +356,7 @@ buffers. Verdict::
   report PASS, worst lane 2 at SS with 18.8 ps; SLVT 13.5%; utilization PASS); ``make
   measure-signoff-parasitics`` fails on insertion only (skew 46.1, 40.0 and 40.1 ps, insertion
   422.4 ps at SS); the layout equivalence (both steps EQUIVALENT), the scan shift simulation
-  (8 chains) and the four-state reset simulation pass. ``make handoff`` and ``make handoff-check``
-  had not finished when the release was recorded, and were not judged.
+  (8 chains) and the four-state reset simulation pass, and so do ``make handoff`` (lane report
+  PASS) and ``make handoff-check``. ``make signoff``'s own runs of these steps had not finished
+  when the release was recorded.
 

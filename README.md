@@ -23,9 +23,9 @@ so the block's own timing is the flat timing.
 
 Runs: the release run `rel6` on the layout of 6755b3a (`runs/signoff.rst`). `make measure`,
 `make measure-signoff-parasitics` and the verification steps were run in `rel6`'s checkout on its
-layout and sign-off parasitics while its `make signoff` went on, so that their figures were in
-before this release was recorded; `make signoff`'s own runs of them, and its `make handoff` and
-`make handoff-check`, had not finished then. The recovery targets of release 1.3 are the specification's (section Hold and
+layout and sign-off parasitics while its `make signoff` went on, as were `make handoff` and
+`make handoff-check`, so that their figures were in before this release was recorded; `make
+signoff`'s own runs of them had not finished then. The recovery targets of release 1.3 are the specification's (section Hold and
 clock cost); the locked limits are unchanged.
 
 | Target | Limit | Measured | Run (commit) |
@@ -51,7 +51,7 @@ clock cost); the locked limits are unchanged.
 | equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof passes | `rel6`; `make -f tools/verify.mk layout-equivalence` in `rel6`'s checkout (6755b3a) |
 | clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel6` (6755b3a) |
 | four-state reset simulation, scan shift through all 8 chains | pass | pass (2,623 or 2,624 flops a chain, 28 lockup latches) | `make -f tools/verify.mk scan-sim reset-sim` in `rel6`'s checkout (6755b3a) |
-| hand-off views, their read-back | built, read | built and read back by `make signoff` after the sign-off run; not finished when this release was recorded (below) | `make handoff`, `make handoff-check` (6755b3a) |
+| hand-off views, their read-back | built, read | pass (lane report PASS) | `make handoff`, `make handoff-check` in `rel6`'s checkout (6755b3a) |
 | size | at most 168,000 cells (locked) | 145,543 logic cells, taps, fill and decap apart (`make measure`) | flow (6755b3a) |
 | CI, `.ci/run` on a clean clone (release 1.3 target) | no longer than 46 min | 47 min 15 s at 25a6cf3 (the flow inputs of 6755b3a), sharing the machine with the whole run `rel6`; release 1.2's 46 min also shared the machine | CI check (25a6cf3) |
 | whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 groups passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `rel6` (6755b3a) |
