@@ -213,10 +213,11 @@ Release 1.3
 
 The same tables on the release layout ``rel6`` (6755b3a) and its whole sign-off run::
 
-    make hold-cost HOLD_COST_RESULTS=build/flow/orfs/results/asap7/sopt_tracker/base \
-      HOLD_COST_SIGNOFF=build/signoff/sopt_tracker HOLD_COST_DIR=build/hold_cost/rel6
+    make hold-cost HOLD_COST_RESULTS=REL6/build/flow/orfs/results/asap7/sopt_tracker/base \
+      HOLD_COST_SIGNOFF=REL6/build/signoff/sopt_tracker HOLD_COST_DIR=build/hold_cost/rel6
 
-run in the checkout of 6755b3a that built ``rel6``. The total power is now read from the sign-off
+run from main after the release records (the scripts as at 6755b3a), with ``REL6`` the checkout
+that built ``rel6``. The total power is now read from the sign-off
 report, and the instance rows with the SRAMs' added figures give it exactly (89.608 mW).
 
 .. list-table:: Delay cells by class, release 1.2 (rel4) against release 1.3 (rel6)
