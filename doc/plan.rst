@@ -914,9 +914,9 @@ nearest the mean of the core registers in shift at SS. Without the buffers the l
 ps (routed trial, SS). Lanes 0 and 3 therefore hang on their quarter nodes, lanes 1 and 2 on the
 centre and the APB mux on the repeater halfway to the centre, which brings every tree's mean within
 23 ps of the core mean in the trial (run record of the core_clk tree). Hold in shift is repaired after the tree and
-again on the routed layout with the shift constraints loaded over the functional ones and a margin
-of 18 ps, the widest gap by which the flow's extraction read shift hold better than sign-off (run
-record of the correlation). Setup in ``func`` is repaired after each, and shift has the last
+again on the routed layout with the shift constraints loaded over the functional ones, with the
+margins of the section Hold and clock cost (5 ps, and 15 ps more on the capture pins of paths
+between trees). Setup in ``func`` is repaired after each, and shift has the last
 round of the routed repair.
 
 History
