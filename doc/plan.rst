@@ -893,6 +893,101 @@ and sign-off's is OpenRCX, both on the kit's rules. With the fit of release 1.3 
 insertion are judged on the parasitics of the whole sign-off run (``make
 measure-signoff-parasitics``), with the flow's figure (``make measure``) beside them.
 
+Structure of release 1.4
+------------------------
+
+Release 1.3 reaches its sinks at 405.3 ps at SS on the flow's parasitics (level split of its
+layout, ``make clock-levels``): the eighth nodes switch at 252.5 to 270.6 ps (median 256.5), the
+tap nets take 7.6 to 18.9 ps, the taps 43 ps, the level-1 cells 36.5 ps and the leaves 35.0 ps at
+the median. Against the lower bound the trunk loses about 40 ps to its branches and its long
+BUFx16f segments, and the local tree about 30 ps to its third stage. Release 1.4 rebuilds both,
+to at most 360 ps of insertion and 45 ps of skew at SS on sign-off's parasitics.
+
+- Local tree. A gate copy drives its registers directly. Each gate's registers are cut by slice as
+  before, a slice with fewer than four of them joins the nearest slice with more, and the rest are
+  cut into clusters of at most 22 registers by the same bisection. Each cluster gets one copy of
+  the gate at its centre, so a copy takes the place of a leaf. Ungated registers get a stand-in
+  buffer for each cluster, and each SRAM clock pin a stand-in of its own. Copies are sized from
+  ICGx2 to ICGx8DC and stand-ins from BUFx2 to BUFx12f.
+- Taps. Each slice gets one tap for every 16 level-1 cells, split by height and placed at the mean
+  height of its loads, sized from BUFx6f to BUFx24.
+- Trunk. Every node is a BUFx12f, which repeats the least-width wire faster than BUFx16f. A root
+  at the pin and two repeaters divide the 374 um from the pin to the centre (48 um of M7 and
+  326 um of M6) into thirds. Each branch point holds a pair of BUFx12f, one for each branch, so
+  that the segment ahead ends on two inputs rather than on two wires: the centre pair drives
+  165 um to each quarter point, each quarter pair 82 um to each eighth point, and each half of an
+  eighth pair drives the taps of two slices. Every tap lies 654 to 700 um from the pin, so the
+  taps are held together by their sizes and need no delay.
+- SRAM clock pins. Each hangs on its own stand-in below the tap of its slice, so it sits at the
+  same depth as a register.
+- Test clock feeds. The lane and APB clock muxes still take ``core_clk`` through a BUFx4f at a
+  trunk node. The core registers' mean in ``shift`` falls by about 60 ps, so each mux moves to
+  an earlier node: the APB mux to the first repeater, the muxes of lanes 1 and 2 to the second,
+  and those of lanes 0 and 3 to the centre pair. The trees below the muxes took 140 to 256 ps in
+  release 1.3, and the nodes are chosen again from the arrivals of the tree stage.
+
+A second structure is judged on the same placement. A spine of BUFx12f runs from the root along
+the north band to the east end, with a node every 108 um, and each node drives the taps of the
+slices beside it. The nodes near the pin switch up to 180 ps before the last one, so the taps of
+each slice are held back by a chain of BUFx4f ahead of them, chosen at placement to bring them to
+the arrival of the east end. The spine is shorter to the east end than the binary trunk is to an
+eighth point, but its last node drives taps over three slices, and its chains are cells while the
+spine is partly wire. Balanced at SS, a chain of 180 ps would come about 15 ps early at FF (a
+spine segment takes 0.785 of its SS delay at FF by the same model, a cell chain about 0.7).
+
+The budget of the binary structure comes from the wire and cell model of the lower bound
+(``scripts/tree_budget.py``), at SS on least-width M6 with sign-off's trunk capacitance, for an
+eighth branch of 75 um reaching eight taps, 16 copies a tap and 22 registers a copy. The model
+gives nominal arrivals at the median. The last line allows for the spread to the latest sink.
+
+.. list-table:: Budget of release 1.4 at SS (ps)
+   :header-rows: 1
+
+   * - Stage output
+     - Model
+     - Budget
+     - Skew within
+   * - pin, root and two repeaters
+     - 117.3
+     - 120
+     - 2
+   * - centre pair, 165 um
+     - 168.2
+     - 172
+     - 3
+   * - quarter pair, 82 um
+     - 202.3
+     - 207
+     - 5
+   * - eighth pair and its branch to the taps
+     - 242.3
+     - 250
+     - 10
+   * - tap and its net
+     - 294.6
+     - 300
+     - 10
+   * - gate copy or stand-in and its net, at the registers
+     - 334.5
+     - 340
+     - 15
+   * - latest sink, after the sizing
+     -
+     - 360
+     - 45
+
+The spine's model gives 217.2 ps at its last node and 350.6 ps at the registers, 16 ps later than
+the binary trunk, so it is built to show how far the model holds, not as the expected choice. The
+two are built on the placement of release 1.3 and judged at the tree stage on the placement
+estimate at SS (level split, skew and insertion, delay cells and setup slack after the repair),
+and a structure whose estimate keeps its budget is routed. The limits that the new tree could
+break are these. A copy with 22 registers switches its registers with 54 ps of slew at SS and
+45 ps at TT by the model, against sign-off's 60 ps at TT, which release 1.3 reached at 58.6 ps.
+A scan hop between two copies has no shared leaf, so its hold depends on the skew between copies.
+A clock gate's enable is launched by registers one stage below the copy rather than two, so the
+enable path gains the leaf's delay. The lane capture rows and the ``core_clk`` port registers must
+stay within 47.6 ps of their clock's mean.
+
 Lane and APB trees
 ------------------
 
