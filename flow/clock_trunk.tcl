@@ -15,16 +15,13 @@ set trunk_y [expr {$core_top - 6.0}]
 set_wire_rc -clock -layer M5
 
 # LOCAL TREE
-# Below each tap every core_clk sink sees two stages: a clock gate, or for ungated registers and
-# SRAMs a buffer that stands in for one, and a leaf buffer for at most 22 sinks. The tree builder
-# leaves these nets alone, so the stages stay equal.
+# Below each tap every core_clk sink sees one stage: a copy of its clock gate, or for ungated
+# registers and SRAMs a buffer that stands in for one. A copy drives at most
+# CLOCK_REGISTERS_PER_COPY registers directly. The tree builder leaves these nets alone.
 set port_net [[$block findBTerm core_clk] getNet]
 set ::tap_count $tap_count
 set ::slice_width [expr {$die_width / $tap_count}]
-set leaf_size 22
-set ::leaf_size $leaf_size
-set leaves_per_gate 8
-set ::leaf_cell [$db findMaster BUFx4f_ASAP7_75t_SL]
+set copy_size $::env(CLOCK_REGISTERS_PER_COPY)
 set stand_in_cell [$db findMaster BUFx4f_ASAP7_75t_SL]
 set gate_cell [$db findMaster ICGx4_ASAP7_75t_SL]
 set ::core_local_nets {}
@@ -82,26 +79,12 @@ proc ::new_net {name} {
   return $net
 }
 
-# Each cluster of sinks moves to a new leaf net below a leaf buffer driven from net; returns the
-# leaf buffers as items.
-proc ::build_leaves {net sinks name} {
-  set leaves {}
-  set index 0
-  foreach cluster [::clusters $sinks $::leaf_size] {
-    set leaf [odb::dbInst_create [ord::get_db_block] $::leaf_cell "${name}_leaf$index"]
-    set leaf_net [::new_net "${name}_leaf${index}_net"]
-    [$leaf findITerm A] connect $net
-    [$leaf findITerm Y] connect $leaf_net
-    foreach item $cluster {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-    ::place_at $leaf {*}[::centre $cluster]
-    lappend leaves [list {*}[::centre $cluster] $leaf]
-    incr index
+proc ::attach {items net} {
+  foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
   }
-  return $leaves
 }
 
 # A gate copy takes its test enable from the scan_en leaf of one of its registers, since the test
@@ -129,10 +112,10 @@ proc ::local_test_enable {gate sinks} {
 }
 
 # GATES
-# Each gate's registers are cut by slice, then into leaves, and every eight neighbouring leaves
-# get one copy of the gate, placed among them, with the same enable.
+# Each gate's registers are cut by slice and then into clusters, and each cluster gets one copy
+# of the gate at its centre, with the same enable.
 set gate_copies 0
-set min_copy_sinks 4
+set min_copy_sinks $::env(CLOCK_MIN_COPY_REGISTERS)
 set merged_slices 0
 set gates {}
 foreach iterm [$port_net getITerms] {
@@ -167,7 +150,7 @@ foreach gate $gates {
   $gate swapMaster $gate_cell
   set first 1
   dict for {slice sinks} $by_slice {
-    foreach group [::clusters $sinks [expr {$leaf_size * $leaves_per_gate}]] {
+    foreach cluster [::clusters $sinks $copy_size] {
       if {$first} {
         set copy $gate
         set copy_net $gated_net
@@ -182,16 +165,16 @@ foreach gate $gates {
         [$copy findITerm GCLK] connect $copy_net
         incr gate_copies
       }
-      ::local_test_enable $copy $group
-      set leaves [::build_leaves $copy_net $group [$copy getName]]
-      ::place_at $copy {*}[::centre $leaves]
+      ::attach $cluster $copy_net
+      ::local_test_enable $copy $cluster
+      ::place_at $copy {*}[::centre $cluster]
     }
   }
 }
 
 # UNGATED REGISTERS AND SRAMS
-# The registers of each slice are cut into leaves, and every eight neighbouring leaves hang below
-# one stand-in buffer. Each SRAM clock pin gets a leaf of its own.
+# The ungated registers of each slice are cut into clusters, each below one stand-in buffer. Each
+# SRAM clock pin gets a stand-in of its own beside it.
 set stand_ins 0
 set by_slice {}
 set srams {}
@@ -200,45 +183,25 @@ foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK"} {
-    lappend srams $iterm
+    lappend srams [list [::sink_item $iterm]]
   } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
     set item [::sink_item $iterm]
     dict lappend by_slice [::slice_of [lindex $item 0]] $item
   }
 }
-set sram_leaves {}
-foreach iterm $srams {
-  set item [::sink_item $iterm]
-  dict lappend sram_leaves [::slice_of [lindex $item 0]] $item
+set groups $srams
+dict for {slice sinks} $by_slice {
+  lappend groups {*}[::clusters $sinks $copy_size]
 }
-for {set slice 0} {$slice < $tap_count} {incr slice} {
-  set leaves {}
-  if {[dict exists $by_slice $slice]} {
-    set sinks [dict get $by_slice $slice]
-    foreach item $sinks { [lindex $item 2] disconnect }
-    set leaves [::clusters $sinks $leaf_size]
-  }
-  if {[dict exists $sram_leaves $slice]} {
-    foreach item [dict get $sram_leaves $slice] {
-      [lindex $item 2] disconnect
-      lappend leaves [list $item]
-    }
-  }
-  if {![llength $leaves]} continue
-  set leaf_items [lmap cluster $leaves { list {*}[::centre $cluster] $cluster }]
-  foreach group [::clusters $leaf_items $leaves_per_gate] {
-    set name "clk_stand_in_${slice}_$stand_ins"
-    set stand_in [odb::dbInst_create $block $stand_in_cell $name]
-    set stand_in_net [::new_net "${name}_net"]
-    [$stand_in findITerm A] connect $port_net
-    [$stand_in findITerm Y] connect $stand_in_net
-    set placed {}
-    foreach leaf $group {
-      lappend placed {*}[::build_leaves $stand_in_net [lindex $leaf 2] "${name}_[llength $placed]"]
-    }
-    ::place_at $stand_in {*}[::centre $placed]
-    incr stand_ins
-  }
+foreach cluster $groups {
+  set name "clk_stand_in_[::slice_of [lindex $cluster 0 0]]_$stand_ins"
+  set stand_in [odb::dbInst_create $block $stand_in_cell $name]
+  set stand_in_net [::new_net "${name}_net"]
+  [$stand_in findITerm A] connect $port_net
+  [$stand_in findITerm Y] connect $stand_in_net
+  ::attach $cluster $stand_in_net
+  ::place_at $stand_in {*}[::centre $cluster]
+  incr stand_ins
 }
 global_connect
 detailed_placement
@@ -260,14 +223,13 @@ proc ::trunk_buffer {cell name x y loads} {
 }
 
 # TAPS
-# Each slice at x = (2i+1)W/32 gets one tap for every 12 level-1 cells, which split by height, and
-# at first the slice's clock muxes too, which move to earlier trunk nodes below (TEST CLOCK
-# FEEDS). A tap stands at the mean height of its loads. With one tap a slice, the taps of the
-# slices with 19 to 26 loads switched with 60 to 85 ps of slew at SS and took up to 46 ps.
+# Each slice at x = (2i+1)W/32 gets one tap for every CLOCK_TAP_LOADS level-1 cells, which split by
+# height, and at first the slice's clock muxes too, which move to trunk nodes below (TEST CLOCK
+# FEEDS). A tap stands at the mean height of its loads.
 set trunk_insts {}
 set trunk_nodes {}
-set level {}
-set tap_loads 12
+set slice_taps [lrepeat $tap_count {}]
+set tap_loads $::env(CLOCK_TAP_LOADS)
 for {set i 0} {$i < $tap_count} {incr i} {
   set loads [lindex $slices $i]
   if {![llength $loads]} continue
@@ -282,66 +244,140 @@ for {set i 0} {$i < $tap_count} {incr i} {
     set name [expr {$part ? "clk_tap_${i}_$part" : "clk_tap_$i"}]
     set inst [::trunk_buffer BUFx12f_ASAP7_75t_SL $name $x $y [lmap item $group { lindex $item 0 }]]
     lappend trunk_insts $inst
-    lappend level [list $i $inst]
+    lset slice_taps $i [concat [lindex $slice_taps $i] [list "$name/A"]]
   }
 }
 
-# BINARY TREE
-# The centre drives the two quarter nodes, each quarter node its two eighth nodes, and each
-# eighth node the taps of its four slices, with no repeater between, so that no segment is longer
-# than about 170 um and the trunk keeps to six stages.
-foreach depth {2 1 0} {
-  set count [expr {1 << $depth}]
-  set next {}
-  for {set i 0} {$i < $count} {incr i} {
-    set loads {}
-    foreach entry $level {
-      if {[lindex $entry 0] / ($tap_count / $count) == $i} {
-        lappend loads "[[lindex $entry 1] getName]/A"
-      }
-    }
-    if {![llength $loads]} continue
-    set x [expr {(2 * $i + 1) * $die_width / (2 * $count)}]
-    set inst [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_${depth}_$i $x $trunk_y $loads]
-    dict set trunk_nodes ${depth}_$i $inst
-    lappend trunk_insts $inst
-    lappend next [list [expr {$i * $tap_count / $count}] $inst]
-  }
-  set level $next
-}
-
-# FEED FROM THE PIN
-# One repeater halves the way from the pin buffer to the centre.
+set node_cell BUFx12f_ASAP7_75t_SL
 set pin_box [lindex [[$block findBTerm core_clk] getBPins] 0]
 set pin_y [expr {double([[$pin_box getBBox] yMin]) / $dbu}]
 set root_x [expr {double([$core xMin]) / $dbu + 3.0}]
-set way [expr {$die_width / 2 - $root_x + $trunk_y - $pin_y}]
-set driven [lindex $level 0 1]
-set along [expr {$way / 2}]
-set rise [expr {min($along, $trunk_y - $pin_y)}]
-set x [expr {$root_x + $along - $rise}]
-set driven [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_feed $x [expr {$pin_y + $rise}] "[$driven getName]/A"]
-dict set trunk_nodes feed $driven
-lappend trunk_insts $driven
-lappend trunk_insts [::trunk_buffer BUFx16f_ASAP7_75t_SL clk_trunk_root $root_x $pin_y "[$driven getName]/A"]
+
+# Where a point a given way along the route from the root stands: up from the pin on M7 first,
+# then east along the trunk.
+proc ::along_route {way root_x pin_y trunk_y} {
+  set rise [expr {min($way, $trunk_y - $pin_y)}]
+  return [list [expr {$root_x + $way - $rise}] [expr {$pin_y + $rise}]]
+}
+
+if {$::env(CLOCK_TRUNK) eq "binary"} {
+  # BINARY TRUNK
+  # Each branch point holds a pair of nodes, one for each branch, so that the segment ahead ends
+  # on two inputs rather than on two wires. Each half of an eighth pair drives the taps of two
+  # slices, each quarter half an eighth pair and each centre half a quarter pair.
+  set level {}
+  for {set i 0} {$i < 4} {incr i} {
+    set x [expr {(2 * $i + 1) * $die_width / 8}]
+    set inputs {}
+    foreach half {0 1} {
+      set loads [concat [lindex $slice_taps [expr {4 * $i + 2 * $half}]] [lindex $slice_taps [expr {4 * $i + 2 * $half + 1}]]]
+      if {![llength $loads]} continue
+      set inst [::trunk_buffer $node_cell clk_trunk_2_${i}_$half $x $trunk_y $loads]
+      dict set trunk_nodes 2_${i}_$half $inst
+      lappend trunk_insts $inst
+      lappend inputs "[$inst getName]/A"
+    }
+    lappend level $inputs
+  }
+  foreach depth {1 0} {
+    set count [expr {1 << $depth}]
+    set next {}
+    for {set i 0} {$i < $count} {incr i} {
+      set x [expr {(2 * $i + 1) * $die_width / (2 * $count)}]
+      set inputs {}
+      foreach half {0 1} {
+        set loads [lindex $level [expr {2 * $i + $half}]]
+        if {![llength $loads]} continue
+        set inst [::trunk_buffer $node_cell clk_trunk_${depth}_${i}_$half $x $trunk_y $loads]
+        dict set trunk_nodes ${depth}_${i}_$half $inst
+        lappend trunk_insts $inst
+        lappend inputs "[$inst getName]/A"
+      }
+      lappend next $inputs
+    }
+    set level $next
+  }
+
+  # FEED FROM THE PIN
+  # A root at the pin and two repeaters divide the way to the centre into thirds.
+  set way [expr {$die_width / 2 - $root_x + $trunk_y - $pin_y}]
+  set loads [lindex $level 0]
+  foreach index {2 1} {
+    lassign [::along_route [expr {$way * $index / 3.0}] $root_x $pin_y $trunk_y] x y
+    set inst [::trunk_buffer $node_cell clk_trunk_repeater_$index $x $y $loads]
+    dict set trunk_nodes repeater_$index $inst
+    lappend trunk_insts $inst
+    set loads "[$inst getName]/A"
+  }
+  set inst [::trunk_buffer $node_cell clk_trunk_root $root_x $pin_y $loads]
+  dict set trunk_nodes root $inst
+  lappend trunk_insts $inst
+} elseif {$::env(CLOCK_TRUNK) eq "spine"} {
+  # SPINE
+  # Nodes CLOCK_SPINE_PITCH um apart from the root along the route to the east end. Each slice's
+  # taps hang below a slice driver above the slice, and each driver on the node nearest to it;
+  # the drivers near the pin are held back by delay buffers after the sizing below.
+  set pitch $::env(CLOCK_SPINE_PITCH)
+  set way [expr {$die_width - $root_x + $trunk_y - $pin_y}]
+  set count [expr {int(ceil(($way - $::slice_width) / $pitch))}]
+  set node_x {}
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend node_x [lindex [::along_route [expr {$index * $pitch}] $root_x $pin_y $trunk_y] 0]
+  }
+  set node_loads [lrepeat [expr {$count + 1}] {}]
+  set ::slice_drivers {}
+  for {set i 0} {$i < $tap_count} {incr i} {
+    if {![llength [lindex $slice_taps $i]]} continue
+    set x [expr {(2 * $i + 1) * $die_width / (2 * $tap_count)}]
+    set inst [::trunk_buffer $node_cell clk_trunk_slice_$i $x $trunk_y [lindex $slice_taps $i]]
+    lappend trunk_insts $inst
+    lappend ::slice_drivers $inst
+    set best 0
+    set shortest ""
+    for {set index 0} {$index < $count} {incr index} {
+      set distance [expr {abs([lindex $node_x $index] - $x)}]
+      if {$shortest eq "" || $distance < $shortest} {
+        set shortest $distance
+        set best [expr {$index + 1}]
+      }
+    }
+    lset node_loads $best [concat [lindex $node_loads $best] [list "[$inst getName]/A"]]
+  }
+  set loads {}
+  for {set index $count} {$index >= 1} {incr index -1} {
+    lassign [::along_route [expr {$index * $pitch}] $root_x $pin_y $trunk_y] x y
+    set loads [concat $loads [lindex $node_loads $index]]
+    set inst [::trunk_buffer $node_cell clk_trunk_spine_$index $x $y $loads]
+    dict set trunk_nodes spine_$index $inst
+    lappend trunk_insts $inst
+    set loads [list "[$inst getName]/A"]
+  }
+  set inst [::trunk_buffer $node_cell clk_trunk_root $root_x $pin_y [concat $loads [lindex $node_loads 0]]]
+  dict set trunk_nodes root $inst
+  lappend trunk_insts $inst
+} else {
+  utl::error FLW 990 "CLOCK_TRUNK is $::env(CLOCK_TRUNK), not binary or spine"
+}
 
 # TEST CLOCK FEEDS
 # In test mode the lane and APB trees hang below their clock muxes, which stand a mux and a tree
 # of their own below the taps, so in shift they would reach their registers well after the core
-# registers beside them. Each mux takes core_clk from an earlier trunk node through a BUFx4f at
-# that node, so that the wire to the mux does not load the trunk in either mode. The node is the
-# one whose arrival, plus the buffer and the tree below the mux, comes nearest the core registers'
-# mean in shift at SS on the routed layout. The lane trees below their muxes differ (the trees of
-# lanes 1 and 2 are the longest), so lanes 0 and 3 hang on their quarter nodes and lanes 1 and 2
-# on the centre, and the APB tree, the longest with its gates, on the feed repeater.
-set feeds [list u_apb_clock_mux.u_mux feed]
-foreach lane {0 1 2 3} node {1_0 0_0 0_0 1_1} {
-  lappend feeds "g_lane\[$lane\].u_rx.u_lane_clock_mux.u_mux" $node
+# registers beside them. Each mux takes core_clk from an earlier trunk node (CLOCK_TEST_FEEDS)
+# through a BUFx4f at that node, so that the wire to the mux does not load the trunk in either
+# mode.
+set feeds {}
+foreach {name node} $::env(CLOCK_TEST_FEEDS) {
+  if {$name eq "apb"} {
+    lappend feeds u_apb_clock_mux.u_mux $node
+  } else {
+    lappend feeds "g_lane\[[string range $name 4 end]\].u_rx.u_lane_clock_mux.u_mux" $node
+  }
 }
 set feed_buffers {}
 foreach {mux node} $feeds {
   set inst [$block findInst $mux]
   if {$inst eq "NULL"} { utl::error FLW 927 "no clock mux $mux" }
+  if {![dict exists $trunk_nodes $node]} { utl::error FLW 991 "no trunk node $node for $mux" }
   set pin [$inst findITerm B1]
   $pin disconnect
   set driver [dict get $trunk_nodes $node]
@@ -376,9 +412,8 @@ set_dont_touch [get_nets $trunk_nets]
 set ::clock_trunk_nets $trunk_nets
 
 # SIZING
-# Over placement parasitics at the slow corner, each tap, then each level-1 cell and then each leaf
-# buffer takes the size that brings the latest arrival below it nearest the median of its level.
-# The taps come first, since their loads differ most (one to 27 level-1 cells).
+# Over placement parasitics at the slow corner, each tap and then each level-1 cell takes the size
+# that brings the latest arrival below it nearest the median of its level.
 set_propagated_clock [get_clocks core_clk]
 estimate_parasitics -placement
 
@@ -473,14 +508,46 @@ proc ::balance {insts sizes target} {
   return $worst
 }
 
+# SPINE DELAYS
+# Each slice driver of a spine that its taps see before the latest is held back by a chain of
+# BUFx4f at its input, as many as bring it nearest the latest.
+set delay_buffers {}
+if {$::env(CLOCK_TRUNK) eq "spine"} {
+  set latest [tcl::mathfunc::max {*}[lmap inst $::slice_drivers { ::latest_below $inst }]]
+  foreach inst $::slice_drivers {
+    set feed [[$inst findITerm A] getNet]
+    $feed setDoNotTouch 0
+    $inst setDoNotTouch 0
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set step 15.0
+    set before [::latest_below $inst]
+    while {$latest - $before > $step / 2} {
+      set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/A] -location $location \
+        -buffer_name clk_spine_delay -net_name clk_spine_delay_net]
+      lappend delay_buffers [$block findInst [get_full_name $buffer]]
+      estimate_parasitics -placement
+      set after [::latest_below $inst]
+      set step [expr {max(1.0, $after - $before)}]
+      set before $after
+    }
+    $feed setDoNotTouch 1
+    $inst setDoNotTouch 1
+  }
+  foreach inst $delay_buffers {
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    lappend ::core_local_nets [[[$inst findITerm Y] getNet] getName]
+  }
+  utl::info FLW 992 "spine: [llength $delay_buffers] delay buffers on [llength $::slice_drivers] slice drivers, latest tap input [format %.1f $latest] ps"
+}
+
 set level_one_gates {}
 set level_one_buffers {}
-set leaf_buffers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match *_leaf* $name]} {
-    lappend leaf_buffers $inst
-  } elseif {[string match clk_stand_in_* $name]} {
+  if {[string match clk_stand_in_* $name]} {
     lappend level_one_buffers $inst
   } elseif {[string match ICG* [[$inst getMaster] getName]] && [[[$inst findITerm GCLK] getNet] getName] in $::core_local_nets} {
     lappend level_one_gates $inst
@@ -492,15 +559,13 @@ set tap_target [::median [lmap inst $taps { ::latest_below $inst }]]
 foreach inst $taps { $inst setDoNotTouch 0 }
 set tap_error [::balance $taps $tap_sizes $tap_target]
 foreach inst $taps { $inst setDoNotTouch 1 }
-set gate_sizes [lmap size {x2 x3 x4 x5} { string cat ICG $size _ASAP7_75t_SL }]
+set gate_sizes [lmap size {x2 x3 x4 x5 x6p67DC x8DC} { string cat ICG $size _ASAP7_75t_SL }]
 set buffer_sizes [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f} { string cat BUF $size _ASAP7_75t_SL }]
 set level_one [concat $level_one_gates $level_one_buffers]
 set level_one_target [::median [lmap inst $level_one { ::latest_below $inst }]]
 set gate_error [::balance $level_one_gates $gate_sizes $level_one_target]
 set stand_in_error [::balance $level_one_buffers $buffer_sizes $level_one_target]
-set leaf_target [::median [lmap inst $leaf_buffers { ::latest_below $inst }]]
-set leaf_error [::balance $leaf_buffers $buffer_sizes $leaf_target]
-utl::info FLW 926 "taps at [format %.1f $tap_target] ps, worst error [format %.1f $tap_error] ps; level 1 at [format %.1f $level_one_target] ps, worst error [format %.1f $gate_error] ps at gates and [format %.1f $stand_in_error] ps at stand-ins; leaves at [format %.1f $leaf_target] ps, worst error [format %.1f $leaf_error] ps"
+utl::info FLW 926 "taps at [format %.1f $tap_target] ps, worst error [format %.1f $tap_error] ps; level 1 at [format %.1f $level_one_target] ps, worst error [format %.1f $gate_error] ps at gates and [format %.1f $stand_in_error] ps at stand-ins"
 detailed_placement
 
 # LANE AND APB TREES
@@ -524,6 +589,4 @@ foreach inst [$block getInsts] {
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set ::env(CTS_ARGS) [list -clk_nets [dict keys $clock_nets] -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones -repair_clock_nets]
-set leaves 0
-foreach name $::core_local_nets { if {[string match *_leaf* $name]} { incr leaves } }
-utl::info FLW 920 "core_clk trunk of [llength $trunk_insts] buffers, [llength $gates] gates with $gate_copies copies ($merged_slices slices with under $min_copy_sinks of a gate's registers joined to a neighbour), $stand_ins stand-in buffers, $leaves leaf buffers; trees on [dict size $clock_nets] lane and APB nets"
+utl::info FLW 920 "core_clk $::env(CLOCK_TRUNK) trunk of [llength $trunk_insts] buffers, [llength $gates] gates with $gate_copies copies ($merged_slices slices with under $min_copy_sinks of a gate's registers joined to a neighbour), $stand_ins stand-in buffers; trees on [dict size $clock_nets] lane and APB nets"

@@ -61,6 +61,13 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 40
+export CLOCK_TRUNK = binary
+export CLOCK_SPINE_PITCH = 108
+export CLOCK_TAP_LOADS = 16
+export CLOCK_REGISTERS_PER_COPY = 22
+export CLOCK_MIN_COPY_REGISTERS = 4
+# Trunk node of each test clock feed, by the shift arrivals of the trees below the muxes.
+export CLOCK_TEST_FEEDS = apb repeater_1 lane0 0_0_0 lane1 repeater_2 lane2 repeater_2 lane3 0_0_1
 
 # REPAIR
 # Margins in ps, each set from the gap between the flow's timing and sign-off's on the same

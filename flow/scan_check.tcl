@@ -52,8 +52,8 @@ proc ::scan_tree {inst} {
 
 # HOP CLASSES
 # A hop between two flops of one tree is classed by their lowest common clock cell: the leaf
-# net itself, a clock gate that both hang below, the cell one level above the leaf buffer, the
-# cell two levels above it, or higher.
+# net itself, a clock gate that both hang below, the cell one level above the leaf, a tap, or
+# higher.
 set ::scan_hop_classes {same_leaf same_gate_copy same_level1 same_tap across_taps across_trees}
 
 proc ::scan_hop_class {from to} {
@@ -75,18 +75,18 @@ proc ::scan_hop_class {from to} {
   }
   if {$from_gate ne "" && $from_gate eq $to_gate} { return same_gate_copy }
   set level [llength $from_names]
+  set common ""
   for {set index 0} {$index < [llength $from_names]} {incr index} {
     set other [lsearch -exact $to_names [lindex $from_names $index]]
     if {$other >= 0} {
       set level [expr {max($index, $other)}]
+      set common [lindex $from_names $index]
       break
     }
   }
-  switch -- $level {
-    1 { return same_level1 }
-    2 { return same_tap }
-    default { return across_taps }
-  }
+  if {[string match clk_tap_* $common]} { return same_tap }
+  if {$level == 1} { return same_level1 }
+  return across_taps
 }
 
 # Hop counts by class, hop wire in um and the longest hop, over a record of {chain {instance ...}}.

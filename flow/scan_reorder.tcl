@@ -131,8 +131,7 @@ proc ::scan_end_barred {inst} {
 
 # NEW ORDER
 # Each chain keeps its own flops, head and tail, so the lengths and the ends that placement chose
-# stay as they are. Its core_clk flops are grouped by the cell two levels above their leaf (the
-# tap of the trunk), and the groups are shared between a run east and a run back west, as at
+# stay as they are. Its core_clk flops are grouped by their tap, and the groups are shared between a run east and a run back west, as at
 # placement, so that no hop crosses the die.
 set new_record [dict create]
 dict for {chain elements} $placed {
@@ -154,7 +153,9 @@ dict for {chain elements} $placed {
   set taps [dict create]
   foreach item $core {
     set path [lindex $item 3]
-    dict lappend taps [lindex $path [expr {max(0, [llength $path] - 4)}]] $item
+    set tap [lsearch -inline -glob $path clk_tap_*]
+    if {$tap eq ""} { utl::error FLW 993 "core_clk flop [[lindex $item 0] getName] is not below a tap" }
+    dict lappend taps $tap $item
   }
 
   # The split is the bitonic path from head to tail over the group centres with the least sum of
