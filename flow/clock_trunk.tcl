@@ -319,7 +319,7 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
   # the drivers near the pin are held back by delay buffers after the sizing below.
   set pitch $::env(CLOCK_SPINE_PITCH)
   set way [expr {$die_width - $root_x + $trunk_y - $pin_y}]
-  set count [expr {int(ceil(($way - $::slice_width) / $pitch))}]
+  set count [expr {int(($way - $::slice_width / 2) / $pitch)}]
   set node_x {}
   for {set index 1} {$index <= $count} {incr index} {
     lappend node_x [lindex [::along_route [expr {$index * $pitch}] $root_x $pin_y $trunk_y] 0]
