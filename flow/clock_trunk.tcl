@@ -244,7 +244,7 @@ for {set i 0} {$i < $tap_count} {incr i} {
     set name [expr {$part ? "clk_tap_${i}_$part" : "clk_tap_$i"}]
     set inst [::trunk_buffer BUFx12f_ASAP7_75t_SL $name $x $y [lmap item $group { lindex $item 0 }]]
     lappend trunk_insts $inst
-    lset slice_taps $i [concat [lindex $slice_taps $i] [list "$name/A"]]
+    lset slice_taps $i [concat [lindex $slice_taps $i] [list "[$inst getName]/A"]]
   }
 }
 
