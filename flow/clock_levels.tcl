@@ -69,19 +69,46 @@ proc ::clock_taps {} {
 }
 
 # TAPS, LEVEL 1 AND LEAVES
-# Arrivals at every stage below the eighth nodes of the trunk go to CLOCK_LEVELS_OUT: one line for
-# each eighth node, tap, level-1 cell and leaf buffer, and one for each leaf buffer's latest and earliest sink. A stage below a
+# Arrivals at every stage go to CLOCK_LEVELS_OUT: one line for each trunk cell, node above the
+# taps, tap, level-1 cell and leaf, and one for each leaf's latest and earliest sink, where a
+# level-1 cell that drives its registers is its own leaf. A stage below a
 # leaf (a repair buffer, say) or a sink above one is written as such, so that the split does not
 # hide it.
+proc ::write_sinks {out leaf parent sinks} {
+  set times [lmap sink $sinks { ::core_arrival [::pin_name $sink] }]
+  if {![llength $times]} return
+  set early [tcl::mathfunc::min {*}$times]
+  set late [tcl::mathfunc::max {*}$times]
+  puts $out [format "sinks\t%s\t%s\t%d\t%.2f\t%.2f" [$leaf getName] [$parent getName] [llength $times] $early $late]
+}
+
 proc ::write_clock_levels {} {
   set out [open $::env(CLOCK_LEVELS_OUT) w]
   puts $out "level\tcell\tparent\tmaster\tin\tout"
   set nodes {}
+  set trunk {}
   foreach tap [::clock_taps] {
     set node [[[$tap findITerm A] getNet] getFirstDriverInst]
     if {$node ni $nodes} {
       puts $out [::stage_line node $node -]
       lappend nodes $node
+      # Trunk cells above the node, by their depth from the port.
+      set above {}
+      set cell $node
+      while {1} {
+        set driver [[[::input_pin $cell] getNet] getFirstDriverInst]
+        if {$driver eq "NULL"} break
+        set above [linsert $above 0 $driver]
+        set cell $driver
+      }
+      set depth 0
+      foreach cell $above {
+        incr depth
+        if {$cell ni $trunk} {
+          puts $out [::stage_line trunk$depth $cell -]
+          lappend trunk $cell
+        }
+      }
     }
     puts $out [::stage_line tap $tap [$node getName]]
     lassign [::clock_loads $tap] level_one tap_sinks
@@ -91,6 +118,10 @@ proc ::write_clock_levels {} {
     foreach cell $level_one {
       puts $out [::stage_line level1 $cell [$tap getName]]
       lassign [::clock_loads $cell] leaves cell_sinks
+      if {![llength $leaves]} {
+        ::write_sinks $out $cell $tap $cell_sinks
+        continue
+      }
       foreach sink $cell_sinks {
         puts $out [format "sink\t%s\t%s\t-\t%.2f\t%.2f" [::pin_name $sink] [$cell getName] 0 [::core_arrival [::pin_name $sink]]]
       }
@@ -100,11 +131,7 @@ proc ::write_clock_levels {} {
         foreach extra $deeper {
           puts $out [::stage_line deeper $extra [$leaf getName]]
         }
-        set times [lmap sink $leaf_sinks { ::core_arrival [::pin_name $sink] }]
-        if {![llength $times]} continue
-        set early [tcl::mathfunc::min {*}$times]
-        set late [tcl::mathfunc::max {*}$times]
-        puts $out [format "sinks\t%s\t%s\t%d\t%.2f\t%.2f" [$leaf getName] [$cell getName] [llength $times] $early $late]
+        ::write_sinks $out $leaf $cell $leaf_sinks
       }
     }
   }

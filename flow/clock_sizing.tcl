@@ -113,6 +113,7 @@ proc ::size_clock_tree {route_args} {
   set eighth_nodes {}
   set level_one {}
   set leaves {}
+  set leaf_buffers {}
   set ::parent {}
   set ::leaves_below {}
   foreach tap $taps {
@@ -125,8 +126,15 @@ proc ::size_clock_tree {route_args} {
       lappend level_one $cell
       dict set ::parent $cell $tap
       lassign [::clock_loads $cell] cell_leaves
+      # A level-1 cell that drives its registers directly is a leaf itself.
+      if {![llength $cell_leaves]} {
+        lappend leaves $cell
+        foreach owner [list $cell $tap $node [dict get $::parent $node]] { dict lappend ::leaves_below $owner $cell }
+        continue
+      }
       foreach leaf $cell_leaves {
         lappend leaves $leaf
+        lappend leaf_buffers $leaf
         dict set ::parent $leaf $cell
         foreach owner [list $leaf $cell $tap $node [dict get $::parent $node]] { dict lappend ::leaves_below $owner $leaf }
       }
@@ -134,11 +142,11 @@ proc ::size_clock_tree {route_args} {
   }
 
   # Each leaf's sinks are read once, as offsets from its output, since sizing above a leaf moves
-  # them all alike.
+  # them all alike. A leaf is the last clock cell above the sinks.
   set ::offsets {}
   foreach leaf $leaves {
     lassign [::clock_loads $leaf] deeper pins
-    if {[llength $deeper] || ![llength $pins]} { utl::error FLW 953 "[$leaf getName] is not a leaf buffer" }
+    if {[llength $deeper] || ![llength $pins]} { utl::error FLW 953 "[$leaf getName] is not a leaf" }
     set output [::core_arrival [::pin_name [::output_pin $leaf]]]
     set times [lmap pin $pins { expr {[::core_arrival [::pin_name $pin]] - $output} }]
     dict set ::offsets $leaf [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
@@ -160,7 +168,7 @@ proc ::size_clock_tree {route_args} {
   set buffer_sizes [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f x16f x24} { string cat BUF $size _ASAP7_75t_SL }]
   set gates [lmap inst $level_one { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
   set stand_ins [lmap inst $level_one { expr {[string match ICG* [[$inst getMaster] getName]] ? [continue] : $inst} }]
-  set levels [list "eighth nodes" $eighth_nodes $tap_sizes taps $taps $tap_sizes gates $gates $gate_sizes "stand-ins" $stand_ins $buffer_sizes leaves $leaves $buffer_sizes]
+  set levels [list "eighth nodes" $eighth_nodes $tap_sizes taps $taps $tap_sizes gates $gates $gate_sizes "stand-ins" $stand_ins $buffer_sizes leaves $leaf_buffers $buffer_sizes]
   set latest [::latest_sink $leaves]
   set earliest [::earliest_sink $leaves]
   lappend ::clock_sizing_summary [format "sinks at %.1f to %.1f ps before sizing (estimate)" $earliest $latest]

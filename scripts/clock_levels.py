@@ -30,6 +30,10 @@ def spread(values):
 
 
 def summary(corner, stages, sinks):
+    trunk = {}
+    for name, stage in stages.items():
+        if stage["level"].startswith("trunk"):
+            trunk.setdefault(int(stage["level"][5:]), []).append(stage["out"])
     nodes = {name: stage for name, stage in stages.items() if stage["level"] == "node"}
     taps = {name: stage for name, stage in stages.items() if stage["level"] == "tap"}
     level_one = {name: stage for name, stage in stages.items() if stage["level"] == "level1"}
@@ -38,27 +42,38 @@ def summary(corner, stages, sinks):
     early_leaf = min(sinks, key=lambda name: sinks[name][1])
     late_leaf = max(sinks, key=lambda name: sinks[name][2])
 
-    def chain(leaf):
-        cell = leaves[leaf]["parent"]
+    # A sink line belongs to a leaf buffer or to a level-1 cell that drives its registers.
+    def chain(owner):
+        cell = leaves[owner]["parent"] if owner in leaves else owner
         return level_one[cell]["parent"], cell
 
-    def parts(leaf, index):
-        tap, cell = chain(leaf)
-        return [taps[tap]["out"], level_one[cell]["out"] - taps[tap]["out"],
-                leaves[leaf]["out"] - level_one[cell]["out"], sinks[leaf][index] - leaves[leaf]["out"]]
+    def last_out(owner):
+        return leaves[owner]["out"] if owner in leaves else level_one[owner]["out"]
 
-    lines = [f"{corner}: {len(nodes)} eighth nodes, {len(taps)} taps, {len(level_one)} level-1 cells, {len(leaves)} leaves, {count} sinks"]
+    def parts(owner, index):
+        tap, cell = chain(owner)
+        leaf = leaves[owner]["out"] - level_one[cell]["out"] if owner in leaves else 0.0
+        return [taps[tap]["out"], level_one[cell]["out"] - taps[tap]["out"], leaf, sinks[owner][index] - last_out(owner)]
+
+    lines = [f"{corner}: {len(nodes)} nodes above the taps, {len(taps)} taps, {len(level_one)} level-1 cells, "
+             f"{len(leaves)} leaf buffers, {count} sinks"]
     lines.append(f"  {'stage':<28}{'min':>8}{'median':>8}{'max':>8}{'spread':>8}")
-    rows = [
-        ("eighth node output", [stage["out"] for stage in nodes.values()]),
+    rows = [(f"trunk depth {depth} output", trunk[depth]) for depth in sorted(trunk)]
+    rows += [
+        ("node output", [stage["out"] for stage in nodes.values()]),
         ("tap net", [stage["in"] - nodes[stage["parent"]]["out"] for stage in taps.values()]),
         ("tap input", [stage["in"] for stage in taps.values()]),
         ("tap output", [stage["out"] for stage in taps.values()]),
         ("level-1 output", [stage["out"] for stage in level_one.values()]),
         ("level-1 delay from tap out", [stage["out"] - taps[stage["parent"]]["out"] for stage in level_one.values()]),
-        ("leaf output", [stage["out"] for stage in leaves.values()]),
-        ("leaf delay from level-1 out", [stage["out"] - level_one[stage["parent"]]["out"] for stage in leaves.values()]),
-        ("sink wire, latest per leaf", [sinks[name][2] - leaves[name]["out"] for name in sinks]),
+    ]
+    if leaves:
+        rows += [
+            ("leaf output", [stage["out"] for stage in leaves.values()]),
+            ("leaf delay from level-1 out", [stage["out"] - level_one[stage["parent"]]["out"] for stage in leaves.values()]),
+        ]
+    rows += [
+        ("sink wire, latest per leaf", [sinks[name][2] - last_out(name) for name in sinks]),
         ("sink", [entry[1] for entry in sinks.values()] + [entry[2] for entry in sinks.values()]),
     ]
     for label, values in rows:
@@ -74,7 +89,7 @@ def summary(corner, stages, sinks):
     lines.append(f"  {'tap':<18}{'master':<22}{'node':>7}{'in':>7}{'out':>7}{'L1 min':>8}{'L1 max':>8}{'sink min':>9}{'sink max':>9}")
     for name in taps:
         cells = [stage for stage in level_one.values() if stage["parent"] == name]
-        below = [sinks[leaf] for leaf in sinks if chain(leaf)[0] == name]
+        below = [sinks[owner] for owner in sinks if chain(owner)[0] == name]
         lines.append(f"  {name:<18}{taps[name]['master']:<22}{nodes[taps[name]['parent']]['out']:>7.1f}{taps[name]['in']:>7.1f}{taps[name]['out']:>7.1f}"
                      f"{min(cell['out'] for cell in cells):>8.1f}{max(cell['out'] for cell in cells):>8.1f}"
                      f"{min(entry[1] for entry in below):>9.1f}{max(entry[2] for entry in below):>9.1f}")
