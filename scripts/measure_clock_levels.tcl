@@ -14,7 +14,13 @@ if {$corner ni {SS TT FF}} {
 source [file join [file dirname [info script]] liberty_files.tcl]
 foreach path [::corner_liberty_files $::env(PLATFORM_DIR) $corner] { read_liberty $path }
 read_db $::env(CLOCK_LEVELS_ODB)
-read_spef $::env(CLOCK_LEVELS_SPEF)
+# A database before routing is read with the flow's placement estimate.
+if {$::env(CLOCK_LEVELS_SPEF) eq "placement"} {
+  source $::env(FLOW_DIR)/extraction_fit.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(CLOCK_LEVELS_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_LEVELS_SDC)
 set_propagated_clock [all_clocks]
