@@ -53,6 +53,15 @@ proc ::clock_loads {inst} {
   return [list $cells $sinks]
 }
 
+proc ::load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[::output_pin $inst] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set worst [expr {max($worst, [get_property [get_pins [::pin_name $iterm]] slew_max])}]
+  }
+  return $worst
+}
+
 proc ::stage_line {level inst parent} {
   set in [::core_arrival [::pin_name [::input_pin $inst]]]
   set out [::core_arrival [::pin_name [::output_pin $inst]]]

@@ -59,7 +59,7 @@ proc ::band_cost {inst low high} {
 
 # Only cells with a sink outside the band are tried, at every size of the ladder, since the
 # ladder's delays do not fall in step (BUFx4f is faster than BUFx5). A size is taken only if it
-# gains at least 0.1 ps.
+# gains at least 0.1 ps and keeps the slew at its loads within CLOCK_SINK_SLEW.
 proc ::fit_band {insts sizes low high} {
   set db [ord::get_db]
   set changed 0
@@ -75,6 +75,7 @@ proc ::fit_band {insts sizes low high} {
     for {set next 0} {$next < [llength $sizes]} {incr next} {
       if {$next == $step} continue
       $inst swapMaster [$db findMaster [lindex $sizes $next]]
+      if {[::load_slew $inst] > $::env(CLOCK_SINK_SLEW)} continue
       set cost [::band_cost $inst $low $high]
       if {$cost < $best_cost - 0.1} {
         set best_cost $cost

@@ -230,6 +230,20 @@ set trunk_insts {}
 set trunk_nodes {}
 set slice_taps [lrepeat $tap_count {}]
 set tap_loads $::env(CLOCK_TAP_LOADS)
+# A slice with fewer than half a tap's loads hands them to the neighbour with more, since a tap
+# that light comes early at its least size.
+set joined_slices 0
+for {set i 0} {$i < $tap_count} {incr i} {
+  set count [llength [lindex $slices $i]]
+  if {$count == 0 || $count >= $tap_loads / 2} continue
+  set neighbours [lmap other [list [expr {$i - 1}] [expr {$i + 1}]] { expr {$other >= 0 && $other < $tap_count ? $other : [continue]} }]
+  set other [lindex [lsort -integer -decreasing -index 1 [lmap other $neighbours { list $other [llength [lindex $slices $other]] }]] 0 0]
+  lset slices $other [concat [lindex $slices $other] [lindex $slices $i]]
+  lset heights $other [concat [lindex $heights $other] [lindex $heights $i]]
+  lset slices $i {}
+  lset heights $i {}
+  incr joined_slices
+}
 for {set i 0} {$i < $tap_count} {incr i} {
   set loads [lindex $slices $i]
   if {![llength $loads]} continue
@@ -265,17 +279,26 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
   # Each branch point holds a pair of nodes, one for each branch, so that the segment ahead ends
   # on two inputs rather than on two wires. Each half of an eighth pair drives the taps of two
   # slices, each quarter half an eighth pair and each centre half a quarter pair.
+  # A half with more than CLOCK_NODE_TAPS taps gets one node for each of its slices.
   set level {}
   for {set i 0} {$i < 4} {incr i} {
     set x [expr {(2 * $i + 1) * $die_width / 8}]
     set inputs {}
     foreach half {0 1} {
-      set loads [concat [lindex $slice_taps [expr {4 * $i + 2 * $half}]] [lindex $slice_taps [expr {4 * $i + 2 * $half + 1}]]]
-      if {![llength $loads]} continue
-      set inst [::trunk_buffer $node_cell clk_trunk_2_${i}_$half $x $trunk_y $loads]
-      dict set trunk_nodes 2_${i}_$half $inst
-      lappend trunk_insts $inst
-      lappend inputs "[$inst getName]/A"
+      set pair [list [expr {4 * $i + 2 * $half}] [expr {4 * $i + 2 * $half + 1}]]
+      set groups [list [concat {*}[lmap slice $pair { lindex $slice_taps $slice }]]]
+      if {[llength [lindex $groups 0]] > $::env(CLOCK_NODE_TAPS)} {
+        set groups [lmap slice $pair { lindex $slice_taps $slice }]
+      }
+      set part 0
+      foreach loads $groups {
+        if {![llength $loads]} continue
+        set inst [::trunk_buffer $node_cell clk_trunk_2_${i}_${half}_$part $x $trunk_y $loads]
+        dict set trunk_nodes 2_${i}_${half}_$part $inst
+        lappend trunk_insts $inst
+        lappend inputs "[$inst getName]/A"
+        incr part
+      }
     }
     lappend level $inputs
   }
@@ -363,8 +386,8 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
 # In test mode the lane and APB trees hang below their clock muxes, which stand a mux and a tree
 # of their own below the taps, so in shift they would reach their registers well after the core
 # registers beside them. Each mux takes core_clk from an earlier trunk node (CLOCK_TEST_FEEDS)
-# through a BUFx4f at that node, so that the wire to the mux does not load the trunk in either
-# mode.
+# through a BUFx12f at that node, so that the wire to the mux, up to 260 um, does not load the
+# trunk in either mode.
 set feeds {}
 foreach {name node} $::env(CLOCK_TEST_FEEDS) {
   if {$name eq "apb"} {
@@ -383,7 +406,7 @@ foreach {mux node} $feeds {
   set driver [dict get $trunk_nodes $node]
   $pin connect [[$driver findITerm Y] getNet]
   lassign [$driver getLocation] x y
-  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $mux/B1] \
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $mux/B1] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_feed -net_name clk_feed_net]
   lappend feed_buffers [get_full_name $buffer]
 }
@@ -412,6 +435,7 @@ set_dont_touch [get_nets $trunk_nets]
 set ::clock_trunk_nets $trunk_nets
 
 # SIZING
+source $::env(FLOW_DIR)/clock_levels.tcl
 # Over placement parasitics at the slow corner, each tap and then each level-1 cell takes the size
 # that brings the latest arrival below it nearest the median of its level.
 set_propagated_clock [get_clocks core_clk]
@@ -474,6 +498,14 @@ proc ::output_iterm {inst} {
   return [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]]
 }
 
+# A size that lets the slew at a load pass CLOCK_SINK_SLEW at SS counts as far off, since the
+# registers' clock pins must keep sign-off's 60 ps at TT.
+proc ::size_error {inst target} {
+  set error [expr {abs([::latest_below $inst] - $target)}]
+  if {[::load_slew $inst] > $::env(CLOCK_SINK_SLEW)} { set error [expr {$error + 1000.0}] }
+  return $error
+}
+
 # Sizes are tried one step at a time from the present one, toward the target, along the ladder
 # of the cell's load.
 proc ::balance {insts sizes target} {
@@ -489,13 +521,13 @@ proc ::balance {insts sizes target} {
   foreach inst $insts {
     set ladder [dict get $ladders [[[::output_iterm $inst] getNet] getITermCount]]
     set step [lsearch -exact $ladder [[$inst getMaster] getName]]
-    set best_error [expr {abs([::latest_below $inst] - $target)}]
+    set best_error [::size_error $inst $target]
     set best $step
     foreach direction {1 -1} {
       set next [expr {$best + $direction}]
       while {$next >= 0 && $next < [llength $ladder]} {
         $inst swapMaster [$db findMaster [lindex $ladder $next]]
-        set error [expr {abs([::latest_below $inst] - $target)}]
+        set error [::size_error $inst $target]
         if {$error >= $best_error} break
         set best_error $error
         set best $next
@@ -589,4 +621,4 @@ foreach inst [$block getInsts] {
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set ::env(CTS_ARGS) [list -clk_nets [dict keys $clock_nets] -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones -repair_clock_nets]
-utl::info FLW 920 "core_clk $::env(CLOCK_TRUNK) trunk of [llength $trunk_insts] buffers, [llength $gates] gates with $gate_copies copies ($merged_slices slices with under $min_copy_sinks of a gate's registers joined to a neighbour), $stand_ins stand-in buffers; trees on [dict size $clock_nets] lane and APB nets"
+utl::info FLW 920 "core_clk $::env(CLOCK_TRUNK) trunk of [llength $trunk_insts] buffers ($joined_slices light slices joined to a neighbour), [llength $gates] gates with $gate_copies copies ($merged_slices slices with under $min_copy_sinks of a gate's registers joined to a neighbour), $stand_ins stand-in buffers; trees on [dict size $clock_nets] lane and APB nets"

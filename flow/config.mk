@@ -66,6 +66,10 @@ export CLOCK_SPINE_PITCH = 108
 export CLOCK_TAP_LOADS = 16
 export CLOCK_REGISTERS_PER_COPY = 22
 export CLOCK_MIN_COPY_REGISTERS = 4
+export CLOCK_NODE_TAPS = 8
+# Slew at SS that a clock cell may leave at its loads: sign-off allows 60 ps at TT, and a copy's
+# slew at SS is about 1.2 times that at TT.
+export CLOCK_SINK_SLEW = 68
 # Trunk node of each test clock feed, by the shift arrivals of the trees below the muxes.
 export CLOCK_TEST_FEEDS = apb repeater_1 lane0 0_0_0 lane1 repeater_2 lane2 repeater_2 lane3 0_0_1
 
