@@ -17,11 +17,13 @@ set_wire_rc -clock -layer M5
 # LOCAL TREE
 # Below each tap every core_clk sink sees one stage: a copy of its clock gate, or for ungated
 # registers and SRAMs a buffer that stands in for one. A copy drives at most
-# CLOCK_REGISTERS_PER_COPY registers directly. The tree builder leaves these nets alone.
+# CLOCK_REGISTERS_PER_COPY registers directly, within a box of CLOCK_COPY_SPAN um (half perimeter).
+# The tree builder leaves these nets alone.
 set port_net [[$block findBTerm core_clk] getNet]
 set ::tap_count $tap_count
 set ::slice_width [expr {$die_width / $tap_count}]
 set copy_size $::env(CLOCK_REGISTERS_PER_COPY)
+set copy_span $::env(CLOCK_COPY_SPAN)
 set stand_in_cell [$db findMaster BUFx4f_ASAP7_75t_SL]
 set gate_cell [$db findMaster ICGx4_ASAP7_75t_SL]
 set ::core_local_nets {}
@@ -52,17 +54,21 @@ proc ::centre {items} {
   return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
-# Alternate bisection across the longer side, into the fewest clusters of at most size items.
-proc ::clusters {items size} {
+# Alternate bisection across the longer side, into the fewest clusters of at most size items,
+# each within a box of span um (half perimeter) where a third argument gives one. A group too
+# small to halve into two copies of CLOCK_MIN_COPY_REGISTERS stays whole.
+proc ::clusters {items size {span 1e9}} {
   set count [llength $items]
-  if {$count <= $size} { return [list $items] }
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $size && ($count < 2 * $::env(CLOCK_MIN_COPY_REGISTERS) || $width + $height <= $span)} { return [list $items] }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $items]
-  set parts [expr {($count + $size - 1) / $size}]
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
   set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
-  return [concat [::clusters [lrange $sorted 0 [expr {$cut - 1}]] $size] [::clusters [lrange $sorted $cut end] $size]]
+  return [concat [::clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $span] [::clusters [lrange $sorted $cut end] $size $span]]
 }
 
 proc ::place_at {inst x y} {
@@ -150,7 +156,7 @@ foreach gate $gates {
   $gate swapMaster $gate_cell
   set first 1
   dict for {slice sinks} $by_slice {
-    foreach cluster [::clusters $sinks $copy_size] {
+    foreach cluster [::clusters $sinks $copy_size $copy_span] {
       if {$first} {
         set copy $gate
         set copy_net $gated_net
@@ -191,7 +197,7 @@ foreach iterm [$port_net getITerms] {
 }
 set groups $srams
 dict for {slice sinks} $by_slice {
-  lappend groups {*}[::clusters $sinks $copy_size]
+  lappend groups {*}[::clusters $sinks $copy_size $copy_span]
 }
 foreach cluster $groups {
   set name "clk_stand_in_[::slice_of [lindex $cluster 0 0]]_$stand_ins"
@@ -279,16 +285,26 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
   # Each branch point holds a pair of nodes, one for each branch, so that the segment ahead ends
   # on two inputs rather than on two wires. Each half of an eighth pair drives the taps of two
   # slices, each quarter half an eighth pair and each centre half a quarter pair.
-  # A half with more than CLOCK_NODE_TAPS taps gets one node for each of its slices.
+  # A half with more than CLOCK_NODE_TAPS taps gets nodes for each of its slices, each driving at
+  # most that many of the slice's taps in order of height. The nodes of a half stand together at
+  # the eighth point, so that a split adds only input pins to the quarter's net.
   set level {}
+  set node_taps $::env(CLOCK_NODE_TAPS)
   for {set i 0} {$i < 4} {incr i} {
     set x [expr {(2 * $i + 1) * $die_width / 8}]
     set inputs {}
     foreach half {0 1} {
       set pair [list [expr {4 * $i + 2 * $half}] [expr {4 * $i + 2 * $half + 1}]]
       set groups [list [concat {*}[lmap slice $pair { lindex $slice_taps $slice }]]]
-      if {[llength [lindex $groups 0]] > $::env(CLOCK_NODE_TAPS)} {
-        set groups [lmap slice $pair { lindex $slice_taps $slice }]
+      if {[llength [lindex $groups 0]] > $node_taps} {
+        set groups {}
+        foreach slice $pair {
+          set taps [lindex $slice_taps $slice]
+          set parts [expr {([llength $taps] + $node_taps - 1) / $node_taps}]
+          for {set part 0} {$part < $parts} {incr part} {
+            lappend groups [lrange $taps [expr {$part * [llength $taps] / $parts}] [expr {($part + 1) * [llength $taps] / $parts - 1}]]
+          }
+        }
       }
       set part 0
       foreach loads $groups {

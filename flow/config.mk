@@ -65,13 +65,15 @@ export CLOCK_TRUNK = binary
 export CLOCK_SPINE_PITCH = 108
 export CLOCK_TAP_LOADS = 16
 export CLOCK_REGISTERS_PER_COPY = 22
+export CLOCK_COPY_SPAN = 40
 export CLOCK_MIN_COPY_REGISTERS = 4
-export CLOCK_NODE_TAPS = 8
+export CLOCK_NODE_TAPS = 4
 # Slew at SS that a clock cell may leave at its loads: sign-off allows 60 ps at TT, and a copy's
 # slew at SS is about 1.2 times that at TT.
 export CLOCK_SINK_SLEW = 68
-# Trunk node of each test clock feed, by the shift arrivals of the trees below the muxes.
-export CLOCK_TEST_FEEDS = apb repeater_1 lane0 0_0_0 lane1 repeater_2 lane2 repeater_2 lane3 0_0_1
+# Trunk node of each test clock feed, by the shift arrivals of the trees below the muxes and the
+# wire from the node to the mux.
+export CLOCK_TEST_FEEDS = apb repeater_1 lane0 repeater_2 lane1 repeater_2 lane2 0_0_1 lane3 1_1_1
 
 # REPAIR
 # Margins in ps, each set from the gap between the flow's timing and sign-off's on the same
