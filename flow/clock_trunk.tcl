@@ -286,8 +286,9 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
   # on two inputs rather than on two wires. Each half of an eighth pair drives the taps of two
   # slices, each quarter half an eighth pair and each centre half a quarter pair.
   # A half with more than CLOCK_NODE_TAPS taps gets nodes for each of its slices, each driving at
-  # most that many of the slice's taps in order of height. The nodes of a half stand together at
-  # the eighth point, so that a split adds only input pins to the quarter's net.
+  # most that many of the slice's taps in order of height. A node stands on the trunk above the
+  # mean x of its taps: at the eighth point the dense slices' taps hung 62 um away and their tap
+  # nets took up to 27 ps on the estimate.
   set level {}
   set node_taps $::env(CLOCK_NODE_TAPS)
   for {set i 0} {$i < 4} {incr i} {
@@ -309,7 +310,8 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
       set part 0
       foreach loads $groups {
         if {![llength $loads]} continue
-        set inst [::trunk_buffer $node_cell clk_trunk_2_${i}_${half}_$part $x $trunk_y $loads]
+        set along [::tcl::mathop::+ {*}[lmap pin $loads { lindex [[[$block findInst [file dirname $pin]] getLocation] 0] }]]
+        set inst [::trunk_buffer $node_cell clk_trunk_2_${i}_${half}_$part [expr {double($along) / [llength $loads] / $dbu}] $trunk_y $loads]
         dict set trunk_nodes 2_${i}_${half}_$part $inst
         lappend trunk_insts $inst
         lappend inputs "[$inst getName]/A"
@@ -514,11 +516,12 @@ proc ::output_iterm {inst} {
   return [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]]
 }
 
-# A size that lets the slew at a load pass CLOCK_SINK_SLEW at SS counts as far off, since the
-# registers' clock pins must keep sign-off's 60 ps at TT.
+# Where ::slew_floor is set, a size that lets the slew at a load pass CLOCK_SINK_SLEW at SS
+# counts as far off, since the registers' clock pins must keep sign-off's 60 ps at TT. The taps
+# drive gate and buffer inputs, which that limit does not reach.
 proc ::size_error {inst target} {
   set error [expr {abs([::latest_below $inst] - $target)}]
-  if {[::load_slew $inst] > $::env(CLOCK_SINK_SLEW)} { set error [expr {$error + 1000.0}] }
+  if {$::slew_floor && [::load_slew $inst] > $::env(CLOCK_SINK_SLEW)} { set error [expr {$error + 1000.0}] }
   return $error
 }
 
@@ -605,7 +608,9 @@ set taps [lmap inst $trunk_insts { expr {[string match clk_tap_* [$inst getName]
 set tap_sizes [lmap size {x6f x8 x10 x12f x16f x24} { string cat BUF $size _ASAP7_75t_SL }]
 set tap_target [::median [lmap inst $taps { ::latest_below $inst }]]
 foreach inst $taps { $inst setDoNotTouch 0 }
+set ::slew_floor 0
 set tap_error [::balance $taps $tap_sizes $tap_target]
+set ::slew_floor 1
 foreach inst $taps { $inst setDoNotTouch 1 }
 set gate_sizes [lmap size {x2 x3 x4 x5 x6p67DC x8DC} { string cat ICG $size _ASAP7_75t_SL }]
 set buffer_sizes [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f} { string cat BUF $size _ASAP7_75t_SL }]
