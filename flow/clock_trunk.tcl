@@ -310,7 +310,7 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
       set part 0
       foreach loads $groups {
         if {![llength $loads]} continue
-        set along [::tcl::mathop::+ {*}[lmap pin $loads { lindex [[[$block findInst [file dirname $pin]] getLocation] 0] }]]
+        set along [::tcl::mathop::+ {*}[lmap pin $loads { lindex [[$block findInst [file dirname $pin]] getLocation] 0 }]]
         set inst [::trunk_buffer $node_cell clk_trunk_2_${i}_${half}_$part [expr {double($along) / [llength $loads] / $dbu}] $trunk_y $loads]
         dict set trunk_nodes 2_${i}_${half}_$part $inst
         lappend trunk_insts $inst
