@@ -59,8 +59,9 @@ proc ::band_cost {inst low high} {
 
 # Only cells with a sink outside the band are tried, at every size of the ladder, since the
 # ladder's delays do not fall in step (BUFx4f is faster than BUFx5). A size is taken only if it
-# gains at least 0.1 ps and keeps the slew at its loads within CLOCK_SINK_SLEW.
-proc ::fit_band {insts sizes low high} {
+# gains at least 0.1 ps and, for a cell that drives registers, keeps the slew at its loads within
+# CLOCK_SINK_SLEW.
+proc ::fit_band {insts sizes low high slew_floor} {
   set db [ord::get_db]
   set changed 0
   foreach inst $insts {
@@ -75,7 +76,7 @@ proc ::fit_band {insts sizes low high} {
     for {set next 0} {$next < [llength $sizes]} {incr next} {
       if {$next == $step} continue
       $inst swapMaster [$db findMaster [lindex $sizes $next]]
-      if {[::load_slew $inst] > $::env(CLOCK_SINK_SLEW)} continue
+      if {$slew_floor && [::load_slew $inst] > $::env(CLOCK_SINK_SLEW)} continue
       set cost [::band_cost $inst $low $high]
       if {$cost < $best_cost - 0.1} {
         set best_cost $cost
@@ -182,7 +183,7 @@ proc ::size_clock_tree {route_args} {
       set low [expr {$latest - $band}]
     }
     foreach {label insts sizes} $levels {
-      set changed [::fit_band $insts $sizes $low $high]
+      set changed [::fit_band $insts $sizes $low $high [expr {$label in {gates stand-ins leaves}}]]
       set latest [::latest_sink $leaves]
       set earliest [::earliest_sink $leaves]
       set line [format "%s pass, %s: %d resized, sinks at %.1f to %.1f ps (estimate)" $pass $label $changed $earliest $latest]
