@@ -282,9 +282,8 @@ proc ::along_route {way root_x pin_y trunk_y} {
 
 if {$::env(CLOCK_TRUNK) eq "binary"} {
   # BINARY TRUNK
-  # Each branch point holds a pair of nodes, one for each branch, so that the segment ahead ends
-  # on two inputs rather than on two wires. Each half of an eighth pair drives the taps of two
-  # slices, each quarter half an eighth pair and each centre half a quarter pair.
+  # Each branch point holds a node for each branch, so that the segment ahead ends on inputs
+  # rather than on several wires. A node of an eighth half drives the taps of two slices.
   # A half with more than CLOCK_NODE_TAPS taps gets nodes for each of its slices, each driving at
   # most that many of the slice's taps in order of height. A node stands on the trunk above the
   # mean x of its taps: at the eighth point the dense slices' taps hung 62 um away and their tap
@@ -293,8 +292,8 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
   set node_taps $::env(CLOCK_NODE_TAPS)
   for {set i 0} {$i < 4} {incr i} {
     set x [expr {(2 * $i + 1) * $die_width / 8}]
-    set inputs {}
     foreach half {0 1} {
+      set inputs {}
       set pair [list [expr {4 * $i + 2 * $half}] [expr {4 * $i + 2 * $half + 1}]]
       set groups [list [concat {*}[lmap slice $pair { lindex $slice_taps $slice }]]]
       if {[llength [lindex $groups 0]] > $node_taps} {
@@ -317,20 +316,24 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
         lappend inputs "[$inst getName]/A"
         incr part
       }
+      lappend level $inputs
     }
-    lappend level $inputs
   }
-  foreach depth {1 0} {
+
+  # Each quarter point holds one node for each eighth half below it, and the centre one for each
+  # quarter point: one node for both halves of a dense eighth pair, 5 to 10 loads over 165 um, put
+  # the inputs of its eighth nodes 25 ps apart on the estimate.
+  foreach depth {1 0} groups_per_point {4 2} {
     set count [expr {1 << $depth}]
     set next {}
     for {set i 0} {$i < $count} {incr i} {
       set x [expr {(2 * $i + 1) * $die_width / (2 * $count)}]
       set inputs {}
-      foreach half {0 1} {
-        set loads [lindex $level [expr {2 * $i + $half}]]
+      for {set group 0} {$group < $groups_per_point} {incr group} {
+        set loads [lindex $level [expr {$groups_per_point * $i + $group}]]
         if {![llength $loads]} continue
-        set inst [::trunk_buffer $node_cell clk_trunk_${depth}_${i}_$half $x $trunk_y $loads]
-        dict set trunk_nodes ${depth}_${i}_$half $inst
+        set inst [::trunk_buffer $node_cell clk_trunk_${depth}_${i}_$group $x $trunk_y $loads]
+        dict set trunk_nodes ${depth}_${i}_$group $inst
         lappend trunk_insts $inst
         lappend inputs "[$inst getName]/A"
       }
