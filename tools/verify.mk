@@ -20,7 +20,7 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
 MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 
-.PHONY: layout-equivalence eqcheck eqcheck-synth eqcheck-final eqcheck-layout reset-sim scan-sim verify-synth verify-faults \
+.PHONY: layout-equivalence synth-equivalence routed-equivalence eqcheck eqcheck-synth eqcheck-final eqcheck-layout reset-sim scan-sim verify-synth verify-faults \
   eqcheck-fault reset-sim-fault scan-sim-fault
 
 # RTL SNAPSHOT
@@ -67,8 +67,11 @@ endef
 eqcheck: eqcheck-synth eqcheck-final eqcheck-layout
 
 # The last netlist of the flow against the RTL, in two proofs through the synthesized netlist:
-# the direct proof of the layout netlist against the RTL ends without an answer.
+# the direct proof of the layout netlist against the RTL ends without an answer. The first needs
+# no layout, so CI runs it beside the flow.
 layout-equivalence: eqcheck-synth eqcheck-layout
+synth-equivalence: eqcheck-synth
+routed-equivalence: eqcheck-layout
 
 $(VERIFY_DIR)/synth/ref.v: $(VERIFY_DIR)/rtl.stamp
 	mkdir -p $(VERIFY_DIR)/synth
