@@ -1,6 +1,7 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 2
+CHECK_JOBS ?= 4
 CONFIG = signoff/sopt_tracker.toml
 BUILD = build
 .DEFAULT_GOAL := all
@@ -144,13 +145,13 @@ cases:
 
 # SIGN-OFF GROUPS
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(CHECK_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(CHECK_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(ORFS_RESULTS)/3_place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) -j $(CHECK_JOBS) --early $(ORFS_RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, the sign-off command with its record, then the
