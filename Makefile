@@ -39,9 +39,14 @@ include tools/hold_cost.mk
 # The flow runs at full size through detailed routing. The early sign-off run and the floorplan
 # and scan check hold the placed design to its targets, the route check reads the router's
 # markers, open nets and routed slack, and the last netlist is proved equal to the RTL through
-# the synthesized netlist.
-test ci: model unit script-tests function flow-test
+# the synthesized netlist. The steps run side by side as set out under CI STEPS, every step to
+# its end, and the table of their times is printed and kept in build/ci/steps.txt.
+test ci:
+	rm -rf $(CI_DIR)
+	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(addprefix ci-,$(CI_STEPS)) || status=1; \
+	  echo; scripts/ci_step.sh table $(CI_DIR) $(CI_STEPS) || status=1; exit $$status
 
+# The flow's part of the CI set, one step after another
 flow-test: early
 	$(MAKE) --no-print-directory flow-check
 	$(MAKE) --no-print-directory flow-check-faults
@@ -115,6 +120,74 @@ route-check-faults:
 	  > $(FLOW_FAULT_DIR)/route_check.log 2>&1
 	grep -q "1 router DRC violations" $(FLOW_FAULT_DIR)/route_check.log
 	@echo "route-check fails on a router marker"
+
+# CI STEPS
+# Each step runs in a make of its own with one job, its output in build/ci/logs. The order keeps
+# the pinned threads at 12: the flow takes NUM_CORES (8), and the steps beside it run one at a
+# time at 4 at most. Once the route is done, its checks run side by side with the last steps
+# beside the flow. A check of a flow stage takes the stage as made (-o), so that it never writes
+# the stamps that the flow may be writing.
+CI_DIR = $(BUILD)/ci
+CI_STEP = scripts/ci_step.sh run $(CI_DIR)
+CI_MAKE = $(MAKE) --no-print-directory -j1
+CI_STEPS = model unit script-tests route-check-faults synth-equivalence function early \
+  synth floorplan place cts route route-check routed-equivalence flow-check flow-check-faults cts-check-faults
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+# Beside the flow
+ci-model:
+	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) model
+
+ci-unit: ci-model
+	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) unit
+
+ci-script-tests: ci-unit
+	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) script-tests
+
+ci-route-check-faults: ci-script-tests
+	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) route-check-faults
+
+ci-synth-equivalence: ci-route-check-faults
+	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) -f tools/verify.mk synth-equivalence VERIFY_THREADS=4
+
+ci-function: ci-synth-equivalence
+	@$(CI_STEP) $(@:ci-%=%) $(CHECK_JOBS) $(CI_MAKE) function
+
+ci-early: ci-function ci-place
+	@$(CI_STEP) $(@:ci-%=%) $(CHECK_JOBS) $(CI_MAKE) -o $(FLOW_BUILD_DIR)/place.done early
+
+# Flow
+ci-synth:
+	@$(CI_STEP) $(@:ci-%=%) $(NUM_CORES) $(CI_MAKE) synth
+
+ci-floorplan: ci-synth
+	@$(CI_STEP) $(@:ci-%=%) $(NUM_CORES) $(CI_MAKE) floorplan
+
+ci-place: ci-floorplan
+	@$(CI_STEP) $(@:ci-%=%) $(NUM_CORES) $(CI_MAKE) place
+
+ci-cts: ci-place
+	@$(CI_STEP) $(@:ci-%=%) $(NUM_CORES) $(CI_MAKE) cts
+
+ci-route: ci-cts
+	@$(CI_STEP) $(@:ci-%=%) $(NUM_CORES) $(CI_MAKE) route
+
+# After the route
+ci-route-check: ci-route
+	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) -o $(FLOW_BUILD_DIR)/route.done route-check
+
+ci-routed-equivalence: ci-route ci-synth-equivalence
+	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) -f tools/verify.mk routed-equivalence LAYOUT_STAGE=5_route VERIFY_THREADS=4
+
+ci-flow-check: ci-route
+	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) -o $(FLOW_BUILD_DIR)/place.done flow-check
+
+ci-flow-check-faults: ci-route
+	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) -o $(FLOW_BUILD_DIR)/place.done flow-check-faults
+
+ci-cts-check-faults: ci-route
+	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) -o $(FLOW_BUILD_DIR)/cts.done cts-check-faults
 
 unit: $(UNITS)
 
