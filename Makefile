@@ -43,7 +43,7 @@ include tools/hold_cost.mk
 # its end, and the table of their times is printed and kept in build/ci/steps.txt.
 test ci:
 	rm -rf $(CI_DIR)
-	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(addprefix ci-,$(CI_STEPS)) || status=1; \
+	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) ci-steps || status=1; \
 	  echo; scripts/ci_step.sh table $(CI_DIR) $(CI_STEPS) || status=1; exit $$status
 
 # The flow's part of the CI set, one step after another
@@ -133,7 +133,9 @@ CI_MAKE = $(MAKE) --no-print-directory -j1
 CI_STEPS = model unit script-tests route-check-faults synth-equivalence function early \
   synth floorplan place cts route route-check routed-equivalence flow-check flow-check-faults cts-check-faults
 
-.PHONY: $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci-steps $(addprefix ci-,$(CI_STEPS))
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 # Beside the flow
 ci-model:
