@@ -133,7 +133,21 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make script-tests` | the tests of the project's analysis scripts (part of `make test`) |
 | `make integration-tables` | writes the tables of the integration notes that come from the layout and from the sign-off run's power group, with the run that made them |
 
-CI runs `bash .ci/run`, which installs its packages and calls `make test`.
+CI runs `bash .ci/run`, which installs its packages and calls `make ci` (the same steps as `make
+test`). The steps run side by side at 12 pinned threads: the flow at 8, the steps beside it one at
+a time at 4 at most, and the route's checks together once the route is done. Each step writes its
+log to `build/ci/logs/`, a failing step prints the end of its log and fails the run, and the table
+of start, end and elapsed times is printed at the end and kept in `build/ci/steps.txt`. The run
+`ci19` (a clean clone of 96de0e3, empty home folder) passed in 31 min 30 s on a machine shared with
+other flow runs (load average 11 to 17), so these are shared-machine times. A CI run alone is still
+to be timed. Its placed DEF and routed database are byte-identical to those of `rel6`.
+
+| Side by side | Steps in order (threads), elapsed |
+|---|---|
+| flow | synthesis (8) 31 s, floorplan (8) 28 s, placement (8) 3 min 44 s, clock tree (8) 10 min 32 s, route (8) 9 min 24 s |
+| beside the flow | model tests (1) 24 s, unit benches (4) 1 min 59 s, script tests (1) 1 s, route check's planted fault (1) 0 s, equivalence of the synthesized netlist (4) 2 min 47 s, function groups (4) 13 min 59 s, early run (4) 12 min 15 s |
+| after the route | route check (1) 0 s, floorplan and scan check (1) 12 s, its planted faults (1) 34 s, chain check's planted fault (1) 0 s, equivalence of the routed netlist (4) 1 min 48 s |
+| whole `.ci/run` | 31 min 30 s (steps from 10:42:37 to 11:14:02 UTC on 2026-12-26, the early run last) |
 
 The project needs the sign-off command `signoff` (its configuration is `signoff/sopt_tracker.toml`,
 which includes the locked limits `signoff/sopt_tracker.limits.toml`; only SIGNOFF PASS is signed
