@@ -39,8 +39,9 @@ include tools/hold_cost.mk
 # The flow runs at full size through detailed routing. The early sign-off run and the floorplan
 # and scan check hold the placed design to its targets, the route check reads the router's
 # markers, open nets and routed slack, and the last netlist is proved equal to the RTL through
-# the synthesized netlist. The steps run side by side as set out under CI STEPS, every step to
-# its end, and the table of their times is printed and kept in build/ci/steps.txt.
+# the synthesized netlist. The steps run side by side as set out under CI STEPS, a failed step
+# stops only the steps that come after it, and the table of their times is printed and kept in
+# build/ci/steps.txt.
 test ci:
 	rm -rf $(CI_DIR)
 	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) ci-steps || status=1; \
