@@ -285,10 +285,9 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
   # Each branch point holds a node for each branch, so that the segment ahead ends on inputs
   # rather than on several wires. A node of an eighth half drives the taps of two slices.
   # A half with more than CLOCK_NODE_TAPS taps gets nodes for each of its slices, each driving at
-  # most that many of the slice's taps in order of height. A node stands at the mean place of its
-  # taps. At the eighth point the dense slices' taps hung 62 um away and their tap nets took up to
-  # 27 ps on the estimate, and on the trunk above them a node with four taps down a full slice
-  # took up to 57 ps.
+  # most that many of the slice's taps in order of height. A node stands on the trunk above the
+  # mean x of its taps: at the eighth point the dense slices' taps hung 62 um away and their tap
+  # nets took up to 27 ps on the estimate.
   set level {}
   set node_taps $::env(CLOCK_NODE_TAPS)
   for {set i 0} {$i < 4} {incr i} {
@@ -311,9 +310,7 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
       foreach loads $groups {
         if {![llength $loads]} continue
         set along [::tcl::mathop::+ {*}[lmap pin $loads { lindex [[$block findInst [file dirname $pin]] getLocation] 0 }]]
-        set down [::tcl::mathop::+ {*}[lmap pin $loads { lindex [[$block findInst [file dirname $pin]] getLocation] 1 }]]
-        set inst [::trunk_buffer $node_cell clk_trunk_2_${i}_${half}_$part [expr {double($along) / [llength $loads] / $dbu}] \
-          [expr {double($down) / [llength $loads] / $dbu}] $loads]
+        set inst [::trunk_buffer $node_cell clk_trunk_2_${i}_${half}_$part [expr {double($along) / [llength $loads] / $dbu}] $trunk_y $loads]
         dict set trunk_nodes 2_${i}_${half}_$part $inst
         lappend trunk_insts $inst
         lappend inputs "[$inst getName]/A"
