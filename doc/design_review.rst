@@ -13,7 +13,12 @@ from a second review of that section, written while the trials drew the trunk at
 tree gained its routed sizing, given the requirements, the plan and the routed level splits of the
 trials. The last eleven rows come from a review of the release 1.3 plan (the flow's extraction
 fitted to sign-off's, and the scan chains ordered by clock leaf), given the requirements, the plan,
-the layout of release 1.2 and its sign-off run, before any layout of the plan was built.
+the layout of release 1.2 and its sign-off run, before any layout of the plan was built. The last
+twelve rows come from a review of the release 1.4 clock tree plan (the specification's clock tree
+section, Structure of release 1.4), given the requirements, the plan, the layout of release 1.3
+and the tree script, before any layout of the plan was built. Their figures were worked from the
+wire and cell model of the lower bound and release 1.3's layout. The trials named in the last
+column are recorded in the run record of the core_clk tree.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +362,83 @@ the layout of release 1.2 and its sign-off run, before any layout of the plan wa
        (SHIFT_CROSSING_HOLD_MARGIN) as hold uncertainty on their capture pins.
      - run record of the correlation, release 1.3 fit; sign-off hold in shift at FF on the
        configuration captures
+   * - In ``shift`` the new test clock feeds put three of the five mux trees later, not earlier.
+       The wire from the node to the mux sets the arrival. Over 216 to 258 um a BUFx4f feed
+       switches with 103 to 299 ps of slew at SS, and lanes 0, 2 and 3 would come up to 58 ps
+       later than in release 1.3, while the core mean comes about 60 ps earlier.
+     - high
+     - Feeds go through a BUFx12f and each takes the node nearest its mux in arrival and place
+       (lane 0 from the second repeater, lane 2 from the centre, lane 3 from the east quarter
+       point). On the trial t19b3 the APB tree's mean came within 12 ps of the core mean in
+       ``shift`` at SS and lanes 0 and 1 within 16 ps, but lanes 2 and 3 stayed 79 and 44 ps
+       late, since their trees take 180 to 235 ps below the mux and no node lies early enough
+       near them. Their crossings take the shift crossing margin.
+     - shift arrivals of each mux tree on the trials (run record of the core_clk tree); sign-off
+       hold in ``shift`` at FF and the hold cost tables of the release layout, to be run
+   * - One eighth-pair half cannot drive 4 to 13 taps within its 10 ps line. At 16 level-1 cells
+       a tap the halves of the dense centre carry up to 13 taps over 24 to 38 fF of wire, and by
+       the model they reach the copies 29 ps after a light half.
+     - high
+     - A half with more than 4 taps gets a node for every 4 taps of each slice, standing above
+       their mean x, and each quarter point holds a node for each eighth half. On the trials the
+       tap nets fell from 38 to 14 ps at most on the estimate, but the eighth nodes of the dense
+       slices still switch up to 42 ps after the light ones (routed trial t19s), from the
+       vertical wire down a full-height slice.
+     - level splits of the trials t19b2 to t19b7 and of the routed t19s; make measure
+   * - A gate copy drives its registers with no leaf, and the sizing has no slew limit. rel6's
+       leaf nets carry up to 21.6 fF of wire, on which an ICGx3 gives 84 ps of slew at TT and an
+       ICGx5 at 30 registers 66 ps, against sign-off's 60 ps.
+     - medium
+     - Both sizings keep the slew at the registers within 68 ps at SS (CLOCK_SINK_SLEW, about
+       57 ps at TT), and a copy's registers lie within 40 um of half perimeter
+       (CLOCK_COPY_SPAN) and number at most 22.
+     - sign-off clocks group (slew at TT) on the release layout, to be run
+   * - A scan hop between two copies under one tap shares only the tap, and at FF it tolerates
+       about 11 ps of late capture, against up to 21 ps of spread between copies.
+     - medium
+     - None in the order: the reorder keeps each copy's registers in one run, and the routed repair
+       mends the hops between copies. The hold cost tables count them.
+     - hold cost tables of the release layout, to be run; sign-off hold in both modes at FF
+   * - The spine's delay chains lose to derates and corners (about 28 ps of hold at FF), and its
+       chains cost about 0.6 mW.
+     - medium
+     - The spine was built on the placement of release 1.3 (t19s, 110 delay buffers) and
+       reached its sinks at 346.8 to 409.7 ps on the estimate, 39 ps later than the binary trunk
+       at the latest, so it was not routed.
+     - tree-stage level split of t19s (run record of the core_clk tree)
+   * - The power of the new local tree is not estimated. About 1,000 copies and stand-ins switch
+       their clock pins every cycle, at 2.2 fF an ICG clock pin against 1.0 fF for a leaf.
+     - medium
+     - On the placement estimate at TT with the default activity the clock network drew 16.4 mW
+       on the trial t19s against 14.6 mW on release 1.3's tree. The power target is judged on
+       the sign-off power group.
+     - sign-off power group of the release layout, to be run
+   * - Copying each gate per cluster multiplies its enable fanout (160 ENA pins to about 766).
+     - medium
+     - The repairs after the tree buffer the enable nets like any other.
+     - sign-off electrical and setup in ``func`` at SS on the release layout, to be run
+   * - A light slice gets a tap that comes early at any size (slice 15 had 3 leaves in release
+       1.3).
+     - medium
+     - A slice with fewer than half a tap's loads joins its neighbour (one slice on every trial
+       from t19b2 on).
+     - level splits of the trials
+   * - The core_clk port rule (47.6 ps from the mean) holds only while skew stays under about
+       47.6 ps, and the ``coef_*`` registers sit in the dense centre.
+     - low
+     - None beyond the 45 ps build target.
+     - sign-off clocks group (port skew) on the release layout, to be run
+   * - The budget table cannot be reproduced from the script with its defaults.
+     - low
+     - The script's defaults are the table's figures.
+     - ``scripts/tree_budget.py`` with no options
+   * - Each SRAM clock pin on its own stand-in comes about 20 ps early unless the band step slows
+       it, which moves the covariance read and write paths.
+     - low
+     - None: the SRAM stand-ins are sized like the others, and the routed repair takes the paths.
+     - sign-off setup in ``func`` at SS on the release layout, to be run
+   * - Once a copy is the leaf, the scan hop classes change meaning.
+     - low
+     - A hop under one tap is now classed by the tap it shares (same_tap), and same_level1 is
+       empty. The run record of the scan order says so.
+     - the reorder's hop figures in the tree-stage log

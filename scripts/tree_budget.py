@@ -44,10 +44,10 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--rise", type=float, default=48.0, help="pin to trunk height on M7, um")
     parser.add_argument("--centre", type=float, default=326.0, help="west root to the centre along the trunk, um")
-    parser.add_argument("--tap-net", type=float, default=120.0, help="wire of an eighth-node branch to its taps, um")
+    parser.add_argument("--tap-net", type=float, default=75.0, help="wire of an eighth-node branch to its taps, um")
     parser.add_argument("--taps", type=int, default=8, help="taps on an eighth-node branch")
-    parser.add_argument("--gates", type=int, default=15, help="gate copies on a tap")
-    parser.add_argument("--registers", type=int, default=24, help="registers on a gate copy")
+    parser.add_argument("--gates", type=int, default=16, help="gate copies on a tap")
+    parser.add_argument("--registers", type=int, default=22, help="registers on a gate copy")
     parser.add_argument("--area-per-register", type=float, default=2.6, help="um2 of logic for each core_clk register")
     arguments = parser.parse_args()
     cells = {corner: bound.load_cells(arguments.platform, corner, [NODE, TAP, GATE, SINK, PORT]) for corner in ("SS", "TT")}
