@@ -1,14 +1,10 @@
-# Latest rising core_clk edge at a pin, at the slow corner of a session with corners, or at the
-# fast one (early paths, as the derates are unset wherever the tree is measured).
-proc ::core_arrival {pin {corner slow}} {
+proc ::core_arrival {pin} {
   set latest ""
-  set side [expr {$corner eq "fast" ? "min" : "max"}]
   foreach vertex [[get_pins $pin] vertices] {
-    set paths [$vertex path_iterator rise $side]
+    set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
       set path [$paths next]
-      set tag [$path tag]
-      if {[regexp {core_clk \^ \(clock prop\)} $tag] && ($corner ne "fast" || [string match "* fast *" $tag])} {
+      if {[regexp {core_clk \^ \(clock prop\)} [$path tag]]} {
         set time [expr {([$path arrival] - [[sta::find_clock core_clk] time rise]) * 1e12}]
         if {$latest eq "" || $time > $latest} { set latest $time }
       }

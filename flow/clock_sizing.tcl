@@ -27,68 +27,57 @@ proc ::mode_slack_lines {label} {
   return $lines
 }
 
-proc ::leaf_window {leaf {corner slow}} {
-  set output [::core_arrival [::pin_name [::output_pin $leaf]] $corner]
-  lassign [dict get $::offsets $corner $leaf] early late
+proc ::leaf_window {leaf} {
+  set output [::core_arrival [::pin_name [::output_pin $leaf]]]
+  lassign [dict get $::offsets $leaf] early late
   return [list [expr {$output + $early}] [expr {$output + $late}]]
 }
 
-proc ::latest_sink {leaves {corner slow}} {
-  return [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex [::leaf_window $leaf $corner] 1 }]]
+proc ::latest_sink {leaves} {
+  return [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex [::leaf_window $leaf] 1 }]]
 }
 
-proc ::earliest_sink {leaves {corner slow}} {
-  return [tcl::mathfunc::min {*}[lmap leaf $leaves { lindex [::leaf_window $leaf $corner] 0 }]]
+proc ::earliest_sink {leaves} {
+  return [tcl::mathfunc::min {*}[lmap leaf $leaves { lindex [::leaf_window $leaf] 0 }]]
 }
 
 # Time outside the band over the leaves below the cell's parent, so that a cell that loads its
 # parent more pays for what its siblings lose. The worst leaf counts in full and the sum at a
 # tenth: a sum alone let a gate speed up its own early leaves to slow its many siblings, and the
 # worst alone kept a leaf from moving when it cost its worst sibling a fraction of a ps.
-# Each corner of CLOCK_SIZING_CORNERS counts with its own band.
-proc ::band_cost {inst bands} {
-  set cost 0.0
-  dict for {corner band} $bands {
-    lassign $band low high
-    set worst 0.0
-    set total 0.0
-    foreach leaf [dict get $::leaves_below [dict get $::parent $inst]] {
-      lassign [::leaf_window $leaf $corner] early late
-      set outside [expr {max(0.0, $late - $high) + max(0.0, $low - $early)}]
-      set worst [expr {max($worst, $outside)}]
-      set total [expr {$total + $outside}]
-    }
-    set cost [expr {$cost + $worst + 0.1 * $total}]
+proc ::band_cost {inst low high} {
+  set worst 0.0
+  set total 0.0
+  foreach leaf [dict get $::leaves_below [dict get $::parent $inst]] {
+    lassign [::leaf_window $leaf] early late
+    set outside [expr {max(0.0, $late - $high) + max(0.0, $low - $early)}]
+    set worst [expr {max($worst, $outside)}]
+    set total [expr {$total + $outside}]
   }
-  return $cost
+  return [expr {$worst + 0.1 * $total}]
 }
 
 # Only cells with a sink outside the band are tried, at every size of the ladder, since the
 # ladder's delays do not fall in step (BUFx4f is faster than BUFx5). A size is taken only if it
 # gains at least 0.1 ps and, for a cell that drives registers, keeps the slew at its loads within
 # CLOCK_SINK_SLEW.
-proc ::fit_band {insts sizes bands slew_floor} {
+proc ::fit_band {insts sizes low high slew_floor} {
   set db [ord::get_db]
   set changed 0
   foreach inst $insts {
     set step [lsearch -exact $sizes [[$inst getMaster] getName]]
     if {$step < 0} continue
     set below [dict get $::leaves_below $inst]
-    set inside 1
-    dict for {corner band} $bands {
-      lassign $band low high
-      if {[::latest_sink $below $corner] > $high || [::earliest_sink $below $corner] < $low} { set inside 0 }
-    }
-    if {$inside} continue
+    if {[::latest_sink $below] <= $high && [::earliest_sink $below] >= $low} continue
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    set best_cost [::band_cost $inst $bands]
+    set best_cost [::band_cost $inst $low $high]
     set best $step
     for {set next 0} {$next < [llength $sizes]} {incr next} {
       if {$next == $step} continue
       $inst swapMaster [$db findMaster [lindex $sizes $next]]
       if {$slew_floor && [::load_slew $inst] > $::env(CLOCK_SINK_SLEW)} continue
-      set cost [::band_cost $inst $bands]
+      set cost [::band_cost $inst $low $high]
       if {$cost < $best_cost - 0.1} {
         set best_cost $cost
         set best $next
@@ -105,20 +94,11 @@ proc ::fit_band {insts sizes bands slew_floor} {
   return $changed
 }
 
-# Earliest and latest sink at each corner, as a dict.
-proc ::sink_spans {leaves corners} {
-  set spans {}
-  foreach corner $corners {
-    dict set spans $corner [list [format %.1f [::earliest_sink $leaves $corner]] [format %.1f [::latest_sink $leaves $corner]]]
-  }
-  return $spans
-}
-
 # ROUTED SIZING
 # Sizes the tree below the trunk's quarter nodes on the parasitics read in the session, then
 # legalizes and routes the changed nets again with the detailed router's arguments route_args.
 proc ::size_clock_tree {route_args} {
-  foreach name {CLOCK_SIZING_BAND CLOCK_SIZING_CORNERS FUNC_SDC SHIFT_SDC} {
+  foreach name {CLOCK_SIZING_BAND FUNC_SDC SHIFT_SDC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { utl::error FLW 958 "$name is not set" }
   }
   set block [ord::get_db_block]
@@ -165,16 +145,13 @@ proc ::size_clock_tree {route_args} {
 
   # Each leaf's sinks are read once, as offsets from its output, since sizing above a leaf moves
   # them all alike. A leaf is the last clock cell above the sinks.
-  set corners $::env(CLOCK_SIZING_CORNERS)
   set ::offsets {}
   foreach leaf $leaves {
     lassign [::clock_loads $leaf] deeper pins
     if {[llength $deeper] || ![llength $pins]} { utl::error FLW 953 "[$leaf getName] is not a leaf" }
-    foreach corner $corners {
-      set output [::core_arrival [::pin_name [::output_pin $leaf]] $corner]
-      set times [lmap pin $pins { expr {[::core_arrival [::pin_name $pin] $corner] - $output} }]
-      dict set ::offsets $corner $leaf [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-    }
+    set output [::core_arrival [::pin_name [::output_pin $leaf]]]
+    set times [lmap pin $pins { expr {[::core_arrival [::pin_name $pin]] - $output} }]
+    dict set ::offsets $leaf [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
 
   # SIZING ON ROUTED PARASITICS
@@ -194,24 +171,22 @@ proc ::size_clock_tree {route_args} {
   set gates [lmap inst $level_one { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
   set stand_ins [lmap inst $level_one { expr {[string match ICG* [[$inst getMaster] getName]] ? [continue] : $inst} }]
   set levels [list "eighth nodes" $eighth_nodes $tap_sizes taps $taps $tap_sizes gates $gates $gate_sizes "stand-ins" $stand_ins $buffer_sizes leaves $leaf_buffers $buffer_sizes]
-  set spans [::sink_spans $leaves $corners]
-  lappend ::clock_sizing_summary "sinks before sizing (estimate): $spans"
+  set latest [::latest_sink $leaves]
+  set earliest [::earliest_sink $leaves]
+  lappend ::clock_sizing_summary [format "sinks at %.1f to %.1f ps before sizing (estimate)" $earliest $latest]
   foreach pass {late early early} {
-    # A corner's band is CLOCK_SIZING_BAND scaled by its latest sink against the slow corner's.
-    set bands {}
-    dict for {corner span} $spans {
-      lassign $span earliest latest
-      set width [expr {$band * $latest / [lindex [dict get $spans slow] 1]}]
-      if {$pass eq "late"} {
-        dict set bands $corner [list -1e9 [expr {$latest - 10.0 * $width / $band}]]
-      } else {
-        dict set bands $corner [list [expr {$latest - $width}] $latest]
-      }
+    if {$pass eq "late"} {
+      set high [expr {$latest - 10.0}]
+      set low -1e9
+    } else {
+      set high $latest
+      set low [expr {$latest - $band}]
     }
     foreach {label insts sizes} $levels {
-      set changed [::fit_band $insts $sizes $bands [expr {$label in {gates stand-ins leaves}}]]
-      set spans [::sink_spans $leaves $corners]
-      set line "$pass pass, $label: $changed resized, sinks (estimate): $spans"
+      set changed [::fit_band $insts $sizes $low $high [expr {$label in {gates stand-ins leaves}}]]
+      set latest [::latest_sink $leaves]
+      set earliest [::earliest_sink $leaves]
+      set line [format "%s pass, %s: %d resized, sinks at %.1f to %.1f ps (estimate)" $pass $label $changed $earliest $latest]
       utl::info FLW 952 $line
       lappend ::clock_sizing_summary $line
     }

@@ -105,10 +105,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 # Band in ps below the latest core_clk sink into which the routed sizing brings the early sinks.
 export CLOCK_SIZING_BAND = 35
-# The band holds at both corners: on the routed trial t19s, sized at the slow corner alone, skew
-# was 49.9 ps at SS and 59.7 ps at FF, since the sizing had made up in cell delay a spread of the
-# eighth nodes that comes from wire.
-export CLOCK_SIZING_CORNERS = slow fast
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
 # Filler cells only, in each threshold flavour, since a row takes the implant of its cells:
 # decaps placed after routing can break spacing to the wires.
