@@ -1,4 +1,5 @@
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/lane_nets.tcl
 
 # Every port that switches meets one buffer, held against repair (the electrical rule of the
 # sign-off). Port buffering before global placement gave each one, but the timing-driven placer
@@ -37,7 +38,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[regexp {^lane[0-3]_(sym|sc|valid|start)} $name]} {
     set output [[$inst findITerm Y] getNet]
     while {1} {
-      set loads [lmap iterm [$output getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
+      set loads [::net_input_pins $output]
       if {[llength $loads] != 1 || [$output getBTermCount] > 0} break
       set extra [[lindex $loads 0] getInst]
       if {![regexp {^(BUF|HB)} [[$extra getMaster] getName]] || [$extra isDoNotTouch]} break
@@ -59,7 +60,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     # port buffer, and that bit took 79 ps against a median of 25 ps, over the lane budget. A
     # capture flop farther than lane_capture_reach from its buffer is moved onto it, and detailed
     # placement sets it beside.
-    set loads [lmap iterm [$output getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
+    set loads [::net_input_pins $output]
     if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
       set flop [[lindex $loads 0] getInst]
       lassign [$inst getLocation] buffer_x buffer_y

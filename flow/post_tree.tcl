@@ -45,16 +45,17 @@ foreach lane {0 1 2 3} {
 # SS), though each bit had over 100 ps of hold slack at both corners in the same session. The
 # port buffers are held already; their input and output nets are held too, so that no repair
 # changes one bit's path alone. Sign-off and the lane report judge the window as built.
+source $::env(FLOW_DIR)/lane_nets.tcl
 set held_lane_nets 0
 foreach port [$block getBTerms] {
   if {![regexp {^lane[0-3]_(sym|sc|valid|start)} [$port getName]]} continue
   set net [$port getNet]
-  set loads [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  set loads [::net_input_pins $net]
   if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     utl::error FLW 933 "lane input [$port getName] does not drive one port buffer"
   }
   set captured [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-  set flops [lmap iterm [$captured getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  set flops [::net_input_pins $captured]
   if {[llength $flops] != 1 || [[[lindex $flops 0] getMTerm] getName] ne "D"
       || ![regexp {^(DFF|SDF)} [[[[lindex $flops 0] getInst] getMaster] getName]]} {
     utl::error FLW 936 "the port buffer of lane input [$port getName] does not drive one flop's D pin"
