@@ -69,7 +69,7 @@ $(FLOW_BUILD_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.sum
 # PLACEMENT
 $(STAMP_DIR)/place.sum: $(FLOW_BUILD_DIR)/floorplan.done FORCE
 	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
-	  tools/resize.tcl flow/port_buffers.tcl flow/test_trees.tcl flow/place_repair.tcl flow/place_report.tcl \
+	  tools/resize.tcl flow/port_buffers.tcl flow/lane_nets.tcl flow/test_trees.tcl flow/place_repair.tcl flow/place_report.tcl \
 	  flow/extraction_fit.tcl,PLACEMENT)
 
 $(FLOW_BUILD_DIR)/place.done: $(STAMP_DIR)/place.sum
@@ -81,7 +81,7 @@ $(FLOW_BUILD_DIR)/place.done: $(STAMP_DIR)/place.sum
 # CLOCK TREE
 $(STAMP_DIR)/cts.sum: $(FLOW_BUILD_DIR)/place.done FORCE
 	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc constraints/shift.sdc flow/test_trees.tcl flow/clock_trunk.tcl \
-	  flow/post_tree.tcl flow/scan_reorder.tcl flow/scan_check.tcl flow/clock_levels.tcl flow/extraction_fit.tcl,CLOCK TREE,REPAIR)
+	  flow/post_tree.tcl flow/lane_nets.tcl flow/scan_reorder.tcl flow/scan_check.tcl flow/clock_levels.tcl flow/extraction_fit.tcl,CLOCK TREE,REPAIR)
 
 $(FLOW_BUILD_DIR)/cts.done: $(STAMP_DIR)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
