@@ -4,7 +4,9 @@ set_units -time ps -capacitance fF
 # One shift clock on the core clock pin, which the clock muxes pass to every flop.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
-set_clock_uncertainty -hold 10 [get_clocks core_clk]
+# Hold uncertainty kept in a variable, since the flow adds its crossing margin to it.
+set shift_hold_uncertainty 10
+set_clock_uncertainty -hold $shift_hold_uncertainty [get_clocks core_clk]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay

@@ -50,6 +50,8 @@ proc ::load_mode_constraints {mode} {
   set ::clock_tree_built 1
   switch -- $mode {
     shift {
+      global shift_hold_uncertainty
+      unset -nocomplain shift_hold_uncertainty
       source $::env(SHIFT_SDC)
     }
     func {
@@ -60,6 +62,7 @@ proc ::load_mode_constraints {mode} {
       }
       unset_input_delay -clock core_clk $inputs
       unset_output_delay -clock core_clk [all_outputs]
+      unset -nocomplain ::shift_hold_uncertainty
       source $::env(FUNC_SDC)
     }
     default { utl::error FLW 932 "no constraints for mode $mode" }
@@ -154,13 +157,15 @@ proc ::shift_crossing_clock_pins {} {
   return $::shift_crossing_pins
 }
 
+# The shift constraints set core_clk's hold uncertainty from shift_hold_uncertainty, which
+# ::load_mode_constraints shares.
 proc ::set_shift_crossing_margin {} {
-  set text [read [set file [open $::env(SHIFT_SDC)]]]
-  close $file
-  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks core_clk\]} $text -> base]} {
-    utl::error FLW 983 "no core_clk hold uncertainty in $::env(SHIFT_SDC)"
+  if {![info exists ::shift_hold_uncertainty]} {
+    utl::error FLW 983 "the shift constraints are not loaded or set no shift_hold_uncertainty"
   }
-  set_clock_uncertainty -hold [expr {$base + $::env(SHIFT_CROSSING_HOLD_MARGIN)}] [::shift_crossing_clock_pins]
+  set uncertainty [expr {$::shift_hold_uncertainty + $::env(SHIFT_CROSSING_HOLD_MARGIN)}]
+  set_clock_uncertainty -hold $uncertainty [::shift_crossing_clock_pins]
+  utl::info FLW 985 "shift hold uncertainty $uncertainty ps on [llength $::shift_crossing_pins] capture clock pins across trees"
 }
 
 proc ::unset_shift_crossing_margin {} {
