@@ -116,14 +116,41 @@ set inner [lsort -integer -index 3 [lsort -integer -index 2 $inner]]
 set inner_total [llength $inner]
 set column_width [expr {3 * $dbu}]
 
+set bands {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend bands [lrange $inner [expr {$chain * $inner_total / $chain_count}] [expr {($chain + 1) * $inner_total / $chain_count - 1}]]
+}
+
+# A tree's piece of a chain must end on a flop that is not a synchronizer's first stage (below).
+# Where a band holds only first stages of a tree, they go to the next band north, or south from
+# the last band: with the lane capture fences, u_apb_reset_sync.meta alone fell in band 2.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set stages [dict create]
+  set settled [dict create]
+  foreach flop [lindex $bands $chain] {
+    lassign $flop inst tree
+    if {$tree eq "core_clk"} continue
+    if {[string match *.meta* [$inst getName]]} {
+      dict lappend stages $tree $flop
+    } else {
+      dict set settled $tree 1
+    }
+  }
+  set neighbour [expr {$chain < $chain_count - 1 ? $chain + 1 : $chain - 1}]
+  dict for {tree moving} $stages {
+    if {[dict exists $settled $tree]} continue
+    lset bands $chain [lmap flop [lindex $bands $chain] { expr {$flop in $moving ? [continue] : $flop} }]
+    lset bands $neighbour [lsort -integer -index 3 [lsort -integer -index 2 [concat [lindex $bands $neighbour] $moving]]]
+    utl::info FLW 916 "chain $chain: [llength $moving] first synchronizer stage(s) of $tree, with no other flop of that tree in the band, go to chain $neighbour"
+  }
+}
+
 set record [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $record "chain\tposition\tinstance\tkind\tclock_tree"
 set latches 0
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $inner_total / $chain_count}]
-  set last [expr {($chain + 1) * $inner_total / $chain_count - 1}]
-  set band [lrange $inner $first $last]
+  set band [lindex $bands $chain]
   set half [expr {[llength $band] / 2}]
 
   # WALK
