@@ -25,6 +25,9 @@ dict for {name sizes} $::resized { puts $report "$name\t[join $sizes \t]" }
 close $report
 
 ::hold_test_tree_nets 0
+
+# The slew limit goes on the whole design, since the timer takes none on a net. Without it only
+# nets of the scan_en and test_mode trees ended over 300 ps, at up to 314 ps (run w19a-3).
 set_max_transition $::env(ROUTED_MAX_TRANSITION) [current_design]
 set eco_args [list -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -case_ports]]
