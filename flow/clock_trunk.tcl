@@ -285,9 +285,10 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
   # Each branch point holds a node for each branch, so that the segment ahead ends on inputs
   # rather than on several wires. A node of an eighth half drives the taps of two slices.
   # A half with more than CLOCK_NODE_TAPS taps gets nodes for each of its slices, each driving at
-  # most that many of the slice's taps in order of height. A node stands on the trunk above the
-  # mean x of its taps: at the eighth point the dense slices' taps hung 62 um away and their tap
-  # nets took up to 27 ps on the estimate.
+  # most that many of the slice's taps, every other one in order of height, so that the nodes of
+  # a dense slice carry alike loads. A node stands on the trunk above the mean x of its taps: at
+  # the eighth point the dense slices' taps hung 62 um away and their tap nets took up to 27 ps
+  # on the estimate.
   set level {}
   set node_taps $::env(CLOCK_NODE_TAPS)
   for {set i 0} {$i < 4} {incr i} {
@@ -302,7 +303,8 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
           set taps [lindex $slice_taps $slice]
           set parts [expr {([llength $taps] + $node_taps - 1) / $node_taps}]
           for {set part 0} {$part < $parts} {incr part} {
-            lappend groups [lrange $taps [expr {$part * [llength $taps] / $parts}] [expr {($part + 1) * [llength $taps] / $parts - 1}]]
+            set count -1
+            lappend groups [lmap {index tap} [concat {*}[lmap tap $taps { list [incr count] $tap }]] { expr {$index % $parts == $part ? $tap : [continue]} }]
           }
         }
       }
@@ -609,6 +611,14 @@ foreach inst [$block getInsts] {
 }
 set taps [lmap inst $trunk_insts { expr {[string match clk_tap_* [$inst getName]] ? $inst : [continue]} }]
 set tap_sizes [lmap size {x6f x8 x10 x12f x16f x24} { string cat BUF $size _ASAP7_75t_SL }]
+# The nodes above the taps come first: on the routed trials their outputs spread over 37 ps, as
+# a node with four taps down a dense slice loads its output more than one in the north band.
+set ::slew_floor 0
+set nodes [lsort -unique [lmap inst $taps { [[$inst findITerm A] getNet] getFirstDriverInst }]]
+set node_target [::median [lmap inst $nodes { ::latest_below $inst }]]
+foreach inst $nodes { $inst setDoNotTouch 0 }
+set node_error [::balance $nodes $tap_sizes $node_target]
+foreach inst $nodes { $inst setDoNotTouch 1 }
 set tap_target [::median [lmap inst $taps { ::latest_below $inst }]]
 foreach inst $taps { $inst setDoNotTouch 0 }
 set ::slew_floor 0
@@ -621,7 +631,7 @@ set level_one [concat $level_one_gates $level_one_buffers]
 set level_one_target [::median [lmap inst $level_one { ::latest_below $inst }]]
 set gate_error [::balance $level_one_gates $gate_sizes $level_one_target]
 set stand_in_error [::balance $level_one_buffers $buffer_sizes $level_one_target]
-utl::info FLW 926 "taps at [format %.1f $tap_target] ps, worst error [format %.1f $tap_error] ps; level 1 at [format %.1f $level_one_target] ps, worst error [format %.1f $gate_error] ps at gates and [format %.1f $stand_in_error] ps at stand-ins"
+utl::info FLW 926 "nodes at [format %.1f $node_target] ps, worst error [format %.1f $node_error] ps; taps at [format %.1f $tap_target] ps, worst error [format %.1f $tap_error] ps; level 1 at [format %.1f $level_one_target] ps, worst error [format %.1f $gate_error] ps at gates and [format %.1f $stand_in_error] ps at stand-ins"
 detailed_placement
 
 # LANE AND APB TREES
