@@ -1230,9 +1230,20 @@ built with the fit and the margins (run record of the correlation):
      - setup after the tree and at global route
      - the estimates err both ways on setup (up to 104 ps), and the routed repair mends it
 
+The crossing margin is added to the hold uncertainty of ``core_clk`` that the ``shift`` constraints
+set (10 ps). The constraints keep that value in one variable, which the flow reads once it has
+loaded them, so the number is written once.
+
 The routed repair also holds the design to a slew of 300 ps (``ROUTED_MAX_TRANSITION``), below the
 kit's 320 ps at SS, since ``f1b`` had one scan enable net at 315 ps in the flow and 325 ps at
-sign-off. After the fit the mean gap of every mode and corner lies between -5.5 and +0.8 ps for
+sign-off. The flow's timer sets a slew limit only on the design, a port or a clock, so the limit
+cannot be put on the scan enable nets alone, and it holds the whole design. It changes only the
+nets that need it. On the tree of release 1.3 the routed repair without it (run w19a-3) left 104
+pins between 300 and 314 ps at SS, all on 11 nets of the ``scan_en`` and ``test_mode`` trees.
+With it (run w19a-2) no pin is over 300 ps, for 11 more buffers (76 against 65), 1 um2 of the
+47,069 um2 and 0.05 ps of setup.
+
+After the fit the mean gap of every mode and corner lies between -5.5 and +0.8 ps for
 setup and between -2.8 and -0.4 ps for hold, against an aim of 3 ps. Single endpoints still read
 up to 19.9 ps better in the flow for setup (the lane 3 reset synchronizer from its reset port,
 under its 952 ps bound, with 329 ps of slack) and 12.1 ps for hold (the crossings above), against

@@ -343,6 +343,33 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 40
      - 0
      - 47,069
+   * - w19a-0: release 1.3's inputs at 4 threads, on a copy of rel6's build
+     - 9395378
+     - placement, equal to rel6's byte for byte
+     - +18.20
+     - 0
+     -
+     -
+     -
+     - 46,446
+   * - w19a-1 and w19a-2: one procedure for lane net loads, shift hold uncertainty from the shift constraints (4 threads)
+     - 1ee2d6d, 0529c79
+     - detailed route, every database equal to rel6's; sign-off timing group ``signoff_w19a_sdc`` on rel6's final layout
+     - +26.78
+     - 0
+     - +8.76
+     - 40
+     - 0
+     - 47,069
+   * - w19a-3: w19a-2 without the routed slew limit (4 threads)
+     - 0529c79, the limit's line left out of the routed repair
+     - detailed route
+     - +26.73
+     - 0
+     - +8.76
+     - 40
+     - 0
+     - 47,068
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
@@ -354,4 +381,5 @@ hand-off views, the lane report and the integration tables of the final layout),
 sign-off's on one layout, and what the difference follows), ``ir.rst`` (the static drop
 and the power grid), ``release.rst`` (the release notes), ``hold_cost.rst`` (delay cells by repair, mode and path
 class, and power by group, on release 1.2 and release 1.3), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
-routed layout, and the trials of release 1.2 toward its budget).
+routed layout, and the trials of release 1.2 toward its budget), ``release_1_4_flow.rst`` (the flow
+changes after release 1.3: lane net loads, the shift hold uncertainty and the routed slew limit).
