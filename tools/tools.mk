@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route finish flow-check flow-image flow-ci FORCE
+.PHONY: synth floorplan place cts route finish flow-check flow-image flow-tree-image flow-ci FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD_DIR)/floorplan.done
@@ -128,5 +128,10 @@ IMAGE_STAGE ?= 6_final
 flow-image: $(ORFS_RESULTS)/$(IMAGE_STAGE).def
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$(FLOW_BUILD_DIR)/$(IMAGE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/image.tcl
+
+# The core_clk trunk over the floorplan, from the final DEF
+flow-tree-image: $(ORFS_RESULTS)/6_final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$(FLOW_BUILD_DIR)/clock_trunk.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/tree_image.tcl
 
 FORCE:
