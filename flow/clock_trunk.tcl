@@ -286,10 +286,9 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
   # rather than on several wires. A node of an eighth half drives the taps of two slices.
   # A half with more than CLOCK_NODE_TAPS taps gets nodes for each of its slices, each driving at
   # most that many of the slice's taps, every other one in order of height, so that the nodes of
-  # a dense slice carry alike loads. A node stands at the mean x of its taps, and the nodes of a
-  # half at the mean height of all its taps: at the eighth point the dense slices' taps hung
-  # 62 um away and their tap nets took up to 27 ps on the estimate, and on the trunk above a
-  # full-height slice a node's net ran 90 um down to its lowest tap.
+  # a dense slice carry alike loads. A node stands on the trunk above the mean x of its taps: at
+  # the eighth point the dense slices' taps hung 62 um away and their tap nets took up to 27 ps
+  # on the estimate.
   set level {}
   set node_taps $::env(CLOCK_NODE_TAPS)
   for {set i 0} {$i < 4} {incr i} {
@@ -310,15 +309,10 @@ if {$::env(CLOCK_TRUNK) eq "binary"} {
         }
       }
       set part 0
-      set all [concat {*}$groups]
-      set height $trunk_y
-      if {[llength $all]} {
-        set height [expr {double([::tcl::mathop::+ {*}[lmap pin $all { lindex [[$block findInst [file dirname $pin]] getLocation] 1 }]]) / [llength $all] / $dbu}]
-      }
       foreach loads $groups {
         if {![llength $loads]} continue
         set along [::tcl::mathop::+ {*}[lmap pin $loads { lindex [[$block findInst [file dirname $pin]] getLocation] 0 }]]
-        set inst [::trunk_buffer $node_cell clk_trunk_2_${i}_${half}_$part [expr {double($along) / [llength $loads] / $dbu}] $height $loads]
+        set inst [::trunk_buffer $node_cell clk_trunk_2_${i}_${half}_$part [expr {double($along) / [llength $loads] / $dbu}] $trunk_y $loads]
         dict set trunk_nodes 2_${i}_${half}_$part $inst
         lappend trunk_insts $inst
         lappend inputs "[$inst getName]/A"
