@@ -165,7 +165,10 @@ proc ::size_clock_tree {route_args} {
   global_route -start_incremental
   set ::resized {}
   set band $::env(CLOCK_SIZING_BAND)
-  set tap_sizes [lmap size {x6f x8 x10 x12f x16f x24} { string cat BUF $size _ASAP7_75t_SL }]
+  # Taps and nodes drive gates and buffers, with no slew floor, so they may step down to BUFx2:
+  # at BUFx6f the north band's taps could not come late enough (t19s, skew 49.9 ps at SS), and the
+  # gate copies below them stop at the slew floor.
+  set tap_sizes [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f x16f x24} { string cat BUF $size _ASAP7_75t_SL }]
   set gate_sizes [lmap size {x2 x3 x4 x5 x6p67DC x8DC} { string cat ICG $size _ASAP7_75t_SL }]
   set buffer_sizes [lmap size {x2 x3 x4 x4f x5 x6f x8 x10 x12f x16f x24} { string cat BUF $size _ASAP7_75t_SL }]
   set gates [lmap inst $level_one { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
