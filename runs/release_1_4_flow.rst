@@ -65,3 +65,22 @@ Not run
 
 - No sign-off group ran on ``w19a-3``. The sign-off reading of the scan enable nets without the
   limit rests on ``f1b``.
+
+Lane capture fences, not taken
+------------------------------
+
+Runs ``w19a-4`` to ``w19a-6`` put each lane's 36 capture flops in an exclusive fence of the top
+eight rows under the lane's pins, with the capture move replaced by a check that a flop lies
+within 20 um of its port buffer after global placement. Placement needed no move (the farthest
+flop 16.2 um after global placement) and the lanes' data spread at SS fell from 4.5, 0.6, 13.2 and
+9.5 ps to 0.4, 0.6, 0.4 and 7.9 ps on the placement estimate. Routed (``w19a-6``, on release 1.3's
+tree), the lane report passed with at most 11.0 ps of data plus clock spread against rel6's 18.8 ps.
+The route missed ``func`` setup by 26.4 ps (TNS -146.8 ps) on eight ``u_config.access_*`` flops:
+the placement repair built ``config_reset`` into a tree of 657 ps through 30 cells against 341 ps
+on rel6, and the last ``shift`` hold round put delay cells on D pins that this path shares.
+``make route-check`` fails on that layout, so the fences are not in the flow, and the capture move
+of release 1.3 stays. The fence scripts are kept on the branch of these runs.
+
+The fence placement also stopped scan stitching once (FLW 915), where a band held only the first
+stage of ``u_apb_reset_sync``. Such stages now pass to the next band (FLW 916, ``bbe0dee``), which
+changes no placement that stitched before.

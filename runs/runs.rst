@@ -370,6 +370,51 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 40
      - 0
      - 47,068
+   * - t19s: release 1.4 spine at the tree stage, on rel6's placement (6 threads)
+     - 83f0a40 with CLOCK_TRUNK = spine
+     - clock tree; latest sink 409.7 ps at SS on the estimate, not routed
+     - +17.77
+     -
+     - +8.09
+     -
+     -
+     -
+   * - t19b2 to t19b7: release 1.4 binary trunk at the tree stage, on rel6's placement (5 or 6 threads)
+     - 2400d8f to 27883ae
+     - clock tree; latest sink 368.8 to 384.2 ps at SS on the estimate (runs/clock_tree.rst)
+     - +12.60 to +19.39
+     -
+     - +4.58 to +8.66
+     -
+     -
+     -
+   * - t19s4: the binary trunk of t19b4 with 12 loads a tap, routed (tree at 6 threads, route at 8)
+     - f9d8387
+     - detailed route and GDS; sign-off timing group (setup, hold, electrical pass), skew 64.2 ps at FF on its parasitics
+     - +24.43
+     - 0
+     - +8.18
+     - 75
+     - 0
+     - 47,303
+   * - t19b8: a quarter-point node for each eighth half, interleaved taps, nodes sized at placement (tree at 5 threads, route and GDS at 7)
+     - 9f18994
+     - detailed route and GDS; sign-off timing group (setup, hold, electrical pass), insertion 386.1 ps and skew 63.5 ps at FF on its parasitics
+     - +25.48
+     - 0
+     - +8.22
+     - 76
+     - 0
+     - 47,432
+   * - t19c10: t19b8's tree with the routed sizing's taps and nodes down to BUFx2 (route and GDS at 8)
+     - acff3ba
+     - detailed route and GDS; skew 36.0, 43.8 and 51.6 ps at SS, TT and FF on the flow's parasitics
+     - +25.78
+     - 0
+     - +8.22
+     - 76
+     - 0
+     - 47,421
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
@@ -382,4 +427,5 @@ sign-off's on one layout, and what the difference follows), ``ir.rst`` (the stat
 and the power grid), ``release.rst`` (the release notes), ``hold_cost.rst`` (delay cells by repair, mode and path
 class, and power by group, on release 1.2 and release 1.3), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
 routed layout, and the trials of release 1.2 toward its budget), ``release_1_4_flow.rst`` (the flow
-changes after release 1.3: lane net loads, the shift hold uncertainty and the routed slew limit).
+changes after release 1.3: lane net loads, the shift hold uncertainty and the routed slew limit). The
+release 1.4 tree trials are in ``clock_tree.rst`` (Release 1.4 trials).
