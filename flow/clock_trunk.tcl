@@ -441,22 +441,17 @@ foreach {mux node} $feeds {
 # reads a wide wire at the least width's resistance whatever its drawn width, and on that layout
 # it put the capture clock of a shift hold path 62 ps later at FF than the flow did.
 create_ndr -name clock_trunk -spacing {M6:M7 0.064}
-# The rule and the layers hold the trunk from the pin to the quarter-point nodes' outputs. The
-# nets of the eighth nodes and the taps keep the default rules: sign-off's extraction reads
-# double-spaced nets 7 to 10% heavier than the flow's, and on the routed trial t19b8 it put the
-# sinks below the centre slices' long node nets 15 ps later at SS and skew 7.5 ps higher.
+# The tap nets take the same rule, so that the level-1 cells at the near and far ends of a slice
+# see the tap within a few ps.
 set trunk_nets [list [$port_net getName]]
-set rule_nets [list [$port_net getName]]
 foreach inst $trunk_insts {
   $inst setPlacementStatus PLACED
-  set name [[[$inst findITerm Y] getNet] getName]
-  lappend trunk_nets $name
-  if {[regexp {^clk_trunk_(root|repeater|[01]_|spine)} [$inst getName]]} { lappend rule_nets $name }
+  lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
 }
-foreach name $rule_nets {
+foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers M6-M7 [get_nets $rule_nets]
+set_net_routing -layers M6-M7 [get_nets $trunk_nets]
 set_dont_touch [get_cells [lmap inst $trunk_insts { $inst getName }]]
 set_dont_touch [get_cells $feed_buffers]
 set_dont_touch [get_nets $trunk_nets]
