@@ -552,3 +552,173 @@ against the target of no rise. The routed sizing found the latest sink at 415.3 
 brought it to 407.1 ps (release 1.2: 408.8 and 401.6 ps), so the difference comes from the tree
 as placed, whose placement sizing now reads the fitted clock wire values (the taps at 331.6 ps and
 the leaves at 406.0 ps on the estimate, against 348.7 and 423.9 ps with the platform's values).
+
+Release 1.4 trials
+------------------
+
+Release 1.4 rebuilds the tree to the structure of the specification's clock tree section
+(Structure of release 1.4): gate copies and stand-ins that drive their registers directly, taps for
+every 12 level-1 cells, and a BUFx12f binary trunk with a node for each branch at every branch
+point. A spine was built beside it. Every trial started from the placement of release 1.3 (rel6's
+``3_place.odb``; from ``t19b8`` on, the placement of the same inputs with the flow changes of
+``runs/release_1_4_flow.rst``, equal in content) and ran the tree stage at 5 to 8 threads.
+Estimates are the level split of ``make clock-levels`` on the tree stage's database with the flow's
+placement estimate (``CLOCK_LEVELS_SPEF=placement``), at SS and nominal. Release 1.3's tree read
+348.5 to 409.0 ps on the same estimate (median 383.8, skew 60.5), and 363.5 to 407.1 ps once routed.
+
+.. list-table:: Structures at the tree stage (SS, placement estimate)
+   :header-rows: 1
+
+   * - Trial
+     - Structure
+     - Nodes / taps / level 1
+     - Sinks min / median / max (ps)
+     - Skew (ps)
+     - Setup / hold / shift hold after the repair (ps)
+   * - t19s
+     - spine, BUFx12f every 108 um, 110 delay buffers, 16 loads a tap
+     - 16 / 69 / 941
+     - 346.8 / 367.8 / 409.7
+     - 63.0
+     - +17.77 / +8.09 / +5.13
+   * - t19b2
+     - binary with branch pairs, an eighth half split per slice over 8 taps, 16 loads a tap
+     - 12 / 68 / 941
+     - 313.4 / 340.0 / 384.2
+     - 70.8
+     - +19.39 / +8.66 / +5.19
+   * - t19b3
+     - and nodes of at most 4 taps, registers of a copy within 40 um, feeds nearer their muxes
+     - 21 / 69 / 1005
+     - 314.6 / 337.1 / 376.3
+     - 61.7
+     - +17.90 / +8.13 / +5.19
+   * - t19b4
+     - and nodes above the mean x of their taps, taps sized without the slew floor
+     - 21 / 69 / 1005
+     - 298.3 / 334.7 / 372.9
+     - 74.5
+     - +16.20 / +8.07 / +5.03
+   * - t19s4
+     - as t19b4 with 12 loads a tap
+     - 27 / 91 / 1005
+     - 298.7 / 332.5 / 368.8
+     - 70.0
+     - +15.98 / +8.02 / +5.02
+   * - t19b5
+     - and a quarter-point node for each eighth half
+     - 27 / 91 / 1005
+     - 297.6 / 326.9 / 370.6
+     - 72.9
+     - +17.50 / +8.16 / +5.21
+   * - t19b6
+     - t19b5 with the eighth nodes at the mean place of their taps
+     - 27 / 91 / 1005
+     - level 1 at 356.1 at the median (sizing target), 14 ps after t19b5
+     -
+     -
+   * - t19b7
+     - t19b5 with at most 2 taps a node
+     - 49 / 91 / 1005
+     - 299.1 / 328.9 / 382.3
+     - 83.2
+     - +12.60 / +4.58 / +5.20
+   * - t19b8
+     - t19b5 with the taps of a node interleaved by height and the nodes sized at placement
+     - 27 / 91 / 1005
+     - level 1 at 345.7 at the median (sizing target)
+     -
+     - see the routed table
+
+The spine came 39 ps later than the binary trunk at its latest sink and was not routed: its last
+node reaches the east taps over a longer path than an eighth node (217 ps by the model against 202
+ps at the quarter points), and its 110 delay buffers hold the west taps back with cells while the
+spine's delay is partly wire. The first binary trial (``t19b2``) left the dense centre slices
+late: one eighth half drove up to 13 taps over 35 ps of tap net, and its taps of 16 gate copies
+took 50 ps. Splitting the nodes, bringing them over their taps and giving each eighth half its
+own quarter-point node took the median from 340.0 to 326.9 ps, 57 ps below release 1.3's, but
+the latest sink stayed between 369 and 376 ps.
+
+.. list-table:: Routed trials (flow's extraction, nominal)
+   :header-rows: 1
+
+   * - Trial
+     - Sinks before / after the routed sizing, SS (ps)
+     - Skew SS / TT / FF (ps)
+     - Insertion SS (ps)
+     - Sign-off's parasitics: skew SS / TT / FF, insertion SS (ps)
+   * - release 1.3 (rel6)
+     - 415.3 / 407.1 latest
+     - 43.6 / 40.4 / 40.1
+     - 407.1
+     - 46.1 / 40.0 / 40.1, 422.4
+   * - t19s (t19s4 routed)
+     - 295.5 to 373.2 / 316.7 to 364.8
+     - 49.9 / 53.8 / 59.7
+     - 366.4
+     - 54.3 / 58.3 / 64.2, 378.2
+   * - t19b5
+     - 297.3 to 372.1 / 315.2 to 372.1
+     - 55.0 at SS, 57.5 at FF (level split)
+     - 370.4
+     - not run
+   * - t19b8
+     - 307.5 to 378.3 / 310.4 to 370.8
+     - 52.9 / 53.0 / 56.9
+     - 371.0
+     - 60.4 / 59.9 / 63.5, 386.1
+   * - t19c9 (t19b8 with the nodes of a half at its taps' mean height)
+     - 314.8 to 394.2 / 314.8 to 389.5
+     - stopped after the routed sizing
+     -
+     -
+   * - t19c10 (t19b8 with the routed sizing's taps and nodes down to BUFx2)
+     - 307.5 to 378.3 / 335.7 to 370.8
+     - 36.0 / 43.8 / 51.6
+     - 371.0
+     - not run
+   * - t19c11 (t19c10 with default rules on the eighth nodes' and taps' nets)
+     - 305.7 to 374.7 / 330.3 to 368.6
+     - V11SKEW
+     - V11INS
+     - V11SO
+
+The level split of the routed trials shows where the skew comes from (``t19s`` at SS and FF)::
+
+    SS  node output   233.7  260.3  275.5  spread 41.8    sink 316.6 .. 366.6  skew 49.9
+        latest less earliest, by stage: tap output +48.8, level 1 -1.0, sink wire +2.2
+    FF  node output   170.7  198.1  213.4  spread 42.7    sink 220.4 .. 280.3  skew 59.9
+        latest less earliest, by stage: tap output +51.5, level 1 +6.9, sink wire +1.4
+
+The eighth nodes over the full-height centre slices drive taps up to 90 um below the trunk, and
+switch up to 42 ps after the nodes over the north band, whose taps lie beside the trunk. That
+spread is wire and does not shrink at FF. The sizing makes it up at SS with slower cells in the
+north band, and cell delay shrinks at FF, so the north-band registers come early there. Release
+1.3's eighth nodes each drove the taps of four slices, so they carried alike loads and switched
+within 1.2 ps. Three changes aimed at the spread did not remove it: nodes at the mean place of
+their taps (``t19b6``) or of their half's taps (``t19c9``) put the vertical wire on the quarter
+nets and came later, and interleaved taps with nodes sized at placement (``t19b8``) left the node
+outputs 40.8 ps apart after routing. A routed sizing that holds the band at SS and FF together
+could not be built, since the flow's timer gives the paths of the slow corner only in a session
+with both corners (``t19c``, FLW 955 at the first gate copy).
+
+What helped was range: the gate copies below the north-band taps stop at the slew floor, so the
+routed sizing's taps and nodes may now step down to BUFx2 (``t19c10``). Skew on the flow's
+parasitics fell from 52.9, 53.0 and 56.9 ps to 36.0, 43.8 and 51.6 ps at SS, TT and FF, with the
+latest sink unchanged at 371.0 ps. Sign-off's parasitics were not extracted for ``t19c10``. On
+``t19b8`` they put insertion 15.1 ps and skew 7.5 ps at SS over the flow's, so ``t19c10`` would
+read about 386 ps of insertion at SS, over the 380 ps cap, and about 58 ps of skew at FF.
+
+Sign-off reads the double-spaced nets 7 to 10% heavier than the flow, and every net from the pin
+to the taps carried the double-spacing rule. ``t19c11`` kept the rule on the trunk to the
+quarter-point nodes only. Its sinks came 2.4 ps earlier on the flow's parasitics, but its routed
+repair left ``func`` setup at -59.9 ps: the last ``shift`` hold round put delay cells on the D
+pins of ``u_config.access_*``, which the ``config_reset`` path shares (the same paths as
+``w19a-6``, runs/release_1_4_flow.rst), so the change was taken back.
+
+In ``shift`` the test clock feeds were chosen again for the shorter tree (``t19b3``, SS on the
+estimate): the APB tree's mean lies 11.6 ps after the core registers' mean of 344.0 ps, lane 0
+15.5 ps before and lane 1 0.2 ps before, while lanes 2 and 3 stay 79.4 and 43.8 ps late. Their
+trees take 180 to 235 ps below the mux, and no trunk node lies early enough near their muxes; a
+BUFx4f over 215 to 257 um of feed wire had made them 96 to 116 ps late (``t19b2``). Those
+crossings take the shift crossing margin.
