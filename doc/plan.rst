@@ -905,26 +905,33 @@ to at most 360 ps of insertion and 45 ps of skew at SS on sign-off's parasitics.
 
 - Local tree. A gate copy drives its registers directly. Each gate's registers are cut by slice as
   before, a slice with fewer than four of them joins the nearest slice with more, and the rest are
-  cut into clusters of at most 22 registers by the same bisection. Each cluster gets one copy of
-  the gate at its centre, so a copy takes the place of a leaf. Ungated registers get a stand-in
-  buffer for each cluster, and each SRAM clock pin a stand-in of its own. Copies are sized from
-  ICGx2 to ICGx8DC and stand-ins from BUFx2 to BUFx12f.
-- Taps. Each slice gets one tap for every 16 level-1 cells, split by height and placed at the mean
-  height of its loads, sized from BUFx6f to BUFx24.
+  cut into clusters of at most 22 registers within 40 um of half perimeter by the same bisection.
+  Each cluster gets one copy of the gate at its centre, so a copy takes the place of a leaf.
+  Ungated registers get a stand-in buffer for each cluster, and each SRAM clock pin a stand-in of
+  its own. Copies are sized from ICGx2 to ICGx8DC and stand-ins from BUFx2 to BUFx12f, each only
+  as small as keeps the slew at its registers within 68 ps at SS (about 57 ps at TT, against
+  sign-off's 60 ps).
+- Taps. Each slice gets one tap for every 12 level-1 cells, split by height and placed at the mean
+  height of its loads, sized from BUFx6f to BUFx24 at placement and down to BUFx2 after routing.
+  A slice with fewer than six level-1 cells joins its neighbour.
 - Trunk. Every node is a BUFx12f, which repeats the least-width wire faster than BUFx16f. A root
   at the pin and two repeaters divide the 374 um from the pin to the centre (48 um of M7 and
-  326 um of M6) into thirds. Each branch point holds a pair of BUFx12f, one for each branch, so
-  that the segment ahead ends on two inputs rather than on two wires: the centre pair drives
-  165 um to each quarter point, each quarter pair 82 um to each eighth point, and each half of an
-  eighth pair drives the taps of two slices. Every tap lies 654 to 700 um from the pin, so the
-  taps are held together by their sizes and need no delay.
+  326 um of M6) into thirds. Each branch point holds a node for each branch below it, so that the
+  segment ahead ends on inputs rather than on several wires: the centre holds one for each
+  quarter point (165 um), each quarter point one for each of the four eighth halves below it
+  (82 um), and each eighth half one node for its two slices, or, with more than four taps, one
+  for every four taps of each slice, taking every other tap in order of height and standing on
+  the trunk above their mean x. Every tap lies 654 to 700 um of trunk from the pin, and the
+  nodes, then the taps and then the level-1 cells are sized toward the median of their level.
 - SRAM clock pins. Each hangs on its own stand-in below the tap of its slice, so it sits at the
   same depth as a register.
-- Test clock feeds. The lane and APB clock muxes still take ``core_clk`` through a BUFx4f at a
-  trunk node. The core registers' mean in ``shift`` falls by about 60 ps, so each mux moves to
-  an earlier node: the APB mux to the first repeater, the muxes of lanes 1 and 2 to the second,
-  and those of lanes 0 and 3 to the centre pair. The trees below the muxes took 140 to 256 ps in
-  release 1.3, and the nodes are chosen again from the arrivals of the tree stage.
+- Test clock feeds. The lane and APB clock muxes take ``core_clk`` through a BUFx12f at a trunk
+  node. The core registers' mean in ``shift`` falls by about 60 ps, so each mux moves to the node
+  nearest it in arrival and place: the APB mux to the first repeater, the muxes of lanes 0 and 1
+  to the second, that of lane 2 to the centre and that of lane 3 to the east quarter point. The
+  trees of lanes 2 and 3 take 180 to 235 ps below their muxes, and no node near them is early
+  enough, so in ``shift`` they come 79 and 44 ps after the core mean (run record of the core_clk
+  tree).
 
 A second structure is judged on the same placement. A spine of BUFx12f runs from the root along
 the north band to the east end, with a node every 108 um, and each node drives the taps of the
@@ -987,6 +994,26 @@ A scan hop between two copies has no shared leaf, so its hold depends on the ske
 A clock gate's enable is launched by registers one stage below the copy rather than two, so the
 enable path gains the leaf's delay. The lane capture rows and the ``core_clk`` port registers must
 stay within 47.6 ps of their clock's mean.
+
+The spine came 39 ps later than the binary trunk at the latest sink on the estimate and was not
+routed. Routed, the binary structure keeps its model at the trunk: the second repeater switches at
+101.5 ps, the centre nodes at 146.8 ps and the quarter-point nodes at 199.1 to 205.9 ps at SS on
+the flow's parasitics (trial ``t19s``), against 117.3, 168.2 and 202.3 ps in the table. Below
+them it misses its lines. The eighth nodes over the full-height centre slices drive taps up to
+90 um below the trunk and switch up to 42 ps after those over the north band, the taps' inputs
+spread over about 50 ps against the 10 ps line, and the latest sink comes at 366 to 371 ps on the
+flow's parasitics and 378.2 to 386.1 ps on sign-off's, against 360 (``t19s``, ``t19b8``), 36 to
+44 ps below release 1.3. The spread of the eighth nodes is wire. The sizing makes it up at SS with
+slower cells in the north band, and those cells speed up at FF, so skew grows toward FF. With the
+routed sizing's taps and nodes allowed down to BUFx2 (``t19c10``) skew is 36.0, 43.8 and 51.6 ps at
+SS, TT and FF on the flow's parasitics. Sign-off reads the trunk's double-spaced nets heavier than
+the flow, and on ``t19b8`` its parasitics put insertion 15.1 ps and skew up to 7.5 ps over the
+flow's, which leaves the structure about 6 ps over the 380 ps cap and close to the 60 ps skew cap
+at FF (run record of the core_clk tree, Release 1.4 trials). The structure is therefore not yet
+released, and release 1.3 stays the release. What would remove the spread without cells is wire:
+the nodes over the north band reaching their taps over as much wire as those over the centre, or
+a second trunk at mid-height over the centre slices fed at the same depth, neither of which was
+built.
 
 Lane and APB trees
 ------------------
