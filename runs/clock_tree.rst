@@ -679,9 +679,9 @@ the latest sink stayed between 369 and 376 ps.
      - not run
    * - t19c11 (t19c10 with default rules on the eighth nodes' and taps' nets)
      - 305.7 to 374.7 / 330.3 to 368.6
-     - V11SKEW
-     - V11INS
-     - V11SO
+     - 38.3 at SS (the routed sizing's reading); not measured further
+     - 368.6
+     - not run: its setup failed (below), and its sign-off run was stopped for the CI run alone
 
 The level split of the routed trials shows where the skew comes from (``t19s`` at SS and FF)::
 
