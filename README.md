@@ -15,6 +15,8 @@ SRAMs.
 
 Release 1.3 recovers the hold cost of release 1.2 at its causes (specification, section Hold and clock cost). The flow's routed extraction, the router's own engine, read 8% more capacitance than sign-off's OpenRCX on the same layout; it now extracts with the kit's rules scaled per layer by a fit to sign-off's nets, and its estimates take the fitted wire values (`scripts/extraction_fit.py`, `runs/correlation.rst`). Every repair margin is set from the gap measured after the fit: shift hold 5 ps in place of 18, with 15 ps more on the capture pins of paths between clock trees. The scan chains are ordered again by clock leaf once the tree stands (`runs/scan_order.rst`). Delay cells fell from 14,878 to 4,360 (`runs/hold_cost.rst`), sign-off's worst setup rose from +13.2 to +22.3 ps, and `core_clk` skew at SS from 48.7 to 43.6 ps on the flow's parasitics and from 53.1 to 46.1 ps on sign-off's. Insertion rose from 401.6 to 407.1 ps on the flow's parasitics and from 419.8 to 422.4 ps on sign-off's, and the power of the sign-off workload from 89.41 to 89.61 mW: both miss the release's targets of no rise (below). The insertion cap of 380 ps stays missed, and the specification's clock tree section now gives its lower bound from the kit (about 296 ps at SS).
 
+**Main after release 1.3 holds the release 1.4 work on the `core_clk` tree, not yet released** (specification, clock tree section, Structure of release 1.4; `runs/clock_tree.rst`, Release 1.4 trials). Gate copies now drive their registers directly, with no leaf stage, below taps for every 12 level-1 cells and a BUFx12f binary trunk that holds a node for each branch at every branch point. A spine along the strip was built beside it and came 39 ps later on the estimate. The routed trials bring insertion at SS from release 1.3's 407.1 ps to 366 to 371 ps on the flow's parasitics and from 422.4 ps to 378.2 to 386.1 ps on sign-off's, against the 380 ps cap. Skew at FF is the open item: the eighth nodes over the full-height centre slices switch about 40 ps after those over the north band, from wire, and the sizing makes that up with cells that speed up at FF. On this flow (trial `t19c10`, routed sizing of taps and nodes down to BUFx2) skew is 36.0, 43.8 and 51.6 ps at SS, TT and FF on the flow's parasitics; on the trial before it (`t19b8`) sign-off's parasitics read 60.4, 59.9 and 63.5 ps, over the 60 ps cap at FF, and 15.1 ps more insertion than the flow. No whole sign-off run, `make signoff` or release bars have been run on main's flow, so release 1.3 stays the release.
+
 The picture shows the layout of 6755b3a: buffer SRAM groups packed west and east, the covariance
 SRAMs facing across the update engine in the centre, filler cells grey. The design is one level,
 so the block's own timing is the flat timing.
@@ -59,6 +61,27 @@ clock cost); the locked limits are unchanged.
 
 Weaknesses and open items, besides `signoff/pending`:
 
+- The release 1.4 tree on main is not released. On sign-off's parasitics its trials miss the 380 ps
+  insertion cap by up to 6 ps and the 60 ps skew cap at FF (`t19b8`: 386.1 ps, 63.5 ps); this
+  flow's own trial `t19c10` was measured on the flow's parasitics only. The spread of the eighth
+  nodes is wire, and three changes aimed at it did not remove it (`runs/clock_tree.rst`). A routed
+  sizing that holds the band at SS and FF together could not be built: in a session with both
+  corners the flow's timer gives the paths of the slow corner only.
+- In `shift` the trees of lanes 2 and 3 come 79 and 44 ps after the core registers' mean on the
+  estimate of trial `t19b3`, since their trees take 180 to 235 ps below their muxes and no trunk
+  node near them is early enough; their crossings take the shift crossing margin.
+- The routed repair ends with a `shift` hold round, and nothing times `func` setup after it. Two
+  layouts lost `func` setup there (-26.4 ps on `w19a-6`, -59.9 ps on `t19c11`) on the
+  `u_config.access_*` flops behind `config_reset`. This flow's layouts met it (`t19c10` +25.78 ps),
+  but the order stands.
+- The power of the new local tree was not measured on the workload. On the placement estimate at TT
+  with the default activity its clock network drew 16.4 mW against release 1.3's 14.6 mW (trial
+  `t19s4`), so the power target of release 1.3 (below 89.41 mW) is likely further off.
+- The hold cost tables (`make hold-cost`) and the correlation (`make correlation`) were not made
+  again on the new tree; both need a whole sign-off run of its layout.
+- The lane capture fences (runs `w19a-4` to `w19a-6`) narrowed the lanes' data spread but their
+  route missed `func` setup, so the capture move of release 1.3 stays
+  (`runs/release_1_4_flow.rst`).
 - The release bars (`--release`) were not run on release 1.3: the first candidate `rel5` failed the
   lane report, and the whole run of the second, `rel6`, ended too late in the session for the
   bars. Release 1.2 (b7b7d20) is the last release that passed them.
