@@ -392,13 +392,15 @@ column are recorded in the run record of the core_clk tree.
      - Both sizings keep the slew at the registers within 68 ps at SS (CLOCK_SINK_SLEW, about
        57 ps at TT), and a copy's registers lie within 40 um of half perimeter
        (CLOCK_COPY_SPAN) and number at most 22.
-     - sign-off clocks group (slew at TT) on the release layout, to be run
+     - sign-off clocks group on the routed trials t19s and t19b8: clock pin slew at most 48.0 and
+       47.8 ps at TT
    * - A scan hop between two copies under one tap shares only the tap, and at FF it tolerates
        about 11 ps of late capture, against up to 21 ps of spread between copies.
      - medium
      - None in the order: the reorder keeps each copy's registers in one run, and the routed repair
        mends the hops between copies. The hold cost tables count them.
-     - hold cost tables of the release layout, to be run; sign-off hold in both modes at FF
+     - sign-off hold in both modes at FF on the routed trials t19s and t19b8 (+8.0 and +7.9 ps, on
+       a scan hop); the hold cost tables of a layout of the new tree, to be run
    * - The spine's delay chains lose to derates and corners (about 28 ps of hold at FF), and its
        chains cost about 0.6 mW.
      - medium
@@ -416,7 +418,8 @@ column are recorded in the run record of the core_clk tree.
    * - Copying each gate per cluster multiplies its enable fanout (160 ENA pins to about 766).
      - medium
      - The repairs after the tree buffer the enable nets like any other.
-     - sign-off electrical and setup in ``func`` at SS on the release layout, to be run
+     - sign-off electrical and slack groups on the routed trials t19s and t19b8 (setup in ``func``
+       at SS +21.9 and +29.1 ps)
    * - A light slice gets a tap that comes early at any size (slice 15 had 3 leaves in release
        1.3).
      - medium
@@ -427,7 +430,8 @@ column are recorded in the run record of the core_clk tree.
        47.6 ps, and the ``coef_*`` registers sit in the dense centre.
      - low
      - None beyond the 45 ps build target.
-     - sign-off clocks group (port skew) on the release layout, to be run
+     - sign-off clocks group on the routed trials t19s and t19b8: the ``coef_*`` registers within
+       9.7 and 9.8 ps of the mean at SS
    * - The budget table cannot be reproduced from the script with its defaults.
      - low
      - The script's defaults are the table's figures.
@@ -436,7 +440,7 @@ column are recorded in the run record of the core_clk tree.
        it, which moves the covariance read and write paths.
      - low
      - None: the SRAM stand-ins are sized like the others, and the routed repair takes the paths.
-     - sign-off setup in ``func`` at SS on the release layout, to be run
+     - sign-off setup in ``func`` at SS on the routed trials t19s and t19b8 (+21.9 and +29.1 ps)
    * - Once a copy is the leaf, the scan hop classes change meaning.
      - low
      - A hop under one tap is now classed by the tap it shares (same_tap), and same_level1 is

@@ -702,6 +702,14 @@ outputs 40.8 ps apart after routing. A routed sizing that holds the band at SS a
 could not be built, since the flow's timer gives the paths of the slow corner only in a session
 with both corners (``t19c``, FLW 955 at the first gate copy).
 
+The timing group of sign-off (``signoff run signoff/sopt_tracker.toml --only timing``, its own
+extraction) passed all eight checks on both routed trials that it was run on: worst setup
+``func`` SS +21.9 ps (``t19s``) and +29.1 ps (``t19b8``), worst hold +8.0 and +7.9 ps (FF, a scan
+hop, both modes), clock pin slew at most 48.0 and 47.8 ps at TT against 60 (release 1.3: 58.6),
+and the ``core_clk`` port registers within 9.7 and 9.8 ps of their clock's mean at SS against
+47.6. The gate copies' slew floor and the span of their registers keep the slew down, and the
+copies' enable paths, one stage shorter below the gate, did not bind.
+
 What helped was range: the gate copies below the north-band taps stop at the slew floor, so the
 routed sizing's taps and nodes may now step down to BUFx2 (``t19c10``). Skew on the flow's
 parasitics fell from 52.9, 53.0 and 56.9 ps to 36.0, 43.8 and 51.6 ps at SS, TT and FF, with the
