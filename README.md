@@ -115,8 +115,10 @@ Weaknesses and open items, besides `signoff/pending`:
 - The stitch at placement could end a chain on a synchronizer's first stage (it traded one with a
   chain's head); the new chain check found it on the first trial with the fitted wire values, and
   a15d73d mends it. No earlier release hit it (their crossings groups pass).
-- CI took 47 min 15 s at 25a6cf3 (47 min 12 s at a7818e6) while a whole sign-off run shared the
-  machine, against release 1.2's 46 min, which also shared it; a CI run alone was not timed.
+- CI took 47 min 15 s at 25a6cf3, release 1.3's flow, while a whole sign-off run shared the
+  machine. With its steps side by side it now takes 28 min 3 s alone on main's flow
+  (`ci19-alone`); the early run and the function groups, one after the other beside the flow, end
+  last.
 - The tables of the integration notes (`doc/integration.rst`) still come from release 1.2's layout
   and power group; `make integration-tables` was not run on release 1.3's.
 - The deck of the `drc` group runs on a sample of the die's windows, as the command samples them.
@@ -161,16 +163,17 @@ test`). The steps run side by side at 12 pinned threads: the flow at 8, the step
 a time at 4 at most, and the route's checks together once the route is done. Each step writes its
 log to `build/ci/logs/`, a failing step prints the end of its log and fails the run, and the table
 of start, end and elapsed times is printed at the end and kept in `build/ci/steps.txt`. The run
-`ci19` (a clean clone of 96de0e3, empty home folder) passed in 31 min 30 s on a machine shared with
-other flow runs (load average 11 to 17), so these are shared-machine times. A CI run alone is still
-to be timed. Its placed DEF and routed database are byte-identical to those of `rel6`.
+`ci19-alone` (a clean clone of 23f0189, whose flow is this commit's, empty home folder, the
+machine otherwise idle) passed in 28 min 3 s; its routed layout gave setup +25.78 ps, hold +8.22
+ps and 47,421 um2, as the trial `t19c10` did. The earlier run `ci19` (96de0e3, release 1.3's tree)
+took 31 min 30 s on a machine shared with other flow runs.
 
-| Side by side | Steps in order (threads), elapsed |
+| Side by side | Steps in order (threads), elapsed, run `ci19-alone` |
 |---|---|
-| flow | synthesis (8) 31 s, floorplan (8) 28 s, placement (8) 3 min 44 s, clock tree (8) 10 min 32 s, route (8) 9 min 24 s |
-| beside the flow | model tests (1) 24 s, unit benches (4) 1 min 59 s, script tests (1) 1 s, route check's planted fault (1) 0 s, equivalence of the synthesized netlist (4) 2 min 47 s, function groups (4) 13 min 59 s, early run (4) 12 min 15 s |
-| after the route | route check (1) 0 s, floorplan and scan check (1) 12 s, its planted faults (1) 34 s, chain check's planted fault (1) 0 s, equivalence of the routed netlist (4) 1 min 48 s |
-| whole `.ci/run` | 31 min 30 s (steps from 10:42:37 to 11:14:02 UTC on 2026-12-26, the early run last) |
+| flow | synthesis (8) 26 s, floorplan (8) 23 s, placement (8) 2 min 37 s, clock tree (8) 9 min 18 s, route (8) 7 min 56 s |
+| beside the flow | model tests (1) 18 s, unit benches (4) 1 min 37 s, script tests (1) 1 s, route check's planted fault (1) 0 s, equivalence of the synthesized netlist (4) 2 min 19 s, function groups (4) 12 min 20 s, early run (4) 11 min 24 s |
+| after the route | route check (1) 0 s, chain check's planted fault (1) 0 s, floorplan and scan check (1) 10 s, its planted faults (1) 36 s, equivalence of the routed netlist (4) 1 min 22 s |
+| whole `.ci/run` | 28 min 3 s (steps from 14:14:29 to 14:42:28 UTC on 2026-12-26, the early run last) |
 
 The project needs the sign-off command `signoff` (its configuration is `signoff/sopt_tracker.toml`,
 which includes the locked limits `signoff/sopt_tracker.limits.toml`; only SIGNOFF PASS is signed
