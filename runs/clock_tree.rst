@@ -724,6 +724,13 @@ repair left ``func`` setup at -59.9 ps: the last ``shift`` hold round put delay 
 pins of ``u_config.access_*``, which the ``config_reset`` path shares (the same paths as
 ``w19a-6``, runs/release_1_4_flow.rst), so the change was taken back.
 
+``runs/clock_trunk.png`` shows the trunk of ``t19b8`` over the floorplan, drawn from its final
+DEF by ``flow/tree_image.tcl`` (``make flow-tree-image``): the M6 trunk along the north band with
+its M7 rise from the pin, and the vertical runs of the eighth nodes and taps into the centre
+slices. The tree of ``t19c10`` differs from it only in the sizes of its taps and nodes.
+
+.. image:: clock_trunk.png
+
 In ``shift`` the test clock feeds were chosen again for the shorter tree (``t19b3``, SS on the
 estimate): the APB tree's mean lies 11.6 ps after the core registers' mean of 344.0 ps, lane 0
 15.5 ps before and lane 1 0.2 ps before, while lanes 2 and 3 stay 79.4 and 43.8 ps late. Their

@@ -415,6 +415,15 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 76
      - 0
      - 47,421
+   * - ci19-alone: the CI run on a clean clone, machine otherwise idle (flow at 8 threads)
+     - 23f0189 (the flow of t19c10)
+     - detailed route, with every CI check (17 of 17 steps, 28 min 3 s)
+     - +25.78
+     - 0
+     - +8.22
+     - 76
+     - 0
+     - 47,421
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
