@@ -152,7 +152,8 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make measure`, `make handoff`, `make handoff-check` | each of those steps alone; `make handoff` writes the views and the lane report into `build/handoff/` and fails unless the lane report passes |
 | `make handoff-check-fault`, `make measure-faults` | plant one fault in a copy of each view or input and pass only when each check fails |
 | `make measure-signoff-parasitics` | the `core_clk` skew and insertion again, each corner on the parasitics of the whole sign-off run (`make signoff` runs it) |
-| `make clock-levels` | the `core_clk` tree's arrivals split by level on a routed database |
+| `make clock-levels` | the `core_clk` tree's arrivals split by level, from the port through the trunk to the sinks, on a routed database, or on the tree stage's with `CLOCK_LEVELS_SPEF=placement` |
+| `make flow-tree-image` | the picture of the `core_clk` trunk over the floorplan, from the final DEF (`runs/clock_trunk.png`) |
 | `make hold-cost` | delay cells of a layout by repair, binding mode and path class, and the sign-off workload's power by group (`HOLD_COST_RESULTS`, `HOLD_COST_SIGNOFF`) |
 | `make correlation` | the flow's slack against sign-off's on the same endpoints, the 300 worst of each mode and corner and the 30 worst of each pin family, four ways (`runs/correlation.rst`) |
 | `make script-tests` | the tests of the project's analysis scripts (part of `make test`) |
