@@ -731,6 +731,11 @@ slices. The tree of ``t19c10`` differs from it only in the sizes of its taps and
 
 .. image:: clock_trunk.png
 
+The tree script's new guards were tried on bad settings on the placement of ``t19b8``: the tree
+stage stopped with FLW 990 for ``CLOCK_TRUNK = ladder`` and with FLW 991 for a feed on a node that
+does not exist (``repeater_9``). FLW 993 (a ``core_clk`` flop below no tap, in the scan reorder)
+was not seen to fail, since no setting of the tree leaves a flop there.
+
 In ``shift`` the test clock feeds were chosen again for the shorter tree (``t19b3``, SS on the
 estimate): the APB tree's mean lies 11.6 ps after the core registers' mean of 344.0 ps, lane 0
 15.5 ps before and lane 1 0.2 ps before, while lanes 2 and 3 stay 79.4 and 43.8 ps late. Their
