@@ -79,6 +79,8 @@ Weaknesses and open items, besides `signoff/pending`:
   `t19s4`), so the power target of release 1.3 (below 89.41 mW) is likely further off.
 - The hold cost tables (`make hold-cost`) and the correlation (`make correlation`) were not made
   again on the new tree; both need a whole sign-off run of its layout.
+- The scan reorder's guard that every `core_clk` flop hangs below a tap (FLW 993) was not seen to
+  fail on a bad input; the tree script's other new guards were (FLW 990, 991).
 - The lane capture fences (runs `w19a-4` to `w19a-6`) narrowed the lanes' data spread but their
   route missed `func` setup, so the capture move of release 1.3 stays
   (`runs/release_1_4_flow.rst`).
