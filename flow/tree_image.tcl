@@ -1,11 +1,5 @@
 # PICTURE OF THE CORE_CLK TRUNK
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_64x256.lef
+source [file join [file dirname [info script]] kit_lefs.tcl]
 read_def $::env(IMAGE_DEF)
 
 # Only the trunk's nets, from the pin to the tap outputs, and the test clock feeds stay drawn
