@@ -1,6 +1,28 @@
 Sign-off report excerpts
 ========================
 
+Sign-off timing group on the release 1.4 trial layout t19b8 (9f18994, ``--only timing -j 6``)
+--------------------------------------------------------------------------------------------
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1352 s
+    PASS  parasitics   3 of 3 items passed, 1360 s
+    PASS  slack        36 of 36 items passed, 1368 s
+    PASS  corners      11 of 11 items passed, 1369 s
+    PASS  constrained  19 of 19 items passed, 3236 s
+    PASS  exceptions   3 of 3 items passed, 3236 s
+    PASS  clocks       25 of 25 items passed, 3237 s
+    PASS  sdc          27 of 27 items passed, 3237 s
+    figures: period_ns=0.952 setup_slack_ns=0.029059 hold_slack_ns=0.007934 timed_endpoints=1.1252e+05 exceptions=15 excepted_endpoints=556 max_delays_ns=0.952
+    SIGNOFF PARTIAL sopt_tracker (not signed off): 8 passed; not run: lock, design, bench, ...
+
+From its ``report.json``: ``slew/func/TT 47.843 ps (at most 60)``, ``port_skew/func/SS/core_clk
+0.0097625 ns (at most 0.0476)``. The same group on ``t19s`` (f9d8387) passed its eight checks with
+setup +21.862 ps, hold +7.952 ps and a clock slew of 48.012 ps at TT. ``make
+measure-signoff-parasitics`` on the parasitics of these runs gave the insertion and skew of the
+clock tree record (386.1 ps and 63.5 ps at FF on ``t19b8``, 378.2 ps and 64.2 ps on ``t19s``).
+
 Release run rel6 on the layout of 6755b3a (``make signoff``, clean checkout, ``-j 8 --record``)
 ------------------------------------------------------------------------------------------------
 
