@@ -2,7 +2,7 @@ Sign-off report excerpts
 ========================
 
 Sign-off timing group on the release 1.4 trial layout t19b8 (9f18994, ``--only timing -j 6``)
---------------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------------
 
 ::
 
@@ -41,7 +41,7 @@ Release run rel6 on the layout of 6755b3a (``make signoff``, clean checkout, ``-
     SIGNOFF PASS sopt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Sign-off timing group on the trial layout f1b (a15d73d, ``--only timing``)
-------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 ::
 
@@ -83,7 +83,7 @@ The ``ir`` items: ``drop/VDD 1.5541 % (at most 2), 10.9 mV at clk_tap_1128333`` 
 ``port_skew/func/SS/lane_clk2 0.030442 ns (at most 0.0476), g_lane[2].u_rx.capture_sym[27]``.
 
 Partial run c1 on a trial with the 0.160 um trunk (``--only slack,clocks``, stopped after slack)
------------------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------------------
 
 ::
 
