@@ -1,4 +1,4 @@
-// Block pass control: pass start, subcarrier order, deadlines, skips and loop steps.
+// Block pass control: block sets, pass start, subcarrier order, deadlines, skips and loop steps.
 module block_sequencer #(
   parameter int LANE_DRAIN = 8
 ) (
@@ -7,6 +7,8 @@ module block_sequencer #(
   input  logic        run,
   input  logic [15:0] ready,
   input  logic [15:0] ready_half,
+  input  logic [15:0] opened,
+  input  logic [15:0] completed,
   output logic [15:0] take,
   output logic [15:0] unlock,
   output logic        stream_start,
@@ -37,6 +39,8 @@ module block_sequencer #(
   localparam logic [12:0] FIRST_DEADLINE = 13'd256;
   localparam logic [12:0] DEADLINE_STEP = 13'd264;
   localparam logic [3:0] DRAIN_LAST = 4'(LANE_DRAIN - 1);
+  localparam logic [11:0] SET_GAP = 12'd2048;
+  localparam logic [11:0] SET_WINDOW = 12'd256;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -77,6 +81,42 @@ module block_sequencer #(
   logic       port_pending;
   logic [3:0] port_sc;
 
+  // Block sets
+  logic [15:0] opened_seen;     // block starts, registered again on this side of the strip
+  logic [15:0] completed_seen;
+  logic [11:0] set_age;         // cycles since the current set opened, saturating at SET_GAP
+  logic        set_parity;
+  logic [15:0] open_parity;
+  logic [15:0] open_live;
+  logic [15:0] ready_parity;
+  logic [15:0] ready_live;
+  logic        serving;         // the pass in progress still has its set
+  logic        served_parity;
+  logic        took;            // take in the previous cycle
+  logic        eligible_current; // ready block of the current subcarrier is of the served set
+
+  // SET EVENTS
+  logic        set_open;
+  logic        parity_next;
+  logic        window_end;
+  logic        pass_finish;
+  logic        current_waiting;
+  logic        previous_waiting;
+  logic        block_waiting;
+  logic        chosen_parity;
+  logic        serve_parity;
+  logic        serve_kept;
+  logic        serving_next;
+  logic [1:0]  discard;         // blocks of either parity discarded in this cycle
+  logic [15:0] open_live_next;
+  logic [15:0] open_parity_next;
+  logic [15:0] ready_live_next;
+  logic [15:0] ready_parity_next;
+  logic [15:0] takeable;
+  logic        first_takeable;
+  logic        eligible_stay;
+  logic        eligible_shift;
+
   // CURRENT SUBCARRIER DECISIONS
   logic block_ready;
   logic lane_needed;
@@ -95,8 +135,9 @@ module block_sequencer #(
 
   // The writers sit at both ends of the strip, so the turn decision uses the ready bit of
   // the current subcarrier as registered one cycle earlier. Only a take clears ready, so the
-  // copy can lag only a new block, by one cycle.
-  assign block_ready = ready_current;
+  // copy can lag only a new block, by one cycle. The set check is registered from the state
+  // that this cycle's events leave.
+  assign block_ready = ready_current && eligible_current;
   assign cycle_next = (pass_cycle != 13'h1fff) ? pass_cycle + 13'd1 : pass_cycle;
   assign deadline_next = deadline + DEADLINE_STEP;
 
@@ -112,7 +153,7 @@ module block_sequencer #(
   assign turn_take = (state == TURN) && block_ready && lane_ok;
   assign turn_skip = (state == TURN) && !block_ready && deadline_passed;
   assign update_finished = (x2_seen || x2_valid) && (done_seen || upd_done);
-  assign pass_begin = (state == IDLE) && !init_pending && engine_ready && run && run_previous && (ready != '0);
+  assign pass_begin = (state == IDLE) && !init_pending && engine_ready && run && run_previous && block_waiting;
   assign sc_advance = (turn_skip || ((state == UPDATE) && update_finished)) && (sc != 4'd15);
   assign sc_select_next = pass_begin ? 16'd1 : (sc_advance ? {sc_select[14:0], 1'b0} : sc_select);
 
@@ -126,6 +167,47 @@ module block_sequencer #(
   assign pass_active = (state != IDLE) && (state != INIT);
   assign stream_sc = sc;
   assign upd_sc = sc;
+  assign pass_finish = (state == FINISH) && coef_free;
+
+  // SETS AND LIVE BLOCKS
+  // A live block is of a set that can still start a pass, or of the set that the pass in
+  // progress serves. Two sets are told apart by a parity bit, so every block of the set two
+  // before a new one is discarded when it opens. A pass lasts longer than SET_GAP (16 reads of
+  // 128 words at least), so no block start joins a set after its pass has ended.
+  assign set_open = (opened_seen != '0) && (set_age == SET_GAP);
+  assign parity_next = set_parity ^ set_open;
+  assign window_end = set_age == SET_WINDOW;
+
+  // The older of two eligible sets goes first. The previous set can start no pass in the
+  // cycle in which its window ends, so a pass start never meets a discard of its own set.
+  assign current_waiting = (ready_live & ~(ready_parity ^ {16{set_parity}})) != '0;
+  assign previous_waiting = (ready_live & (ready_parity ^ {16{set_parity}})) != '0;
+  assign block_waiting = current_waiting || (previous_waiting && !window_end);
+  assign chosen_parity = (previous_waiting && !window_end) ? !set_parity : set_parity;
+  assign serve_parity = pass_begin ? chosen_parity : served_parity;
+  assign serve_kept = serving && !(set_open && (served_parity == parity_next));
+  assign serving_next = pass_begin || (serve_kept && !pass_finish);
+
+  for (genvar p = 0; p < 2; p++) begin : g_discard
+    assign discard[p] = (set_open && (parity_next == 1'(p)))
+                        || (window_end && (set_parity != 1'(p)) && !(serving && (served_parity == 1'(p))))
+                        || (pass_finish && serving && (served_parity == 1'(p)));
+  end
+
+  // A block that completes just before a take of its subcarrier is the one taken, so its
+  // completion finds it taken already.
+  for (genvar s = 0; s < 16; s++) begin : g_block
+    assign open_parity_next[s] = opened_seen[s] ? parity_next : open_parity[s];
+    assign open_live_next[s] = opened_seen[s] || (open_live[s] && !discard[open_parity[s]]);
+    assign ready_parity_next[s] = completed_seen[s] ? open_parity[s] : ready_parity[s];
+    assign ready_live_next[s] = completed_seen[s] ? (open_live[s] && !discard[open_parity[s]] && !take[s] && !(took && sc_select[s]))
+                                                  : (ready_live[s] && !discard[ready_parity[s]] && !take[s]);
+    assign takeable[s] = serve_kept && ready_live_next[s] && (ready_parity_next[s] == served_parity);
+  end
+
+  assign first_takeable = ready_live_next[0] && (ready_parity_next[0] == chosen_parity);
+  assign eligible_stay = |(takeable & sc_select);
+  assign eligible_shift = |(takeable & {sc_select[14:0], 1'b0});
 
   // PASS AND LOOP STATE
   always_ff @(posedge clk) begin
@@ -134,6 +216,8 @@ module block_sequencer #(
       sc <= '0;
       sc_select <= 16'd1;
       ready_current <= 1'b0;
+      eligible_current <= 1'b0;
+      took <= 1'b0;
       pass_cycle <= '0;
       deadline <= FIRST_DEADLINE;
       deadline_passed <= 1'b0;
@@ -170,6 +254,8 @@ module block_sequencer #(
       run_previous <= run;
       sc_select <= sc_select_next;
       ready_current <= pass_begin ? ready[0] : (sc_advance ? ready_shift : ready_stay);
+      eligible_current <= pass_begin ? first_takeable : (sc_advance ? eligible_shift : eligible_stay);
+      took <= turn_take;
       if (run && !run_previous) begin
         init_pending <= 1'b1;
       end
@@ -281,6 +367,37 @@ module block_sequencer #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // BLOCK SETS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      opened_seen <= '0;
+      completed_seen <= '0;
+      set_age <= SET_GAP;
+      set_parity <= 1'b0;
+      open_parity <= '0;
+      open_live <= '0;
+      ready_parity <= '0;
+      ready_live <= '0;
+      serving <= 1'b0;
+      served_parity <= 1'b0;
+    end else begin
+      opened_seen <= opened;
+      completed_seen <= completed;
+      if (set_open) begin
+        set_age <= 12'd1;
+      end else if (set_age != SET_GAP) begin
+        set_age <= set_age + 12'd1;
+      end
+      set_parity <= parity_next;
+      open_parity <= open_parity_next;
+      open_live <= open_live_next;
+      ready_parity <= ready_parity_next;
+      ready_live <= ready_live_next;
+      serving <= serving_next;
+      served_parity <= serve_parity;
     end
   end
 

@@ -14,11 +14,15 @@ module buf_writer (
   output logic [3:0]   ready_half,
   input  logic [3:0]   take,
   input  logic [3:0]   unlock,
-  output logic         drop
+  output logic         drop,
+  output logic [3:0]   opened,
+  output logic [3:0]   completed
 );
 
   logic [3:0]  word_write;
   logic [3:0]  drop_event;
+  logic [3:0]  open_event;
+  logic [3:0]  complete_event;
   logic [7:0]  packer_address [0:3];
   logic [95:0] packer_data [0:3];
 
@@ -46,6 +50,8 @@ module buf_writer (
     assign complete = accept_data && count == 9'd511;
     assign word_write[index] = accept_data && count[1:0] == 2'd3;
     assign drop_event[index] = hit & rx_start & (open | half_locked);
+    assign open_event[index] = accept_start;
+    assign complete_event[index] = complete;
     assign packer_address[index] = {half, count[8:2]};
     assign packer_data[index] = data;
 
@@ -130,6 +136,17 @@ module buf_writer (
     if (|word_write) begin
       wr_addr <= packer_address[rx_sc];
       wr_data <= {rx_sym, packer_data[rx_sc]};
+    end
+  end
+
+  // BLOCK EVENTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      opened <= 4'd0;
+      completed <= 4'd0;
+    end else begin
+      opened <= open_event;
+      completed <= complete_event;
     end
   end
 

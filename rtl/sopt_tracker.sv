@@ -130,6 +130,8 @@ module sopt_tracker #(
   logic [15:0]  ready_half;
   logic [15:0]  take;
   logic [15:0]  unlock;
+  logic [15:0]  opened;
+  logic [15:0]  completed;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic        rx_valid;
@@ -170,7 +172,9 @@ module sopt_tracker #(
       .ready_half (ready_half[4*k +: 4]),
       .take       (take[4*k +: 4]),
       .unlock     (unlock[4*k +: 4]),
-      .drop       (drop[k])
+      .drop       (drop[k]),
+      .opened     (opened[4*k +: 4]),
+      .completed  (completed[4*k +: 4])
     );
   end
 
@@ -250,6 +254,8 @@ module sopt_tracker #(
     .run           (run),
     .ready         (ready),
     .ready_half    (ready_half),
+    .opened        (opened),
+    .completed     (completed),
     .take          (take),
     .unlock        (unlock),
     .stream_start  (stream_start),
