@@ -191,8 +191,8 @@ maximum from the previous rising edge at the clock pin.
 Traffic rules
 -------------
 
-Each subcarrier sends one symbol every 8 ns, so a lane is valid on about half of its cycles. The
-equalizer keeps these rules on every lane:
+Each subcarrier sends one symbol every 8 ns on average, so a lane is valid on about half of its
+cycles. The equalizer keeps these rules on every lane, and the block relies only on these rules:
 
 - at most four valid symbols in any eight lane clock cycles;
 - at most one symbol of one subcarrier in any eight lane clock cycles;
@@ -202,6 +202,11 @@ equalizer keeps these rules on every lane:
 With traffic that keeps them, ``OVERFLOW_COUNT`` and ``DROP_COUNT`` stay at zero. Once a whole
 set of sixteen blocks has arrived after a reset, no subcarrier is skipped and every pass writes
 sixteen corrections.
+
+These promises are made for ``MEAS_LANES`` = 4. A pass takes 16 x (512/``MEAS_LANES`` + 136)
+cycles, so fewer lanes need block starts further apart. With one lane the promises hold for
+block starts of one subcarrier at least 10,240 ns apart, the 1-in-80 decimation of the
+requirements. Builds with two or three lanes have no such figure.
 
 Blocks
 ------
@@ -275,9 +280,11 @@ Each field is a 12-bit two's complement value in Q1.10 (1024 is 1.0), saturated.
 one pass come in increasing ``s``, at most one per subcarrier. With traffic that keeps the lane
 rules:
 
-- two consecutive writes of one pass are at most 264 core cycles apart;
-- the write of subcarrier 15 comes at most 4,250 core cycles after the last symbol of subcarrier
-  0's block of the same pass at the lane pins.
+- two consecutive writes of one pass are at most 512/``MEAS_LANES`` + 136 core cycles apart
+  (264 with four lanes);
+- for a block of subcarrier 0 that completes while the engine is initialized and running, the
+  write of subcarrier 15 of the same pass comes at most 16 x (512/``MEAS_LANES`` + 136) + 26 core
+  cycles after the block's last symbol at the lane pins (4,250 with four lanes).
 
 The interval from the last write of one pass to the first of the next is not bounded by 264
 cycles.
@@ -300,8 +307,8 @@ Registers live on one of three sides:
   samples the register once, in the cycle in which it performs the access.
 
 The APB side keeps its own view of ``core_ready``, synchronized from the core and shown in
-``STATUS``. It resets to 0 with the APB domain. Outside the resend described below, transfers
-behave as in this table.
+``STATUS``. Its synchronizer has no reset, so it follows the core through an APB reset. Outside
+the resend described below, transfers behave as in this table.
 
 .. list-table:: APB transfers
    :header-rows: 1
@@ -411,7 +418,7 @@ reset by ``core_rst_n`` only.
      - config
      - 17:0
      - 16 (``Q[4]`` 0)
-     - process noise of ``x[i]``, unsigned. ``Q[4]`` reads 0 and ignores writes.
+     - process noise of ``x[i]``, unsigned. ``Q[4]`` reads 0, and a write is a config write that changes nothing.
    * - 0x0C0 + 4i
      - ``X0[i]``, i = 0 to 19
      - RW
@@ -425,7 +432,7 @@ reset by ``core_rst_n`` only.
      - config
      - 17:0
      - 4096 (``P0[4]`` 0)
-     - initial ``P[i][i]``, unsigned. ``P0[4]`` reads 0 and ignores writes.
+     - initial ``P[i][i]``, unsigned. ``P0[4]`` reads 0, and a write is a config write that changes nothing.
    * - 0x200
      - ``ENGINE_STATUS``
      - RO
@@ -515,8 +522,7 @@ when ``run`` falls completes with all its coefficient writes.
 - ``R`` and ``Q`` become active at the next pass start.
 - ``X0`` and ``P0`` become active at the next initialization.
 - ``R`` = 0 acts as 1, because the innovation variance uses ``max(R, 1)``.
-- ``P0`` is written into the 18-bit two's complement covariance unchanged, so a value of 2^17 or
-  more reads as a negative entry. Software keeps ``P0`` below 2^17.
+- The engine writes ``usat17(P0)``, so a value of 2^17 or more acts as 2^17 - 1.
 
 Scan and test ports
 ===================
@@ -603,8 +609,9 @@ order is free, both outcomes are legal and a check must accept either.
    * - APB transfer during the resend
      - The transfer waits until ``CTRL`` has been acknowledged.
    * - APB transfer in the first cycle after the APB reset ends
-     - The transfer is served with the register file at its defaults and ``core_ready`` seen as
-       0, and the resend follows when ``core_ready`` is seen high.
+     - The register file is at its defaults. If ``core_ready`` is seen high, the resend starts in
+       that cycle, and the transfer waits for it, as does a transfer held through the reset.
+       Otherwise the transfer is served with ``core_ready`` seen as 0.
    * - lane symbol during the reset of its lane
      - The symbol is not accepted and not counted. After the reset a block opens only at a start
        marker.
