@@ -5,6 +5,9 @@ module apb_tb;
   localparam int APB_PERIOD = 10000;
   localparam int TIMEOUT = 3000;
   localparam int CONFIG_COUNT = 62;
+  localparam int RESET_LENGTH = 32;
+  localparam int READ_PHASES = 8;
+  localparam int READ_OFFSETS = 60;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -354,6 +357,115 @@ module apb_tb;
     end
   endtask
 
+  // CORE RESET AGAINST A READ
+  // Core cycles are numbered so that the request, the acknowledge and the reset of one read can be
+  // placed against each other. The reset is counted from the first edge at which the core flops see it.
+  int     core_cycle = 0;
+  longint core_rise_time = 0;
+  int     request_cycle;
+  int     ack_cycle;
+  int     reset_cycle;
+  longint ack_time;
+  longint reset_time;
+  longint complete_time;
+  logic   ack_previous = 1'b0;
+  logic   core_rst_previous = 1'b0;
+  logic   trial_request = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_rise_time = longint'($time);
+    if (trial_request && req && (request_cycle < 0)) begin
+      request_cycle = core_cycle;
+    end
+    if (trial_request && ack && !ack_previous && (ack_cycle < 0)) begin
+      ack_cycle = core_cycle - 1;
+      ack_time = longint'($time) - 64'(CORE_PERIOD);
+    end
+    if (trial_request && core_rst && !core_rst_previous && (reset_cycle < 0)) begin
+      reset_cycle = core_cycle;
+      reset_time = longint'($time);
+    end
+    ack_previous = ack;
+    core_rst_previous = core_rst;
+  end
+
+  always @(posedge apb_clk) begin
+    if (trial_request && psel && penable && pready && (complete_time < 0)) begin
+      complete_time = longint'($time);
+    end
+  end
+
+  // Waits for the APB edge after which a request is raised with the given phase step between the
+  // raising edge and the first core edge that samples it
+  task automatic align_request(input int phase_step);
+    int since_core;
+    int lead;
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge apb_clk);
+      since_core = int'(longint'($time) - core_rise_time);
+      lead = (CORE_PERIOD - (since_core + APB_PERIOD) % CORE_PERIOD) % CORE_PERIOD;
+      if ((lead * READ_PHASES / CORE_PERIOD) == phase_step) begin
+        break;
+      end
+      waited++;
+      if (waited > 2 * TIMEOUT) begin
+        fail($sformatf("phase step %0d never reached", phase_step));
+        break;
+      end
+    end
+  endtask
+
+  // One read of a core register, with core_rst_n falling offset core cycles after req rises and
+  // held for the shortest legal length
+  localparam int READ_REFUSED = 0;
+  localparam int READ_SERVED = 1;
+  localparam int READ_WRONG = 2;
+
+  task automatic read_across_reset(input logic [11:0] addr, input logic [31:0] value, input int phase_step,
+                                   input int offset, output int outcome, output bit in_window);
+    int landing;
+    align_request(phase_step);
+    request_cycle = -1;
+    ack_cycle = -1;
+    reset_cycle = -1;
+    ack_time = -1;
+    reset_time = -1;
+    complete_time = -1;
+    trial_request = 1'b1;
+    fork
+      apb_access(1'b0, addr, 32'd0);
+      begin
+        @(posedge req);
+        repeat (offset) @(posedge core_clk);
+        core_rst_n <= 1'b0;
+        #(RESET_LENGTH * CORE_PERIOD);
+        core_rst_n <= 1'b1;
+      end
+    join
+    trial_request = 1'b0;
+
+    landing = (ack_cycle < 0) ? -1 : reset_cycle - ack_cycle;
+    in_window = (ack_time >= 0) && (reset_time > ack_time) && (reset_time < complete_time);
+    if (error_flag) begin
+      outcome = READ_REFUSED;
+      if (read_data != 32'd0) begin
+        fail($sformatf("read %03h refused with data %08h (offset %0d, phase step %0d)", addr, read_data, offset,
+                       phase_step));
+      end
+    end else if (read_data == value) begin
+      outcome = READ_SERVED;
+    end else begin
+      outcome = READ_WRONG;
+      fail($sformatf("read %03h gives %08h without pslverr, expected %08h (reset %0d cycles after ack, %0d after the request reached the core, offset %0d, phase step %0d)",
+                     addr, read_data, value, landing, reset_cycle - request_cycle, offset, phase_step));
+    end
+    wait_synced("core reset across a read");
+    check_core_matches($sformatf("core reset %0d cycles into a read of %03h", offset, addr));
+  endtask
+
   // SCENARIOS
   initial begin
     int first;
@@ -565,6 +677,58 @@ module apb_tb;
       check_model_reads("access after a core reset");
     end
 
+    // Core reset over every cycle of a read of a nonzero core register and at every phase step. A
+    // read that completes without PSLVERR returns the value that the core sampled, and a refused
+    // read returns 0.
+    state_x[18 * 18 +: 18] <= 18'd78864;
+    for (int target = 0; target < 2; target++) begin
+      logic [11:0] addr;
+      logic [31:0] value;
+      int          tally [3];
+      int          window_count;
+      addr = (target == 0) ? 12'h208 : 12'h2C8;
+      value = (target == 0) ? 32'd23 : 32'd78864;
+      tally = '{0, 0, 0};
+      window_count = 0;
+      for (int phase_step = 0; phase_step < READ_PHASES; phase_step++) begin
+        int first_wrong;
+        int last_wrong;
+        int step_wrong;
+        first_wrong = -1;
+        last_wrong = -1;
+        step_wrong = 0;
+        for (int offset = 0; offset < READ_OFFSETS; offset++) begin
+          int outcome;
+          bit in_window;
+          if (target == 0) begin
+            repeat (23) core_pulse(COEF_VALID);
+          end
+          expect_read(addr, value, 1'b0);
+          read_across_reset(addr, value, phase_step, offset, outcome, in_window);
+          tally[outcome]++;
+          if ((outcome != READ_REFUSED) && in_window) begin
+            window_count++;
+          end
+          if (outcome == READ_WRONG) begin
+            if (first_wrong < 0) begin
+              first_wrong = offset;
+            end
+            last_wrong = offset;
+            step_wrong++;
+          end
+        end
+        if (step_wrong != 0) begin
+          $display("read of %03h, phase step %0d: %0d wrong reads at offsets %0d to %0d", addr, phase_step, step_wrong,
+                   first_wrong, last_wrong);
+        end
+      end
+      $display("core reset across a read of %03h: %0d refused, %0d completed with data, %0d completed with wrong data, %0d completed with the reset between ack and completion",
+               addr, tally[READ_REFUSED], tally[READ_SERVED], tally[READ_WRONG], window_count);
+      if ((tally[READ_REFUSED] == 0) || (window_count == 0)) begin
+        fail($sformatf("core reset sweep across a read of %03h misses an outcome", addr));
+      end
+    end
+
     // APB reset in each cycle of a config write, the bus master abandons the transfer
     expect_write(12'h004, 32'd1, 1'b0);
     for (int offset = 0; offset < 8; offset++) begin
@@ -654,7 +818,7 @@ module apb_tb;
   end
 
   initial begin
-    #(APB_PERIOD * 200000);
+    #(64'(APB_PERIOD) * 800000);
     $display("BENCH FAIL: time-out");
     $fatal(1);
   end
