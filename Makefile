@@ -22,6 +22,8 @@ datapath_tb_ARGS = +case=tests/cases/unit_datapath
 update_engine_tb_ARGS = +case=tests/cases/unit_update_engine
 sequencer_tb_ARGS =
 apb_tb_ARGS =
+# The lane receiver's bench finds the receiver's crossing flops by name at run time
+lane_rx_tb_FLAGS = --vpi --public-flat-rw
 
 .PHONY: all ci test flow-test route-check flow-check-faults cts-check-faults route-check-faults model model-long script-tests cases unit bench function early signoff \
   integration-tables $(UNITS)
@@ -196,7 +198,7 @@ unit: $(UNITS)
 
 $(UNITS):
 	mkdir -p $(BUILD)/unit
-	verilator $(VERILATOR_FLAGS) --top-module $@ -Mdir $(BUILD)/unit/$@ tb/unit/$@.sv $(RTL_ALL) \
+	verilator $(VERILATOR_FLAGS) $($@_FLAGS) --top-module $@ -Mdir $(BUILD)/unit/$@ tb/unit/$@.sv $(RTL_ALL) \
 	  $(KIT_CELLS) > $(BUILD)/unit/$@.build.log 2>&1 || { tail -30 $(BUILD)/unit/$@.build.log; exit 1; }
 	$(BUILD)/unit/$@/V$@ $($@_ARGS) > $(BUILD)/unit/$@.log 2>&1 || { tail -20 $(BUILD)/unit/$@.log; exit 1; }
 	tail -n 8 $(BUILD)/unit/$@.log | grep -q "^BENCH PASS" || { tail -20 $(BUILD)/unit/$@.log; exit 1; }
