@@ -414,10 +414,10 @@ module cfg_core (
     .clk_out     (read_clock)
   );
 
+  // Read data is qualified by ack and has no reset. The APB side still sees ack for two or three
+  // of its cycles after a core reset and can take the data then, so it must hold through the reset.
   always_ff @(posedge read_clock) begin
-    if (rst) begin
-      ack_rdata <= '0;
-    end else begin
+    if (!rst) begin
       ack_rdata <= read_value;
     end
   end
