@@ -267,19 +267,18 @@ module apb_regs (
     .clk_out     (request_clock)
   );
 
+  // Request words are qualified by req and have no reset. They hold through an APB reset because
+  // the core still sees req for a few of its cycles after it.
   always_ff @(posedge request_clock) begin
-    if (rst) begin
-      req_addr <= '0;
-      req_write <= 1'b0;
-      req_wdata <= '0;
-    end else if (resend) begin
+    if (!rst) begin
       req_addr <= lookup_addr;
-      req_write <= 1'b1;
-      req_wdata <= local_value;
-    end else begin
-      req_addr <= lookup_addr;
-      req_write <= pwrite;
-      req_wdata <= pwdata;
+      if (resend) begin
+        req_write <= 1'b1;
+        req_wdata <= local_value;
+      end else begin
+        req_write <= pwrite;
+        req_wdata <= pwdata;
+      end
     end
   end
 
