@@ -456,7 +456,8 @@ Crossings
    * - lane write side reset done, to core
      - two-stage synchronizer
    * - FIFO overflow, to core
-     - toggle, two-stage synchronizer
+     - two toggles, one for overflows in even and one in odd lane cycles, each through a
+       two-stage synchronizer
    * - ``req`` to core, ``ack`` and ``core_ready`` to APB
      - two-stage synchronizer
    * - request address and data, acknowledge read data

@@ -24,7 +24,7 @@ module cfg_core (
   input  logic         skip,
   input  logic         coef_valid,
   input  logic [3:0]   drop,
-  input  logic [3:0]   overflow,
+  input  logic [7:0]   overflow,
   input  logic         engine_ready,
   input  logic         pass_active,
   input  logic [31:0]  stat_abs_sum,
@@ -319,10 +319,14 @@ module cfg_core (
   assign cfg_p0 = init_start ? staged_p0 : active_p0;
 
   // EVENT COUNTERS
+  // A lane's overflows of even and odd lane cycles arrive separately, so its counter can take two
+  // in one cycle.
   logic [COUNTERS-1:0]    counter_event;
+  logic [COUNTERS-1:0]    counter_second_event;
   logic [32*COUNTERS-1:0] counter_values;
 
-  assign counter_event = {overflow, drop, skip, coef_valid, pass_end};
+  assign counter_event = {overflow[3:0], drop, skip, coef_valid, pass_end};
+  assign counter_second_event = {overflow[7:4], 7'd0};
 
   for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
     logic        counter_clock;
@@ -330,7 +334,7 @@ module cfg_core (
 
     clock_gate u_gate (
       .clk_in      (clk),
-      .enable      (counter_event[n] | rst),
+      .enable      (counter_event[n] | counter_second_event[n] | rst),
       .test_enable (scan_en),
       .clk_out     (counter_clock)
     );
@@ -339,7 +343,7 @@ module cfg_core (
       if (rst) begin
         count <= '0;
       end else begin
-        count <= count + 32'd1;
+        count <= count + 32'(counter_event[n]) + 32'(counter_second_event[n]);
       end
     end
 

@@ -14,7 +14,7 @@ module lane_rx (
   output logic [31:0] rx_sym,
   output logic [1:0]  rx_sc,
   output logic        rx_start,
-  output logic        rx_overflow
+  output logic [1:0]  rx_overflow
 );
 
   localparam int ENTRY_WIDTH = 35;
@@ -60,27 +60,38 @@ module lane_rx (
   logic [2:0] read_gray_synced;
   logic       full;
   logic       push;
-  logic       overflow_toggle;
+  logic       overflow;
+  logic       odd_cycle;
+  logic [1:0] overflow_toggle;
   logic       write_ready;
 
   assign full = (write_gray == {~read_gray_synced[2:1], read_gray_synced[0]});
   assign push = capture_valid & ~full & ~lane_rst;
+  assign overflow = capture_valid & full;
   assign write_pointer_next = write_pointer + 3'd1;
 
+  // Overflows can come in consecutive lane cycles. Those of even and odd cycles flip separate
+  // toggles, so each toggle holds every value for at least two lane cycles and its synchronizer
+  // on core_clk, of the same period and any phase, sees every change.
   always_ff @(posedge lane_clock) begin
     if (lane_rst) begin
       write_pointer <= 3'd0;
       write_gray <= 3'd0;
-      overflow_toggle <= 1'b0;
+      odd_cycle <= 1'b0;
+      overflow_toggle <= 2'b00;
       write_ready <= 1'b0;
     end else begin
       write_ready <= 1'b1;
+      odd_cycle <= ~odd_cycle;
       if (push) begin
         write_pointer <= write_pointer_next;
         write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
       end
-      if (capture_valid && full) begin
-        overflow_toggle <= ~overflow_toggle;
+      if (overflow && !odd_cycle) begin
+        overflow_toggle[0] <= ~overflow_toggle[0];
+      end
+      if (overflow && odd_cycle) begin
+        overflow_toggle[1] <= ~overflow_toggle[1];
       end
     end
   end
@@ -113,7 +124,7 @@ module lane_rx (
   // CROSSINGS
   logic [2:0] write_gray_synced;
   logic       write_ready_synced;
-  logic       overflow_toggle_synced;
+  logic [1:0] overflow_toggle_synced;
   logic [2:0] read_gray;
 
   sync_2ff #(.WIDTH(3)) u_read_pointer_sync (
@@ -134,10 +145,16 @@ module lane_rx (
     .q   (write_ready_synced)
   );
 
-  sync_2ff u_overflow_sync (
+  sync_2ff u_overflow_even_sync (
     .clk (core_clk),
-    .d   (overflow_toggle),
-    .q   (overflow_toggle_synced)
+    .d   (overflow_toggle[0]),
+    .q   (overflow_toggle_synced[0])
+  );
+
+  sync_2ff u_overflow_odd_sync (
+    .clk (core_clk),
+    .d   (overflow_toggle[1]),
+    .q   (overflow_toggle_synced[1])
   );
 
   // READ SIDE
@@ -146,7 +163,7 @@ module lane_rx (
   logic                   empty;
   logic                   pop;
   logic [ENTRY_WIDTH-1:0] read_entry;
-  logic                   overflow_seen;
+  logic [1:0]             overflow_seen;
 
   assign empty = (read_gray == write_gray_synced);
   assign pop = write_ready_synced & ~empty;
@@ -159,8 +176,8 @@ module lane_rx (
       read_gray <= 3'd0;
       rx_valid <= 1'b0;
       rx_start <= 1'b0;
-      overflow_seen <= 1'b0;
-      rx_overflow <= 1'b0;
+      overflow_seen <= 2'b00;
+      rx_overflow <= 2'b00;
     end else begin
       rx_valid <= pop;
       rx_start <= pop & read_entry[34];

@@ -121,7 +121,7 @@ module sopt_tracker #(
   assign lane_start = {lane3_start, lane2_start, lane1_start, lane0_start};
 
   // RECEIVERS AND BLOCK WRITERS
-  logic [3:0]   overflow;
+  logic [7:0]   overflow;
   logic [3:0]   drop;
   logic [15:0]  write_enable;
   logic [31:0]  write_addr;
@@ -152,7 +152,7 @@ module sopt_tracker #(
       .rx_sym      (rx_sym),
       .rx_sc       (rx_sc),
       .rx_start    (rx_start),
-      .rx_overflow (overflow[k])
+      .rx_overflow ({overflow[4 + k], overflow[k]})
     );
 
     buf_writer u_writer (
