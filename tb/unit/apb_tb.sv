@@ -64,7 +64,7 @@ module apb_tb;
   logic         skip = 1'b0;
   logic         coef_valid = 1'b0;
   logic [3:0]   drop = '0;
-  logic [3:0]   overflow = '0;
+  logic [7:0]   overflow = '0;
   logic         engine_ready = 1'b0;
   logic         pass_active = 1'b0;
   logic [31:0]  stat_abs_sum = '0;
@@ -567,10 +567,10 @@ module apb_tb;
     repeat (5) core_pulse(COEF_VALID);
     @(negedge core_clk);
     drop <= 4'b0100;
-    overflow <= 4'b1010;
+    overflow <= 8'b0000_1010;
     @(negedge core_clk);
     drop <= 4'b0000;
-    overflow <= 4'b0000;
+    overflow <= 8'b0000_0000;
     stat_abs_sum <= 32'hDEADBEEF;
     stat_abs_max <= 18'h2ABCD;
     stat_max_cycles <= 8'd57;
@@ -596,6 +596,16 @@ module apb_tb;
     for (int i = 0; i < 20; i++) begin
       expect_read(12'h280 + 12'(4 * i), 32'(1000 * i + 7), 1'b0);
     end
+
+    // Overflows of even and odd lane cycles in one core cycle count two
+    @(negedge core_clk);
+    overflow <= 8'b0011_0001;
+    @(negedge core_clk);
+    overflow <= 8'b0000_0000;
+    expect_read(12'h220, 32'd2, 1'b0);
+    expect_read(12'h224, 32'd2, 1'b0);
+    expect_read(12'h228, 32'd0, 1'b0);
+    expect_read(12'h22C, 32'd1, 1'b0);
 
     // While the core is in reset: PSLVERR for core reads and config writes, local reads served
     @(posedge core_clk);

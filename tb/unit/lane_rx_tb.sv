@@ -83,7 +83,7 @@ inline uint32_t crossing_value(uint64_t handle) {
   logic [31:0] rx_sym;
   logic [1:0]  rx_sc;
   logic        rx_start;
-  logic        rx_overflow;
+  logic [1:0]  rx_overflow;
 
   sync_2ff u_core_reset_sync (
     .clk (core_clk),
@@ -189,12 +189,12 @@ inline uint32_t crossing_value(uint64_t handle) {
 
   always @(posedge core_clk) begin
     rst_delayed <= rst;
-    if (rst_delayed && (rx_valid || rx_overflow)) begin
+    if (rst_delayed && (rx_valid || (rx_overflow != '0))) begin
       $display("ERROR: output active during reset");
       errors++;
     end
-    if (reset_applied && rx_overflow) begin
-      overflow_count++;
+    if (reset_applied) begin
+      overflow_count += $countones(rx_overflow);
     end
     if (reset_applied && rx_valid) begin
       logic [34:0] word;
