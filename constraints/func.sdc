@@ -70,7 +70,7 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # CROSSINGS
 foreach lane {0 1 2 3} {
-  # Gray write pointer, FIFO words, reset done and overflow toggle reach the core through
+  # Gray write pointer, FIFO words, reset done and overflow toggles reach the core through
   # synchronizers or behind the synchronized pointer, so one core cycle bounds their skew.
   set_max_delay 952 -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
   # The lane clock has no phase relation to the core clock, so no hold relation exists.

@@ -461,7 +461,8 @@ Crossings
    * - ``req`` to core, ``ack`` and ``core_ready`` to APB
      - two-stage synchronizer
    * - request address and data, acknowledge read data
-     - qualified by ``req`` and ``ack``
+     - qualified by ``req`` and ``ack``, with no reset, so that a reset of their own side leaves
+       them as the other side may still take them
    * - ``core_rst_n`` and ``apb_rst_n``
      - reset synchronizer in every domain
 

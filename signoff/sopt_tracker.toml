@@ -77,7 +77,7 @@ sources.VSS = [
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_rx.read_gray", "g_lane[*].u_rx.write_gray", "g_lane[*].u_rx.overflow_toggle", "u_apb.req", "u_config.ack"]
-reason = "Gray FIFO pointers in both directions, the overflow toggle, and the request and acknowledge of the configuration channel, each through a two-stage synchronizer"
+reason = "Gray FIFO pointers in both directions, the two overflow toggles, and the request and acknowledge of the configuration channel, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
