@@ -38,10 +38,10 @@ include tools/hold_cost.mk
 # CI SET
 # The flow runs at full size through detailed routing. The early sign-off run and the floorplan
 # and scan check hold the placed design to its targets, the route check reads the router's
-# markers, open nets and routed slack, and the last netlist is proved equal to the RTL through
-# the synthesized netlist. The steps run side by side as set out under CI STEPS, a failed step
-# stops only the steps that come after it, and the table of their times is printed and kept in
-# build/ci/steps.txt.
+# markers, open nets and routed slack in both modes, and the last netlist is proved equal to the
+# RTL through the synthesized netlist. The steps run side by side as set out under CI STEPS, a
+# failed step stops only the steps that come after it, and the table of their times is printed
+# and kept in build/ci/steps.txt.
 test ci:
 	rm -rf $(CI_DIR)
 	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) ci-steps || status=1; \
@@ -63,8 +63,8 @@ route-check: $(FLOW_BUILD_DIR)/route.done
 # BAD INPUTS
 # Each flow check must fail on a copy of its input with one fault: a covariance SRAM turned to
 # the wrong orientation, the first flop of chain 0 moved to the east end, the flop in front of the
-# first lockup latch renamed as a synchronizer stage, and one router marker with a pending list
-# that names no routing row.
+# first lockup latch renamed as a synchronizer stage, one router marker with a pending list that
+# names no routing row, and negative shift hold with a pending list that names no slack row.
 FLOW_FAULT_DIR = $(BUILD)/faults
 CHECK_FLOORPLAN_ARGS = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --config flow/config.mk \
   --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml
@@ -115,12 +115,23 @@ route-check-faults:
 	printf 'unrouted nets 0\n' > $(FLOW_FAULT_DIR)/reports/routed_nets.txt
 	printf 'worst slack max 1.0\n' > $(FLOW_FAULT_DIR)/reports/routed_wns.txt
 	printf 'worst slack min 1.0\n' > $(FLOW_FAULT_DIR)/reports/routed_hold_wns.txt
+	printf 'worst slack max 1.0\n' > $(FLOW_FAULT_DIR)/reports/routed_shift_wns.txt
+	printf 'worst slack min 1.0\n' > $(FLOW_FAULT_DIR)/reports/routed_shift_hold_wns.txt
 	printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(FLOW_FAULT_DIR)/reports/5_route_drc.rpt
 	grep -v "^sopt_tracker:routing" signoff/pending > $(FLOW_FAULT_DIR)/pending
 	! $(PYTHON) scripts/check_route.py --reports $(FLOW_FAULT_DIR)/reports --pending $(FLOW_FAULT_DIR)/pending \
 	  > $(FLOW_FAULT_DIR)/route_check.log 2>&1
 	grep -q "1 router DRC violations" $(FLOW_FAULT_DIR)/route_check.log
 	@echo "route-check fails on a router marker"
+	rm -rf $(FLOW_FAULT_DIR)/shift_hold
+	cp -r $(FLOW_FAULT_DIR)/reports $(FLOW_FAULT_DIR)/shift_hold
+	: > $(FLOW_FAULT_DIR)/shift_hold/5_route_drc.rpt
+	printf 'worst slack min -12.0\n' > $(FLOW_FAULT_DIR)/shift_hold/routed_shift_hold_wns.txt
+	grep -v "^sopt_tracker:slack" signoff/pending > $(FLOW_FAULT_DIR)/pending_no_slack
+	! $(PYTHON) scripts/check_route.py --reports $(FLOW_FAULT_DIR)/shift_hold --pending $(FLOW_FAULT_DIR)/pending_no_slack \
+	  > $(FLOW_FAULT_DIR)/shift_hold.log 2>&1
+	grep -q "shift hold WNS -12.0 ps, and signoff/pending has no slack row" $(FLOW_FAULT_DIR)/shift_hold.log
+	@echo "route-check fails on negative shift hold"
 
 # CI STEPS
 # Each step runs in a make of its own with one job, its output in build/ci/logs. The order keeps

@@ -14,6 +14,8 @@ def check(condition, message):
 
 
 def read_number(path, pattern):
+    if not path.exists():
+        raise SystemExit(f"FAIL check_route: {path} is missing")
     text = path.read_text()
     match = re.search(pattern, text)
     if not match:
@@ -55,16 +57,21 @@ unrouted = int(read_number(reports / "routed_nets.txt", r"^unrouted nets (\d+)")
 check(unrouted == 0, f"{unrouted} signal nets without wires")
 
 # SLACK
-setup = read_number(reports / "routed_wns.txt", r"worst slack max (-?[\d.]+)")
-hold = read_number(reports / "routed_hold_wns.txt", r"worst slack min (-?[\d.]+)")
-slack_listed = listed(keys, f"{args.design}:slack:func") or listed(keys, f"{args.design}:slack")
-check(setup >= 0 or slack_listed, f"setup WNS {setup:.1f} ps, and signoff/pending has no slack row")
-check(hold >= 0 or slack_listed, f"hold WNS {hold:.1f} ps, and signoff/pending has no slack row")
+# The worst of both corners in each mode, on the routed parasitics.
+slack = {}
+for mode, prefix in (("func", "routed"), ("shift", "routed_shift")):
+    setup = read_number(reports / f"{prefix}_wns.txt", r"worst slack max (-?[\d.]+)")
+    hold = read_number(reports / f"{prefix}_hold_wns.txt", r"worst slack min (-?[\d.]+)")
+    slack[mode] = (setup, hold)
+    slack_listed = listed(keys, f"{args.design}:slack:{mode}") or listed(keys, f"{args.design}:slack")
+    check(setup >= 0 or slack_listed, f"{mode} setup WNS {setup:.1f} ps, and signoff/pending has no slack row")
+    check(hold >= 0 or slack_listed, f"{mode} hold WNS {hold:.1f} ps, and signoff/pending has no slack row")
 
 print(f"router DRC violations {drc}")
 print(f"unrouted nets         {unrouted}")
-print(f"setup WNS (ps)        {setup:.1f}")
-print(f"hold WNS (ps)         {hold:.1f}")
+for mode, (setup, hold) in slack.items():
+    print(f"{mode + ' setup WNS (ps)':22}{setup:.1f}")
+    print(f"{mode + ' hold WNS (ps)':22}{hold:.1f}")
 for message in failures:
     print(f"FAIL check_route: {message}")
 if failures:
