@@ -268,6 +268,128 @@ def test_stopped_lane_skips(lane):
         assert all(entries[s] is not None for s in range(16) if s not in stopped)
 
 
+# BLOCK SETS
+
+def nominal_stop(k, block, symbol):
+    """Lane cycle of symbol `symbol` of block `block` of lane k's first subcarrier."""
+    n = block * tracker.BLOCK_SYMBOLS + symbol
+    return (n * tracker.SYMBOL_PERIOD_PS + cases.NOMINAL_OFFSETS_PS[k]) // tracker.LANE_PERIOD_PS
+
+
+def test_restarted_lane_block_out_of_step_is_discarded():
+    # Lane 2 stops 200 symbols into block 1, and its block 1 completes late in pass 2, after the
+    # deadlines of subcarriers 8 to 11. The lane rejoins at block 4.
+    channel = tracker.Channel(15, 6, cases.NOISE, cases.DRIFT, cases.start_state(0.0))
+    lanes = tracker.nominal_lanes(channel.symbols, 6, cases.NOMINAL_OFFSETS_PS)
+    lanes = tracker.pause_lane(lanes, 2, nominal_stop(2, 1, 200), 7780, 4)
+    blocks, passes, cut, locked = tracker.robust_run(lanes)
+    assert (cut, locked) == ([0] * 4, [0] * 4)
+    assert blocks[4][2].complete < blocks[8][1].complete < blocks[4][3].complete
+
+    stopped = range(8, 12)
+    assert len(passes) == 6
+    for number, entries in enumerate(passes):
+        for s in range(tracker.SUBCARRIERS):
+            if s not in stopped:
+                assert entries[s] == number
+            elif number in (1, 2, 3):
+                assert entries[s] is None
+            else:
+                assert entries[s] == {0: 0, 4: 2, 5: 3}[number]
+
+
+def test_set_served_across_next_opening():
+    # One symbol every 8 cycles and blocks 4,302 cycles apart. Lanes 1 and 2 open every set,
+    # lane 0 starts 236 cycles later and lane 3 1,000 cycles later, so their blocks complete
+    # after the next set opens, lane 3's after that set's window. Lane 0's first block starts
+    # 400 cycles late, misses the deadline of subcarrier 0 and stays ready, untaken.
+    spacing = 8
+    sets = 4
+    lags = (236, 0, 0, 1000)
+    starts = {}
+    for s in range(tracker.SUBCARRIERS):
+        lane, local = divmod(s, 4)
+        starts[s] = [tracker.BLOCK_PERIOD_CYCLES * number + lags[lane] + 2 * local for number in range(sets)]
+        if lane == 0:
+            starts[s][0] = 400 + 2 * local
+    lanes = tracker.placed_lanes(counting_symbols(sets), starts, spacing)
+    blocks, passes, cut, locked = tracker.robust_run(lanes)
+    assert (cut, locked) == ([0] * 4, [0] * 4)
+    for number in range(1, sets - 1):
+        opening = blocks[4][number + 1].start
+        assert blocks[4][number].complete < opening < blocks[0][number].complete
+        assert blocks[15][number].complete > opening + tracker.SET_WINDOW
+
+    assert passes[0] == [None] + [0] * 15
+    assert passes[1:] == [[number] * 16 for number in range(1, sets)]
+
+
+def test_stopped_lane_zero_costs_only_its_subcarriers():
+    # Lane 0 stops 200 symbols into block 1, completes it during pass 2 and rejoins at block 4.
+    channel = tracker.Channel(15, 6, cases.NOISE, cases.DRIFT, cases.start_state(0.0))
+    lanes = tracker.nominal_lanes(channel.symbols, 6, cases.NOMINAL_OFFSETS_PS)
+    lanes = tracker.pause_lane(lanes, 0, nominal_stop(0, 1, 200), 5800, 4)
+    blocks, passes, cut, locked = tracker.robust_run(lanes)
+    assert (cut, locked) == ([0] * 4, [0] * 4)
+    assert blocks[4][2].complete < blocks[0][1].complete < blocks[4][3].complete
+
+    assert len(passes) == 6
+    for number, entries in enumerate(passes):
+        assert entries[4:] == [number] * 12
+        assert entries[:4] == [{0: 0, 4: 2, 5: 3}.get(number)] * 4
+
+
+def placed_block(s, index, start, complete):
+    block = tracker.Block(s, index, start, index % 2, 0)
+    block.complete = complete
+    return block
+
+
+def test_set_gap_edge_raises():
+    gap = tracker.SET_GAP
+    assert tracker.group_sets([0, 200, gap + 300, gap + 5000]) == [0, gap + 300, gap + 5000]
+    assert tracker.group_sets([0, gap - tracker.SET_MARGIN, gap + 200]) == [0, gap + 200]
+    assert tracker.group_sets([100, gap + 100 + tracker.SET_MARGIN]) == [100, gap + 100 + tracker.SET_MARGIN]
+    for offset in (-tracker.SET_MARGIN + 1, 0, tracker.SET_MARGIN - 1):
+        with pytest.raises(ValueError):
+            tracker.group_sets([100, gap + 100 + offset])
+
+
+def test_window_edge_raises():
+    # Subcarrier 0's block belongs to the set that subcarrier 1's start closes.
+    opening = 2800
+    closes = opening + tracker.SET_WINDOW
+    blocks = [[] for _ in range(tracker.SUBCARRIERS)]
+    blocks[1] = [placed_block(1, 0, opening, 7000)]
+    later = [None, 0] + [None] * 14
+    for complete, expected in ((closes - 60, [[0] + [None] * 15, later]), (closes + 60, [later])):
+        blocks[0] = [placed_block(0, 0, 0, complete)]
+        passes, _ = tracker.schedule(blocks, 200, 0)
+        assert passes == expected
+    for complete in (closes - 4, closes + 4):
+        blocks[0] = [placed_block(0, 0, 0, complete)]
+        with pytest.raises(ValueError):
+            tracker.schedule(blocks, 200, 0)
+
+
+def test_discard_edge_raises():
+    # The pass serves the set of subcarriers 0 and 15, and subcarrier 3's start opens the set two
+    # after it while the pass turns to subcarrier 15 at cycle 4,552.
+    turn_15 = 600 + 256 + 264 * 14
+    blocks = [[] for _ in range(tracker.SUBCARRIERS)]
+    blocks[0] = [placed_block(0, 0, 0, 600)]
+    blocks[15] = [placed_block(15, 0, 200, 4100)]
+    blocks[2] = [placed_block(2, 0, 2100, 9000)]
+    for opening, taken in ((turn_15 + 100, 0), (turn_15 - 100, None)):
+        blocks[3] = [placed_block(3, 0, opening, 9500)]
+        passes, _ = tracker.schedule(blocks, 200, 0)
+        assert passes[0][15] == taken
+    for opening in (turn_15 - 4, turn_15 + 4):
+        blocks[3] = [placed_block(3, 0, opening, 9500)]
+        with pytest.raises(ValueError):
+            tracker.schedule(blocks, 200, 0)
+
+
 def counting_symbols(blocks):
     return [[n for n in range(blocks * tracker.BLOCK_SYMBOLS)] for _ in range(tracker.SUBCARRIERS)]
 
@@ -313,18 +435,26 @@ def test_locked_half_case():
     lanes = tracker.placed_lanes(counting_symbols(7), cases.locked_half_starts(), cases.LOCKED_SPACING)
     blocks, passes, cut, locked = tracker.robust_run(lanes)
     assert cut == [0, 0, 0, 0]
-    assert locked == [2, 3, 3, 3]
+    assert locked == [0, 1, 2, 2]
     assert len(passes) == cases.LOCKED_PASSES
     for entries in passes:
-        assert [s for s in range(tracker.SUBCARRIERS) if entries[s] is not None] == list(cases.LOCKED_SUBCARRIERS)
+        assert all(entries[s] is None for s in range(tracker.SUBCARRIERS) if s not in cases.LOCKED_SUBCARRIERS)
+
+    # Pass 1 serves the set that subcarrier 9's second start opens, and the set two after it
+    # opens before the pass turns to subcarrier 9. Pass 2 skips subcarrier 6, whose newest block
+    # belongs to the set after the one served.
+    def positions(found, entries):
+        return [None if entries[s] is None else found[s][entries[s]].position for s in cases.LOCKED_SUBCARRIERS]
+
+    taken = [positions(blocks, entries) for entries in passes]
+    assert taken == [[0, 0, 0, 0], [None] * 4, [2048, None, 2048, 2048], [2560, 3072, 2560, 2560]]
 
     # A writer that took the locked starts would hand the later passes other blocks.
     free = tracker.parse_lanes(lanes)[0]
     free_passes, _ = tracker.schedule(free, 232, 24, 20, 4)
-    taken = [[blocks[s][entries[s]].position for s in cases.LOCKED_SUBCARRIERS] for entries in passes]
-    taken_free = [[free[s][entries[s]].position for s in cases.LOCKED_SUBCARRIERS] for entries in free_passes]
+    taken_free = [positions(free, entries) for entries in free_passes]
     assert taken[0] == taken_free[0]
-    assert all(taken[index][1:] != taken_free[index][1:] for index in range(1, cases.LOCKED_PASSES))
+    assert taken[1] != taken_free[1] and taken[3] != taken_free[3]
 
 
 def test_registers():

@@ -1,3 +1,4 @@
+import bisect
 import math
 import random
 
@@ -335,6 +336,22 @@ def truncate_lane(lanes, k, blocks):
     raise ValueError("lane has fewer blocks")
 
 
+def pause_lane(lanes, k, stop, pause, rejoin):
+    """Lane k's clock stops at lane cycle `stop` for `pause` cycles, inside a block.
+
+    The rest of the open blocks follows the pause, and the lane then sends nothing until the start
+    of its block number `rejoin` (counted from 0), which comes at its place in the stream.
+    """
+    lines = lanes[k]
+    markers = [cycle for cycle, line in enumerate(lines) if (line >> 34) & 3 == 3 and (line >> 32) & 3 == 0]
+    end = min([cycle for cycle in markers if cycle > stop], default=len(lines))
+    resume = markers[rejoin] if rejoin < len(markers) else len(lines)
+    if end + pause > resume:
+        raise ValueError("the open blocks of lane %d end after its block %d starts" % (k, rejoin))
+    lanes[k] = lines[:stop] + [0] * pause + lines[stop:end] + [0] * (resume - end - pause) + lines[resume:]
+    return lanes
+
+
 def check_lane_rules(lanes):
     """Violations of the equalizer's rules; lane and core periods are taken as equal."""
     violations = []
@@ -406,13 +423,14 @@ def read_lock(reads, half, when):
     return False
 
 
-def write_blocks(s, events, reads=(), latency=0):
+def write_blocks(s, events, reads=(), latency=0, opened=None):
     """Blocks of subcarrier s as its writer keeps them.
 
     reads lists the reads of this subcarrier's blocks as (sequencer cycle of the take, half). The
     sequencer sees a lane cycle `latency` cycles later, for a block start as for a completion.
     Returns the completed blocks, the block starts that found no block open as (lane cycle, half),
-    the number of blocks cut short and the number of block starts dropped at a locked half.
+    the number of blocks cut short and the number of block starts dropped at a locked half. If
+    opened is a list, the lane cycle of every start that opens a block is appended to it.
     """
     blocks = []
     starts = []
@@ -434,6 +452,8 @@ def write_blocks(s, events, reads=(), latency=0):
                     locked += 1
                     continue
             open_block = Block(s, len(blocks), cycle, half, position)
+            if opened is not None:
+                opened.append(cycle)
         if open_block is None:
             continue
         open_block.symbols.append(symbol)
@@ -457,44 +477,118 @@ def parse_lanes(lanes):
     return blocks, drops
 
 
+# BLOCK SETS
+
+SET_GAP = 2048
+SET_WINDOW = 256
+SET_MARGIN = 8
+
+
+def group_sets(starts):
+    """Lane cycles of the block starts that open a set, from the lane cycles of every block start.
+
+    A start at least SET_GAP cycles after the start that opened the current set opens the next one,
+    and every other start joins the current set.
+    """
+    openings = []
+    for cycle in sorted(starts):
+        if openings:
+            gap = cycle - openings[-1]
+            # The lanes cross to the core separately, so a start this near the gap could open a
+            # set or join one.
+            if abs(gap - SET_GAP) < SET_MARGIN:
+                raise ValueError("the block start at lane cycle %d is too near the set gap" % cycle)
+            if gap < SET_GAP:
+                continue
+        openings.append(cycle)
+    return openings
+
+
 # BLOCK SEQUENCER
 
-def schedule(blocks, step, latency, turn=0, finish=0):
+def newest_ready(ready, taken, when):
+    """Index of the ready block at sequencer cycle `when`, or None."""
+    index = None
+    for candidate in range(taken + 1, len(ready) - 1):
+        if ready[candidate] <= when:
+            index = candidate
+    return index
+
+
+def schedule(blocks, step, latency, turn=0, finish=0, openings=None):
     """Blocks taken per pass, with a fixed subcarrier step and a fixed ready latency.
 
     turn is the wait for the lanes' correction after a pass start or a skip, and finish the cycles
-    from the end of a pass to the next pass start. Returns the passes as lists of 16 block indices
-    (None for a skip) and the takes as (s, index, cycle).
+    from the end of a pass to the next pass start. openings lists the lane cycles of the starts
+    that open a set, by default grouped from the starts of the blocks given. Returns the passes as
+    lists of 16 block indices (None for a skip) and the takes as (s, index, cycle).
     """
+    if openings is None:
+        openings = group_sets(block.start for found in blocks for block in found)
+    opened = [cycle + latency for cycle in openings] + [math.inf, math.inf]
+    sets = [[bisect.bisect_right(openings, block.start) - 1 for block in found] for found in blocks]
+    ready = [[block.complete + latency for block in found] + [math.inf] for found in blocks]
     taken = [-1] * SUBCARRIERS
+    served = set()
     idle = 0
     passes = []
     takes = []
     while True:
-        pending = [block.complete + latency for s in range(SUBCARRIERS)
-                   for block in blocks[s] if block.index > taken[s]]
-        if not pending:
+        # Pass start on a ready block of an eligible set
+        candidates = []
+        edges = []
+        for s in range(SUBCARRIERS):
+            for index in range(taken[s] + 1, len(blocks[s])):
+                number = sets[s][index]
+                if number in served:
+                    continue
+                closes = opened[number + 1] + SET_WINDOW
+                begin = max(ready[s][index], idle)
+                if begin < min(ready[s][index + 1], closes):
+                    candidates.append((begin, number))
+                if ready[s][index + 1] > closes - SET_MARGIN:
+                    edges.append((begin, closes))
+        start = min([begin for begin, _ in candidates], default=math.inf)
+        for begin, closes in edges:
+            if begin <= start + SET_MARGIN and abs(begin - closes) < SET_MARGIN:
+                raise ValueError("a pass start falls too near the end of a set's window at sequencer cycle %d"
+                                 % closes)
+        if not candidates:
             return passes, takes
-        start = max(idle, min(pending))
+        number = min(candidate for begin, candidate in candidates if begin == start)
+        served.add(number)
+        discard = opened[number + 2]
+
+        # Subcarriers in order, taking only blocks of the served set
         now = start
         wait = turn
         entries = []
         for s in range(SUBCARRIERS):
             deadline = start + 256 + 264 * s
-            waiting = [(block.complete + latency, block.index) for block in blocks[s] if block.index > taken[s]]
-            arrivals = [when for when, _ in waiting if when <= max(now, deadline)]
-            if not arrivals:
+            times = {now, now + wait, max(now, deadline), max(now + wait, deadline)}
+            times |= {when for when in ready[s][taken[s] + 1:] + [discard] if now < when < math.inf}
+            for when in sorted(times):
+                index = newest_ready(ready[s], taken[s], when)
+                usable = index is not None and sets[s][index] == number and when < discard
+                if usable and when >= now + wait:
+                    break
+                if not usable and when >= deadline:
+                    break
+            if now - SET_MARGIN <= discard <= when + SET_MARGIN and any(
+                    sets[s][later] == number and ready[s][later] <= when + SET_MARGIN
+                    for later in range(taken[s] + 1, len(blocks[s]))):
+                raise ValueError("subcarrier %d: a decision falls too near the discard of its set at sequencer "
+                                 "cycle %d" % (s, discard))
+            if usable:
+                entries.append(index)
+                taken[s] = index
+                takes.append((s, index, when))
+                now = when + step
+                wait = 0
+            else:
                 entries.append(None)
-                now = max(now, deadline)
+                now = when
                 wait = turn
-                continue
-            when = max(now + wait, min(arrivals))
-            chosen = max(index for arrival, index in waiting if arrival <= when)
-            entries.append(chosen)
-            taken[s] = chosen
-            takes.append((s, chosen, when))
-            now = when + step
-            wait = 0
         passes.append(entries)
         idle = now + finish
 
@@ -507,16 +601,23 @@ TURNS = (0, 40)
 FINISHES = (0, 8)
 
 
+def write_subcarrier(s, events, reads=(), latency=0):
+    """write_blocks with the lane cycles of the starts that opened a block appended."""
+    opened = []
+    return write_blocks(s, events, reads, latency, opened) + (opened,)
+
+
 def settle(events, free, step, latency, turn, finish):
     """Writers and sequencer at one timing. Each read locks its half, which can drop a later block
-    start of its subcarrier, and that changes the blocks of later passes, so the two are repeated
-    until the reads no longer change.
+    start of its subcarrier, and that changes the blocks and sets of later passes, so the two are
+    repeated until the reads no longer change.
     """
     written = free
     reads = None
     for _ in range(100):
-        blocks = [found for found, _, _, _ in written]
-        passes, takes = schedule(blocks, step, latency, turn, finish)
+        blocks = [result[0] for result in written]
+        openings = group_sets(cycle for result in written for cycle in result[4])
+        passes, takes = schedule(blocks, step, latency, turn, finish, openings)
         new_reads = [[] for _ in range(SUBCARRIERS)]
         for s, index, when in takes:
             new_reads[s].append((when, blocks[s][index].half))
@@ -527,7 +628,7 @@ def settle(events, free, step, latency, turn, finish):
         for s in range(SUBCARRIERS):
             starts = free[s][1]
             if any(read_lock(reads[s], half, cycle + latency) is not False for cycle, half in starts):
-                written.append(write_blocks(s, events[s], reads[s], latency))
+                written.append(write_subcarrier(s, events[s], reads[s], latency))
             else:
                 written.append(free[s])
     raise ValueError("the writers and the sequencer do not settle")
@@ -542,7 +643,7 @@ def robust_run(lanes, steps=STEPS, latencies=LATENCIES, turns=TURNS, finishes=FI
     of block starts at a locked half.
     """
     events = subcarrier_events(lanes)
-    free = [write_blocks(s, events[s]) for s in range(SUBCARRIERS)]
+    free = [write_subcarrier(s, events[s]) for s in range(SUBCARRIERS)]
     reference = None
     for step in steps:
         for latency in latencies:
