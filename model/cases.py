@@ -202,15 +202,19 @@ def main(root=CASES):
     write_case(
         root, "locked_half", tracking_config(NOISE, DRIFT), lanes, [],
         ["Channel seed 4. Only subcarriers 3, 6, 9 and 12 send symbols, one every 2 lane cycles, so "
-         "their blocks arrive about four times as fast as the passes take them. Each pass skips to "
-         "each of them at the deadline of the subcarrier before it. The block for the next pass "
-         "completes about 60 cycles into the read of the block taken, and the next start marker "
-         "finds the other half locked and is dropped, with its 512 symbols. Subcarrier 3's first "
-         "read comes too early for this.",
+         "their blocks arrive about four times as fast as the passes take them. The start markers "
+         "are placed from the deadlines of passes that take all four subcarriers, each about 60 "
+         "cycles into the read of the block taken, where it finds the other half locked and is "
+         "dropped with its 512 symbols.",
+         "The block starts form five sets, opened at lane cycles 16, 2466, 5102, 7478 and 10114. "
+         "Pass 1 serves the set opened at 2466 and takes nothing, because the set two after it "
+         "opens before the pass turns to subcarrier 9. Pass 2 serves the set opened at 7478 and "
+         "skips subcarrier 6, whose newest block belongs to the next set.",
          "coef.hex holds every write: the model's writers and sequencer give the same blocks and "
          "drops for every subcarrier step from 180 to 264 cycles, every ready latency from 4 to 40 "
          "cycles, up to 40 cycles for the lanes' correction after a skip and up to 8 cycles between "
-         "passes, and every dropped start lies at least 8 cycles inside a read of 128 cycles."])
+         "passes, every dropped start lies at least 8 cycles inside a read of 128 cycles, and every "
+         "decision on a set lies at least 8 cycles from its threshold."])
 
     print("channel seed 3 (large Q, R = 0)")
     channel = tracker.Channel(3, blocks, NOISE, DRIFT, start_state(0.3))
