@@ -339,6 +339,27 @@ def test_stopped_lane_zero_costs_only_its_subcarriers():
         assert entries[:4] == [{0: 0, 4: 2, 5: 3}.get(number)] * 4
 
 
+@pytest.mark.parametrize("lane", [3, 0])
+def test_lane_half_a_block_out_of_step_costs_only_its_subcarriers(lane):
+    # The lane's symbols come 2,087.8 ns after the run starts, about 2,170 cycles later than lane
+    # 0's, so its block starts fall about halfway between the starts of the other lanes.
+    channel = tracker.Channel(1, 6, cases.NOISE, cases.DRIFT, cases.start_state(0.7))
+    offsets = list(cases.NOMINAL_OFFSETS_PS)
+    offsets[lane] = 2087800
+    lanes = tracker.nominal_lanes(channel.symbols, 6, offsets)
+    blocks, passes, cut, locked = tracker.robust_run(lanes)
+    assert (cut, locked) == ([0] * 4, [0] * 4)
+
+    shifted = range(4 * lane, 4 * lane + 4)
+    assert len(passes) == 6
+    for number, entries in enumerate(passes):
+        for s in range(tracker.SUBCARRIERS):
+            if s in shifted:
+                assert entries[s] in (None, number)
+            else:
+                assert entries[s] == number
+
+
 def placed_block(s, index, start, complete):
     block = tracker.Block(s, index, start, index % 2, 0)
     block.complete = complete
@@ -346,8 +367,8 @@ def placed_block(s, index, start, complete):
 
 
 def test_set_gap_edge_raises():
-    gap = tracker.SET_GAP
-    assert tracker.group_sets([0, 200, gap + 300, gap + 5000]) == [0, gap + 300, gap + 5000]
+    gap = 4096
+    assert tracker.group_sets([0, 200, 2300, gap + 300, gap + 5000]) == [0, gap + 300, gap + 5000]
     assert tracker.group_sets([0, gap - tracker.SET_MARGIN, gap + 200]) == [0, gap + 200]
     assert tracker.group_sets([100, gap + 100 + tracker.SET_MARGIN]) == [100, gap + 100 + tracker.SET_MARGIN]
     for offset in (-tracker.SET_MARGIN + 1, 0, tracker.SET_MARGIN - 1):
@@ -357,10 +378,10 @@ def test_set_gap_edge_raises():
 
 def test_window_edge_raises():
     # Subcarrier 0's block belongs to the set that subcarrier 1's start closes.
-    opening = 2800
+    opening = 4400
     closes = opening + tracker.SET_WINDOW
     blocks = [[] for _ in range(tracker.SUBCARRIERS)]
-    blocks[1] = [placed_block(1, 0, opening, 7000)]
+    blocks[1] = [placed_block(1, 0, opening, 9000)]
     later = [None, 0] + [None] * 14
     for complete, expected in ((closes - 60, [[0] + [None] * 15, later]), (closes + 60, [later])):
         blocks[0] = [placed_block(0, 0, 0, complete)]
@@ -373,19 +394,20 @@ def test_window_edge_raises():
 
 
 def test_discard_edge_raises():
-    # The pass serves the set of subcarriers 0 and 15, and subcarrier 3's start opens the set two
-    # after it while the pass turns to subcarrier 15 at cycle 4,552.
-    turn_15 = 600 + 256 + 264 * 14
+    # The pass serves the set of subcarriers 0 and 15 and starts 26 cycles before that set leaves
+    # its window, and subcarrier 3's start opens the set two after it while the pass turns to
+    # subcarrier 15 at cycle 8,292.
+    turn_15 = 4340 + 256 + 264 * 14
     blocks = [[] for _ in range(tracker.SUBCARRIERS)]
-    blocks[0] = [placed_block(0, 0, 0, 600)]
-    blocks[15] = [placed_block(15, 0, 200, 4100)]
-    blocks[2] = [placed_block(2, 0, 2100, 9000)]
-    for opening, taken in ((turn_15 + 100, 0), (turn_15 - 100, None)):
-        blocks[3] = [placed_block(3, 0, opening, 9500)]
+    blocks[0] = [placed_block(0, 0, 0, 4340)]
+    blocks[15] = [placed_block(15, 0, 200, 8000)]
+    blocks[2] = [placed_block(2, 0, 4110, 12000)]
+    for opening, taken in ((turn_15 + 50, 0), (turn_15 - 50, None)):
+        blocks[3] = [placed_block(3, 0, opening, 13000)]
         passes, _ = tracker.schedule(blocks, 200, 0)
         assert passes[0][15] == taken
     for opening in (turn_15 - 4, turn_15 + 4):
-        blocks[3] = [placed_block(3, 0, opening, 9500)]
+        blocks[3] = [placed_block(3, 0, opening, 13000)]
         with pytest.raises(ValueError):
             tracker.schedule(blocks, 200, 0)
 
@@ -419,6 +441,25 @@ def test_start_at_locked_half_is_dropped():
             tracker.write_blocks(6, events, [(begin, 0)])
 
 
+def test_start_near_edge_of_settled_read_raises():
+    # Subcarrier 6's first block is read from the deadline of subcarrier 5 at cycle 2,614. Its
+    # second block completes 60 or 148 cycles into that read, and the third start comes 2 cycles
+    # later on the half being read.
+    spacing = 2
+    block_cycles = spacing * (tracker.BLOCK_SYMBOLS - 1)
+    read = 16 + block_cycles + 256 + 264 * 5
+    for into, locked in ((60, 1), (148, None)):
+        starts = {6: [16, read + into - block_cycles, read + into + spacing]}
+        events = tracker.subcarrier_events(tracker.placed_lanes(counting_symbols(3), starts, spacing))
+        free = [tracker.write_subcarrier(s, events[s]) for s in range(tracker.SUBCARRIERS)]
+        if locked is None:
+            with pytest.raises(ValueError):
+                tracker.settle(events, free, 200, 0, 0, 0)
+        else:
+            blocks, passes, cut, dropped = tracker.settle(events, free, 200, 0, 0, 0)
+            assert dropped[6] == locked and passes[0][6] == 0
+
+
 def test_dropped_start_ignores_its_symbols_until_the_next():
     spacing = 2
     block_cycles = spacing * tracker.BLOCK_SYMBOLS
@@ -435,26 +476,27 @@ def test_locked_half_case():
     lanes = tracker.placed_lanes(counting_symbols(7), cases.locked_half_starts(), cases.LOCKED_SPACING)
     blocks, passes, cut, locked = tracker.robust_run(lanes)
     assert cut == [0, 0, 0, 0]
-    assert locked == [0, 1, 2, 2]
-    assert len(passes) == cases.LOCKED_PASSES
+    assert locked == [0, 1, 1, 1]
+    assert len(passes) == cases.LOCKED_PASSES - 1
     for entries in passes:
         assert all(entries[s] is None for s in range(tracker.SUBCARRIERS) if s not in cases.LOCKED_SUBCARRIERS)
 
-    # Pass 1 serves the set that subcarrier 9's second start opens, and the set two after it
-    # opens before the pass turns to subcarrier 9. Pass 2 skips subcarrier 6, whose newest block
-    # belongs to the set after the one served.
+    # The reads of the first pass drop the second starts of subcarriers 6, 9 and 12, so the next
+    # set opens at subcarrier 3's third start. Subcarrier 12's last block belongs to the third set,
+    # which the last pass has served.
     def positions(found, entries):
         return [None if entries[s] is None else found[s][entries[s]].position for s in cases.LOCKED_SUBCARRIERS]
 
     taken = [positions(blocks, entries) for entries in passes]
-    assert taken == [[0, 0, 0, 0], [None] * 4, [2048, None, 2048, 2048], [2560, 3072, 2560, 2560]]
+    assert taken == [[0, 0, 0, 0], [1024, 1536, 1536, 1536], [2048, 2560, 2560, 2560]]
+    assert blocks[12][-1].position == 3072
 
     # A writer that took the locked starts would hand the later passes other blocks.
     free = tracker.parse_lanes(lanes)[0]
     free_passes, _ = tracker.schedule(free, 232, 24, 20, 4)
     taken_free = [positions(free, entries) for entries in free_passes]
     assert taken[0] == taken_free[0]
-    assert taken[1] != taken_free[1] and taken[3] != taken_free[3]
+    assert all(taken[index] != taken_free[index] for index in range(1, len(taken)))
 
 
 def test_registers():

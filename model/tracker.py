@@ -423,14 +423,15 @@ def read_lock(reads, half, when):
     return False
 
 
-def write_blocks(s, events, reads=(), latency=0, opened=None):
+def write_blocks(s, events, reads=(), latency=0, opened=None, strict=True):
     """Blocks of subcarrier s as its writer keeps them.
 
     reads lists the reads of this subcarrier's blocks as (sequencer cycle of the take, half). The
     sequencer sees a lane cycle `latency` cycles later, for a block start as for a completion.
     Returns the completed blocks, the block starts that found no block open as (lane cycle, half),
     the number of blocks cut short and the number of block starts dropped at a locked half. If
-    opened is a list, the lane cycle of every start that opens a block is appended to it.
+    opened is a list, the lane cycle of every start that opens a block is appended to it. A start
+    too near the edge of a read raises, or counts as free if strict is false.
     """
     blocks = []
     starts = []
@@ -445,7 +446,7 @@ def write_blocks(s, events, reads=(), latency=0, opened=None):
             else:
                 starts.append((cycle, half))
                 lock = read_lock(reads, half, cycle + latency)
-                if lock is None:
+                if lock is None and strict:
                     raise ValueError("subcarrier %d: the block start at lane cycle %d is too near the edge of a read"
                                      % (s, cycle))
                 if lock:
@@ -479,7 +480,7 @@ def parse_lanes(lanes):
 
 # BLOCK SETS
 
-SET_GAP = 2048
+SET_GAP = 4096
 SET_WINDOW = 256
 SET_MARGIN = 8
 
@@ -601,10 +602,10 @@ TURNS = (0, 40)
 FINISHES = (0, 8)
 
 
-def write_subcarrier(s, events, reads=(), latency=0):
+def write_subcarrier(s, events, reads=(), latency=0, strict=True):
     """write_blocks with the lane cycles of the starts that opened a block appended."""
     opened = []
-    return write_blocks(s, events, reads, latency, opened) + (opened,)
+    return write_blocks(s, events, reads, latency, opened, strict) + (opened,)
 
 
 def settle(events, free, step, latency, turn, finish):
@@ -622,13 +623,20 @@ def settle(events, free, step, latency, turn, finish):
         for s, index, when in takes:
             new_reads[s].append((when, blocks[s][index].half))
         if new_reads == reads:
+            # The reads of a round before this one came from other blocks, so a start near the
+            # edge of one of them is no hazard. Only the settled reads must leave every start clear.
+            for s in range(SUBCARRIERS):
+                for cycle, half in written[s][1]:
+                    if read_lock(reads[s], half, cycle + latency) is None:
+                        raise ValueError("subcarrier %d: the block start at lane cycle %d is too near the edge of a "
+                                         "settled read" % (s, cycle))
             return blocks, passes, [result[2] for result in written], [result[3] for result in written]
         reads = new_reads
         written = []
         for s in range(SUBCARRIERS):
             starts = free[s][1]
             if any(read_lock(reads[s], half, cycle + latency) is not False for cycle, half in starts):
-                written.append(write_subcarrier(s, events[s], reads[s], latency))
+                written.append(write_subcarrier(s, events[s], reads[s], latency, strict=False))
             else:
                 written.append(free[s])
     raise ValueError("the writers and the sequencer do not settle")
