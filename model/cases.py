@@ -206,10 +206,12 @@ def main(root=CASES):
          "are placed from the deadlines of passes that take all four subcarriers, each about 60 "
          "cycles into the read of the block taken, where it finds the other half locked and is "
          "dropped with its 512 symbols.",
-         "The block starts form five sets, opened at lane cycles 16, 2466, 5102, 7478 and 10114. "
-         "Pass 1 serves the set opened at 2466 and takes nothing, because the set two after it "
-         "opens before the pass turns to subcarrier 9. Pass 2 serves the set opened at 7478 and "
-         "skips subcarrier 6, whose newest block belongs to the next set.",
+         "The reads of the first pass drop the second starts of subcarriers 6, 9 and 12 (lane "
+         "cycles 2698, 3490 and 4282). The starts that open a block form three sets, opened at "
+         "lane cycles 16, 5102 and 9322. The later passes start about 870 cycles after the passes "
+         "that the markers were placed from, so their reads drop nothing. Every pass takes all "
+         "four subcarriers. Subcarrier 12's last block (start 12722) belongs to the third set, "
+         "which the third pass serves, and is never taken.",
          "coef.hex holds every write: the model's writers and sequencer give the same blocks and "
          "drops for every subcarrier step from 180 to 264 cycles, every ready latency from 4 to 40 "
          "cycles, up to 40 cycles for the lanes' correction after a skip and up to 8 cycles between "
