@@ -39,8 +39,8 @@ module block_sequencer #(
   localparam logic [12:0] FIRST_DEADLINE = 13'd256;
   localparam logic [12:0] DEADLINE_STEP = 13'd264;
   localparam logic [3:0] DRAIN_LAST = 4'(LANE_DRAIN - 1);
-  localparam logic [11:0] SET_GAP = 12'd2048;
-  localparam logic [11:0] SET_WINDOW = 12'd256;
+  localparam logic [12:0] SET_GAP = 13'd4096;
+  localparam logic [12:0] SET_WINDOW = 13'd256;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -84,7 +84,7 @@ module block_sequencer #(
   // Block sets
   logic [15:0] opened_seen;     // block starts, registered again on this side of the strip
   logic [15:0] completed_seen;
-  logic [11:0] set_age;         // cycles since the current set opened, saturating at SET_GAP
+  logic [12:0] set_age;         // cycles since the current set opened, saturating at SET_GAP
   logic        set_parity;
   logic [15:0] open_parity;
   logic [15:0] open_live;
@@ -172,8 +172,13 @@ module block_sequencer #(
   // SETS AND LIVE BLOCKS
   // A live block is of a set that can still start a pass, or of the set that the pass in
   // progress serves. Two sets are told apart by a parity bit, so every block of the set two
-  // before a new one is discarded when it opens. A pass lasts longer than SET_GAP (16 reads of
-  // 128 words at least), so no block start joins a set after its pass has ended.
+  // before a new one is discarded when it opens.
+  //
+  // No flag marks a served set, because no block start can join a set after its pass has
+  // ended. The pass starts on a completed block of its set, at least 511 cycles after the set
+  // opened (4,088 within the lane rules), and lasts 16 turns of about 236 cycles, since a skip
+  // waits for its later deadline. The two add up to more than SET_GAP while a turn takes over
+  // 224 cycles, and the assertion below checks it.
   assign set_open = (opened_seen != '0) && (set_age == SET_GAP);
   assign parity_next = set_parity ^ set_open;
   assign window_end = set_age == SET_WINDOW;
@@ -387,9 +392,9 @@ module block_sequencer #(
       opened_seen <= opened;
       completed_seen <= completed;
       if (set_open) begin
-        set_age <= 12'd1;
+        set_age <= 13'd1;
       end else if (set_age != SET_GAP) begin
-        set_age <= set_age + 12'd1;
+        set_age <= set_age + 13'd1;
       end
       set_parity <= parity_next;
       open_parity <= open_parity_next;
@@ -398,6 +403,14 @@ module block_sequencer #(
       ready_live <= ready_live_next;
       serving <= serving_next;
       served_parity <= serve_parity;
+    end
+  end
+
+  // A pass of the newest set must end after the set's gap has run out.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(pass_finish && serving && (served_parity == set_parity)) || (set_age == SET_GAP))
+        else $error("pass of the newest set ends %0d cycles after the set opened", set_age);
     end
   end
 
