@@ -11,12 +11,13 @@ module sequencer_tb;
   localparam int INIT_LATENCY = 30;
 
   // Block sets
-  localparam int SET_GAP = 2048;
+  localparam int SET_GAP = 4096;
   localparam int SET_WINDOW = 256;
   localparam int BLOCK_CYCLES = 4294;   // 511 symbol intervals of 8 ns
   localparam int PASS_LATENCY = 4;      // from a completion in the writer to pass_start
   localparam int TAKE_AFTER_X2 = 21;    // from x'' of subcarrier 14 to the take of 15
   localparam int WINDOW_LAST = SET_WINDOW + 2; // last pass_start on the older set, from the next set's first start
+  localparam int LANE_LAG = 2150;       // about half a set period
 
   // The stand-ins make a pass of 4,303 cycles, so the bench's sets come every 4,400 cycles,
   // above the rules' 4,302.
@@ -444,6 +445,11 @@ module sequencer_tb;
       fail($sformatf("stream of subcarrier %0d on turn %0d", stream_sc, turn));
     end
     if (pass_end) begin
+      foreach (log_set[entry]) begin
+        if ((pass_set >= 0) && (log_set[entry] == pass_set)) begin
+          fail($sformatf("set %0d served by a second pass", pass_set));
+        end
+      end
       pass_end_cycle <= cycle;
       pass_count <= pass_count + 1;
       log_start.push_back(pass_start_cycle);
@@ -520,6 +526,7 @@ module sequencer_tb;
   logic [15:0] plan_complete [];
   int          skew_even [16];
   int          skew_split [16];
+  int          skew_lag [16];
   int          case_sets = 0;
   int          case_passes = 0;
 
@@ -836,12 +843,16 @@ module sequencer_tb;
     run <= 1'b1;
     tick(INIT_LATENCY + 10);
     for (int lead = 0; lead < 4; lead++) begin
+      origin = cycle;
       start_blocks(16'hffff);
-      tick(100);
+      tick(500);
       complete_blocks(16'hffff);
-      tick(SET_GAP);
+      tick_until(origin + SET_GAP + 50);
       start_blocks(16'hffff);
       take_lead[15] = -1;
+      if (!pass_active || (turn > 13)) begin
+        fail("bench: the next set opens after the pass is past subcarrier 13");
+      end
       while (!(x2_valid && (engine_sc == 14))) begin
         @(posedge clk);
       end
@@ -862,20 +873,22 @@ module sequencer_tb;
     end
     check_pass_total("completion before the take", 8);
 
-    // Set 2 opens while the pass of set 0 goes on. The untaken block of subcarrier 15 of set 0
+    // Set 2 opens while the pass of set 0 goes on, because run rises only after set 1 opens and
+    // the pass of set 0 starts late in its window. The untaken block of subcarrier 15 of set 0
     // is discarded, and is not taken by the pass of set 2 either, which has the same parity. A
     // block of set 2 that completes in the pass of set 0 is not taken by it.
     restart();
-    run <= 1'b1;
-    tick(INIT_LATENCY + 10);
     for (int round = 0; round < 2; round++) begin
-      origin = cycle;
+      run <= 1'b0;
       start_blocks((round == 0) ? 16'hffff : 16'h7fff);
       tick(300);
       complete_blocks((round == 0) ? 16'hffff : 16'h7fff);
-      tick_until(origin + SET_GAP + 50);
+      tick(SET_GAP);
       start_blocks(16'hffff);
-      tick_until(origin + 2 * SET_GAP + 100);
+      origin = start_cycle[0];
+      tick(150);
+      run <= 1'b1;
+      tick_until(origin + SET_GAP + 10);
       start_blocks(16'hffff);
       if (round == 1) begin
         tick(10);
@@ -975,6 +988,29 @@ module sequencer_tb;
     end
     check_pass_total("lane 0 stopped", 4);
 
+    // Lane 3, then lane 0, starts its blocks LANE_LAG cycles after the other lanes. Its starts
+    // join the set that the others opened, and every set gets one pass at its first completion.
+    // Lane 3's blocks complete in the pass of their set before their turns and are taken. Lane
+    // 0's complete after their deadlines, so its subcarriers are skipped and the blocks discarded.
+    for (int lane = 3; lane >= 0; lane -= 3) begin
+      restart();
+      run <= 1'b1;
+      tick(INIT_LATENCY + 10);
+      for (int s = 0; s < 16; s++) begin
+        skew_lag[s] = skew_even[s] + ((s / 4 == lane) ? LANE_LAG : 0);
+      end
+      plan_new(6);
+      for (int n = 0; n < 6; n++) begin
+        plan_set(n, 16'hffff, 16'hffff, skew_lag);
+      end
+      play();
+      wait_passes_done();
+      for (int n = 0; n < 6; n++) begin
+        check_logged($sformatf("lane %0d lagging", lane), n, n, (lane == 0) ? 16'hfff0 : 16'hffff, -1);
+      end
+      check_pass_total($sformatf("lane %0d lagging", lane), 6);
+    end
+
     tick(20);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -986,7 +1022,7 @@ module sequencer_tb;
   end
 
   initial begin
-    #(PERIOD * 400000);
+    #(PERIOD * 700000);
     $display("BENCH FAIL: time-out");
     $fatal(1);
   end
