@@ -229,21 +229,38 @@ A block is 512 symbols of one subcarrier, counted in order of arrival.
 Block pass
 ==========
 
-A pass starts when the engine is idle, initialized and running (``CTRL.run`` = 1), and at least
-one subcarrier has a ready block. The pass start is cycle 0 of the deadlines. The engine handles
-subcarriers 0 to 15 in order, each on the state left by the previous one.
+Blocks arrive in sets, one block of each subcarrier, and each pass serves one set. Times here are
+in core cycles as the engine sees the block starts and completions, six or seven cycles after the
+lane pins.
 
-- When it turns to subcarrier ``s``, it takes the ready block if there is one. A taken block
-  locks its half until its last word has been read.
-- If no block is ready, it waits until cycle ``256 + 264 s`` of the pass and then skips ``s``.
-  A skipped subcarrier gets no update and no coefficient write, and is counted in
+- A block start is a start marker that opens a block, including one that cuts a block short. A
+  start that comes at least 4,096 cycles after the start that opened the current set opens a new
+  set, and every other start joins the current set. A block belongs to the set in which it
+  started.
+- A set that no pass has served is eligible for a pass while it is the newest set, and for 256
+  cycles after the next set opens.
+- A pass starts when the engine is idle, initialized and running (``CTRL.run`` = 1), and a
+  complete block of an eligible set is ready. The pass serves that set, or the older set if
+  blocks of two are ready. The pass start is cycle 0 of the deadlines.
+
+The engine handles subcarriers 0 to 15 in order, each on the state left by the previous one.
+
+- When it turns to subcarrier ``s``, it takes the ready block of ``s`` if that block belongs to
+  the set of the pass. A taken block locks its half until its last word has been read.
+- If there is no such block, it waits until cycle ``256 + 264 s`` of the pass and then skips
+  ``s``. A skipped subcarrier gets no update and no coefficient write, and is counted in
   ``SKIP_COUNT``.
 - A taken subcarrier gets update 1, update 2 and one coefficient write.
 - At the end of the pass ``PASS_COUNT`` increments and the pass statistics are copied to
   ``INNOV_ABS_SUM``, ``INNOV_ABS_MAX`` and ``UPDATE_MAX_CYCLES``.
 
-A stopped lane costs at most the deadline of each of its four subcarriers and does not stall the
-other lanes.
+A block is discarded when its set's pass ends without taking it, when its set leaves its window
+unserved, or when a set two after its own opens. A discarded block is never taken, locks no half,
+and is replaced by the next complete block of its subcarrier without a count. A set that was
+complete before ``run`` rose therefore starts no pass once the next set has been open for 256
+cycles, and a lane that restarts after a stop and completes its open block out of step with the
+other lanes starts no pass. A stopped lane costs at most the deadline of each of its four
+subcarriers and does not stall the other lanes.
 
 Coefficient port
 ================
@@ -569,8 +586,8 @@ order is free, both outcomes are legal and a check must accept either.
      - The writer never writes a locked half. A block that would need it is dropped and counted
        in ``DROP_COUNT[k]``.
    * - block completes in the cycle in which the engine takes that subcarrier's ready block
-     - Order free. If the older block is taken, the new one stays ready for the next pass. If the
-       new one is taken, the older one is forgotten.
+     - Order free. If the older block is taken, the new one stays ready, and a later pass takes
+       it if that pass serves its set. If the new one is taken, the older one is forgotten.
    * - block becomes ready in the deadline cycle of its subcarrier
      - Order free. The block is taken, or the subcarrier is skipped.
    * - ``STATE[i]`` read while the engine updates

@@ -349,14 +349,32 @@ block is dropped and counted.
 Block pass
 ----------
 
-A pass starts when the engine is idle, initialized and running, and at least one subcarrier has a
-ready block. The pass start is cycle 0 of the deadlines. Subcarrier ``s`` has the deadline
-``256 + 264 s`` cycles. When the sequencer turns to ``s``, it takes the ready block if there is
-one. If there is none, it waits for one until the deadline, and then skips ``s``: no update and
-no coefficient write, and the skip is counted. A taken block locks its half until its last word
-has been read. A stopped lane therefore costs at most the deadline of each of its four
-subcarriers, and cannot stall the other lanes. Configuration that takes effect at a block
-boundary is applied at pass start.
+The sequencer groups blocks into sets by their starts as it sees them, a start being a start
+marker that opens a block, including one that cuts a block short. A start at least 4,096 cycles
+after the start that opened the current set opens a new set, and every block belongs to the set
+in which it started. The starts of one set lie within 200 ns (210 cycles), and each subcarrier
+starts again at least 4,302 cycles after its own start, so the next set opens at least 4,302
+cycles after the current one. The gap of 4,096 leaves about 200 cycles for the crossing
+latencies, and a lane that runs out of step with the others joins their sets and costs only its
+own subcarriers.
+
+A set that no pass has served is eligible while it is the newest set and for 256 cycles after the
+next set opens. A set's last block completes before its subcarrier's next start, at most 210
+cycles after the next set opens, so 256 keeps every block of a set in time for its pass. A pass
+starts when the engine is idle, initialized and running, and a complete block of an eligible set
+is ready. It serves that set (the older one if blocks of two are ready), and it is cycle 0 of the
+deadlines. Subcarrier ``s`` has the deadline ``256 + 264 s`` cycles. When the sequencer turns to
+``s``, it takes the ready block if it belongs to the pass's set. If there is none, it waits for
+one until the deadline, and then skips ``s``: no update and no coefficient write, and the skip is
+counted. A taken block locks its half until its last word has been read.
+
+Blocks of a set that its pass did not take, blocks of a set that left its window unserved, and
+blocks of the set two before a new one are discarded: they are never taken and lock no half. A
+pass thus starts at the first completion of its set, or, when ``run`` rises while a complete set
+is eligible, as soon as the engine has initialized. A set that completed before that, or a block
+that a lane completes late after a stop, starts no pass, so the passes stay in step with the
+sets. A stopped lane costs at most the deadline of each of its four subcarriers, and cannot stall
+the other lanes. Configuration that takes effect at a block boundary is applied at pass start.
 
 Clocks, resets and modes
 ========================
