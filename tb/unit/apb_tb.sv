@@ -20,9 +20,20 @@ module apb_tb;
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
 
+  // The APB period can change between scenarios, and one low phase can be stretched so that the
+  // next rising edge falls at a chosen point of the core cycle
+  int apb_period = APB_PERIOD;
+  int apb_stretch = 0;
+
   initial begin
     #3001;
-    forever #(APB_PERIOD / 2) apb_clk = ~apb_clk;
+    forever begin
+      #(apb_period / 2 + apb_stretch);
+      apb_stretch = 0;
+      apb_clk = 1'b1;
+      #(apb_period - apb_period / 2);
+      apb_clk = 1'b0;
+    end
   end
 
   sync_2ff u_core_reset_sync (
@@ -466,6 +477,256 @@ module apb_tb;
     check_core_matches($sformatf("core reset %0d cycles into a read of %03h", offset, addr));
   endtask
 
+  // APB RESET AGAINST A TRANSFER
+  // Every core access of a trial is logged with the edge at which the core captured its request.
+  // A capture before the APB side issues the first request of the resend belongs to the transfer.
+  localparam int RESET_PHASES = 8;
+  localparam int APB_RESET_LENGTH = 4;
+  localparam int RESET_OFFSETS = 100;
+  localparam int APB_PERIODS [5] = '{CORE_PERIOD, 1238, 2 * CORE_PERIOD, 10 * CORE_PERIOD, APB_PERIOD};
+
+  typedef struct {
+    bit completed;
+    int complete_edge;
+    bit performed;
+    bit late_capture;
+    bit wrong_request;
+    bit wrong_resend;
+    bit wrong_response;
+  } reset_trial;
+
+  logic        sweep_active = 1'b0;
+  logic        logged_write [$];
+  logic [11:0] logged_addr [$];
+  logic [17:0] logged_data [$];
+  longint      logged_capture [$];
+  longint      capture_time;
+  longint      clear_time;
+  longint      resend_time;
+  longint      setup_time;
+
+  always @(posedge core_clk) begin
+    if (sweep_active && u_core.access) begin
+      logged_write.push_back(u_core.access_write);
+      logged_addr.push_back(u_core.access_addr);
+      logged_data.push_back(u_core.access_wdata);
+      logged_capture.push_back(capture_time);
+    end
+    if (sweep_active && u_core.capture) begin
+      capture_time = longint'($time);
+    end
+  end
+
+  // A flop reset by the APB domain is cleared at the first edge that sees the synchronized reset,
+  // and the resend issues its first request at the first edge after it
+  always @(posedge apb_clk) begin
+    if (sweep_active && apb_rst && (clear_time < 0)) begin
+      clear_time = longint'($time);
+    end
+    if (sweep_active && u_apb.resend_issue && !apb_rst && (resend_time < 0)) begin
+      resend_time = longint'($time);
+    end
+  end
+
+  // Both sides idle for a few APB cycles, so that no trial inherits a handshake from the one before
+  task automatic settle_channel(input string name);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while ((quiet < 4) && (waited < TIMEOUT)) begin
+      @(posedge apb_clk);
+      waited++;
+      if (!req && !ack && !u_apb.ack_sync && !u_core.req_sync && !u_core.decode && !u_core.access) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+    if (quiet < 4) begin
+      fail($sformatf("%s: the channel never settles", name));
+    end
+  endtask
+
+  function automatic string access_name(input logic write);
+    string name;
+    name = "read";
+    if (write) begin
+      name = "write";
+    end
+    return name;
+  endfunction
+
+  function automatic string logged_access(input int n);
+    return $sformatf("%s of %03h with data %0d", access_name(logged_write[n]), logged_addr[n], logged_data[n]);
+  endfunction
+
+  // One transfer with its setup edge at the given phase step of the core cycle, and apb_rst_n low
+  // for the shortest legal length from just before the APB edge offset cycles after the setup edge.
+  // The bus master waits for pready and abandons the transfer once the synchronized reset is high.
+  task automatic reset_across_transfer(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                                       input logic [31:0] value, input int phase_step, input int offset,
+                                       output reset_trial result);
+    logic [11:0] follow_addr;
+    logic [31:0] follow_value;
+    longint      setup_edge;
+    longint      stretch;
+    longint      phase;
+    int          waited;
+    int          own [$];
+    int          resent [$];
+    logic        error_seen;
+    logic [31:0] data_seen;
+    string       trial;
+
+    trial = $sformatf("APB reset %0d cycles after the setup edge of a %s of %03h, apb_clk %0d ps, phase step %0d",
+                      offset, access_name(write), addr, apb_period, phase_step);
+    follow_addr = 12'h2C0 + 12'(4 * (offset & 1));
+    follow_value = 32'(16007 + 1000 * (offset & 1));
+    result = '{default: 0};
+    result.complete_edge = -1;
+    error_seen = 1'b0;
+    data_seen = '0;
+
+    // Setup edge four cycles on
+    @(posedge apb_clk);
+    setup_edge = longint'($time) + 64'(4 * apb_period);
+    stretch = (64'(phase_step * CORE_PERIOD / RESET_PHASES) - (setup_edge - 64'(CORE_PERIOD / 2))) % 64'(CORE_PERIOD);
+    if (stretch < 0) begin
+      stretch += 64'(CORE_PERIOD);
+    end
+    apb_stretch = int'(stretch);
+
+    capture_time = -1;
+    clear_time = -1;
+    resend_time = -1;
+    setup_time = -1;
+    logged_write.delete();
+    logged_addr.delete();
+    logged_data.delete();
+    logged_capture.delete();
+    sweep_active = 1'b1;
+
+    fork
+      begin
+        repeat (3) @(posedge apb_clk);
+        @(negedge apb_clk);
+        psel <= 1'b1;
+        penable <= 1'b0;
+        pwrite <= write;
+        paddr <= addr;
+        pwdata <= data;
+        @(posedge apb_clk);
+        setup_time = longint'($time);
+        @(negedge apb_clk);
+        penable <= 1'b1;
+        waited = 1;
+        #1;
+        while (!pready && !apb_rst && (waited < TIMEOUT)) begin
+          @(negedge apb_clk);
+          #1;
+          waited++;
+        end
+        if (pready) begin
+          result.completed = 1'b1;
+          result.complete_edge = waited;
+          data_seen = prdata;
+          error_seen = pslverr;
+          @(negedge apb_clk);
+        end else if (!apb_rst) begin
+          fail($sformatf("%s: transfer never ends", trial));
+        end
+        psel <= 1'b0;
+        penable <= 1'b0;
+      end
+      begin
+        repeat (offset + 3) @(posedge apb_clk);
+        @(negedge apb_clk);
+        apb_rst_n <= 1'b0;
+        #(APB_RESET_LENGTH * apb_period);
+        apb_rst_n <= 1'b1;
+      end
+    join
+
+    // A read after the resend finds the channel in step
+    model_defaults();
+    wait_synced(trial);
+    apb_access(1'b0, follow_addr, 32'd0);
+    sweep_active = 1'b0;
+    if (error_flag || (read_data != follow_value)) begin
+      result.wrong_response = 1'b1;
+      fail($sformatf("%s: the read of %03h after the resend gives %08h pslverr %0d, expected %08h", trial, follow_addr,
+                     read_data, error_flag, follow_value));
+    end
+
+    phase = (setup_time - 64'(CORE_PERIOD / 2)) % 64'(CORE_PERIOD);
+    if (phase != 64'(phase_step * CORE_PERIOD / RESET_PHASES)) begin
+      fail($sformatf("%s: setup edge %0d ps after a core edge", trial, phase));
+    end
+
+    for (int n = 0; n < logged_addr.size(); n++) begin
+      if ((resend_time < 0) || (logged_capture[n] < resend_time)) begin
+        own.push_back(n);
+      end else begin
+        resent.push_back(n);
+      end
+    end
+
+    // The transfer: at most one access, with the words of the transfer
+    if (own.size() > 1) begin
+      result.wrong_request = 1'b1;
+      fail($sformatf("%s: %0d core accesses before the resend", trial, own.size()));
+    end
+    for (int n = 0; n < own.size(); n++) begin
+      if ((logged_write[own[n]] != write) || (logged_addr[own[n]] != addr)
+          || (write && (logged_data[own[n]] != data[17:0]))) begin
+        result.wrong_request = 1'b1;
+        fail($sformatf("%s: the core performs a %s", trial, logged_access(own[n])));
+      end
+    end
+    result.performed = own.size() != 0;
+    result.late_capture = result.performed && (clear_time >= 0) && (logged_capture[own[0]] > clear_time);
+
+    // The resend: every configuration register once, in order, with its default, then the read
+    for (int n = 0; n <= CONFIG_COUNT; n++) begin
+      logic [11:0] expected;
+      logic        expected_write;
+      expected = (n == CONFIG_COUNT) ? follow_addr : (n == CONFIG_COUNT - 1) ? 12'h004 : config_addr(n + 1);
+      expected_write = n < CONFIG_COUNT;
+      if ((n >= resent.size()) || (logged_write[resent[n]] != expected_write) || (logged_addr[resent[n]] != expected)
+          || (expected_write && (logged_data[resent[n]] != model[config_index(expected)]))) begin
+        result.wrong_resend = 1'b1;
+        fail($sformatf("%s: %0d accesses after the reset, and access %0d is %s, expected a %s of %03h", trial,
+                       resent.size(), n, (n < resent.size()) ? $sformatf("a %s", logged_access(resent[n])) : "missing",
+                       access_name(expected_write), expected));
+        break;
+      end
+    end
+    if (!result.wrong_resend && (resent.size() != CONFIG_COUNT + 1)) begin
+      result.wrong_resend = 1'b1;
+      fail($sformatf("%s: %0d accesses after the reset", trial, resent.size()));
+    end
+
+    // A completed transfer was performed by the core, or refused per the interface
+    if (result.completed && error_seen) begin
+      if ((data_seen != 32'd0) || (write && result.performed)) begin
+        result.wrong_response = 1'b1;
+        fail($sformatf("%s: refused with data %08h after %0d core accesses", trial, data_seen, own.size()));
+      end
+    end else if (result.completed) begin
+      if (!result.performed || (!write && (data_seen != value))) begin
+        result.wrong_response = 1'b1;
+        fail($sformatf("%s: completes with data %08h after %0d core accesses", trial, data_seen, own.size()));
+      end
+    end
+
+    check_core_matches(trial);
+    if (run) begin
+      fail($sformatf("%s: run still set", trial));
+    end
+    settle_channel(trial);
+  endtask
+
   // SCENARIOS
   initial begin
     int first;
@@ -817,6 +1078,67 @@ module apb_tb;
     wait_synced("both resets");
     check_core_matches("both resets");
 
+    // APB reset at every APB edge of a config write and of a core read, at phase steps of the core
+    // cycle and APB periods of 1, 1.3, 2, 10 and 10.5 core periods. The reset input is sampled by
+    // apb_clk alone, so one trial per APB edge covers every core cycle that the edge falls in at
+    // that phase, and at one core period every core cycle of the transfer is hit.
+    for (int ratio = 0; ratio < 5; ratio++) begin
+      apb_period = APB_PERIODS[ratio];
+      apb_ticks(3);
+      for (int kind = 0; kind < 2; kind++) begin
+        logic        write;
+        logic [11:0] addr;
+        int          trials;
+        int          completions;
+        int          performed;
+        int          late;
+        int          wrong_requests;
+        int          wrong_resends;
+        int          wrong_responses;
+        write = kind == 0;
+        addr = write ? 12'h054 : 12'h2C8;
+        trials = 0;
+        completions = 0;
+        performed = 0;
+        late = 0;
+        wrong_requests = 0;
+        wrong_resends = 0;
+        wrong_responses = 0;
+        for (int phase_step = 0; phase_step < RESET_PHASES; phase_step++) begin
+          for (int offset = -2; offset <= RESET_OFFSETS; offset++) begin
+            reset_trial result;
+            if (offset == RESET_OFFSETS) begin
+              fail($sformatf("APB reset sweep at apb_clk %0d ps never passes the end of the transfer", apb_period));
+              break;
+            end
+            reset_across_transfer(write, addr, write ? 32'(18'h2A000 + trials) : 32'd0, 32'd78864, phase_step, offset,
+                                  result);
+            trials++;
+            completions += int'(result.completed);
+            performed += int'(result.performed);
+            late += int'(result.late_capture);
+            wrong_requests += int'(result.wrong_request);
+            wrong_resends += int'(result.wrong_resend);
+            wrong_responses += int'(result.wrong_response);
+            if (result.completed && (offset >= result.complete_edge + 2)) begin
+              break;
+            end
+          end
+        end
+        $display("APB reset across a %s of %03h at apb_clk %0d ps: %0d trials, %0d completed, %0d performed by the core, %0d of them captured after the reset reached the APB flops; %0d with a wrong access, %0d with a wrong resend, %0d with a wrong response",
+                 access_name(write), addr, apb_period, trials, completions, performed, late, wrong_requests,
+                 wrong_resends, wrong_responses);
+        if ((apb_period == CORE_PERIOD) && (late == 0)) begin
+          fail("APB reset sweep never lets the core capture a request after the reset reached the APB flops");
+        end
+        if ((completions == 0) || (performed <= completions) || (performed == trials)) begin
+          fail($sformatf("APB reset sweep at apb_clk %0d ps misses an outcome", apb_period));
+        end
+      end
+    end
+    apb_period = APB_PERIOD;
+    apb_ticks(3);
+
     apb_ticks(5);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -828,7 +1150,7 @@ module apb_tb;
   end
 
   initial begin
-    #(64'(APB_PERIOD) * 800000);
+    #(64'(APB_PERIOD) * 1600000);
     $display("BENCH FAIL: time-out");
     $fatal(1);
   end
