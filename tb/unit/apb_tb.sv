@@ -482,8 +482,10 @@ module apb_tb;
   // A capture before the APB side issues the first request of the resend belongs to the transfer.
   localparam int RESET_PHASES = 8;
   localparam int APB_RESET_LENGTH = 4;
+  localparam int APB_RESET_CORE_CYCLES = 9;
   localparam int RESET_OFFSETS = 100;
-  localparam int APB_PERIODS [5] = '{CORE_PERIOD, 1238, 2 * CORE_PERIOD, 10 * CORE_PERIOD, APB_PERIOD};
+  localparam int APB_PERIODS [6] = '{CORE_PERIOD, 1238, 3 * CORE_PERIOD / 2, 2 * CORE_PERIOD, 10 * CORE_PERIOD,
+                                     APB_PERIOD};
 
   typedef struct {
     bit completed;
@@ -562,8 +564,10 @@ module apb_tb;
   endfunction
 
   // One transfer with its setup edge at the given phase step of the core cycle, and apb_rst_n low
-  // for the shortest legal length from just before the APB edge offset cycles after the setup edge.
-  // The bus master waits for pready and abandons the transfer once the synchronized reset is high.
+  // for the shortest legal length, first sampled by the APB edge offset cycles after the setup edge.
+  // apb_rst_n falls just after the APB edge before that one, so that the length spans as few APB
+  // edges as it can. The bus master waits for pready and abandons the transfer once the
+  // synchronized reset is high.
   task automatic reset_across_transfer(input logic write, input logic [11:0] addr, input logic [31:0] data,
                                        input logic [31:0] value, input int phase_step, input int offset,
                                        output reset_trial result);
@@ -571,6 +575,7 @@ module apb_tb;
     logic [31:0] follow_value;
     longint      setup_edge;
     longint      stretch;
+    longint      reset_hold;
     longint      phase;
     int          waited;
     int          own [$];
@@ -596,6 +601,11 @@ module apb_tb;
       stretch += 64'(CORE_PERIOD);
     end
     apb_stretch = int'(stretch);
+    @(posedge apb_clk);
+    reset_hold = 64'(APB_RESET_LENGTH * apb_period);
+    if (reset_hold < 64'(APB_RESET_CORE_CYCLES * CORE_PERIOD)) begin
+      reset_hold = 64'(APB_RESET_CORE_CYCLES * CORE_PERIOD);
+    end
 
     capture_time = -1;
     clear_time = -1;
@@ -609,7 +619,7 @@ module apb_tb;
 
     fork
       begin
-        repeat (3) @(posedge apb_clk);
+        repeat (2) @(posedge apb_clk);
         @(negedge apb_clk);
         psel <= 1'b1;
         penable <= 1'b0;
@@ -640,10 +650,10 @@ module apb_tb;
         penable <= 1'b0;
       end
       begin
-        repeat (offset + 3) @(posedge apb_clk);
-        @(negedge apb_clk);
+        repeat (offset + 2) @(posedge apb_clk);
+        #1;
         apb_rst_n <= 1'b0;
-        #(APB_RESET_LENGTH * apb_period);
+        #(reset_hold);
         apb_rst_n <= 1'b1;
       end
     join
@@ -1079,10 +1089,11 @@ module apb_tb;
     check_core_matches("both resets");
 
     // APB reset at every APB edge of a config write and of a core read, at phase steps of the core
-    // cycle and APB periods of 1, 1.3, 2, 10 and 10.5 core periods. The reset input is sampled by
-    // apb_clk alone, so one trial per APB edge covers every core cycle that the edge falls in at
-    // that phase, and at one core period every core cycle of the transfer is hit.
-    for (int ratio = 0; ratio < 5; ratio++) begin
+    // cycle and APB periods of 1, 1.3, 1.5, 2, 10 and 10.5 core periods. The reset input is sampled
+    // by apb_clk alone, so one trial per APB edge covers every core cycle that the edge falls in at
+    // that phase, and at one core period every core cycle of the transfer is hit. An abandoned
+    // request needs the longest reset in core cycles at 1.5 core periods.
+    for (int ratio = 0; ratio < $size(APB_PERIODS); ratio++) begin
       apb_period = APB_PERIODS[ratio];
       apb_ticks(3);
       for (int kind = 0; kind < 2; kind++) begin
