@@ -430,14 +430,16 @@ any time and released in either order.
      - 32 ``core_clk`` cycles and 3 ``apb_clk`` cycles (30 ns), with every lane clock running
      - the core domain, and the write side of each lane through a synchronizer in its lane domain
    * - ``apb_rst_n``
-     - 4 ``apb_clk`` cycles
+     - 4 ``apb_clk`` cycles and 9 ``core_clk`` cycles
      - the APB domain
 
 The 32 core cycles cover the synchronizers of the core and of each lane (at most 3 cycles to
 assert), the deepest pipeline that is cleared while reset is held (the lanes' 8 stages, the read
 mux's 6 and the engine pipeline), and a margin of two cycles for lane clocks of unknown phase.
 The 3 ``apb_clk`` cycles let the APB side see ``core_ready`` fall through its synchronizer, so a
-core reset always ends a configuration transfer in flight.
+core reset always ends a configuration transfer in flight. The 9 ``core_clk`` cycles of the APB
+reset matter only in test mode, where the APB side runs on ``core_clk``: they let the core's
+acknowledge of a transfer that the reset abandons reach the APB side before it leaves reset.
 
 ``core_rst_n`` alone:
 

@@ -414,14 +414,19 @@ and gate enables enter reset at most 4 ``core_clk`` cycles after ``core_rst_n`` 
 Minimum reset lengths
 ---------------------
 
-``core_rst_n`` must stay low for at least 32 ``core_clk`` cycles and at least 3 ``apb_clk``
-cycles (30 ns), with every lane clock running. ``apb_rst_n`` must stay low for at least 4
-``apb_clk`` cycles. The 32 core cycles cover the 2-stage synchronizers of the core and of each
-lane (at most 3 cycles to assert), the deepest pipeline that must be cleared while reset is held
-(the lanes' 8 stages, the read mux's 6 and the engine's pipeline, each cleared in one cycle once
-reset reaches it), and a margin of two for lane clocks of unknown phase. The 3 ``apb_clk`` cycles
-let the APB side see ``core_ready`` fall through its 2-stage synchronizer, so that a core reset
-always ends every transfer in flight on the configuration channel.
+``core_rst_n`` must stay low for at least 32 ``core_clk`` cycles and at least 3 ``apb_clk`` cycles
+(30 ns), with every lane clock running. ``apb_rst_n`` must stay low for at least 4 ``apb_clk``
+cycles and at least 9 ``core_clk`` cycles. The 32 core cycles cover the 2-stage synchronizers of
+the core and of each lane (at most 3 cycles to assert), the deepest pipeline that must be cleared
+while reset is held (the lanes' 8 stages, the read mux's 6 and the engine's pipeline, each cleared
+in one cycle once reset reaches it), and a margin of two for lane clocks of unknown phase. The 3
+``apb_clk`` cycles let the APB side see ``core_ready`` fall through its 2-stage synchronizer, so
+that a core reset always ends every transfer in flight on the configuration channel. With the APB
+side on ``core_clk`` (test mode), the core's acknowledge of a request that the reset abandons
+reaches the APB side's logic 7 cycles after the last edge at which ``req`` can be high
+(synchronizer, capture, access, ``ack``, and the APB side's synchronizer), and the APB side must
+not leave reset before it, or it takes that acknowledge for the first request of the resend. The 9
+cycles add a margin of two, and at 100 MHz the 4 ``apb_clk`` cycles cover them.
 
 Reset of one domain alone
 -------------------------
