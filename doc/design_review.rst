@@ -18,7 +18,12 @@ twelve rows come from a review of the release 1.4 clock tree plan (the specifica
 section, Structure of release 1.4), given the requirements, the plan, the layout of release 1.3
 and the tree script, before any layout of the plan was built. Their figures were worked from the
 wire and cell model of the lower bound and release 1.3's layout. The trials named in the last
-column are recorded in the run record of the core_clk tree.
+column are recorded in the run record of the core_clk tree. The last seven rows come from a
+review of the block set rule (the specification's Block pass section), given the requirements,
+the plan and the interface after the rule's RTL was written. It also worked run rising at every
+phase of a round, run cleared and set again, both resets, a lane lagging by up to 200 ns, a lane
+stopped mid-block, a start into a locked half and a block completing in its take cycle through
+the rule, and found no fault there.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +135,8 @@ column are recorded in the run record of the core_clk tree.
        ``large_q_small_r``
    * - A stopped lane 0 started no pass (raised again by the second review, case 3).
      - medium
-     - A pass starts when any subcarrier has a ready block, and deadlines of 256 + 264 s cycles
-       count from pass start.
+     - A pass starts on a ready block of any subcarrier of an eligible set, and deadlines of
+       256 + 264 s cycles count from pass start.
      - ``stopped_lane`` with lane 0 stopped, model schedule test with each lane stopped in turn,
        the skewed-start run
    * - With phase-only measurements theta2 and theta3 were unobservable, and their variance grew
@@ -446,3 +451,52 @@ column are recorded in the run record of the core_clk tree.
      - A hop under one tap is now classed by the tap it shares (same_tap), and same_level1 is
        empty. The run record of the scan order says so.
      - the reorder's hop figures in the tree-stage log
+   * - With the set gap at 4,096 cycles, a lane whose starts lead the others by up to 200 ns
+       (209 cycles) and that misses one round of starts (a core reset released inside the start
+       spread, or a stop and an in-step restart) came back 4,094 cycles after the set's opening
+       start, joined the old set, and had its four subcarriers skipped in every later pass.
+     - high
+     - Set gap of 4,064 cycles. The next round's first start comes at least 4,300 - 212 = 4,088
+       cycles after the opening start, and 4,064 leaves 24 cycles.
+     - sequencer unit bench and model test of the leading lane that misses a round, each failing
+       at 4,096
+   * - The traffic rules did not bound when the blocks of one round end relative to each other.
+       One subcarrier at one symbol per 8 lane cycles ended 416 cycles before the others, so
+       subcarrier 0 missed its 256-cycle deadline in every pass, and a slow subcarrier 15 broke
+       the 264-cycle write spacing and the 4,250-cycle block time.
+     - medium
+     - Traffic rule: the 512th symbols of the sixteen blocks lie within 200 ns of each other.
+     - the rule (the benches send every block at a steady rate)
+   * - Nothing in the rules required 512 symbols between two starts of one subcarrier, so a block
+       of 400 symbols followed by a start 4,302 cycles later raised ``DROP_COUNT`` against the
+       promise that it stays at zero.
+     - low
+     - Traffic rule: each start is followed by the 511 further symbols of its block before the
+       next start of its subcarrier.
+     - ``short_block``, which breaks the rule and counts the drop
+   * - The 264-cycle budget per subcarrier does not carry the block time or the half locks of a
+       pass that starts late in its set's window when run rises then. At 264 cycles a subcarrier
+       the write of subcarrier 15 came 4,448 cycles after subcarrier 0's last symbol, and its read
+       overlapped its next start but one.
+     - low
+     - The specification states the limit of 250 cycles a subcarrier that these need, against
+       about 244 measured.
+     - ``bench_block_cycles`` in every bench run; the pass start test of the top-level bench sets
+       run at four phases of a round, not at the window's last cycle
+   * - A lane that starts 4,096 to 4,300 cycles into a set (out of the rules) opens the next set,
+       and the others' subcarrier 0 can then end after its deadline. The specification claimed
+       that an out-of-step lane costs only its own subcarriers.
+     - low
+     - The claim is limited to a lane that starts less than 4,064 cycles after a set opened.
+     - sequencer unit bench, lane lagging by 2,150 cycles
+   * - With ``MEAS_LANES`` = 1 and blocks 10,752 cycles apart, one lane starting 5,000 cycles out
+       of step (out of the rules) opened a set of its own every round, each set left its window
+       before its blocks ended, and no pass ran.
+     - medium
+     - None in the RTL. The gap and the window are set for four lanes, and the specification says
+       so; below four lanes no claim is made for out-of-step lanes.
+     - none (out of the rules)
+   * - 4,096 ns is 4,300 cycles at 1.05 GHz, not 4,302.
+     - low
+     - The rules and the margins use 4,300.
+     - none (text)

@@ -398,7 +398,7 @@ rule is broken, and where it shows.
      - the lane FIFO can fill, and symbols are lost (``OVERFLOW_COUNT[k]``)
    * - at most one symbol of one subcarrier in any eight lane clock cycles
      - the lane FIFO can fill, and symbols are lost (``OVERFLOW_COUNT[k]``)
-   * - at least 4,096 ns (4,302 core cycles) between two block starts of one subcarrier
+   * - at least 4,096 ns (4,300 core cycles) between two block starts of one subcarrier
      - blocks arrive faster than passes, so ready blocks are replaced before they are taken, or
        new blocks are dropped (``DROP_COUNT[k]``)
    * - the block starts of the sixteen subcarriers within 200 ns of each other
@@ -407,6 +407,9 @@ rule is broken, and where it shows.
        set before it are taken only by a pass that has started or starts within 256 cycles
    * - a block opens with ``start`` and carries 512 symbols of its subcarrier
      - a block cut short by the next start is dropped (``DROP_COUNT[k]``)
+   * - the 512th symbols of the sixteen blocks within 200 ns of each other
+     - a subcarrier whose block ends late misses its deadline and is skipped (``SKIP_COUNT``),
+       and the spacing of the writes and the block time are not bounded
    * - data inside the window
      - wrong data is captured, and nothing counts it
 

@@ -196,8 +196,11 @@ cycles. The equalizer keeps these rules on every lane, and the block relies only
 
 - at most four valid symbols in any eight lane clock cycles;
 - at most one symbol of one subcarrier in any eight lane clock cycles;
-- at least 4,096 ns (4,302 core cycles) between two block starts of one subcarrier;
-- the block starts of the sixteen subcarriers lie within 200 ns of each other.
+- at least 4,096 ns (4,300 core cycles) between two block starts of one subcarrier;
+- each block start is followed by the 511 further symbols of its block before the next start of
+  its subcarrier;
+- the sixteen subcarriers' blocks start within 200 ns of each other, and their 512th symbols
+  also lie within 200 ns of each other.
 
 With traffic that keeps them, ``OVERFLOW_COUNT`` and ``DROP_COUNT`` stay at zero. Once a whole
 set of sixteen blocks has arrived after a reset, no subcarrier is skipped and every pass writes
@@ -234,7 +237,7 @@ in core cycles as the engine sees the block starts and completions, six or seven
 lane pins.
 
 - A block start is a start marker that opens a block, including one that cuts a block short. A
-  start that comes at least 4,096 cycles after the start that opened the current set opens a new
+  start that comes at least 4,064 cycles after the start that opened the current set opens a new
   set, and every other start joins the current set. A block belongs to the set in which it
   started.
 - A set that no pass has served is eligible for a pass while it is the newest set, and for 256

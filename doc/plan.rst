@@ -325,7 +325,10 @@ one. The steps of one subcarrier follow each other without overlap:
 
 The stage tables of both updates, with cycle numbers, are in the update engine section.
 An assertion in ``update_engine`` fires on any update over 60 cycles. The budget per subcarrier
-is 264 cycles (16 x 264 = 4,224 against 4,250).
+is 264 cycles (16 x 264 = 4,224 against 4,250). A pass that starts late in its set's window,
+when ``run`` rises then, needs at most 250 cycles a subcarrier, so that the block time holds and
+its reads end before the next round but one starts. The bench measures about 244 (a block time of
+3,898 cycles over 16).
 
 Blocks and rates
 ================
@@ -335,8 +338,11 @@ keeps these rules on every lane:
 
 - at most four valid symbols in any eight lane clock cycles;
 - at most one symbol of one subcarrier in any eight lane clock cycles;
-- at least 4,096 ns (4,302 core cycles) between two block starts of one subcarrier;
-- the block starts of all sixteen subcarriers lie within 200 ns of each other.
+- at least 4,096 ns (4,300 core cycles) between two block starts of one subcarrier;
+- each block start is followed by the 511 further symbols of its block before the next start of
+  its subcarrier;
+- the sixteen subcarriers' blocks start within 200 ns of each other, and their 512th symbols
+  also lie within 200 ns of each other.
 
 A block of subcarrier ``s`` starts at a symbol with ``start`` set and is complete with its 512th
 symbol. A symbol with ``start`` clear that arrives while no block is open is ignored. A start
@@ -350,13 +356,16 @@ Block pass
 ----------
 
 The sequencer groups blocks into sets by their starts as it sees them, a start being a start
-marker that opens a block, including one that cuts a block short. A start at least 4,096 cycles
+marker that opens a block, including one that cuts a block short. A start at least 4,064 cycles
 after the start that opened the current set opens a new set, and every block belongs to the set
-in which it started. The starts of one set lie within 200 ns (210 cycles), and each subcarrier
-starts again at least 4,302 cycles after its own start, so the next set opens at least 4,302
-cycles after the current one. The gap of 4,096 leaves about 200 cycles for the crossing
-latencies, and a lane that runs out of step with the others joins their sets and costs only its
-own subcarriers.
+in which it started. The starts of one round lie within 200 ns, 212 cycles with the lanes'
+crossings, and each subcarrier starts again at least 4,096 ns (4,300 cycles at 1.05 GHz) after
+its own start. The next round's first start therefore comes at least 4,088 cycles after the
+current set's opening start, even when a leading lane misses a round and the set was opened by a
+lane that starts 212 cycles later. The gap of 4,064 leaves 24 cycles below that. A lane that
+starts less than 4,064 cycles after a set opened joins it and costs only its own subcarriers; one
+that starts later (out of the rules) opens the next set and can cost the others subcarrier 0.
+The gap and the window below are set for four measurement lanes and their block rate.
 
 A set that no pass has served is eligible while it is the newest set and for 256 cycles after the
 next set opens. A set's last block completes before its subcarrier's next start, at most 210
