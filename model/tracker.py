@@ -480,7 +480,7 @@ def parse_lanes(lanes):
 
 # BLOCK SETS
 
-SET_GAP = 4096
+SET_GAP = 4064
 SET_WINDOW = 256
 SET_MARGIN = 8
 

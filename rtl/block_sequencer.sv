@@ -39,7 +39,7 @@ module block_sequencer #(
   localparam logic [12:0] FIRST_DEADLINE = 13'd256;
   localparam logic [12:0] DEADLINE_STEP = 13'd264;
   localparam logic [3:0] DRAIN_LAST = 4'(LANE_DRAIN - 1);
-  localparam logic [12:0] SET_GAP = 13'd4096;
+  localparam logic [12:0] SET_GAP = 13'd4064;
   localparam logic [12:0] SET_WINDOW = 13'd256;
 
   typedef enum logic [2:0] {
@@ -178,7 +178,7 @@ module block_sequencer #(
   // ended. The pass starts on a completed block of its set, at least 511 cycles after the set
   // opened (4,088 within the lane rules), and lasts 16 turns of about 236 cycles, since a skip
   // waits for its later deadline. The two add up to more than SET_GAP while a turn takes over
-  // 224 cycles, and the assertion below checks it.
+  // 222 cycles, and the assertion below checks it.
   assign set_open = (opened_seen != '0) && (set_age == SET_GAP);
   assign parity_next = set_parity ^ set_open;
   assign window_end = set_age == SET_WINDOW;
