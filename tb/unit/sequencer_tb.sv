@@ -11,13 +11,16 @@ module sequencer_tb;
   localparam int INIT_LATENCY = 30;
 
   // Block sets
-  localparam int SET_GAP = 4096;
+  localparam int SET_GAP = 4064;
   localparam int SET_WINDOW = 256;
   localparam int BLOCK_CYCLES = 4294;   // 511 symbol intervals of 8 ns
   localparam int PASS_LATENCY = 4;      // from a completion in the writer to pass_start
   localparam int TAKE_AFTER_X2 = 21;    // from x'' of subcarrier 14 to the take of 15
   localparam int WINDOW_LAST = SET_WINDOW + 2; // last pass_start on the older set, from the next set's first start
   localparam int LANE_LAG = 2150;       // about half a set period
+  localparam int LANE_LEAD = 209;       // lane 0's starts ahead of the other lanes'
+  localparam int LEAD_PERIOD = 4303;    // starts of one subcarrier, one cycle above the rules' least
+  localparam int LEAD_ROUNDS = 6;
 
   // The stand-ins make a pass of 4,303 cycles, so the bench's sets come every 4,400 cycles,
   // above the rules' 4,302.
@@ -527,6 +530,7 @@ module sequencer_tb;
   int          skew_even [16];
   int          skew_split [16];
   int          skew_lag [16];
+  int          skew_lead [16];
   int          case_sets = 0;
   int          case_passes = 0;
 
@@ -539,16 +543,22 @@ module sequencer_tb;
     end
   endtask
 
-  // Set n: subcarrier s starts at n x SET_PERIOD + skew[s] and completes BLOCK_CYCLES later
-  task automatic plan_set(input int n, input logic [15:0] starts, input logic [15:0] completions, input int skew [16]);
+  // Subcarrier s starts at first + skew[s] and completes BLOCK_CYCLES later
+  task automatic plan_blocks(input int first, input logic [15:0] starts, input logic [15:0] completions,
+                             input int skew [16]);
     for (int s = 0; s < 16; s++) begin
       if (starts[s]) begin
-        plan_start[n * SET_PERIOD + skew[s]][s] = 1'b1;
+        plan_start[first + skew[s]][s] = 1'b1;
       end
       if (completions[s]) begin
-        plan_complete[n * SET_PERIOD + skew[s] + BLOCK_CYCLES][s] = 1'b1;
+        plan_complete[first + skew[s] + BLOCK_CYCLES][s] = 1'b1;
       end
     end
+  endtask
+
+  // Set n starts at n x SET_PERIOD
+  task automatic plan_set(input int n, input logic [15:0] starts, input logic [15:0] completions, input int skew [16]);
+    plan_blocks(n * SET_PERIOD, starts, completions, skew);
   endtask
 
   task automatic play();
@@ -612,6 +622,22 @@ module sequencer_tb;
     end
     if ((start_at != -2) && (log_start[entry] != expected_start)) begin
       fail($sformatf("%s: pass %0d starts at %0d, expected %0d", name, index, log_start[entry], expected_start));
+    end
+  endtask
+
+  // Pass index of the case writes the subcarriers of written, whatever set it serves
+  task automatic check_written(input string name, input int index, input logic [15:0] written);
+    int entry;
+    entry = case_passes + index;
+    if (entry >= log_set.size()) begin
+      fail($sformatf("%s: no pass %0d", name, index));
+      return;
+    end
+    $display("%s, pass %0d: written %04h, skipped %04h, start %0d", name, index, log_written[entry],
+             log_skipped[entry], log_start[entry]);
+    if ((log_written[entry] != written) || (log_skipped[entry] != ~written)) begin
+      fail($sformatf("%s: pass %0d writes %04h and skips %04h, expected to write %04h", name, index,
+                     log_written[entry], log_skipped[entry], written));
     end
   endtask
 
@@ -1009,6 +1035,37 @@ module sequencer_tb;
         check_logged($sformatf("lane %0d lagging", lane), n, n, (lane == 0) ? 16'hfff0 : 16'hffff, -1);
       end
       check_pass_total($sformatf("lane %0d lagging", lane), 6);
+    end
+
+    // Lane 0 starts its blocks LANE_LEAD cycles before the other lanes, and has no start in one
+    // round: the first round, as after a reset that ends between lane 0's starts and the others',
+    // or round 2, as after a stop and a restart in step. Lane 0's next start then comes 4,094
+    // cycles after the other lanes' first start of the missed round, and must open a set of its
+    // own. Each lane's four starts come in one cycle, or one cycle apart as a lane delivers them.
+    // Once a whole set has arrived, every pass writes all sixteen corrections except that of the
+    // missed round, which loses only lane 0's.
+    for (int spacing = 0; spacing <= 1; spacing++) begin
+      for (int s = 0; s < 16; s++) begin
+        skew_lead[s] = (s < 4) ? spacing * s : LANE_LEAD + spacing * (s % 4);
+      end
+      for (int missed = 0; missed <= 2; missed += 2) begin
+        restart();
+        run <= 1'b1;
+        tick(INIT_LATENCY + 10);
+        plan_new(LEAD_ROUNDS);
+        for (int n = 0; n < LEAD_ROUNDS; n++) begin
+          plan_blocks(n * LEAD_PERIOD, (n == missed) ? 16'hfff0 : 16'hffff, (n == missed) ? 16'hfff0 : 16'hffff,
+                      skew_lead);
+        end
+        play();
+        wait_passes_done();
+        for (int n = 0; n < LEAD_ROUNDS; n++) begin
+          check_written($sformatf("lane 0 leading, starts %0d apart, round %0d missed", spacing, missed), n,
+                        (n == missed) ? 16'hfff0 : 16'hffff);
+        end
+        check_pass_total($sformatf("lane 0 leading, starts %0d apart, round %0d missed", spacing, missed),
+                         LEAD_ROUNDS);
+      end
     end
 
     tick(20);
