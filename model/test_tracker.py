@@ -360,6 +360,35 @@ def test_lane_half_a_block_out_of_step_costs_only_its_subcarriers(lane):
                 assert entries[s] == number
 
 
+@pytest.mark.parametrize("missed", [0, 2])
+def test_leading_lane_after_a_missed_round_opens_the_next_set(missed):
+    # Lane 0 starts 209 cycles before the other lanes, every 4,303 cycles, and has no start in one
+    # round, as after a reset that ends between its starts and the others' (round 0) or a stop and
+    # a restart in step (round 2). Its next start comes 4,094 cycles after the other lanes opened
+    # the set of the missed round. Once a whole set has arrived, every pass takes all sixteen
+    # blocks, except that of the missed round, which has none of lane 0.
+    spacing = 8
+    rounds = 6
+    period = 4303
+    lead = 209
+    starts = {}
+    for s in range(tracker.SUBCARRIERS):
+        lane, local = divmod(s, 4)
+        offset = local if lane == 0 else lead + local
+        starts[s] = [period * number + offset for number in range(rounds) if lane != 0 or number != missed]
+    lanes = tracker.placed_lanes(counting_symbols(rounds), starts, spacing)
+    blocks, passes, cut, locked = tracker.robust_run(lanes)
+    assert (cut, locked) == ([0] * 4, [0] * 4)
+
+    assert len(passes) == rounds
+    for number, entries in enumerate(passes):
+        if number == missed:
+            assert entries[:4] == [None] * 4
+            assert all(entry is not None for entry in entries[4:])
+        else:
+            assert all(entry is not None for entry in entries)
+
+
 def placed_block(s, index, start, complete):
     block = tracker.Block(s, index, start, index % 2, 0)
     block.complete = complete
@@ -367,7 +396,7 @@ def placed_block(s, index, start, complete):
 
 
 def test_set_gap_edge_raises():
-    gap = 4096
+    gap = 4064
     assert tracker.group_sets([0, 200, 2300, gap + 300, gap + 5000]) == [0, gap + 300, gap + 5000]
     assert tracker.group_sets([0, gap - tracker.SET_MARGIN, gap + 200]) == [0, gap + 200]
     assert tracker.group_sets([100, gap + 100 + tracker.SET_MARGIN]) == [100, gap + 100 + tracker.SET_MARGIN]
