@@ -454,7 +454,9 @@ the rule, and found no fault there.
    * - With the set gap at 4,096 cycles, a lane whose starts lead the others by up to 200 ns
        (209 cycles) and that misses one round of starts (a core reset released inside the start
        spread, or a stop and an in-step restart) came back 4,094 cycles after the set's opening
-       start, joined the old set, and had its four subcarriers skipped in every later pass.
+       start and joined the old set. Its subcarriers were then skipped in the next pass (two of
+       them when its four starts reach the sequencer a cycle apart), or in every later pass when
+       they reach it in one cycle.
      - high
      - Set gap of 4,064 cycles. The next round's first start comes at least 4,300 - 212 = 4,088
        cycles after the opening start, and 4,064 leaves 24 cycles.
