@@ -53,7 +53,10 @@ repair_routed_timing -rounds 2 {*}[dict replace $eco_args -hold_margin $::env(SH
 ::load_mode_constraints func
 unset_case_analysis [get_ports scan_en]
 ::check_scan_en_untimed
-repair_routed_timing -rounds 1 {*}$eco_args
+
+# The shift rounds' hold buffers can cost func setup far more than one round wins back: on the
+# layout of 3e25f5e they left it at -259 ps, and one round ended at -5.2 ps with every round made.
+repair_routed_timing -rounds 3 {*}$eco_args
 
 # The functional round can undo shift hold, which no later step would time, so shift has the
 # last round.
