@@ -24,7 +24,7 @@ sequencer_tb_ARGS =
 apb_tb_ARGS =
 
 .PHONY: all ci test flow-test route-check flow-check-faults cts-check-faults route-check-faults model model-long script-tests cases unit bench function early signoff \
-  integration-tables $(UNITS)
+  integration-tables bench-lanes $(UNITS)
 
 all: test
 
@@ -192,13 +192,25 @@ ci-flow-check-faults: ci-route
 ci-cts-check-faults: ci-route
 	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) -o $(FLOW_BUILD_DIR)/cts.done cts-check-faults
 
-unit: $(UNITS)
+unit: $(UNITS) bench-lanes
 
 $(UNITS):
 	mkdir -p $(BUILD)/unit
 	verilator $(VERILATOR_FLAGS) --top-module $@ -Mdir $(BUILD)/unit/$@ tb/unit/$@.sv $(RTL_ALL) \
 	  $(KIT_CELLS) > $(BUILD)/unit/$@.build.log 2>&1 || { tail -30 $(BUILD)/unit/$@.build.log; exit 1; }
 	$(BUILD)/unit/$@/V$@ $($@_ARGS) > $(BUILD)/unit/$@.log 2>&1 || { tail -20 $(BUILD)/unit/$@.log; exit 1; }
+	tail -n 8 $(BUILD)/unit/$@.log | grep -q "^BENCH PASS" || { tail -20 $(BUILD)/unit/$@.log; exit 1; }
+	@echo "$@: BENCH PASS"
+
+# TOP BENCH AT ONE MEASUREMENT LANE
+# The pass start test of the top testbench on the design with MEAS_LANES at 1, where blocks come
+# 10,240 ns apart. The sign-off bench builds the design at its default of four lanes.
+BENCH_LANES_ARGS = +test=run_phase +seed=1
+bench-lanes:
+	mkdir -p $(BUILD)/unit
+	verilator $(VERILATOR_FLAGS) --top-module sopt_tracker_tb -GMEAS_LANES=1 +define+BENCH_MEAS_LANES -Mdir $(BUILD)/unit/$@ \
+	  tb/sopt_tracker_tb.sv $(RTL_ALL) $(KIT_CELLS) > $(BUILD)/unit/$@.build.log 2>&1 || { tail -30 $(BUILD)/unit/$@.build.log; exit 1; }
+	$(BUILD)/unit/$@/Vsopt_tracker_tb $(BENCH_LANES_ARGS) > $(BUILD)/unit/$@.log 2>&1 || { tail -20 $(BUILD)/unit/$@.log; exit 1; }
 	tail -n 8 $(BUILD)/unit/$@.log | grep -q "^BENCH PASS" || { tail -20 $(BUILD)/unit/$@.log; exit 1; }
 	@echo "$@: BENCH PASS"
 

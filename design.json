@@ -34,7 +34,8 @@
       "+test=case +case=tests/cases/short_block +midpass +seed=4",
       "+test=locked_half +case=tests/cases/locked_half +seed=7",
       "+test=skew +case=tests/cases/lane_skew +seed=5",
-      "+test=scan_clock +case=tests/cases/workload"
+      "+test=scan_clock +case=tests/cases/workload",
+      "+test=run_phase +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

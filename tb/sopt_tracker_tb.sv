@@ -1,4 +1,6 @@
-module sopt_tracker_tb;
+module sopt_tracker_tb #(
+  parameter int MEAS_LANES = 4
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -129,6 +131,57 @@ module sopt_tracker_tb;
   int apb_reset_edges = 0;
   int apb_last_cycles = 0;
 
+  // SETS OF BLOCKS
+  localparam int SET_LIMIT = 16;
+  localparam int SYMBOL_PS = (MEAS_LANES == 1) ? 20000 : 8000;
+  localparam int SET_STEP_LIMIT = (MEAS_LANES == 4) ? STEP_CYCLE_LIMIT : 512 / MEAS_LANES + 136;
+  localparam int SET_BLOCK_LIMIT = (MEAS_LANES == 4) ? BLOCK_CYCLE_LIMIT : 16 * SET_STEP_LIMIT;
+  localparam int TAKE_MIN_CYCLES = BLOCK_SYMBOLS / MEAS_LANES;   // a read of one block
+  localparam int MISS_PRINT_LIMIT = 60;
+  real set_period_ns = 0.0;
+  int set_first_line [SET_LIMIT][4];
+  int set_last_line [SET_LIMIT][4];
+  int set_count = 0;
+  int set_fill [16];
+  int set_starts = 0;
+  realtime set_start_time = 0.0;
+  longint set_start_cycle = -1;
+  logic [15:0] arrival_mask = '0;
+  int arrivals = 0;
+
+  // PASS MONITOR
+  typedef struct {
+    longint done;
+    longint taken;
+    logic excused;                // taken by a pass that may skip the stopped lane
+  } block_record_t;
+
+  logic pass_monitor = 1'b0;
+  logic engine_running = 1'b0;
+  logic writes_forbidden = 1'b0;
+  logic run_armed = 1'b0;
+  logic pass_strict = 1'b0;
+  logic pass_excused = 1'b0;
+  int pass_last = -1;
+  longint pass_last_cycle = 0;
+  int part = 0;
+  int part_writes = 0;
+  int strict_writes = 0;
+  int excused_skips = 0;
+  int window_passes = 0;
+  int window_skips = 0;
+  int part_block_max = 0;
+  int part_step_max = 0;
+  int misses = 0;
+  int part_misses = 0;
+  block_record_t block_records [$];
+
+  // STOPPED LANE
+  int stop_lane = -1;
+  logic lane_missing = 1'b0;
+  logic sc0_exempt = 1'b0;
+  int missing_left = 0;
+
   // FAILURE
   function automatic void fail(input string message);
     $display("BENCH FAIL %s (test %s, at %0.3f ns)", message, test_name, $realtime);
@@ -137,7 +190,14 @@ module sopt_tracker_tb;
   endfunction
 
   // DUT
+  // The netlists have no parameter, so the design takes MEAS_LANES only in a build that asks for it.
+`ifdef BENCH_MEAS_LANES
+  sopt_tracker #(
+    .MEAS_LANES(MEAS_LANES)
+  ) dut (
+`else
   sopt_tracker dut (
+`endif
     .lane_clk0(lane[0].clk),
     .lane_clk1(lane[1].clk),
     .lane_clk2(lane[2].clk),
@@ -284,6 +344,7 @@ module sopt_tracker_tb;
   endfunction
 
   function automatic void observe_symbol(input int s, input logic first);
+    if (pass_monitor) pass_symbol(s, first);
     if (first) begin
       if (block_fill[s] > 0) blocks_cut[s]++;
       else starts_closed[s]++;
@@ -318,6 +379,10 @@ module sopt_tracker_tb;
     logic [99:0] expected;
     int s;
     s = int'(index);
+    if (pass_monitor) begin
+      pass_write(s);
+      return;
+    end
     if (coef_unchecked) return;
     if (index_only) begin
       if (expected_index.size() == 0) fail($sformatf("unexpected coefficient write, index %0d", index));
@@ -1228,6 +1293,442 @@ module sopt_tracker_tb;
     finish_case();
   endtask
 
+  // PASS START TEST
+  // The lanes carry sets of sixteen blocks made here, and CTRL.run rises at a given phase of a set
+  // period into running traffic with the set before it ready. Checks follow once a whole set has
+  // arrived after run rose. Misses are counted and the run fails at its end, so that every part
+  // prints its figures.
+  function automatic void miss(input string message);
+    misses++;
+    part_misses++;
+    if (misses <= MISS_PRINT_LIMIT) $display("MISS %s (part %0d, at %0.3f ns)", message, part, $realtime);
+  endfunction
+
+  // Symbol n of set m on subcarrier 4k + l at m x 512 symbols + n symbols + l x spacing + the
+  // lane offset, on the lane cycle that holds that time.
+  task automatic make_sets(input int sets, input logic spread);
+    longint period_ps;
+    longint set_ps;
+    longint spacing_ps;
+    longint offset_ps [4];
+    longint latest_ps;
+    longint time_ps;
+    int line;
+    int lines;
+    if (sets > SET_LIMIT) fail($sformatf("bench: %0d sets, at most %0d", sets, SET_LIMIT));
+    period_ps = longint'(period * 1000.0);
+    set_ps = longint'(BLOCK_SYMBOLS) * SYMBOL_PS;
+    spacing_ps = spread ? longint'(SYMBOL_PS) / 4 : period_ps;
+    latest_ps = 0;
+    for (int k = 0; k < 4; k++) begin
+      offset_ps[k] = 16 * period_ps + (spread ? longint'($urandom_range(0, 170)) * 1000 : 0);
+      if (offset_ps[k] > latest_ps) latest_ps = offset_ps[k];
+    end
+    lines = int'((latest_ps + sets * set_ps + 3 * spacing_ps) / period_ps) + 16;
+    if (lines > LANE_DEPTH) fail($sformatf("bench: %0d sets take %0d lane cycles, the bench holds %0d", sets, lines, LANE_DEPTH));
+
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < lines; i++) lane_lines[k][i] = '0;
+      for (int m = 0; m < sets; m++) begin
+        set_first_line[m][k] = lines;
+        set_last_line[m][k] = 0;
+        for (int n = 0; n < BLOCK_SYMBOLS; n++) begin
+          for (int l = 0; l < 4; l++) begin
+            time_ps = offset_ps[k] + m * set_ps + n * SYMBOL_PS + l * spacing_ps;
+            line = int'(time_ps / period_ps);
+            if (lane_lines[k][line][34]) fail($sformatf("bench: two symbols on lane %0d cycle %0d", k, line));
+            lane_lines[k][line] = {4'h0, 1'(n == 0), 1'b1, 2'(l), 32'($urandom)};
+            if (line < set_first_line[m][k]) set_first_line[m][k] = line;
+            if (line > set_last_line[m][k]) set_last_line[m][k] = line;
+          end
+        end
+      end
+      lane_count[k] = lines;
+      lane_end[k] = lines;
+    end
+    set_count = sets;
+    check_lane_rules();
+    $display("%0d sets, lane offsets %0d %0d %0d %0d ps, subcarriers %0d ps apart", sets,
+             offset_ps[0], offset_ps[1], offset_ps[2], offset_ps[3], spacing_ps);
+  endtask
+
+  task automatic play_sets();
+    for (int s = 0; s < 16; s++) set_fill[s] = 0;
+    set_starts = 0;
+    lane_stop = 4'h0;
+    lane_hold_start = 4'h0;
+    for (int k = 0; k < 4; k++) begin
+      lane_ptr[k] = 0;
+      lane_idle[k] = 0;
+    end
+    lane_play = 4'hF;
+  endtask
+
+  // A set begins with the first start marker more than half a period after the one before.
+  function automatic void pass_symbol(input int s, input logic first);
+    if (first) begin
+      if (set_start_cycle < 0 || real'(core_cycle - set_start_cycle) > set_period_ns / period / 2.0) begin
+        set_starts++;
+        set_start_time = $realtime;
+      end
+      set_start_cycle = core_cycle;
+      if (s == 0 && !lane_missing) sc0_exempt = 1'b0;
+      set_fill[s] = 1;
+    end else if (set_fill[s] > 0) begin
+      set_fill[s]++;
+    end
+    if (set_fill[s] == BLOCK_SYMBOLS) begin
+      set_fill[s] = 0;
+      block_complete(s);
+    end
+  endfunction
+
+  function automatic void block_complete(input int s);
+    block_record_t record;
+    arrival_mask[s] = 1'b1;
+    if (&arrival_mask) begin
+      arrivals++;
+      arrival_mask = '0;
+    end
+    if (s == 0 && engine_running && !sc0_exempt) begin
+      record.done = core_cycle;
+      record.taken = -1;
+      record.excused = 1'b0;
+      block_records.push_back(record);
+    end
+    if (lane_missing && s / 4 == stop_lane) begin
+      missing_left--;
+      if (missing_left == 0) lane_missing = 1'b0;
+    end
+  endfunction
+
+  // Subcarriers first to last of the current pass have no write.
+  function automatic void pass_gap(input int first, input int last);
+    int unexcused;
+    unexcused = 0;
+    for (int g = first; g <= last; g++) begin
+      if (pass_excused && g / 4 == stop_lane) excused_skips++;
+      else unexcused++;
+    end
+    if (unexcused > 0) miss($sformatf("a pass skips %0d of subcarriers %0d to %0d", unexcused, first, last));
+  endfunction
+
+  // The deadlines of a stopped lane's subcarriers lengthen the pass that skips them.
+  function automatic void block_resolved(input longint done, input logic excused);
+    int cycles;
+    if (excused) return;
+    cycles = int'(core_cycle - done);
+    if (cycles > part_block_max) part_block_max = cycles;
+    if (cycles > SET_BLOCK_LIMIT) begin
+      miss($sformatf("the write of subcarrier 15 comes %0d core cycles after the block of subcarrier 0 that completed at cycle %0d, limit %0d",
+                     cycles, done, SET_BLOCK_LIMIT));
+    end
+  endfunction
+
+  // A write of index s at most that of the write before it begins a pass. Once passes are
+  // strict, every pass writes 0 to 15 in order, and only the stopped lane's subcarriers may be
+  // missing, in a pass whose first write comes before that lane's open block has completed.
+  function automatic void pass_write(input int s);
+    int step;
+    part_writes++;
+    if (writes_forbidden) miss($sformatf("coefficient write of subcarrier %0d after the last pass with run at 0", s));
+    if (pass_last < 0 || s <= pass_last) begin
+      if (pass_strict && pass_last >= 0 && pass_last < 15) pass_gap(pass_last + 1, 15);
+      if (run_armed) pass_strict = 1'b1;
+      pass_excused = lane_missing;
+      if (pass_strict && s > 0) pass_gap(0, s - 1);
+    end else if (pass_strict) begin
+      if (s > pass_last + 1) begin
+        pass_gap(pass_last + 1, s - 1);
+      end else begin
+        step = int'(core_cycle - pass_last_cycle);
+        if (step > part_step_max) part_step_max = step;
+        if (step > SET_STEP_LIMIT) miss($sformatf("%0d core cycles from the write of subcarrier %0d to %0d, limit %0d", step, pass_last, s, SET_STEP_LIMIT));
+      end
+    end
+    if (pass_strict) strict_writes++;
+
+    // block time
+    if (s == 0) begin
+      foreach (block_records[i]) begin
+        if (block_records[i].taken < 0 && core_cycle - block_records[i].done >= longint'(TAKE_MIN_CYCLES)) begin
+          block_records[i].taken = core_cycle;
+          block_records[i].excused = pass_excused;
+        end
+      end
+    end
+    if (s == 15) begin
+      while (block_records.size() > 0 && block_records[0].taken >= 0) begin
+        block_resolved(block_records[0].done, block_records[0].excused);
+        void'(block_records.pop_front());
+      end
+    end
+    pass_last = s;
+    pass_last_cycle = core_cycle;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (pass_monitor) begin
+      while (block_records.size() > 0 && core_cycle - block_records[0].done > 3 * SET_BLOCK_LIMIT) begin
+        if (!block_records[0].excused) begin
+          miss($sformatf("no write of subcarrier 15 within %0d core cycles of the block of subcarrier 0 that completed at cycle %0d",
+                         3 * SET_BLOCK_LIMIT, block_records[0].done));
+        end
+        void'(block_records.pop_front());
+      end
+    end
+  end
+
+  task automatic wait_set_phase(input int index, input real fraction);
+    realtime delay;
+    wait (set_starts > index);
+    if (set_starts != index + 1) fail($sformatf("bench: set %0d began before the test waited for it", index));
+    delay = fraction * set_period_ns - ($realtime - set_start_time);
+    if (delay < 0.0) fail($sformatf("bench: %0.2f of set %0d has passed", fraction, index));
+    #(delay);
+  endtask
+
+  task automatic raise_run(input string what);
+    writes_forbidden = 1'b0;
+    run_armed = 1'b0;
+    pass_strict = 1'b0;
+    apb_write(ADDR_CTRL, 32'h1);
+    arrival_mask = '0;
+    arrivals = 0;
+    wait_engine(32'h1, 32'h1, what);
+    engine_running = 1'b1;
+  endtask
+
+  // Blocks that no pass has taken by now are not checked.
+  task automatic clear_run();
+    engine_running = 1'b0;
+    while (block_records.size() > 0 && block_records[block_records.size() - 1].taken < 0) void'(block_records.pop_back());
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_engine(32'h2, 32'h0, "the end of the pass in progress");
+    writes_forbidden = 1'b1;
+  endtask
+
+  // SKIP_COUNT as the set arrives, and PASS_COUNT once the first pass after it has written.
+  task automatic open_window();
+    logic [31:0] rdata;
+    realtime limit;
+    run_armed = 1'b1;
+    strict_writes = 0;
+    excused_skips = 0;
+    window_passes = -1;
+    apb_read(ADDR_SKIP_COUNT, rdata);
+    window_skips = int'(rdata);
+    limit = $realtime + 0.5 * set_period_ns;
+    while (!pass_strict && $realtime < limit) #(10.0);
+    if (!pass_strict) begin
+      miss("no pass writes within half a set period of a whole set");
+      return;
+    end
+    apb_read(ADDR_PASS_COUNT, rdata);
+    window_passes = int'(rdata);
+  endtask
+
+  // At a quiet point: the engine idle and no pass due.
+  task automatic close_window(input string what);
+    logic [31:0] rdata;
+    int passes;
+    int skips;
+    int drops [4];
+    int overflows [4];
+    if (pass_strict && pass_last >= 0 && pass_last < 15) pass_gap(pass_last + 1, 15);
+    pass_last = -1;
+    foreach (block_records[i]) begin
+      if (!block_records[i].excused) miss($sformatf("no write of subcarrier 15 for the block of subcarrier 0 that completed at cycle %0d", block_records[i].done));
+    end
+    block_records.delete();
+
+    apb_read(ADDR_PASS_COUNT, rdata);
+    passes = (window_passes >= 0) ? int'(rdata) - window_passes : -1;
+    apb_read(ADDR_SKIP_COUNT, rdata);
+    skips = int'(rdata) - window_skips;
+    if (!run_armed) begin
+      miss("no whole set arrived after run rose");
+    end else begin
+      if (skips != excused_skips) miss($sformatf("SKIP_COUNT rose by %0d once a whole set had arrived, %0d of them the stopped lane's", skips, excused_skips));
+      if (window_passes >= 0 && 16 * passes - excused_skips != strict_writes) begin
+        miss($sformatf("PASS_COUNT rose by %0d from the first pass after a whole set, which wrote %0d corrections, %0d expected",
+                       passes, strict_writes, 16 * passes - excused_skips));
+      end
+    end
+    apb_read(ADDR_COEF_COUNT, rdata);
+    if (int'(rdata) != part_writes) miss($sformatf("COEF_COUNT reads %0d, the port had %0d writes", rdata, part_writes));
+    for (int k = 0; k < 4; k++) begin
+      apb_read(ADDR_DROP_COUNT + 12'(4 * k), rdata);
+      drops[k] = int'(rdata);
+      if (rdata != 0) miss($sformatf("DROP_COUNT[%0d] reads %0d", k, rdata));
+      apb_read(ADDR_OVERFLOW_COUNT + 12'(4 * k), rdata);
+      overflows[k] = int'(rdata);
+      if (rdata != 0) miss($sformatf("OVERFLOW_COUNT[%0d] reads %0d", k, rdata));
+    end
+    $display("part %0d, %s: drops %0d %0d %0d %0d, overflows %0d %0d %0d %0d; after a whole set %0d skips (%0d of the stopped lane), %0d passes with %0d writes; largest block %0d cycles, largest step %0d cycles; %0d misses",
+             part, what, drops[0], drops[1], drops[2], drops[3], overflows[0], overflows[1], overflows[2], overflows[3],
+             skips, excused_skips, passes, strict_writes, part_block_max, part_step_max, part_misses);
+    run_armed = 1'b0;
+    pass_strict = 1'b0;
+  endtask
+
+  task automatic begin_part();
+    part++;
+    part_misses = 0;
+    part_writes = 0;
+    part_block_max = 0;
+    part_step_max = 0;
+    pass_last = -1;
+    run_armed = 1'b0;
+    pass_strict = 1'b0;
+    writes_forbidden = 1'b0;
+    block_records.delete();
+  endtask
+
+  task automatic settle_after_resets(input string what);
+    apb_align();
+    wait_core_ready();
+    apb_expect(ADDR_ID, ID_VALUE, "ID");
+    apb_expect(ADDR_CTRL, 32'h0, what);
+    apb_expect_masked(ADDR_ENGINE_STATUS, 32'h3, 32'h0, what);
+    check_counters_clear(what);
+  endtask
+
+  task automatic phase_power_up();
+    core_release = $realtime + core_reset_min_ns();
+    fork
+      begin
+        #(core_reset_min_ns());
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (APB_RESET_MIN_CYCLES) @(posedge bus_clk);
+        #(bus_drive);
+        apb_rst_n = 1'b1;
+      end
+    join
+    settle_after_resets("after power-up");
+  endtask
+
+  task automatic phase_resets();
+    fork
+      core_reset_pulse(core_reset_min_ns());
+      begin
+        apb_align();
+        apb_reset_pulse(APB_RESET_MIN_CYCLES);
+      end
+    join
+    settle_after_resets("after both minimum resets");
+  endtask
+
+  // Sets A to D: A is ready when run rises at the fraction of B, and the pass on C is the last.
+  task automatic run_phase_part(input real fraction, input logic spread);
+    string what;
+    string starts;
+    begin_part();
+    starts = spread ? "spread" : "together";
+    what = $sformatf("run at %0.3f of a set, starts %s", fraction, starts);
+    make_sets(4, spread);
+    play_sets();
+    wait_set_phase(1, fraction);
+    raise_run(what);
+    wait (arrivals > 0);
+    open_window();
+    wait_set_phase(3, 0.5);
+    clear_run();
+    close_window(what);
+    wait_playback();
+  endtask
+
+  // The clock stops in mid-block. With the default times the rest of the block then ends out of
+  // step, shortly before the next set arrives, and the lane drives nothing up to the next set
+  // start, where it takes up the sets again.
+  task automatic stop_lane_clock(input int lane, input int open_set, input real stopped_ns);
+    int reference;
+    int lag;
+    int last;
+    int rejoin;
+    int resume;
+    stop_lane = lane;
+    missing_left = 4;
+    lane_missing = 1'b1;
+    sc0_exempt = lane == 0;
+    lane_clock_on[lane] = 1'b0;
+    #(stopped_ns);
+
+    reference = (lane + 1) % 4;
+    lag = lane_ptr[reference] - lane_ptr[lane];
+    last = set_last_line[open_set][lane];
+    if (lane_ptr[lane] > last) fail("bench: the stopped lane had completed its block");
+    rejoin = -1;
+    for (int m = open_set + 1; m < set_count && rejoin < 0; m++) begin
+      if (set_first_line[m][lane] - lag > last + 8) rejoin = m;
+    end
+    if (rejoin < 0) fail("bench: no set is left for the stopped lane");
+    resume = set_first_line[rejoin][lane] - lag;
+    for (int i = last + 1; i < resume; i++) lane_lines[lane][i] = '0;
+    for (int i = resume; i + lag < lane_end[lane]; i++) lane_lines[lane][i] = lane_lines[lane][i + lag];
+    lane_end[lane] = lane_end[lane] - lag;
+    lane_clock_on[lane] = 1'b1;
+    $display("lane %0d stopped for %0.1f ns (%0d cycles), its block of set %0d ends out of step, set %0d on it starts with the others",
+             lane, stopped_ns, lag, open_set, rejoin);
+  endtask
+
+  // Sets A to L: run at the fraction of B, cleared in D, set again in E, a lane stopped in I.
+  task automatic run_last_part(input real fraction, input real again, input int lane, input real stop_at, input real stopped);
+    string what;
+    begin_part();
+    what = $sformatf("run at %0.3f of a set, starts spread", fraction);
+    make_sets(12, 1'b1);
+    play_sets();
+    wait_set_phase(1, fraction);
+    raise_run(what);
+    wait (arrivals > 0);
+    open_window();
+    wait_set_phase(3, 0.5);
+    clear_run();
+    close_window(what);
+
+    what = $sformatf("run cleared, set again at %0.3f of a set, lane %0d stopped", again, lane);
+    wait_set_phase(4, again);
+    raise_run(what);
+    wait (arrivals > 0);
+    open_window();
+    wait_set_phase(8, stop_at);
+    stop_lane_clock(lane, 8, stopped * set_period_ns);
+    wait_playback();
+    #((SET_BLOCK_LIMIT + 200) * period);
+    wait_engine(32'h2, 32'h0, "the end of the last pass");
+    close_window(what);
+    if (lane_missing) fail("bench: the stopped lane did not complete its block");
+  endtask
+
+  task automatic run_pass_phase();
+    int lane;
+    real stop_at;
+    real stopped;
+    if (MEAS_LANES != 4 && MEAS_LANES != 1) fail($sformatf("the sets are made for MEAS_LANES 1 and 4, not %0d", MEAS_LANES));
+    set_period_ns = real'(BLOCK_SYMBOLS * SYMBOL_PS) / 1000.0;
+    lane = 2;
+    stop_at = 0.4;
+    stopped = 0.93;
+    void'($value$plusargs("stop_lane=%d", lane));
+    void'($value$plusargs("stop_at=%f", stop_at));
+    void'($value$plusargs("stopped=%f", stopped));
+    $display("MEAS_LANES %0d: sets %0.0f ns apart, block limit %0d cycles, write spacing limit %0d cycles",
+             MEAS_LANES, set_period_ns, SET_BLOCK_LIMIT, SET_STEP_LIMIT);
+    pass_monitor = 1'b1;
+    phase_power_up();
+    run_phase_part(0.125, 1'b0);
+    phase_resets();
+    run_phase_part(0.375, 1'b1);
+    phase_resets();
+    run_phase_part(0.625, 1'b0);
+    phase_resets();
+    run_last_part(0.875, 0.5, lane, stop_at, stopped);
+    if (misses > 0) fail($sformatf("%0d misses of the pass start checks", misses));
+  endtask
+
   // MAIN
   initial begin
     int permutation [4];
@@ -1262,8 +1763,15 @@ module sopt_tracker_tb;
       starts_closed[s] = 0;
       sc_writes[s] = 0;
     end
-    load_case();
-    watchdog_ns = (4.0 * real'(lane_count[0]) + 150000.0) * period;
+`ifndef BENCH_MEAS_LANES
+    if (MEAS_LANES != 4) fail("the design takes MEAS_LANES only in a build with BENCH_MEAS_LANES defined");
+`endif
+    if (test_name == "run_phase") begin
+      watchdog_ns = 40.0 * real'(BLOCK_SYMBOLS * SYMBOL_PS) / 1000.0 + 100000.0;
+    end else begin
+      load_case();
+      watchdog_ns = (4.0 * real'(lane_count[0]) + 150000.0) * period;
+    end
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     $display("test %s, seed %0d, core period %0.3f ns, lane phases %0.3f %0.3f %0.3f %0.3f ns",
              test_name, seed, period, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3]);
@@ -1282,6 +1790,7 @@ module sopt_tracker_tb;
       "stopped_lane": run_stopped_lane();
       "case": run_case();
       "locked_half": run_locked_half();
+      "run_phase": run_pass_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
