@@ -134,8 +134,8 @@ module sopt_tracker_tb #(
   // SETS OF BLOCKS
   localparam int SET_LIMIT = 16;
   localparam int SYMBOL_PS = (MEAS_LANES == 1) ? 20000 : 8000;
-  localparam int SET_STEP_LIMIT = (MEAS_LANES == 4) ? STEP_CYCLE_LIMIT : 512 / MEAS_LANES + 136;
-  localparam int SET_BLOCK_LIMIT = (MEAS_LANES == 4) ? BLOCK_CYCLE_LIMIT : 16 * SET_STEP_LIMIT;
+  localparam int SET_STEP_LIMIT = 512 / MEAS_LANES + 136;                // 264 with four lanes
+  localparam int SET_BLOCK_LIMIT = 16 * SET_STEP_LIMIT + 26;            // 4,250 with four lanes
   localparam int TAKE_MIN_CYCLES = BLOCK_SYMBOLS / MEAS_LANES;   // a read of one block
   localparam int MISS_PRINT_LIMIT = 60;
   real set_period_ns = 0.0;
@@ -179,6 +179,8 @@ module sopt_tracker_tb #(
   // STOPPED LANE
   int stop_lane = -1;
   logic lane_missing = 1'b0;
+  logic lane_restarted = 1'b0;
+  logic [15:0] rejoined = '0;     // blocks started after the restart
   logic sc0_exempt = 1'b0;
   int missing_left = 0;
 
@@ -1372,7 +1374,8 @@ module sopt_tracker_tb #(
         set_start_time = $realtime;
       end
       set_start_cycle = core_cycle;
-      if (s == 0 && !lane_missing) sc0_exempt = 1'b0;
+      if (lane_restarted && s / 4 == stop_lane) rejoined[s] = 1'b1;
+      if (s == 0 && rejoined[0]) sc0_exempt = 1'b0;
       set_fill[s] = 1;
     end else if (set_fill[s] > 0) begin
       set_fill[s]++;
@@ -1396,7 +1399,7 @@ module sopt_tracker_tb #(
       record.excused = 1'b0;
       block_records.push_back(record);
     end
-    if (lane_missing && s / 4 == stop_lane) begin
+    if (lane_missing && rejoined[s]) begin
       missing_left--;
       if (missing_left == 0) lane_missing = 1'b0;
     end
@@ -1426,8 +1429,9 @@ module sopt_tracker_tb #(
   endfunction
 
   // A write of index s at most that of the write before it begins a pass. Once passes are
-  // strict, every pass writes 0 to 15 in order, and only the stopped lane's subcarriers may be
-  // missing, in a pass whose first write comes before that lane's open block has completed.
+  // strict, every pass writes 0 to 15 in order. Only the stopped lane's subcarriers may be
+  // missing, in a pass whose first write comes before that lane's first blocks started after
+  // the restart have completed, since the lane missed the start of that pass's set.
   function automatic void pass_write(input int s);
     int step;
     part_writes++;
@@ -1652,6 +1656,8 @@ module sopt_tracker_tb #(
     stop_lane = lane;
     missing_left = 4;
     lane_missing = 1'b1;
+    lane_restarted = 1'b0;
+    rejoined = '0;
     sc0_exempt = lane == 0;
     lane_clock_on[lane] = 1'b0;
     #(stopped_ns);
@@ -1669,6 +1675,7 @@ module sopt_tracker_tb #(
     for (int i = last + 1; i < resume; i++) lane_lines[lane][i] = '0;
     for (int i = resume; i + lag < lane_end[lane]; i++) lane_lines[lane][i] = lane_lines[lane][i + lag];
     lane_end[lane] = lane_end[lane] - lag;
+    lane_restarted = 1'b1;
     lane_clock_on[lane] = 1'b1;
     $display("lane %0d stopped for %0.1f ns (%0d cycles), its block of set %0d ends out of step, set %0d on it starts with the others",
              lane, stopped_ns, lag, open_set, rejoin);
@@ -1700,7 +1707,7 @@ module sopt_tracker_tb #(
     #((SET_BLOCK_LIMIT + 200) * period);
     wait_engine(32'h2, 32'h0, "the end of the last pass");
     close_window(what);
-    if (lane_missing) fail("bench: the stopped lane did not complete its block");
+    if (lane_missing) fail("bench: the stopped lane did not complete a block after its restart");
   endtask
 
   task automatic run_pass_phase();
