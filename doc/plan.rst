@@ -456,11 +456,13 @@ Crossings
    * - lane write side reset done, to core
      - two-stage synchronizer
    * - FIFO overflow, to core
-     - toggle, two-stage synchronizer
+     - two toggles, one for overflows in even and one in odd lane cycles, each through a
+       two-stage synchronizer
    * - ``req`` to core, ``ack`` and ``core_ready`` to APB
      - two-stage synchronizer
    * - request address and data, acknowledge read data
-     - qualified by ``req`` and ``ack``
+     - qualified by ``req`` and ``ack``, with no reset, so that a reset of their own side leaves
+       them as the other side may still take them
    * - ``core_rst_n`` and ``apb_rst_n``
      - reset synchronizer in every domain
 
