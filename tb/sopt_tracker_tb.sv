@@ -1431,7 +1431,9 @@ module sopt_tracker_tb #(
   // A write of index s at most that of the write before it begins a pass. Once passes are
   // strict, every pass writes 0 to 15 in order. Only the stopped lane's subcarriers may be
   // missing, in a pass whose first write comes before that lane's first blocks started after
-  // the restart have completed, since the lane missed the start of that pass's set.
+  // the restart have completed, since the lane missed the start of that pass's set. In such a
+  // pass a late block of that lane may also be taken up to its deadline, so the write spacing
+  // is not checked into its subcarriers.
   function automatic void pass_write(input int s);
     int step;
     part_writes++;
@@ -1444,7 +1446,7 @@ module sopt_tracker_tb #(
     end else if (pass_strict) begin
       if (s > pass_last + 1) begin
         pass_gap(pass_last + 1, s - 1);
-      end else begin
+      end else if (!(pass_excused && s / 4 == stop_lane)) begin
         step = int'(core_cycle - pass_last_cycle);
         if (step > part_step_max) part_step_max = step;
         if (step > SET_STEP_LIMIT) miss($sformatf("%0d core cycles from the write of subcarrier %0d to %0d, limit %0d", step, pass_last, s, SET_STEP_LIMIT));
