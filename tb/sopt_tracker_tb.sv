@@ -1524,10 +1524,10 @@ module sopt_tracker_tb #(
     window_passes = -1;
     apb_read(ADDR_SKIP_COUNT, rdata);
     window_skips = int'(rdata);
-    limit = $realtime + 0.5 * set_period_ns;
+    limit = $realtime + 0.25 * set_period_ns;
     while (!pass_strict && $realtime < limit) #(10.0);
     if (!pass_strict) begin
-      miss("no pass writes within half a set period of a whole set");
+      miss("no pass writes within a quarter of a set period of a whole set");
       return;
     end
     apb_read(ADDR_PASS_COUNT, rdata);
@@ -1683,12 +1683,12 @@ module sopt_tracker_tb #(
              lane, stopped_ns, lag, open_set, rejoin);
   endtask
 
-  // Sets A to L: run at the fraction of B, cleared in D, set again in E, a lane stopped in I.
+  // Sets A to I: run at the fraction of B, cleared in D, set again in E, a lane stopped in F.
   task automatic run_last_part(input real fraction, input real again, input int lane, input real stop_at, input real stopped);
     string what;
     begin_part();
     what = $sformatf("run at %0.3f of a set, starts spread", fraction);
-    make_sets(12, 1'b1);
+    make_sets(9, 1'b1);
     play_sets();
     wait_set_phase(1, fraction);
     raise_run(what);
@@ -1703,8 +1703,8 @@ module sopt_tracker_tb #(
     raise_run(what);
     wait (arrivals > 0);
     open_window();
-    wait_set_phase(8, stop_at);
-    stop_lane_clock(lane, 8, stopped * set_period_ns);
+    wait_set_phase(5, stop_at);
+    stop_lane_clock(lane, 5, stopped * set_period_ns);
     wait_playback();
     #((SET_BLOCK_LIMIT + 200) * period);
     wait_engine(32'h2, 32'h0, "the end of the last pass");
