@@ -1702,9 +1702,13 @@ module sopt_tracker_tb #(
     wait_set_phase(4, again);
     raise_run(what);
     wait (arrivals > 0);
-    open_window();
-    wait_set_phase(5, stop_at);
-    stop_lane_clock(lane, 5, stopped * set_period_ns);
+    fork
+      open_window();
+      begin
+        wait_set_phase(5, stop_at);
+        stop_lane_clock(lane, 5, stopped * set_period_ns);
+      end
+    join
     wait_playback();
     #((SET_BLOCK_LIMIT + 200) * period);
     wait_engine(32'h2, 32'h0, "the end of the last pass");
