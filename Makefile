@@ -145,7 +145,8 @@ CI_DIR = $(BUILD)/ci
 CI_STEP = scripts/ci_step.sh run $(CI_DIR)
 CI_MAKE = $(MAKE) --no-print-directory -j1
 CI_STEPS = model unit script-tests route-check-faults synth-equivalence function early \
-  synth floorplan place cts route route-check routed-equivalence flow-check flow-check-faults cts-check-faults
+  synth floorplan place cts route route-check routed-equivalence flow-check flow-check-faults cts-check-faults \
+  bench-lanes
 
 .PHONY: ci-steps $(addprefix ci-,$(CI_STEPS))
 
@@ -156,7 +157,7 @@ ci-model:
 	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) model
 
 ci-unit: ci-model
-	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) unit
+	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) $(UNITS)
 
 ci-script-tests: ci-unit
 	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) script-tests
@@ -204,6 +205,11 @@ ci-flow-check-faults: ci-route
 
 ci-cts-check-faults: ci-route
 	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) -o $(FLOW_BUILD_DIR)/cts.done cts-check-faults
+
+# The top bench at one measurement lane builds the whole design again, so it waits for the
+# route's threads.
+ci-bench-lanes: ci-route ci-unit
+	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) bench-lanes
 
 unit: $(UNITS) bench-lanes
 
