@@ -56,14 +56,17 @@ proc ::centre {items} {
 
 # Alternate bisection across the longer side, into the fewest clusters of at most size items,
 # each within a box of span um (half perimeter) where a third argument gives one. A group too
-# small to halve into two copies of CLOCK_MIN_COPY_REGISTERS stays whole.
+# small to halve into two copies of CLOCK_MIN_COPY_REGISTERS stays whole within twice the span.
+# Beyond that its wire costs more than a light copy: on the layout of 3e25f5e a group of six with
+# one register far off drove 78 fF, and that register's clock pin saw 409 ps of slew at SS.
 proc ::clusters {items size {span 1e9}} {
   set count [llength $items]
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= $size && ($count < 2 * $::env(CLOCK_MIN_COPY_REGISTERS) || $width + $height <= $span)} { return [list $items] }
+  set small [expr {$count < 2 * $::env(CLOCK_MIN_COPY_REGISTERS) && $width + $height <= 2 * $span}]
+  if {$count == 1 || ($count <= $size && ($small || $width + $height <= $span))} { return [list $items] }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $items]
   set parts [expr {max(2, ($count + $size - 1) / $size)}]
