@@ -940,6 +940,8 @@ to at most 360 ps of insertion and 45 ps of skew at SS on sign-off's parasitics.
 - Local tree. A gate copy drives its registers directly. Each gate's registers are cut by slice as
   before, a slice with fewer than four of them joins the nearest slice with more, and the rest are
   cut into clusters of at most 22 registers within 40 um of half perimeter by the same bisection.
+  A group of fewer than eight stays whole, as two copies of it would be light, but only within
+  80 um: a far register under one copy drew 409 ps of slew on one layout.
   Each cluster gets one copy of the gate at its centre, so a copy takes the place of a leaf.
   Ungated registers get a stand-in buffer for each cluster, and each SRAM clock pin a stand-in of
   its own. Copies are sized from ICGx2 to ICGx8DC and stand-ins from BUFx2 to BUFx12f, each only
