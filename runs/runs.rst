@@ -424,6 +424,54 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 76
      - 0
      - 47,421
+   * - base19: main's flow again on a new machine, before the RTL mends (route at 8)
+     - 76621e6
+     - detailed route; the route check of both modes (shift setup +399.46 ps, hold +8.22 ps)
+     - +25.78
+     - 0
+     - +8.22
+     - 76
+     - 0
+     - 47,421
+   * - trial25: the block set rule at a 2,048-cycle gap and the crossing mends (route at 8)
+     - 7dc49d8
+     - detailed route
+     - +24.68
+     - 0
+     - +8.31
+     - 66
+     - 0
+     - 47,642
+   * - rel7a: the release candidate, set gap of 4,064 cycles (route and GDS at 8, clean build)
+     - 3e25f5e
+     - detailed route and GDS; func setup missed on three SRAM read paths of bank A
+     - -5.22
+     - -0.008
+     - +5.73
+     - 62
+     - 0
+     - 48,166
+   * - rel7b: rel7a with up to three func rounds after the shift rounds; the second round
+       changed nothing (route and GDS at 8)
+     - 3155436
+     - GDS; the whole sign-off run started on it was stopped after its first groups, once the
+       tree's outlier was found (``rtl_mends_1_4.rst``)
+     - -5.22
+     - -0.008
+     - +5.73
+     - 62
+     - 0
+     - 48,166
+   * - rel7: the release run, small groups of a gate bisected beyond twice the copy span (tree,
+       route and GDS at 8 on rel7b's placement, whose inputs are unchanged); ``make signoff``
+     - 47a7d12
+     - GDS; whole sign-off run ``rel7`` (``signoff.rst``)
+     - +24.59
+     - 0
+     - +8.15
+     - 50
+     - 0
+     - 47,549
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
@@ -435,6 +483,7 @@ hand-off views, the lane report and the integration tables of the final layout),
 sign-off's on one layout, and what the difference follows), ``ir.rst`` (the static drop
 and the power grid), ``release.rst`` (the release notes), ``hold_cost.rst`` (delay cells by repair, mode and path
 class, and power by group, on release 1.2 and release 1.3), ``clock_tree.rst`` (the core_clk local tree, and a trial of its sizing on the
-routed layout, and the trials of release 1.2 toward its budget), ``release_1_4_flow.rst`` (the flow
+routed layout, and the trials of release 1.2 toward its budget), ``rtl_mends_1_4.rst`` (the RTL mends of release 1.4, their tests and the
+layout runs that followed), ``release_1_4_flow.rst`` (the flow
 changes after release 1.3: lane net loads, the shift hold uncertainty and the routed slew limit). The
 release 1.4 tree trials are in ``clock_tree.rst`` (Release 1.4 trials).

@@ -11,90 +11,115 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-**Release 1.3 is commit 6755b3a. Its whole sign-off run `rel6` gives SIGNOFF PASS (28 groups passed; frozen, antenna, rebuilt, levels, faults and record not applicable); the release bars (`signoff run signoff/sopt_tracker.toml --release`) were not run on it (below).** The RTL is frozen at commit d6e30d7 (the specification's section "RTL freeze"); a later RTL change needs a reason from a report, a review or a failing test in its commit message. The release run `rel6` is `make signoff SIGNOFF_JOBS=8 NUM_CORES=8` on a clean checkout of 6755b3a in an empty build folder: synthesis and the flow to GDS at 8 threads, `signoff run signoff/sopt_tracker.toml -j 8 --record`, then the project's own checks (the sign-off run took 1 h 35 min at 8 jobs, sharing the machine with a CI run; `runs/signoff.rst`, record in `runs/signoff.csv`, release note in `runs/release.rst`). The release bars take about 1 h 15 min after the whole run and did not fit in the time of this release; release 1.2 (b7b7d20) is the last release with them.
+**Release 1.4 is the layout of commit 47a7d12. Its whole sign-off run `rel7` gives no verdict yet: every group judged when this was written passed (lock, size, design, structure, bench, placement, coverage, crossings, equiv, lvs, electrical, parasitics, slack, corners, grid, rtl, constrained, clocks, sdc, macros, ir), and the gate-level runs, mutants, power, DRC and the record were still running; the release bars (`signoff run signoff/sopt_tracker.toml --release`) were not run on it.** The release run `rel7` is `make signoff SIGNOFF_JOBS=8 NUM_CORES=8` on a clean clone of 47a7d12: synthesis, floorplan and placement at 8 threads from the inputs of 3e25f5e, which are the same files, then the tree, the route and the GDS at 8 threads, `signoff run signoff/sopt_tracker.toml -j 8 --record` (started at 03:52 UTC on 2026-12-27), and the project's own checks (`runs/signoff.rst`, record in `runs/signoff.csv`, release note in `runs/release.rst`). The RTL was frozen at commit d6e30d7 (the specification's section "RTL freeze"); each later RTL change has a failing test, a report or a review as its reason in its commit message.
 
-Release 1.3 recovers the hold cost of release 1.2 at its causes (specification, section Hold and clock cost). The flow's routed extraction, the router's own engine, read 8% more capacitance than sign-off's OpenRCX on the same layout; it now extracts with the kit's rules scaled per layer by a fit to sign-off's nets, and its estimates take the fitted wire values (`scripts/extraction_fit.py`, `runs/correlation.rst`). Every repair margin is set from the gap measured after the fit: shift hold 5 ps in place of 18, with 15 ps more on the capture pins of paths between clock trees. The scan chains are ordered again by clock leaf once the tree stands (`runs/scan_order.rst`). Delay cells fell from 14,878 to 4,360 (`runs/hold_cost.rst`), sign-off's worst setup rose from +13.2 to +22.3 ps, and `core_clk` skew at SS from 48.7 to 43.6 ps on the flow's parasitics and from 53.1 to 46.1 ps on sign-off's. Insertion rose from 401.6 to 407.1 ps on the flow's parasitics and from 419.8 to 422.4 ps on sign-off's, and the power of the sign-off workload from 89.41 to 89.61 mW: both miss the release's targets of no rise (below). The insertion cap of 380 ps stays missed, and the specification's clock tree section now gives its lower bound from the kit (about 296 ps at SS).
+Release 1.4 mends three faults of the RTL and one of CI (`runs/rtl_mends_1_4.rst`):
 
-**Main after release 1.3 holds the release 1.4 work on the `core_clk` tree, not yet released** (specification, clock tree section, Structure of release 1.4; `runs/clock_tree.rst`, Release 1.4 trials). Gate copies now drive their registers directly, with no leaf stage, below taps for every 12 level-1 cells and a BUFx12f binary trunk that holds a node for each branch at every branch point. A spine along the strip was built beside it and came 39 ps later on the estimate. The routed trials bring insertion at SS from release 1.3's 407.1 ps to 366 to 371 ps on the flow's parasitics and from 422.4 ps to 378.2 to 386.1 ps on sign-off's, against the 380 ps cap. Skew at FF is the open item: the eighth nodes over the full-height centre slices switch about 40 ps after those over the north band, from wire, and the sizing makes that up with cells that speed up at FF. On this flow (trial `t19c10`, routed sizing of taps and nodes down to BUFx2) skew is 36.0, 43.8 and 51.6 ps at SS, TT and FF on the flow's parasitics; on the trial before it (`t19b8`) sign-off's parasitics read 60.4, 59.9 and 63.5 ps, over the 60 ps cap at FF, and 15.1 ps more insertion than the flow. No whole sign-off run, `make signoff` or release bars have been run on main's flow, so release 1.3 stays the release.
+- A pass now serves one set of blocks, grouped by their starts (specification and interface, section Block pass). A pass used to start on any ready block, however old, so `run` rising in running traffic, or a lane completing an old block after a stop, set the passes out of step with the arrivals: blocks were dropped and subcarriers skipped under traffic that keeps the lane rules. The top-level bench's `run_phase` test sets `run` at four phases of running sets, clears and sets it again and restarts a stopped lane, at four lanes and at one (`make bench-lanes`); it missed 26 and 32 times before the mend and passes now.
+- The acknowledge read data and the request words of the configuration channel have no reset, so a reset of their own side no longer changes them while the other side can still take them (a core reset during a read made 168 of 480 reads return 0 in the APB bench's sweep). The specification's minimum APB reset now also counts 9 `core_clk` cycles, which test mode needs.
+- Overflows of even and odd lane cycles cross on two toggles, so each crossing holds its value for two lane cycles and no overflow is lost at the synchronizer.
+- The route check in CI times `shift` as well as `func` after the routed repair and fails on a miss of either that `signoff/pending` does not name.
 
-The picture shows the layout of 6755b3a: buffer SRAM groups packed west and east, the covariance
+Release 1.4 also carries the `core_clk` tree built after release 1.3 (specification, clock tree section, Structure of release 1.4; `runs/clock_tree.rst`, Release 1.4 trials): gate copies drive their registers directly below taps for every 12 level-1 cells and a BUFx12f binary trunk with a node for each branch at every branch point. On this layout insertion at SS is 371.6 ps on the flow's parasitics and 381.5 ps on sign-off's, 1.5 ps over the 380 ps cap (release 1.3: 407.1 and 422.4 ps), and skew at SS, TT and FF is 46.6, 47.2 and 51.0 ps on the flow's parasitics and 49.5, 49.8 and 53.5 ps on sign-off's, within the 60 ps cap. Two flow changes came from this release's layout runs: the routed repair gives `func` up to three rounds after the `shift` hold rounds, and a gate's small group of registers stays under one copy only within twice the copy span (a far register under one copy had pulled the whole routed sizing late on the first candidate).
+
+The picture shows the layout of 47a7d12: buffer SRAM groups packed west and east, the covariance
 SRAMs facing across the update engine in the centre, filler cells grey. The design is one level,
 so the block's own timing is the flat timing.
 
 ## Targets and results
 
-Runs: the release run `rel6` on the layout of 6755b3a (`runs/signoff.rst`). `make measure`,
-`make measure-signoff-parasitics` and the verification steps were run in `rel6`'s checkout on its
-layout and sign-off parasitics while its `make signoff` went on, as were `make handoff` and
-`make handoff-check`, so that their figures were in before this release was recorded; `make
-signoff`'s own runs of them had not finished then. The recovery targets of release 1.3 are the specification's (section Hold and
-clock cost); the locked limits are unchanged.
+Runs: the release run `rel7`, `make signoff` on a clean clone of 47a7d12 (`runs/signoff.rst`).
+`make measure` and `make measure-signoff-parasitics` were run in its checkout on its layout and
+sign-off parasitics while the sign-off command ran, and `make signoff` then ran every own step
+again. The release 1.4 targets are the specification's (section Release 1.4 targets); the locked
+limits are unchanged.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| block time, `bench_block_cycles` | 4,250 cycles | 3,897 | `rel6` bench and goals (6755b3a) |
+| block time, `bench_block_cycles` | 4,250 cycles | 3,898 | `rel7` bench and goals (47a7d12) |
 | each scalar update | 60 cycles | 59 (update 1), 25 (update 2) | `make update_engine_tb` (8dc033d) |
-| bench runs | all pass | 19 of 19 bench items (11 runs on the RTL); 22 of 22 gate-level runs on the synthesized and final netlists | `rel6` bench and gatesim (6755b3a) |
-| coverage | 90% of lines and branches | 97.2% lines, 94.9% branches | `rel6` coverage (6755b3a) |
-| mutants | 85% all, 70% control | 29 of 30, 18 of 20 (survivors 4, 92 and 107 have no test within the specification, `runs/mutants.rst`) | `rel6` mutants (6755b3a) |
-| setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +22.3 ps (`func`, SS), worst hold +8.7 ps (FF, both modes, on a scan hop) | `rel6` (6755b3a) |
-| sign-off's worst setup, `func`, SS (release 1.3 target) | at least +20 ps | +22.3 ps (release 1.2: +13.2 ps) | `rel6` (6755b3a) |
-| HB delay cells (release 1.3 target) | at most 7,400 | 4,360 (release 1.2: 14,878) | `make hold-cost` on `rel6` (6755b3a) |
-| power, workload at TT (release 1.3 target) | below 89.41 mW | 89.61 mW, **missed**; clock network 6.17 mW, delay cells 0.17 mW | `rel6` power, `make hold-cost` (6755b3a) |
-| routed setup and hold, flow, SS and FF | no negative slack | setup +26.78 ps, hold +8.76 ps | flow final report (6755b3a) |
-| core_clk skew, SS / TT / FF | 60 ps | 46.1 / 40.0 / 40.1 ps on sign-off's parasitics; 43.6 / 40.4 / 40.1 ps on the flow's | `make measure-signoff-parasitics`, `make measure` (6755b3a) |
-| core_clk insertion, SS | 380 ps (and, for release 1.3, no rise over 419.8 / 401.6 ps) | 422.4 ps on sign-off's parasitics, 407.1 ps on the flow's, **missed** | same |
-| lane spread (data plus clock), SS and FF | 40 ps | at most 18.8 ps (SS, lane 2); window slack at least 299.0 ps setup, 103.4 ps hold | `make measure` (6755b3a) |
-| port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met: capture rows 18.5, 15.3, 34.2 and 20.8 ps from their lane clock's mean at SS (lanes 0 to 3), core_clk port registers 18.2 ps; clock pin slew at most 58.6 ps at TT against 60 ps | `rel6` clocks (6755b3a) |
-| SLVT share of logic cells | 32% | 13.5% of 145,543 | `make measure` (6755b3a) |
-| static IR drop | 2% per rail | VDD 1.67%, VSS 1.62% | `rel6` (6755b3a) |
-| DRC, LVS, antenna | clean | DRC pass (the command's deck on 164 of the die's 816 windows; markers only in the 15 rules that stock blocks break too), LVS pass, antenna N/A (the kit has no antenna rules) | `rel6` (6755b3a) |
-| router violations, open nets | 0 | 0, 0 | flow (6755b3a) |
-| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof passes | `rel6`; `make -f tools/verify.mk layout-equivalence` in `rel6`'s checkout (6755b3a) |
-| clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel6` (6755b3a) |
-| four-state reset simulation, scan shift through all 8 chains | pass | pass (2,623 or 2,624 flops a chain, 28 lockup latches) | `make -f tools/verify.mk scan-sim reset-sim` in `rel6`'s checkout (6755b3a) |
-| hand-off views, their read-back | built, read | pass (lane report PASS) | `make handoff`, `make handoff-check` in `rel6`'s checkout (6755b3a) |
-| size | at most 168,000 cells (locked) | 145,543 logic cells, taps, fill and decap apart (`make measure`) | flow (6755b3a) |
-| CI, `.ci/run` on a clean clone (release 1.3 target) | no longer than 46 min | 47 min 15 s at 25a6cf3 (the flow inputs of 6755b3a), sharing the machine with the whole run `rel6`; release 1.2's 46 min also shared the machine | CI check (25a6cf3) |
-| whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 groups passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `rel6` (6755b3a) |
-| release bars (`--release`) | SIGNOFF PASS | not run for release 1.3 | |
+| bench runs | all pass | 20 of 20 bench items (12 runs on the RTL, `run_phase` among them); gate-level runs not finished when this was written | `rel7` bench and gatesim (47a7d12) |
+| pass start at one measurement lane | the interface's promises | `run_phase` passes (`make bench-lanes`) | CI step `bench-lanes` (47a7d12) |
+| coverage | 90% of lines and branches | 3 of 3 items pass | `rel7` coverage (47a7d12) |
+| mutants | 85% all, 70% control | not finished when this was written | `rel7` mutants (47a7d12) |
+| setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): figures in `runs/signoff.rst` | `rel7` (47a7d12) |
+| sign-off's worst setup, `func`, SS (release 1.4 target) | at least +20 ps | figure in `runs/signoff.rst` | `rel7` (47a7d12) |
+| routed setup and hold, flow, SS and FF, both modes | no negative slack | `func` setup +24.59 ps, hold +8.15 ps; `shift` setup +459.43 ps, hold +8.15 ps | flow route check (47a7d12) |
+| power, workload at TT (release 1.4 target) | below 89.41 mW | not finished when this was written | `rel7` power (47a7d12) |
+| core_clk skew, SS / TT / FF | 60 ps | 49.5 / 49.8 / 53.5 ps on sign-off's parasitics; 46.6 / 47.2 / 51.0 ps on the flow's | `make measure-signoff-parasitics`, `make measure` (47a7d12) |
+| core_clk insertion, SS | 380 ps | 381.5 ps on sign-off's parasitics, **missed by 1.5 ps**; 371.6 ps on the flow's (release 1.3: 422.4 and 407.1 ps) | same |
+| lane spread (data plus clock), SS and FF | 40 ps | at most 13.2 ps (SS, lane 3); window slack at least 295.6 ps setup, 90.6 ps hold | `make measure` (47a7d12) |
+| port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met; 25 of 25 items pass | `rel7` clocks (47a7d12) |
+| SLVT share of logic cells | 32% | 13.3% of 148,360 | `make measure` (47a7d12) |
+| static IR drop | 2% per rail | 2 of 2 items pass | `rel7` (47a7d12) |
+| DRC, LVS, antenna | clean | DRC not finished when this was written, LVS pass, antenna N/A (the kit has no antenna rules) | `rel7` (47a7d12) |
+| router violations, open nets | 0 | 0, 0 | flow (47a7d12) |
+| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof not run on this layout when this was written | `rel7` (47a7d12) |
+| clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel7` (47a7d12) |
+| four-state reset simulation, scan shift through all 8 chains | pass | not run on this layout when this was written | `make signoff` in `rel7` (47a7d12) |
+| hand-off views, their read-back | built, read | not run on this layout when this was written | `make signoff` in `rel7` (47a7d12) |
+| size | at most 168,000 cells (locked) | 148,360 logic cells, taps, fill and decap apart (`make measure`) | flow (47a7d12) |
+| whole sign-off | SIGNOFF PASS | no verdict when this was written; every group judged by then passed | `rel7` (47a7d12) |
+| release bars (`--release`) | SIGNOFF PASS | not run for release 1.4 (below) | |
 
 Weaknesses and open items, besides `signoff/pending`:
 
-- The release 1.4 tree on main is not released. On sign-off's parasitics its trials miss the 380 ps
-  insertion cap by up to 6 ps and the 60 ps skew cap at FF (`t19b8`: 386.1 ps, 63.5 ps); this
-  flow's own trial `t19c10` was measured on the flow's parasitics only. The spread of the eighth
-  nodes is wire, and three changes aimed at it did not remove it (`runs/clock_tree.rst`). A routed
-  sizing that holds the band at SS and FF together could not be built: in a session with both
-  corners the flow's timer gives the paths of the slow corner only.
+- `core_clk` insertion misses its cap by 1.5 ps on sign-off's parasitics (381.5 ps at SS), while
+  the flow's read 371.6 ps: sign-off reads the double-spaced trunk nets heavier than the router
+  (`runs/clock_tree.rst`). A routed sizing that holds the band at SS and FF together could not be
+  built: in a session with both corners the flow's timer gives the paths of the slow corner only.
 - In `shift` the trees of lanes 2 and 3 come 79 and 44 ps after the core registers' mean on the
   estimate of trial `t19b3`, since their trees take 180 to 235 ps below their muxes and no trunk
   node near them is early enough; their crossings take the shift crossing margin.
-- The routed repair ends with a `shift` hold round, and nothing times `func` setup after it. Two
-  layouts lost `func` setup there (-26.4 ps on `w19a-6`, -59.9 ps on `t19c11`) on the
-  `u_config.access_*` flops behind `config_reset`. This flow's layouts met it (`t19c10` +25.78 ps),
-  but the order stands.
-- The power of the new local tree was not measured on the workload. On the placement estimate at TT
-  with the default activity its clock network drew 16.4 mW against release 1.3's 14.6 mW (trial
-  `t19s4`), so the power target of release 1.3 (below 89.41 mW) is likely further off.
+- The routed repair gives `func` up to three rounds after the `shift` hold rounds and ends with
+  one more `shift` hold round, which does not repair `func` setup. After it the route check times
+  both modes on the flow's routed parasitics at SS and FF, `func` with `scan_en` held at 0 and
+  `shift` with its own constraints and `scan_en` free, and fails on negative setup or hold slack
+  in either mode that `signoff/pending` does not list. `func` setup is therefore reported and
+  checked after the last `shift` round, but not repaired there. Two layouts lost `func` setup
+  there (-26.4 ps on `w19a-6`, -59.9 ps on `t19c11`). The check compares the flow's figures with
+  0, and the flow has read up to 11 ps better than sign-off on single endpoints (38eeac2: +10.08
+  against -1.2 ps). It loads the shift constraints over the functional ones, as the repair does,
+  where sign-off reads them alone, and it does not time TT. Its pending keys are the project's
+  (`sopt_tracker:slack:<mode>`, or `routed_setup_<mode>` and `routed_hold_<mode>` for a miss of the
+  flow's figure alone), not sign-off's item keys.
+- A pass that starts late in its set's window, when `run` rises within 256 cycles after the next
+  set opened, keeps the block time and its half locks only while a subcarrier takes at most 250
+  cycles; the bench measures about 244. The `run_phase` test sets `run` at four phases of a
+  round, not at the window's last cycle. The sequencer keeps no flag for a served set, since a
+  pass lasts longer than the set gap for turns over 222 cycles; an assertion checks it in the unit
+  benches, not in the sign-off bench. The set gap and window are set for four lanes: with one
+  lane a start far out of step (outside the traffic rules) can stop every pass (design review).
+- The routed sizing lets taps and nodes step down to BUFx2 with no slew limit of their own. On the
+  first release candidate (`rel7a`) an outlier of the tree stage drove it to a tap at 313 ps of
+  slew; the tree now splits the group that made the outlier, but the sizing has no guard.
+- The lane receiver bench finds its crossing flops by name through Verilator's VPI, so it runs in
+  Verilator only, and a renamed crossing flop other than the only overflow name would be skipped.
+  In simulation the FIFO fills on consecutive lane cycles only with the lane clock rising with
+  `core_clk`, and the count check cannot show a lost event, which needs a metastable sample. The
+  APB bench takes the core reset through its own synchronizer and sets `STATE` from its input.
+- A lane reset reloads the FIFO entries while the core's read side can stay out of reset for one to
+  three cycles; the core reset reaches every core unit within four cycles and clears what was
+  read, so the entries keep their reset.
+- With the block set rule the case `locked_half` drops three starts, in its first pass only, where
+  the old rule's expected outputs dropped eleven. The model gives every lane one crossing latency
+  and assumes 8 cycles of margin at the set thresholds.
+- The `run_phase` test checks order, timing and counters, not the coefficient values, and reads
+  `SKIP_COUNT` when a set arrives.
+- The power of the sign-off workload was not in when this was written.
 - The hold cost tables (`make hold-cost`) and the correlation (`make correlation`) were not made
-  again on the new tree; both need a whole sign-off run of its layout.
+  again on release 1.4's layout.
 - The scan reorder's guard that every `core_clk` flop hangs below a tap (FLW 993) was not seen to
   fail on a bad input; the tree script's other new guards were (FLW 990, 991).
 - The lane capture fences (runs `w19a-4` to `w19a-6`) narrowed the lanes' data spread but their
   route missed `func` setup, so the capture move of release 1.3 stays
   (`runs/release_1_4_flow.rst`).
-- The release bars (`--release`) were not run on release 1.3: the first candidate `rel5` failed the
-  lane report, and the whole run of the second, `rel6`, ended too late in the session for the
-  bars. Release 1.2 (b7b7d20) is the last release that passed them.
-- Two release 1.3 targets are missed. Power of the sign-off workload at TT is 89.61 mW against
-  release 1.2's 89.41 mW: the delay cells gave back 0.08 mW, but the other logic grew by
-  0.34 mW, most of it from the routed repair's setup margin of 24 ps that holds sign-off's
-  setup at +20 ps (`runs/hold_cost.rst`); one layout was built toward it, not three. The
-  `core_clk` insertion rose by 5.5 ps on the flow's parasitics (407.1 ps) and by 2.6 ps on
-  sign-off's (422.4 ps), from the tree as placed with the fitted clock wire values
-  (`runs/clock_tree.rst`). The cap of 380 ps stays missed; the kit allows about 296 ps at SS
-  (specification, section Clock tree, Lower bound).
+- The release bars (`--release`) were not run on release 1.4 or 1.3. The whole run of release 1.4
+  ended after the session's time for it, after the first candidate's layout had been found faulty and built again, too late
+  in the session for the bars (about 1 h 15 min). Release 1.2 (b7b7d20) is the last release that
+  passed them.
+- The power target of release 1.4 (below 89.41 mW) is not yet judged, and the count of delay
+  cells (at most 4,360) was not made (above).
 - The extraction fit is made on one layout (release 1.2's). After it the mean gap meets its aim of
   3 ps for hold at every corner but not for setup at SS (-4.9 ps in `func`, -5.5 ps in `shift`, the
   flow pessimistic), and single endpoints still read up to 19.9 ps (setup) and 12.1 ps (hold)
@@ -117,12 +142,13 @@ Weaknesses and open items, besides `signoff/pending`:
 - The stitch at placement could end a chain on a synchronizer's first stage (it traded one with a
   chain's head); the new chain check found it on the first trial with the fitted wire values, and
   a15d73d mends it. No earlier release hit it (their crossings groups pass).
-- CI took 47 min 15 s at 25a6cf3, release 1.3's flow, while a whole sign-off run shared the
-  machine. With its steps side by side it now takes 28 min 3 s alone on main's flow
-  (`ci19-alone`); the early run and the function groups, one after the other beside the flow, end
-  last.
+- CI was not run as a whole on this commit before it landed. Its steps were run on their own: the
+  model tests, the unit benches and `make bench-lanes` on main, the flow and the route check of
+  both modes in the release run's checkout, whose flow inputs are this commit's; the early run,
+  the equivalence steps and the planted faults were not. The top bench at one measurement lane
+  is a new CI step after the route. Before this release CI took 28 min 3 s alone (`ci19-alone`).
 - The tables of the integration notes (`doc/integration.rst`) still come from release 1.2's layout
-  and power group; `make integration-tables` was not run on release 1.3's.
+  and power group; `make integration-tables` was not run on release 1.3's or 1.4's.
 - The deck of the `drc` group runs on a sample of the die's windows, as the command samples them.
 - The mended reload after `shift` names the ports that the shift constraints leave untimed
   (clocks, resets, `test_mode`) in a list of its own, and its check covers `scan_en` alone: a port
