@@ -1325,28 +1325,27 @@ from a clean checkout, and the figures of the trials are given beside it as they
    * - Quantity
      - Target
      - Release 1.3 (rel6)
-     - Best routed trial so far
+     - Release 1.4 (rel7)
    * - ``core_clk`` insertion at SS, sign-off's parasitics (flow's beside it)
      - at most 380 ps
      - 422.4 ps (407.1)
-     - 378.2 ps (366.4, ``t19s``); 386.1 ps (371.0, ``t19b8``)
+     - 381.5 ps (371.6), missed by 1.5 ps
    * - ``core_clk`` skew at SS, TT and FF, both parasitics
      - at most 60 ps each
      - 46.1, 40.0, 40.1 ps (43.6, 40.4, 40.1)
-     - 60.4, 59.9, 63.5 ps (52.9, 53.0, 56.9, ``t19b8``); flow's only for ``t19c10``, 36.0,
-       43.8, 51.6 ps
+     - 49.5, 49.8, 53.5 ps (46.6, 47.2, 51.0)
    * - power of the sign-off workload at TT
      - below 89.41 mW, with the clock network's and the delay cells' shares
      - 89.61 mW
-     - not measured
+     - 93.96 mW, missed; shares not split
    * - whole sign-off run
      - SIGNOFF PASS
      - pass
-     - timing group only: eight checks pass (``t19s``, ``t19b8``)
+     - fail on the die-area goal alone (75,695 um2); 27 groups pass
    * - sign-off's worst setup in ``func`` at SS, and every hold met
      - at least +20 ps
      - +22.3 ps, hold +8.7 ps
-     - +29.1 ps, hold +7.9 ps (``t19b8``)
+     - +25.0 ps, hold +7.8 ps
    * - HB delay cells
      - at most 4,360
      - 4,360
@@ -1354,11 +1353,11 @@ from a clean checkout, and the figures of the trials are given beside it as they
    * - lane report at SS and FF, port registers within 5% of their clock's mean, clock pin slew
      - pass, 47.6 ps, 60 ps at TT
      - pass, 34.2 ps, 58.6 ps
-     - pass (``t19c10``), 9.8 ps for the ``core_clk`` port registers and 47.8 ps (``t19b8``)
+     - pass (worst lane 13.2 ps), clocks group 25 of 25
    * - static IR drop, SLVT share, outline
      - at most 2% a rail, at most 32%, unchanged
      - 1.67%, 13.5%, 672.30 x 112.05 um
-     - not run, 15.3% (``t19c10``), unchanged
+     - 1.83%, 13.3%, 673.92 x 112.32 um (grew with the netlist; the die-area goal fails)
 
 If three different, well-founded structures, each judged on a routed layout, miss 380 ps, the best
 figure and what limits it stay in ``signoff/pending``, and the release goes on from the best layout

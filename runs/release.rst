@@ -1,6 +1,33 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of ``sopt_tracker`` is the layout of commit 47a7d12. Every figure in this section comes
+from that commit's layout (the release run ``rel7``). It replaces release 1.3 (6755b3a, below).
+The release bars (``--release``) were not run on it.
+
+What changed since release 1.3:
+
+- RTL: a pass serves one set of blocks, grouped by their starts, and takes only its set's blocks
+  (specification, section Block pass); the acknowledge read data and the request words of the
+  configuration channel have no reset; overflows of even and odd lane cycles cross on two
+  toggles. Each has a test that failed before it (``rtl_mends_1_4.rst``).
+- Specification and interface: the block set rule, two more traffic rules, the minimum APB reset
+  of 9 ``core_clk`` cycles as well as 4 ``apb_clk`` cycles, the promises stated for
+  ``MEAS_LANES``, and six statements of the interface corrected to what the design does.
+- Clock tree: gate copies drive their registers directly below taps for every 12 level-1 cells
+  and a BUFx12f binary trunk (specification, clock tree section, Structure of release 1.4), and a
+  gate's small group of registers stays under one copy only within 80 um.
+- Flow and CI: the routed repair gives ``func`` up to three rounds after the ``shift`` hold rounds;
+  the route check times both modes; the top bench at one measurement lane is a CI step.
+
+Figures of ``rel7``: SIGNOFF FAIL on the die-area goal alone (75,695 um2 against 75,332),
+27 groups passed, so release 1.4 is not signed off; worst setup +25.0 ps, worst hold +7.8 ps;
+``core_clk`` skew 49.5, 49.8 and 53.5 ps and insertion 381.5 ps at SS on sign-off's parasitics;
+power 93.96 mW at TT; IR drop 1.83% and 1.75%; block time 3,898 cycles (``signoff.rst``).
+
 Release 1.3
 -----------
 

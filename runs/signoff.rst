@@ -360,3 +360,39 @@ buffers. Verdict::
   PASS) and ``make handoff-check``. ``make signoff``'s own runs of these steps had not finished
   when the release was recorded.
 
+rel7: release 1.4, ``make signoff`` from a clean checkout of 47a7d12
+--------------------------------------------------------------------
+
+A fresh clone, ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8``. Its empty build folder first took
+synthesis, floorplan and placement at 8 threads from the inputs of 3e25f5e (``rel7a``), which are
+the same files; the tree, the route and the GDS followed at 47a7d12 (``rtl_mends_1_4.rst``). Then
+``signoff run signoff/sopt_tracker.toml -j 8 --record`` from 03:52 UTC on 2026-12-27, alone on the
+machine but for the own measurements of its layout. It took 1 h 55 min, to 05:47. Verdict::
+
+    SIGNOFF FAIL sopt_tracker (not signed off): 27 passed; failed: goals; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+- FAIL: goals, on the die area alone: 75,695 um2 against at most 75,332. The floorplan sizes the
+  outline from the synthesized netlist at 62% starting utilization, and the RTL mends added about
+  70 um2 of cells, so the outline grew from 672.30 x 112.05 to 673.92 x 112.32 um. The other goals
+  pass (block time 3,898 cycles, macro area, aspect ratio 6). The fix is a floorplan that holds the
+  frozen outline; it needs a new layout and a new run, which did not fit in this session.
+- PASS: lock, size, design, structure, bench (20 of 20, ``run_phase`` among them), placement,
+  coverage (97.6% lines, 95.8% branches), crossings (11 of 11), equiv, lvs, electrical (13 of 13),
+  parasitics, slack (36 of 36), corners, grid, rtl, power (93.96 mW at TT), exceptions,
+  constrained, clocks (25 of 25), sdc, macros, ir (VDD 1.83%, VSS 1.75%), routing, gatesim (24 of
+  24), drc (the deck on 164 of the die's 816 windows, no marker outside the rules that stock
+  blocks break), mutants (29 of 30, control 16 of 20). The record wrote 15 figures to
+  ``runs/signoff.csv``.
+- slack: worst setup +25.0 ps (``func``, SS, ``u_coef_writer.partial_upper[3][24]``), worst hold
+  +7.8 ps at FF in both modes (``u_coef_writer.fraction_lower[0]``, a scan input).
+- clocks: ``core_clk`` port registers 10.5 ps from their mean at SS; the lane capture rows within
+  31.2 ps of their lane clock's mean, against 47.6 ps.
+- Own measurements, run in ``rel7``'s checkout on its layout while the command ran: ``make
+  measure`` passes (skew 46.6, 47.2 and 51.0 ps, insertion 371.6 ps at SS; lane report PASS, worst
+  lane 3 at SS with 13.2 ps; SLVT 13.3% of 148,360; utilization PASS); ``make
+  measure-signoff-parasitics`` fails on insertion alone (381.5 ps at SS against 380; skew 49.5,
+  49.8 and 53.5 ps). ``make signoff``'s own steps (the measurements again, the hand-off views and
+  their checks, the layout equivalence and the scan and reset simulations) had not finished when
+  the release was recorded.
+

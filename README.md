@@ -11,7 +11,7 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-**Release 1.4 is the layout of commit 47a7d12. Its whole sign-off run `rel7` gives no verdict yet: every group judged when this was written passed (lock, size, design, structure, bench, placement, coverage, crossings, equiv, lvs, electrical, parasitics, slack, corners, grid, rtl, constrained, clocks, sdc, macros, ir), and the gate-level runs, mutants, power, DRC and the record were still running; the release bars (`signoff run signoff/sopt_tracker.toml --release`) were not run on it.** The release run `rel7` is `make signoff SIGNOFF_JOBS=8 NUM_CORES=8` on a clean clone of 47a7d12: synthesis, floorplan and placement at 8 threads from the inputs of 3e25f5e, which are the same files, then the tree, the route and the GDS at 8 threads, `signoff run signoff/sopt_tracker.toml -j 8 --record` (started at 03:52 UTC on 2026-12-27), and the project's own checks (`runs/signoff.rst`, record in `runs/signoff.csv`, release note in `runs/release.rst`). The RTL was frozen at commit d6e30d7 (the specification's section "RTL freeze"); each later RTL change has a failing test, a report or a review as its reason in its commit message.
+**Release 1.4 is the layout of commit 47a7d12. Its whole sign-off run `rel7` gives SIGNOFF FAIL on one goal alone, so release 1.4 is not signed off: 27 groups pass, and `goals` fails on the die area, 75,695 um2 against the frozen outline's 75,332, since the floorplan sized the outline from the netlist, which the RTL mends grew. The release bars (`signoff run signoff/sopt_tracker.toml --release`) were not run on it. Release 1.3 (6755b3a) stays the last signed-off release.** The release run `rel7` is `make signoff SIGNOFF_JOBS=8 NUM_CORES=8` on a clean clone of 47a7d12: synthesis, floorplan and placement at 8 threads from the inputs of 3e25f5e, which are the same files, then the tree, the route and the GDS at 8 threads, `signoff run signoff/sopt_tracker.toml -j 8 --record` (1 h 55 min from 03:52 UTC on 2026-12-27), and the project's own checks (`runs/signoff.rst`, record in `runs/signoff.csv`, release note in `runs/release.rst`). The RTL was frozen at commit d6e30d7 (the specification's section "RTL freeze"); each later RTL change has a failing test, a report or a review as its reason in its commit message.
 
 Release 1.4 mends three faults of the RTL and one of CI (`runs/rtl_mends_1_4.rst`):
 
@@ -38,28 +38,28 @@ limits are unchanged.
 |---|---|---|---|
 | block time, `bench_block_cycles` | 4,250 cycles | 3,898 | `rel7` bench and goals (47a7d12) |
 | each scalar update | 60 cycles | 59 (update 1), 25 (update 2) | `make update_engine_tb` (8dc033d) |
-| bench runs | all pass | 20 of 20 bench items (12 runs on the RTL, `run_phase` among them); gate-level runs not finished when this was written | `rel7` bench and gatesim (47a7d12) |
+| bench runs | all pass | 20 of 20 bench items (12 runs on the RTL, `run_phase` among them); 24 of 24 gate-level runs on the synthesized and final netlists | `rel7` bench and gatesim (47a7d12) |
 | pass start at one measurement lane | the interface's promises | `run_phase` passes (`make bench-lanes`) | CI step `bench-lanes` (47a7d12) |
-| coverage | 90% of lines and branches | 3 of 3 items pass | `rel7` coverage (47a7d12) |
-| mutants | 85% all, 70% control | not finished when this was written | `rel7` mutants (47a7d12) |
-| setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): figures in `runs/signoff.rst` | `rel7` (47a7d12) |
-| sign-off's worst setup, `func`, SS (release 1.4 target) | at least +20 ps | figure in `runs/signoff.rst` | `rel7` (47a7d12) |
+| coverage | 90% of lines and branches | 97.6% lines, 95.8% branches | `rel7` coverage (47a7d12) |
+| mutants | 85% all, 70% control | 29 of 30, 16 of 20 (`runs/mutants.rst` names the survivors of the earlier draws) | `rel7` mutants (47a7d12) |
+| setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +25.0 ps (`func`, SS, in the coefficient writer), worst hold +7.8 ps (FF, both modes, on a scan hop) | `rel7` (47a7d12) |
+| sign-off's worst setup, `func`, SS (release 1.4 target) | at least +20 ps | +25.0 ps (release 1.3: +22.3 ps) | `rel7` (47a7d12) |
 | routed setup and hold, flow, SS and FF, both modes | no negative slack | `func` setup +24.59 ps, hold +8.15 ps; `shift` setup +459.43 ps, hold +8.15 ps | flow route check (47a7d12) |
-| power, workload at TT (release 1.4 target) | below 89.41 mW | not finished when this was written | `rel7` power (47a7d12) |
+| power, workload at TT (release 1.4 target) | below 89.41 mW | 93.96 mW, **missed** (release 1.3: 89.61 mW) | `rel7` power (47a7d12) |
 | core_clk skew, SS / TT / FF | 60 ps | 49.5 / 49.8 / 53.5 ps on sign-off's parasitics; 46.6 / 47.2 / 51.0 ps on the flow's | `make measure-signoff-parasitics`, `make measure` (47a7d12) |
 | core_clk insertion, SS | 380 ps | 381.5 ps on sign-off's parasitics, **missed by 1.5 ps**; 371.6 ps on the flow's (release 1.3: 422.4 and 407.1 ps) | same |
 | lane spread (data plus clock), SS and FF | 40 ps | at most 13.2 ps (SS, lane 3); window slack at least 295.6 ps setup, 90.6 ps hold | `make measure` (47a7d12) |
-| port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met; 25 of 25 items pass | `rel7` clocks (47a7d12) |
+| port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met: clocks group 25 of 25, `core_clk` port registers 10.5 ps from their mean at SS, lane 1's capture row 31.2 ps | `rel7` clocks (47a7d12) |
 | SLVT share of logic cells | 32% | 13.3% of 148,360 | `make measure` (47a7d12) |
-| static IR drop | 2% per rail | 2 of 2 items pass | `rel7` (47a7d12) |
-| DRC, LVS, antenna | clean | DRC not finished when this was written, LVS pass, antenna N/A (the kit has no antenna rules) | `rel7` (47a7d12) |
+| static IR drop | 2% per rail | VDD 1.83%, VSS 1.75% | `rel7` (47a7d12) |
+| DRC, LVS, antenna | clean | DRC pass (the command's deck on 164 of the die's 816 windows; markers only in the rules that stock blocks break too), LVS pass, antenna N/A (the kit has no antenna rules) | `rel7` (47a7d12) |
 | router violations, open nets | 0 | 0, 0 | flow (47a7d12) |
-| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof not run on this layout when this was written | `rel7` (47a7d12) |
+| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof was left to `make signoff`, not finished when this was recorded | `rel7` (47a7d12) |
 | clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel7` (47a7d12) |
-| four-state reset simulation, scan shift through all 8 chains | pass | not run on this layout when this was written | `make signoff` in `rel7` (47a7d12) |
-| hand-off views, their read-back | built, read | not run on this layout when this was written | `make signoff` in `rel7` (47a7d12) |
+| four-state reset simulation, scan shift through all 8 chains | pass | left to `make signoff`, not finished when this was recorded | `make signoff` in `rel7` (47a7d12) |
+| hand-off views, their read-back | built, read | left to `make signoff`, not finished when this was recorded | `make signoff` in `rel7` (47a7d12) |
 | size | at most 168,000 cells (locked) | 148,360 logic cells, taps, fill and decap apart (`make measure`) | flow (47a7d12) |
-| whole sign-off | SIGNOFF PASS | no verdict when this was written; every group judged by then passed | `rel7` (47a7d12) |
+| whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 27 groups pass, `goals` fails on the die area (75,695 um2, at most 75,332); frozen, antenna, rebuilt, levels, faults and record not applicable | `rel7` (47a7d12) |
 | release bars (`--release`) | SIGNOFF PASS | not run for release 1.4 (below) | |
 
 Weaknesses and open items, besides `signoff/pending`:
@@ -106,7 +106,10 @@ Weaknesses and open items, besides `signoff/pending`:
   and assumes 8 cycles of margin at the set thresholds.
 - The `run_phase` test checks order, timing and counters, not the coefficient values, and reads
   `SKIP_COUNT` when a set arrives.
-- The power of the sign-off workload was not in when this was written.
+- The power of the sign-off workload at TT rose from 89.61 mW (release 1.3) to 93.96 mW. The new
+  local tree drives every register from a gate copy, with 752 copies, and its clock network drew
+  16.4 mW against 14.6 mW on the placement estimate of trial `t19s4`; the shares by group were not
+  split (`make hold-cost` was not run).
 - The hold cost tables (`make hold-cost`) and the correlation (`make correlation`) were not made
   again on release 1.4's layout.
 - The scan reorder's guard that every `core_clk` flop hangs below a tap (FLW 993) was not seen to
@@ -115,10 +118,10 @@ Weaknesses and open items, besides `signoff/pending`:
   route missed `func` setup, so the capture move of release 1.3 stays
   (`runs/release_1_4_flow.rst`).
 - The release bars (`--release`) were not run on release 1.4 or 1.3. The whole run of release 1.4
-  ended after the session's time for it, after the first candidate's layout had been found faulty and built again, too late
+  ended at 05:47 UTC, after the first candidate's layout had been found faulty and built again, too late
   in the session for the bars (about 1 h 15 min). Release 1.2 (b7b7d20) is the last release that
   passed them.
-- The power target of release 1.4 (below 89.41 mW) is not yet judged, and the count of delay
+- The power target of release 1.4 (below 89.41 mW) missed (93.96 mW), and the count of delay
   cells (at most 4,360) was not made (above).
 - The extraction fit is made on one layout (release 1.2's). After it the mean gap meets its aim of
   3 ps for hold at every corner but not for setup at SS (-4.9 ps in `func`, -5.5 ps in `shift`, the
@@ -176,7 +179,7 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make test` | the CI set: model tests, unit benches, script tests, sign-off function groups with coverage and mutants, the flow at full size through detailed routing and the ECO, the early sign-off run, the floorplan and scan check, the chain check's planted fault, the route check, the equivalence of the routed netlist through the synthesized one to the RTL |
 | `make model`, `make unit`, `make bench`, `make function` | model tests, the six unit benches with the top testbench's pass start test at one measurement lane (`make bench-lanes`), the sign-off's bench, and bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages; each reruns only when the content of its inputs changes |
-| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; its sign-off run took 1 h 35 min at 8 in `rel6`, on a shared machine), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; its sign-off run took 1 h 55 min at 8 in `rel7`), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
 | `make measure`, `make handoff`, `make handoff-check` | each of those steps alone; `make handoff` writes the views and the lane report into `build/handoff/` and fails unless the lane report passes |
 | `make handoff-check-fault`, `make measure-faults` | plant one fault in a copy of each view or input and pass only when each check fails |
 | `make measure-signoff-parasitics` | the `core_clk` skew and insertion again, each corner on the parasitics of the whole sign-off run (`make signoff` runs it) |
