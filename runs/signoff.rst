@@ -392,7 +392,8 @@ machine but for the own measurements of its layout. It took 1 h 55 min, to 05:47
   measure`` passes (skew 46.6, 47.2 and 51.0 ps, insertion 371.6 ps at SS; lane report PASS, worst
   lane 3 at SS with 13.2 ps; SLVT 13.3% of 148,360; utilization PASS); ``make
   measure-signoff-parasitics`` fails on insertion alone (381.5 ps at SS against 380; skew 49.5,
-  49.8 and 53.5 ps). ``make signoff``'s own steps (the measurements again, the hand-off views and
-  their checks, the layout equivalence and the scan and reset simulations) had not finished when
-  the release was recorded.
+  49.8 and 53.5 ps). ``make signoff`` then ran its own steps and ended at 06:04: it fails on the
+  sign-off run and on ``make measure-signoff-parasitics`` (insertion) alone; ``make measure``,
+  ``make handoff`` (lane report PASS), ``make handoff-check``, the layout equivalence (both steps
+  EQUIVALENT), the scan shift simulation and the four-state reset simulation pass.
 

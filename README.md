@@ -54,10 +54,10 @@ limits are unchanged.
 | static IR drop | 2% per rail | VDD 1.83%, VSS 1.75% | `rel7` (47a7d12) |
 | DRC, LVS, antenna | clean | DRC pass (the command's deck on 164 of the die's 816 windows; markers only in the rules that stock blocks break too), LVS pass, antenna N/A (the kit has no antenna rules) | `rel7` (47a7d12) |
 | router violations, open nets | 0 | 0, 0 | flow (47a7d12) |
-| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof was left to `make signoff`, not finished when this was recorded | `rel7` (47a7d12) |
+| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof passes (both steps EQUIVALENT) | `rel7` (47a7d12) |
 | clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel7` (47a7d12) |
-| four-state reset simulation, scan shift through all 8 chains | pass | left to `make signoff`, not finished when this was recorded | `make signoff` in `rel7` (47a7d12) |
-| hand-off views, their read-back | built, read | left to `make signoff`, not finished when this was recorded | `make signoff` in `rel7` (47a7d12) |
+| four-state reset simulation, scan shift through all 8 chains | pass | pass (SCAN PASS, RESET PASS) | `make signoff` in `rel7` (47a7d12) |
+| hand-off views, their read-back | built, read | pass (lane report PASS, every view read back) | `make signoff` in `rel7` (47a7d12) |
 | size | at most 168,000 cells (locked) | 148,360 logic cells, taps, fill and decap apart (`make measure`) | flow (47a7d12) |
 | whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 27 groups pass, `goals` fails on the die area (75,695 um2, at most 75,332); frozen, antenna, rebuilt, levels, faults and record not applicable | `rel7` (47a7d12) |
 | release bars (`--release`) | SIGNOFF PASS | not run for release 1.4 (below) | |
