@@ -64,12 +64,8 @@ for mode, prefix in (("func", "routed"), ("shift", "routed_shift")):
     hold = read_number(reports / f"{prefix}_hold_wns.txt", r"worst slack min (-?[\d.]+)")
     slack[mode] = (setup, hold)
     slack_listed = listed(keys, f"{args.design}:slack:{mode}") or listed(keys, f"{args.design}:slack")
-    # A miss of the flow's figure alone stands under a key of the project's own, since sign-off
-    # fails a row of its own under which nothing fails.
-    check(setup >= 0 or slack_listed or listed(keys, f"routed_setup_{mode}"),
-          f"{mode} setup WNS {setup:.1f} ps, and signoff/pending has no slack row")
-    check(hold >= 0 or slack_listed or listed(keys, f"routed_hold_{mode}"),
-          f"{mode} hold WNS {hold:.1f} ps, and signoff/pending has no slack row")
+    check(setup >= 0 or slack_listed, f"{mode} setup WNS {setup:.1f} ps, and signoff/pending has no slack row")
+    check(hold >= 0 or slack_listed, f"{mode} hold WNS {hold:.1f} ps, and signoff/pending has no slack row")
 
 print(f"router DRC violations {drc}")
 print(f"unrouted nets         {unrouted}")

@@ -81,8 +81,8 @@ Weaknesses and open items, besides `signoff/pending`:
   0, and the flow has read up to 11 ps better than sign-off on single endpoints (38eeac2: +10.08
   against -1.2 ps). It loads the shift constraints over the functional ones, as the repair does,
   where sign-off reads them alone, and it does not time TT. Its pending keys are the project's
-  (`sopt_tracker:slack:<mode>`, or `routed_setup_<mode>` and `routed_hold_<mode>` for a miss of the
-  flow's figure alone), not sign-off's item keys.
+  (`sopt_tracker:slack:<mode>`), not sign-off's item keys, and sign-off fails such a row where its
+  own slack passes, so a miss of the flow's figure alone cannot be listed.
 - A pass that starts late in its set's window, when `run` rises within 256 cycles after the next
   set opened, keeps the block time and its half locks only while a subcarrier takes at most 250
   cycles; the bench measures about 244. The `run_phase` test sets `run` at four phases of a
