@@ -56,6 +56,8 @@ unset_case_analysis [get_ports scan_en]
 
 # The shift rounds' hold buffers can cost func setup far more than one round wins back: on the
 # layout of 3e25f5e they left it at -259 ps, and one round ended at -5.2 ps with every round made.
+# More rounds did not gain there (the miss came from the tree's outlier), and where a round gains
+# nothing the rounds end, so the limit of three costs time only while rounds still gain.
 repair_routed_timing -rounds 3 {*}$eco_args
 
 # The functional round can undo shift hold, which no later step would time, so shift has the
