@@ -147,7 +147,8 @@ Weaknesses and open items, besides `signoff/pending`:
   a15d73d mends it. No earlier release hit it (their crossings groups pass).
 - CI was not run as a whole on this commit before it landed. Its steps were run on their own: the
   model tests, the unit benches and `make bench-lanes` on main, the flow and the route check of
-  both modes in the release run's checkout, whose flow inputs are this commit's; the early run,
+  both modes in the release run's checkout, whose flow inputs differ from this commit's only by a
+  comment in the routed repair; the early run,
   the equivalence steps and the planted faults were not. The top bench at one measurement lane
   is a new CI step after the route. Before this release CI took 28 min 3 s alone (`ci19-alone`).
 - The tables of the integration notes (`doc/integration.rst`) still come from release 1.2's layout
