@@ -472,6 +472,15 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 50
      - 0
      - 47,549
+   * - ci25: the CI run on a clean clone, empty home folder, machine otherwise idle (flow at 8)
+     - 639ca75 (the flow of 47a7d12 but for a comment)
+     - detailed route, with every CI check (18 of 18 steps, 32 min 12 s)
+     - +24.6
+     - 0
+     - +8.2
+     - 50
+     - 0
+     - 47,549
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and

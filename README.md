@@ -145,12 +145,11 @@ Weaknesses and open items, besides `signoff/pending`:
 - The stitch at placement could end a chain on a synchronizer's first stage (it traded one with a
   chain's head); the new chain check found it on the first trial with the fitted wire values, and
   a15d73d mends it. No earlier release hit it (their crossings groups pass).
-- CI was not run as a whole on this commit before it landed. Its steps were run on their own: the
-  model tests, the unit benches and `make bench-lanes` on main, the flow and the route check of
-  both modes in the release run's checkout, whose flow inputs differ from this commit's only by a
-  comment in the routed repair; the early run,
-  the equivalence steps and the planted faults were not. The top bench at one measurement lane
-  is a new CI step after the route. Before this release CI took 28 min 3 s alone (`ci19-alone`).
+- CI (`bash .ci/run`, run `ci25`) passed on a fresh clone of 639ca75 with an empty home folder,
+  18 of 18 steps in 32 min 12 s, the machine otherwise idle; its route gave the release layout's
+  figures (`func` setup +24.6 ps, hold +8.2 ps; `shift` +459.4 and +8.2 ps). The function groups
+  (15 min 32 s) and the top bench at one lane (12 min 33 s, a new step after the route) end last;
+  before this release CI took 28 min 3 s (`ci19-alone`).
 - The tables of the integration notes (`doc/integration.rst`) still come from release 1.2's layout
   and power group; `make integration-tables` was not run on release 1.3's or 1.4's.
 - The deck of the `drc` group runs on a sample of the die's windows, as the command samples them.
