@@ -63,10 +63,11 @@ route-check: $(FLOW_BUILD_DIR)/route.done
 	$(PYTHON) scripts/check_route.py --reports $(ORFS_REPORTS) --pending signoff/pending
 
 # BAD INPUTS
-# Each flow check must fail on a copy of its input with one fault: a covariance SRAM turned to
-# the wrong orientation, the first flop of chain 0 moved to the east end, the flop in front of the
-# first lockup latch renamed as a synchronizer stage, one router marker with a pending list that
-# names no routing row, and negative shift hold with a pending list that names no slack row.
+# Each flow check must fail on a copy of its input with one fault: a die larger than the outline
+# fixed at RTL freeze, a covariance SRAM turned to the wrong orientation, the first flop of chain 0
+# moved to the east end, the flop in front of the first lockup latch renamed as a synchronizer
+# stage, one router marker with a pending list that names no routing row, and negative shift hold
+# with a pending list that names no slack row.
 FLOW_FAULT_DIR = $(BUILD)/faults
 CHECK_FLOORPLAN_ARGS = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --config flow/config.mk \
   --outline $(FLOW_BUILD_DIR)/floorplan/outline.json --limits signoff/sopt_tracker.limits.toml
@@ -77,6 +78,12 @@ PLACE_SCAN_RECORD = $(firstword $(wildcard $(ORFS_REPORTS)/scan_chains_place.txt
 
 flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	mkdir -p $(FLOW_FAULT_DIR)
+	sed -E '0,/^DIEAREA .*/s//DIEAREA ( 0 0 ) ( 673920 112320 ) ;/' $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/grown_die.def
+	! cmp -s $(FLOW_FAULT_DIR)/grown_die.def $(ORFS_RESULTS)/3_place.def
+	! python3 scripts/check_floorplan.py --def $(FLOW_FAULT_DIR)/grown_die.def $(CHECK_FLOORPLAN_ARGS) \
+	  > $(FLOW_FAULT_DIR)/grown_die.log 2>&1
+	grep -q "differs from the outline fixed at RTL freeze" $(FLOW_FAULT_DIR)/grown_die.log
+	@echo "flow-check fails on a die larger than the frozen outline"
 	sed -E '0,/(u_engine\.u_bank_a\.u_macro fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' \
 	  $(ORFS_RESULTS)/3_place.def > $(FLOW_FAULT_DIR)/turned_sram.def
 	! cmp -s $(FLOW_FAULT_DIR)/turned_sram.def $(ORFS_RESULTS)/3_place.def

@@ -661,17 +661,20 @@ against about 88,000 cells in the plan. Only ``MEAS_LANES`` = 4 meets the block 
 Floorplan
 =========
 
-The outline is sized from the synthesized cell area and the 25,584 um2 of SRAM at 62% starting
-utilization, at a 6:1 aspect. That gives a die of 659.34 x 109.89 um with 1.08 um core margins.
+The die is the outline fixed at RTL freeze: 672.30 x 112.05 um (75,331 um2) with 1.08 um core
+margins, which the frozen netlist's cells and the 25,584 um2 of SRAM fill to 62% at a 6:1 aspect.
+A later netlist keeps that outline. The floorplan reports the utilization that it gives there and
+the outline that it would have got at 62%, and the floorplan check fails when the die differs from
+the frozen outline or the starting utilization leaves 61% to 63%.
 The buffer SRAMs stand upright (84 um) flush with the south core edge. Groups 0 and 1 are packed
 at the west end and groups 2 and 3 at the east end, each pair facing across an 18 um channel that
-holds its packers and SRAM-input hold cells. The covariance SRAMs face each other across a 114 um
+holds its packers and SRAM-input hold cells. The covariance SRAMs face each other across a 125 um
 gap that holds the update engine. The lane receivers sit in the north band under their pin groups,
 centred at x = (2k + 1) W / 8 with ``lane_clk{k}`` in the middle of its 37 pins. The coefficient
 pins are at the south centre, and APB, clocks, resets and scan are on the west edge with
 ``core_clk`` at its middle.
 
-.. list-table:: Area by region at the first floorplan
+.. list-table:: Area by region at the floorplan of the release 1.4 netlist (62.1% starting utilization)
    :header-rows: 1
 
    * - Region
@@ -680,33 +683,33 @@ pins are at the south centre, and APB, clocks, resets and scan are on the west e
      - Cells (um2)
      - Utilization
    * - west end
-     - 1,724
+     - 1,758
      - 0
-     - 769
-     - 45%
+     - 810
+     - 46%
    * - west SRAMs
-     - 17,695
+     - 17,819
      - 11,236
-     - 898
-     - 69%
+     - 918
+     - 68%
    * - centre
-     - 24,741
+     - 26,345
      - 3,112
-     - 14,876
-     - 73%
+     - 16,741
+     - 75%
    * - east SRAMs
-     - 17,695
+     - 17,819
      - 11,236
-     - 898
-     - 69%
+     - 918
+     - 68%
    * - north band
-     - 8,942
+     - 9,900
      - 0
-     - 456
+     - 467
      - 5%
 
-The centre is the densest region and the north band is nearly empty, so later floorplans move
-logic of the lanes and the configuration side out of the centre.
+Cells are counted as they stand after the scan swap. The centre is the densest region and the
+north band is nearly empty.
 
 Clock tree
 ==========

@@ -7,7 +7,11 @@ import os
 import re
 import sys
 
-# UTILIZATION AND GRID
+# OUTLINE AND GRID
+# The die is the outline fixed at RTL freeze (specification, RTL freeze): the frozen netlist at
+# 62% starting utilization and a 6:1 aspect. Later netlists keep it, and the utilization that they
+# give at it is reported (and judged by the floorplan check).
+FROZEN_DIE = (672.30, 112.05)
 UTILIZATION = 0.62
 ASPECT = 6.0
 SITE_WIDTH = 0.054
@@ -151,19 +155,24 @@ def size(args):
     sram_width, sram_height = sizes[BUFFER_MASTER]
     cov_width, cov_height = sizes[COVARIANCE_MASTER]
 
-    # Core from the utilization, then the die at 6:1; the SRAM column and the lane band set
-    # the least core height.
+    # The outline that this netlist would get at 62% and 6:1, for the report; the die is the
+    # frozen one. The SRAM column and the lane band set the least core height.
     tap_area_per_um2 = sizes["TAPCELL_ASAP7_75t_R"][0] * ROW_HEIGHT / (TAP_DISTANCE * ROW_HEIGHT)
     core_area = (cell_area + macro_area) / (UTILIZATION - tap_area_per_um2)
     margin = 2 * CORE_MARGIN
-    core_height = (-(ASPECT * margin - margin) + math.sqrt((ASPECT * margin - margin) ** 2 + 4 * ASPECT * core_area)) / (2 * ASPECT)
+    sized_height = (-(ASPECT * margin - margin) + math.sqrt((ASPECT * margin - margin) ** 2 + 4 * ASPECT * core_area)) / (2 * ASPECT)
+    sized_height = math.ceil(sized_height / ROW_HEIGHT) * ROW_HEIGHT
+    sized_die = (snap(ASPECT * (sized_height + margin), SITE_WIDTH), sized_height + margin)
     least_height = sram_height + ROW_HALO + NORTH_BAND_MIN
-    height_bound = core_height < least_height
-    core_height = max(core_height, least_height)
-    core_height = math.ceil(core_height / ROW_HEIGHT) * ROW_HEIGHT
-    die_height = core_height + margin
-    die_width = snap(ASPECT * die_height, SITE_WIDTH)
+    die_width, die_height = FROZEN_DIE
+    core_height = die_height - margin
     core_width = die_width - margin
+    rows = core_height / ROW_HEIGHT
+    sites = die_width / SITE_WIDTH
+    if abs(rows - round(rows)) > 1e-6 or abs(sites - round(sites)) > 1e-6:
+        sys.exit("floorplan.py: frozen die %.3f x %.3f is off the row or site grid" % FROZEN_DIE)
+    if core_height < least_height:
+        sys.exit("floorplan.py: core height %.3f is below the SRAM column and lane band (%.3f)" % (core_height, least_height))
     tap_area = tap_area_per_um2 * core_width * core_height
     utilization = (cell_area + macro_area + tap_area) / (core_width * core_height)
 
@@ -209,7 +218,7 @@ def size(args):
         "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1),
         "tap_area_um2": round(tap_area, 1),
-        "height_bound": height_bound,
+        "sized_die": [round(sized_die[0], 3), round(sized_die[1], 3)],
         "modules": modules,
         "regions": {name: {"area_um2": round(region_area[name], 1),
                            "cells_um2": round(region_cells[name], 1),
@@ -243,10 +252,11 @@ def area_table(outline):
     die = outline["die"]
     core = outline["core"]
     lines.append("die %.3f x %.3f um, core %.3f x %.3f um, cells %.0f um2 (flops as scan flops), "
-                 "taps %.0f um2, macros %.0f um2, utilization %.1f%%%s" % (
+                 "taps %.0f um2, macros %.0f um2, utilization %.1f%%" % (
                      die[2], die[3], core[2] - core[0], core[3] - core[1], outline["cell_area_um2"],
-                     outline["tap_area_um2"], outline["macro_area_um2"], 100 * outline["utilization"],
-                     ", height set by the SRAMs and the lane band" if outline["height_bound"] else ""))
+                     outline["tap_area_um2"], outline["macro_area_um2"], 100 * outline["utilization"]))
+    lines.append("die fixed at RTL freeze; this netlist at %.0f%% and %.0f:1 would give %.3f x %.3f um" % (
+            100 * UTILIZATION, ASPECT, outline["sized_die"][0], outline["sized_die"][1]))
     return "\n".join(lines) + "\n"
 
 

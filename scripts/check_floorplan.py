@@ -6,6 +6,8 @@ import sys
 from collections import defaultdict, deque
 
 # TARGETS
+# The outline fixed at RTL freeze (specification, RTL freeze)
+FROZEN_DIE = (672.30, 112.05)
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.75
@@ -178,6 +180,8 @@ def main():
     # OUTLINE AND UTILIZATION
     check(abs(outline["die"][2] - die_width) < 0.01 and abs(outline["die"][3] - die_height) < 0.01,
           "die %.3f x %.3f differs from the floorplan outline" % (die_width, die_height))
+    check(abs(die_width - FROZEN_DIE[0]) < 0.001 and abs(die_height - FROZEN_DIE[1]) < 0.001,
+          "die %.3f x %.3f differs from the outline fixed at RTL freeze, %.2f x %.2f" % ((die_width, die_height) + FROZEN_DIE))
     aspect = die_width / die_height
     check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], "die aspect %.3f outside %s" % (aspect, ASPECT_RANGE))
     check(abs(outline["utilization"] - UTILIZATION) <= UTILIZATION_TOLERANCE,
