@@ -144,16 +144,17 @@ route-check-faults:
 
 # CI STEPS
 # Each step runs in a make of its own with one job, its output in build/ci/logs. The order keeps
-# the pinned threads at 12: the flow takes NUM_CORES (8), and the steps beside it run one at a
-# time at 4 at most. Once the route is done, its checks run side by side with the last steps
-# beside the flow. A check of a flow stage takes the stage as made (-o), so that it never writes
-# the stamps that the flow may be writing.
+# the pinned threads at 12: the flow takes NUM_CORES (8), and beside it one step runs at a time
+# at 4 at most, the function groups first and the early run after them, since those two take
+# longest. The unit benches and the equivalence steps wait for the route's threads and then run
+# side by side with the route's checks and the early run. A check of a flow stage takes the stage
+# as made (-o), so that it never writes the stamps that the flow may be writing.
 CI_DIR = $(BUILD)/ci
 CI_STEP = scripts/ci_step.sh run $(CI_DIR)
 CI_MAKE = $(MAKE) --no-print-directory -j1
-CI_STEPS = model unit script-tests route-check-faults synth-equivalence function early \
-  synth floorplan place cts route route-check routed-equivalence flow-check flow-check-faults cts-check-faults \
-  bench-lanes
+CI_STEPS = model script-tests route-check-faults function early \
+  synth floorplan place cts route route-check flow-check flow-check-faults cts-check-faults \
+  unit synth-equivalence routed-equivalence bench-lanes
 
 .PHONY: ci-steps $(addprefix ci-,$(CI_STEPS))
 
@@ -163,19 +164,13 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 ci-model:
 	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) model
 
-ci-unit: ci-model
-	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) $(UNITS)
-
-ci-script-tests: ci-unit
+ci-script-tests: ci-model
 	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) script-tests
 
 ci-route-check-faults: ci-script-tests
 	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) route-check-faults
 
-ci-synth-equivalence: ci-route-check-faults
-	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) -f tools/verify.mk synth-equivalence VERIFY_THREADS=4
-
-ci-function: ci-synth-equivalence
+ci-function: ci-route-check-faults
 	@$(CI_STEP) $(@:ci-%=%) $(CHECK_JOBS) $(CI_MAKE) function
 
 ci-early: ci-function ci-place
@@ -201,9 +196,6 @@ ci-route: ci-cts
 ci-route-check: ci-route
 	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) -o $(FLOW_BUILD_DIR)/route.done route-check
 
-ci-routed-equivalence: ci-route ci-synth-equivalence
-	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) -f tools/verify.mk routed-equivalence LAYOUT_STAGE=5_route VERIFY_THREADS=4
-
 ci-flow-check: ci-route
 	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) -o $(FLOW_BUILD_DIR)/place.done flow-check
 
@@ -213,9 +205,16 @@ ci-flow-check-faults: ci-route
 ci-cts-check-faults: ci-route
 	@$(CI_STEP) $(@:ci-%=%) 1 $(CI_MAKE) -o $(FLOW_BUILD_DIR)/cts.done cts-check-faults
 
-# The top bench at one measurement lane builds the whole design again, so it waits for the
-# route's threads.
-ci-bench-lanes: ci-route ci-unit
+ci-unit: ci-route
+	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) $(UNITS)
+
+ci-synth-equivalence: ci-route
+	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) -f tools/verify.mk synth-equivalence VERIFY_THREADS=4
+
+ci-routed-equivalence: ci-synth-equivalence
+	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) -f tools/verify.mk routed-equivalence LAYOUT_STAGE=5_route VERIFY_THREADS=4
+
+ci-bench-lanes: ci-unit
 	@$(CI_STEP) $(@:ci-%=%) 4 $(CI_MAKE) bench-lanes
 
 unit: $(UNITS) bench-lanes
@@ -231,10 +230,14 @@ $(UNITS):
 # TOP BENCH AT ONE MEASUREMENT LANE
 # The pass start test of the top testbench on the design with MEAS_LANES at 1, where blocks come
 # 10,240 ns apart. The sign-off bench builds the design at its default of four lanes.
+# The test's sequence becomes one coroutine of about 6.6 MB of C++, which took 12 minutes to
+# compile optimized (ci25) and runs for 17 s; unoptimized it compiles in under a minute and runs
+# in about 95 s.
 BENCH_LANES_ARGS = +test=run_phase +seed=1
+BENCH_LANES_CFLAGS = -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 bench-lanes:
 	mkdir -p $(BUILD)/unit
-	verilator $(VERILATOR_FLAGS) --top-module sopt_tracker_tb -GMEAS_LANES=1 +define+BENCH_MEAS_LANES -Mdir $(BUILD)/unit/$@ \
+	verilator $(VERILATOR_FLAGS) $(BENCH_LANES_CFLAGS) --top-module sopt_tracker_tb -GMEAS_LANES=1 +define+BENCH_MEAS_LANES -Mdir $(BUILD)/unit/$@ \
 	  tb/sopt_tracker_tb.sv $(RTL_ALL) $(KIT_CELLS) > $(BUILD)/unit/$@.build.log 2>&1 || { tail -30 $(BUILD)/unit/$@.build.log; exit 1; }
 	$(BUILD)/unit/$@/Vsopt_tracker_tb $(BENCH_LANES_ARGS) > $(BUILD)/unit/$@.log 2>&1 || { tail -20 $(BUILD)/unit/$@.log; exit 1; }
 	tail -n 8 $(BUILD)/unit/$@.log | grep -q "^BENCH PASS" || { tail -20 $(BUILD)/unit/$@.log; exit 1; }
