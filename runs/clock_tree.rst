@@ -742,3 +742,29 @@ estimate): the APB tree's mean lies 11.6 ps after the core registers' mean of 34
 trees take 180 to 235 ps below the mux, and no trunk node lies early enough near their muxes; a
 BUFx4f over 215 to 257 um of feed wire had made them 96 to 116 ps late (``t19b2``). Those
 crossings take the shift crossing margin.
+
+Routed sizing below the latest sink
+-----------------------------------
+
+On the release layout of 732de16 (``rel8``) the routed sizing's late pass brought the latest
+sink of its estimate from 380.3 to 374.8 ps, and its two early passes then raised it again to
+377.9 ps: a tap that brought many early sinks up into the band paid only a few ps on the latest
+sink below its node, and the cost (the worst leaf outside the band and a tenth of the sum)
+counted that as a gain. After the route the latest sink is 378.3 ps at SS on the flow's
+parasitics (``make clock-levels`` at SS), below a BUFx2 tap of the early passes (tap 14_1, its
+output at 329.9 ps, the level-1 cell at 375.7 ps), with skew 44.8 ps.
+
+Trial ``sz1`` put one more test into ``fit_band`` of ``flow/clock_sizing.tcl``, ahead of the
+cost, so that in the early passes a size is not taken while any sink below the cell's parent lies
+after the pass's latest::
+
+    if {$low > -1e8 && [::latest_sink [dict get $::leaves_below [dict get $::parent $inst]]] > $high} continue
+
+It ran the route stage and the GDS again at 4 threads from ``rel8``'s tree stage; the route
+before the sizing read the same sinks (296.2 to 380.3 ps). The early passes then left the latest
+sink at 373.4 ps, and after the route the latest sink is 373.3 ps at SS on the flow's parasitics
+(below ``u_engine.u_gate_gather``), skew 39.8 ps, ``func`` setup +24.6 ps and hold +7.7 ps,
+``shift`` +349.2 and +7.7 ps, no router violation. On ``rel8`` sign-off's parasitics put the
+latest sink 6.7 ps later than the flow's (384.9 against 378.2 ps, at the clock pin of covariance
+bank A), so ``sz1`` would still read over 380 ps there. The change is not in the release layout;
+it needs a layout of its own at 8 threads and a whole sign-off run.

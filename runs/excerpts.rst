@@ -1,6 +1,25 @@
 Sign-off report excerpts
 ========================
 
+Release run rel7 on the layout of 47a7d12 (``make signoff``, clean checkout, ``-j 8 --record``)
+------------------------------------------------------------------------------------------------
+
+The last groups and the verdict::
+
+    PASS  gatesim      24 of 24 items passed, 6792 s
+    PASS  drc          3 of 3 items passed, 6818 s
+    PASS  mutants      2 of 2 items passed, 6856 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail die_area_um2: 75695 (at most 75332)
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_block_cycles=3898 synth_cells=1.2891e+05 die_area_um2=75695 core_area_um2=74001 cell_area_um2=21687 wire_length_um=1.3799e+06 power_mw=93.958 period_ns=0.952 setup_slack_ns=0.025022 hold_slack_ns=0.007794 timed_endpoints=1.1343e+05 exceptions=15 excepted_endpoints=556 max_delays_ns=0.952 die_aspect_ratio=6
+    SIGNOFF FAIL sopt_tracker (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make measure-signoff-parasitics`` on its parasitics: ``FAIL core_clk: SS insertion 381.5 ps
+over 380 at u_config.active_p0[165]$_SDFF_PP0_/CLK``.
+
 Sign-off timing group on the release 1.4 trial layout t19b8 (9f18994, ``--only timing -j 6``)
 ---------------------------------------------------------------------------------------------
 

@@ -481,6 +481,26 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 50
      - 0
      - 47,549
+   * - rel8: the release run, the die held at the outline fixed at RTL freeze (672.30 x 112.05
+       um); ``make signoff`` on a clean clone (flow at 8); the same layout as the main build's
+     - 732de16
+     - GDS; whole sign-off run ``rel8`` (``signoff.rst``)
+     - +24.92
+     - 0
+     - +7.70
+     - 7
+     - 0
+     - 46,948
+   * - sz1: rel8's tree stage with the early passes of the routed sizing held below the latest
+       sink (route and GDS at 4 threads, not released)
+     - 732de16 and the sizing change given in ``clock_tree.rst`` (Routed sizing below the latest sink)
+     - GDS
+     - +24.6
+     - 0
+     - +7.7
+     - 7
+     - 0
+     - 46,945
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and
