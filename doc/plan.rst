@@ -1328,39 +1328,39 @@ from a clean checkout, and the figures of the trials are given beside it as they
    * - Quantity
      - Target
      - Release 1.3 (rel6)
-     - Release 1.4 (rel7)
+     - Release 1.4 (rel8)
    * - ``core_clk`` insertion at SS, sign-off's parasitics (flow's beside it)
      - at most 380 ps
      - 422.4 ps (407.1)
-     - 381.5 ps (371.6), missed by 1.5 ps
+     - 384.9 ps (378.2), missed by 4.9 ps
    * - ``core_clk`` skew at SS, TT and FF, both parasitics
      - at most 60 ps each
      - 46.1, 40.0, 40.1 ps (43.6, 40.4, 40.1)
-     - 49.5, 49.8, 53.5 ps (46.6, 47.2, 51.0)
+     - 45.3, 49.3, 54.9 ps (44.9, 44.9, 50.8)
    * - power of the sign-off workload at TT
      - below 89.41 mW, with the clock network's and the delay cells' shares
      - 89.61 mW
-     - 93.96 mW, missed; shares not split
+     - 93.26 mW, missed; clock network 9.96 mW, delay cells 0.17 mW
    * - whole sign-off run
      - SIGNOFF PASS
      - pass
-     - fail on the die-area goal alone (75,695 um2); 27 groups pass
+     - fail on one item: a pending row with nothing failing under it; 27 groups and every goal pass
    * - sign-off's worst setup in ``func`` at SS, and every hold met
      - at least +20 ps
      - +22.3 ps, hold +8.7 ps
-     - +25.0 ps, hold +7.8 ps
+     - +21.2 ps, hold +7.5 ps
    * - HB delay cells
      - at most 4,360
      - 4,360
-     - not counted
+     - 5,219, missed
    * - lane report at SS and FF, port registers within 5% of their clock's mean, clock pin slew
      - pass, 47.6 ps, 60 ps at TT
      - pass, 34.2 ps, 58.6 ps
-     - pass (worst lane 13.2 ps), clocks group 25 of 25
+     - pass (worst lane 11.4 ps), 27.1 ps, 50.4 ps
    * - static IR drop, SLVT share, outline
      - at most 2% a rail, at most 32%, unchanged
      - 1.67%, 13.5%, 672.30 x 112.05 um
-     - 1.83%, 13.3%, 673.92 x 112.32 um (grew with the netlist; the die-area goal fails)
+     - 1.85%, 13.2%, 672.30 x 112.05 um
 
 If three different, well-founded structures, each judged on a routed layout, miss 380 ps, the best
 figure and what limits it stay in ``signoff/pending``, and the release goes on from the best layout

@@ -1,6 +1,35 @@
 Sign-off report excerpts
 ========================
 
+Release run rel8 on the layout of 732de16 (``make signoff``, clean checkout, ``-j 8 --record``)
+------------------------------------------------------------------------------------------------
+
+The last groups and the verdict (long lines cut)::
+
+    PASS  ir           2 of 2 items passed, 5398 s
+            note: static, with ideal supplies: VDD at the 27 points of power.sources; VSS at the 27 points of power.sources
+    PASS  drc          3 of 3 items passed, 6258 s
+            note: the deck ran on 164 of the die's 816 windows; --seed draws others
+            note: 114137 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 6349 s
+    PASS  gatesim      24 of 24 items passed, 6451 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail pending/die_area_um2: nothing fails under the pending row sopt_tracker:goals:die_area_um2: remove the row
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_block_cycles=3898 synth_cells=1.2891e+05 die_area_um2=75331 core_area_um2=73642 cell_area_um2=21087 wire_length_um=1.3657e+06 power_mw=93.259 period_ns=0.952 setup_slack_ns=0.021217 hold_slack_ns=0.007548 timed_endpoints=1.1342e+05 exceptions=15 excepted_endpoints=564 max_delays_ns=0.952 die_aspect_ratio=6
+    SIGNOFF FAIL sopt_tracker (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From its ``report.json``: ``setup/func/SS 0.021217 ns (at least 0),
+u_engine.u_bank_a.u_macro/rd_out[40] to u_engine.operand_a[3][7]$_DFFE_PP_/D``, ``hold/func/FF
+0.007548 ns (at least 0), u_engine.product[11][22]$_DFF_P_/QN to
+u_engine.product[11][20]$_DFF_P_/SI``, ``drop/VDD 1.6313 % (at most 2), 11.4 mV at
+clk_tap_1423844``, ``drop/VSS 1.8477 % (at most 2), 12.9 mV at clk_tap_1423844``, ``die_area_um2
+75331 (at most 75332)``, ``slew/func/TT 50.353 ps (at most 60)``. ``make
+measure-signoff-parasitics`` on its parasitics: ``FAIL core_clk: SS insertion 384.9 ps over 380
+at u_engine.u_bank_a.u_macro/clk``.
+
 Release run rel7 on the layout of 47a7d12 (``make signoff``, clean checkout, ``-j 8 --record``)
 ------------------------------------------------------------------------------------------------
 

@@ -318,3 +318,113 @@ logic drew 0.34 mW more, from the routed repair's setup margin of 24 ps (sign-of
 went from +13.2 to +22.3 ps) and the global-route repair's sizing. The target of release 1.3, power
 below release 1.2's, is missed; one layout was built toward it.
 
+
+Release 1.4
+-----------
+
+The same tables on the release layout ``rel8`` (732de16) and its whole sign-off run, made in the
+main build folder, whose layout is byte for byte the one of ``rel8`` (the same final netlist and
+reports), with ``REL8`` the checkout that ran the sign-off command::
+
+    make hold-cost HOLD_COST_SIGNOFF=REL8/build/signoff/sopt_tracker
+
+The instance rows and the SRAMs' added figures give the report's total exactly (93.259 mW). The
+tree stage's log names 1,411 inserted hold cells where the layout has 1,303 new ``hold`` names,
+so its cells are not split by pass; the routed repair's are (four rounds: ``func``, ``func``,
+``shift``, ``func``).
+
+.. list-table:: Delay cells by class, release 1.3 (rel6) against release 1.4 (rel8)
+   :header-rows: 1
+
+   * - Class
+     - rel6
+     - rel8
+   * - scan hops, all classes
+     - 458
+     - 570
+   * - of which between level-1 cells under one tap
+     - 79
+     - 76
+   * - of which within one leaf
+     - 244
+     - 140
+   * - SRAM pins
+     - 1,959
+     - 2,502
+   * - functional hold, core domain (919 and 783 of them buffers of other repairs at an HB size)
+     - 1,105
+     - 1,330
+   * - shift-mode crossings
+     - 434
+     - 467
+   * - scan enable
+     - 181
+     - 139
+   * - output ports
+     - 116
+     - 155
+   * - all others
+     - 107
+     - 56
+   * - total
+     - 4,360
+     - 5,219
+
+.. list-table:: Delay cells by the repair that put them in
+   :header-rows: 1
+
+   * - Repair
+     - rel6
+     - rel8
+   * - placement repair
+     - 913
+     - 735
+   * - after the tree
+     - 1,396
+     - 1,538 (not split by pass)
+   * - global-route repair
+     - 1,154
+     - 1,248
+   * - routed repair, func / shift
+     - 330 / 517
+     - 971 / 695
+   * - total
+     - 4,360
+     - 5,219
+
+.. list-table:: Power of the sign-off workload at TT, mW
+   :header-rows: 1
+
+   * - Group
+     - rel6
+     - rel8
+   * - clock network (trunk and test feeds, taps, level-1 gates and stand-ins, lane and APB trees)
+     - 6.168
+     - 9.964 (0.814, 2.997, 2.274, 3.130, 0.749)
+   * - delay cells
+     - 0.168
+     - 0.171
+   * - SRAMs, with the specification's added figures
+     - 67.843
+     - 67.843
+   * - flops
+     - 9.659
+     - 10.149
+   * - other logic
+     - 5.761
+     - 5.122
+   * - lockup latches
+     - 0.010
+     - 0.011
+   * - total (leakage)
+     - 89.608 (2.589)
+     - 93.259 (2.619)
+
+Power rose by 3.65 mW, and the clock network takes 3.80 mW of it: the tree of release 1.4 has
+93 taps, 799 gate copies and 245 stand-in buffers at level 1 and no leaf buffers (release 1.2's,
+the last whose groups are listed by count above, had 22 taps, 160 gates, 32 stand-ins and 966
+leaves), and its taps and stand-ins draw 6.13 mW of the 9.96. The flops drew
+0.49 mW more and the other logic 0.64 mW less. The release 1.4 target, power below 89.41 mW with
+the clock network's and the delay cells' shares, is missed by 3.85 mW; the shares are above.
+The delay cells grew from 4,360 to 5,219, over the target of at most 4,360: the SRAM pins took
+543 more, the routed repair's ``func`` rounds 641 more.

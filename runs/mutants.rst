@@ -226,3 +226,36 @@ limit with or without it. Coverage was not run on this draw.
 The interface gives no cycle for the start and end of a lock, so the case keeps its starts well
 inside the reads. A start in the first or last cycles of a read, or in the cycle of a take, is
 not tested.
+
+Release 1.4 draw
+----------------
+
+The whole sign-off runs of release 1.4 (``rel7`` on 47a7d12, ``rel8`` on 732de16) drew with the same
+seed, and each caught 29 of 30 and 16 of 20 in control logic. The survivors of ``rel8``::
+
+    note: survivor 4 (all): rtl/cfg_core.sv:410: bit 25 of 'read_value | ({32{read_select[15 + i]}} & {14'd0, state_x[18*i +: 18]})' stuck at 0 [...]
+    note: survivor 93 (control): rtl/lane_rx.sv:76: g_lane[1].u_rx.odd_cycle stuck at 1
+    note: survivor 94 (control): rtl/lane_rx.sv:76: g_lane[0].u_rx.write_ready stuck at 1
+    note: survivor 106 (control): rtl/block_sequencer.sv:193: u_sequencer.serve_kept stuck at 1
+    note: survivor 109 (control): rtl/update_engine.sv:384: 'h1_term[j] <= h1[18 * j +: 18]' inverted, in the logic of u_engine.h1_term
+
+``rel7`` listed the same five. Both set aside control mutant 96 by rule and drew another. Mutant 4
+is the one above; 94 and 109 are mutants 92 and 107 of the earlier draws under new numbers.
+
+Mutants 93 and 106 come from the RTL mends of release 1.4. Each was put by hand into a copy of
+the RTL at 732de16 and run in the unit bench of its unit:
+
+- 93 (both overflow toggles taken on odd cycles, so one toggle flips on consecutive lane
+  cycles): the lane receiver bench fails, ``crossing overflow_toggle: 3498 bit changes, 197 on
+  consecutive lane cycles``, ``BENCH FAIL: 197 errors``. In simulation the synchronizer samples
+  a value held for one cycle, so no count at a port can show it; the bench's crossing assertion
+  is the test.
+- 106 (the served set kept through every set opening): the sequencer bench skips subcarrier 15
+  in three of eight passes (``written 7fff, skipped 8000``) and fails with 32 errors, also with
+  the sequencer's own assertion taken out; with it in, the assertion stops the run (``pass of
+  the newest set ends 326 cycles after the set opened``). The top-level bench's runs do not
+  place a completion within the few cycles before a take that the unit bench's cases use, so
+  the sign-off bench does not catch it.
+- 94 passes the lane receiver bench too, as mutant 92 did; the reasons for 92 and 107 are above.
+
+The sign-off bench has no test for 93 and 106; their tests are in the unit benches, which CI runs.

@@ -116,3 +116,14 @@ left the sinks between 324.4 and 369.6 ps on its estimate, with 2 pins over a li
 ``core_clk`` skew is 46.6, 47.2 and 51.0 ps at SS, TT and FF on the flow's parasitics and 49.5,
 49.8 and 53.5 ps on sign-off's; insertion at SS is 371.6 ps and 381.5 ps, 1.5 ps over the cap on
 sign-off's. The whole sign-off run is recorded in ``signoff.rst``.
+
+The floorplan of ``rel7`` sized the outline from its netlist at 62% starting utilization, and the
+mends had added about 70 um2 of cells, so its die came out at 673.92 x 112.32 um and the
+die-area goal failed. The floorplan now holds the outline fixed at RTL freeze, 672.30 x
+112.05 um (732de16); the floorplan check fails on ``rel7``'s placed DEF and on a planted grown
+die. The release run ``rel8`` (732de16) made the flow again from synthesis: 62.1% starting
+utilization, the tree stage's sinks from 296.2 to 380.3 ps before the routed sizing, ``func``
+setup +24.92 ps and hold +7.70 ps, ``shift`` +349.20 and +7.70 ps, no router violation, overflow
+7, 46,948 um2. ``core_clk`` skew is 44.9, 44.9 and 50.8 ps at SS, TT and FF on the flow's
+parasitics and 45.3, 49.3 and 54.9 ps on sign-off's; insertion at SS is 378.2 ps and 384.9 ps.
+Its whole sign-off run and the release bars are recorded in ``signoff.rst``.

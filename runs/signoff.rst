@@ -397,3 +397,45 @@ machine but for the own measurements of its layout. It took 1 h 55 min, to 05:47
   ``make handoff`` (lane report PASS), ``make handoff-check``, the layout equivalence (both steps
   EQUIVALENT), the scan shift simulation and the four-state reset simulation pass.
 
+
+rel8: release 1.4, ``make signoff`` from a clean checkout of 732de16
+--------------------------------------------------------------------
+
+A fresh clone, ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8``, from 07:27 UTC on 2026-12-27. The flow
+ran at 8 threads to GDS by 07:45 and made the same layout as the main build folder from the same
+commit (the same final netlist and routed reports). Its floorplan holds the outline fixed at RTL
+freeze. ``signoff run signoff/sopt_tracker.toml -j 8 --record`` then ran from 07:45 to 09:32 (1 h
+47 min), beside one trial of the route stage at 4 threads and the own measurements in the main
+build folder for part of the time. Verdict::
+
+    SIGNOFF FAIL sopt_tracker (not signed off): 27 passed; failed: goals; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+- FAIL: goals, on one item: ``pending/die_area_um2: nothing fails under the pending row
+  sopt_tracker:goals:die_area_um2: remove the row``. The goals themselves pass: block time 3,898
+  cycles, macro area, aspect ratio 6, die area 75,331 um2 (at most 75,332). The row, written for
+  ``rel7``'s die, was still in ``signoff/pending`` at 732de16; 618a447 removes it.
+- PASS: lock, size, design, structure, bench (20 of 20), placement, grid, coverage (97.6% lines,
+  95.8% branches), equiv, crossings (11 of 11), electrical (13 of 13), parasitics, slack (36 of
+  36), corners, lvs, macros, rtl, power (93.26 mW at TT), routing, exceptions, constrained, clocks
+  (25 of 25), sdc, ir (VDD 1.63%, VSS 1.85%, both at ``clk_tap_1423844``), drc (the deck on 164 of
+  the die's 816 windows, 0 violations, 114,137 markers in the 15 rules that stock blocks break
+  too), mutants (29 of 30, control 16 of 20), gatesim (24 of 24). The record wrote 15 figures to
+  ``runs/signoff.csv``.
+- slack: worst setup +21.2 ps (``func``, SS, ``u_engine.u_bank_a.u_macro/rd_out[40]`` to
+  ``u_engine.operand_a[3][7]``), worst hold +7.5 ps at FF in both modes (``u_engine.product[11][22]``
+  to the scan input of ``u_engine.product[11][20]``).
+- clocks: ``core_clk`` port registers 9.5 ps from their mean at SS; the lane capture rows within
+  27.1 ps of their lane clock's mean (lane 2), against 47.6 ps; clock pin slew at most 50.4 ps at
+  TT.
+- Own measurements in the main build folder on the same layout, while the command ran: ``make
+  measure`` passes (skew 44.9, 44.9 and 50.8 ps, insertion 378.2 ps at SS; lane report PASS, worst
+  lane 3 at SS with 11.4 ps; SLVT 13.2% of 147,429; utilization PASS, 49.3% of the rows);
+  ``make measure-signoff-parasitics`` on ``rel8``'s parasitics fails on insertion alone (384.9 ps
+  at SS, at the clock pin of covariance bank A, against 380; skew 45.3, 49.3 and 54.9 ps).
+  ``make signoff``'s own steps in ``rel8``'s checkout then ran from 09:32 and ended at 10:14:
+  ``make measure`` passes with the same figures, ``make measure-signoff-parasitics`` fails on
+  insertion alone with the same figures, and ``make handoff`` (lane report PASS), ``make
+  handoff-check`` (every view read back), the layout equivalence (both steps EQUIVALENT), the scan
+  shift simulation (SCAN PASS) and the four-state reset simulation (RESET PASS) pass. ``make
+  signoff`` therefore fails on the sign-off run and on ``make measure-signoff-parasitics`` alone.
