@@ -678,3 +678,51 @@ On the same layout sign-off's whole timing group passed every slack item (worst 
 ``func`` at SS, worst hold +9.0 ps at FF, where the flow's routed report read +24.65 and
 +9.08 ps), but failed the electrical group on one scan enable net (325 ps of slew at SS against
 320 ps, 315 ps in the flow), which the routed repair's slew limit of 300 ps now covers.
+
+Release 1.4 layout
+==================
+
+``make correlation`` on the release layout of 732de16 (the main build folder, whose layout is
+``rel8``'s) with ``CORRELATION_SIGNOFF`` set to the whole run ``rel8``, at 2 threads (about 9
+minutes, beside the release bars' run). Gap is flow slack less sign-off slack, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup: endpoints, gap mean, least, most (ps)
+     - Hold: endpoints, gap mean, least, most (ps)
+     - Port family, setup / hold gap mean (ps)
+   * - ``func`` SS
+     - 511, -3.8, -38.6, +18.0
+     - 454, -3.1, -52.6, +6.5
+     - -31.7 / -51.9
+   * - ``func`` TT
+     - 486, -1.1, -30.1, +14.5
+     - 457, -2.2, -37.3, +3.9
+     - -25.1 / -35.9
+   * - ``func`` FF
+     - 489, -0.5, -27.3, +12.7
+     - 457, -1.8, -31.5, +5.7
+     - -23.4 / -30.5
+   * - ``shift`` SS
+     - 473, -7.5, -59.9, +17.9
+     - 484, -2.0, -41.3, +9.6
+     - -54.2 / -40.5
+   * - ``shift`` TT
+     - 478, -2.7, -43.0, +16.1
+     - 487, -1.7, -34.1, +7.7
+     - -37.3 / -32.7
+   * - ``shift`` FF
+     - 417, -0.4, -38.2, +15.1
+     - 487, -1.4, -33.3, +3.3
+     - -25.7 / -26.3
+
+The flow reads the ports 23 to 54 ps worse than sign-off, as on the earlier layouts, and the
+register and scan-hop families within a few ps on the mean (register setup +2.4 ps at most,
+scan-hop hold +0.2 ps). Single endpoints read up to 18.0 ps better in the flow for setup (``func``
+at SS) and 9.6 ps for hold (``shift`` at SS). On the parasitics alone (flow less swap) the mean
+lies between -3.5 and +3.7 ps in every mode and corner. The ``committed`` run, which gave
+sign-off's slack within 0.7 ps on ``full3``, here reads up to 48.2 ps below sign-off on some
+endpoints (``func`` SS setup: mean -3.0, least -48.2, most +0.3 ps); which endpoints these are,
+and why, was not looked into.
