@@ -11,8 +11,8 @@ SOPT tracker specification.
 
 We hand over GDS, LEF, Liberty, the netlist, SPEF and the SDC of both modes, with a per-lane
 report of data and clock spread and window slack at SS and FF from extracted parasitics. The
-block is signed off as release 1.2, with one target of the specification missed (see Open items
-below).
+views are those of release 1.4, the layout of 732de16, which is signed off (the release bars
+give SIGNOFF PASS), with two targets of the specification missed (see Open items below).
 
 Every table below that holds figures of a layout is written by ``make integration-tables`` from
 the layout that the hand-off views come from, and names that layout and the run. Tables without a
@@ -34,7 +34,7 @@ reference pin, so these budgets include nothing of the block's own tree.
 
 .. table pins: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Pins by edge (layout of b7b7d20 (release run rel4), make integration-tables at commit bf07dfe)
+.. list-table:: Pins by edge (layout of 732de16 (release run rel8), make integration-tables at commit 732de16)
    :header-rows: 1
    :widths: 6 24 6 4 8 16 16 10 4
 
@@ -254,7 +254,7 @@ needs no latency of its own for them.
 
 .. table clocks: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Clock insertion, earliest / mean / latest sink in ps (layout of b7b7d20 (release run rel4), make integration-tables at commit bf07dfe)
+.. list-table:: Clock insertion, earliest / mean / latest sink in ps (layout of 732de16 (release run rel8), make integration-tables at commit 732de16)
    :header-rows: 1
 
    * - Clock
@@ -265,48 +265,51 @@ needs no latency of its own for them.
      - FF
    * - ``core_clk``
      - west, y = 56.03
-     - 19092
-     - 352.9 / 386.2 / 401.6
-     - 284.6 / 313.2 / 330.1
-     - 249.0 / 276.0 / 293.2
+     - 19254
+     - 333.4 / 354.6 / 378.2
+     - 266.6 / 288.5 / 311.5
+     - 232.7 / 255.8 / 283.4
    * - ``apb_clk``
      - west, y = 52.57
      - 1143
-     - 130.9 / 241.8 / 256.1
-     - 97.7 / 180.2 / 190.9
-     - 79.6 / 147.4 / 157.0
+     - 118.8 / 232.2 / 243.6
+     - 88.8 / 172.9 / 181.6
+     - 72.6 / 141.6 / 148.8
    * - ``lane_clk0``
      - north, x = 84.06
-     - 192
-     - 103.7 / 155.1 / 173.3
-     - 74.7 / 111.8 / 125.3
-     - 59.1 / 88.5 / 99.5
+     - 194
+     - 96.2 / 149.9 / 169.7
+     - 69.3 / 108.2 / 123.2
+     - 55.0 / 85.8 / 98.2
    * - ``lane_clk1``
      - north, x = 252.11
-     - 192
-     - 145.7 / 207.4 / 224.4
-     - 110.4 / 155.3 / 167.6
-     - 91.7 / 127.7 / 137.7
+     - 194
+     - 144.7 / 195.1 / 207.0
+     - 109.3 / 145.8 / 154.3
+     - 89.6 / 119.7 / 126.5
    * - ``lane_clk2``
      - north, x = 420.20
-     - 192
-     - 139.2 / 201.8 / 218.6
-     - 105.8 / 151.2 / 162.9
-     - 87.8 / 124.3 / 133.3
+     - 194
+     - 153.8 / 210.9 / 225.7
+     - 115.7 / 156.8 / 167.8
+     - 95.2 / 128.1 / 137.2
    * - ``lane_clk3``
      - north, x = 588.25
-     - 192
-     - 88.4 / 141.8 / 154.3
-     - 63.6 / 102.6 / 111.0
-     - 50.1 / 81.5 / 88.1
+     - 194
+     - 87.8 / 136.4 / 148.4
+     - 63.5 / 98.7 / 107.2
+     - 50.6 / 78.3 / 85.5
 
 .. end of table clocks
 
 The ``core_clk`` tree is designed for at most 60 ps of skew and 380 ps of insertion at SS. The
-layout meets the skew at every corner and misses the insertion by 21.6 ps at SS, which the pending
-list carries. In ``shift`` every flop hangs on the ``core_clk`` tree, the lane and APB flops
-through their clock muxes, which take ``core_clk`` through buffers at earlier trunk nodes, so that
-each of those trees comes within about 22 ps of the core tree's mean at SS.
+layout meets the skew at every corner. Its insertion at SS is 378.2 ps on the flow's parasitics,
+as in the table, and 384.9 ps on the sign-off run's, 4.9 ps over, which the pending list carries. In ``shift`` every flop hangs on the ``core_clk`` tree, the lane and APB flops
+through their clock muxes, which take ``core_clk`` through buffers at earlier trunk nodes. In the
+release run ``rel8`` the register furthest from the mean at SS in ``shift`` is the APB reset
+synchronizer's first stage, 132.5 ps before the mean of 349.5 ps (the sign-off run's clocks
+group, within its 500 ps bound for that mode); the crossings between these trees and the core
+tree take the shift crossing margin.
 
 Lane clocks and data
 --------------------
@@ -323,7 +326,7 @@ against their 40 ps budget, read as the specification's section Lane capture sta
 
 .. table lanes: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Lane capture in ps (layout of b7b7d20 (release run rel4), make integration-tables at commit bf07dfe)
+.. list-table:: Lane capture in ps (layout of 732de16 (release run rel8), make integration-tables at commit 732de16)
    :header-rows: 1
 
    * - Lane
@@ -334,52 +337,52 @@ against their 40 ps budget, read as the specification's section Lane capture sta
      - Window hold slack
    * - 0
      - SS
-     - 135.2 to 139.1
-     - 16.9 to 23.4
-     - 334.5
-     - 155.5
+     - 132.4 to 135.2
+     - 19.5 to 23.7
+     - 334.0
+     - 157.7
    * - 0
      - FF
-     - 78.1 to 80.0
-     - 9.8 to 11.6
-     - 311.5
+     - 76.9 to 78.7
+     - 10.6 to 11.8
+     - 311.1
      - 209.9
    * - 1
      - SS
-     - 178.4 to 181.3
-     - 16.9 to 24.6
-     - 372.2
-     - 114.1
+     - 180.3 to 182.3
+     - 16.8 to 23.7
+     - 374.7
+     - 108.6
    * - 1
      - FF
-     - 110.2 to 113.2
-     - 9.8 to 12.2
-     - 340.4
-     - 178.0
+     - 111.9 to 113.3
+     - 9.8 to 11.8
+     - 342.3
+     - 174.2
    * - 2
      - SS
-     - 170.3 to 172.7
-     - 19.8 to 23.7
-     - 367.3
-     - 122.6
+     - 179.8 to 186.3
+     - 19.6 to 24.8
+     - 371.7
+     - 108.9
    * - 2
      - FF
-     - 106.3 to 108.9
-     - 10.7 to 11.8
-     - 337.2
-     - 182.2
+     - 109.3 to 114.5
+     - 10.7 to 12.4
+     - 338.5
+     - 177.0
    * - 3
      - SS
-     - 119.9 to 124.5
-     - 19.6 to 30.4
-     - 305.7
-     - 174.5
+     - 118.5 to 121.2
+     - 19.6 to 30.6
+     - 302.9
+     - 179.1
    * - 3
      - FF
-     - 70.3 to 72.7
-     - 10.7 to 15.4
-     - 297.8
-     - 221.5
+     - 69.5 to 71.3
+     - 10.7 to 15.5
+     - 296.5
+     - 223.8
 
 .. end of table lanes
 
@@ -517,7 +520,7 @@ hang on.
 
 .. table chains: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Scan chains (layout of b7b7d20 (release run rel4), make integration-tables at commit bf07dfe)
+.. list-table:: Scan chains (layout of 732de16 (release run rel8), make integration-tables at commit 732de16)
    :header-rows: 1
 
    * - Chain
@@ -525,39 +528,39 @@ hang on.
      - Lockup latches
      - Clock trees
    * - ``scan_in[0]`` to ``scan_out[0]``
-     - 2623
+     - 2644
      - 0
      - 1
    * - ``scan_in[1]`` to ``scan_out[1]``
-     - 2623
+     - 2644
      - 2
      - 2
    * - ``scan_in[2]`` to ``scan_out[2]``
-     - 2623
+     - 2645
      - 2
      - 2
    * - ``scan_in[3]`` to ``scan_out[3]``
-     - 2623
+     - 2644
      - 2
      - 2
    * - ``scan_in[4]`` to ``scan_out[4]``
-     - 2623
+     - 2644
      - 2
      - 2
    * - ``scan_in[5]`` to ``scan_out[5]``
-     - 2623
+     - 2645
      - 2
      - 2
    * - ``scan_in[6]`` to ``scan_out[6]``
-     - 2623
+     - 2644
      - 8
      - 5
    * - ``scan_in[7]`` to ``scan_out[7]``
-     - 2624
+     - 2645
      - 10
      - 6
    * - all
-     - 20985
+     - 21155
      - 28
      -
 
@@ -578,7 +581,7 @@ come from their typical-only views and are estimates.
 
 .. table power: written by scripts/integration_tables.py, do not edit
 
-.. list-table:: Block power in mW (power group of the release run rel4 on the layout of b7b7d20)
+.. list-table:: Block power in mW (power group of the release run rel8 on the layout of 732de16)
    :header-rows: 1
 
    * - Group
@@ -600,35 +603,35 @@ come from their typical-only views and are estimates.
      - 0.26
      - 5.93
    * - registers and latches
-     - 21013
-     - 8.96
-     - 0.78
+     - 21183
+     - 9.23
+     - 0.89
      - 0.04
-     - 9.77
+     - 10.16
    * - clock gates
-     - 129
-     - 0.15
-     - 0.09
-     - 0.01
-     - 0.25
+     - 821
+     - 1.51
+     - 0.73
+     - 0.05
+     - 2.29
    * - clock buffers and muxes
-     - 1239
-     - 1.89
-     - 2.80
-     - 0.04
-     - 4.74
+     - 432
+     - 1.92
+     - 1.93
+     - 0.01
+     - 3.87
    * - other logic
-     - 134662
-     - 2.40
-     - 4.23
-     - 0.17
-     - 6.81
+     - 124993
+     - 2.94
+     - 5.97
+     - 0.19
+     - 9.10
    * - block
-     - 157061
-     - 64.28
-     - 7.95
-     - 2.58
-     - 74.81
+     - 147447
+     - 66.47
+     - 9.57
+     - 2.62
+     - 78.66
 
 .. end of table power
 
@@ -657,8 +660,9 @@ a bump within 13 um of each die end:
      - 9.55 + 50 i, i = 0 to 13
      - 79.4
 
-With these sources the release run ``rel3`` on the layout of 2972205 gave 1.462% on ``VDD``
-and 1.431% on ``VSS``, both at a clock tap near the centre, within the 2% limit. The chip's bumps must land on the
+With these sources the release run ``rel8`` on the layout of 732de16 gave 1.63% on ``VDD``
+and 1.85% on ``VSS``, both at a clock tap near the east end (``clk_tap_1423844``), within the 2%
+limit. The chip's bumps must land on the
 block's M8 and M9 crossings at these positions or closer together. Any drop in the chip's grid
 above the block adds to the block's own.
 
@@ -914,13 +918,17 @@ check fails and names its fault.
 Open items
 ==========
 
-Release 1.2 is the layout of b7b7d20, judged by the release run ``rel4`` (SIGNOFF PASS, 28 groups
-passed; release bars: SIGNOFF PASS sopt_tracker). The pending list of the sign-off configuration (``signoff/pending``) holds
-every miss with its figure, and the README's table of targets gives the state of each.
+Release 1.4 is the layout of 732de16, judged by the release run ``rel8`` (27 groups passed;
+its one failed item was a pending row with nothing failing under it) and by the release bars on
+the same layout (SIGNOFF PASS sopt_tracker, 29 passed). The pending list of the sign-off configuration
+(``signoff/pending``) holds every miss with its figure, and the README's table of targets gives
+the state of each.
 
-- ``core_clk`` insertion is 401.6 ps at SS against 380 ps (``make measure``); skew is 48.7, 45.5
-  and 44.2 ps at SS, TT and FF against 60 ps. The chip's tree must allow for the block's insertion
-  in the clock table above.
-- The worst hold slack at sign-off is +16.9 ps (``shift`` at FF; +18.7 ps in ``func`` at FF). The
+- ``core_clk`` insertion is 384.9 ps at SS on the sign-off run's parasitics (378.2 ps on the
+  flow's, ``make measure``) against 380 ps; skew is 45.3, 49.3 and 54.9 ps at SS, TT and FF
+  against 60 ps. The chip's tree must allow for the block's insertion in the clock table above.
+- The sign-off workload draws 93.26 mW at TT, over the release 1.4 target of 89.41 mW; the clock
+  network takes 9.96 mW of it.
+- The worst hold slack at sign-off is +7.5 ps (at FF in both modes, on a scan hop). The
   block's views carry no margin beyond it, so the chip's own timing of paths into and out of the
   block decides theirs.

@@ -1,6 +1,25 @@
 Sign-off report excerpts
 ========================
 
+Release bars on the layout of release 1.4 (``--release``, 118104a on rel8's build folder)
+------------------------------------------------------------------------------------------
+
+The last groups and the verdict::
+
+    PASS  routing      6 of 6 items passed, 5170 s
+    PASS  mutants      2 of 2 items passed, 6107 s
+    PASS  drc          3 of 3 items passed, 6173 s
+    PASS  gatesim      24 of 24 items passed, 6578 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_block_cycles=3898 synth_cells=1.2891e+05 die_area_um2=75331 core_area_um2=73642 cell_area_um2=21087 wire_length_um=1.3657e+06 power_mw=93.259 period_ns=0.952 setup_slack_ns=0.021217 hold_slack_ns=0.007548 timed_endpoints=1.1342e+05 exceptions=15 excepted_endpoints=564 max_delays_ns=0.952 die_aspect_ratio=6
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+From its ``report.json``: ``setup_slack_ns | 0.021217, recorded as 0.021217 (within 0.019)``,
+``power_mw | 93.259, recorded as 93.259 (within 1.87)``.
+
 Release run rel8 on the layout of 732de16 (``make signoff``, clean checkout, ``-j 8 --record``)
 ------------------------------------------------------------------------------------------------
 

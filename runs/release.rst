@@ -4,9 +4,9 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 of ``sopt_tracker`` is the layout of commit 47a7d12. Every figure in this section comes
-from that commit's layout (the release run ``rel7``). It replaces release 1.3 (6755b3a, below).
-The release bars (``--release``) were not run on it.
+Release 1.4 of ``sopt_tracker`` is the layout of commit 732de16. Every figure in this section
+comes from that commit's layout (the release run ``rel8`` and the release bars on it,
+``rel8-release``). It replaces release 1.3 (6755b3a, below).
 
 What changed since release 1.3:
 
@@ -20,13 +20,73 @@ What changed since release 1.3:
 - Clock tree: gate copies drive their registers directly below taps for every 12 level-1 cells
   and a BUFx12f binary trunk (specification, clock tree section, Structure of release 1.4), and a
   gate's small group of registers stays under one copy only within 80 um.
+- Floorplan: the die is the outline fixed at RTL freeze, 672.30 x 112.05 um, which the netlist of
+  release 1.4 fills to 62.1% at the start; the floorplan check fails on any other die.
 - Flow and CI: the routed repair gives ``func`` up to three rounds after the ``shift`` hold rounds;
   the route check times both modes; the top bench at one measurement lane is a CI step.
 
-Figures of ``rel7``: SIGNOFF FAIL on the die-area goal alone (75,695 um2 against 75,332),
-27 groups passed, so release 1.4 is not signed off; worst setup +25.0 ps, worst hold +7.8 ps;
-``core_clk`` skew 49.5, 49.8 and 53.5 ps and insertion 381.5 ps at SS on sign-off's parasitics;
-power 93.96 mW at TT; IR drop 1.83% and 1.75%; block time 3,898 cycles (``signoff.rst``).
+The release run ``rel8`` is ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8`` on a fresh clone of
+732de16 with an empty build folder, from 07:27 UTC on 2026-12-27: the flow to GDS (to 07:45),
+the sign-off run with ``--record`` to 09:33 (1 h 48 min), then the own checks. Verdict of the
+sign-off command::
+
+    SIGNOFF FAIL sopt_tracker (not signed off): 27 passed; failed: goals; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+``goals`` failed on one item alone: ``pending/die_area_um2: nothing fails under the pending row
+sopt_tracker:goals:die_area_um2: remove the row``. The row had been written for ``rel7``'s die and
+was not taken out before the run; every goal itself passed (die area 75,331 um2, at most 75,332).
+618a447 removes it and commits ``rel8``'s record. The release bars then ran on ``rel8``'s layout
+(``signoff run signoff/sopt_tracker.toml --release -j 8`` in a checkout of 118104a whose build
+folder is ``rel8``'s, from 09:40 UTC)::
+
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It ended at 11:29 (1 h 50 min), with ``record`` 17 of 17: every figure equal to ``rel8``'s
+record. Release 1.4 is signed off on this run.
+
+Figures of ``rel8``: worst setup +21.2 ps (``func``, SS), worst hold +7.5 ps (FF); ``core_clk``
+skew 45.3, 49.3 and 54.9 ps and insertion 384.9 ps at SS on sign-off's parasitics (378.2 ps on
+the flow's, over the 380 ps cap, in ``signoff/pending``); power 93.26 mW at TT; IR drop 1.63% and
+1.85%; block time 3,898 cycles; 5,219 delay cells (``signoff.rst``, ``hold_cost.rst``).
+
+Against release 1.3 (rel6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Release 1.4 target
+   * - ``core_clk`` insertion at SS, sign-off's parasitics (flow's)
+     - 422.4 ps (407.1)
+     - 384.9 ps (378.2)
+     - at most 380 ps, missed
+   * - ``core_clk`` skew at SS, TT, FF, sign-off's parasitics
+     - 46.1, 40.0, 40.1 ps
+     - 45.3, 49.3, 54.9 ps
+     - at most 60 ps each, met
+   * - power of the workload at TT
+     - 89.61 mW
+     - 93.26 mW (clock network 9.96 mW, delay cells 0.17 mW)
+     - below 89.41 mW, missed
+   * - sign-off's worst setup in ``func`` at SS; worst hold
+     - +22.3 ps; +8.7 ps
+     - +21.2 ps; +7.5 ps
+     - at least +20 ps and every hold met, met
+   * - HB delay cells
+     - 4,360
+     - 5,219
+     - at most 4,360, missed
+   * - static IR drop, VDD / VSS
+     - 1.67% / 1.62%
+     - 1.63% / 1.85%
+     - at most 2% a rail, met
+   * - outline
+     - 672.30 x 112.05 um
+     - 672.30 x 112.05 um
+     - unchanged, met
 
 Release 1.3
 -----------

@@ -439,3 +439,18 @@ build folder for part of the time. Verdict::
   handoff-check`` (every view read back), the layout equivalence (both steps EQUIVALENT), the scan
   shift simulation (SCAN PASS) and the four-state reset simulation (RESET PASS) pass. ``make
   signoff`` therefore fails on the sign-off run and on ``make measure-signoff-parasitics`` alone.
+
+rel8-release: the release bars on rel8's layout
+-----------------------------------------------
+
+``signoff run signoff/sopt_tracker.toml --release -j 8 --out <its own folder>`` in a fresh clone of
+118104a (the flow inputs of 732de16, with the stale pending row removed and ``rel8``'s record in
+``runs/signoff.csv``) whose build folder is ``rel8``'s, from 09:40 to 11:29 UTC on 2026-12-27
+(1 h 50 min), beside ``make signoff``'s own steps in ``rel8``'s checkout until 10:14, ``make
+integration-tables`` and ``make correlation``. Verdict::
+
+    SIGNOFF PASS sopt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every group passed with ``rel8``'s figures (the same 15 figures, ``record`` 17 of 17), and
+``goals`` 5 of 5. The own row of ``signoff/pending`` (``core_clk_insertion``) has a key that the
+sign-off command does not judge, and did not stop the bars.

@@ -11,7 +11,7 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-**Release 1.4 is the layout of commit 47a7d12. Its whole sign-off run `rel7` gives SIGNOFF FAIL on one goal alone, so release 1.4 is not signed off: 27 groups pass, and `goals` fails on the die area, 75,695 um2 against the frozen outline's 75,332, since the floorplan sized the outline from the netlist, which the RTL mends grew. The release bars (`signoff run signoff/sopt_tracker.toml --release`) were not run on it. Release 1.3 (6755b3a) stays the last signed-off release.** The release run `rel7` is `make signoff SIGNOFF_JOBS=8 NUM_CORES=8` on a clean clone of 47a7d12: synthesis, floorplan and placement at 8 threads from the inputs of 3e25f5e, which are the same files, then the tree, the route and the GDS at 8 threads, `signoff run signoff/sopt_tracker.toml -j 8 --record` (1 h 55 min from 03:52 UTC on 2026-12-27), and the project's own checks (`runs/signoff.rst`, record in `runs/signoff.csv`, release note in `runs/release.rst`). The RTL was frozen at commit d6e30d7 (the specification's section "RTL freeze"); each later RTL change has a failing test, a report or a review as its reason in its commit message.
+**Release 1.4 is the layout of commit 732de16, signed off: the release bars on it (`signoff run signoff/sopt_tracker.toml --release -j 8`, run `rel8-release`) give SIGNOFF PASS, 29 groups passed, `record` 17 of 17 against `rel8`'s record. Three targets of release 1.4 are missed and listed below: `core_clk` insertion (384.9 ps against 380 ps, in `signoff/pending`), power (93.26 mW against below 89.41 mW) and the count of HB delay cells (5,219 against at most 4,360).** Its whole sign-off run `rel8` (`make signoff SIGNOFF_JOBS=8 NUM_CORES=8` on a clean clone of 732de16: the flow to GDS at 8 threads, then `signoff run signoff/sopt_tracker.toml -j 8 --record`, 1 h 48 min from 07:45 UTC on 2026-12-27, then the project's own checks to 10:14) passed 27 groups and failed `goals` on one item alone: the pending row of the die area still stood, with nothing failing under it (the die area is 75,331 um2, within the goal of 75,332). That row came out in 618a447, with `rel8`'s record in `runs/signoff.csv`. The release bars then ran on `rel8`'s layout from a checkout of 118104a (`runs/signoff.rst`, sections rel8 and rel8-release; release note in `runs/release.rst`). The RTL was frozen at commit d6e30d7 (the specification's section "RTL freeze"); each later RTL change has a failing test, a report or a review as its reason in its commit message. Main after 732de16 changes no input of the flow.
 
 Release 1.4 mends three faults of the RTL and one of CI (`runs/rtl_mends_1_4.rst`):
 
@@ -20,53 +20,60 @@ Release 1.4 mends three faults of the RTL and one of CI (`runs/rtl_mends_1_4.rst
 - Overflows of even and odd lane cycles cross on two toggles, so each crossing holds its value for two lane cycles and no overflow is lost at the synchronizer.
 - The route check in CI times `shift` as well as `func` after the routed repair and fails on a miss of either that `signoff/pending` does not name.
 
-Release 1.4 also carries the `core_clk` tree built after release 1.3 (specification, clock tree section, Structure of release 1.4; `runs/clock_tree.rst`, Release 1.4 trials): gate copies drive their registers directly below taps for every 12 level-1 cells and a BUFx12f binary trunk with a node for each branch at every branch point. On this layout insertion at SS is 371.6 ps on the flow's parasitics and 381.5 ps on sign-off's, 1.5 ps over the 380 ps cap (release 1.3: 407.1 and 422.4 ps), and skew at SS, TT and FF is 46.6, 47.2 and 51.0 ps on the flow's parasitics and 49.5, 49.8 and 53.5 ps on sign-off's, within the 60 ps cap. Two flow changes came from this release's layout runs: the routed repair gives `func` up to three rounds after the `shift` hold rounds, and a gate's small group of registers stays under one copy only within twice the copy span (a far register under one copy had pulled the whole routed sizing late on the first candidate).
+Release 1.4 also carries the `core_clk` tree built after release 1.3 (specification, clock tree section, Structure of release 1.4; `runs/clock_tree.rst`, Release 1.4 trials): gate copies drive their registers directly below taps for every 12 level-1 cells and a BUFx12f binary trunk with a node for each branch at every branch point. On the release layout insertion at SS is 378.2 ps on the flow's parasitics and 384.9 ps on sign-off's, 4.9 ps over the 380 ps cap (release 1.3: 407.1 and 422.4 ps), and skew at SS, TT and FF is 44.9, 44.9 and 50.8 ps on the flow's parasitics and 45.3, 49.3 and 54.9 ps on sign-off's, within the 60 ps cap. Three flow changes came from this release's layout runs: the die is the outline fixed at RTL freeze (672.30 x 112.05 um), not one sized from the current netlist; the routed repair gives `func` up to three rounds after the `shift` hold rounds; and a gate's small group of registers stays under one copy only within twice the copy span (a far register under one copy had pulled the whole routed sizing late on the first candidate).
 
-The picture shows the layout of 47a7d12: buffer SRAM groups packed west and east, the covariance
+The picture shows the layout of 732de16: buffer SRAM groups packed west and east, the covariance
 SRAMs facing across the update engine in the centre, filler cells grey. The design is one level,
 so the block's own timing is the flat timing.
 
 ## Targets and results
 
-Runs: the release run `rel7`, `make signoff` on a clean clone of 47a7d12 (`runs/signoff.rst`).
-`make measure` and `make measure-signoff-parasitics` were run in its checkout on its layout and
-sign-off parasitics while the sign-off command ran, and `make signoff` then ran every own step
-again. The release 1.4 targets are the specification's (section Release 1.4 targets); the locked
-limits are unchanged.
+Runs: the release run `rel8`, `make signoff` on a clean clone of 732de16, and the release bars on
+its layout (`runs/signoff.rst`). `make measure`, `make measure-signoff-parasitics` and `make
+hold-cost` were run in the main build folder, whose layout is the same as `rel8`'s (the same final
+netlist and reports), on `rel8`'s sign-off parasitics and power; `make signoff` then ran its own
+steps in its checkout. The release 1.4 targets are the specification's (section Release 1.4
+targets); the locked limits are unchanged.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| block time, `bench_block_cycles` | 4,250 cycles | 3,898 | `rel7` bench and goals (47a7d12) |
+| block time, `bench_block_cycles` | 4,250 cycles | 3,898 | `rel8` bench and goals (732de16) |
 | each scalar update | 60 cycles | 59 (update 1), 25 (update 2) | `make update_engine_tb` (8dc033d) |
-| bench runs | all pass | 20 of 20 bench items (12 runs on the RTL, `run_phase` among them); 24 of 24 gate-level runs on the synthesized and final netlists | `rel7` bench and gatesim (47a7d12) |
-| pass start at one measurement lane | the interface's promises | `run_phase` passes (`make bench-lanes`) | CI step `bench-lanes` (47a7d12) |
-| coverage | 90% of lines and branches | 97.6% lines, 95.8% branches | `rel7` coverage (47a7d12) |
-| mutants | 85% all, 70% control | 29 of 30, 16 of 20 (`runs/mutants.rst` names the survivors of the earlier draws) | `rel7` mutants (47a7d12) |
-| setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +25.0 ps (`func`, SS, in the coefficient writer), worst hold +7.8 ps (FF, both modes, on a scan hop) | `rel7` (47a7d12) |
-| sign-off's worst setup, `func`, SS (release 1.4 target) | at least +20 ps | +25.0 ps (release 1.3: +22.3 ps) | `rel7` (47a7d12) |
-| routed setup and hold, flow, SS and FF, both modes | no negative slack | `func` setup +24.59 ps, hold +8.15 ps; `shift` setup +459.43 ps, hold +8.15 ps | flow route check (47a7d12) |
-| power, workload at TT (release 1.4 target) | below 89.41 mW | 93.96 mW, **missed** (release 1.3: 89.61 mW) | `rel7` power (47a7d12) |
-| core_clk skew, SS / TT / FF | 60 ps | 49.5 / 49.8 / 53.5 ps on sign-off's parasitics; 46.6 / 47.2 / 51.0 ps on the flow's | `make measure-signoff-parasitics`, `make measure` (47a7d12) |
-| core_clk insertion, SS | 380 ps | 381.5 ps on sign-off's parasitics, **missed by 1.5 ps**; 371.6 ps on the flow's (release 1.3: 422.4 and 407.1 ps) | same |
-| lane spread (data plus clock), SS and FF | 40 ps | at most 13.2 ps (SS, lane 3); window slack at least 295.6 ps setup, 90.6 ps hold | `make measure` (47a7d12) |
-| port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met: clocks group 25 of 25, `core_clk` port registers 10.5 ps from their mean at SS, lane 1's capture row 31.2 ps | `rel7` clocks (47a7d12) |
-| SLVT share of logic cells | 32% | 13.3% of 148,360 | `make measure` (47a7d12) |
-| static IR drop | 2% per rail | VDD 1.83%, VSS 1.75% | `rel7` (47a7d12) |
-| DRC, LVS, antenna | clean | DRC pass (the command's deck on 164 of the die's 816 windows; markers only in the rules that stock blocks break too), LVS pass, antenna N/A (the kit has no antenna rules) | `rel7` (47a7d12) |
-| router violations, open nets | 0 | 0, 0 | flow (47a7d12) |
-| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof passes (both steps EQUIVALENT) | `rel7` (47a7d12) |
-| clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel7` (47a7d12) |
-| four-state reset simulation, scan shift through all 8 chains | pass | pass (SCAN PASS, RESET PASS) | `make signoff` in `rel7` (47a7d12) |
-| hand-off views, their read-back | built, read | pass (lane report PASS, every view read back) | `make signoff` in `rel7` (47a7d12) |
-| size | at most 168,000 cells (locked) | 148,360 logic cells, taps, fill and decap apart (`make measure`) | flow (47a7d12) |
-| whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 27 groups pass, `goals` fails on the die area (75,695 um2, at most 75,332); frozen, antenna, rebuilt, levels, faults and record not applicable | `rel7` (47a7d12) |
-| release bars (`--release`) | SIGNOFF PASS | not run for release 1.4 (below) | |
+| bench runs | all pass | 20 of 20 bench items (12 runs on the RTL, `run_phase` among them); 24 of 24 gate-level runs on the synthesized and final netlists | `rel8` bench and gatesim (732de16) |
+| pass start at one measurement lane | the interface's promises | `run_phase` passes (`make bench-lanes`) | `make bench-lanes` (a950650; the RTL and bench of 732de16) |
+| coverage | 90% of lines and branches | 97.6% lines, 95.8% branches | `rel8` coverage (732de16) |
+| mutants | 85% all, 70% control | 29 of 30, 16 of 20; survivors 4, 93, 94, 106 and 109, of which the unit benches catch 93 and 106 (`runs/mutants.rst`, Release 1.4 draw) | `rel8` mutants (732de16) |
+| setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +21.2 ps (`func`, SS, from covariance bank A's read data), worst hold +7.5 ps (FF, both modes, on a scan hop) | `rel8` (732de16) |
+| sign-off's worst setup, `func`, SS (release 1.4 target) | at least +20 ps | +21.2 ps (release 1.3: +22.3 ps) | `rel8` (732de16) |
+| routed setup and hold, flow, SS and FF, both modes | no negative slack | `func` setup +24.92 ps, hold +7.70 ps; `shift` setup +349.20 ps, hold +7.70 ps | flow route check (732de16) |
+| power, workload at TT (release 1.4 target) | below 89.41 mW, with the clock network's and the delay cells' shares | 93.26 mW, **missed** (release 1.3: 89.61 mW); clock network 9.96 mW, delay cells 0.17 mW | `rel8` power, `make hold-cost` (732de16) |
+| HB delay cells (release 1.4 target) | at most 4,360 | 5,219, **missed** | `make hold-cost` (732de16) |
+| core_clk skew, SS / TT / FF | 60 ps | 45.3 / 49.3 / 54.9 ps on sign-off's parasitics; 44.9 / 44.9 / 50.8 ps on the flow's | `make measure-signoff-parasitics`, `make measure` (732de16) |
+| core_clk insertion, SS | 380 ps | 384.9 ps on sign-off's parasitics, **missed by 4.9 ps**; 378.2 ps on the flow's (release 1.3: 422.4 and 407.1 ps) | same |
+| lane spread (data plus clock), SS and FF | 40 ps | at most 11.4 ps (SS, lane 3); window slack at least 296.5 ps setup, 108.6 ps hold | `make measure` (732de16) |
+| port registers near their clock's mean arrival | 5% of the period (47.6 ps) | met: clocks group 25 of 25, `core_clk` port registers 9.5 ps from their mean at SS, lane 2's capture row 27.1 ps | `rel8` clocks (732de16) |
+| SLVT share of logic cells | 32% | 13.2% of 147,429 | `make measure` (732de16) |
+| static IR drop | 2% per rail | VDD 1.63%, VSS 1.85% | `rel8` (732de16) |
+| outline | the one fixed at RTL freeze, 672.30 x 112.05 um | 672.30 x 112.05 um, 75,331 um2, 62.1% starting utilization | floorplan, `rel8` goals (732de16) |
+| DRC, LVS, antenna | clean | DRC pass (the command's deck on 164 of the die's 816 windows; markers only in the rules that stock blocks break too), LVS pass, antenna N/A (the kit has no antenna rules) | `rel8` (732de16) |
+| router violations, open nets | 0 | 0, 0 | flow (732de16) |
+| equivalence, RTL to synthesized netlist to layout netlist | proved | `equiv` and `rtl` pass; the own two-step proof passes (both steps EQUIVALENT) | `rel8` (732de16) |
+| clock-domain crossings | every crossing with its scheme | 11 of 11 items pass | `rel8` (732de16) |
+| four-state reset simulation, scan shift through all 8 chains | pass | pass (SCAN PASS, RESET PASS) | `make signoff` in `rel8` (732de16) |
+| hand-off views, their read-back | built, read | pass (lane report PASS, every view read back) | `make signoff` in `rel8` (732de16) |
+| size | at most 168,000 cells (locked) | 147,429 logic cells, taps, fill and decap apart (`make measure`) | flow (732de16) |
+| whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on one item: the die-area row of `signoff/pending` stood with nothing failing under it; 27 groups pass, and every goal is met | `rel8` (732de16) |
+| release bars (`--release`) | SIGNOFF PASS | **SIGNOFF PASS**: 29 passed (frozen, antenna, rebuilt, levels, faults not applicable), `record` 17 of 17, the same figures as `rel8` | `rel8-release` (rel8's layout, checkout of 118104a) |
 
 Weaknesses and open items, besides `signoff/pending`:
 
-- `core_clk` insertion misses its cap by 1.5 ps on sign-off's parasitics (381.5 ps at SS), while
-  the flow's read 371.6 ps: sign-off reads the double-spaced trunk nets heavier than the router
-  (`runs/clock_tree.rst`). A routed sizing that holds the band at SS and FF together could not be
+- `core_clk` insertion misses its cap by 4.9 ps on sign-off's parasitics (384.9 ps at SS, at the
+  clock pin of covariance bank A), while the flow's read 378.2 ps: sign-off reads the
+  double-spaced trunk nets heavier than the router (`runs/clock_tree.rst`). The early passes of
+  the routed sizing raised the latest sink of their estimate from 374.8 to 377.9 ps, against what
+  their comment says; a trial that holds them below the latest (`sz1`, `runs/clock_tree.rst`,
+  Routed sizing below the latest sink) read 373.3 ps on the flow's parasitics, and is not in the
+  release layout. A routed sizing that holds the band at SS and FF together could not be
   built: in a session with both corners the flow's timer gives the paths of the slow corner only.
 - In `shift` the trees of lanes 2 and 3 come 79 and 44 ps after the core registers' mean on the
   estimate of trial `t19b3`, since their trees take 180 to 235 ps below their muxes and no trunk
@@ -92,7 +99,8 @@ Weaknesses and open items, besides `signoff/pending`:
   lane a start far out of step (outside the traffic rules) can stop every pass (design review).
 - The routed sizing lets taps and nodes step down to BUFx2 with no slew limit of their own. On the
   first release candidate (`rel7a`) an outlier of the tree stage drove it to a tap at 313 ps of
-  slew; the tree now splits the group that made the outlier, but the sizing has no guard.
+  slew; the tree now splits the group that made the outlier, but the sizing has no guard. On the
+  release layout the latest sink on the flow's parasitics lies below a BUFx2 tap.
 - The lane receiver bench finds its crossing flops by name through Verilator's VPI, so it runs in
   Verilator only, and a renamed crossing flop other than the only overflow name would be skipped.
   In simulation the FIFO fills on consecutive lane cycles only with the lane clock rising with
@@ -106,23 +114,25 @@ Weaknesses and open items, besides `signoff/pending`:
   and assumes 8 cycles of margin at the set thresholds.
 - The `run_phase` test checks order, timing and counters, not the coefficient values, and reads
   `SKIP_COUNT` when a set arrives.
-- The power of the sign-off workload at TT rose from 89.61 mW (release 1.3) to 93.96 mW. The new
-  local tree drives every register from a gate copy, with 752 copies, and its clock network drew
-  16.4 mW against 14.6 mW on the placement estimate of trial `t19s4`; the shares by group were not
-  split (`make hold-cost` was not run).
-- The hold cost tables (`make hold-cost`) and the correlation (`make correlation`) were not made
-  again on release 1.4's layout.
+- The power of the sign-off workload at TT rose from 89.61 mW (release 1.3) to 93.26 mW, against
+  the release 1.4 target of below 89.41 mW. The clock network takes 9.96 mW (release 1.3: 6.17
+  mW): the new local tree drives every register from one of 799 gate copies or 245 stand-in
+  buffers below 93 taps, and its taps and stand-ins draw 6.13 mW (`runs/hold_cost.rst`, Release
+  1.4). The delay cells grew from 4,360 to 5,219, over the target of at most 4,360; they draw
+  0.17 mW.
+- On the release layout the flow's slack reads up to 18.0 ps better than sign-off's on single
+  setup endpoints and 9.6 ps on hold (`make correlation` on `rel8`, `runs/correlation.rst`,
+  Release 1.4 layout); there its check of the committed constraints, which matched sign-off
+  within 0.7 ps on an earlier layout, reads up to 48.2 ps below sign-off on some endpoints, which
+  was not looked into.
 - The scan reorder's guard that every `core_clk` flop hangs below a tap (FLW 993) was not seen to
   fail on a bad input; the tree script's other new guards were (FLW 990, 991).
 - The lane capture fences (runs `w19a-4` to `w19a-6`) narrowed the lanes' data spread but their
   route missed `func` setup, so the capture move of release 1.3 stays
   (`runs/release_1_4_flow.rst`).
-- The release bars (`--release`) were not run on release 1.4 or 1.3. The whole run of release 1.4
-  ended at 05:47 UTC, after the first candidate's layout had been found faulty and built again, too late
-  in the session for the bars (about 1 h 15 min). Release 1.2 (b7b7d20) is the last release that
-  passed them.
-- The power target of release 1.4 (below 89.41 mW) missed (93.96 mW), and the count of delay
-  cells (at most 4,360) was not made (above).
+- Release 1.4 is signed off by the release bars run on `rel8`'s layout after the stale pending row
+  came out, not by the whole run `rel8` itself, whose verdict is SIGNOFF FAIL on that row alone.
+  The two runs read the same layout and gave the same 15 figures.
 - The extraction fit is made on one layout (release 1.2's). After it the mean gap meets its aim of
   3 ps for hold at every corner but not for setup at SS (-4.9 ps in `func`, -5.5 ps in `shift`, the
   flow pessimistic), and single endpoints still read up to 19.9 ps (setup) and 12.1 ps (hold)
@@ -163,8 +173,10 @@ Weaknesses and open items, besides `signoff/pending`:
   in the flow compares the row with its clock's mean before sign-off. The lane data nets are held
   against repair, so the flow would not mend a slew or load miss on them (sign-off's `electrical`
   group judges them).
-- Mutants 4, 92 and 107 survive: no port shows them within the specification's traffic, resets
-  and run lengths (`runs/mutants.rst`). A block start into a half locked by a read is tested by the
+- Mutants 4, 93, 94, 106 and 109 survive the sign-off bench. No port shows 4, 94 and 109 (92 and
+  107 of the earlier draws) within the specification's traffic, resets and run lengths; the lane receiver bench
+  catches 93 and the sequencer bench catches 106, but the sign-off bench has no test for them
+  (`runs/mutants.rst`, Release 1.4 draw). A block start into a half locked by a read is tested by the
   bench run `locked_half`, but only well inside a read.
 - The lane report reads each spread within the late or the early analysis, as the specification's
   section Lane capture gives; across the analyses the spread is larger, and no check judges that
@@ -179,7 +191,7 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make test` | the CI set: model tests, unit benches, script tests, sign-off function groups with coverage and mutants, the flow at full size through detailed routing and the ECO, the early sign-off run, the floorplan and scan check, the chain check's planted fault, the route check, the equivalence of the routed netlist through the synthesized one to the RTL |
 | `make model`, `make unit`, `make bench`, `make function` | model tests, the six unit benches with the top testbench's pass start test at one measurement lane (`make bench-lanes`), the sign-off's bench, and bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages; each reruns only when the content of its inputs changes |
-| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; its sign-off run took 1 h 55 min at 8 in `rel7`), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; its sign-off run took 1 h 48 min at 8 in `rel8`), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
 | `make measure`, `make handoff`, `make handoff-check` | each of those steps alone; `make handoff` writes the views and the lane report into `build/handoff/` and fails unless the lane report passes |
 | `make handoff-check-fault`, `make measure-faults` | plant one fault in a copy of each view or input and pass only when each check fails |
 | `make measure-signoff-parasitics` | the `core_clk` skew and insertion again, each corner on the parasitics of the whole sign-off run (`make signoff` runs it) |
