@@ -40,7 +40,7 @@ targets); the locked limits are unchanged.
 | block time, `bench_block_cycles` | 4,250 cycles | 3,898 | `rel8` bench and goals (732de16) |
 | each scalar update | 60 cycles | 59 (update 1), 25 (update 2) | `make update_engine_tb` (8dc033d) |
 | bench runs | all pass | 20 of 20 bench items (12 runs on the RTL, `run_phase` among them); 24 of 24 gate-level runs on the synthesized and final netlists | `rel8` bench and gatesim (732de16) |
-| pass start at one measurement lane | the interface's promises | `run_phase` passes (`make bench-lanes`) | `make bench-lanes` (a950650; the RTL and bench of 732de16) |
+| pass start at one measurement lane | the interface's promises | `run_phase` passes (`make bench-lanes`) | CI step `bench-lanes`, run `ci26` (fffe420; the RTL and bench of 732de16) |
 | coverage | 90% of lines and branches | 97.6% lines, 95.8% branches | `rel8` coverage (732de16) |
 | mutants | 85% all, 70% control | 29 of 30, 16 of 20; survivors 4, 93, 94, 106 and 109, of which the unit benches catch 93 and 106 (`runs/mutants.rst`, Release 1.4 draw) | `rel8` mutants (732de16) |
 | setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +21.2 ps (`func`, SS, from covariance bank A's read data), worst hold +7.5 ps (FF, both modes, on a scan hop) | `rel8` (732de16) |
@@ -147,21 +147,15 @@ Weaknesses and open items, besides `signoff/pending`:
 - The placement estimate still errs by up to 104 ps (setup) and 56 ps (hold) on single endpoints;
   the hold margin after the tree (8 ps) is therefore not derived from its gap, and the routed
   repair finishes hold. The global-route estimate is not measured on its own.
-- The flow reads output port hold 20 to 47 ps worse than sign-off (the constraints written after
-  the tree against sign-off's own port budgets), so it pads `coef_data` and `apb_prdata` outputs.
+- The flow reads output port hold 26 to 52 ps worse than sign-off on the release layout (the
+  constraints written after the tree against sign-off's own port budgets; `make correlation` on
+  `rel8`), so it pads `coef_data` and `apb_prdata` outputs.
 - The chains are reordered within each chain's own flops, so 578 leaves stay shared between
   chains and the chain wire grew from 39.4 to 46.6 mm. The walk follows the tree, not the arrival
   times.
 - The stitch at placement could end a chain on a synchronizer's first stage (it traded one with a
   chain's head); the new chain check found it on the first trial with the fitted wire values, and
   a15d73d mends it. No earlier release hit it (their crossings groups pass).
-- CI (`bash .ci/run`, run `ci25`) passed on a fresh clone of 639ca75 with an empty home folder,
-  18 of 18 steps in 32 min 12 s, the machine otherwise idle; its route gave the release layout's
-  figures (`func` setup +24.6 ps, hold +8.2 ps; `shift` +459.4 and +8.2 ps). The function groups
-  (15 min 32 s) and the top bench at one lane (12 min 33 s, a new step after the route) end last;
-  before this release CI took 28 min 3 s (`ci19-alone`).
-- The tables of the integration notes (`doc/integration.rst`) still come from release 1.2's layout
-  and power group; `make integration-tables` was not run on release 1.3's or 1.4's.
 - The deck of the `drc` group runs on a sample of the die's windows, as the command samples them.
 - The mended reload after `shift` names the ports that the shift constraints leave untimed
   (clocks, resets, `test_mode`) in a list of its own, and its check covers `scan_en` alone: a port
@@ -203,21 +197,22 @@ Weaknesses and open items, besides `signoff/pending`:
 | `make integration-tables` | writes the tables of the integration notes that come from the layout and from the sign-off run's power group, with the run that made them |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make ci` (the same steps as `make
-test`). The steps run side by side at 12 pinned threads: the flow at 8, the steps beside it one at
-a time at 4 at most, and the route's checks together once the route is done. Each step writes its
-log to `build/ci/logs/`, a failing step prints the end of its log and fails the run, and the table
-of start, end and elapsed times is printed at the end and kept in `build/ci/steps.txt`. The run
-`ci19-alone` (a clean clone of 23f0189, whose flow is this commit's, empty home folder, the
-machine otherwise idle) passed in 28 min 3 s; its routed layout gave setup +25.78 ps, hold +8.22
-ps and 47,421 um2, as the trial `t19c10` did. The earlier run `ci19` (96de0e3, release 1.3's tree)
-took 31 min 30 s on a machine shared with other flow runs.
+test`). The steps run side by side at 12 pinned threads: the flow at 8; beside it the model and
+script tests, then the function groups and the early run, one at a time at 4 at most; and once
+the route is done, its checks, the unit benches, both equivalence steps and the top bench at one
+measurement lane. Each step writes its log to `build/ci/logs/`, a failing step prints the end of
+its log and fails the run, and the table of start, end and elapsed times is printed at the end
+and kept in `build/ci/steps.txt`. The run `ci26` (a clean clone of fffe420, whose flow is the
+release layout's, empty home folder, the machine otherwise idle) passed 18 of 18 steps in 23 min
+59 s; its route gave the release layout's figures (`func` setup +24.9 ps, hold +7.7 ps; `shift`
++349.2 and +7.7 ps).
 
-| Side by side | Steps in order (threads), elapsed, run `ci19-alone` |
+| Side by side | Steps in order (threads), elapsed, run `ci26` |
 |---|---|
-| flow | synthesis (8) 26 s, floorplan (8) 23 s, placement (8) 2 min 37 s, clock tree (8) 9 min 18 s, route (8) 7 min 56 s |
-| beside the flow | model tests (1) 18 s, unit benches (4) 1 min 37 s, script tests (1) 1 s, route check's planted fault (1) 0 s, equivalence of the synthesized netlist (4) 2 min 19 s, function groups (4) 12 min 20 s, early run (4) 11 min 24 s |
-| after the route | route check (1) 0 s, chain check's planted fault (1) 0 s, floorplan and scan check (1) 10 s, its planted faults (1) 36 s, equivalence of the routed netlist (4) 1 min 22 s |
-| whole `.ci/run` | 28 min 3 s (steps from 14:14:29 to 14:42:28 UTC on 2026-12-26, the early run last) |
+| flow | synthesis (8) 18 s, floorplan (8) 20 s, placement (8) 2 min 01 s, clock tree (8) 7 min 12 s, route (8) 6 min 46 s |
+| beside the flow | model tests (1) 19 s, script tests (1) 1 s, route check's planted fault (1) 1 s, function groups (4) 14 min 47 s, early run (4) 8 min 45 s |
+| after the route | route check (1) 0 s, chain check's planted fault (1) 1 s, floorplan and scan check (1) 8 s, its planted faults (1) 32 s, unit benches (4) 1 min 56 s, equivalence of the synthesized netlist (4) 1 min 40 s, then of the routed netlist (4) 1 min 10 s, top bench at one lane (4) 2 min 10 s |
+| whole `.ci/run` | 23 min 59 s (steps from 11:35:01 to 11:58:54 UTC on 2026-12-27, the early run last) |
 
 The project needs the sign-off command `signoff` (its configuration is `signoff/sopt_tracker.toml`,
 which includes the locked limits `signoff/sopt_tracker.limits.toml`; only SIGNOFF PASS is signed
