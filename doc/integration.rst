@@ -12,7 +12,7 @@ SOPT tracker specification.
 We hand over GDS, LEF, Liberty, the netlist, SPEF and the SDC of both modes, with a per-lane
 report of data and clock spread and window slack at SS and FF from extracted parasitics. The
 views are those of release 1.4, the layout of 732de16, which is signed off (the release bars
-give SIGNOFF PASS), with two targets of the specification missed (see Open items below).
+give SIGNOFF PASS), with the release 1.4 targets under Open items below missed.
 
 Every table below that holds figures of a layout is written by ``make integration-tables`` from
 the layout that the hand-off views come from, and names that layout and the run. Tables without a
@@ -304,8 +304,9 @@ needs no latency of its own for them.
 
 The ``core_clk`` tree is designed for at most 60 ps of skew and 380 ps of insertion at SS. The
 layout meets the skew at every corner. Its insertion at SS is 378.2 ps on the flow's parasitics,
-as in the table, and 384.9 ps on the sign-off run's, 4.9 ps over, which the pending list carries. In ``shift`` every flop hangs on the ``core_clk`` tree, the lane and APB flops
-through their clock muxes, which take ``core_clk`` through buffers at earlier trunk nodes. In the
+as in the table, and 384.9 ps on the sign-off run's, 4.9 ps over, which the pending list
+carries. In ``shift`` every flop hangs on the ``core_clk`` tree, the lane and APB flops through
+their clock muxes, which take ``core_clk`` through buffers at earlier trunk nodes. In the
 release run ``rel8`` the register furthest from the mean at SS in ``shift`` is the APB reset
 synchronizer's first stage, 132.5 ps before the mean of 349.5 ps (the sign-off run's clocks
 group, within its 500 ps bound for that mode); the crossings between these trees and the core
@@ -928,7 +929,7 @@ the state of each.
   flow's, ``make measure``) against 380 ps; skew is 45.3, 49.3 and 54.9 ps at SS, TT and FF
   against 60 ps. The chip's tree must allow for the block's insertion in the clock table above.
 - The sign-off workload draws 93.26 mW at TT, over the release 1.4 target of 89.41 mW; the clock
-  network takes 9.96 mW of it.
+  network takes 9.96 mW of it. The layout holds 5,219 HB delay cells, over the target of 4,360.
 - The worst hold slack at sign-off is +7.5 ps (at FF in both modes, on a scan hop). The
   block's views carry no margin beyond it, so the chip's own timing of paths into and out of the
   block decides theirs.
