@@ -406,8 +406,8 @@ rule is broken, and where it shows.
      - blocks arrive faster than passes, so ready blocks are replaced before they are taken, or
        new blocks are dropped (``DROP_COUNT[k]``)
    * - the block starts of the sixteen subcarriers within 200 ns of each other
-     - late subcarriers miss their deadlines and are skipped (``SKIP_COUNT``); a start 4,096
-       cycles or more after the first of its set opens a set of its own, and the blocks of the
+     - late subcarriers miss their deadlines and are skipped (``SKIP_COUNT``); a start 4,064
+       cycles or more after the start that opened its set opens a new set, and the blocks of the
        set before it are taken only by a pass that has started or starts within 256 cycles
    * - a block opens with ``start`` and carries 512 symbols of its subcarrier
      - a block cut short by the next start is dropped (``DROP_COUNT[k]``)

@@ -13,12 +13,12 @@ SRAMs.
 
 **Release 1.4 is the layout of commit 732de16, signed off: the release bars on it (`signoff run signoff/sopt_tracker.toml --release -j 8`, run `rel8-release`) give SIGNOFF PASS, 29 groups passed, `record` 17 of 17 against `rel8`'s record. Three targets of release 1.4 are missed and listed below: `core_clk` insertion (384.9 ps against 380 ps, in `signoff/pending`), power (93.26 mW against below 89.41 mW) and the count of HB delay cells (5,219 against at most 4,360).** Its whole sign-off run `rel8` (`make signoff SIGNOFF_JOBS=8 NUM_CORES=8` on a clean clone of 732de16: the flow to GDS at 8 threads, then `signoff run signoff/sopt_tracker.toml -j 8 --record`, 1 h 48 min from 07:45 UTC on 2026-12-27, then the project's own checks to 10:14) passed 27 groups and failed `goals` on one item alone: the pending row of the die area still stood, with nothing failing under it (the die area is 75,331 um2, within the goal of 75,332). That row came out in 618a447, with `rel8`'s record in `runs/signoff.csv`. The release bars then ran on `rel8`'s layout from a checkout of 118104a (`runs/signoff.rst`, sections rel8 and rel8-release; release note in `runs/release.rst`). The RTL was frozen at commit d6e30d7 (the specification's section "RTL freeze"); each later RTL change has a failing test, a report or a review as its reason in its commit message. Main after 732de16 changes no input of the flow.
 
-Release 1.4 mends three faults of the RTL and one of CI (`runs/rtl_mends_1_4.rst`):
+In release 1.4 the RTL and CI do the following (tests and runs: `runs/rtl_mends_1_4.rst`):
 
-- A pass now serves one set of blocks, grouped by their starts (specification and interface, section Block pass). A pass used to start on any ready block, however old, so `run` rising in running traffic, or a lane completing an old block after a stop, set the passes out of step with the arrivals: blocks were dropped and subcarriers skipped under traffic that keeps the lane rules. The top-level bench's `run_phase` test sets `run` at four phases of running sets, clears and sets it again and restarts a stopped lane, at four lanes and at one (`make bench-lanes`); it missed 26 and 32 times before the mend and passes now.
-- The acknowledge read data and the request words of the configuration channel have no reset, so a reset of their own side no longer changes them while the other side can still take them (a core reset during a read made 168 of 480 reads return 0 in the APB bench's sweep). The specification's minimum APB reset now also counts 9 `core_clk` cycles, which test mode needs.
-- Overflows of even and odd lane cycles cross on two toggles, so each crossing holds its value for two lane cycles and no overflow is lost at the synchronizer.
-- The route check in CI times `shift` as well as `func` after the routed repair and fails on a miss of either that `signoff/pending` does not name.
+- A pass serves one set of blocks, grouped by their starts (specification and interface, section Block pass); the top-level bench's `run_phase` test at four lanes (`make bench`) and at one (`make bench-lanes`) and the sequencer unit bench cover it.
+- The acknowledge read data and the request words of the configuration channel have no reset, and the specification's minimum APB reset also counts 9 `core_clk` cycles; the APB unit bench's core-reset and APB-reset sweeps cover them.
+- Overflows of even and odd lane cycles cross on two toggles, so each crossing holds its value for two lane cycles; the lane receiver bench's flood test asserts the hold and compares the core's count with the lane side's.
+- The route check in CI times `shift` as well as `func` after the routed repair and fails on a miss of either that `signoff/pending` does not name; `make route-check-faults` shows it failing on a planted shift hold miss.
 
 Release 1.4 also carries the `core_clk` tree built after release 1.3 (specification, clock tree section, Structure of release 1.4; `runs/clock_tree.rst`, Release 1.4 trials): gate copies drive their registers directly below taps for every 12 level-1 cells and a BUFx12f binary trunk with a node for each branch at every branch point. On the release layout insertion at SS is 378.2 ps on the flow's parasitics and 384.9 ps on sign-off's, 4.9 ps over the 380 ps cap (release 1.3: 407.1 and 422.4 ps), and skew at SS, TT and FF is 44.9, 44.9 and 50.8 ps on the flow's parasitics and 45.3, 49.3 and 54.9 ps on sign-off's, within the 60 ps cap. Three flow changes came from this release's layout runs: the die is the outline fixed at RTL freeze (672.30 x 112.05 um), not one sized from the current netlist; the routed repair gives `func` up to three rounds after the `shift` hold rounds; and a gate's small group of registers stays under one copy only within twice the copy span (a far register under one copy had pulled the whole routed sizing late on the first candidate).
 
