@@ -724,5 +724,36 @@ scan-hop hold +0.2 ps). Single endpoints read up to 18.0 ps better in the flow f
 at SS) and 9.6 ps for hold (``shift`` at SS). On the parasitics alone (flow less swap) the mean
 lies between -3.5 and +3.7 ps in every mode and corner. The ``committed`` run, which gave
 sign-off's slack within 0.7 ps on ``full3``, here reads up to 48.2 ps below sign-off on some
-endpoints (``func`` SS setup: mean -3.0, least -48.2, most +0.3 ps); which endpoints these are,
-and why, was not looked into.
+endpoints (``func`` SS setup: mean -3.0, least -48.2, most +0.3 ps). Those endpoints fall in two
+families, and every other endpoint (registers, SRAMs, inputs and crossings, at all three
+corners) lies within 0.7 ps of sign-off (the registers within 0.34 ps):
+
+.. list-table:: ``committed`` less sign-off on ``rel8``, ``func`` (ps)
+   :header-rows: 1
+
+   * - Family
+     - SS
+     - TT
+     - FF
+   * - ``coef_*`` outputs, setup (30)
+     - -48.2 to -31.2
+     - -34.2 to -7.6
+     - -30.6 to -25.4
+   * - ``coef_*`` outputs, hold (30)
+     - -31.2 to -31.1
+     - -33.9
+     - -30.4 to -30.3
+   * - ``scan_lockup_*`` latch D, setup (28)
+     - -31.5 to -8.1
+     - -22.5 to -5.1
+     - -17.3 to -3.6
+
+The hold offset of the outputs is one number a corner, as a reference arrival that differs would
+give. The port budgets' reference pin that the ``committed`` session picks is
+``u_coef_writer.sine_early[15]/CLK``, and sign-off's effective constraints name
+``u_engine.q_copy[2][2]/CLK``; on the flow's parasitics at SS the two arrive within 0.4 ps of
+each other (355.9 and 355.5 ps late, 328.3 and 328.7 ps early), so the choice of pin alone does
+not explain 31 ps, which is close to the 27.6 ps between the late and early arrival at either
+pin. The latch family is the lockup latches' D pins, whose borrowing the two timers may count
+differently. Neither cause was confirmed. The ``committed`` run is a correlation aid only, and
+no flow step reads it.

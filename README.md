@@ -122,9 +122,9 @@ Weaknesses and open items, besides `signoff/pending`:
   0.17 mW.
 - On the release layout the flow's slack reads up to 18.0 ps better than sign-off's on single
   setup endpoints and 9.6 ps on hold (`make correlation` on `rel8`, `runs/correlation.rst`,
-  Release 1.4 layout); there its check of the committed constraints, which matched sign-off
-  within 0.7 ps on an earlier layout, reads up to 48.2 ps below sign-off on some endpoints, which
-  was not looked into.
+  Release 1.4 layout); there its check of the committed constraints matches sign-off within 0.7 ps on
+  every flop, SRAM, input and crossing endpoint but reads the `coef_*` outputs 7.6 to 48.2 ps
+  and the scan lockup latches' D pins up to 31.5 ps below sign-off, for causes not confirmed.
 - The scan reorder's guard that every `core_clk` flop hangs below a tap (FLW 993) was not seen to
   fail on a bad input; the tree script's other new guards were (FLW 990, 991).
 - The lane capture fences (runs `w19a-4` to `w19a-6`) narrowed the lanes' data spread but their
@@ -133,10 +133,10 @@ Weaknesses and open items, besides `signoff/pending`:
 - Release 1.4 is signed off by the release bars run on `rel8`'s layout after the stale pending row
   came out, not by the whole run `rel8` itself, whose verdict is SIGNOFF FAIL on that row alone.
   The two runs read the same layout and gave the same 15 figures.
-- The extraction fit is made on one layout (release 1.2's). After it the mean gap meets its aim of
-  3 ps for hold at every corner but not for setup at SS (-4.9 ps in `func`, -5.5 ps in `shift`, the
-  flow pessimistic), and single endpoints still read up to 19.9 ps (setup) and 12.1 ps (hold)
-  better in the flow than at sign-off (`runs/correlation.rst`). The hold crossings between the core
+- The extraction fit is made on one layout (release 1.2's). Its aim is a mean gap of 3 ps. On the
+  release 1.4 layout the mean hold gap is at most 3.1 ps at every corner and mode, and the mean
+  setup gap at SS is -3.8 ps in `func` and -7.5 ps in `shift`, the flow pessimistic (`make
+  correlation` on `rel8`, `runs/correlation.rst`, Release 1.4 layout). The hold crossings between the core
   tree and a lane or APB tree come from the trunk's double-spaced nets, which sign-off's OpenRCX
   reads 7 to 10% heavier than the router; no fit of a layer reaches them, so they carry a margin
   of their own.
