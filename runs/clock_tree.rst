@@ -768,3 +768,62 @@ sink at 373.4 ps, and after the route the latest sink is 373.3 ps at SS on the f
 latest sink 6.7 ps later than the flow's (384.9 against 378.2 ps, at the clock pin of covariance
 bank A), so ``sz1`` would still read over 380 ps there. The change is not in the release layout;
 it needs a layout of its own at 8 threads and a whole sign-off run.
+
+Routed sizing trials at 8 threads
+---------------------------------
+
+Two trials ran the route stage and the GDS again at 8 threads from ``rel8``'s tree stage, each
+in a build folder of its own, and each was extracted by sign-off's parasitics group alone
+(``signoff run signoff/sopt_tracker.toml --only parasitics``) and measured with ``make
+measure-signoff-parasitics`` on those files:
+
+- ``sz8`` is ``sz1`` at 8 threads (the test above in ``fit_band``). Its sizing log and routed
+  timing equal ``sz1``'s: latest sink 373.4 ps on the estimate, ``func`` setup +24.6 ps and hold
+  +7.7 ps, ``shift`` +349.2 and +7.7 ps, no router violation, 46,945 um2.
+- ``sz9`` adds a second late pass after the two early passes, since those unload the nodes above
+  the latest sinks. The estimate fell to 370.3 ps (sinks 325.5 to 370.3 ps), and the route check
+  read the same slack as ``sz8``.
+
+.. list-table:: ``core_clk`` at SS, ps (skew at SS, TT and FF)
+   :header-rows: 1
+
+   * - Run
+     - Flow's parasitics: insertion, skew
+     - Sign-off's parasitics: insertion, skew
+   * - ``rel8`` (release 1.4)
+     - 378.2, 44.9 / 44.9 / 50.8
+     - 384.9, 45.3 / 49.3 / 54.9
+   * - ``sz8``
+     - 373.3, 39.8 / 45.4 / 51.2
+     - 383.8, 44.8 / 49.7 / 55.4
+   * - ``sz9``
+     - 373.5, 47.7 / 46.6 / 52.5
+     - 383.7, 50.6 / 50.4 / 56.2
+
+Neither trial meets the cap on sign-off's parasitics, so neither became a release. The second
+late pass gained 3.1 ps on the estimate and nothing after legalization and the new route, and it
+widened the skew. On ``sz8`` sign-off's parasitics put every sink 7.5 ps later than the flow's
+on the mean (-0.4 to +11.2 ps), and 159 sinks lie over 380 ps (146 of them in ``u_accum`` and
+``u_engine``). The latest sink moves from ``u_engine.common_sum[9][14]`` (373.3 ps) to
+``u_config.staged_q[302]`` (373.0 ps on the flow's, 383.8 ps on sign-off's parasitics). Its
+clock path shows where the 10.8 ps come from::
+
+    stage (late arrival)          flow   sign-off   (delay in ps)
+    clk_trunk_0_0_0                43.9     45.8
+    clk_trunk_1_0_3                68.7     71.8
+    clk_trunk_2_1_1_2              54.8     59.0
+    clk_tap_7_3                    52.4     52.6
+    u_config.u_q_gate copy 302     47.7     47.7
+
+The trunk's level-1 and eighth-node nets carry most of it: on ``clk_trunk_2_1_1_2`` the load is
+the same (23.8 fF) and the delay 4.2 ps longer, so sign-off reads the net's resistance higher.
+The routed sizing stands at its limit there (the late pass holds the eighth nodes, taps and
+gates of those sinks at their fastest size), so the cap needs a faster trunk from the tree stage
+or a flow extraction that reads those nets as sign-off does.
+
+The late arrivals at the sinks come 26 to 27 ps after the early ones on the same path (sign-off's
+parasitics, ``u_config.staged_q[302]``: 383.8 against 357.1 ps). The late analysis loads the
+taps more heavily (``clk_tap_7_3`` drives 70.9 fF late and 47.7 fF early). The library gives clock
+pins a capacitance range (``ICGx5`` ``CLK`` 1.46 to 2.13 fF rising), whose upper end the late
+analysis takes, which accounts for part of that; the rest was not traced. The cap is read on the
+late arrival.

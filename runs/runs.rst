@@ -510,6 +510,24 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 7
      - 0
      - 46,945
+   * - sz8: sz1 at 8 threads (not released; insertion 383.8 ps on sign-off's parasitics)
+     - 90bcc43 and the sizing change of sz1
+     - GDS
+     - +24.6
+     - 0
+     - +7.7
+     - 7
+     - 0
+     - 46,945
+   * - sz9: sz8 with a second late pass of the routed sizing (not released; 383.7 ps)
+     - 90bcc43 and the sizing changes in ``clock_tree.rst`` (Routed sizing trials at 8 threads)
+     - GDS
+     - +24.6
+     - 0
+     - +7.7
+     - 7
+     - 0
+     - 46,941
 
 Records: ``trial_synthesis.rst`` (size and the sizing decision), ``mutants.rst`` (first mutant
 draw and the tests that followed), ``first_placement.rst`` (placed paths, the clock mux fault and

@@ -68,13 +68,15 @@ targets); the locked limits are unchanged.
 Weaknesses and open items, besides `signoff/pending`:
 
 - `core_clk` insertion misses its cap by 4.9 ps on sign-off's parasitics (384.9 ps at SS, at the
-  clock pin of covariance bank A), while the flow's read 378.2 ps: sign-off reads the
-  double-spaced trunk nets heavier than the router (`runs/clock_tree.rst`). The early passes of
-  the routed sizing raised the latest sink of their estimate from 374.8 to 377.9 ps, against what
-  their comment says; a trial that holds them below the latest (`sz1`, `runs/clock_tree.rst`,
-  Routed sizing below the latest sink) read 373.3 ps on the flow's parasitics, and is not in the
-  release layout. A routed sizing that holds the band at SS and FF together could not be
-  built: in a session with both corners the flow's timer gives the paths of the slow corner only.
+  clock pin of covariance bank A), while the flow's read 378.2 ps. Two trials of the routed sizing
+  at 8 threads, one that holds its early passes below the latest sink (`sz8`) and one with a
+  second late pass as well (`sz9`), read 373.3 and 373.5 ps on the flow's parasitics and 383.8
+  and 383.7 ps on sign-off's, so neither is released (`runs/clock_tree.rst`, Routed sizing trials
+  at 8 threads). Sign-off puts the sinks 7.5 ps later than the flow on the mean, and on the
+  latest sink's clock path most of its 10.8 ps lie on the trunk's level-1 and eighth-node nets.
+  The sizing stands at its limit on the latest sinks, so the cap needs a faster trunk from the
+  tree stage. A routed sizing that holds the band at SS and FF together could not be built: in a
+  session with both corners the flow's timer gives the paths of the slow corner only.
 - In `shift` the trees of lanes 2 and 3 come 79 and 44 ps after the core registers' mean on the
   estimate of trial `t19b3`, since their trees take 180 to 235 ps below their muxes and no trunk
   node near them is early enough; their crossings take the shift crossing margin.
