@@ -110,7 +110,8 @@ flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	@echo "flow-check fails on a synchronizer stage that feeds a lockup latch"
 
 # The chain check of the clock tree stage, run on its own layout and then with the scan input of
-# chain 3's flop at position 1000 moved to the flop two places before it.
+# chain 3's flop at position 1000 moved to the flop two places before it. The reorder of that
+# stage, on its own chains, with one core_clk flop of chain 0 clocked from the trunk root.
 cts-check-faults: $(FLOW_BUILD_DIR)/cts.done
 	mkdir -p $(FLOW_FAULT_DIR)
 	! FLOW_DIR=$(CURDIR)/flow SCAN_LAYOUT=$(ORFS_RESULTS)/4_cts.odb SCAN_RECORD=$(ORFS_REPORTS)/scan_chains.txt \
@@ -118,6 +119,15 @@ cts-check-faults: $(FLOW_BUILD_DIR)/cts.done
 	grep -q "^chains pass on the layout" $(FLOW_FAULT_DIR)/moved_scan_input.log
 	grep -q "FLW-0965.*chain 3: " $(FLOW_FAULT_DIR)/moved_scan_input.log
 	@echo "the chain check fails on a moved scan input"
+	rm -rf $(FLOW_FAULT_DIR)/above_taps
+	mkdir -p $(FLOW_FAULT_DIR)/above_taps
+	cp $(ORFS_REPORTS)/scan_chains.txt $(FLOW_FAULT_DIR)/above_taps/scan_chains_place.txt
+	! FLOW_DIR=$(CURDIR)/flow SCAN_LAYOUT=$(ORFS_RESULTS)/4_cts.odb SCAN_RECORD=$(ORFS_REPORTS)/scan_chains.txt \
+	  REPORTS_DIR=$(FLOW_FAULT_DIR)/above_taps $(LAYOUT) -no_init -exit scripts/scan_reorder_fault.tcl \
+	  > $(FLOW_FAULT_DIR)/above_taps.log 2>&1
+	grep -q "now clocked from" $(FLOW_FAULT_DIR)/above_taps.log
+	grep -q "FLW-0993.*is not below a tap" $(FLOW_FAULT_DIR)/above_taps.log
+	@echo "the scan reorder stops on a core_clk flop above the taps"
 
 route-check-faults:
 	mkdir -p $(FLOW_FAULT_DIR)/reports

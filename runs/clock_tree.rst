@@ -733,8 +733,11 @@ slices. The tree of ``t19c10`` differs from it only in the sizes of its taps and
 
 The tree script's new guards were tried on bad settings on the placement of ``t19b8``: the tree
 stage stopped with FLW 990 for ``CLOCK_TRUNK = ladder`` and with FLW 991 for a feed on a node that
-does not exist (``repeater_9``). FLW 993 (a ``core_clk`` flop below no tap, in the scan reorder)
-was not seen to fail, since no setting of the tree leaves a flop there.
+does not exist (``repeater_9``). No setting of the tree leaves a ``core_clk`` flop below no tap, so
+FLW 993 (such a flop, in the scan reorder) is planted on the tree stage's own layout instead:
+``make cts-check-faults`` clocks one flop of chain 0 from the trunk root's output and runs the
+reorder on it, which stops with ``FLW-0993 core_clk flop u_read_mux.g_group[1].stage_data[41]
+is not below a tap`` on the layout of 732de16.
 
 In ``shift`` the test clock feeds were chosen again for the shorter tree (``t19b3``, SS on the
 estimate): the APB tree's mean lies 11.6 ps after the core registers' mean of 344.0 ps, lane 0

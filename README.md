@@ -127,8 +127,6 @@ Weaknesses and open items, besides `signoff/pending`:
   Release 1.4 layout); there its check of the committed constraints matches sign-off within 0.7 ps on
   every flop, SRAM, input and crossing endpoint but reads the `coef_*` outputs 7.6 to 48.2 ps
   and the scan lockup latches' D pins up to 31.5 ps below sign-off, for causes not confirmed.
-- The scan reorder's guard that every `core_clk` flop hangs below a tap (FLW 993) was not seen to
-  fail on a bad input; the tree script's other new guards were (FLW 990, 991).
 - The lane capture fences (runs `w19a-4` to `w19a-6`) narrowed the lanes' data spread but their
   route missed `func` setup, so the capture move of release 1.3 stays
   (`runs/release_1_4_flow.rst`).
