@@ -23,6 +23,13 @@ module sopt_tracker_tb #(
   localparam int QUIET_CYCLES = 1000;
   localparam int UPDATE_CYCLE_LIMIT = 60;
   localparam real LANE_WINDOW_NS = 0.3;
+  localparam real LANE_JITTER_NS = 0.003;
+  localparam int OVERFLOW_BURSTS = 40;
+  localparam int OVERFLOW_BURST_SYMBOLS = 12;
+  localparam int OVERFLOW_GAP_CYCLES = 12;
+  localparam int OVERFLOW_QUIET_CYCLES = 40;
+  localparam int OVERFLOW_ROUNDS = 8;
+  localparam int OVERFLOW_LINES = 4096;
   localparam int COEF_GAP_LIMIT_CYCLES = 3 * START_SPACING_CYCLES;
   localparam int PROBE_OFF = -1;
   localparam int PROBE_QUIET = -2;
@@ -100,6 +107,8 @@ module sopt_tracker_tb #(
   int lane_idle [4] = '{0, 0, 0, 0};
   int stop_tail = 8;
   real lane_phase [4] = '{0.0, 0.0, 0.0, 0.0};
+  logic [3:0] lane_jitter = 4'h0;
+  real lane_cycle [4] = '{0.0, 0.0, 0.0, 0.0};   // length of the jittered cycle in progress
   realtime core_release = -1.0;    // end of the planned core reset, for the lane probe
 
   // BLOCKS SEEN AT THE PINS
@@ -171,6 +180,8 @@ module sopt_tracker_tb #(
   int window_passes = 0;
   int window_skips = 0;
   int part_block_max = 0;
+  int raise_writes = 0;           // part writes when run rose
+  int early_writes = -1;          // writes from run rising to the first completion after it
   int part_step_max = 0;
   int misses = 0;
   int part_misses = 0;
@@ -200,10 +211,10 @@ module sopt_tracker_tb #(
 `else
   sopt_tracker dut (
 `endif
-    .lane_clk0(lane[0].clk),
-    .lane_clk1(lane[1].clk),
-    .lane_clk2(lane[2].clk),
-    .lane_clk3(lane[3].clk),
+    .lane_clk0(lane[0].pin_clk),
+    .lane_clk1(lane[1].pin_clk),
+    .lane_clk2(lane[2].pin_clk),
+    .lane_clk3(lane[3].pin_clk),
     .lane0_sym(lane[0].sym),
     .lane0_sc(lane[0].sc),
     .lane0_valid(lane[0].valid),
@@ -285,8 +296,34 @@ module sopt_tracker_tb #(
       end
     end
 
+    // Once switched, the lane runs on a clock whose rising edges fall LANE_JITTER_NS after and
+    // before the core edges in turn, so its cycles are 6 ps short and long in turn and its mean
+    // period is the core's. A value that a lane flop holds for one short cycle is then sampled by
+    // no core edge, as a synchronizer can miss it in silicon when the two edges are close.
+    logic jitter_clk = 1'b0;
+
+    initial begin
+      wait (lane_jitter[k]);
+      @(posedge core_clk);
+      #(LANE_JITTER_NS);
+      forever begin
+        lane_cycle[k] = period - 2.0 * LANE_JITTER_NS;
+        jitter_clk = 1'b1;
+        #(half_period);
+        jitter_clk = 1'b0;
+        #(half_period - 2.0 * LANE_JITTER_NS);
+        lane_cycle[k] = period + 2.0 * LANE_JITTER_NS;
+        jitter_clk = 1'b1;
+        #(half_period);
+        jitter_clk = 1'b0;
+        #(half_period + 2.0 * LANE_JITTER_NS);
+      end
+    end
+
+    wire pin_clk = lane_jitter[k] ? jitter_clk : clk;
+
     // lane side clock
-    wire drive_clk = test_mode ? core_clk : clk;
+    wire drive_clk = test_mode ? core_clk : pin_clk;
 
     // While a lane plays a case its pins are unknown outside the window. The simulator holds no
     // X there, so they carry random bits, and a capture that misses the window takes data that no
@@ -300,7 +337,7 @@ module sopt_tracker_tb #(
       if (lane_play[k]) begin
         #(LANE_WINDOW_NS);
         {start, valid, sc, sym} = {4'($urandom), 32'($urandom)};
-        #(period - 2.0 * LANE_WINDOW_NS);
+        #((lane_jitter[k] ? lane_cycle[k] : period) - 2.0 * LANE_WINDOW_NS);
       end else begin
         #(half_period);
       end
@@ -1172,6 +1209,159 @@ module sopt_tracker_tb #(
     if (skips == 0) fail("no subcarrier was skipped");
     if (lane_clock_on != ~lane_stop) fail("a lane clock did not stop");
     $display("%0d passes, %0d skips", passes, skips);
+    lanes_beyond_rules();
+  endtask
+
+  // BEYOND THE LANE RULES
+  function automatic void lane_append(input int k, input logic first, input logic valid);
+    lane_lines[k][lane_end[k]] = {4'h0, first, valid, 2'b00, 32'($urandom)};
+    lane_end[k]++;
+  endfunction
+
+  // Bursts with gaps of both parities. The loop counts bursts inside its body, so that the
+  // simulator does not unroll it.
+  function automatic int append_bursts(input int k);
+    int position;
+    int burst;
+    position = 0;
+    burst = 0;
+    while (burst < OVERFLOW_BURSTS) begin
+      lane_append(k, 1'b0, position < OVERFLOW_BURST_SYMBOLS);
+      position++;
+      if (position == OVERFLOW_BURST_SYMBOLS + OVERFLOW_GAP_CYCLES + burst % 2) begin
+        position = 0;
+        burst++;
+      end
+    end
+    return OVERFLOW_BURSTS * OVERFLOW_BURST_SYMBOLS;
+  endfunction
+
+  // One register of every lane. The simulator does not unroll a do-while loop, so the transfer
+  // is copied once.
+  task automatic read_lanes(input logic [11:0] address, output int values [4]);
+    logic [31:0] rdata;
+    int k;
+    k = 0;
+    do begin
+      apb_read(address + 12'(4 * k), rdata);
+      values[k] = int'(rdata);
+      k++;
+    end while (k < 4);
+  endtask
+
+  task automatic play_appended();
+    logic pending;
+    do begin
+      @(posedge core_clk);
+      pending = 1'b0;
+      for (int k = 0; k < 4; k++) pending |= lane_ptr[k] < lane_end[k];
+    end while (pending);
+    repeat (OVERFLOW_QUIET_CYCLES) @(posedge core_clk);
+  endtask
+
+  // On the jittered clocks, with run at 0, each lane carries two blocks of its first subcarrier
+  // in bursts that overfill the FIFO. A block holds the symbols that the FIFO took, which are
+  // those sent less those that OVERFLOW_COUNT counts, and single symbols make that 511 in the
+  // first block and 512 in the second. A start marker then must cut the first block short and
+  // find the second complete. The four lanes see the same edges and the same traffic, so their
+  // counts must also agree.
+  task automatic lanes_beyond_rules();
+    int base_lost [4];
+    int base_drops [4];
+    int counts [4];
+    int drops [4];
+    int lost [4];
+    int block_lost [2][4];
+    int sent [4];
+    int taken [4];
+    int target;
+    int rounds;
+    logic under_target;
+    coef_forbidden = 1'b1;
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_engine(32'h2, 32'h0, "the end of the last pass");
+
+    // every lane onto the jittered clock
+    lane_clock_on = 4'h0;
+    lane_stop = 4'h0;
+    #(4.0 * period);
+    lane_jitter = 4'hF;
+    lane_play = 4'hF;
+    for (int k = 0; k < 4; k++) begin
+      if (lane_end[k] + OVERFLOW_LINES > LANE_DEPTH) fail($sformatf("bench: lane %0d has no room for %0d more lines", k, OVERFLOW_LINES));
+      lane_ptr[k] = lane_end[k];
+      lane_append(k, 1'b0, 1'b0);
+    end
+    play_appended();
+
+    read_lanes(ADDR_OVERFLOW_COUNT, base_lost);
+    for (int k = 0; k < 4; k++) begin
+      lane_append(k, 1'b1, 1'b1);
+      sent[k] = 1;
+    end
+
+    for (int b = 0; b < 2; b++) begin
+      target = BLOCK_SYMBOLS - 1 + b;
+
+      // bursts
+      for (int k = 0; k < 4; k++) sent[k] += append_bursts(k);
+      play_appended();
+      if (b == 0) read_lanes(ADDR_DROP_COUNT, base_drops);
+
+      // single symbols up to the target
+      rounds = 0;
+      do begin
+        under_target = 1'b0;
+        read_lanes(ADDR_OVERFLOW_COUNT, counts);
+        for (int k = 0; k < 4; k++) begin
+          lost[k] = counts[k] - base_lost[k];
+          taken[k] = sent[k] - lost[k];
+          if (taken[k] < target) begin
+            under_target = 1'b1;
+            repeat (target - taken[k]) begin
+              lane_append(k, 1'b0, 1'b1);
+              lane_append(k, 1'b0, 1'b0);
+            end
+            sent[k] += target - taken[k];
+          end
+        end
+        if (under_target) play_appended();
+        rounds++;
+        if (rounds > OVERFLOW_ROUNDS) fail("OVERFLOW_COUNT still rises after single symbols");
+      end while (under_target);
+
+      // start marker of the next block
+      for (int k = 0; k < 4; k++) begin
+        block_lost[b][k] = lost[k];
+        base_lost[k] += lost[k];
+        lane_append(k, 1'b1, 1'b1);
+        sent[k] = 1;
+      end
+      play_appended();
+      read_lanes(ADDR_DROP_COUNT, drops);
+      for (int k = 0; k < 4; k++) begin
+        if (drops[k] != base_drops[k] + 1) begin
+          fail($sformatf("lane %0d: after a block of %0d symbols by OVERFLOW_COUNT (%0d sent, %0d lost), the next start marker leaves DROP_COUNT at %0d, expected %0d",
+                         k, target, target + block_lost[b][k], block_lost[b][k], drops[k], base_drops[k] + 1));
+        end
+      end
+      read_lanes(ADDR_OVERFLOW_COUNT, counts);
+      for (int k = 0; k < 4; k++) begin
+        if (counts[k] != base_lost[k]) fail($sformatf("lane %0d: a start marker after a quiet spell was lost", k));
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (block_lost[b][k] == 0) fail($sformatf("bench: no symbol of block %0d on lane %0d was lost", b, k));
+        if (block_lost[b][k] != block_lost[b][0]) begin
+          fail($sformatf("lanes driven alike lost %0d %0d %0d %0d symbols of block %0d by OVERFLOW_COUNT",
+                         block_lost[b][0], block_lost[b][1], block_lost[b][2], block_lost[b][3], b));
+        end
+      end
+    end
+    $display("beyond the lane rules on jittered clocks: %0d and %0d symbols lost by OVERFLOW_COUNT on each lane, the blocks end as those counts give",
+             block_lost[0][0], block_lost[1][0]);
   endtask
 
   // Mid-pass writes of R and Q[i] that are restored before the pass ends must not show.
@@ -1388,6 +1578,7 @@ module sopt_tracker_tb #(
 
   function automatic void block_complete(input int s);
     block_record_t record;
+    if (engine_running && early_writes < 0) early_writes = part_writes - raise_writes;
     arrival_mask[s] = 1'b1;
     if (&arrival_mask) begin
       arrivals++;
@@ -1498,6 +1689,8 @@ module sopt_tracker_tb #(
     writes_forbidden = 1'b0;
     run_armed = 1'b0;
     pass_strict = 1'b0;
+    raise_writes = part_writes;
+    early_writes = -1;
     apb_write(ADDR_CTRL, 32'h1);
     arrival_mask = '0;
     arrivals = 0;
@@ -1514,10 +1707,17 @@ module sopt_tracker_tb #(
     writes_forbidden = 1'b1;
   endtask
 
+  // Every raise of run in this test comes after the window of the last complete set has closed,
+  // so no pass may write before a block of the next set completes.
+  function automatic void check_early_writes();
+    if (early_writes != 0) miss($sformatf("%0d coefficient writes after run rose and before the next block completed, with no complete set in its window", early_writes));
+  endfunction
+
   // SKIP_COUNT as the set arrives, and PASS_COUNT once the first pass after it has written.
   task automatic open_window();
     logic [31:0] rdata;
     realtime limit;
+    check_early_writes();
     run_armed = 1'b1;
     strict_writes = 0;
     excused_skips = 0;
@@ -1716,7 +1916,24 @@ module sopt_tracker_tb #(
     if (lane_missing) fail("bench: the stopped lane did not complete a block after its restart");
   endtask
 
+  // Sets A to C after a reset: run rises in C once the window of B has closed. B is complete but
+  // no longer eligible, so no pass may write before C completes, and the pass of C then starts.
+  task automatic run_closed_part(input real fraction);
+    string what;
+    begin_part();
+    engine_running = 1'b0;
+    what = $sformatf("run at %0.3f of the third set, starts together", fraction);
+    make_sets(3, 1'b0);
+    play_sets();
+    wait_set_phase(2, fraction);
+    raise_run(what);
+    wait (arrivals > 0);
+    open_window();
+    $display("part %0d, %s: %0d writes before the third set completed; %0d misses", part, what, early_writes, part_misses);
+  endtask
+
   task automatic run_pass_phase();
+    int step;
     int lane;
     real stop_at;
     real stopped;
@@ -1732,13 +1949,16 @@ module sopt_tracker_tb #(
              MEAS_LANES, set_period_ns, SET_BLOCK_LIMIT, SET_STEP_LIMIT);
     pass_monitor = 1'b1;
     phase_power_up();
-    run_phase_part(0.125, 1'b0);
-    phase_resets();
-    run_phase_part(0.375, 1'b1);
-    phase_resets();
-    run_phase_part(0.625, 1'b0);
-    phase_resets();
-    run_last_part(0.875, 0.5, lane, stop_at, stopped);
+
+    // The simulator copies a task into every place that calls it, so each step is called once.
+    step = 0;
+    do begin
+      if (step > 0) phase_resets();
+      if (step < 3) run_phase_part(0.125 + 0.25 * real'(step), step == 1);
+      else if (step == 3) run_last_part(0.875, 0.5, lane, stop_at, stopped);
+      else run_closed_part(0.25);
+      step++;
+    end while (step < 5);
     if (misses > 0) fail($sformatf("%0d misses of the pass start checks", misses));
   endtask
 
