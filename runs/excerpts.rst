@@ -1,6 +1,29 @@
 Sign-off report excerpts
 ========================
 
+Function groups with the bench of 8429c11 (run fn28, main's build, the layout of 732de16)
+------------------------------------------------------------------------------------------
+
+``signoff run signoff/sopt_tracker.toml --only lock,design,bench,coverage,mutants,gatesim -j 8``
+(long lines cut)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 47 s
+    PASS  bench        20 of 20 items passed, 89 s
+    PASS  coverage     3 of 3 items passed, 110 s
+            note: 35 points in constant functions, or in code that constants switch off, are not counted
+    PASS  mutants      2 of 2 items passed, 2387 s
+            note: survivor 4 (all): rtl/cfg_core.sv:410: bit 25 of 'read_value | ({32{read_select[15 + i]}} & {14'd0, state_x[18*i +: 18]})' stuck at 0 in 'read_...
+            note: control: set aside by rule, without proof, and redrawn: 96. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 94 (control): rtl/lane_rx.sv:76: g_lane[0].u_rx.write_ready stuck at 1
+            note: survivor 109 (control): rtl/update_engine.sv:384: 'h1_term[j] <= h1[18 * j +: 18]' inverted, in the logic of u_engine.h1_term
+    PASS  gatesim      24 of 24 items passed, 3650 s
+    figures: bench_block_cycles=3898
+    SIGNOFF PARTIAL sopt_tracker (not signed off): 6 passed; not run: size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, ...
+
+From its ``report.json``: ``lines 97.796 %``, ``branches 95.967 %``, ``all 96.667 %, 29 of 30
+caught``, ``control 90 %, 18 of 20 caught (0 others proved equivalent, 1 set aside)``.
+
 Release bars on the layout of release 1.4 (``--release``, 118104a on rel8's build folder)
 ------------------------------------------------------------------------------------------
 

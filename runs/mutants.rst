@@ -259,3 +259,55 @@ the RTL at 732de16 and run in the unit bench of its unit:
 - 94 passes the lane receiver bench too, as mutant 92 did; the reasons for 92 and 107 are above.
 
 The sign-off bench has no test for 93 and 106; their tests are in the unit benches, which CI runs.
+
+Top-level tests for 93 and 106
+------------------------------
+
+The sign-off bench at 8429c11 catches both, in runs that it already had (it holds twelve, the
+most that the sign-off takes), and only through the ports.
+
+- ``stopped_lane`` goes on after its own checks with every lane on a clock whose rising edges
+  fall 3 ps after and 3 ps before the core edges in turn (cycles of 946 and 958 ps, the mean
+  the core's period). With ``CTRL.run`` at 0 each lane carries two blocks of its first
+  subcarrier in bursts of 12 symbols that overfill its FIFO, outside the lane rules. A block
+  holds the symbols sent less those that ``OVERFLOW_COUNT`` counts, so single symbols bring that
+  to 511 in the first block and 512 in the second, and the next start marker must raise
+  ``DROP_COUNT`` after the first and leave it after the second. The check rests on the block
+  rules of the interface alone, not on the FIFO's latency, and judges each lane by itself; the
+  four lanes, driven alike, must also lose the same count.
+- ``run_phase`` checks at every raise of ``run`` that no coefficient write comes before the next
+  block completes, since every raise in the test comes after the window of the last complete
+  set. A fifth part raises ``run`` at a quarter of the third set after a reset, with the second
+  set complete and out of its window.
+
+The mutants group on main's build (the layout of 732de16; run ``fn28``, ``signoff run
+signoff/sopt_tracker.toml --only lock,design,bench,coverage,mutants,gatesim -j 8``, the same
+draw) then fails both::
+
+    93:  BENCH FAIL lane 1: after a block of 512 symbols by OVERFLOW_COUNT (572 sent, 60 lost), the
+         next start marker leaves DROP_COUNT at 2, expected 1 (test stopped_lane, at 45331.700 ns)
+    106: MISS 12 coefficient writes after run rose and before the next block completed, with no
+         complete set in its window (part 5, at 127250.858 ns)
+         BENCH FAIL 2 misses of the pass start checks (test run_phase, at 128341.700 ns)
+
+A copy of the RTL with 93's change in all four lanes fails on lane 0 in the same way, and a copy
+with ``serve_kept`` tied to 1 fails as 106 does. With the block check taken out of a scratch copy
+of the bench, the lane comparison alone gives ``lanes driven alike lost 141 57 141 141 symbols of
+block 0`` on 93.
+
+What these tests leave:
+
+- 93's test rests on the simulator's zero-delay order with edges 3 ps from the core's; it models
+  no metastable sample.
+- 106 is caught through its effect while the engine is idle (the second set served after its
+  window). Its own mechanism, a pass carried through the opening of the set two after its own,
+  needs ``run`` to rise late in a window and skips to delay the take of subcarrier 15, and no run
+  of the bench does that. A completion a few cycles before a take, as the sequencer bench places
+  it, cannot come within the lane rules: the take of subcarrier 15 comes about 3,910 cycles after
+  the next set opens, and that set's block of 15 completes no sooner than about 4,095.
+- Three guards of the new part were not seen to fail: ``OVERFLOW_COUNT still rises after single
+  symbols``, ``a start marker after a quiet spell was lost`` and ``no symbol of block N was
+  lost``.
+- ``run_phase`` simulates 128 us against 110 us before, and ``stopped_lane`` 46 against 40 us.
+  The twelve runs took 26.1 to 28.0 s one after another on the sign-off's build, against 24.2 to
+  34.4 s before on a machine under varying load.

@@ -11,7 +11,7 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-**Release 1.4 is the layout of commit 732de16, signed off: the release bars on it (`signoff run signoff/sopt_tracker.toml --release -j 8`, run `rel8-release`) give SIGNOFF PASS, 29 groups passed, `record` 17 of 17 against `rel8`'s record. Three targets of release 1.4 are missed and listed below: `core_clk` insertion (384.9 ps against 380 ps, in `signoff/pending`), power (93.26 mW against below 89.41 mW) and the count of HB delay cells (5,219 against at most 4,360).** Its whole sign-off run `rel8` (`make signoff SIGNOFF_JOBS=8 NUM_CORES=8` on a clean clone of 732de16: the flow to GDS at 8 threads, then `signoff run signoff/sopt_tracker.toml -j 8 --record`, 1 h 48 min from 07:45 UTC on 2026-12-27, then the project's own checks to 10:14) passed 27 groups and failed `goals` on one item alone: the pending row of the die area still stood, with nothing failing under it (the die area is 75,331 um2, within the goal of 75,332). That row came out in 618a447, with `rel8`'s record in `runs/signoff.csv`. The release bars then ran on `rel8`'s layout from a checkout of 118104a (`runs/signoff.rst`, sections rel8 and rel8-release; release note in `runs/release.rst`). The RTL was frozen at commit d6e30d7 (the specification's section "RTL freeze"); each later RTL change has a failing test, a report or a review as its reason in its commit message. Main after 732de16 changes no input of the flow.
+**Release 1.4 is the layout of commit 732de16, signed off: the release bars on it (`signoff run signoff/sopt_tracker.toml --release -j 8`, run `rel8-release`) give SIGNOFF PASS, 29 groups passed, `record` 17 of 17 against `rel8`'s record. Three targets of release 1.4 are missed and listed below: `core_clk` insertion (384.9 ps against 380 ps, in `signoff/pending`), power (93.26 mW against below 89.41 mW) and the count of HB delay cells (5,219 against at most 4,360).** Its whole sign-off run `rel8` (`make signoff SIGNOFF_JOBS=8 NUM_CORES=8` on a clean clone of 732de16: the flow to GDS at 8 threads, then `signoff run signoff/sopt_tracker.toml -j 8 --record`, 1 h 48 min from 07:45 UTC on 2026-12-27, then the project's own checks to 10:14) passed 27 groups and failed `goals` on one item alone: the pending row of the die area still stood, with nothing failing under it (the die area is 75,331 um2, within the goal of 75,332). That row came out in 618a447, with `rel8`'s record in `runs/signoff.csv`. The release bars then ran on `rel8`'s layout from a checkout of 118104a (`runs/signoff.rst`, sections rel8 and rel8-release; release note in `runs/release.rst`). The RTL was frozen at commit d6e30d7 (the specification's section "RTL freeze"); each later RTL change has a failing test, a report or a review as its reason in its commit message. Main after 732de16 changes no input of the flow. Its bench since 8429c11 has tests for mutants 93 and 106, and the function groups and gate-level runs pass on the release layout with it (`fn28`; `runs/excerpts.rst`).
 
 In release 1.4 the RTL and CI do the following (tests and runs: `runs/rtl_mends_1_4.rst`):
 
@@ -39,10 +39,10 @@ targets); the locked limits are unchanged.
 |---|---|---|---|
 | block time, `bench_block_cycles` | 4,250 cycles | 3,898 | `rel8` bench and goals (732de16) |
 | each scalar update | 60 cycles | 59 (update 1), 25 (update 2) | `make update_engine_tb` (8dc033d) |
-| bench runs | all pass | 20 of 20 bench items (12 runs on the RTL, `run_phase` among them); 24 of 24 gate-level runs on the synthesized and final netlists | `rel8` bench and gatesim (732de16) |
+| bench runs | all pass | 20 of 20 bench items (12 runs on the RTL, `run_phase` among them); 24 of 24 gate-level runs on the synthesized and final netlists; the same with the bench of 8429c11 | `rel8` bench and gatesim (732de16); `fn28` (8429c11) |
 | pass start at one measurement lane | the interface's promises | `run_phase` passes (`make bench-lanes`) | CI step `bench-lanes`, run `ci26` (fffe420; the RTL and bench of 732de16) |
-| coverage | 90% of lines and branches | 97.6% lines, 95.8% branches | `rel8` coverage (732de16) |
-| mutants | 85% all, 70% control | 29 of 30, 16 of 20; survivors 4, 93, 94, 106 and 109, of which the unit benches catch 93 and 106 (`runs/mutants.rst`, Release 1.4 draw) | `rel8` mutants (732de16) |
+| coverage | 90% of lines and branches | 97.6% lines, 95.8% branches; 97.8% and 96.0% with the bench of 8429c11 | `rel8` coverage (732de16); `fn28` (8429c11) |
+| mutants | 85% all, 70% control | 29 of 30, 18 of 20 with the bench of 8429c11; survivors 4, 94 and 109 (`runs/mutants.rst`, Top-level tests for 93 and 106). The release run read 16 of 20, with 93 and 106 as well | `fn28` mutants (8429c11, the RTL of 732de16); `rel8` (732de16) |
 | setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +21.2 ps (`func`, SS, from covariance bank A's read data), worst hold +7.5 ps (FF, both modes, on a scan hop) | `rel8` (732de16) |
 | sign-off's worst setup, `func`, SS (release 1.4 target) | at least +20 ps | +21.2 ps (release 1.3: +22.3 ps) | `rel8` (732de16) |
 | routed setup and hold, flow, SS and FF, both modes | no negative slack | `func` setup +24.92 ps, hold +7.70 ps; `shift` setup +349.20 ps, hold +7.70 ps | flow route check (732de16) |
@@ -106,7 +106,8 @@ Weaknesses and open items, besides `signoff/pending`:
 - The lane receiver bench finds its crossing flops by name through Verilator's VPI, so it runs in
   Verilator only, and a renamed crossing flop other than the only overflow name would be skipped.
   In simulation the FIFO fills on consecutive lane cycles only with the lane clock rising with
-  `core_clk`, and the count check cannot show a lost event, which needs a metastable sample. The
+  `core_clk`, and its count check cannot show a lost event, which needs a metastable sample (the top-level
+  bench's `stopped_lane` run shows one with lane edges 3 ps from the core's). The
   APB bench takes the core reset through its own synchronizer and sets `STATE` from its input.
 - A lane reset reloads the FIFO entries while the core's read side can stay out of reset for one to
   three cycles; the core reset reaches every core unit within four cycles and clears what was
@@ -167,10 +168,13 @@ Weaknesses and open items, besides `signoff/pending`:
   in the flow compares the row with its clock's mean before sign-off. The lane data nets are held
   against repair, so the flow would not mend a slew or load miss on them (sign-off's `electrical`
   group judges them).
-- Mutants 4, 93, 94, 106 and 109 survive the sign-off bench. No port shows 4, 94 and 109 (92 and
-  107 of the earlier draws) within the specification's traffic, resets and run lengths; the lane receiver bench
-  catches 93 and the sequencer bench catches 106, but the sign-off bench has no test for them
-  (`runs/mutants.rst`, Release 1.4 draw). A block start into a half locked by a read is tested by the
+- Mutants 4, 94 and 109 survive the sign-off bench (run `fn28` on 8429c11). No port shows them
+  (92 and 107 of the earlier draws) within the specification's traffic, resets and run lengths.
+  The bench's `stopped_lane` and `run_phase` runs catch 93 and 106 since 8429c11, as the lane
+  receiver and sequencer benches do; 93's test rests on the simulator's order of edges 3 ps
+  apart and models no metastable sample, 106 is caught by its effect while the engine is idle
+  and not by a pass carried through the opening of the set two after its own, and three guards
+  of the new part were not seen to fail (`runs/mutants.rst`, Top-level tests for 93 and 106). A block start into a half locked by a read is tested by the
   bench run `locked_half`, but only well inside a read.
 - The lane report reads each spread within the late or the early analysis, as the specification's
   section Lane capture gives; across the analyses the spread is larger, and no check judges that
