@@ -305,9 +305,11 @@ What these tests leave:
   of the bench does that. A completion a few cycles before a take, as the sequencer bench places
   it, cannot come within the lane rules: the take of subcarrier 15 comes about 3,910 cycles after
   the next set opens, and that set's block of 15 completes no sooner than about 4,095.
-- Three guards of the new part were not seen to fail: ``OVERFLOW_COUNT still rises after single
-  symbols``, ``a start marker after a quiet spell was lost`` and ``no symbol of block N was
-  lost``.
+- Of the new part's three guards, ``no symbol of block N was lost`` fails on a scratch copy of
+  the bench whose bursts hold 3 symbols, which the FIFO takes (``BENCH FAIL bench: no symbol of
+  block 0 on lane 0 was lost (test stopped_lane, at 45731.700 ns)``). ``OVERFLOW_COUNT still
+  rises after single symbols`` and ``a start marker after a quiet spell was lost`` were not seen
+  to fail; a lost start marker trips the ``DROP_COUNT`` check ahead of the second.
 - ``run_phase`` simulates 128 us against 110 us before, and ``stopped_lane`` 46 against 40 us.
   The twelve runs took 26.1 to 28.0 s one after another on the sign-off's build, against 24.2 to
   34.4 s before on a machine under varying load.

@@ -169,12 +169,14 @@ Weaknesses and open items, besides `signoff/pending`:
   against repair, so the flow would not mend a slew or load miss on them (sign-off's `electrical`
   group judges them).
 - Mutants 4, 94 and 109 survive the sign-off bench (run `fn28` on 8429c11). No port shows them
-  (92 and 107 of the earlier draws) within the specification's traffic, resets and run lengths.
+  within the specification's traffic, resets and run lengths (94 and 109 are 92 and 107 of the
+  earlier draws).
   The bench's `stopped_lane` and `run_phase` runs catch 93 and 106 since 8429c11, as the lane
   receiver and sequencer benches do; 93's test rests on the simulator's order of edges 3 ps
   apart and models no metastable sample, 106 is caught by its effect while the engine is idle
-  and not by a pass carried through the opening of the set two after its own, and three guards
-  of the new part were not seen to fail (`runs/mutants.rst`, Top-level tests for 93 and 106). A block start into a half locked by a read is tested by the
+  and not by a pass carried through the opening of the set two after its own, and two of the
+  new part's three guards were not seen to fail (`runs/mutants.rst`, Top-level tests for 93 and
+  106). A block start into a half locked by a read is tested by the
   bench run `locked_half`, but only well inside a read.
 - The lane report reads each spread within the late or the early analysis, as the specification's
   section Lane capture gives; across the analyses the spread is larger, and no check judges that
