@@ -188,7 +188,7 @@ Weaknesses and open items, besides `signoff/pending`:
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: model tests, unit benches, script tests, sign-off function groups with coverage and mutants, the flow at full size through detailed routing and the ECO, the early sign-off run, the floorplan and scan check, the chain check's planted fault, the route check, the equivalence of the routed netlist through the synthesized one to the RTL |
+| `make test` | the CI set: model tests, unit benches, script tests, sign-off function groups with coverage and mutants, the flow at full size through detailed routing and the ECO, the early sign-off run, the floorplan and scan check, the planted faults of the chain check and the scan reorder, the route check, the equivalence of the routed netlist through the synthesized one to the RTL |
 | `make model`, `make unit`, `make bench`, `make function` | model tests, the six unit benches with the top testbench's pass start test at one measurement lane (`make bench-lanes`), the sign-off's bench, and bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages; each reruns only when the content of its inputs changes |
 | `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run with its record (`SIGNOFF_JOBS` cores, 2 by default; its sign-off run took 1 h 48 min at 8 in `rel8`), the own measurements (`make measure`), the hand-off views and their checks, the layout equivalence, the scan shift and the four-state reset simulations |
