@@ -110,8 +110,8 @@ flow-check-faults: $(FLOW_BUILD_DIR)/place.done
 	@echo "flow-check fails on a synchronizer stage that feeds a lockup latch"
 
 # The chain check of the clock tree stage, run on its own layout and then with the scan input of
-# chain 3's flop at position 1000 moved to the flop two places before it. The reorder of that
-# stage, on its own chains, with one core_clk flop of chain 0 clocked from the trunk root.
+# chain 3's flop at position 1000 moved to the flop two places before it. Then the reorder of that
+# stage runs on its own chains with one core_clk flop of chain 0 clocked from the trunk root.
 cts-check-faults: $(FLOW_BUILD_DIR)/cts.done
 	mkdir -p $(FLOW_FAULT_DIR)
 	! FLOW_DIR=$(CURDIR)/flow SCAN_LAYOUT=$(ORFS_RESULTS)/4_cts.odb SCAN_RECORD=$(ORFS_REPORTS)/scan_chains.txt \

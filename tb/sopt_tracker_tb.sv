@@ -1250,12 +1250,7 @@ module sopt_tracker_tb #(
   endtask
 
   task automatic play_appended();
-    logic pending;
-    do begin
-      @(posedge core_clk);
-      pending = 1'b0;
-      for (int k = 0; k < 4; k++) pending |= lane_ptr[k] < lane_end[k];
-    end while (pending);
+    do @(posedge core_clk); while (!playback_done());
     repeat (OVERFLOW_QUIET_CYCLES) @(posedge core_clk);
   endtask
 
