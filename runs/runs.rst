@@ -509,6 +509,15 @@ the global router's count of gcell edges over capacity in its final congestion r
      - 7
      - 0
      - 46,948
+   * - ci29: the CI run on a clean clone, empty home folder, machine otherwise idle (flow at 8)
+     - 60571d8 (the flow of 732de16, the bench of 60571d8)
+     - detailed route, with every CI check (18 of 18 steps, 16 min 13 s)
+     - +24.9
+     - 0
+     - +7.7
+     - 7
+     - 0
+     - 46,948
    * - sz1: rel8's tree stage with the early passes of the routed sizing held below the latest
        sink (route and GDS at 4 threads, not released)
      - 732de16 and the sizing change given in ``clock_tree.rst`` (Routed sizing below the latest sink)

@@ -40,7 +40,7 @@ targets); the locked limits are unchanged.
 | block time, `bench_block_cycles` | 4,250 cycles | 3,898 | `rel8` bench and goals (732de16) |
 | each scalar update | 60 cycles | 59 (update 1), 25 (update 2) | `make update_engine_tb` (8dc033d) |
 | bench runs | all pass | 20 of 20 bench items (12 runs on the RTL, `run_phase` among them); 24 of 24 gate-level runs on the synthesized and final netlists; the same with the bench of 8429c11 | `rel8` bench and gatesim (732de16); `fn28` (8429c11) |
-| pass start at one measurement lane | the interface's promises | `run_phase` passes (`make bench-lanes`) | CI step `bench-lanes`, run `ci28` (01aff1b; the RTL of 732de16, the bench of 8429c11) |
+| pass start at one measurement lane | the interface's promises | `run_phase` passes (`make bench-lanes`) | CI step `bench-lanes`, run `ci29` (60571d8; the RTL of 732de16, the bench of 60571d8) |
 | coverage | 90% of lines and branches | 97.6% lines, 95.8% branches; 97.8% and 96.0% with the bench of 8429c11 | `rel8` coverage (732de16); `fn28` (8429c11) |
 | mutants | 85% all, 70% control | 29 of 30, 18 of 20 with the bench of 8429c11; survivors 4, 94 and 109 (`runs/mutants.rst`, Top-level tests for 93 and 106). The release run read 16 of 20, with 93 and 106 as well | `fn28` mutants (8429c11, the RTL of 732de16); `rel8` (732de16) |
 | setup and hold, sign-off, `func` and `shift`, SS, TT, FF | no negative slack | every item met (36 of 36): worst setup +21.2 ps (`func`, SS, from covariance bank A's read data), worst hold +7.5 ps (FF, both modes, on a scan hop) | `rel8` (732de16) |
@@ -208,17 +208,17 @@ script tests, then the function groups and the early run, one at a time at 4 at 
 the route is done, its checks, the unit benches, both equivalence steps and the top bench at one
 measurement lane. Each step writes its log to `build/ci/logs/`, a failing step prints the end of
 its log and fails the run, and the table of start, end and elapsed times is printed at the end
-and kept in `build/ci/steps.txt`. The run `ci28` (a clean clone of 01aff1b, whose flow is the
-release layout's, empty home folder, the machine otherwise idle) passed 18 of 18 steps in 17 min
-32 s; its route is the release layout's (the same `5_route.odb`; `func` setup +24.9 ps, hold
+and kept in `build/ci/steps.txt`. The run `ci29` (a clean clone of 60571d8, whose flow is the
+release layout's, empty home folder, the machine otherwise idle) passed 18 of 18 steps in 16 min
+13 s; its route is the release layout's (the same `5_route.odb`; `func` setup +24.9 ps, hold
 +7.7 ps; `shift` +349.2 and +7.7 ps).
 
-| Side by side | Steps in order (threads), elapsed, run `ci28` |
+| Side by side | Steps in order (threads), elapsed, run `ci29` |
 |---|---|
-| flow | synthesis (8) 13 s, floorplan (8) 14 s, placement (8) 1 min 26 s, clock tree (8) 4 min 44 s, route (8) 4 min 31 s |
-| beside the flow | model tests (1) 11 s, script tests (1) 1 s, route check's planted fault (1) 0 s, function groups (4) 11 min 27 s, early run (4) 5 min 51 s |
-| after the route | route check (1) 0 s, chain check's and scan reorder's planted faults (1) 0 s, floorplan and scan check (1) 6 s, its planted faults (1) 27 s, unit benches (4) 1 min 34 s, equivalence of the synthesized netlist (4) 1 min 22 s, then of the routed netlist (4) 54 s, top bench at one lane (4) 1 min 59 s |
-| whole `.ci/run` | 17 min 32 s (steps from 17:12:15 to 17:29:45 UTC on 2026-12-27, the early run last) |
+| flow | synthesis (8) 13 s, floorplan (8) 13 s, placement (8) 1 min 19 s, clock tree (8) 4 min 00 s, route (8) 4 min 01 s |
+| beside the flow | model tests (1) 12 s, route check's planted fault (1) 0 s, script tests (1) 0 s, function groups (4) 10 min 51 s, early run (4) 5 min 08 s |
+| after the route | route check (1) 0 s, chain check's and scan reorder's planted faults (1) 1 s, floorplan and scan check (1) 6 s, its planted faults (1) 23 s, unit benches (4) 1 min 10 s, equivalence of the synthesized netlist (4) 57 s, then of the routed netlist (4) 40 s, top bench at one lane (4) 1 min 47 s |
+| whole `.ci/run` | 16 min 13 s (steps from 17:38:24 to 17:54:35 UTC on 2026-12-27, the early run last) |
 
 The project needs the sign-off command `signoff` (its configuration is `signoff/sopt_tracker.toml`,
 which includes the locked limits `signoff/sopt_tracker.limits.toml`; only SIGNOFF PASS is signed
